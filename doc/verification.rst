@@ -1,0 +1,253 @@
+=========
+Test plan
+=========
+
+fernie-rtr is verified by two self-checking testbenches written from the
+interface specification, a reference model inside the top bench, assertions in
+the RTL, two model-checked protocol models and a few scripts of the project's
+own. The sign-off command runs the benches on the RTL and the netlists and adds
+coverage and mutants.
+
+Nothing in this plan has run yet. Results go into ``runs/`` and into the
+result column of the design review.
+
+Benches
+=======
+
+The top bench (``tb/fernie_rtr_tb.sv``, module ``fernie_rtr_tb``) joins two
+segments into a closed ring of 16 routers. Segment A has SEGMENT_BASE 0 and
+segment B SEGMENT_BASE 8, both with RING_LAST_ID 15. A's east edge abuts B's
+west edge and B's east edge abuts A's west edge, so the dateline lies on the
+B-to-A edge and every kind of link crosses a segment edge. Each segment has its
+own ``rst_n``, ``presetn`` and APB master, and a core model sits on each of the
+16 local ports.
+
+The tile bench (``tb/fernie_tile_tb.sv``, module ``fernie_tile_tb``) drives one
+tile's pins directly, with neighbour models on the four links that keep a
+4-cycle loop on ring links and a 6-cycle loop on express links.
+
+Every run of either bench:
+
+* ends with the line ``BENCH PASS`` or ``BENCH FAIL``
+* has a watchdog, and a run stopped by it or by an assertion never prints
+  ``BENCH PASS``
+* uses no DPI, writes no file, reaches into no instance of the design and
+  overrides no parameter
+* runs at BUFFER_DEPTH 4, and all runs of one bench take under 40 s in the
+  simulator
+
+The routes must be stable before traffic starts, so STABLE_CYCLES sets most of a
+run's length.
+
+Reference model
+===============
+
+The top bench holds a transaction-level model of the 16-router ring. From the
+ids and fault maps it computes which destinations can be reached and the
+minimal hop count between every pair. It then checks every flit that a core
+model receives:
+
+* it arrives at the local port of its ``dest``, exactly once
+* ``data`` and ``side`` are unchanged
+* flits of one source to one destination arrive in order
+* a flit to an unreachable or dead destination never arrives and counts once
+  in the drop counter of its source tile
+
+After the ring is idle the bench reads every counter over APB. Drop counters
+must match the model exactly. The link counters of both segments must add up to
+the model's sum of minimal hop counts over the delivered flits, which a flit
+that turns back or circles would exceed. In runs with resets, where counters
+restart and flits are lost on the way, the sum must not exceed the minimal hop
+counts of all injected flits. The model predicts neither cycle timing nor which of two
+equal routes a table keeps.
+
+In runs with resets, flits that the specification allows to be lost are removed
+from the model's expectations. Every flit that remains must still arrive.
+
+Runs
+====
+
+.. list-table:: Top bench (``fernie_rtr_tb``)
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Checks
+     - Result
+   * - ``+test=stream``
+     - One VC streams from router 7 to router 8 across the A-to-B edge, and
+       from router 7 to router 9 over router 8 marked dead. Prints the two
+       figures. A full-rate stream into a local port checks the injection
+       path.
+     - not run yet
+   * - ``+test=virus``
+     - Every core injects back-to-back flits with inverting payload toward
+       destinations that load every link as far as routing allows. Reports the
+       busy rate of every tile input and output and fails below the rate the
+       pattern is built for. Gives the activity for the top's power.
+     - not run yet
+   * - ``+test=dead``
+     - Routers marked dead inside a segment and at the A-to-B edge. Traffic
+       takes the express links, flits to dead routers are dropped and counted,
+       and the dead tiles' local ports stay idle.
+     - not run yet
+   * - ``+test=reconfig``
+     - The change sequence, and a FAULT_MAP, SEGMENT_BASE or RING_LAST_ID
+       write while enabled or busy, which must end with PSLVERR and change
+       nothing.
+     - not run yet
+   * - ``+test=clk_reset``
+     - ``rst_n`` of segment A alone in mid-traffic. APB accesses during the
+       reset and in the first cycle after it, a counter read in the first
+       cycle after, the refetched configuration, the held tiles and the
+       recovery sequence.
+     - not run yet
+   * - ``+test=apb_reset``
+     - ``presetn`` of segment A alone in mid-traffic. Traffic and counters go
+       on, and a read and a FAULT_MAP write in the first cycle after see the
+       fetched configuration and the ``clk`` side's guard.
+     - not run yet
+   * - ``+test=short_reset``
+     - A 1 ns ``rst_n`` pulse under streaming traffic, with the overflow
+       assertion on.
+     - not run yet
+   * - ``+test=staggered``
+     - Power-up with the two segments' resets released at different times,
+       two cycles apart among them. Every link then runs at full rate.
+     - not run yet
+   * - ``+test=neighbour_reset``
+     - Segment B reset while A injects toward and through it. No deadlock, no
+       flit visits a router twice, the waiting flits arrive after recovery and
+       no credit is counted twice.
+     - not run yet
+   * - ``+test=defective``
+     - Power-up with no fault map: all tiles held, IDLE 1, the first FAULT_MAP
+       write accepted. The bench then drives random values with ``alive`` 1 on
+       link inputs from a router marked dead, and the segment must ignore them.
+     - not run yet
+   * - ``+test=random``
+     - Random destinations (the own id and unreachable ones included), random
+       core stalls on both local directions and random APB reads, checked by
+       the reference model.
+     - not run yet
+   * - ``+test=registers``
+     - Register map: reset values, byte strobes, writes to RO registers,
+       unmapped offsets, wait states, the guard and the counter window.
+     - not run yet
+
+.. list-table:: Tile bench (``fernie_tile_tb``)
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Run
+     - Checks
+     - Result
+   * - ``+test=virus``
+     - All five inputs at full rate with inverting payload and all five
+       outputs busy. Gives the activity for the tile's power.
+     - not run yet
+   * - ``+test=credits``
+     - The quiet window, arming of the owed count, credit timing, the 4- and
+       6-cycle loops at full rate, a sender-only reset and a receiver-only
+       reset, and a masked link.
+     - not run yet
+   * - ``+test=routes``
+     - Advertisement format and cadence, the update rule, the clear on each
+       configuration change, link down, the freeze and ``routes_stable``.
+     - not run yet
+   * - ``+test=dateline``
+     - The output VC on every link port for wrapping and other flits, for
+       several values of RING_LAST_ID and SEGMENT_BASE.
+     - not run yet
+   * - ``+test=local``
+     - The injection register, when ``local_in_ready`` is low, the ejection
+       queue under stalls, zero-load latency, flits to the own id and drops at
+       injection.
+     - not run yet
+   * - ``+test=reset``
+     - Reset in mid-traffic and a short reset, known control outputs, the event
+       pulses, and transfers offered in the first cycle after the reset.
+     - not run yet
+
+Throughput figures
+==================
+
+``+test=stream`` measures one VC on each path after the routes are stable. A
+core model injects as fast as ``local_in_ready`` allows, the destination core
+keeps ``local_out_ready`` at 1, and the bench counts the flits delivered at the
+destination over a window of 6,000 cycles that starts after the first 100
+deliveries. It prints ``floor(1000 * flits / 6000)`` as ``FIGURE hop_permille
+N`` for the neighbour hop and ``FIGURE bypass_permille N`` for the bypass, and
+fails below 1000 and 666. A window that is a multiple of both loops keeps the
+count error at one loop's worth of credits, which cannot move either figure
+below its goal.
+
+Assertions
+==========
+
+The RTL carries assertions that the simulator checks and synthesis never sees:
+
+* buffer overflow: no write into a full VC buffer
+* credits: a sender's count never exceeds BUFFER_DEPTH and a flit is never sent
+  without a credit
+* owed credits: owed count plus occupancy never exceeds BUFFER_DEPTH
+* no flit visits a router twice: a flit that arrived on a west input never
+  leaves on a west output, and the mirror, because minimal routes never turn
+  back
+
+Both benches also monitor every link that they see at the pins with the same
+credit rules.
+
+Protocol models
+===============
+
+The link protocol (credits, ``alive``, owed credits, dead-neighbour switch) and
+the allocator pipeline that reads and writes the credit counters are model
+checked before their RTL, at BUFFER_DEPTH 4 and 5. The model-checking notes in
+``doc/`` say what each model leaves out, and each counterexample becomes a
+bench case.
+
+Mutants and coverage
+====================
+
+The sign-off command runs mutants from the first landing whose benches pass,
+and coverage from RTL freeze on. A mutant that survives gets a better test. The
+design is never changed to remove one. Open items stand in ``tb/pending`` until
+they are met.
+
+The project's own scripts
+=========================
+
+These cover what the sign-off command does not measure. Each one is shown to
+fail once on a bad input kept in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Script
+     - Checks
+     - Result
+   * - scan shift simulation
+     - shifts a pattern through each of the 52 chains of the netlist and
+       compares it at ``scan_out``
+     - not run yet
+   * - four-state reset simulation
+     - no control output is unknown after reset at either level
+     - not run yet
+   * - flat timing
+     - the routed tiles and top timed together in both modes, port register
+       skew, and the clock-to-pin time of every ``east_`` and ``west_`` output
+       against 300 ps
+     - not run yet
+   * - hierarchical IR
+     - tile per-pin currents as sinks in the top grid plus each tile's own
+       drop, both limits, the clock-cell one at every clock buffer and gate
+     - not run yet
+   * - floorplan and scan targets
+     - utilization, channels, outline width and bump positions, pin sides and
+       layers, routing layers, chain count and length
+     - not run yet
+   * - SLVT share
+     - SLVT cells over all cells at each level
+     - not run yet
