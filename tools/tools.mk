@@ -1,0 +1,26 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# SYNTHESIS
+SYNTH_THREADS := 4
+SYNTH := gatesyn $(TOOLS_DIR)/synth.tcl
+
+# PLACE AND ROUTE
+PNR_THREADS := 4
+PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# SIMULATION
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+
+# EQUIVALENCE
+EQ_THREADS := 4
+EQ := eqcheck --threads $(EQ_THREADS)
+
+# lines of the synthesis log that the flow shows
+SYNTH_SUMMARY := FLOW-040|SLVT share
+
+# reports of the place-and-route tool's own, sourced by the placed reports
+PLACED_REPORT_HOOK := $(TOOLS_DIR)/hooks/placed_reports.tcl
+
+TOOL_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(PLACED_REPORT_HOOK)
+export SYNTH_THREADS PLACED_REPORT_HOOK
