@@ -1,0 +1,64 @@
+# CLOCK
+create_clock -name clk -period 740.7 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift is off in functional mode, so the scan flops and clock gates take their data and enable pins.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORTS
+set link_inputs     [get_ports -filter "direction == input"  {ring_east_* ring_west_* express_east_* express_west_*}]
+set ring_outputs    [get_ports -filter "direction == output" {ring_east_* ring_west_*}]
+set express_outputs [get_ports -filter "direction == output" {express_east_* express_west_*}]
+set local_inputs    [get_ports -filter "direction == input"  local_*]
+set local_outputs   [get_ports -filter "direction == output" local_*]
+set control_inputs  [get_ports {rst_n tile_index* segment_base* ring_last_id* dead_mask* inject_enable}]
+set status_outputs  [get_ports {status_* event_*}]
+set scan_inputs     [get_ports {scan_in* scan_en}]
+set scan_outputs    [get_ports scan_out*]
+
+# DRIVERS AND LOADS
+# Every data input comes from a flop in a neighbour tile, an express stage, the core or a top register.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 10 $ring_outputs
+set_load 25 $express_outputs
+set_load 10 $local_outputs
+set_load 10 $status_outputs
+set_load 10 $scan_outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ring and express links
+set_input_delay {*}$outside -max 340 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
+set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
+
+# local port
+set_input_delay {*}$outside -max 500 $local_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
+set_output_delay {*}$outside -max 500 $local_outputs
+set_output_delay {*}$outside -min 0 $local_outputs
+
+# configuration, reset, status and events
+set_input_delay {*}$outside -max 300 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 300 $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+# scan pins
+# In functional mode the chain ends carry only the last flop of each chain, so they keep the budget of the top registers.
+set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 300 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,152 @@
+ifndef SYNTH
+include tools/tools.mk
+endif
+ifndef LIBS_SS
+include flow/common/platform.mk
+endif
+
+TOP := fernie_rtr
+TOP_BUILD := build/$(TOP)
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_RTL := rtl/fernie_pkg.sv $(filter-out rtl/fernie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_FLOW := flow/top
+TOP_COMMON := flow/common
+TOP_TILE_LEF := build/fernie_tile/views/fernie_tile.lef
+TOP_TILE_LIB := build/fernie_tile/views/fernie_tile.ss.lib
+TOP_TILE_DEF := build/fernie_tile/placed.def
+
+# The top's own chains take the last four scan bits: three on the clk tree, one on the pclk tree.
+TOP_CHAIN_BITS := 48 49 50 51
+
+# The two stages of every reset and signal synchronizer are kit flops with an asynchronous reset, which have no scan
+# twin, and stay out of the chains.
+TOP_SCAN_SKIP := *_sync.u_stage0 *_sync.u_stage1
+
+.PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-reports \
+    top-picture top-check FORCE
+.DELETE_ON_ERROR:
+
+top: top-reports top-picture top-check
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-grid: $(TOP_BUILD)/grid.odb
+top-scan: $(TOP_BUILD)/scan.odb
+top-global-place: $(TOP_BUILD)/global_place.odb
+top-stitch: $(TOP_BUILD)/stitched.odb
+top-place: $(TOP_BUILD)/placed.odb
+top-reports: $(TOP_REPORTS)/func.slack.txt $(TOP_REPORTS)/shift.slack.txt
+top-picture: $(TOP_BUILD)/$(TOP).png
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the checksums of what it reads and of its settings. It is rewritten only when they
+# change, so a stage runs again on a change of content and never on a new date alone.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@F) changed"; fi
+endef
+
+# Runs a layout script with the top's settings. The tile's abstract and timing view join the kit's.
+define top_layout
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "$(2) -> $@"
+	@env FLOW_COMMON=$(TOP_COMMON) FLOW_LEVEL=$(TOP_FLOW) DESIGN=$(TOP) SDC=$(TOP_SDC) REPORTS=$(TOP_REPORTS) \
+	    NETLIST=$(TOP_BUILD)/synth.v CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" LIBS_SS="$(LIBS_SS) $(TOP_TILE_LIB)" \
+	    STAGE_INPUT=$(3) STAGE_OUTPUT=$@ $(4) \
+	    $(PNR) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+# The tile is a black box timed by its view.
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(TOOL_SCRIPTS) $(TOP_TILE_LIB) FORCE
+	$(call top_stamp,$(SYNTH) threads $(SYNTH_THREADS) $(LIB_DIR))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "synthesis -> $@"
+	@env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
+	    SYNTH_REPORTS=$(TOP_REPORTS) SYNTH_BLACKBOXES=fernie_tile SYNTH_BLOCK_LIBERTY=$(TOP_TILE_LIB) \
+	    $(SYNTH) > $(TOP_LOGS)/synth.log 2>&1 || { tail -30 $(TOP_LOGS)/synth.log; exit 1; }
+	@grep -E "$(SYNTH_SUMMARY)" $(TOP_LOGS)/synth.log
+
+# FLOORPLAN, TILES, PINS AND TAPS
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_SDC) \
+    $(TOP_COMMON)/load.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(call top_layout,floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/synth.v)
+
+# POWER GRID AND BUMPS
+$(TOP_BUILD)/grid.inputs: $(TOP_BUILD)/floorplan.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
+    $(TOP_FLOW)/grid.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.inputs
+	$(call top_layout,grid,$(TOP_FLOW)/grid.tcl,$(TOP_BUILD)/floorplan.odb)
+
+# SCAN FLOPS
+$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/grid.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
+    $(TOP_COMMON)/scan_cells.tcl $(TOP_COMMON)/scan_swap.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE) skipping $(TOP_SCAN_SKIP))
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
+	$(call top_layout,scan,$(TOP_COMMON)/scan_swap.tcl,$(TOP_BUILD)/grid.odb,SCAN_SKIP="$(TOP_SCAN_SKIP)")
+
+# GLOBAL PLACEMENT
+$(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/scan.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
+    $(TOP_FLOW)/global_place.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs
+	$(call top_layout,global_place,$(TOP_FLOW)/global_place.tcl,$(TOP_BUILD)/scan.odb)
+
+# SCAN CHAINS
+TOP_STITCH_SETTINGS := SCAN_MAX_FLOPS=2000 SCAN_CHAIN_BITS="$(TOP_CHAIN_BITS)"
+
+$(TOP_BUILD)/stitch.inputs: $(TOP_BUILD)/global_place.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
+    $(TOP_COMMON)/scan_stitch.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE) $(TOP_STITCH_SETTINGS))
+
+$(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/stitch.inputs
+	$(call top_layout,stitch,$(TOP_COMMON)/scan_stitch.tcl,$(TOP_BUILD)/global_place.odb,$(TOP_STITCH_SETTINGS))
+
+# PLACEMENT AND REPAIR
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/stitched.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
+    $(TOP_FLOW)/place.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def &: $(TOP_BUILD)/place.inputs
+	$(call top_layout,place,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/stitched.odb)
+
+# REPORTS
+$(TOP_BUILD)/reports.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP_COMMON)/load.tcl $(TOP_FLOW)/report.tcl FORCE
+	$(call top_stamp,$(PNR))
+
+$(TOP_REPORTS)/func.slack.txt: $(TOP_BUILD)/reports.inputs
+	$(call top_layout,report_func,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/placed.odb,MODE=func)
+	@cat $@
+
+$(TOP_REPORTS)/shift.slack.txt: $(TOP_BUILD)/reports.inputs
+	$(call top_layout,report_shift,$(TOP_FLOW)/report.tcl,$(TOP_BUILD)/placed.odb,MODE=shift SDC=$(TOP_SHIFT_SDC))
+	@cat $@
+
+$(TOP_BUILD)/picture.inputs: $(TOP_BUILD)/placed.def $(TOP_TILE_LEF) $(TOP_COMMON)/picture.tcl FORCE
+	$(call top_stamp,$(PICTURE))
+
+$(TOP_BUILD)/$(TOP).png: $(TOP_BUILD)/picture.inputs
+	@mkdir -p $(TOP_LOGS)
+	@echo "picture -> $@"
+	@env CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE=$@ \
+	    $(PICTURE) $(TOP_COMMON)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/picture.log; exit 1; }
+
+# FLOORPLAN AND SCAN TARGETS
+# Holds both levels' placed designs and the flow's settings to the targets; it always runs.
+top-check: $(TOP_BUILD)/placed.def
+	python3 checks/floorplan_check.py --top-def $(TOP_BUILD)/placed.def --tile-def $(TOP_TILE_DEF) \
+	    --tile-lef $(TOP_TILE_LEF) --platform $(PLATFORM_DIR) --flow flow

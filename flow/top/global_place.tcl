@@ -1,0 +1,42 @@
+source $::env(FLOW_COMMON)/load.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set strip_top 0
+foreach row [$block getRows] { set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}] }
+set strip_bottom [[$block getCoreArea] yMin]
+
+# EXPRESS STAGES UNDER THEIR TILES
+# Stage k sits between its sender under tile k-1 and its receiver under tile k+1, where any place gives the same
+# wire, so the placer would spread it over three tiles. A fence over the upper half of the strip under tile k keeps
+# both halves of each link short and leaves the lower half to the counters, APB and synchronizers.
+for {set index 0} {$index < 8} {incr index} {
+    set tile [[$block findInst u_tile$index] getBBox]
+    set region [odb::dbRegion_create $block express_stage$index]
+    odb::dbBox_create $region [$tile xMin] [expr {($strip_bottom + $strip_top) / 2}] [$tile xMax] $strip_top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region express_stage$index]
+    foreach inst [$block getInsts] {
+        if {[string match "g_slice\\\[$index\\\].u_express_stage.*" [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+        }
+    }
+    puts "express stage $index: [llength [$group getInsts]] cells fenced under u_tile$index"
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven, with the port delays against the clock tree still to be built. The strip is sparse, so the
+# density target only keeps clusters such as the counter banks from packing too tightly.
+global_placement -timing_driven -virtual_cts -density 0.6
+
+# The fences guide global placement only. Repair buffers join no group, and legalizing them out of a fence would
+# move them far, so the fences are removed before the netlist changes.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $::env(STAGE_OUTPUT)
