@@ -349,8 +349,9 @@ home.
 ``event_flit[p]`` is high for one cycle in the cycle in which the flit is on
 link p, or for the local port in the cycle after it is written into the ejection
 queue. ``event_drop`` is high for one cycle per dropped flit. When several flits
-are dropped in one cycle, their pulses follow in later cycles, and up to 255
-drops can wait.
+are dropped in one cycle, their pulses follow in later cycles, and up to 15
+drops can wait. Drops beyond that backlog are not counted, which can only happen
+under sustained drops on several ports at once (a misconfigured ring).
 
 Link protocol
 =============
@@ -371,7 +372,9 @@ protocol error. The assertions catch it, and its outcome is not specified.
 Each tile drives every ``alive`` it owns (the forward ``alive`` of its four
 outputs and the ``receiver_alive`` of its four inputs) low during its internal
 reset and for QUIET_CYCLES cycles after the reset ends, and high after that. A
-tile held in reset as dead keeps them low. An express stage passes ``alive`` and
+tile held in reset as dead keeps them low. Both ``alive`` outputs of a link port
+are also low while ``dead_mask`` marks that port, and rise QUIET_CYCLES cycles
+after the mark clears (see Dead neighbours). An express stage passes ``alive`` and
 the credit bits with one cycle of delay, like the flit, and resets them to 0.
 
 An input port drops every arrival while its own ``alive`` is low. The drop is
@@ -401,8 +404,13 @@ The receiver keeps an owed count per VC and input link.
   low, it pays nothing and the owed count is 0.
 * In the first cycle in which its own ``alive``, its ``status_routes_stable``
   and the sender's ``alive`` are all 1, the owed count is set to the free slots
-  of that VC, which is ``D`` minus the occupancy at the end of that cycle. This
-  arms the link. Only arming needs the routes to be stable.
+  of that VC, which is ``D`` minus the occupancy at the end of that cycle, so a
+  flit that leaves in the arming cycle is counted as free. This arms the link.
+  Only arming needs the routes to be stable. The link stays armed until its own
+  ``alive`` or the sender's ``alive`` falls or the port is masked dead. A later
+  fall and rise of ``status_routes_stable`` (a table clear after a FAULT_MAP
+  write) does not arm it again, because the sender's count already holds those
+  credits.
 * After that, each flit that leaves the buffer (or is dropped as unreachable)
   adds one to the owed count.
 * At the end of every cycle in which the owed count, with that cycle's
@@ -422,9 +430,16 @@ Dead neighbours
 
 When ``dead_mask[p]`` is 1, the tile sends nothing on link p (``valid`` 0,
 ``adv`` valid 0), returns no credits on it and ignores all its inputs
-(``valid``, ``adv``, credits and ``alive``). Its ``alive`` outputs on that
-port follow the tile's own ``alive``. Traffic then takes the other link kind,
-because the far router never offers a route.
+(``valid``, ``adv``, credits and ``alive``). Both its ``alive`` outputs on that
+port are low, and they rise QUIET_CYCLES cycles after the mark clears. Traffic
+then takes the other link kind, because the far router never offers a route.
+
+The fault maps of two abutting segments can disagree about a router beyond the
+edge. A live router that the other side marks dead then sees that side's
+``alive`` low and pays it no credits, so no credit is lost when the mark is
+cleared. With ``alive`` following the tile alone, the live router would arm and
+pay credits that the masked side drops, and the link would stay without credits
+for good (found by the link model, see the model-check notes).
 
 Advertisements
 --------------
@@ -549,15 +564,21 @@ has no VC.
 
 A flit whose table entry shows 63 hops at its lookup is dropped at that router,
 on a link input or at injection. It never leaves the tile, it counts once in
-that tile's drop counter, and on a link its credit is owed in the cycle after
-its arrival, as for a flit that leaves at once.
+that tile's drop counter. It is written into its VC buffer like any flit and
+discarded when it reaches the head of that VC, where its slot is freed and, on a
+link, its credit is owed as for a flit that leaves. A dropped flit behind a
+blocked head therefore waits with it.
 
 Flits of one source to one destination take one path and one VC sequence while
 the tables are frozen, so they arrive in order. Two flits from different inputs
 for one output, or from both VCs of one input, leave in an order that is free.
 The separable allocator uses round robin at both stages, and a pointer moves
 only on a grant. An input that keeps requesting an output is therefore granted
-within that output's next five grants.
+within that output's next five grants. This does not bound the wait of one VC:
+when the downstream credits of the two VCs alternate, a VC whose competitor on
+the same output always has a credit when it has one can lose every contest
+(found by the allocator model). No bound is guaranteed at present, and this is
+an open item of the design.
 
 APB4 registers
 ==============
