@@ -2,7 +2,7 @@
 package fernie_pkg;
 
   // SIZING
-  localparam int BUFFER_DEPTH = 4;        // entries per virtual channel
+  localparam int BUFFER_DEPTH = 5;        // entries per virtual channel, set from the first synthesis
   localparam int DATA_WIDTH   = 128;
   localparam int SIDE_WIDTH   = 16;
   localparam int VC_COUNT     = 2;

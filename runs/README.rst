@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Slack is at SS with 5% OCV
+and the specification's uncertainty, on placement parasitics and ideal clocks
+until the clock tree is built. Hold before the clock tree is not repaired and is
+shown only for reference. Overflow and DRC count are empty until a run routes.
+Area is the placed cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-p1
+     - tile, depth 4
+     - placement
+     - -357.4
+     - -161,761
+     - -4.8
+     -
+     -
+     -
+     - :doc:`tile_placement`
+   * - tile-p3
+     - tile, depth 4
+     - placement
+     - -16.6
+     - -443
+     - -6.8
+     -
+     -
+     -
+     - :doc:`tile_placement`
+   * - tile-p6
+     - tile, depth 4
+     - placement
+     - +18.9
+     - 0
+     - -2.4
+     -
+     -
+     - 4,887
+     - :doc:`tile_placement`
+   * - tile-p7
+     - tile, depth 5
+     - placement
+     - +4.0
+     - 0
+     - 0.0
+     -
+     -
+     - 5,510
+     - :doc:`first_synthesis`
+   * - top-p1
+     - top
+     - placement
+     - +12.7 (clk)
+     - 0
+     - not repaired
+     -
+     -
+     - 3,510
+     - :doc:`top_placement`
