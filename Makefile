@@ -1,0 +1,53 @@
+SIGNOFF := signoff
+LEVELS := fernie_tile fernie_rtr
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench mutants coverage tile top flow early check slack signoff model clean
+.DELETE_ON_ERROR:
+
+all: flow
+
+# FUNCTION
+# Each sign-off run gets its own folder, because a run empties the folder it writes to.
+bench:
+	$(SIGNOFF) run signoff/fernie_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_tile.bench
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
+
+mutants:
+	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants --out $(SIGNOFF_OUT)/fernie_tile.mutants
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants --out $(SIGNOFF_OUT)/fernie_rtr.mutants
+
+# LAYOUT
+# The top reads the tile's abstract and timing views, so the tile runs first.
+tile:
+	$(MAKE) -f flow/tile.mk tile
+
+top: tile
+	$(MAKE) -f flow/top.mk top
+
+flow: top
+
+# EARLY SIGN-OFF AND OWN CHECKS
+early: flow
+	$(SIGNOFF) run signoff/fernie_tile.toml --early build/fernie_tile/placed.def --out $(SIGNOFF_OUT)/fernie_tile.early
+	$(SIGNOFF) run signoff/fernie_rtr.toml --early build/fernie_rtr/placed.def --out $(SIGNOFF_OUT)/fernie_rtr.early
+
+check: flow
+	python3 checks/floorplan_check.py --top-def build/fernie_rtr/placed.def --tile-def build/fernie_tile/placed.def \
+	    --tile-lef build/fernie_tile/views/fernie_tile.lef --flow flow
+	python3 checks/pending_slack.py fernie_tile=build/fernie_tile/reports/func.summary.txt \
+	    fernie_tile=build/fernie_tile/reports/shift.summary.txt fernie_rtr=build/fernie_rtr/reports/func.slack.txt \
+	    fernie_rtr=build/fernie_rtr/reports/shift.slack.txt
+
+ci: bench flow early check
+
+# SIGN-OFF (outside CI)
+signoff: flow
+	$(SIGNOFF) run signoff/fernie_tile.toml
+	$(SIGNOFF) run signoff/fernie_rtr.toml
+
+model:
+	$(MAKE) -f model/model.mk model
+
+clean:
+	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model

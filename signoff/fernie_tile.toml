@@ -1,0 +1,65 @@
+include = "signoff/fernie_tile.limits.toml"
+design = "designs/fernie_tile.json"
+patience = 3
+
+[files]
+synth = "build/fernie_tile/synth.v"
+def = "build/fernie_tile/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fernie_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fernie_tile.shift.sdc"]
+
+# PORT BUDGETS
+# The tile's budgets are derived from the top's in the plan (Budgets): the top's 300 ps beyond its pins
+# plus 40 ps of top wiring on the links, 480 plus 20 ps on the local port, and the top's registers elsewhere.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"         # a clock buffer of the top's tree
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "express_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+load_ff = 25
+
+[[timing.port]]
+name = "local_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
