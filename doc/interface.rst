@@ -492,11 +492,14 @@ is 1 in a cycle when, at the end of the previous cycle, all of these held:
 
 * the tile is out of reset and out of its quiet window
 * ``status_routes_stable`` is 1
-* ``inject_enable`` is 1
+* the tile's registered copy of ``inject_enable`` is 1, which is the value of
+  ``inject_enable`` one cycle earlier, because the tile registers its
+  configuration inputs
 * the injection register would hold fewer than 2 entries in the next cycle
 
-A flit already in the injection register still proceeds when ``inject_enable``
-falls. ``local_in_ready`` does not depend on ``local_in_valid`` in the same
+``local_in_ready`` thus follows ``inject_enable`` two cycles later, on the rise
+and on the fall. A flit already in the injection register, or accepted in those
+two cycles, still proceeds when ``inject_enable`` falls. ``local_in_ready`` does not depend on ``local_in_valid`` in the same
 cycle, and no combinational path runs from ``local_in_valid`` beyond the first
 flop. The core must set ``src`` to its router id. The router does not check or
 rewrite it, and a wrong ``src`` voids the deadlock rule below.
@@ -747,7 +750,12 @@ Reset of ``clk`` alone (``rst_n``)
 * While STATUS shows CLK_RESET, an access that needs the ``clk`` side ends with
   PSLVERR. Other accesses complete normally.
 * After the reset the ``clk`` side fetches the configuration from the ``pclk``
-  copy. An access that needs the ``clk`` side waits until the fetch is done.
+  copy. An access that needs the ``clk`` side ends with PSLVERR while STATUS
+  shows CLK_RESET 1. One that starts in the few cycles in which CLK_RESET has
+  not yet fallen at the synchronizer's output but the fetch is still running
+  waits (``apb_pready`` 0) until the fetch is done. No bound on the fetch time is
+  given beyond the handshake: two ``clk`` and two ``pclk`` synchronizer stages
+  each way.
 * Every tile stays held until the fetch is done. The fetched MAP_LOADED and
   FAULT_MAP then release every tile that is not marked dead, the tables relearn
   from the neighbours' frozen tables, and each tile raises ``local<k>_in_ready``
@@ -794,8 +802,8 @@ Reads during resets
      - no transfer
      - wait states
 
-STATUS thus reads 0x05 while the ``clk`` side is in reset. From the end of the
-reset until the fetch is done it reads 0x01. After the fetch it shows the
+STATUS thus reads 0x05 from the start of a ``clk`` reset until the fetch that
+follows it is done, because CLK_RESET stays 1 until then. After the fetch it shows the
 fetched MAP_LOADED and INJECT_ENABLE, and ROUTES_STABLE rises once the released
 tiles have relearned their routes. Before the first FAULT_MAP write since
 power-up it reads 0x01, or 0x11 when INJECT_ENABLE has been set.
@@ -856,7 +864,8 @@ Where requests meet
      - the falling ``alive`` wins and the advertisement is ignored.
    * - an advertisement and a clear
      - the clear wins.
-   * - a flit is accepted in the cycle in which ``inject_enable`` falls
+   * - a flit is accepted in the cycle in which ``inject_enable`` falls or in
+       the next one
      - the flit is delivered.
    * - a COUNTER read and an increment of that counter
      - the read returns the value before the snapshot cycle's increment.

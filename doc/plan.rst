@@ -174,8 +174,8 @@ per 1,000 cycles:
      - 1000
      - 833
 
-The bench prints the figures at depth 4 as ``FIGURE hop_permille N`` and
-``FIGURE bypass_permille N``. The goals are 1000 and 666.
+The bench prints the figures at the package's depth as ``FIGURE hop_permille N``
+and ``FIGURE bypass_permille N``. The goals are 1000 and 666.
 
 Routing and virtual channels
 ============================
@@ -653,7 +653,14 @@ flop (SDFHx1, 0.365 um2) and an average of 0.078 um2 for the other cells.
 
 At depth 4 the tile outline of 102.6 x 76.14 um gives 64.0% utilization. The
 top's 18,000 instances take about 2,660 um2, which is 10% of the strip, so the
-strip is sized by its wires, not its cells. The 8:1 ratio holds only at depth 4.
+strip is sized by its wires, not its cells. The 8:1 ratio holds only at depth 4
+by this estimate.
+
+The first synthesis came out smaller than this estimate. A placed tile held
+26,229 instances at depth 4 and 28,298 at depth 5 (runs tile-p6 and tile-p7), so
+depth 5 comes nearest the planned 34,000 and the package sets BUFFER_DEPTH to 5.
+The placed tile at depth 5 is 106.9 x 79.9 um, and the segment is 900 x 113.94
+um with channels of 5.6 um, a ratio of 7.90 (run top-p1).
 Both levels stay well below the 110,000 cells that sign-off can take in one
 level.
 

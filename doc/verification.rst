@@ -14,13 +14,16 @@ result column of the design review.
 Benches
 =======
 
-The top bench (``tb/fernie_rtr_tb.sv``, module ``fernie_rtr_tb``) joins two
-segments into a closed ring of 16 routers. Segment A has SEGMENT_BASE 0 and
-segment B SEGMENT_BASE 8, both with RING_LAST_ID 15. A's east edge abuts B's
-west edge and B's east edge abuts A's west edge, so the dateline lies on the
-B-to-A edge and every kind of link crosses a segment edge. Each segment has its
-own ``rst_n``, ``presetn`` and APB master, and a core model sits on each of the
-16 local ports.
+The top bench (``tb/fernie_rtr_tb.sv``, module ``fernie_rtr_tb``) closes a ring
+of 16 routers around the one design instance. The design is segment A with
+SEGMENT_BASE 0, and routers 8 to 15 form segment B, a behavioural model
+(``tb/fernie_rtr_node.sv``) that follows this specification's pipeline and link
+protocol, so a hop across a segment edge has the 4-cycle credit loop and an
+express hop the 6-cycle one. RING_LAST_ID is 15. A's east edge abuts B's west
+edge and B's east edge abuts A's west edge, so the dateline lies on the B-to-A
+edge and every kind of link crosses a segment edge. Segment B can be reset on
+its own and can hold a defective router (``alive`` high, no credits, random
+flits), and a core model sits on each of the 16 local ports.
 
 The tile bench (``tb/fernie_tile_tb.sv``, module ``fernie_tile_tb``) drives one
 tile's pins directly, with neighbour models on the four links that keep a
@@ -33,8 +36,8 @@ Every run of either bench:
   ``BENCH PASS``
 * uses no DPI, writes no file, reaches into no instance of the design and
   overrides no parameter
-* runs at BUFFER_DEPTH 4, and all runs of one bench take under 40 s in the
-  simulator
+* runs at the package's BUFFER_DEPTH (5), and all runs of one bench take under
+  40 s in the simulator
 
 The routes must be stable before traffic starts, so STABLE_CYCLES sets most of a
 run's length.

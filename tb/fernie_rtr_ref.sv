@@ -190,9 +190,9 @@ package fernie_rtr_ref;
       ring_last_id = ID_WIDTH'(ROUTER_COUNT - 1);
     endfunction
 
-    // Address bits 1 and 0 are ignored.
+    // An address with bit 1 or 0 set is unmapped.
     static function logic [11:0] word_address(input logic [11:0] addr);
-      return {addr[11:2], 2'b00};
+      return addr[1:0] == 2'b00 ? addr : 12'hFFF;
     endfunction
 
     static function logic is_counter(input logic [11:0] addr);

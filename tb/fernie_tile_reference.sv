@@ -31,10 +31,17 @@ package fernie_tile_reference;
     longint                entered;       // tick at which the flit is on the input pins
   } flit_t;
 
+  typedef struct {
+    int     port;
+    int     vc;
+    longint tick;          // tick at which its credit is on the wire
+  } drop_credit_t;
+
   // FLIT CODING
   // The tag in data[31:0] names input port, input VC and a Gray-coded serial,
   // and every other flit of an input is inverted as a whole. Consecutive flits
-  // of one input then differ in all data bits but one.
+  // of one input then differ in all data bits but the serial bit that steps
+  // and, when it alternates, the VC bit.
   localparam logic [DATA_WIDTH-1:0] DATA_BASE = {4{32'hc3a5_5a3c}};
 
   function automatic logic [27:0] gray(int serial);
@@ -103,30 +110,32 @@ package fernie_tile_reference;
   endfunction
 
   // Minimal hops from one router to another over ring and express links,
-  // skipping dead routers, or 63.
-  function automatic int ring_hops(int ring_size, logic [63:0] dead, int from, int to);
-    int distance [64];
-    int queue [$];
-    if (from >= ring_size || to >= ring_size || dead[from] || dead[to])
-      return HOPS_UNREACHABLE;
-    foreach (distance[i]) distance[i] = -1;
-    distance[from] = 0;
-    queue.push_back(from);
-    while (queue.size() > 0) begin
-      int node = queue.pop_front();
+  // skipping dead routers, or 63. A class keeps the search out of line.
+  class bench_ring;
+    static function int hops(int ring_size, logic [63:0] dead, int from, int to);
+      int distance [64];
+      int queue [$];
       int steps [4] = '{1, -1, 2, -2};
-      foreach (steps[s]) begin
-        int next = ((node + steps[s]) % ring_size + ring_size) % ring_size;
-        if (!dead[next] && distance[next] < 0) begin
-          distance[next] = distance[node] + 1;
-          queue.push_back(next);
+      if (from >= ring_size || to >= ring_size || dead[from] || dead[to])
+        return HOPS_UNREACHABLE;
+      foreach (distance[i]) distance[i] = -1;
+      distance[from] = 0;
+      queue.push_back(from);
+      while (queue.size() > 0) begin
+        int node = queue.pop_front();
+        foreach (steps[s]) begin
+          int next = ((node + steps[s]) % ring_size + ring_size) % ring_size;
+          if (!dead[next] && distance[next] < 0) begin
+            distance[next] = distance[node] + 1;
+            queue.push_back(next);
+          end
         end
       end
-    end
-    if (distance[to] < 0 || distance[to] >= HOPS_UNREACHABLE)
-      return HOPS_UNREACHABLE;
-    return distance[to];
-  endfunction
+      if (distance[to] < 0 || distance[to] >= HOPS_UNREACHABLE)
+        return HOPS_UNREACHABLE;
+      return distance[to];
+    endfunction
+  endclass
 
   // DATELINE RULE
   function automatic int dateline_vc(int port, int self, int src, int dest, int ring_last_id);
@@ -150,6 +159,25 @@ package fernie_tile_reference;
     int upstream = far_id(port, self, ring_last_id + 1);
     return dateline_vc(mirror_port(port), upstream, src, dest, ring_last_id);
   endfunction
+
+  // FLIT MAKER
+  class flit_maker;
+    int serial [PORT_COUNT];
+
+    function flit_t make(int in_port, int src, int dest, int self, int ring_last_id);
+      flit_t flit;
+      int number = serial[in_port]++;
+      flit.in_port = in_port;
+      flit.in_vc = in_port < LINK_COUNT ? upstream_vc(in_port, self, src, dest, ring_last_id) : 0;
+      flit.data = flit_data(in_port, flit.in_vc, number);
+      flit.side = flit_side(src, dest, number);
+      flit.out_port = PORT_NONE;
+      flit.out_vc = -1;
+      flit.min_latency = 0;
+      flit.entered = 0;
+      return flit;
+    endfunction
+  endclass
 
   // DISTANCE TABLE
   class route_model;
@@ -200,6 +228,14 @@ package fernie_tile_reference;
       foreach (hops[i])
         if (i != own && port[i] == link)
           set(i, HOPS_UNREACHABLE, link, now);
+    endfunction
+
+    // First entry that differs from the true distances of the bench ring, or -1.
+    function int differs(int ring_size, logic [63:0] dead, int self);
+      for (int index = 0; index < 64; index++)
+        if (hops[index] != bench_ring::hops(ring_size, dead, self, index))
+          return index;
+      return -1;
     endfunction
 
     function bit stable(longint now);

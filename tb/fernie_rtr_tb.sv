@@ -1,0 +1,2152 @@
+module fernie_rtr_tb;
+  import fernie_pkg::*;
+  import fernie_rtr_ref::*;
+
+  // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B,
+  // built from behavioural routers, which closes a ring of 16.
+  localparam int                  RING_ROUTERS = 16;
+  localparam logic [ID_WIDTH-1:0] RING_LAST    = ID_WIDTH'(RING_ROUTERS - 1);
+  localparam int                  FIRST_NODE   = TILE_COUNT;
+  localparam int                  NODE_COUNT   = RING_ROUTERS - TILE_COUNT;
+  localparam int                  APB_TIMEOUT  = 4000;       // pclk cycles
+  localparam int                  APB_BOUND    = 16;         // wait states of an access in normal operation
+  localparam int                  STABLE_TIMEOUT = 40000;    // clk cycles
+  localparam int                  SETTLE_CYCLES = 16;        // outputs before the first resets act are not judged
+
+  localparam int GEN_OFF     = 0;
+  localparam int GEN_FIXED   = 1;
+  localparam int GEN_RANDOM  = 2;
+  localparam int GEN_PATTERN = 3;
+
+  typedef struct {
+    logic [DATA_WIDTH-1:0] data;
+    logic [SIDE_WIDTH-1:0] side;
+  } flit_t;
+
+  typedef struct {
+    logic [ID_WIDTH-1:0]     src;
+    logic [ID_WIDTH-1:0]     dest;
+    logic [DATA_WIDTH-1:0]   data;
+    logic [SIDE_WIDTH-1:0]   side;
+    int unsigned             flow_index;
+    bit                      expect_drop;
+    bit                      may_lose;
+    logic [RING_ROUTERS-1:0] visited;
+    int                      outside_hops;
+    longint                  injected_at;
+  } record_t;
+
+  // CLOCKS AND RESETS
+  real  period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic segment_b_rst_n = 1'b0;
+  logic rst_n_request = 1'b0;                  // the run's wishes, applied by module processes below
+  logic presetn_request = 1'b0;
+  logic segment_b_request = 1'b0;
+  logic rst_n_seen = 1'b0;
+  logic presetn_seen = 1'b0;
+  int   short_pulse_requests = 0;
+  int   short_pulses_done = 0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    forever #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  // pclk starts with an odd offset so that the two clocks keep no fixed phase.
+  initial begin
+    #(1.37ns);
+    forever #(5ns) pclk = ~pclk;
+  end
+
+  initial forever #(5ns) scan_clk = ~scan_clk;
+
+  // APB
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+
+  typedef struct {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [3:0]  strobe;
+    int          release_first;                 // RELEASE_NONE, RELEASE_PRESETN or RELEASE_RST_N
+  } apb_request_t;
+
+  localparam int RELEASE_NONE    = 0;
+  localparam int RELEASE_PRESETN = 1;
+  localparam int RELEASE_RST_N   = 2;
+
+  apb_request_t apb_request;
+  int          apb_requests = 0;
+  int          apb_served = 0;
+  logic [31:0] apb_result_data;
+  logic        apb_result_error;
+  int          apb_result_waits;
+  logic        apb_stuck = 1'b0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // LINK FABRIC
+  link_forward_t dut_forward [TILE_COUNT][LINK_COUNT];      // DUT outputs, per tile and out port
+  link_reverse_t dut_reverse [TILE_COUNT][LINK_COUNT];      // DUT reverse outputs, per tile and in port
+  link_forward_t pin_forward [TILE_COUNT][LINK_COUNT];      // DUT forward inputs, changed at falling edges
+  link_reverse_t pin_reverse [TILE_COUNT][LINK_COUNT];
+  wire link_forward_t forward_source [RING_ROUTERS][LINK_COUNT];  // by sender and its out port
+  wire link_reverse_t reverse_source [RING_ROUTERS][LINK_COUNT];  // by receiver and its in port
+  wire link_forward_t forward_sink [RING_ROUTERS][LINK_COUNT];    // by receiver and its in port
+  wire link_reverse_t reverse_sink [RING_ROUTERS][LINK_COUNT];    // by sender and its out port
+
+`define FERNIE_EDGE_PORT(name, tile, port) \
+  logic                  name``_out_valid; \
+  logic                  name``_out_vc; \
+  logic [DATA_WIDTH-1:0] name``_out_data; \
+  logic [SIDE_WIDTH-1:0] name``_out_side; \
+  logic [ADV_WIDTH-1:0]  name``_out_adv; \
+  logic                  name``_out_alive; \
+  logic [VC_COUNT-1:0]   name``_out_credit; \
+  logic                  name``_out_receiver_alive; \
+  logic                  name``_in_valid; \
+  logic                  name``_in_vc; \
+  logic [DATA_WIDTH-1:0] name``_in_data; \
+  logic [SIDE_WIDTH-1:0] name``_in_side; \
+  logic [ADV_WIDTH-1:0]  name``_in_adv; \
+  logic                  name``_in_alive; \
+  logic [VC_COUNT-1:0]   name``_in_credit; \
+  logic                  name``_in_receiver_alive; \
+  assign dut_forward[tile][port] = {name``_out_valid, name``_out_vc, name``_out_data, name``_out_side, \
+                                    name``_out_adv, name``_out_alive}; \
+  assign dut_reverse[tile][port] = {name``_in_credit, name``_in_receiver_alive}; \
+  assign {name``_in_valid, name``_in_vc, name``_in_data, name``_in_side, name``_in_adv, name``_in_alive} = \
+         pin_forward[tile][port]; \
+  assign {name``_out_credit, name``_out_receiver_alive} = pin_reverse[tile][port];
+
+  `FERNIE_EDGE_PORT(west_ring, 0, PORT_RING_WEST)
+  `FERNIE_EDGE_PORT(west_express0, 0, PORT_EXPRESS_WEST)
+  `FERNIE_EDGE_PORT(west_express1, 1, PORT_EXPRESS_WEST)
+  `FERNIE_EDGE_PORT(east_ring, 7, PORT_RING_EAST)
+  `FERNIE_EDGE_PORT(east_express6, 6, PORT_EXPRESS_EAST)
+  `FERNIE_EDGE_PORT(east_express7, 7, PORT_EXPRESS_EAST)
+
+  // LOCAL PORTS
+  logic                  pin_in_valid [TILE_COUNT];
+  logic [DATA_WIDTH-1:0] pin_in_data [TILE_COUNT];
+  logic [SIDE_WIDTH-1:0] pin_in_side [TILE_COUNT];
+  logic                  pin_out_ready [TILE_COUNT];
+  logic                  tile_in_ready [TILE_COUNT];
+  logic                  tile_out_valid [TILE_COUNT];
+  logic [DATA_WIDTH-1:0] tile_out_data [TILE_COUNT];
+  logic [SIDE_WIDTH-1:0] tile_out_side [TILE_COUNT];
+
+`define FERNIE_LOCAL_PORT(k) \
+  logic                  local``k``_in_valid; \
+  logic                  local``k``_in_ready; \
+  logic [DATA_WIDTH-1:0] local``k``_in_data; \
+  logic [SIDE_WIDTH-1:0] local``k``_in_side; \
+  logic                  local``k``_out_valid; \
+  logic                  local``k``_out_ready; \
+  logic [DATA_WIDTH-1:0] local``k``_out_data; \
+  logic [SIDE_WIDTH-1:0] local``k``_out_side; \
+  assign local``k``_in_valid = pin_in_valid[k]; \
+  assign local``k``_in_data = pin_in_data[k]; \
+  assign local``k``_in_side = pin_in_side[k]; \
+  assign local``k``_out_ready = pin_out_ready[k]; \
+  assign tile_in_ready[k] = local``k``_in_ready; \
+  assign tile_out_valid[k] = local``k``_out_valid; \
+  assign tile_out_data[k] = local``k``_out_data; \
+  assign tile_out_side[k] = local``k``_out_side;
+
+  `FERNIE_LOCAL_PORT(0)
+  `FERNIE_LOCAL_PORT(1)
+  `FERNIE_LOCAL_PORT(2)
+  `FERNIE_LOCAL_PORT(3)
+  `FERNIE_LOCAL_PORT(4)
+  `FERNIE_LOCAL_PORT(5)
+  `FERNIE_LOCAL_PORT(6)
+  `FERNIE_LOCAL_PORT(7)
+
+  fernie_rtr dut (.*);
+
+  // SEGMENT B
+  logic [ID_WIDTH-1:0]                          node_id [NODE_COUNT];
+  logic [LINK_COUNT-1:0]                        node_dead_mask [NODE_COUNT];
+  logic                                         node_rst_n [NODE_COUNT];
+  logic                                         node_held [NODE_COUNT];
+  logic                                         node_defective [NODE_COUNT];
+  logic                                         node_enable [NODE_COUNT];
+  logic                                         node_release [NODE_COUNT];
+  logic [LINK_COUNT-1:0]                        node_mask_pin [NODE_COUNT];
+  logic                                         node_enable_pin [NODE_COUNT];
+  logic                                         node_defective_pin [NODE_COUNT];
+  link_forward_t [LINK_COUNT-1:0]               node_out_forward [NODE_COUNT];
+  link_reverse_t [LINK_COUNT-1:0]               node_out_reverse [NODE_COUNT];
+  link_forward_t [LINK_COUNT-1:0]               node_in_forward [NODE_COUNT];
+  link_reverse_t [LINK_COUNT-1:0]               node_in_reverse [NODE_COUNT];
+  logic                                         node_inject_ready [NODE_COUNT];
+  logic                                         node_eject_valid [NODE_COUNT];
+  logic [DATA_WIDTH-1:0]                        node_eject_data [NODE_COUNT];
+  logic [SIDE_WIDTH-1:0]                        node_eject_side [NODE_COUNT];
+  logic [PORT_COUNT-1:0][1:0]                   node_event_kind [NODE_COUNT];
+  logic [PORT_COUNT-1:0]                        node_event_vc [NODE_COUNT];
+  logic [PORT_COUNT-1:0][DATA_WIDTH-1:0]        node_event_data [NODE_COUNT];
+  logic [PORT_COUNT-1:0][SIDE_WIDTH-1:0]        node_event_side [NODE_COUNT];
+  logic                                         node_alive [NODE_COUNT];
+  logic                                         node_stable [NODE_COUNT];
+  logic                                         node_idle [NODE_COUNT];
+  int                                           node_errors [NODE_COUNT];
+
+  // CORES
+  flit_t                 send_queue [RING_ROUTERS][$];
+  flit_t                 head [RING_ROUTERS];
+  logic                  head_pending [RING_ROUTERS];
+  logic                  offer_valid [RING_ROUTERS];
+  logic [DATA_WIDTH-1:0] offer_data [RING_ROUTERS];
+  logic [SIDE_WIDTH-1:0] offer_side [RING_ROUTERS];
+  logic                  out_ready_q [TILE_COUNT];
+  logic                  core_ready [RING_ROUTERS];
+
+  for (genvar node = 0; node < NODE_COUNT; node++) begin : segment_b
+    assign node_id[node] = ID_WIDTH'(FIRST_NODE + node);
+    assign core_ready[FIRST_NODE + node] = node_inject_ready[node];
+
+    fernie_rtr_node u_node (
+      .clk           (clk),
+      .rst_n         (node_rst_n[node]),
+      .self_id       (node_id[node]),
+      .ring_last_id  (RING_LAST),
+      .dead_mask     (node_mask_pin[node]),
+      .inject_enable (node_enable_pin[node]),
+      .defective     (node_defective_pin[node]),
+      .out_forward   (node_out_forward[node]),
+      .out_reverse   (node_out_reverse[node]),
+      .in_forward    (node_in_forward[node]),
+      .in_reverse    (node_in_reverse[node]),
+      .inject_valid  (offer_valid[FIRST_NODE + node]),
+      .inject_data   (offer_data[FIRST_NODE + node]),
+      .inject_side   (offer_side[FIRST_NODE + node]),
+      .inject_ready  (node_inject_ready[node]),
+      .eject_valid   (node_eject_valid[node]),
+      .eject_data    (node_eject_data[node]),
+      .eject_side    (node_eject_side[node]),
+      .event_kind    (node_event_kind[node]),
+      .event_vc      (node_event_vc[node]),
+      .event_data    (node_event_data[node]),
+      .event_side    (node_event_side[node]),
+      .alive         (node_alive[node]),
+      .routes_stable (node_stable[node]),
+      .idle          (node_idle[node]),
+      .error_count   (node_errors[node])
+    );
+  end
+
+  for (genvar tile = 0; tile < TILE_COUNT; tile++) begin : tile_cores
+    assign core_ready[tile] = tile_in_ready[tile];
+  end
+
+  function automatic logic in_segment_a(input int router);
+    return router < TILE_COUNT;
+  endfunction
+
+  // Wiring of every link that segment B or a segment edge sees. An express link passing over a
+  // router of segment B gets segment B's retiming stage, reset with it.
+  for (genvar router = 0; router < RING_ROUTERS; router++) begin : links
+    for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
+      localparam int STEP = port == PORT_RING_EAST ? 1 : port == PORT_RING_WEST ? -1
+                          : port == PORT_EXPRESS_EAST ? 2 : -2;
+      localparam int FAR_ROUTER = (router + STEP + RING_ROUTERS) % RING_ROUTERS;
+      localparam int FAR_PORT = port == PORT_RING_EAST ? PORT_RING_WEST : port == PORT_RING_WEST ? PORT_RING_EAST
+                              : port == PORT_EXPRESS_EAST ? PORT_EXPRESS_WEST : PORT_EXPRESS_EAST;
+      localparam int OVER = (router + STEP / 2 + RING_ROUTERS) % RING_ROUTERS;
+
+      if (router < TILE_COUNT) begin : segment_a_source
+        assign forward_source[router][port] = dut_forward[router][port];
+        assign reverse_source[router][port] = dut_reverse[router][port];
+      end else begin : segment_b_source
+        assign forward_source[router][port] = node_out_forward[router - FIRST_NODE][port];
+        assign reverse_source[router][port] = node_in_reverse[router - FIRST_NODE][port];
+      end
+
+      if (router >= TILE_COUNT || FAR_ROUTER >= TILE_COUNT) begin : edge_or_b
+        if ((STEP == 2 || STEP == -2) && OVER >= TILE_COUNT) begin : staged
+          link_forward_t forward_q;
+          link_reverse_t reverse_q;
+          always @(posedge clk)
+            if (!segment_b_rst_n) begin
+              forward_q <= '0;
+              reverse_q <= '0;
+            end else begin
+              forward_q <= forward_source[router][port];
+              reverse_q <= reverse_source[FAR_ROUTER][FAR_PORT];
+            end
+          assign forward_sink[FAR_ROUTER][FAR_PORT] = forward_q;
+          assign reverse_sink[router][port] = reverse_q;
+        end else begin : direct
+          assign forward_sink[FAR_ROUTER][FAR_PORT] = forward_source[router][port];
+          assign reverse_sink[router][port] = reverse_source[FAR_ROUTER][FAR_PORT];
+        end
+      end else begin : inside_a
+        assign forward_sink[FAR_ROUTER][FAR_PORT] = '0;
+        assign reverse_sink[router][port] = '0;
+      end
+    end
+  end
+
+  for (genvar node = 0; node < NODE_COUNT; node++) begin : node_inputs
+    for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
+      assign node_in_forward[node][port] = forward_sink[FIRST_NODE + node][port];
+      assign node_out_reverse[node][port] = reverse_sink[FIRST_NODE + node][port];
+    end
+  end
+
+  // DUT INPUTS
+  // Every input of the design changes at a falling edge, half a cycle after the bench's own flops,
+  // so that no clock gate inside the design can see a bench change in the cycle that made it.
+  always @(negedge clk) begin
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      for (int port = 0; port < LINK_COUNT; port++) begin
+        pin_forward[tile][port] <= forward_sink[tile][port];
+        pin_reverse[tile][port] <= reverse_sink[tile][port];
+      end
+      pin_in_valid[tile] <= offer_valid[tile];
+      pin_in_data[tile] <= offer_data[tile];
+      pin_in_side[tile] <= offer_side[tile];
+      pin_out_ready[tile] <= out_ready_q[tile];
+    end
+  end
+
+  // RESET AND CONTROL PINS
+  // A write from class code does not always wake the combinational logic that reads it in this
+  // simulator, so the run only posts requests and these module processes drive every pin.
+  always @(negedge clk) begin
+    if (rst_n_request != rst_n_seen) begin
+      rst_n = rst_n_request;
+      rst_n_seen = rst_n_request;
+    end
+    if (presetn_request != presetn_seen) begin
+      presetn = presetn_request;
+      presetn_seen = presetn_request;
+    end
+    segment_b_rst_n = segment_b_request;
+    for (int node = 0; node < NODE_COUNT; node++) begin
+      node_rst_n[node] = segment_b_request && node_release[node] && !node_held[node];
+      node_mask_pin[node] = node_dead_mask[node];
+      node_enable_pin[node] = node_enable[node];
+      node_defective_pin[node] = node_defective[node];
+    end
+  end
+
+  // A 1 ns rst_n pulse that spans a rising edge of clk.
+  initial forever begin
+    @(negedge clk);
+    if (short_pulse_requests != short_pulses_done) begin
+      @(posedge clk);
+      #(period_ns * 0.8 * 1ns);
+      rst_n = 1'b0;
+      #(1ns);
+      rst_n = 1'b1;
+      short_pulses_done++;
+    end
+  end
+
+  // APB master. Each request is served from the next falling pclk edge; a requested reset
+  // release happens at that edge, so that the setup cycle is the first cycle after it.
+  initial forever begin
+    @(negedge pclk);
+    if (apb_requests != apb_served) begin
+      if (apb_request.release_first == RELEASE_PRESETN)
+        presetn = 1'b1;
+      if (apb_request.release_first == RELEASE_RST_N)
+        rst_n = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request.write;
+      apb_paddr = apb_request.addr;
+      apb_pwdata = apb_request.write ? apb_request.wdata : $urandom;
+      apb_pstrb = apb_request.write ? apb_request.strobe : 4'b0000;
+      apb_pprot = 3'($urandom);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      apb_result_waits = -1;
+      do begin
+        @(negedge pclk);
+        apb_result_waits++;
+        if (apb_result_waits > APB_TIMEOUT)
+          apb_stuck = 1'b1;
+      end while (!apb_sampled_done && !apb_stuck);
+      apb_result_data = apb_sampled_data;
+      apb_result_error = apb_sampled_error;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_served++;
+    end
+  end
+
+  int tile_far_router [TILE_COUNT][LINK_COUNT];
+  initial
+    for (int tile = 0; tile < TILE_COUNT; tile++)
+      for (int port = 0; port < LINK_COUNT; port++)
+        tile_far_router[tile][port] = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
+
+  // BENCH STATE
+  string           test_name;
+  longint          cycle;
+  int              errors;
+  bit              finished;
+  register_model   regs;
+  router_set_t     dead_set;
+  distance_table_t distance;
+  logic [FAULT_MAP_WIDTH-1:0] dut_map;
+  logic            dut_enabled;                 // the clk side's INJECT_ENABLE as the bench knows it
+  longint          dut_enable_changed_at;
+  logic            adv_check;                   // the design's tables are frozen and converged
+  logic            mask_check;                  // the design's dead masks equal dut_map
+  logic            loss_window;
+  logic            rst_n_sampled;
+  longint          rst_fall_cycle;
+  longint          rst_rise_cycle;
+  logic            apb_bound_check;
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0] ever_unmasked;
+
+  record_t         outstanding [int unsigned];
+  int unsigned     next_number;
+  int unsigned     flow_next [RING_ROUTERS * ROUTER_COUNT];
+  longint          flow_last [RING_ROUTERS * ROUTER_COUNT];
+  longint          pending_deliveries;
+  longint          injected_count [RING_ROUTERS];
+  longint          delivered_count [RING_ROUTERS];
+  longint          departures [RING_ROUTERS][LINK_COUNT];
+  longint          lost_count;
+  longint          delivered_total;
+  longint          dropped_count;
+  longint          first_delivery_latency [RING_ROUTERS];
+
+  longint          expected_local [TILE_COUNT];
+  longint          expected_drop [TILE_COUNT];
+  longint          expected_link_sum;
+  longint          link_sum_bound;
+  longint          tile_link_floor [TILE_COUNT];
+  longint          edge_exits [TILE_COUNT][LINK_COUNT];
+  bit              counters_exact;
+
+  longint          adv_last_cycle [TILE_COUNT][LINK_COUNT];
+  logic [ID_WIDTH-1:0] adv_last_index [TILE_COUNT][LINK_COUNT];
+
+  int              gen_mode [RING_ROUTERS];
+  int              gen_rate [RING_ROUTERS];          // permille of cycles that make a flit
+  logic [ID_WIDTH-1:0] gen_dest [RING_ROUTERS];
+  int              gen_queue_limit [RING_ROUTERS];
+  logic            gen_invert [RING_ROUTERS];
+  int              gen_far_permille;                 // random traffic: share of destinations beyond the ring
+  int              offer_permille;                   // cycles in which a core offers its head flit
+  int              out_ready_permille;               // cycles in which a core of segment A takes a flit
+  int              pattern_offset [20];              // virus destinations by cycle, 0 for no flit
+  logic            map_written;                      // set by a FAULT_MAP write that runs beside the run
+  logic [31:0]     last_status;
+
+  // APB SAMPLES
+  logic        apb_busy;
+  logic        apb_sampled_done;
+  logic [31:0] apb_sampled_data;
+  logic        apb_sampled_error;
+
+  always @(posedge pclk) begin
+    apb_sampled_done <= apb_psel && apb_penable && apb_pready;
+    apb_sampled_data <= apb_prdata;
+    apb_sampled_error <= apb_pslverr;
+  end
+
+  // Holds one core's local_out_ready at 0 while the other cores follow out_ready_permille.
+  int held_ready_core = -1;
+
+
+  class bench_control;
+
+    // REPORTING
+    function automatic void fail(input string text);
+      $display("BENCH ERROR %0t cycle %0d: %s", $time, cycle, text);
+      errors++;
+    endfunction
+
+    task automatic finish_run();
+      int total = errors;
+      if (finished)
+        return;
+      finished = 1'b1;
+      for (int node = 0; node < NODE_COUNT; node++)
+        total += node_errors[node];
+      $display("run %s: %0d cycles, %0d flits injected, %0d delivered, %0d dropped, %0d lost, %0d errors",
+               test_name, cycle, sum_of(injected_count), delivered_total, dropped_count, lost_count, total);
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish(0);
+    endtask
+
+    task automatic fatal(input string text);
+      fail(text);
+      finish_run();
+    endtask
+
+    function automatic longint sum_of(input longint values [RING_ROUTERS]);
+      longint total = 0;
+      foreach (values[index])
+        total += values[index];
+      return total;
+    endfunction
+
+    // REFERENCE STATE
+    function automatic void apply_dead_set(input router_set_t dead);
+      dead_set = dead;
+      all_distances(dead, RING_LAST, distance);
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        node_dead_mask[node] = link_dead_mask(ID_WIDTH'(FIRST_NODE + node), dead, RING_LAST);
+        node_held[node] = dead[FIRST_NODE + node] && !node_defective[node];
+      end
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          if (!dead[tile] && !dead[far_id(ID_WIDTH'(tile), port, RING_LAST)])
+            ever_unmasked[tile][port] = 1'b1;
+    endfunction
+
+    function automatic int hops(input int from, input int to);
+      return int'(distance[from][to]);
+    endfunction
+
+    function automatic int flow_key(input logic [ID_WIDTH-1:0] src, input logic [ID_WIDTH-1:0] dest);
+      return int'(src) * ROUTER_COUNT + int'(dest);
+    endfunction
+
+    // Start a new counter epoch after a reset of the design's clk side.
+    function automatic void restart_counters();
+      counters_exact = 1'b0;
+      expected_link_sum = 0;
+      link_sum_bound = 0;
+      foreach (outstanding[number])
+        if (!outstanding[number].expect_drop)
+          link_sum_bound += hops(outstanding[number].src, outstanding[number].dest);
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        expected_local[tile] = 0;
+        expected_drop[tile] = 0;
+        tile_link_floor[tile] = 0;
+        for (int port = 0; port < LINK_COUNT; port++)
+          edge_exits[tile][port] = 0;
+      end
+    endfunction
+
+    function automatic void open_loss_window();
+      loss_window = 1'b1;
+      foreach (outstanding[number])
+        if (!outstanding[number].may_lose) begin
+          outstanding[number].may_lose = 1'b1;
+          if (!outstanding[number].expect_drop)
+            pending_deliveries--;
+        end
+    endfunction
+
+    // SCOREBOARD
+    function automatic logic find_record(input logic [DATA_WIDTH-1:0] data, input string where,
+                                         output int unsigned number);
+      if (!payload_number(data, number)) begin
+        fail($sformatf("unrecognised flit %h at %s", data, where));
+        return 1'b0;
+      end
+      if (!outstanding.exists(number)) begin
+        fail($sformatf("flit %0d at %s is not outstanding (delivered twice, dropped or never injected)",
+                       number, where));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic void note_inject(input int core, input flit_t flit);
+      record_t record;
+      int unsigned number;
+      void'(payload_number(flit.data, number));
+      record.src = flit.side[SIDE_SRC_LSB +: ID_WIDTH];
+      record.dest = flit.side[SIDE_DEST_LSB +: ID_WIDTH];
+      record.data = flit.data;
+      record.side = flit.side;
+      record.flow_index = flow_next[flow_key(record.src, record.dest)];
+      flow_next[flow_key(record.src, record.dest)]++;
+      record.expect_drop = hops(core, record.dest) == HOPS_UNREACHABLE;
+      record.may_lose = loss_window;
+      record.visited = '0;
+      record.visited[core] = 1'b1;
+      record.outside_hops = 0;
+      record.injected_at = cycle;
+      outstanding[number] = record;
+      injected_count[core]++;
+      if (!record.expect_drop && !record.may_lose)
+        pending_deliveries++;
+      if (!record.expect_drop)
+        link_sum_bound += hops(core, record.dest);
+      if (in_segment_a(core)) begin
+        if (record.expect_drop)
+          expected_drop[core]++;
+        else if (record.dest != core)
+          tile_link_floor[core]++;
+      end
+    endfunction
+
+    // A hop from router `from` (out port `port`) to router `to`; the dateline VC and minimal
+    // progress are checked on every hop the bench can see.
+    function automatic void check_hop(input int unsigned number, input int from, input int port, input int to,
+                                      input logic vc, input string where);
+      record_t record = outstanding[number];
+      logic expected_vc = output_vc(ID_WIDTH'(from), port, record.src, record.dest, RING_LAST);
+      if (record.expect_drop)
+        fail($sformatf("flit %0d to unreachable %0d left its source, seen at %s", number, record.dest, where));
+      if (vc != expected_vc)
+        fail($sformatf("flit %0d (%0d to %0d) on VC %0d at %s, dateline rule gives %0d", number, record.src,
+                       record.dest, vc, where, expected_vc));
+      if (hops(from, record.dest) != hops(to, record.dest) + 1)
+        fail($sformatf("flit %0d (%0d to %0d) took a hop %0d to %0d that is not on a minimal route (%0d then %0d hops)",
+                       number, record.src, record.dest, from, to, hops(from, record.dest), hops(to, record.dest)));
+      if (!in_segment_a(from))
+        outstanding[number].outside_hops++;
+    endfunction
+
+    function automatic void visit(input int unsigned number, input int router, input string where);
+      if (outstanding[number].visited[router])
+        fail($sformatf("flit %0d visits router %0d twice, seen at %s", number, router, where));
+      outstanding[number].visited[router] = 1'b1;
+    endfunction
+
+    function automatic void note_node_arrival(input int node, input int port, input logic vc,
+                                              input logic [DATA_WIDTH-1:0] data);
+      int unsigned number;
+      int router = FIRST_NODE + node;
+      int from = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+      string where = $sformatf("router %0d port %0d", router, port);
+      if (!find_record(data, where, number))
+        return;
+      check_hop(number, from, partner_port(port), router, vc, where);
+      visit(number, router, where);
+    endfunction
+
+    function automatic void note_exit(input int tile, input int port, input link_forward_t flit);
+      int unsigned number;
+      int to = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
+      string where = $sformatf("segment edge, tile %0d port %0d", tile, port);
+      edge_exits[tile][port]++;
+      departures[tile][port]++;
+      if (!find_record(flit.data, where, number))
+        return;
+      check_hop(number, tile, port, to, flit.vc, where);
+      outstanding[number].visited[tile] = 1'b1;
+    endfunction
+
+    function automatic void note_entry(input int from, input int port, input link_forward_t flit);
+      int unsigned number;
+      int tile = int'(far_id(ID_WIDTH'(from), port, RING_LAST));
+      string where = $sformatf("segment edge into tile %0d from router %0d", tile, from);
+      if (!find_record(flit.data, where, number))
+        return;
+      check_hop(number, from, port, tile, flit.vc, where);
+      visit(number, tile, where);
+      if (outstanding[number].dest != tile)
+        tile_link_floor[tile]++;
+    endfunction
+
+    function automatic void note_lost(input int router, input logic [DATA_WIDTH-1:0] data, input string why);
+      int unsigned number;
+      if (!find_record(data, $sformatf("router %0d (%s)", router, why), number))
+        return;
+      if (!outstanding[number].may_lose)
+        fail($sformatf("flit %0d (%0d to %0d) lost at router %0d (%s) outside a reset", number,
+                       outstanding[number].src, outstanding[number].dest, router, why));
+      lost_count++;
+      outstanding.delete(number);
+    endfunction
+
+    function automatic void note_node_drop(input int router, input logic [DATA_WIDTH-1:0] data);
+      int unsigned number;
+      if (!find_record(data, $sformatf("router %0d drop", router), number))
+        return;
+      if (!outstanding[number].expect_drop)
+        fail($sformatf("flit %0d (%0d to %0d) dropped at router %0d, but its destination is reachable", number,
+                       outstanding[number].src, outstanding[number].dest, router));
+      else if (router != outstanding[number].src)
+        fail($sformatf("flit %0d dropped at router %0d, not at its source %0d", number, router,
+                       outstanding[number].src));
+      dropped_count++;
+      outstanding.delete(number);
+    endfunction
+
+    function automatic void note_delivery(input int core, input logic [DATA_WIDTH-1:0] data,
+                                          input logic [SIDE_WIDTH-1:0] side);
+      int unsigned number;
+      record_t record;
+      int key;
+      string where = $sformatf("core %0d", core);
+      if (!find_record(data, where, number))
+        return;
+      record = outstanding[number];
+      key = flow_key(record.src, record.dest);
+      if (record.dest != core)
+        fail($sformatf("flit %0d for %0d delivered to core %0d", number, record.dest, core));
+      if (data != record.data || side != record.side)
+        fail($sformatf("flit %0d corrupted: side %h data %h, sent side %h data %h", number, side, data,
+                       record.side, record.data));
+      if (record.expect_drop)
+        fail($sformatf("flit %0d to unreachable %0d delivered", number, record.dest));
+      if (longint'(record.flow_index) <= flow_last[key])
+        fail($sformatf("flit %0d of flow %0d to %0d out of order (number %0d in the flow after %0d)", number,
+                       record.src, record.dest, record.flow_index, flow_last[key]));
+      flow_last[key] = record.flow_index;
+      if (!record.may_lose)
+        pending_deliveries--;
+      delivered_count[core]++;
+      delivered_total++;
+      if (first_delivery_latency[core] < 0)
+        first_delivery_latency[core] = cycle - record.injected_at;
+      if (in_segment_a(core))
+        expected_local[core]++;
+      expected_link_sum += hops(record.src, record.dest) - record.outside_hops;
+      outstanding.delete(number);
+    endfunction
+
+    // CORES AND MONITORS
+    function automatic flit_t make_flit(input int core, input logic [ID_WIDTH-1:0] dest, input logic invert);
+      flit_t flit;
+      logic [63:0] fill = invert || gen_mode[core] == GEN_PATTERN ? 64'h3C5A_96F0_0FA5_C369
+                                                                  : {$urandom, $urandom};
+      flit.data = make_payload(next_number++, fill, invert);
+      flit.side = make_side(ID_WIDTH'(core), dest, 4'($urandom));
+      return flit;
+    endfunction
+
+    function automatic logic [ID_WIDTH-1:0] random_destination(input int core);
+      if (int'($urandom_range(999)) < gen_far_permille)
+        return ID_WIDTH'($urandom_range(ROUTER_COUNT - 1, RING_ROUTERS));
+      return ID_WIDTH'($urandom_range(RING_ROUTERS - 1));
+    endfunction
+
+    function automatic void generate_flits(input int core);
+      logic [ID_WIDTH-1:0] dest;
+      int offset;
+      if (gen_mode[core] == GEN_OFF || send_queue[core].size() >= gen_queue_limit[core])
+        return;
+      case (gen_mode[core])
+        GEN_FIXED: begin
+          if (int'($urandom_range(999)) >= gen_rate[core])
+            return;
+          dest = gen_dest[core];
+        end
+        GEN_RANDOM: begin
+          if (int'($urandom_range(999)) >= gen_rate[core])
+            return;
+          dest = random_destination(core);
+        end
+        default: begin
+          offset = pattern_offset[cycle % 20];
+          if (offset == 0)
+            return;
+          dest = ring_step(ID_WIDTH'(core), offset, RING_LAST);
+        end
+      endcase
+      send_queue[core].push_back(make_flit(core, dest, gen_invert[core]));
+      if (gen_mode[core] == GEN_PATTERN)
+        gen_invert[core] = !gen_invert[core];
+    endfunction
+
+
+    function automatic void check_edge_outputs(input int tile, input int port, input int far_router,
+                                               input link_forward_t leaving);
+      link_reverse_t returning = dut_reverse[tile][port];
+      logic masked = dut_map_dead(tile) || dut_map_dead(far_router);
+      if (segment_a_in_reset() && (leaving.alive || returning.receiver_alive || leaving.adv[12]))
+        fail($sformatf("tile %0d port %0d shows alive or an advertisement while the segment is in reset (rst_n fell at cycle %0d, rose at %0d)", tile, port, rst_fall_cycle, rst_rise_cycle));
+      if (segment_a_relearning() && (leaving.valid || returning.credit != '0))
+        fail($sformatf("tile %0d port %0d sends a flit or a credit before its routes can be stable after a reset", tile,
+                       port));
+      if (mask_check && masked && (leaving.valid || leaving.adv[12] || returning.credit != '0))
+        fail($sformatf("tile %0d sends or pays credits on port %0d toward a router marked dead", tile, port));
+      if (mask_check && dut_map_dead(tile) && (leaving.alive || returning.receiver_alive))
+        fail($sformatf("tile %0d is marked dead but drives alive on port %0d", tile, port));
+      if (!leaving.adv[12])
+        return;
+      if (adv_check) begin
+        automatic logic [ID_WIDTH-1:0] index = leaving.adv[11:6];
+        automatic logic [HOPS_WIDTH-1:0] expected = distance[tile][index];
+        if (leaving.adv[5:0] != expected)
+          fail($sformatf("tile %0d advertises %0d hops to %0d on port %0d, the reference gives %0d", tile,
+                         leaving.adv[5:0], index, port, expected));
+        if (adv_last_cycle[tile][port] >= 0
+            && (cycle - adv_last_cycle[tile][port] != ADV_PERIOD || index != adv_last_index[tile][port] + 1'b1))
+          fail($sformatf("tile %0d port %0d advertisement of index %0d after index %0d, %0d cycles apart", tile,
+                         port, index, adv_last_index[tile][port], cycle - adv_last_cycle[tile][port]));
+      end
+      adv_last_cycle[tile][port] = cycle;
+      adv_last_index[tile][port] = leaving.adv[11:6];
+    endfunction
+
+    function automatic logic dut_map_dead(input int router);
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        if (router == tile)
+          return dut_map[tile];
+      case (router)
+        RING_ROUTERS - 2: return dut_map[FAULT_WEST_FAR];
+        RING_ROUTERS - 1: return dut_map[FAULT_WEST_NEAR];
+        TILE_COUNT:       return dut_map[FAULT_EAST_NEAR];
+        TILE_COUNT + 1:   return dut_map[FAULT_EAST_FAR];
+        default:          return 1'b0;
+      endcase
+    endfunction
+
+    // The tiles' internal reset starts within 4 cycles after rst_n falls and lasts at least until
+    // rst_n rises. After it, no tile takes or sends a flit or pays a credit before its routes have
+    // been stable for STABLE_CYCLES.
+    function automatic logic segment_a_in_reset();
+      return cycle - rst_fall_cycle >= 5 && (!rst_n || cycle - rst_rise_cycle < 2);
+    endfunction
+
+    function automatic logic segment_a_relearning();
+      return cycle - rst_fall_cycle >= 5 && (!rst_n || cycle - rst_rise_cycle < STABLE_CYCLES);
+    endfunction
+
+    function automatic string state_name(input logic in_reset, input logic dead);
+      if (in_reset)
+        return "in reset";
+      if (dead)
+        return "marked dead";
+      return "disabled";
+    endfunction
+
+    // A tile takes no flit in reset, while it is marked dead or while injection is disabled. The
+    // margins cover the reset pipeline and the configuration handshake.
+    function automatic void check_local_ports();
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        logic in_reset = segment_a_relearning();
+        logic disabled = !dut_enabled && cycle - dut_enable_changed_at > 8;
+        logic dead = mask_check && dut_map[tile];
+        if (tile_in_ready[tile] && (in_reset || disabled || dead))
+          fail($sformatf("local%0d_in_ready is 1 while the tile is %s", tile, state_name(in_reset, dead)));
+        if (tile_out_valid[tile] && (in_reset || dead))
+          fail($sformatf("local%0d_out_valid is 1 while the tile is %s", tile, state_name(in_reset, dead)));
+      end
+    endfunction
+
+
+    // One access. release_first asks for a reset release in the cycle before the setup cycle.
+    task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output logic error,
+                              output int wait_states, input int release_first = RELEASE_NONE);
+      int ticket;
+      while (apb_busy)
+        @(negedge pclk);
+      apb_busy = 1'b1;
+      apb_request = '{write: write, addr: addr, wdata: wdata, strobe: strobe, release_first: release_first};
+      ticket = apb_requests + 1;
+      apb_requests = ticket;
+      while (apb_served != ticket) begin
+        @(negedge clk);
+        if (apb_stuck)
+          fatal($sformatf("APB access to %h has no PREADY after %0d cycles", addr, APB_TIMEOUT));
+      end
+      rdata = apb_result_data;
+      error = apb_result_error;
+      wait_states = apb_result_waits;
+      apb_busy = 1'b0;
+      if (release_first == RELEASE_PRESETN)
+        presetn_request = 1'b1;
+      if (release_first == RELEASE_RST_N)
+        rst_n_request = 1'b1;
+      if (apb_bound_check && wait_states > APB_BOUND)
+        fail($sformatf("APB access to %h took %0d wait states", addr, wait_states));
+    endtask
+
+    task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output logic error);
+      int wait_states;
+      apb_access(1'b0, addr, '0, '0, data, error, wait_states);
+    endtask
+
+    task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic error);
+      logic [31:0] unused;
+      int wait_states;
+      apb_access(1'b1, addr, data, strobe, unused, error, wait_states);
+    endtask
+
+    task automatic write_expect(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                                input logic expect_error, input string why);
+      logic error;
+      // An enabling write takes effect on the clk side before it completes.
+      if (addr[11:2] == ADDR_CONTROL[11:2] && strobe[0] && data[0]) begin
+        dut_enabled = 1'b1;
+        dut_enable_changed_at = cycle;
+      end
+      apb_write(addr, data, strobe, error);
+      if (error != expect_error)
+        fail($sformatf("write of %h to %h (%s): PSLVERR %0d, expected %0d", data, addr, why, error, expect_error));
+      if (!expect_error)
+        void'(regs.write(addr, data, strobe, 1'b0, 1'b0, 1'b1));
+      if (!expect_error && addr[11:2] == ADDR_CONTROL[11:2] && regs.control != dut_enabled) begin
+        dut_enabled = regs.control;
+        dut_enable_changed_at = cycle;
+      end
+    endtask
+
+    task automatic read_expect(input logic [11:0] addr, input string why);
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic error;
+      logic expect_error = regs.read(addr, expected);
+      apb_read(addr, data, error);
+      if (error != expect_error || (!error && data != expected))
+        fail($sformatf("read of %h (%s): %h PSLVERR %0d, expected %h PSLVERR %0d", addr, why, data, error,
+                       expected, expect_error));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+      logic error;
+      apb_read(ADDR_STATUS, status, error);
+      last_status = status;
+      if (error)
+        fail("STATUS read ended with PSLVERR");
+    endtask
+
+    task automatic read_counter(input int tile, input int counter, output logic [31:0] value);
+      logic error;
+      apb_read(counter_address(tile, counter), value, error);
+      if (error)
+        fail($sformatf("COUNTER %0d %0d read ended with PSLVERR", tile, counter));
+    endtask
+
+    // WAITS
+    task automatic wait_clk(input int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_pclk(input int count);
+      repeat (count) @(negedge pclk);
+    endtask
+
+    function automatic logic segment_b_stable();
+      for (int node = 0; node < NODE_COUNT; node++)
+        if (!node_held[node] && !node_defective[node] && !node_stable[node])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function automatic logic segment_b_idle();
+      for (int node = 0; node < NODE_COUNT; node++)
+        if (!node_held[node] && !node_defective[node] && !node_idle[node])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task automatic wait_routes_stable();
+      logic [31:0] status;
+      longint start = cycle;
+      forever begin
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE] && segment_b_stable())
+          break;
+        if (cycle - start > STABLE_TIMEOUT)
+          fatal($sformatf("routes not stable %0d cycles after the fault map (STATUS %h)", STABLE_TIMEOUT, status));
+        wait_clk(100);
+      end
+      $display("routes stable at cycle %0d, %0d cycles after the wait began", cycle, cycle - start);
+    endtask
+
+    task automatic wait_idle();
+      logic [31:0] status;
+      longint start = cycle;
+      forever begin
+        read_status(status);
+        if (status[STATUS_IDLE] && segment_b_idle())
+          break;
+        if (cycle - start > STABLE_TIMEOUT)
+          fatal($sformatf("the ring is not idle %0d cycles after injection stopped (STATUS %h)", STABLE_TIMEOUT,
+                          status));
+        wait_clk(50);
+      end
+    endtask
+
+    // SOFTWARE SEQUENCES
+    task automatic enable_injection();
+      logic [31:0] status;
+      write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b0, "enable");
+      for (int node = 0; node < NODE_COUNT; node++)
+        node_enable[node] = 1'b1;
+      read_status(status);
+      if (!status[STATUS_INJECT_ENABLED] || !status[STATUS_ROUTES_STABLE])
+        fail($sformatf("STATUS %h after enabling, expected INJECT_ENABLED and ROUTES_STABLE", status));
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          adv_last_cycle[tile][port] = -1;
+      adv_check = 1'b1;
+    endtask
+
+    task automatic disable_injection();
+      logic [31:0] status;
+      adv_check = 1'b0;
+      write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "disable");
+      for (int node = 0; node < NODE_COUNT; node++)
+        node_enable[node] = 1'b0;
+      read_status(status);
+      if (status[STATUS_INJECT_ENABLED])
+        fail($sformatf("STATUS %h after disabling still shows INJECT_ENABLED", status));
+    endtask
+
+    task automatic write_fault_map(input router_set_t dead);
+      logic [FAULT_MAP_WIDTH-1:0] map = fault_map_of(dead, '0, RING_LAST);
+      logic [31:0] status;
+      logic error;
+      mask_check = 1'b0;
+      apb_write(ADDR_FAULT_MAP, 32'(map), 4'hF, error);
+      if (error)
+        fatal($sformatf("FAULT_MAP write of %h ended with PSLVERR (STATUS %h before it), the segment cannot be configured",
+                        map, last_status));
+      void'(regs.write(ADDR_FAULT_MAP, 32'(map), 4'hF, 1'b0, 1'b0, 1'b1));
+      @(negedge clk);
+      dut_map = map;
+      apply_dead_set(dead);
+      read_status(status);
+      if (!status[STATUS_MAP_LOADED])
+        fail($sformatf("STATUS %h after a FAULT_MAP write shows no MAP_LOADED", status));
+      wait_clk(8);
+      mask_check = 1'b1;
+    endtask
+
+    // The resets are held over several edges of both clocks, so that flops whose reset is sampled
+    // by a clock edge take it whatever their starting value.
+    task automatic wait_power_on();
+      wait_pclk(4);
+      wait_clk(2);
+    endtask
+
+    // Power-up of both segments. Segment B's routers leave reset at once; segment A needs its
+    // ring size and fault map first.
+    task automatic power_up(input router_set_t dead);
+      apply_dead_set(dead);
+      wait_power_on();
+      presetn_request = 1'b1;
+      wait_clk(1);
+      rst_n_request = 1'b1;
+      segment_b_request = 1'b1;
+      configure_segment_a(dead);
+    endtask
+
+    task automatic configure_segment_a(input router_set_t dead);
+      write_expect(ADDR_RING_LAST_ID, 32'(RING_LAST), 4'hF, 1'b0, "ring size");
+      write_fault_map(dead);
+      apb_bound_check = 1'b1;
+      wait_routes_stable();
+      enable_injection();
+    endtask
+
+    task automatic reconfigure(input router_set_t dead);
+      stop_traffic();
+      disable_injection();
+      wait_idle();
+      write_fault_map(dead);
+      wait_routes_stable();
+      enable_injection();
+    endtask
+
+    // TRAFFIC
+    function automatic void stop_traffic();
+      for (int core = 0; core < RING_ROUTERS; core++)
+        gen_mode[core] = GEN_OFF;
+    endfunction
+
+    function automatic void start_stream(input int src, input int dest);
+      gen_mode[src] = GEN_FIXED;
+      gen_rate[src] = 1000;
+      gen_dest[src] = ID_WIDTH'(dest);
+      gen_queue_limit[src] = 2;
+    endfunction
+
+    function automatic void start_random(input int rate, input int far_permille);
+      gen_far_permille = far_permille;
+      for (int core = 0; core < RING_ROUTERS; core++)
+        if (!dead_set[core]) begin
+          gen_mode[core] = GEN_RANDOM;
+          gen_rate[core] = rate;
+          gen_queue_limit[core] = 4;
+        end
+    endfunction
+
+    function automatic logic cores_empty();
+      for (int core = 0; core < RING_ROUTERS; core++)
+        if (send_queue[core].size() != 0 || head_pending[core])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Stop the generators, let every expected flit arrive, then forget the flits that a reset may
+    // have lost and those that the design dropped at injection.
+    task automatic drain();
+      longint start = cycle;
+      int forgotten = 0;
+      stop_traffic();
+      offer_permille = 1000;
+      out_ready_permille = 1000;
+      while (!cores_empty() || pending_deliveries != 0) begin
+        if (cycle - start > STABLE_TIMEOUT) begin
+          foreach (outstanding[number])
+            if (!outstanding[number].expect_drop && !outstanding[number].may_lose && forgotten < 8) begin
+              forgotten++;
+              fail($sformatf("flit %0d (%0d to %0d, injected at cycle %0d) never arrived", number,
+                             outstanding[number].src, outstanding[number].dest, outstanding[number].injected_at));
+            end
+          fatal($sformatf("%0d flits outstanding after %0d cycles of draining", pending_deliveries, STABLE_TIMEOUT));
+        end
+        wait_clk(20);
+      end
+      wait_idle();
+      foreach (outstanding[number]) begin
+        if (outstanding[number].may_lose)
+          lost_count++;
+        else if (outstanding[number].expect_drop && in_segment_a(outstanding[number].src))
+          dropped_count++;
+        else
+          fail($sformatf("flit %0d (%0d to %0d) still outstanding after draining", number,
+                         outstanding[number].src, outstanding[number].dest));
+      end
+      outstanding.delete();
+    endtask
+
+    // COUNTERS
+    task automatic check_counters();
+      logic [31:0] value;
+      longint link_sum = 0;
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        longint tile_links = 0;
+        for (int counter = 0; counter < COUNTERS_PER_TILE; counter++) begin
+          read_counter(tile, counter, value);
+          if (counter == PORT_LOCAL && longint'(value) != expected_local[tile])
+            fail($sformatf("COUNTER %0d local reads %0d, %0d flits were delivered", tile, value,
+                           expected_local[tile]));
+          if (counter == COUNTER_DROP && longint'(value) != expected_drop[tile])
+            fail($sformatf("COUNTER %0d drop reads %0d, the reference expects %0d", tile, value,
+                           expected_drop[tile]));
+          if (counter < LINK_COUNT) begin
+            automatic int far_router = int'(far_id(ID_WIDTH'(tile), counter, RING_LAST));
+            tile_links += value;
+            if (!in_segment_a(far_router) && longint'(value) != edge_exits[tile][counter])
+              fail($sformatf("COUNTER %0d %0d reads %0d, %0d flits left on that edge link", tile, counter, value,
+                             edge_exits[tile][counter]));
+            if (!ever_unmasked[tile][counter] && value != 0)
+              fail($sformatf("COUNTER %0d %0d reads %0d on a link that was always masked", tile, counter, value));
+          end
+        end
+        link_sum += tile_links;
+        if (tile_links < tile_link_floor[tile])
+          fail($sformatf("tile %0d link counters add to %0d, at least %0d flits left it on links", tile, tile_links,
+                         tile_link_floor[tile]));
+      end
+      if (counters_exact && link_sum != expected_link_sum)
+        fail($sformatf("link counters add to %0d, minimal routes of the delivered flits give %0d", link_sum,
+                       expected_link_sum));
+      if (!counters_exact && link_sum > link_sum_bound)
+        fail($sformatf("link counters add to %0d, above %0d hops for every flit injected since the reset", link_sum,
+                       link_sum_bound));
+      if (counters_exact)
+        $display("counters: link sum %0d, reference %0d", link_sum, expected_link_sum);
+      else
+        $display("counters: link sum %0d, reference at most %0d", link_sum, link_sum_bound);
+    endtask
+
+    // THROUGHPUT
+    // Counts deliveries at each listed core over `window` cycles, once each has taken 100 flits.
+    task automatic measure_streams(input int cores [], input int window, output longint permille []);
+      longint start [];
+      longint began;
+      permille = new[cores.size()];
+      start = new[cores.size()];
+      began = cycle;
+      foreach (cores[index])
+        while (delivered_count[cores[index]] < 100) begin
+          if (cycle - began > 20000)
+            fatal($sformatf("stream into core %0d never reached 100 flits", cores[index]));
+          wait_clk(1);
+        end
+      foreach (cores[index])
+        start[index] = delivered_count[cores[index]];
+      wait_clk(window);
+      foreach (cores[index])
+        permille[index] = (delivered_count[cores[index]] - start[index]) * 1000 / window;
+    endtask
+
+    // RUNS
+    // A change of the fault map that marks a live router dead makes the tables count to infinity
+    // (up to 63 sweeps), so a run that reconfigures only brings routers back.
+    task automatic run_stream();
+      int hop_cores [] = '{0, 15, 2};
+      int bypass_cores [] = '{9, 5};
+      int stream_cores [] = '{0, 15, 2, 9, 5};
+      longint permille [];
+      longint hop_figure = 1000;
+      longint bypass_figure = 1000;
+
+      // Router 8 is marked dead. 7 to 9 goes over it across the east edge, 3 to 5 is an express hop
+      // inside, 15 to 0 and 0 to 15 cross the west edge and 1 to 2 is a ring hop inside.
+      power_up(router_set_t'(1) << 8);
+      start_stream(15, 0);
+      start_stream(0, 15);
+      start_stream(1, 2);
+      start_stream(7, 9);
+      start_stream(3, 5);
+      measure_streams(stream_cores, 6000, permille);
+      foreach (hop_cores[index]) begin
+        $display("stream into core %0d over a neighbour hop: %0d permille", hop_cores[index], permille[index]);
+        if (permille[index] < hop_figure)
+          hop_figure = permille[index];
+      end
+      foreach (bypass_cores[index]) begin
+        $display("stream into core %0d over an express link: %0d permille", bypass_cores[index],
+                 permille[index + 3]);
+        if (permille[index + 3] < bypass_figure)
+          bypass_figure = permille[index + 3];
+      end
+      $display("FIGURE hop_permille %0d", hop_figure);
+      $display("FIGURE bypass_permille %0d", bypass_figure);
+      if (hop_figure < 1000)
+        fail($sformatf("neighbour hop streams at %0d permille, the specification gives 1000", hop_figure));
+      if (bypass_figure < 666)
+        fail($sformatf("express streams at %0d permille, the specification gives 666", bypass_figure));
+      if (first_delivery_latency[2] != 5)
+        fail($sformatf("first flit of the ring hop 1 to 2 took %0d edges, the specification gives 4 + 1",
+                       first_delivery_latency[2]));
+      if (first_delivery_latency[5] != 6)
+        fail($sformatf("first flit of the express hop 3 to 5 took %0d edges, the specification gives 5 + 1",
+                       first_delivery_latency[5]));
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_random();
+      power_up('0);
+      offer_permille = 700;
+      out_ready_permille = 600;
+      start_random(350, 60);
+      fork
+        random_apb_reads(2500);
+      join_none
+      wait_clk(2500);
+      drain();
+      check_counters();
+    endtask
+
+    // Reads that run beside the traffic: ID and the RW registers keep their values and the
+    // counters never go back.
+    task automatic random_apb_reads(input longint cycles);
+      longint stop = cycle + cycles;
+      logic [31:0] last [TILE_COUNT * COUNTERS_PER_TILE];
+      logic [31:0] value;
+      logic error;
+      foreach (last[index])
+        last[index] = '0;
+      while (cycle < stop) begin
+        automatic int pick = $urandom_range(TILE_COUNT * COUNTERS_PER_TILE + 5);
+        if (pick < TILE_COUNT * COUNTERS_PER_TILE) begin
+          apb_read(ADDR_COUNTER + 12'(4 * pick), value, error);
+          if (error || value < last[pick])
+            fail($sformatf("counter %0d read %0d (PSLVERR %0d) after %0d", pick, value, error, last[pick]));
+          last[pick] = value;
+        end else begin
+          automatic logic [11:0] addr = 12'(4 * (pick - TILE_COUNT * COUNTERS_PER_TILE));
+          if (addr == ADDR_STATUS) begin
+            apb_read(addr, value, error);
+            if (error || value[4:0] != 5'b11011 && value[4:0] != 5'b11010)
+              fail($sformatf("STATUS %h (PSLVERR %0d) under traffic", value, error));
+          end else begin
+            read_expect(addr, "under traffic");
+          end
+        end
+        wait_pclk($urandom_range(3));
+      end
+    endtask
+
+    task automatic run_registers();
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      logic [11:0] unmapped [] = '{12'h018, 12'h0FC, 12'h1C0, 12'h1C4, 12'h800, 12'hFFC, 12'h003, 12'h009, 12'h012,
+                                   12'h102};
+      logic [11:0] mapped [] = '{ADDR_ID, ADDR_CONTROL, ADDR_FAULT_MAP, ADDR_SEGMENT_BASE, ADDR_RING_LAST_ID};
+      logic [11:0] read_only [] = '{ADDR_ID, ADDR_STATUS, 12'h100, 12'h1BC};
+
+      // presetn released first: STATUS shows the clk side in reset
+      apply_dead_set('0);
+      wait_power_on();
+      apb_access(1'b0, ADDR_STATUS, '0, '0, value, error, wait_states, RELEASE_PRESETN);
+      if (error || value != 32'h05)
+        fail($sformatf("first STATUS read with rst_n low: %h PSLVERR %0d, expected 05", value, error));
+      apb_access(1'b0, ADDR_ID, '0, '0, value, error, wait_states);
+      if (error || value != ID_VALUE || wait_states != 1)
+        fail($sformatf("ID with rst_n low: %h PSLVERR %0d after %0d wait states, expected one", value, error,
+                       wait_states));
+      write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b1, "clk side in reset");
+      apb_read(counter_address(2, 3), value, error);
+      if (!error)
+        fail("COUNTER read with the clk side in reset ended without PSLVERR");
+      foreach (mapped[index])
+        read_expect(mapped[index], "reset value, rst_n low");
+
+      // clk side out of reset, no fault map yet
+      rst_n_request = 1'b1;
+      segment_b_request = 1'b1;
+      wait_pclk(30);
+      apb_bound_check = 1'b1;
+      read_status(value);
+      if (value != 32'h01)
+        fail($sformatf("STATUS %h before the first FAULT_MAP write, expected 01", value));
+      foreach (mapped[index]) begin
+        apb_access(1'b0, mapped[index], '0, '0, value, error, wait_states);
+        if (wait_states != 1)
+          fail($sformatf("read of %h took %0d wait states, expected one", mapped[index], wait_states));
+        read_expect(mapped[index], "reset value");
+      end
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int counter = 0; counter < COUNTERS_PER_TILE; counter++) begin
+          read_counter(tile, counter, value);
+          if (value != 0)
+            fail($sformatf("COUNTER %0d %0d reads %0d after reset", tile, counter, value));
+        end
+
+      // unmapped offsets, reads and writes
+      foreach (unmapped[index]) begin
+        apb_access(1'b0, unmapped[index], '0, '0, value, error, wait_states);
+        if (!error || wait_states != 1)
+          fail($sformatf("read of unmapped %h: PSLVERR %0d after %0d wait states", unmapped[index], error,
+                         wait_states));
+        apb_access(1'b1, unmapped[index], 32'hFFFF_FFFF, 4'hF, value, error, wait_states);
+        if (!error || wait_states != 1)
+          fail($sformatf("write of unmapped %h: PSLVERR %0d after %0d wait states", unmapped[index], error,
+                         wait_states));
+      end
+      foreach (mapped[index])
+        read_expect(mapped[index], "after unmapped writes");
+
+      // writes to read-only registers
+      foreach (read_only[index]) begin
+        apb_access(1'b1, read_only[index], 32'hFFFF_FFFF, 4'hF, value, error, wait_states);
+        if (error || wait_states != 1)
+          fail($sformatf("write of read-only %h: PSLVERR %0d after %0d wait states", read_only[index], error,
+                         wait_states));
+      end
+      read_expect(ADDR_ID, "after a write");
+      read_counter(0, 0, value);
+      if (value != 0)
+        fail($sformatf("COUNTER 0 0 reads %h after a write", value));
+
+      // byte strobes
+      write_expect(ADDR_SEGMENT_BASE, 32'h3F, 4'h0, 1'b0, "no strobes");
+      write_expect(ADDR_RING_LAST_ID, 32'hFFFF_FF0F, 4'h1, 1'b0, "low byte");
+      write_expect(ADDR_RING_LAST_ID, 32'h0000_3300, 4'hE, 1'b0, "upper bytes");
+      write_expect(ADDR_CONTROL, 32'h0000_0001, 4'h2, 1'b0, "wrong byte");
+      foreach (mapped[index])
+        read_expect(mapped[index], "after strobed writes");
+      write_expect(ADDR_CONTROL, 32'h1, 4'h1, 1'b0, "enable before the map");
+      read_status(value);
+      if (value != 32'h11)
+        fail($sformatf("STATUS %h enabled before the first FAULT_MAP write, expected 11", value));
+      write_expect(ADDR_SEGMENT_BASE, 32'h1, 4'hF, 1'b1, "guard: enabled");
+      write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "disable");
+      read_status(value);
+      if (value != 32'h01)
+        fail($sformatf("STATUS %h after disabling, expected 01", value));
+
+      // FAULT_MAP: every tile dead keeps the segment idle, so later writes pass the guard
+      write_expect(ADDR_FAULT_MAP, 32'hFFFF_F0FF, 4'h1, 1'b0, "first map, every tile dead");
+      read_status(value);
+      if (value != 32'h0B)
+        fail($sformatf("STATUS %h after the first FAULT_MAP write with every tile dead, expected 0B", value));
+      write_expect(ADDR_FAULT_MAP, 32'h0000_0000, 4'h0, 1'b0, "no strobes, no change");
+      write_expect(ADDR_FAULT_MAP, 32'h0000_0F00, 4'h2, 1'b0, "high byte");
+      read_expect(ADDR_FAULT_MAP, "every router marked dead");
+      wait_pclk(4);
+      read_status(value);
+      if (value != 32'h0B)
+        fail($sformatf("STATUS %h with every tile held, expected 0B", value));
+      write_expect(ADDR_FAULT_MAP, 32'h0000_0000, 4'h1, 1'b0, "release the tiles");
+      @(negedge clk);
+      dut_map = regs.fault_map;
+      apply_dead_set(router_set_t'(regs.fault_map[FAULT_WEST_FAR]) << 14 | router_set_t'(regs.fault_map[FAULT_WEST_NEAR]) << 15
+                     | router_set_t'(regs.fault_map[FAULT_EAST_NEAR]) << 8 | router_set_t'(regs.fault_map[FAULT_EAST_FAR]) << 9);
+      mask_check = 1'b1;
+      wait_clk(60);
+      read_status(value);
+      if (value[STATUS_IDLE] || value[STATUS_ROUTES_STABLE])
+        fail($sformatf("STATUS %h while the released tiles learn their routes, expected IDLE 0, ROUTES_STABLE 0",
+                       value));
+      else begin
+        apb_access(1'b1, ADDR_RING_LAST_ID, 32'h1F, 4'hF, value, error, wait_states);
+        if (!error)
+          fail($sformatf("guarded write while busy: PSLVERR %0d after %0d wait states", error, wait_states));
+        write_expect(ADDR_SEGMENT_BASE, 32'h2, 4'hF, 1'b1, "guard: busy");
+        write_expect(ADDR_FAULT_MAP, 32'h0, 4'hF, 1'b1, "guard: busy");
+        write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "CONTROL is not guarded");
+      end
+      foreach (mapped[index])
+        read_expect(mapped[index], "after refused writes");
+
+      // rst_n alone: accesses during the reset and in the first pclk cycle after it
+      rst_n_request = 1'b0;
+      apb_bound_check = 1'b0;
+      wait_pclk(6);
+      read_status(value);
+      if (value != 32'h05)
+        fail($sformatf("STATUS %h during a clk reset, expected 05", value));
+      write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b1, "clk side in reset");
+      write_expect(ADDR_FAULT_MAP, 32'h0, 4'hF, 1'b1, "clk side in reset");
+      foreach (mapped[index])
+        read_expect(mapped[index], "pclk copy during a clk reset");
+      first_cycle_counter_read(2, 1);
+      wait_routes_settle_status();
+      foreach (mapped[index])
+        read_expect(mapped[index], "after the clk reset");
+
+      // presetn alone: accesses in the first pclk cycle after it
+      apb_bound_check = 1'b0;
+      presetn_request = 1'b0;
+      wait_pclk(5);
+      apb_access(1'b0, ADDR_FAULT_MAP, '0, '0, value, error, wait_states, RELEASE_PRESETN);
+      if (error || value != 32'(regs.fault_map))
+        fail($sformatf("first read after presetn: FAULT_MAP %h PSLVERR %0d, expected %h", value, error,
+                       regs.fault_map));
+      $display("first access after presetn took %0d wait states", wait_states);
+      presetn_request = 1'b0;
+      wait_pclk(5);
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, 4'hF, value, error, wait_states, RELEASE_PRESETN);
+      if (error)
+        fail("first write of CONTROL after presetn ended with PSLVERR");
+      else begin
+        void'(regs.write(ADDR_CONTROL, 32'h1, 4'hF, 1'b0, 1'b0, 1'b1));
+        dut_enabled = 1'b1;
+        dut_enable_changed_at = cycle;
+      end
+      apb_bound_check = 1'b1;
+      read_status(value);
+      if (!value[STATUS_INJECT_ENABLED])
+        fail($sformatf("STATUS %h after enabling in the first cycle after presetn", value));
+      foreach (mapped[index])
+        read_expect(mapped[index], "after presetn");
+    endtask
+
+    // After a clk reset the pclk side keeps its copy, and STATUS goes back to the fetched values.
+    task automatic wait_routes_settle_status();
+      logic [31:0] status;
+      longint start = cycle;
+      do begin
+        read_status(status);
+        if (cycle - start > 2000)
+          fatal($sformatf("STATUS %h stays without MAP_LOADED after a clk reset", status));
+      end while (status[STATUS_CLK_RESET] || !status[STATUS_MAP_LOADED]);
+      apb_bound_check = 1'b1;
+    endtask
+
+    // A counter read in the first pclk cycle after rst_n rises ends with PSLVERR while STATUS still
+    // shows the clk side in reset; once it completes without one, it must read 0.
+    task automatic first_cycle_counter_read(input int tile, input int counter);
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      int refused = 0;
+      apb_access(1'b0, counter_address(tile, counter), '0, '0, value, error, wait_states, RELEASE_RST_N);
+      while (error) begin
+        if (++refused > 20)
+          fatal("COUNTER reads still end with PSLVERR 20 accesses after rst_n rose");
+        apb_read(counter_address(tile, counter), value, error);
+      end
+      if (value != 0)
+        fail($sformatf("COUNTER %0d %0d reads %0d after a clk reset", tile, counter, value));
+      $display("counter read after rst_n: %0d refused with PSLVERR, then %0d", refused, value);
+    endtask
+
+
+    // Checks that follow the design's own state are held off across a reset and resumed here.
+    task automatic resume_checks();
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          adv_last_cycle[tile][port] = -1;
+      adv_check = 1'b1;
+      apb_bound_check = 1'b1;
+    endtask
+
+    function automatic logic segment_a_edge_alive();
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          if (!in_segment_a(int'(far_id(ID_WIDTH'(tile), port, RING_LAST)))
+              && (dut_forward[tile][port].alive || dut_reverse[tile][port].receiver_alive))
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Waits until segment A's edge alive outputs are all low, so that no new flit can reach it,
+    // then closes the loss window and starts a new counter epoch.
+    task automatic settle_segment_a_reset();
+      longint start = cycle;
+      while (segment_a_edge_alive()) begin
+        if (cycle - start > 16)
+          fatal("segment A's edge alive outputs stay high after a reset");
+        wait_clk(1);
+      end
+      restart_counters();
+      wait_clk(8);
+      loss_window = 1'b0;
+    endtask
+
+    task automatic wait_cores_empty();
+      longint start = cycle;
+      while (!cores_empty()) begin
+        if (cycle - start > STABLE_TIMEOUT)
+          fatal("cores still hold flits that the ring does not take");
+        wait_clk(10);
+      end
+    endtask
+
+    task automatic run_virus();
+      localparam int SWEEP = TILE_COUNT * PORT_COUNT;
+      longint first_start [SWEEP];
+      longint first_end [SWEEP];
+      longint second_start [SWEEP];
+      longint second_end [SWEEP];
+      logic [31:0] first_value [SWEEP];
+      logic [31:0] second_value [SWEEP];
+      longint bench_departures [RING_ROUTERS][LINK_COUNT];
+      longint bench_injected [RING_ROUTERS];
+      longint window_start;
+      longint window;
+      int built [PORT_COUNT];
+      int measured_out [TILE_COUNT][PORT_COUNT];
+      int measured_in [TILE_COUNT][PORT_COUNT];
+
+      // rates the pattern is built for, per output port; a tile input sees its partner's output
+      built = '{0, 0, 0, 0, 0};
+      foreach (pattern_offset[slot]) begin
+        case (pattern_offset[slot])
+          1:  built[PORT_RING_EAST] += 1;
+          -1: built[PORT_RING_WEST] += 1;
+          6:  built[PORT_EXPRESS_EAST] += 3;
+          -6: built[PORT_EXPRESS_WEST] += 3;
+          default: ;
+        endcase
+        if (pattern_offset[slot] != 0)
+          built[PORT_LOCAL] += 1;
+      end
+      foreach (built[port])
+        built[port] = built[port] * 1000 / 20;
+
+      power_up('0);
+      for (int core = 0; core < RING_ROUTERS; core++) begin
+        gen_mode[core] = GEN_PATTERN;
+        gen_queue_limit[core] = 64;
+      end
+      wait_clk(800);
+      $display("FIGURE virus_from_ns %0d", longint'($realtime / 1ns));
+
+      for (int index = 0; index < SWEEP; index++) begin
+        first_start[index] = cycle;
+        read_counter(index / PORT_COUNT, index % PORT_COUNT, first_value[index]);
+        first_end[index] = cycle;
+      end
+      window_start = cycle;
+      foreach (bench_departures[router, port])
+        bench_departures[router][port] = departures[router][port];
+      foreach (bench_injected[core])
+        bench_injected[core] = injected_count[core];
+      wait_clk(1500);
+      window = cycle - window_start;
+      foreach (bench_departures[router, port])
+        bench_departures[router][port] = departures[router][port] - bench_departures[router][port];
+      foreach (bench_injected[core])
+        bench_injected[core] = injected_count[core] - bench_injected[core];
+      for (int index = 0; index < SWEEP; index++) begin
+        second_start[index] = cycle;
+        read_counter(index / PORT_COUNT, index % PORT_COUNT, second_value[index]);
+        second_end[index] = cycle;
+      end
+      $display("FIGURE virus_to_ns %0d", longint'($realtime / 1ns));
+
+      // Each snapshot falls inside its read, so the counted interval is at least from the end of
+      // the first read to the start of the second. Two flits of slack cover the window edges.
+      for (int index = 0; index < SWEEP; index++) begin
+        automatic int tile = index / PORT_COUNT;
+        automatic int port = index % PORT_COUNT;
+        automatic longint delta = longint'(second_value[index] - first_value[index]);
+        automatic longint shortest = second_start[index] - first_end[index];
+        automatic longint middle = (second_start[index] + second_end[index] - first_start[index] - first_end[index]) / 2;
+        measured_out[tile][port] = int'(delta * 1000 / middle);
+        if (delta < longint'(built[port]) * shortest / 1000 - 2)
+          fail($sformatf("virus: tile %0d output %0d carried %0d flits in at least %0d cycles, built for %0d permille",
+                         tile, port, delta, shortest, built[port]));
+      end
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          automatic int sender;
+          if (port == PORT_LOCAL) begin
+            measured_in[tile][port] = int'(bench_injected[tile] * 1000 / window);
+            if (bench_injected[tile] < longint'(built[PORT_LOCAL]) * window / 1000 - 2)
+              fail($sformatf("virus: tile %0d local input took %0d flits in %0d cycles", tile, bench_injected[tile],
+                             window));
+            continue;
+          end
+          sender = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
+          if (in_segment_a(sender)) begin
+            measured_in[tile][port] = measured_out[sender][partner_port(port)];
+          end else begin
+            automatic longint count = bench_departures[sender][partner_port(port)];
+            measured_in[tile][port] = int'(count * 1000 / window);
+            if (count < longint'(built[partner_port(port)]) * window / 1000 - 2)
+              fail($sformatf("virus: router %0d fed tile %0d port %0d with %0d flits in %0d cycles", sender, tile,
+                             port, count, window));
+          end
+        end
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        $display("virus tile %0d out permille: ring_east %0d ring_west %0d express_east %0d express_west %0d local %0d",
+                 tile, measured_out[tile][0], measured_out[tile][1], measured_out[tile][2], measured_out[tile][3],
+                 measured_out[tile][4]);
+        $display("virus tile %0d in  permille: ring_east %0d ring_west %0d express_east %0d express_west %0d local %0d",
+                 tile, measured_in[tile][0], measured_in[tile][1], measured_in[tile][2], measured_in[tile][3],
+                 measured_in[tile][4]);
+      end
+      $display("virus built for, out and in: ring %0d express %0d local %0d permille", built[PORT_RING_EAST],
+               built[PORT_EXPRESS_EAST], built[PORT_LOCAL]);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_dead();
+      router_set_t dead = '0;
+      int routers [] = '{15, 0, 3, 7, 8};
+
+      // Two adjacent dead across each segment edge, which cuts the ring into segment A's tiles 1 to 6
+      // and segment B's routers 9 to 14, and one dead inside between them.
+      foreach (routers[index])
+        dead[routers[index]] = 1'b1;
+      power_up(dead);
+      start_random(300, 40);
+      wait_clk(2000);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_reconfig();
+      router_set_t first_set = '0;
+      router_set_t second_set = '0;
+      logic [31:0] status;
+      first_set[2] = 1'b1;
+
+      power_up(first_set);
+      start_random(300, 0);
+      wait_clk(600);
+
+      // configuration writes while enabled, under traffic
+      write_expect(ADDR_FAULT_MAP, 32'h000, 4'hF, 1'b1, "guard: enabled");
+      write_expect(ADDR_SEGMENT_BASE, 32'h8, 4'hF, 1'b1, "guard: enabled");
+      write_expect(ADDR_RING_LAST_ID, 32'h1F, 4'hF, 1'b1, "guard: enabled");
+      read_expect(ADDR_FAULT_MAP, "after a refused write");
+      read_expect(ADDR_SEGMENT_BASE, "after a refused write");
+      read_expect(ADDR_RING_LAST_ID, "after a refused write");
+      wait_clk(600);
+
+      // configuration write while disabled but busy: core 5 stops taking flits, and six flits from
+      // its neighbour wait in front of it
+      stop_traffic();
+      wait_cores_empty();
+      held_ready_core = 5;
+      for (int flit = 0; flit < 6; flit++)
+        send_queue[4].push_back(make_flit(4, 5, 1'b0));
+      wait_cores_empty();
+      wait_clk(50);
+      disable_injection();
+      read_status(status);
+      if (status[STATUS_IDLE])
+        fail($sformatf("STATUS %h shows IDLE while core 5 holds flits", status));
+      write_expect(ADDR_FAULT_MAP, 32'(fault_map_of(second_set, '0, RING_LAST)), 4'hF, 1'b1, "guard: busy");
+      read_expect(ADDR_FAULT_MAP, "after a refused write");
+      held_ready_core = -1;
+
+      // the change sequence
+      wait_idle();
+      write_fault_map(second_set);
+      read_status(status);
+      if (status[STATUS_ROUTES_STABLE])
+        fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
+      wait_routes_stable();
+      enable_injection();
+      start_random(300, 0);
+      wait_clk(1000);
+      drain();
+      check_counters();
+    endtask
+
+
+    task automatic run_clk_reset();
+      router_set_t dead = '0;
+      logic [31:0] value;
+      logic error;
+      dead[5] = 1'b1;
+
+      power_up(dead);
+      start_random(300, 40);
+      wait_clk(1000);
+
+      // rst_n alone in mid-traffic
+      @(negedge clk);
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      open_loss_window();
+      rst_n_request = 1'b0;
+      settle_segment_a_reset();
+      do
+        read_status(value);
+      while (!value[STATUS_CLK_RESET]);
+      if (value != 32'h05)
+        fail($sformatf("STATUS %h during a clk reset, expected 05", value));
+      apb_read(counter_address(3, 4), value, error);
+      if (!error)
+        fail("COUNTER read during a clk reset ended without PSLVERR");
+      write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b1, "clk side in reset");
+      read_expect(ADDR_CONTROL, "pclk copy during a clk reset");
+      read_expect(ADDR_FAULT_MAP, "pclk copy during a clk reset");
+
+      // an access in the first pclk cycle after rst_n rises
+      first_cycle_counter_read(3, 4);
+      wait_routes_settle_status();
+      read_status(value);
+      if (value[4:2] != 3'b110)
+        fail($sformatf("STATUS %h after the fetch, expected INJECT_ENABLED and MAP_LOADED", value));
+      read_expect(ADDR_CONTROL, "after the fetch");
+      read_expect(ADDR_FAULT_MAP, "after the fetch");
+      read_expect(ADDR_RING_LAST_ID, "after the fetch");
+
+      // recovery with no software action
+      wait_routes_stable();
+      resume_checks();
+      wait_clk(1200);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_apb_reset();
+      router_set_t dead = '0;
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      dead[3] = 1'b1;
+
+      power_up(dead);
+      start_random(300, 40);
+      wait_clk(600);
+
+      // presetn alone, then a read in the first pclk cycle after it
+      apb_bound_check = 1'b0;
+      presetn_request = 1'b0;
+      wait_pclk(8);
+      apb_access(1'b0, ADDR_FAULT_MAP, '0, '0, value, error, wait_states, RELEASE_PRESETN);
+      if (error || value != 32'(dut_map))
+        fail($sformatf("first read after presetn: FAULT_MAP %h PSLVERR %0d, expected %h", value, error, dut_map));
+      $display("first read after presetn took %0d wait states", wait_states);
+      read_expect(ADDR_CONTROL, "fetched back");
+      read_expect(ADDR_RING_LAST_ID, "fetched back");
+      read_expect(ADDR_SEGMENT_BASE, "fetched back");
+      read_status(value);
+      if (value[4:1] != 4'b1101)
+        fail($sformatf("STATUS %h after presetn, expected INJECT_ENABLED, MAP_LOADED and ROUTES_STABLE", value));
+      wait_clk(300);
+
+      // presetn alone, then a FAULT_MAP write in the first pclk cycle after it
+      presetn_request = 1'b0;
+      wait_pclk(8);
+      apb_access(1'b1, ADDR_FAULT_MAP, 32'h0, 4'hF, value, error, wait_states, RELEASE_PRESETN);
+      if (!error)
+        fail("FAULT_MAP write in the first cycle after presetn passed the guard of an enabled segment");
+      read_expect(ADDR_FAULT_MAP, "after the refused write");
+      apb_bound_check = 1'b1;
+      wait_clk(600);
+      drain();
+      check_counters();
+    endtask
+
+    function automatic void start_edge_streams();
+      start_stream(7, 8);
+      start_stream(8, 7);
+      start_stream(0, 15);
+      start_stream(15, 0);
+      start_stream(1, 2);
+    endfunction
+
+    task automatic run_short_reset();
+      int stream_cores [] = '{8, 7, 15, 0, 2};
+      longint permille [];
+
+      power_up('0);
+      start_edge_streams();
+      wait_clk(500);
+
+      // a 1 ns pulse that spans one rising edge
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      open_loss_window();
+      short_pulse_requests++;
+      while (short_pulses_done != short_pulse_requests)
+        wait_clk(1);
+      settle_segment_a_reset();
+      wait_routes_settle_status();
+      wait_routes_stable();
+      resume_checks();
+      wait_clk(300);
+      measure_streams(stream_cores, 1200, permille);
+      foreach (permille[index]) begin
+        $display("stream into core %0d after the short reset: %0d permille", stream_cores[index], permille[index]);
+        if (permille[index] < 1000)
+          fail($sformatf("stream into core %0d runs at %0d permille after a short reset", stream_cores[index],
+                         permille[index]));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_staggered();
+      int ring_cores [] = '{8, 7, 15, 0};
+      int express_cores [] = '{8, 6, 15, 1, 9, 7, 14, 0};
+      longint permille [];
+      longint start;
+
+      // Segment B's west routers leave reset first, then presetn and rst_n of segment A two cycles
+      // apart, then the east routers two cycles apart from each other around the moment segment A's
+      // tiles leave reset, which shows as their first advertisement.
+      apply_dead_set('0);
+      for (int node = 0; node < NODE_COUNT; node++)
+        node_release[node] = node >= 4;
+      wait_power_on();
+      segment_b_request = 1'b1;
+      wait_clk(2);
+      presetn_request = 1'b1;
+      wait_clk(2);
+      rst_n_request = 1'b1;
+      write_expect(ADDR_RING_LAST_ID, 32'(RING_LAST), 4'hF, 1'b0, "ring size");
+      map_written = 1'b0;
+      fork
+        begin
+          write_fault_map('0);
+          map_written = 1'b1;
+        end
+      join_none
+      start = cycle;
+      while (!dut_forward[7][PORT_RING_EAST].adv[12]) begin
+        if (cycle - start > 2000)
+          fatal("segment A sends no advertisement after its fault map");
+        wait_clk(1);
+      end
+      for (int node = 0; node < 4; node++) begin
+        node_release[node] = 1'b1;
+        wait_clk(2);
+      end
+      while (!map_written)
+        wait_clk(1);
+      apb_bound_check = 1'b1;
+      wait_routes_stable();
+      enable_injection();
+
+      // every edge link at full rate for one VC
+      start_stream(7, 8);
+      start_stream(8, 7);
+      start_stream(0, 15);
+      start_stream(15, 0);
+      measure_streams(ring_cores, 1200, permille);
+      foreach (permille[index]) begin
+        $display("ring stream into core %0d: %0d permille", ring_cores[index], permille[index]);
+        if (permille[index] < 1000)
+          fail($sformatf("ring stream into core %0d runs at %0d permille", ring_cores[index], permille[index]));
+      end
+      drain();
+      foreach (delivered_count[core])
+        delivered_count[core] = 0;
+      start_stream(6, 8);
+      start_stream(8, 6);
+      start_stream(1, 15);
+      start_stream(15, 1);
+      start_stream(7, 9);
+      start_stream(9, 7);
+      start_stream(0, 14);
+      start_stream(14, 0);
+      measure_streams(express_cores, 1200, permille);
+      foreach (permille[index]) begin
+        $display("express stream into core %0d: %0d permille", express_cores[index], permille[index]);
+        if (permille[index] < 666)
+          fail($sformatf("express stream into core %0d runs at %0d permille", express_cores[index],
+                         permille[index]));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_neighbour_reset();
+      router_set_t dead = '0;
+      longint start;
+      dead[3] = 1'b1;
+      dead[4] = 1'b1;
+
+      // with routers 3 and 4 dead, traffic between tiles 0 to 2 and 5 to 7 runs through segment B
+      power_up(dead);
+      start_random(300, 0);
+      wait_clk(1000);
+
+      @(negedge clk);
+      open_loss_window();
+      segment_b_request = 1'b0;
+      wait_clk(8);
+      loss_window = 1'b0;
+      counters_exact = 1'b0;
+      wait_clk(24);
+      segment_b_request = 1'b1;
+      start = cycle;
+      while (!segment_b_stable()) begin
+        if (cycle - start > STABLE_TIMEOUT)
+          fatal("segment B never relearns its routes");
+        wait_clk(100);
+      end
+      $display("segment B stable again %0d cycles after its reset", cycle - start);
+      wait_clk(1200);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_defective();
+      router_set_t dead = '0;
+      logic [31:0] status;
+      dead[8] = 1'b1;
+
+      node_defective[0] = 1'b1;
+      apply_dead_set(dead);
+      wait_power_on();
+      presetn_request = 1'b1;
+      wait_clk(1);
+      rst_n_request = 1'b1;
+      segment_b_request = 1'b1;
+
+      // no fault map yet: every tile held and idle
+      wait_clk(50);
+      for (int step = 0; step < 300; step++) begin
+        for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          if (tile_in_ready[tile] || tile_out_valid[tile])
+            fail($sformatf("tile %0d local port active before the first FAULT_MAP write", tile));
+          for (int port = 0; port < LINK_COUNT; port++)
+            if (dut_forward[tile][port].alive || dut_forward[tile][port].valid || dut_forward[tile][port].adv[12]
+                || dut_reverse[tile][port].receiver_alive || dut_reverse[tile][port].credit != '0)
+              fail($sformatf("tile %0d port %0d active before the first FAULT_MAP write", tile, port));
+        end
+        wait_clk(1);
+      end
+      read_status(status);
+      if (status != 32'h01)
+        fail($sformatf("STATUS %h before the first FAULT_MAP write, expected 01", status));
+
+      configure_segment_a(dead);
+      start_random(300, 40);
+      wait_clk(1500);
+      drain();
+      check_counters();
+    endtask
+
+
+
+
+
+    function automatic int watchdog_cycles(input string name);
+      case (name)
+        "registers": return 20000;
+        "stream", "dead", "reconfig": return 60000;
+        default:     return 45000;
+      endcase
+    endfunction
+  endclass
+
+  bench_control control = new();
+
+  always @(posedge clk) begin : core_models
+    cycle++;
+    if (rst_n_sampled && !rst_n)
+      rst_fall_cycle = cycle;
+    if (!rst_n_sampled && rst_n)
+      rst_rise_cycle = cycle;
+    rst_n_sampled = rst_n;
+    for (int core = 0; core < RING_ROUTERS; core++) begin
+      if (offer_valid[core] && core_ready[core]) begin
+        control.note_inject(core, head[core]);
+        head_pending[core] = 1'b0;
+      end
+      control.generate_flits(core);
+      if (!head_pending[core] && send_queue[core].size() != 0) begin
+        head[core] = send_queue[core].pop_front();
+        head_pending[core] = 1'b1;
+      end
+      offer_valid[core] <= head_pending[core] && int'($urandom_range(999)) < offer_permille;
+      offer_data[core] <= head[core].data;
+      offer_side[core] <= head[core].side;
+    end
+
+    // ejection at segment A
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      if (cycle > SETTLE_CYCLES && tile_out_valid[tile] && out_ready_q[tile])
+        control.note_delivery(tile, tile_out_data[tile], tile_out_side[tile]);
+      out_ready_q[tile] <= tile != held_ready_core && int'($urandom_range(999)) < out_ready_permille;
+    end
+
+    // segment B events of the last edge
+    for (int node = 0; node < NODE_COUNT && cycle > SETTLE_CYCLES; node++) begin
+      if (node_eject_valid[node])
+        control.note_delivery(FIRST_NODE + node, node_eject_data[node], node_eject_side[node]);
+      for (int port = 0; port < PORT_COUNT; port++)
+        case (int'(node_event_kind[node][port]))
+          1: if (port < LINK_COUNT)
+               control.note_node_arrival(node, port, node_event_vc[node][port], node_event_data[node][port]);
+          2: begin
+               if (port < LINK_COUNT)
+                 control.note_node_arrival(node, port, node_event_vc[node][port], node_event_data[node][port]);
+               control.note_node_drop(FIRST_NODE + node, node_event_data[node][port]);
+             end
+          3: control.note_lost(FIRST_NODE + node, node_event_data[node][port], "arrival while alive is low");
+          default: ;
+        endcase
+      for (int port = 0; port < LINK_COUNT; port++)
+        if (node_out_forward[node][port].valid)
+          departures[FIRST_NODE + node][port]++;
+    end
+
+    // segment edges
+    for (int tile = 0; tile < TILE_COUNT && cycle > SETTLE_CYCLES; tile++)
+      for (int port = 0; port < LINK_COUNT; port++) begin
+        automatic int far_router = tile_far_router[tile][port];
+        automatic link_forward_t leaving = dut_forward[tile][port];
+        automatic link_forward_t entering = forward_sink[tile][port];
+        if (in_segment_a(far_router))
+          continue;
+        if (leaving.valid)
+          control.note_exit(tile, port, leaving);
+        if (entering.valid && !(!in_segment_a(far_router) && node_defective[far_router - FIRST_NODE]))
+          control.note_entry(far_router, partner_port(port), entering);
+        control.check_edge_outputs(tile, port, far_router, leaving);
+      end
+
+    if (cycle > SETTLE_CYCLES)
+      control.check_local_ports();
+  end
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    finished = 1'b0;
+    regs = new();
+    dut_map = '0;
+    dut_enabled = 1'b0;
+    dut_enable_changed_at = 0;
+    adv_check = 1'b0;
+    mask_check = 1'b0;
+    loss_window = 1'b0;
+    last_status = '0;
+    map_written = 1'b0;
+    rst_n_sampled = 1'b0;
+    rst_fall_cycle = 0;
+    rst_rise_cycle = -1000;
+    apb_busy = 1'b0;
+    apb_bound_check = 1'b0;
+    ever_unmasked = '0;
+    next_number = 1;
+    pending_deliveries = 0;
+    lost_count = 0;
+    delivered_total = 0;
+    dropped_count = 0;
+    counters_exact = 1'b1;
+    expected_link_sum = 0;
+    link_sum_bound = 0;
+    gen_far_permille = 0;
+    offer_permille = 1000;
+    out_ready_permille = 1000;
+    pattern_offset = '{1, 6, -1, -6, 1, 6, -1, -6, 1, 0, -1, 6, 1, -6, -1, 6, 1, -6, -1, 0};
+    foreach (flow_next[key]) begin
+      flow_next[key] = 0;
+      flow_last[key] = -1;
+    end
+    for (int core = 0; core < RING_ROUTERS; core++) begin
+      head_pending[core] = 1'b0;
+      offer_valid[core] = 1'b0;
+      offer_data[core] = '0;
+      offer_side[core] = '0;
+      gen_mode[core] = GEN_OFF;
+      gen_rate[core] = 0;
+      gen_dest[core] = '0;
+      gen_queue_limit[core] = 4;
+      gen_invert[core] = 1'b0;
+      injected_count[core] = 0;
+      delivered_count[core] = 0;
+      first_delivery_latency[core] = -1;
+      for (int port = 0; port < LINK_COUNT; port++)
+        departures[core][port] = 0;
+    end
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      out_ready_q[tile] = 1'b1;
+      expected_local[tile] = 0;
+      expected_drop[tile] = 0;
+      tile_link_floor[tile] = 0;
+      for (int port = 0; port < LINK_COUNT; port++) begin
+        edge_exits[tile][port] = 0;
+        adv_last_cycle[tile][port] = -1;
+        adv_last_index[tile][port] = '0;
+      end
+    end
+    for (int node = 0; node < NODE_COUNT; node++) begin
+      node_rst_n[node] = 1'b0;
+      node_mask_pin[node] = '0;
+      node_enable_pin[node] = 1'b0;
+      node_defective_pin[node] = 1'b0;
+      node_enable[node] = 1'b0;
+      node_release[node] = 1'b1;
+      node_defective[node] = 1'b0;
+      node_held[node] = 1'b0;
+      node_dead_mask[node] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+
+    fork
+      begin
+        control.wait_clk(control.watchdog_cycles(test_name));
+        control.fatal($sformatf("watchdog: run %s did not end within %0d cycles", test_name, control.watchdog_cycles(test_name)));
+      end
+    join_none
+
+    case (test_name)
+      "stream":          control.run_stream();
+      "virus":           control.run_virus();
+      "dead":            control.run_dead();
+      "reconfig":        control.run_reconfig();
+      "clk_reset":       control.run_clk_reset();
+      "apb_reset":       control.run_apb_reset();
+      "short_reset":     control.run_short_reset();
+      "staggered":       control.run_staggered();
+      "neighbour_reset": control.run_neighbour_reset();
+      "defective":       control.run_defective();
+      "random":          control.run_random();
+      "registers":       control.run_registers();
+      default:           control.fail($sformatf("unknown run %s", test_name));
+    endcase
+    control.finish_run();
+  end
+
+endmodule
