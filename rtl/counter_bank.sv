@@ -26,17 +26,27 @@ module counter_bank
         .gated_clk (counter_clk[n])
     );
 
-    logic [31:0] value;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;     // low is all ones, so the next event carries into high
 
+    // The carry into the upper half comes from a flag registered with the lower half, so
+    // neither half waits on the other's adder. The flag is set by the event that brings
+    // the lower half to all ones (0xFFFE before the event). The flag enters as a carry
+    // rather than an enable, which saves a multiplexer on every upper bit.
     always_ff @(posedge counter_clk[n]) begin
       if (!rst_n) begin
-        value <= '0;
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
       end else begin
-        value <= value + 32'd1;
+        low <= low + 16'd1;
+        low_full <= low == 16'hFFFE;
+        high <= high + 16'(low_full);
       end
     end
 
-    assign count[n] = value;
+    assign count[n] = {high, low};
   end
 
 endmodule

@@ -282,6 +282,8 @@ module fernie_rtr
   logic [TILE_COUNT-1:0]                         tile_idle;
   logic [TILE_COUNT-1:0]                         tile_routes_stable;
   logic [TILE_COUNT-1:0]                         stage_idle;
+  logic [TILE_COUNT-1:0]                         slice_idle;         // registered under each tile
+  logic [TILE_COUNT-1:0]                         slice_routes_stable;
   logic                                          segment_idle;
   logic                                          segment_routes_stable;
   logic [PORT_COUNT-1:0]                         event_flit [TILE_COUNT];
@@ -441,9 +443,17 @@ module fernie_rtr
   end
 
   // SEGMENT STATUS
-  // A dead tile sits in reset with its routes unsettled, so it is left out of the routes flag.
-  assign segment_idle = &tile_idle && &stage_idle;
-  assign segment_routes_stable = &(tile_routes_stable | fault_map[TILE_COUNT-1:0]);
+  // A stage with either end held in reset or marked dead is left out of IDLE, because its
+  // flits are dropped on arrival. Stray flits of a defective neighbour then cannot block the
+  // first FAULT_MAP write.
+  logic [FAULT_MAP_WIDTH-1:0] position_out;
+
+  assign position_out = position_dead | {2'b00, ~tile_reset_n, 2'b00};
+  // Only flops of the slices drive the AND across the strip. The extra cycle cannot hide a
+  // flit from the write guard, because a sender's credits stay away from home until the flit
+  // has left the buffer behind the link.
+  assign segment_idle = &slice_idle;
+  assign segment_routes_stable = &slice_routes_stable;
 
   // RING LINKS BETWEEN NEIGHBOURS
   for (genvar k = 0; k < TILE_COUNT - 1; k++) begin : g_ring
@@ -562,6 +572,24 @@ module fernie_rtr
         .event_drop(event_drop[k]),
         .count     (counters[k*COUNTERS_PER_TILE+:COUNTERS_PER_TILE])
     );
+
+    // STATUS FLAGS OF THE SLICE
+    // A dead tile sits in reset with its routes unsettled, so it is left out of the routes flag.
+    logic idle_flag;
+    logic routes_stable_flag;
+
+    always_ff @(posedge clk_core) begin
+      if (!clk_reset_n) begin
+        idle_flag <= 1'b1;
+        routes_stable_flag <= 1'b0;
+      end else begin
+        idle_flag <= tile_idle[k] && (stage_idle[k] || position_out[k + 1] || position_out[k + 3]);
+        routes_stable_flag <= tile_routes_stable[k] || fault_map[k];
+      end
+    end
+
+    assign slice_idle[k] = idle_flag;
+    assign slice_routes_stable[k] = routes_stable_flag;
   end
 
   // ROUTER TILES

@@ -132,6 +132,7 @@ module fernie_tile
   logic [LINK_COUNT-1:0]                  adv_valid;
   logic [ADV_WIDTH-2:0]                   adv_entry;
   logic                                   alive;
+  logic [LINK_COUNT-1:0]                  link_alive;
 
   assign link_in_valid = {express_west_in_valid, express_east_in_valid, ring_west_in_valid, ring_east_in_valid};
   assign link_in_vc = {express_west_in_vc, express_east_in_vc, ring_west_in_vc, ring_east_in_vc};
@@ -148,36 +149,36 @@ module fernie_tile
   assign ring_east_out_data = link_out_data[PORT_RING_EAST];
   assign ring_east_out_side = link_out_side[PORT_RING_EAST];
   assign ring_east_out_adv = {adv_valid[PORT_RING_EAST], adv_entry};
-  assign ring_east_out_alive = alive;
+  assign ring_east_out_alive = link_alive[PORT_RING_EAST];
   assign ring_east_in_credit = link_in_credit[PORT_RING_EAST];
-  assign ring_east_in_receiver_alive = alive;
+  assign ring_east_in_receiver_alive = link_alive[PORT_RING_EAST];
 
   assign ring_west_out_valid = link_out_valid[PORT_RING_WEST];
   assign ring_west_out_vc = link_out_vc[PORT_RING_WEST];
   assign ring_west_out_data = link_out_data[PORT_RING_WEST];
   assign ring_west_out_side = link_out_side[PORT_RING_WEST];
   assign ring_west_out_adv = {adv_valid[PORT_RING_WEST], adv_entry};
-  assign ring_west_out_alive = alive;
+  assign ring_west_out_alive = link_alive[PORT_RING_WEST];
   assign ring_west_in_credit = link_in_credit[PORT_RING_WEST];
-  assign ring_west_in_receiver_alive = alive;
+  assign ring_west_in_receiver_alive = link_alive[PORT_RING_WEST];
 
   assign express_east_out_valid = link_out_valid[PORT_EXPRESS_EAST];
   assign express_east_out_vc = link_out_vc[PORT_EXPRESS_EAST];
   assign express_east_out_data = link_out_data[PORT_EXPRESS_EAST];
   assign express_east_out_side = link_out_side[PORT_EXPRESS_EAST];
   assign express_east_out_adv = {adv_valid[PORT_EXPRESS_EAST], adv_entry};
-  assign express_east_out_alive = alive;
+  assign express_east_out_alive = link_alive[PORT_EXPRESS_EAST];
   assign express_east_in_credit = link_in_credit[PORT_EXPRESS_EAST];
-  assign express_east_in_receiver_alive = alive;
+  assign express_east_in_receiver_alive = link_alive[PORT_EXPRESS_EAST];
 
   assign express_west_out_valid = link_out_valid[PORT_EXPRESS_WEST];
   assign express_west_out_vc = link_out_vc[PORT_EXPRESS_WEST];
   assign express_west_out_data = link_out_data[PORT_EXPRESS_WEST];
   assign express_west_out_side = link_out_side[PORT_EXPRESS_WEST];
   assign express_west_out_adv = {adv_valid[PORT_EXPRESS_WEST], adv_entry};
-  assign express_west_out_alive = alive;
+  assign express_west_out_alive = link_alive[PORT_EXPRESS_WEST];
   assign express_west_in_credit = link_in_credit[PORT_EXPRESS_WEST];
-  assign express_west_in_receiver_alive = alive;
+  assign express_west_in_receiver_alive = link_alive[PORT_EXPRESS_WEST];
 
   // TILE CONTROL
   logic [RESET_COPIES-1:0]             unit_reset_n;
@@ -217,6 +218,7 @@ module fernie_tile
       .clear         (clear),
       .unit_reset_n  (unit_reset_n),
       .alive         (alive),
+      .link_alive    (link_alive),
       .datapath_empty(datapath_empty),
       .credits_home  (credits_home),
       .flit_sent     (flit_sent),
@@ -295,7 +297,7 @@ module fernie_tile
         .clk          (clk),
         .reset_n      (unit_reset_n[RESET_INPUT+p]),
         .scan_en      (scan_en),
-        .alive        (alive),
+        .alive        (link_alive[p]),
         .dead         (dead[p]),
         .routes_stable(routes_stable),
         .far_id       (far_id),
@@ -381,7 +383,7 @@ module fernie_tile
         .clk           (clk),
         .reset_n       (unit_reset_n[RESET_OUTPUT+p]),
         .scan_en       (scan_en),
-        .alive         (alive),
+        .alive         (link_alive[p]),
         .dead          (dead[p]),
         .flit_in       (crossbar_out[p]),
         .flit_wanted   (output_wanted[p]),

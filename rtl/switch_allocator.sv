@@ -59,8 +59,28 @@ module switch_allocator
   end
 
   // OUTPUT ARBITERS
-  logic [PORT_COUNT-1:0][PORT_COUNT-1:0] output_request;
-  logic [PORT_COUNT-1:0][PORT_COUNT-1:0] output_priority;
+  // Each output keeps one round-robin pointer for each set of its VCs that hold a credit:
+  // VC 0 only, VC 1 only, or both. Only the pointer in use moves, so a request that waits
+  // for its VC's credit is never passed by a pointer while it cannot compete. The set comes
+  // from the registered ready flags, and the pointer is chosen well ahead of the requests.
+  localparam int CLASS_COUNT = 3;
+
+  logic [PORT_COUNT-1:0][PORT_COUNT-1:0]                  output_request;
+  logic [PORT_COUNT-1:0][PORT_COUNT-1:0]                  output_priority;
+  logic [PORT_COUNT-1:0][CLASS_COUNT-1:0]                 class_in_use;      // one-hot
+  logic [PORT_COUNT-1:0][CLASS_COUNT-1:0][PORT_COUNT-1:0] class_priority;
+
+  always_comb begin
+    for (int o = 0; o < PORT_COUNT; o++) begin
+      class_in_use[o][0] = ~output_ready[o][1];
+      class_in_use[o][1] = output_ready[o][1] & ~output_ready[o][0];
+      class_in_use[o][2] = output_ready[o][1] & output_ready[o][0];
+      output_priority[o] = '0;
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        output_priority[o] = output_priority[o] | (class_priority[o][c] & {PORT_COUNT{class_in_use[o][c]}});
+      end
+    end
+  end
 
   always_comb begin
     for (int o = 0; o < PORT_COUNT; o++) begin
@@ -113,10 +133,12 @@ module switch_allocator
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < PORT_COUNT; o++) begin
-      if (!reset_n) begin
-        output_priority[o] <= PORT_COUNT'(1);
-      end else if (|output_grant[o]) begin
-        output_priority[o] <= {output_grant[o][PORT_COUNT-2:0], output_grant[o][PORT_COUNT-1]};
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        if (!reset_n) begin
+          class_priority[o][c] <= PORT_COUNT'(1);
+        end else if (class_in_use[o][c] && |output_grant[o]) begin
+          class_priority[o][c] <= {output_grant[o][PORT_COUNT-2:0], output_grant[o][PORT_COUNT-1]};
+        end
       end
     end
   end

@@ -22,6 +22,7 @@ module tile_control
     // RESET AND ALIVE
     output logic [RESET_COPIES-1:0]             unit_reset_n,
     output logic                                alive,
+    output logic [LINK_COUNT-1:0]               link_alive,       // both alive outputs of each link port
 
     // STATUS AND EVENTS
     input  logic                                datapath_empty,
@@ -107,6 +108,27 @@ module tile_control
       quiet_count <= quiet_count + 1'b1;
       if (quiet_count == QUIET_WIDTH'(QUIET_CYCLES - 1)) begin
         alive <= 1'b1;
+      end
+    end
+  end
+
+  // LINK ALIVE
+  // A port marked dead drives both of its alive outputs low and raises them a full quiet
+  // window after the mark clears. A far router that its own fault map still counts as
+  // live then neither arms nor pays credits into a port that drops them. The mark is taken
+  // from the pin, so alive falls in the cycle in which the port starts to ignore its inputs.
+  logic [LINK_COUNT-1:0][QUIET_WIDTH-1:0] link_quiet_count;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LINK_COUNT; p++) begin
+      if (!control_reset_n || dead_mask[p]) begin
+        link_quiet_count[p] <= '0;
+        link_alive[p] <= 1'b0;
+      end else if (!link_alive[p]) begin
+        link_quiet_count[p] <= link_quiet_count[p] + 1'b1;
+        if (link_quiet_count[p] == QUIET_WIDTH'(QUIET_CYCLES - 1)) begin
+          link_alive[p] <= 1'b1;
+        end
       end
     end
   end
