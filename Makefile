@@ -32,9 +32,8 @@ early: flow
 	$(SIGNOFF) run signoff/fernie_tile.toml --early build/fernie_tile/placed.def --out $(SIGNOFF_OUT)/fernie_tile.early
 	$(SIGNOFF) run signoff/fernie_rtr.toml --early build/fernie_rtr/placed.def --out $(SIGNOFF_OUT)/fernie_rtr.early
 
+# The floorplan and scan target check runs at the end of the top's flow.
 check: flow
-	python3 checks/floorplan_check.py --top-def build/fernie_rtr/placed.def --tile-def build/fernie_tile/placed.def \
-	    --tile-lef build/fernie_tile/views/fernie_tile.lef --flow flow
 	python3 checks/pending_slack.py fernie_tile=build/fernie_tile/reports/func.summary.txt \
 	    fernie_tile=build/fernie_tile/reports/shift.summary.txt fernie_rtr=build/fernie_rtr/reports/func.slack.txt \
 	    fernie_rtr=build/fernie_rtr/reports/shift.slack.txt

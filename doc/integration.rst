@@ -170,8 +170,9 @@ Known limits
 
 * The segment is not signed off. The open items stand in ``signoff/pending``
   with their figures.
-* Only BUFFER_DEPTH 4 is built. Depths 2 to 5 are accepted by the RTL but change
-  the outline and the throughput (see the plan).
+* Only BUFFER_DEPTH 5 is built, the depth that the first synthesis chose.
+  Depths 2 to 4 are accepted by the RTL but change the outline and the
+  throughput (see the plan).
 * Flits buffered in a segment that is reset, or in a tile marked dead, are lost,
   and so are flits that reach a tile in reset or in its quiet window.
 * A fault-map change needs the whole ring drained.

@@ -8,8 +8,8 @@ router tile (``fernie_tile``) has four link ports, one local port, straps,
 configuration and status. Both levels use the same link bundle and the same
 local port. Names and constants are those of the package ``fernie_pkg``.
 
-Every statement holds at BUFFER_DEPTH 4. Where it depends on the depth, the
-depth is named as ``D``.
+Every statement holds at the package's BUFFER_DEPTH, which is 5. Where it
+depends on the depth, the depth is named as ``D``.
 
 Constants and flit format
 =========================
@@ -377,8 +377,8 @@ are also low while ``dead_mask`` marks that port, and rise QUIET_CYCLES cycles
 after the mark clears (see Dead neighbours). An express stage passes ``alive`` and
 the credit bits with one cycle of delay, like the flit, and resets them to 0.
 
-An input port drops every arrival while its own ``alive`` is low. The drop is
-not counted.
+An input port drops every arrival while the ``receiver_alive`` that it drives is
+low. The drop is not counted.
 
 Sender
 ------
@@ -386,7 +386,7 @@ Sender
 The sender keeps one credit count per VC and output link. The count is zero, and
 held at zero, while any of these holds:
 
-* its own ``alive`` is low
+* the ``alive`` that it drives on that link is low
 * ``receiver_alive`` on that link is low
 * the link is masked dead
 
@@ -400,14 +400,16 @@ Receiver and owed credits
 
 The receiver keeps an owed count per VC and input link.
 
-* While its own ``alive`` or the sender's ``alive`` (the ``_in_alive`` input) is
-  low, it pays nothing and the owed count is 0.
-* In the first cycle in which its own ``alive``, its ``status_routes_stable``
+* While the ``receiver_alive`` that it drives on that link or the sender's
+  ``alive`` (the ``_in_alive`` input) is low, it pays nothing and the owed count
+  is 0.
+* In the first cycle in which the ``receiver_alive`` that it drives on that
+  link, its ``status_routes_stable``
   and the sender's ``alive`` are all 1, the owed count is set to the free slots
   of that VC, which is ``D`` minus the occupancy at the end of that cycle, so a
   flit that leaves in the arming cycle is counted as free. This arms the link.
-  Only arming needs the routes to be stable. The link stays armed until its own
-  ``alive`` or the sender's ``alive`` falls or the port is masked dead. A later
+  Only arming needs the routes to be stable. The link stays armed until the
+  ``receiver_alive`` that it drives or the sender's ``alive`` falls or the port is masked dead. A later
   fall and rise of ``status_routes_stable`` (a table clear after a FAULT_MAP
   write) does not arm it again, because the sender's count already holds those
   credits.
@@ -431,8 +433,11 @@ Dead neighbours
 When ``dead_mask[p]`` is 1, the tile sends nothing on link p (``valid`` 0,
 ``adv`` valid 0), returns no credits on it and ignores all its inputs
 (``valid``, ``adv``, credits and ``alive``). Both its ``alive`` outputs on that
-port are low, and they rise QUIET_CYCLES cycles after the mark clears. Traffic
-then takes the other link kind, because the far router never offers a route.
+port are low. They fall at the first ``clk`` edge after ``dead_mask[p]`` rises
+and rise at the QUIET_CYCLES-th edge after it falls. The far router sees this as
+its link going down, so its table entries through that link go to 63 unless its
+table is frozen. Traffic then takes the other link kind, because the far router
+never offers a route.
 
 The fault maps of two abutting segments can disagree about a router beyond the
 edge. A live router that the other side marks dead then sees that side's
@@ -575,13 +580,21 @@ blocked head therefore waits with it.
 Flits of one source to one destination take one path and one VC sequence while
 the tables are frozen, so they arrive in order. Two flits from different inputs
 for one output, or from both VCs of one input, leave in an order that is free.
-The separable allocator uses round robin at both stages, and a pointer moves
-only on a grant. An input that keeps requesting an output is therefore granted
-within that output's next five grants. This does not bound the wait of one VC:
-when the downstream credits of the two VCs alternate, a VC whose competitor on
-the same output always has a credit when it has one can lose every contest
-(found by the allocator model). No bound is guaranteed at present, and this is
-an open item of the design.
+The separable allocator uses round robin at both stages. Each input picks one of
+its requesting VCs with its own pointer. Each output picks one input with one of
+three pointers, chosen by which of its VCs hold a credit at the start of the
+cycle: VC 0 only, VC 1 only, or both (the local output uses the last while the
+ejection queue has room). A pointer moves past the winner only on a grant, and
+only the pointer in use moves. A VC's request is set in a cycle when its head
+flit has a route and the output VC of that route has a credit. A request that
+its input picks in every cycle in which it is set is granted within nine of
+those cycles, so an input that keeps requesting an output is granted within that
+output's next nine grants. When both VCs of an input request at once, every
+request is granted within 54 of the cycles in which it is set. Both bounds hold
+for any pattern of downstream credits. A single pointer per output would not
+bound the wait of one VC when the two VCs' credits alternate (found by the
+allocator model). The bounds of nine and 54 are derived by hand for five
+inputs; the model checks the rule at two inputs and one output.
 
 APB4 registers
 ==============
@@ -668,7 +681,14 @@ STATUS shows the ``clk`` side through synchronizers:
 STATUS never shows a state older than a completed write. After an accepted
 write of CONTROL, INJECT_ENABLED shows the written value. After an accepted
 write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID that changes a value,
-ROUTES_STABLE reads 0 until the routes are stable again.
+ROUTES_STABLE reads 0 until the routes are stable again. IDLE and ROUTES_STABLE
+pass a register under each tile and one on the ``clk`` side of the
+synchronizer. ROUTES_STABLE falls there four ``clk`` cycles after the ``clk``
+side takes a changing write, and the next STATUS read samples it at least three
+``pclk`` cycles after that take, so the rule holds while four ``clk`` periods
+are shorter than three ``pclk`` periods. An express stage with either end held
+in reset or marked dead is left out of IDLE, because its flits are dropped on
+arrival.
 
 Reads and writes
 ----------------
@@ -715,7 +735,12 @@ The guard is judged on the ``clk`` side when the write arrives there, against
 the ``clk`` side's own INJECT_ENABLE and idle flag, so a FAULT_MAP write that
 follows a completed write clearing INJECT_ENABLE is judged on the new value.
 While every tile is held in reset, idle is 1, so the first FAULT_MAP write after
-power-up is accepted. STATUS.CLK_RESET reads 1 from the start of a ``clk``
+power-up is accepted. The idle flag that the guard reads is three ``clk`` cycles
+behind the tiles. This never lets a write through while a flit of the segment is
+in flight, because injection has stopped long before a guarded write can arrive
+and a flit keeps its sender's credits away from home until it has left the next
+buffer. Flits and credits from a neighbouring segment are seen only once they
+arrive. STATUS.CLK_RESET reads 1 from the start of a ``clk``
 reset until the configuration has been fetched again after it. ROUTES_STABLE
 leaves out tiles marked dead, which stay in reset.
 

@@ -192,11 +192,34 @@ below (one run, on a machine with 15 cores and 47 GB).
      - 2,965,412
      - 154 s
      - fails, C4
+   * - ``allocator_class_pointers_d4``
+     - allocator, 4, ``CLASS_POINTERS``, ``FREE_UPSTREAM``, ``WATCH_FIRST``
+     - 793,870
+     - 67 s
+     - pass
+   * - ``allocator_class_pointers_d5``
+     - allocator, 5, ``CLASS_POINTERS``, ``FREE_UPSTREAM``, ``WATCH_FIRST``
+     - 2,221,627
+     - 207 s
+     - pass
 
 The whole target first took 397 s and ended with an error on C1 and C4. The
 specification has since taken the C1 fix (a masked link drives both its ``alive``
 outputs low), which is now the model's default, and the two edge runs pass with
-it. C4 is still open. The failing runs stay in as listed misses. A failing run stops at its
+it. The two starvation runs keep the plan's single output pointer and still fail,
+which shows that the check can fail. The specification has taken a fix for C4:
+each output keeps three round-robin pointers, chosen by which of its VCs hold a
+credit (VC 0 only, VC 1 only, both), and only the pointer in use moves. The runs
+``allocator_class_pointers_d4`` and ``_d5`` check it. They fit in five minutes
+only with two simplifications. ``FREE_UPSTREAM`` lets the upstream send whenever
+the buffer has room, which covers every sending pattern that the credit loop
+allows, so a pass holds for the real loop too. It also makes the two inputs and
+the two VCs interchangeable, so ``WATCH_FIRST`` starts from every pointer setting
+and watches the wait of input 0 VC 0 alone. With the real credit loop, depth 4
+without upstream resets passed by hand at 3,789,696 states in 453 s, over the
+limit, and the runs with upstream resets at depths 4 and 5 were stopped at about
+4.8 million states with no error found. In the two-input model a wait limit of 3
+fails and 4 passes. The failing runs stay in as listed misses of the old rule. A failing run stops at its
 first error, so the states counted there vary from run to run.
 
 The other settings were run once by hand with the same tools, by editing the
@@ -281,7 +304,9 @@ wins, because input 0 won the cycle before with its VC 1 flit and the output
 pointer moved away from it. Input 0 VC 0 loses every contest. An output pointer
 over input and VC pairs starves in the same way. The specification must choose a
 rule with a bound (for example, an input VC that lost a contest for an output VC
-keeps priority for it until granted) or state that none is given.
+keeps priority for it until granted) or state that none is given. It now takes
+three pointers per output, see the results above and the interface's allocator
+paragraph.
 
 Testbench cases
 ---------------
@@ -306,8 +331,8 @@ Each counterexample and each abstraction is a case for the tile or top testbench
      - Two-segment bench. Segment A marks router ``SEGMENT_BASE + 8`` dead, segment
        B does not. Release B's tiles, wait for routes stable, then clear A's mark
        and stream across the edge.
-     - Both VCs stream and all credits are home at idle. Fails on the present
-       rules.
+     - Both VCs stream and all credits are home at idle. Failed on the first
+       rules, in which a masked link's ``alive`` followed the tile.
    * - T3
      - C2
      - Links up and drained, injection disabled. Write the fault map with a change

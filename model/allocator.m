@@ -4,7 +4,10 @@ const
   CHECK_STARVATION : true;
   WAIT_LIMIT : 4;                 -- cycles a request may lose before it is starvation
   PAIR_POINTER : false;           -- output round robin over input and VC pairs
+  CLASS_POINTERS : false;         -- one output pointer for each set of VCs that hold a credit
   UPSTREAM_RESETS : true;
+  FREE_UPSTREAM : false;          -- upstream sends whenever the VC has room, with no credit loop
+  WATCH_FIRST : false;            -- count the wait of input 0 VC 0 alone, see the start states
 
 type
   Vc : 0..1;
@@ -12,6 +15,7 @@ type
   Count : 0..BUFFER_DEPTH;
   Arrival : 0..2;                 -- none, VC 0, VC 1
   Wait : 0..WAIT_LIMIT;
+  CreditClass : 0..2;             -- VC 0 only, VC 1 only, both
 
   InputPort : record
     occupancy : array [Vc] of Count;
@@ -33,16 +37,34 @@ type
     downstream : array [Vc] of Count;
     input_pointer : Input;
     pair_pointer : 0..3;          -- input * 2 + VC
+    class_pointer : array [CreditClass] of Input;
   end;
 
 var
   inputs : array [Input] of InputPort;
   output : OutputPort;
 
+-- FREE_UPSTREAM lets an upstream send whenever its VC had room at the start of the cycle.
+-- That covers every arrival pattern of the credited upstream, so a run without starvation
+-- holds for it too. The two inputs are then alike, and so are the two VCs, apart from the
+-- pointers after reset. WATCH_FIRST starts from every setting of those pointers, so that the
+-- starvation of any input VC shows up as one of input 0 VC 0 from some start state. It needs
+-- FREE_UPSTREAM and leaves PAIR_POINTER off.
+ruleset first_input : Input; first_vc : Vc do
 startstate "after reset"
+var
+  input_start : Input;
+  vc_start : Vc;
 begin
+  if WATCH_FIRST then
+    input_start := first_input;
+    vc_start := first_vc;
+  else
+    input_start := 0;
+    vc_start := 0;
+  end;
   for i : Input do
-    inputs[i].vc_pointer := 0;
+    inputs[i].vc_pointer := vc_start;
     inputs[i].armed := false;
     inputs[i].upstream_alive := false;
     for v : Vc do
@@ -61,14 +83,27 @@ begin
   undefine output.vc;
   output.input_pointer := 0;
   output.pair_pointer := 0;
+  for c : CreditClass do
+    output.class_pointer[c] := 0;
+  end;
+  if CLASS_POINTERS then
+    for c : CreditClass do
+      output.class_pointer[c] := input_start;
+    end;
+  else
+    output.input_pointer := input_start;
+  end;
+end;
 end;
 
 -- ONE CLOCK CYCLE
 
 ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
   rule "cycle"
-    (arrival_0 = 0 | inputs[0].upstream_count[(arrival_0 + 1) % 2] > 0)
-    & (arrival_1 = 0 | inputs[1].upstream_count[(arrival_1 + 1) % 2] > 0)
+    (arrival_0 = 0 | (FREE_UPSTREAM & inputs[0].occupancy[(arrival_0 + 1) % 2] < BUFFER_DEPTH)
+      | (!FREE_UPSTREAM & inputs[0].upstream_count[(arrival_0 + 1) % 2] > 0))
+    & (arrival_1 = 0 | (FREE_UPSTREAM & inputs[1].occupancy[(arrival_1 + 1) % 2] < BUFFER_DEPTH)
+      | (!FREE_UPSTREAM & inputs[1].upstream_count[(arrival_1 + 1) % 2] > 0))
     & forall v : Vc do ((returned >> v) & 1) = 0 | output.downstream[v] > 0 end
   ==>
   var
@@ -84,7 +119,18 @@ ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
     total : 0..BUFFER_DEPTH + 1;
     arrival : Arrival;
     paid : boolean;
+    pointer_class : CreditClass;
+    start : Input;
   begin
+    -- pointer in use, by the VCs that hold a credit at the start of the cycle
+    if output.credit[1] = 0 then
+      pointer_class := 0;
+    elsif output.credit[0] = 0 then
+      pointer_class := 1;
+    else
+      pointer_class := 2;
+    end;
+
     -- VC pick per input
     for i : Input do
       picked[i] := false;
@@ -114,10 +160,15 @@ ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
         end;
       end;
     else
+      if CLASS_POINTERS then
+        start := output.class_pointer[pointer_class];
+      else
+        start := output.input_pointer;
+      end;
       for offset : Input do
-        if !granted & picked[(output.input_pointer + offset) % 2] then
+        if !granted & picked[(start + offset) % 2] then
           granted := true;
-          grant_input := (output.input_pointer + offset) % 2;
+          grant_input := (start + offset) % 2;
           grant_vc := picked_vc[grant_input];
           grants := grants + 1;
         end;
@@ -186,7 +237,9 @@ ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
         if arrival = v + 1 then
           assert inputs[i].occupancy[v] < BUFFER_DEPTH "input buffer overflow";
           inputs[i].occupancy[v] := inputs[i].occupancy[v] + 1;
-          inputs[i].upstream_count[v] := inputs[i].upstream_count[v] - 1;
+          if !FREE_UPSTREAM then
+            inputs[i].upstream_count[v] := inputs[i].upstream_count[v] - 1;
+          end;
         end;
         if inputs[i].upstream_alive & paid then
           assert inputs[i].upstream_count[v] < BUFFER_DEPTH "upstream count above depth";
@@ -194,7 +247,7 @@ ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
         end;
 
         -- round-robin wait
-        if !CHECK_STARVATION then
+        if !CHECK_STARVATION | (WATCH_FIRST & (i != 0 | v != 0)) then
           inputs[i].wait[v] := 0;
         elsif departure | inputs[i].occupancy[v] = 0 then
           inputs[i].wait[v] := 0;
@@ -211,6 +264,8 @@ ruleset arrival_0 : Arrival; arrival_1 : Arrival; returned : 0..3 do
       inputs[grant_input].vc_pointer := 1 - grant_vc;
       if PAIR_POINTER then
         output.pair_pointer := (grant_input * 2 + grant_vc + 1) % 4;
+      elsif CLASS_POINTERS then
+        output.class_pointer[pointer_class] := 1 - grant_input;
       else
         output.input_pointer := 1 - grant_input;
       end;
@@ -243,7 +298,7 @@ ruleset i : Input do
   end;
 
   rule "upstream returns"
-    !inputs[i].upstream_alive
+    !FREE_UPSTREAM & !inputs[i].upstream_alive
   ==>
   begin
     inputs[i].upstream_alive := true;

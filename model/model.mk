@@ -11,7 +11,8 @@ MODEL_TIMEOUT := 300
 # RUNS
 # Each run is a model, a depth and constant settings (NAME=VALUE).
 MODEL_RUNS := link_d4 link_d5 link_edge_d4 link_edge_d5 \
-  allocator_d4 allocator_d5 allocator_starvation_d4 allocator_starvation_d5
+  allocator_d4 allocator_d5 allocator_starvation_d4 allocator_starvation_d5 \
+  allocator_class_pointers_d4 allocator_class_pointers_d5
 
 link_d4_MODEL := link
 link_d4_DEPTH := 4
@@ -29,10 +30,19 @@ allocator_d4_SET := CHECK_STARVATION=false
 allocator_d5_MODEL := allocator
 allocator_d5_DEPTH := 5
 allocator_d5_SET := CHECK_STARVATION=false UPSTREAM_RESETS=false
+# The plan's single output pointer must still starve a VC, which shows that the check can fail.
+MODEL_RUNS_FAILING := allocator_starvation_d4 allocator_starvation_d5
+
 allocator_starvation_d4_MODEL := allocator
 allocator_starvation_d4_DEPTH := 4
 allocator_starvation_d5_MODEL := allocator
 allocator_starvation_d5_DEPTH := 5
+allocator_class_pointers_d4_MODEL := allocator
+allocator_class_pointers_d4_DEPTH := 4
+allocator_class_pointers_d4_SET := CLASS_POINTERS=true FREE_UPSTREAM=true WATCH_FIRST=true
+allocator_class_pointers_d5_MODEL := allocator
+allocator_class_pointers_d5_DEPTH := 5
+allocator_class_pointers_d5_SET := CLASS_POINTERS=true FREE_UPSTREAM=true WATCH_FIRST=true
 
 model_constant = -e 's/^  $(word 1,$(subst =, ,$(1))) : [^;]*;/  $(word 1,$(subst =, ,$(1))) : $(word 2,$(subst =, ,$(1)));/'
 
@@ -62,4 +72,12 @@ $(MODEL_BUILD)/%.result: $(MODEL_DIR)/model.mk $(MODEL_DIR)/link.m $(MODEL_DIR)/
 .PHONY: model
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_RUNS)))
 	@cat $^
-	@! grep -qv ' PASS ' $^
+	@status=0; \
+	for run in $(MODEL_RUNS); do \
+	  if echo " $(MODEL_RUNS_FAILING) " | grep -q " $$run "; then \
+	    grep -q ' FAIL .*starved' $(MODEL_BUILD)/$$run.result || { echo "$$run: expected a starvation trace"; status=1; }; \
+	  else \
+	    grep -q ' PASS ' $(MODEL_BUILD)/$$run.result || status=1; \
+	  fi; \
+	done; \
+	exit $$status

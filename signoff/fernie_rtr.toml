@@ -124,3 +124,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

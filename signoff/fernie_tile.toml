@@ -63,3 +63,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
