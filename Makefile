@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants coverage tile top flow early check slack signoff model clean
+.PHONY: all ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -14,8 +14,8 @@ bench:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
 
 mutants:
-	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants --out $(SIGNOFF_OUT)/fernie_tile.mutants
-	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants --out $(SIGNOFF_OUT)/fernie_rtr.mutants
+	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/fernie_tile.mutants
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
 # LAYOUT
 # The top reads the tile's abstract and timing views, so the tile runs first.
@@ -38,7 +38,19 @@ check: flow
 	    fernie_tile=build/fernie_tile/reports/shift.summary.txt fernie_rtr=build/fernie_rtr/reports/func.slack.txt \
 	    fernie_rtr=build/fernie_rtr/reports/shift.slack.txt
 
-ci: bench flow early check
+# CI runs each level's bench and mutants beside the layout, which holds most of the time.
+ci:
+	$(MAKE) -j 3 ci-tile-function ci-top-function ci-layout
+
+ci-tile-function:
+	$(SIGNOFF) run signoff/fernie_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_tile.bench
+	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/fernie_tile.mutants
+
+ci-top-function:
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
+
+ci-layout: early check
 
 # SIGN-OFF (outside CI)
 signoff: flow
