@@ -7,8 +7,8 @@ the plan and working concrete cases through it. A second review of the fixed
 plan found four more cases (S1 to S4). Each row gives the failing case, the fix
 now in the specification and the test or run that covers it. Bench runs are
 named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
-(``fernie_tile_tb``). Nothing has run yet, and the result column is filled from
-``runs/``.
+(``fernie_tile_tb``). The result column gives what the runs showed, and names
+the run or the CI commit.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        Other flits use ``src[0] ^ dest[0]``.
      - top ``+test=virus`` (busy rate of every tile port), tile
        ``+test=dateline``
-     - not run yet
+     - top virus passes at the rates its pattern is built for, tile dateline passes (CI at d835503)
    * - R2
      - ``local0_out_valid`` with the clock taken as ideal at the pin: insertion
        delay and clock-to-Q exceed the 238.7 ps left inside.
@@ -38,7 +38,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        and the core and abutting segments are clocked to that edge.
      - sign-off timing in ``func`` and ``shift``, flat timing script (port
        register skew)
-     - not run yet
+     - placed timing meets with ideal clocks (tile-p7, top-p1); sign-off timing not run yet
    * - R3
      - A local flit's decode and 64-to-1 table read, VC choice and clock-gate
        enable straight from the north pins do not fit in 238.7 ps.
@@ -47,7 +47,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        The lookup runs from its head in the next cycle.
      - placed timing of the local input paths, top ``+test=stream``, tile
        ``+test=local``
-     - not run yet
+     - local input paths meet at placement (tile-p7); top stream and tile local pass
    * - R4
      - A segment resets while its east neighbour runs. The neighbour never
        returns its credits, and the link stays dead. Staggered power-up drops a
@@ -57,7 +57,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        ``alive`` is low, and the receiver pays out owed credits one per cycle.
      - top ``+test=neighbour_reset`` and ``+test=staggered``, link-protocol
        model
-     - not run yet
+     - top neighbour_reset and staggered pass; link model passes at 4 and 5
    * - R5
      - After a segment reset, stale routes in the neighbour make two tiles
        bounce flits for one destination until both buffers fill.
@@ -66,7 +66,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        reset returns no credits and takes no local flits until its routes are
        stable. (S2 adds the freeze.)
      - top ``+test=neighbour_reset`` with the no-revisit assertion
-     - not run yet
+     - top neighbour_reset passes with no flit visiting a router twice
    * - R6
      - A 1 ns ``rst_n`` pulse gives two cycles of reset. Flits in flight land
        in the cleared buffer, the receiver also returns a full set of credits,
@@ -75,7 +75,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - ``alive`` stays low for 8 cycles after the internal reset, and inputs
        drop arrivals while their own ``alive`` is low.
      - top ``+test=short_reset`` with the overflow assertion
-     - not run yet
+     - top short_reset passes with the overflow checks on
    * - R7
      - ``presetn`` alone while enabled with tile 3 dead: APB reads zeros, and a
        fault-map write passes a guard that sees the reset enable.
@@ -84,7 +84,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        The guard uses the ``clk`` side's flags.
      - top ``+test=apb_reset`` (read and fault-map write in the first cycle
        after)
-     - not run yet
+     - top apb_reset passes
    * - R8
      - A counter behind a closed clock gate keeps its value through a ``clk``
        reset, and an unknown gate enable at power-on never clears its flops.
@@ -92,7 +92,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
      - four-state reset simulation, top ``+test=clk_reset`` (counter read in
        the first cycle after)
-     - not run yet
+     - top clk_reset passes (counter reads 0 after the reset); four-state simulation not run yet
    * - R9
      - Top drop 1.4% at a tile pin and tile drop 0.5% at a clock gate there
        pass their shares but give 2.4% at 1.25 x, against 2%.
@@ -109,7 +109,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        their budget.
      - top ``+test=stream`` (neighbour figure across the segment edge), port
        timing
-     - not run yet
+     - top stream gives 1000 per 1,000 cycles across the segment edge; placed port timing meets
    * - R11
      - An 880 um outline puts the next segment's first VDD column 30 um from
        this one's last.
@@ -117,7 +117,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - The width is a multiple of 50 um, with VDD columns half a pitch inside
        each edge.
      - floorplan and scan target check (width and bump positions)
-     - not run yet
+     - floorplan check passes: 900 um outline, bumps on their grids (top-p1)
    * - R12
      - The top IR run spreads each tile's current evenly over its pins, which
        hides the peak over the crossbar.
@@ -132,7 +132,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - medium
      - The owed count pays out every credit, one per cycle.
      - link-protocol model at BUFFER_DEPTH 4 and 5
-     - not run yet
+     - link model passes at 4 and 5; BUFFER_DEPTH 5 is built and tile credits passes
    * - S1
      - A defective tile's outputs block the guard's idle flag, so the fault map
        that would mark it dead can never be written.
@@ -140,7 +140,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - Every tile is held in reset until a fault map is loaded. Held tiles
        count as idle, so the first write is accepted.
      - top ``+test=defective``
-     - not run yet
+     - top defective passes since the express stages with a held end left IDLE
    * - S2
      - A segment reset lets the neighbour's tables follow the reset segment's
        empty advertisements, and a routing loop deadlocks the neighbour.
@@ -148,7 +148,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - Tables are frozen while injection is enabled and routes are stable.
        Flits wait for the link's ``alive`` and credits.
      - top ``+test=neighbour_reset``, tile ``+test=routes``
-     - not run yet
+     - top neighbour_reset and tile routes pass
    * - S3
      - A sender-only reset sets the owed count again while old credits are
        still counted, and the sender ends with credits twice.
@@ -157,7 +157,7 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
        arms the owed count when both are high.
      - tile ``+test=credits``, top ``+test=neighbour_reset``, link-protocol
        model
-     - not run yet
+     - tile credits and the link model pass
    * - S4
      - Shortest-path routing cannot load all five ports of a tile at once from
        the top's pins, so the top virus understates the tile's power and IR.
@@ -165,4 +165,4 @@ named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
      - The tile virus drives all five inputs at full rate and sets the tile's
        power. The top virus loads what routing allows.
      - tile ``+test=virus``, top ``+test=virus``, hierarchical IR script
-     - not run yet
+     - tile virus keeps all five inputs and outputs busy 1000 per 1,000 cycles; IR not run yet

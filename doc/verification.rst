@@ -8,8 +8,12 @@ the RTL, two model-checked protocol models and a few scripts of the project's
 own. The sign-off command runs the benches on the RTL and the netlists and adds
 coverage and mutants.
 
-Nothing in this plan has run yet. Results go into ``runs/`` and into the
-result column of the design review.
+Both benches pass every run on the RTL of CI commit d835503, and the stream run
+gives 1000 and 833 flits per 1,000 cycles. The mutant check catches 18 of 30 on
+the tile and 20 of 30 (12 of 20 in control logic) on the segment, short of the
+bars, and the survivors are listed as pending. Coverage, the gate-level runs and
+the project's own scan and four-state simulations have not run yet. Results go
+into ``runs/`` and into the result column of the design review.
 
 Benches
 =======
