@@ -12,6 +12,11 @@ PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
 
+# four-state runs of the project's own checks, with the cell models' specify blocks off; SIM_ROOT names the bench
+SIM_THREADS := 4
+SIM_CHECK := $(SIM) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_ROOT := --top
+
 # EQUIVALENCE
 EQ_THREADS := 4
 EQ := eqcheck --threads $(EQ_THREADS)
@@ -22,5 +27,8 @@ SYNTH_SUMMARY := FLOW-040|SLVT share
 # reports of the place-and-route tool's own, sourced by the placed reports
 PLACED_REPORT_HOOK := $(TOOLS_DIR)/hooks/placed_reports.tcl
 
+# the clock tree builder's own skew and slew bounds
+CLOCK_TREE_HOOK := $(TOOLS_DIR)/hooks/clock_tree.tcl
+
 TOOL_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(PLACED_REPORT_HOOK)
-export SYNTH_THREADS PLACED_REPORT_HOOK
+export SYNTH_THREADS PLACED_REPORT_HOOK CLOCK_TREE_HOOK
