@@ -13,10 +13,12 @@ TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
 TILE_FLOW := flow/tile
 COMMON_FLOW := flow/common
 
-.PHONY: tile tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-place tile-reports tile-views FORCE
+.PHONY: tile tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-place tile-reports tile-views \
+    tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco FORCE
 .DELETE_ON_ERROR:
 
 tile: tile-reports tile-views $(TILE_BUILD)/$(TILE).png
+tile-final: tile-route tile-gds tile-routed-views
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-scan: $(TILE_BUILD)/scan.odb
@@ -25,6 +27,12 @@ tile-stitch: $(TILE_BUILD)/stitch.odb
 tile-place: $(TILE_BUILD)/placed.odb
 tile-reports: $(TILE_REPORTS)/func.summary.txt $(TILE_REPORTS)/shift.summary.txt
 tile-views: $(TILE_VIEWS)/$(TILE).lef
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-groute: $(TILE_BUILD)/global_route.odb
+tile-route: $(TILE_BUILD)/final.odb $(TILE_BUILD)/routed.png
+tile-gds: $(TILE_BUILD)/final.gds
+tile-routed-views: $(TILE_VIEWS)/routed.txt
+tile-eco: $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.gds
 
 # CONTENT STAMPS
 # A stage's .inputs file holds the checksums of what it reads and its settings. It is rewritten only when they
@@ -35,13 +43,16 @@ define stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@F) changed"; fi
 endef
 
-# Runs a layout script with the tile's settings; on a failure the end of its log is shown.
+# Runs a layout script with the tile's settings; on a failure the end of its log is shown. Each run's wall time goes
+# to logs/NAME.seconds.
 define layout
 	@mkdir -p $(TILE_LOGS)
 	@echo "$(2) -> $@"
-	@env FLOW_COMMON=$(COMMON_FLOW) FLOW_LEVEL=$(TILE_FLOW) DESIGN=$(TILE) SDC=$(TILE_SDC) \
+	@start=$$(date +%s); \
+	env FLOW_COMMON=$(COMMON_FLOW) FLOW_LEVEL=$(TILE_FLOW) DESIGN=$(TILE) SDC=$(TILE_SDC) \
 	    NETLIST=$(TILE_BUILD)/synth.v STAGE_INPUT=$(3) STAGE_OUTPUT=$@ $(4) \
-	    $(PNR) $(2) > $(TILE_LOGS)/$(1).log 2>&1 || { tail -30 $(TILE_LOGS)/$(1).log; exit 1; }
+	    $(PNR) $(2) > $(TILE_LOGS)/$(1).log 2>&1 || { tail -30 $(TILE_LOGS)/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(TILE_LOGS)/$(1).seconds; echo "$(1): $$(cat $(TILE_LOGS)/$(1).seconds) s"
 endef
 
 # SYNTHESIS
@@ -51,9 +62,11 @@ $(TILE_BUILD)/synth.inputs: $(TILE_RTL) $(TILE_SDC) $(TOOL_SCRIPTS) FORCE
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
 	@mkdir -p $(TILE_LOGS) $(TILE_REPORTS)
 	@echo "synthesis -> $@"
-	@env SYNTH_TOP=$(TILE) SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_NETLIST=$@ \
+	@start=$$(date +%s); \
+	env SYNTH_TOP=$(TILE) SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_NETLIST=$@ \
 	    SYNTH_REPORTS=$(TILE_REPORTS) SYNTH_STAGES=$(TILE_BUILD)/synth_stages \
-	    $(SYNTH) > $(TILE_LOGS)/synth.log 2>&1 || { tail -30 $(TILE_LOGS)/synth.log; exit 1; }
+	    $(SYNTH) > $(TILE_LOGS)/synth.log 2>&1 || { tail -30 $(TILE_LOGS)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(TILE_LOGS)/synth.seconds; echo "synth: $$(cat $(TILE_LOGS)/synth.seconds) s"
 	@grep -E "$(SYNTH_SUMMARY)" $(TILE_LOGS)/synth.log
 
 # FLOORPLAN, PINS, TAPS AND POWER GRID
@@ -115,11 +128,127 @@ $(TILE_BUILD)/$(TILE).png: $(TILE_BUILD)/reports.inputs
 	    > $(TILE_LOGS)/picture.log 2>&1 || { tail -30 $(TILE_LOGS)/picture.log; exit 1; }
 
 # ABSTRACT VIEWS
-# Each corner's timing view is written in a session of its own; the abstract comes with the slow one.
+# Each corner's timing view is written in a session of its own; the abstract comes with the slow one. The placed
+# views stay in placed_views/ as the top's early input, and the latest stage's views are installed in views/, which
+# the top reads, one file at a time under a temporary name.
+TILE_PLACED_VIEWS := $(TILE_BUILD)/placed_views
+TILE_ROUTED_VIEWS := $(TILE_BUILD)/routed_views
+VIEW_FILES := $(TILE).lef $(TILE).ss.lib $(TILE).tt.lib $(TILE).ff.lib
+
+define install_views
+	@mkdir -p $(TILE_VIEWS)
+	@for file in $(VIEW_FILES); do cp $(1)/$$file $(TILE_VIEWS)/.$$file.partial && mv -f $(TILE_VIEWS)/.$$file.partial $(TILE_VIEWS)/$$file; done
+	@echo "$(2) views installed in $(TILE_VIEWS)"
+endef
+
 $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/placed.odb $(TILE_SDC) $(COMMON_FLOW)/load.tcl $(TILE_FLOW)/views.tcl FORCE
 	$(call stamp,$(PNR) ss tt ff)
 
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_BUILD)/views.inputs
-	$(call layout,views_ss,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_VIEWS) VIEW_CORNER=ss)
-	$(call layout,views_tt,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_VIEWS) VIEW_CORNER=tt CORNER_LIBS="$(LIBS_TT)")
-	$(call layout,views_ff,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_VIEWS) VIEW_CORNER=ff CORNER_LIBS="$(LIBS_FF)")
+$(TILE_PLACED_VIEWS)/$(TILE).lef: $(TILE_BUILD)/views.inputs
+	$(call layout,views_ss,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_PLACED_VIEWS) VIEW_CORNER=ss)
+	$(call layout,views_tt,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_PLACED_VIEWS) VIEW_CORNER=tt CORNER_LIBS="$(LIBS_TT)")
+	$(call layout,views_ff,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/placed.odb,VIEWS=$(TILE_PLACED_VIEWS) VIEW_CORNER=ff CORNER_LIBS="$(LIBS_FF)")
+
+# Routed views made after the present placement stay installed when only the placed views are written again.
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_PLACED_VIEWS)/$(TILE).lef
+	@if [ -f $(TILE_VIEWS)/routed.txt ] && [ $(TILE_VIEWS)/routed.txt -nt $(TILE_BUILD)/placed.odb ]; then \
+	    echo "routed views of this placement stay in $(TILE_VIEWS)"; touch $@; \
+	else \
+	    rm -f $(TILE_VIEWS)/routed.txt; \
+	    for file in $(VIEW_FILES); do \
+	        cp $(TILE_PLACED_VIEWS)/$$file $(TILE_VIEWS)/.$$file.partial && mv -f $(TILE_VIEWS)/.$$file.partial $(TILE_VIEWS)/$$file; \
+	    done; \
+	    echo "placed views installed in $(TILE_VIEWS)"; \
+	fi
+
+# CLOCK TREE
+# Stages after the tree read both modes, and their port budgets follow the tree.
+TILE_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTED_SETTINGS = SHIFT_SDC=$(TILE_SHIFT_SDC) REPORTS=$(TILE_REPORTS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(TILE_FILLERS)"
+
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/placed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
+    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) FORCE
+	$(call stamp,$(PNR) $(DONT_USE))
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
+	$(call layout,cts,$(TILE_FLOW)/cts.tcl,$(TILE_BUILD)/placed.odb,SHIFT_SDC=$(TILE_SHIFT_SDC) REPORTS=$(TILE_REPORTS))
+	@cat $(TILE_REPORTS)/clock_tree.txt
+
+# GLOBAL ROUTE
+# The stage fails on overflow or on timing too far off to route in detail.
+$(TILE_BUILD)/groute.inputs: $(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
+    $(TILE_FLOW)/global_route.tcl FORCE
+	$(call stamp,$(PNR) $(DONT_USE))
+
+$(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/groute.inputs
+	$(call layout,global_route,$(TILE_FLOW)/global_route.tcl,$(TILE_BUILD)/cts.odb,$(ROUTED_SETTINGS))
+	@cat $(TILE_REPORTS)/groute.summary.txt
+
+# DETAILED ROUTE
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/global_route.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
+    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/route.tcl $(TILE_FLOW)/routed_reports.tcl FORCE
+	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS))
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/route.inputs
+	$(call layout,route,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/global_route.odb,$(ROUTED_SETTINGS))
+	@cat $(TILE_REPORTS)/route.summary.txt
+
+$(TILE_BUILD)/routed_picture.inputs: $(TILE_BUILD)/final.odb $(COMMON_FLOW)/picture.tcl FORCE
+	$(call stamp,$(OPENROAD))
+
+$(TILE_BUILD)/routed.png: $(TILE_BUILD)/routed_picture.inputs
+	@echo "picture -> $@"
+	@env PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE=$@ $(PICTURE) $(COMMON_FLOW)/picture.tcl \
+	    > $(TILE_LOGS)/routed_picture.log 2>&1 || { tail -30 $(TILE_LOGS)/routed_picture.log; exit 1; }
+
+# GDS
+# The routed DEF with the kit's cell layouts, merged by KLayout.
+PYTHON_EXE ?= python3
+TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_merge
+	@echo "GDS merge -> $@"
+	@$(PYTHON_EXE) $(COMMON_FLOW)/gds_merge.py --def $(1) --top $(TILE) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) --cells $(TILE_CELL_GDS) --out $@ \
+	    > $(TILE_LOGS)/$(2).log 2>&1 || { tail -30 $(TILE_LOGS)/$(2).log; exit 1; }
+endef
+
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.odb $(COMMON_FLOW)/gds_merge.py FORCE
+	$(call stamp,$(PYTHON_EXE) $(TILE_CELL_GDS))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
+	$(call gds_merge,$(TILE_BUILD)/final.def,gds)
+
+# ROUTED VIEWS
+$(TILE_BUILD)/routed_views.inputs: $(TILE_BUILD)/final.odb $(TILE_SDC) $(COMMON_FLOW)/load.tcl $(TILE_FLOW)/views.tcl FORCE
+	$(call stamp,$(PNR) ss tt ff)
+
+ROUTED_VIEW_SETTINGS = VIEWS=$(TILE_ROUTED_VIEWS) VIEW_SPEF=$(TILE_BUILD)/final.spef CLOCK_TREE_BUILT=1
+
+$(TILE_ROUTED_VIEWS)/$(TILE).lef: $(TILE_BUILD)/routed_views.inputs
+	$(call layout,routed_views_ss,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_VIEW_SETTINGS) VIEW_CORNER=ss)
+	$(call layout,routed_views_tt,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_VIEW_SETTINGS) VIEW_CORNER=tt CORNER_LIBS="$(LIBS_TT)")
+	$(call layout,routed_views_ff,$(TILE_FLOW)/views.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_VIEW_SETTINGS) VIEW_CORNER=ff CORNER_LIBS="$(LIBS_FF)")
+
+$(TILE_VIEWS)/routed.txt: $(TILE_ROUTED_VIEWS)/$(TILE).lef
+	$(call install_views,$(TILE_ROUTED_VIEWS),routed)
+	@sha256sum $(TILE_BUILD)/final.odb > $@
+
+# ECO ROUND
+# A repair round on the routed database, which passes it on unchanged when nothing fails. ECO_SPEF may name a
+# sign-off run's extraction in place of the routing stage's.
+ECO_SPEF ?=
+
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/final.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
+    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/routed_reports.tcl $(ECO_SPEF) FORCE
+	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS))
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
+	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_SETTINGS) ECO_SPEF=$(ECO_SPEF))
+	@cat $(TILE_REPORTS)/eco.summary.txt
+
+$(TILE_BUILD)/eco_gds.inputs: $(TILE_BUILD)/eco.odb $(COMMON_FLOW)/gds_merge.py FORCE
+	$(call stamp,$(PYTHON_EXE) $(TILE_CELL_GDS))
+
+$(TILE_BUILD)/eco.gds: $(TILE_BUILD)/eco_gds.inputs
+	$(call gds_merge,$(TILE_BUILD)/eco.def,eco_gds)

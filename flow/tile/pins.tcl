@@ -77,10 +77,15 @@ place_along $control south {M3 M5} $start $end
 place_along $express_east south {M3 M5} $end [expr {$right - $corner}]
 
 # NORTH: LOCAL PORT
-set local [concat [ports local_in_valid] [ports local_in_ready] [ports local_out_valid] [ports local_out_ready]]
+# The handshake pins sit in the middle of the edge. local_out_ready selects every bit of the ejection register
+# within the 240 ps that the core leaves, and from a corner its wire would have to cross the whole tile.
+set local {}
 foreach field {side data} {
     foreach in [ports local_in_$field*] out [ports local_out_$field*] { lappend local $in $out }
 }
+set middle [expr {[llength $local] / 2}]
+set local [linsert $local $middle {*}[ports local_in_valid] {*}[ports local_out_ready] {*}[ports local_in_ready] \
+    {*}[ports local_out_valid]]
 place_along $local north {M3 M5} [expr {$left + $corner}] [expr {$right - $corner}]
 
 # every port has a pin

@@ -10,10 +10,20 @@ puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\
 close $sdc
 set ::env(SDC) $views/$::env(DESIGN).views.sdc
 
-# One corner a session, or the model mixes the corners' delays.
+# One corner a session, or the model mixes the corners' delays. Behind the tree the clock is propagated and the
+# routed wires are read from their extraction.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 source $::env(FLOW_COMMON)/load.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(SDC)
+} else {
+    estimate_parasitics -placement
+}
 
 # VIEWS
 set corner $::env(VIEW_CORNER)

@@ -1,0 +1,41 @@
+source $::env(FLOW_COMMON)/modes.tcl
+source $::env(FLOW_COMMON)/clock_report.tcl
+
+# CLOCK TREE
+# Large SLVT buffers alone keep the tree shallow. Every port path pays the 5% derates on the whole insertion delay,
+# because its budget counts from a register's arrival and not from a shared branch, so a short tree is worth more
+# here than the leakage of a few hundred cells.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set max_skew 25
+set max_slew 55
+source $::env(CLOCK_TREE_HOOK)
+global_connect
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes
+print_figures [slack_figures]
+
+# SETUP AND HOLD REPAIR
+# Setup is repaired to 10 ps beyond the target, which routing and the sign-off extraction eat in part. The hold
+# margin covers what flat timing at the top finds worse than the tile alone.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+file mkdir $reports
+set figures [slack_figures]
+lappend figures {*}[clock_report $reports/clock_tree.txt clk {ss ff}]
+print_figures $figures
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.setup.rpt
+report_checks -path_delay min -scenes {ss ff shift_ss shift_ff} -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/cts.hold.rpt
+report_design_area
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,51 @@
+source $::env(FLOW_COMMON)/modes.tcl
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M6, and M6 is shared with the supply straps. global_route stops on overflow, so a
+# congested placement never reaches detailed routing.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+read_modes
+print_figures [slack_figures]
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+read_modes
+set figures [slack_figures]
+print_figures $figures
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/groute.setup.rpt
+report_checks -path_delay min -scenes {ss ff shift_ss shift_ff} -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/groute.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute.electrical.rpt
+report_wire_length -summary -global_route
+report_design_area
+set summary [open $reports/groute.summary.txt w]
+foreach {key value} $figures { puts $summary "$key $value" }
+close $summary
+write_db $::env(STAGE_OUTPUT)
+
+# JUDGEMENT
+# Detailed routing gains a little setup over global routes, never tens of picoseconds, so a tile that misses by more
+# than 3% of the period here stops, and the paths above say why.
+set period 740.7
+set worst [worst_slack -max -scene ss]
+if {$worst < -0.03 * $period} {
+    error [format "setup slack %.1f ps at global route is over 3%% of the period: see $reports/groute.setup.rpt" $worst]
+}
+foreach scene $scenes {
+    set hold [worst_slack -min -scene $scene]
+    if {$hold < 0} { error [format "hold slack %.1f ps in $scene at global route: see $reports/groute.hold.rpt" $hold] }
+}
