@@ -70,3 +70,13 @@ Area is the placed cell area without taps.
      -
      - 3,510
      - :doc:`top_placement`
+   * - tile-r2
+     - tile, depth 5
+     - detailed route
+     - +5.0
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 5,919
+     - :doc:`tile_routing`

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/fernie_tile/synth.v"
-def = "build/fernie_tile/placed.def"
+def = "build/fernie_tile/final.def"
+gds = "build/fernie_tile/final.gds"
 
 [[mode]]
 name = "func"
