@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check signoff model clean
+.PHONY: all ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -50,7 +50,12 @@ ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
-ci-layout: early check
+ci-layout: early check own-checks
+
+# OWN SIMULATIONS
+# Scan shift through every chain and reset from unknown, each also run once on its bad case, which must fail.
+own-checks: flow
+	$(MAKE) -f checks/checks.mk scan-shift reset-xprop scan-shift-case reset-xprop-case
 
 # SIGN-OFF (outside CI)
 signoff: flow
@@ -61,4 +66,4 @@ model:
 	$(MAKE) -f model/model.mk model
 
 clean:
-	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model
+	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model build/checks

@@ -857,7 +857,9 @@ arrivals and pay no credits, and the APB slave does not complete while
 ``presetn`` is active.
 
 The control outputs of both levels (every output except ``*_vc``, ``*_data``,
-``*_side`` and ``scan_out``) are 0 or known from the first cycle of reset. In
+``*_side``, ``*_adv[11:0]`` and ``scan_out``) are 0 or known from the first cycle
+of reset. The excepted payload bits carry no meaning while their valid bit is 0
+and may be unknown then. In
 shift mode the functional ports carry no meaning.
 
 Where requests meet

@@ -1,0 +1,113 @@
+ifndef SIM_CHECK
+include tools/tools.mk
+endif
+ifndef LIBS_SS
+include flow/common/platform.mk
+endif
+
+CHECKS_BUILD ?= build/checks
+CHECK_SECONDS := 170
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-case reset-xprop reset-xprop-tile reset-xprop-top \
+    reset-xprop-case
+.DELETE_ON_ERROR:
+
+scan-shift: scan-shift-tile scan-shift-top
+reset-xprop: reset-xprop-tile reset-xprop-top
+
+# NETLISTS
+# Written from each level's stitched database, placed.odb until NETLIST_STAGE names a later one (final).
+NETLIST_STAGE ?= placed
+CHECK_NETLISTS := $(CHECKS_BUILD)/netlists
+
+define write_netlist
+	@mkdir -p $(@D)
+	@env STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) flow/common/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -20 $(@:.v=.log); exit 1; }
+endef
+
+$(CHECK_NETLISTS)/%.$(NETLIST_STAGE).v: build/%/$(NETLIST_STAGE).odb flow/common/write_netlist.tcl
+	$(write_netlist)
+
+# SCAN SHIFT
+# Both levels shift on scan_clk with every reset held inactive. At the top the tiles are their own netlist.
+SCAN_SHIFT = python3 checks/scan_shift.py --cell-models $(CELL_MODELS) --simulator "$(SIM_CHECK)" \
+    --root-option=$(SIM_ROOT) --timeout $(CHECK_SECONDS)
+SCAN_SHIFT_TILE = --top fernie_tile --clock clk --high scan_en,rst_n
+SCAN_SHIFT_TOP = --top fernie_rtr --clock scan_clk --high scan_mode,scan_en,rst_n,presetn
+TILE_NETLIST := $(CHECK_NETLISTS)/fernie_tile.$(NETLIST_STAGE).v
+TOP_NETLIST := $(CHECK_NETLISTS)/fernie_rtr.$(NETLIST_STAGE).v
+
+scan-shift-tile: $(TILE_NETLIST) checks/scan_shift.py
+	$(SCAN_SHIFT) $(SCAN_SHIFT_TILE) --netlist $(TILE_NETLIST) --work $(CHECKS_BUILD)/scan_shift/fernie_tile
+
+scan-shift-top: $(TOP_NETLIST) $(TILE_NETLIST) checks/scan_shift.py
+	$(SCAN_SHIFT) $(SCAN_SHIFT_TOP) --netlist $(TOP_NETLIST) $(TILE_NETLIST) --work $(CHECKS_BUILD)/scan_shift/fernie_rtr
+
+# RESET FROM UNKNOWN
+XPROP_RTL ?= rtl
+XPROP_WORK ?= $(CHECKS_BUILD)/reset_xprop
+XPROP_FILES_reset_xprop_tile := fernie_pkg.sv clock_gate.sv crossbar.sv switch_allocator.sv input_port.sv \
+    output_port.sv route_unit.sv local_port.sv tile_control.sv fernie_tile.sv
+XPROP_FILES_reset_xprop_top := fernie_pkg.sv $(filter-out fernie_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv))))
+
+# Runs one bench on the RTL in folder $(2), shows its result lines and keeps its exit status beside the log in $(3).
+define xprop_run
+	@mkdir -p $(3)
+	@test -n "$(KIT_MODELS)" || { echo "FAIL no cell models in $(CELL_MODELS)"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(CHECK_SECONDS) $(SIM_CHECK) $(SIM_ROOT) $(1) checks/$(1).sv $(addprefix $(2)/,$(XPROP_FILES_$(1))) \
+	    $(KIT_MODELS) > $(3)/$(1).log 2>&1; status=$$?; echo $$status > $(3)/$(1).status; \
+	grep -E "^(fernie|PASS|FAIL|RESET XPROP)" $(3)/$(1).log || tail -20 $(3)/$(1).log; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(1) ran past $(CHECK_SECONDS) s"; fi; \
+	echo "$(1): exit status $$status, $$(( $$(date +%s) - start )) s"
+endef
+
+define xprop_passed
+	@test "$$(cat $(XPROP_WORK)/$(1).status)" = 0 && grep -q "^RESET XPROP PASS" $(XPROP_WORK)/$(1).log
+endef
+
+reset-xprop-tile: checks/reset_xprop_tile.sv
+	$(call xprop_run,reset_xprop_tile,$(XPROP_RTL),$(XPROP_WORK))
+	$(call xprop_passed,reset_xprop_tile)
+
+reset-xprop-top: checks/reset_xprop_top.sv
+	$(call xprop_run,reset_xprop_top,$(XPROP_RTL),$(XPROP_WORK))
+	$(call xprop_passed,reset_xprop_top)
+
+# FAILING CASES
+# Each check must fail on its bad input from tests/cases/, and for the reason that the case plants, so these
+# targets pass only when it does.
+CASES_BUILD := $(CHECKS_BUILD)/cases
+
+$(CASES_BUILD)/fernie_tile.cut.odb: build/fernie_tile/$(NETLIST_STAGE).odb tests/cases/scan_shift_cut.tcl
+	@mkdir -p $(@D)
+	@env STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) tests/cases/scan_shift_cut.tcl > $(@:.odb=.log) 2>&1 \
+	    || { tail -20 $(@:.odb=.log); exit 1; }
+	@grep "scan input of" $(@:.odb=.log)
+
+$(CASES_BUILD)/fernie_tile.cut.v: $(CASES_BUILD)/fernie_tile.cut.odb flow/common/write_netlist.tcl
+	$(write_netlist)
+
+scan-shift-case: $(CASES_BUILD)/fernie_tile.cut.v checks/scan_shift.py
+	@$(SCAN_SHIFT) $(SCAN_SHIFT_TILE) --netlist $< --work $(CASES_BUILD)/scan_shift > $(CASES_BUILD)/scan_shift.txt; \
+	status=$$?; cat $(CASES_BUILD)/scan_shift.txt; \
+	test $$status -ne 0 && grep -Eq "^FAIL +[0-9]" $(CASES_BUILD)/scan_shift.txt \
+	    || { echo "the scan shift check did not fail a chain of the cut netlist"; exit 1; }
+	@echo "the scan shift check failed the cut chain, as it must"
+
+XPROP_CASE := $(CASES_BUILD)/reset_xprop
+
+reset-xprop-case: tests/cases/reset_xprop_eject_valid.patch checks/reset_xprop_tile.sv checks/reset_xprop_top.sv
+	@rm -rf $(XPROP_CASE) && mkdir -p $(XPROP_CASE) && cp -r rtl $(XPROP_CASE)/rtl
+	@patch -s -d $(XPROP_CASE) -p1 < $<
+	$(call xprop_run,reset_xprop_tile,$(XPROP_CASE)/rtl,$(XPROP_CASE))
+	$(call xprop_run,reset_xprop_top,$(XPROP_CASE)/rtl,$(XPROP_CASE))
+	@for bench in reset_xprop_tile reset_xprop_top; do \
+	    if [ "$$(cat $(XPROP_CASE)/$$bench.status)" = 0 ] || ! grep -q "^FAIL valid:" $(XPROP_CASE)/$$bench.log; then \
+	        echo "$$bench did not fail on the RTL without the ejection valid reset"; exit 1; \
+	    fi; \
+	done
+	@echo "both reset benches failed on the RTL without the ejection valid reset, as they must"
