@@ -27,8 +27,13 @@ SYNTH_SUMMARY := FLOW-040|SLVT share
 # reports of the place-and-route tool's own, sourced by the placed reports
 PLACED_REPORT_HOOK := $(TOOLS_DIR)/hooks/placed_reports.tcl
 
+# options of the place-and-route tool's own: ports timed against the tree still to be built during global
+# placement, and ports under case analysis repaired too
+GLOBAL_PLACE_OPTIONS := -virtual_cts
+REPAIR_DESIGN_OPTIONS := -case_ports
+
 # the clock tree builder's own skew and slew bounds
 CLOCK_TREE_HOOK := $(TOOLS_DIR)/hooks/clock_tree.tcl
 
 TOOL_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(PLACED_REPORT_HOOK)
-export SYNTH_THREADS PLACED_REPORT_HOOK CLOCK_TREE_HOOK
+export SYNTH_THREADS PLACED_REPORT_HOOK CLOCK_TREE_HOOK GLOBAL_PLACE_OPTIONS REPAIR_DESIGN_OPTIONS
