@@ -16,6 +16,8 @@ TOP_FLOW := flow/top
 TOP_COMMON := flow/common
 TOP_TILE_LEF := build/fernie_tile/views/fernie_tile.lef
 TOP_TILE_LIB := build/fernie_tile/views/fernie_tile.ss.lib
+TOP_TILE_FF_LIB := build/fernie_tile/views/fernie_tile.ff.lib
+TOP_TILE_GDS := build/fernie_tile/final.gds
 TOP_TILE_DEF := build/fernie_tile/placed.def
 
 # The top's own chains take the last four scan bits: three on the clk tree, one on the pclk tree.
@@ -26,7 +28,7 @@ TOP_CHAIN_BITS := 48 49 50 51
 TOP_SCAN_SKIP := *_sync.u_stage0 *_sync.u_stage1
 
 .PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-reports \
-    top-picture top-check FORCE
+    top-picture top-check top-routed top-cts top-groute top-route top-final top-gds top-eco FORCE
 .DELETE_ON_ERROR:
 
 top: top-reports top-picture top-check
@@ -39,6 +41,13 @@ top-stitch: $(TOP_BUILD)/stitched.odb
 top-place: $(TOP_BUILD)/placed.odb
 top-reports: $(TOP_REPORTS)/func.slack.txt $(TOP_REPORTS)/shift.slack.txt
 top-picture: $(TOP_BUILD)/$(TOP).png
+top-routed: top-route top-final
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/final.odb $(TOP_BUILD)/routed.png
+top-final: $(TOP_REPORTS)/final.summary.txt
+top-gds: $(TOP_BUILD)/final.gds
+top-eco: $(TOP_BUILD)/eco.odb
 
 # CONTENT STAMPS
 # A stage's .inputs file holds the checksums of what it reads and of its settings. It is rewritten only when they
@@ -49,14 +58,17 @@ define top_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@F) changed"; fi
 endef
 
-# Runs a layout script with the top's settings. The tile's abstract and timing view join the kit's.
+# Runs a layout script with the top's settings. The tile's abstract and timing view join the kit's. Each run's wall
+# time goes to logs/NAME.seconds.
 define top_layout
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "$(2) -> $@"
-	@env FLOW_COMMON=$(TOP_COMMON) FLOW_LEVEL=$(TOP_FLOW) DESIGN=$(TOP) SDC=$(TOP_SDC) REPORTS=$(TOP_REPORTS) \
+	@start=$$(date +%s); \
+	env FLOW_COMMON=$(TOP_COMMON) FLOW_LEVEL=$(TOP_FLOW) DESIGN=$(TOP) SDC=$(TOP_SDC) REPORTS=$(TOP_REPORTS) \
 	    NETLIST=$(TOP_BUILD)/synth.v CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" LIBS_SS="$(LIBS_SS) $(TOP_TILE_LIB)" \
 	    STAGE_INPUT=$(3) STAGE_OUTPUT=$@ $(4) \
-	    $(PNR) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
+	    $(PNR) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(TOP_LOGS)/$(1).seconds; echo "$(1): $$(cat $(TOP_LOGS)/$(1).seconds) s"
 endef
 
 # SYNTHESIS
@@ -150,3 +162,83 @@ $(TOP_BUILD)/$(TOP).png: $(TOP_BUILD)/picture.inputs
 top-check: $(TOP_BUILD)/placed.def
 	python3 checks/floorplan_check.py --top-def $(TOP_BUILD)/placed.def --tile-def $(TOP_TILE_DEF) \
 	    --tile-lef $(TOP_TILE_LEF) --platform $(PLATFORM_DIR) --flow flow
+
+# SETTINGS AFTER THE CLOCK TREE
+# From the tree on, every stage times both modes at SS and FF, each with the tile's view of that corner.
+TOP_SCENES = LIBS_FF="$(LIBS_FF) $(TOP_TILE_FF_LIB)" SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_SS_LIB=$(TOP_TILE_LIB) \
+    TILE_FF_LIB=$(TOP_TILE_FF_LIB)
+TOP_SCENE_SCRIPTS := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/timing_report.tcl $(TOP_FLOW)/tile_balance.tcl
+
+# CLOCK TREE
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call top_layout,cts,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/placed.odb,$(TOP_SCENES))
+	@cat $(TOP_REPORTS)/cts.clock.txt
+
+# GLOBAL ROUTE
+# The stage stops on overflow, or on timing too far off to be worth a detailed route.
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/route.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs
+	$(call top_layout,groute,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/cts.odb,$(TOP_SCENES) ROUTE_STEP=global)
+	@cat $(TOP_REPORTS)/groute.summary.txt
+
+# DETAILED ROUTE AND FILL
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/route.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/route.inputs
+	$(call top_layout,route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_SCENES) ROUTE_STEP=detailed)
+	@cat $(TOP_REPORTS)/route.summary.txt
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/picture.tcl
+	@echo "picture -> $@"
+	@env CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ \
+	    $(PICTURE) $(TOP_COMMON)/picture.tcl > $(TOP_LOGS)/routed_picture.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/routed_picture.log; exit 1; }
+
+# FINAL REPORTS
+# Extracted timing in every scene, the clock trees, and the static drop of both supplies.
+$(TOP_BUILD)/final_reports.inputs: $(TOP_BUILD)/final.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) \
+    $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/final_report.tcl FORCE
+	$(call top_stamp,$(PNR))
+
+$(TOP_REPORTS)/final.summary.txt: $(TOP_BUILD)/final_reports.inputs
+	$(call top_layout,final_reports,$(TOP_FLOW)/final_report.tcl,$(TOP_BUILD)/final.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/final.spef)
+	@cat $@
+
+# GDS
+# The tile's layout comes from its own routed GDS, so the merge waits for that file.
+PYTHON_EXE ?= python3
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_GDS)) $(TOP_FLOW)/gds_merge.py FORCE
+	$(call top_stamp,$(PYTHON_EXE) $(TOP_CELL_GDS))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	@test -f $(TOP_TILE_GDS) || { echo "the GDS merge waits for $(TOP_TILE_GDS), the tile's routed layout"; exit 1; }
+	@echo "GDS merge -> $@"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(TOP_FLOW)/gds_merge.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_LEF) \
+	    --cells $(TOP_CELL_GDS) --blocks $(TOP_TILE_GDS) --out $@ > $(TOP_LOGS)/gds.log 2>&1 \
+	    || { tail -30 $(TOP_LOGS)/gds.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(TOP_LOGS)/gds.seconds; echo "gds: $$(cat $(TOP_LOGS)/gds.seconds) s"
+
+# ECO
+# A round of repair on the routed database, from the extracted parasitics of the final reports. With nothing to
+# mend it writes the database unchanged.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.odb $(TOP_REPORTS)/final.summary.txt $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.inputs
+	$(call top_layout,eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/final.odb,$(TOP_SCENES) SPEF=$(TOP_BUILD)/final.spef)
+	@cat $(TOP_REPORTS)/eco.summary.txt

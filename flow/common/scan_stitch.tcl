@@ -37,6 +37,43 @@ proc clock_tree {iterm rising} {
     return [list [$net getName] [expr {$rising ? "rise" : "fall"}]]
 }
 
+# Whether an instance is a tie cell.
+proc is_tie {inst} { string match TIE* [[$inst getMaster] getName] }
+
+# Destroys a cell that drives nothing and whose inputs all come from tie cells, such as the port buffer that
+# synthesis put behind a tie, and then every tie that is left without a load.
+proc drop_dead_cell {inst} {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return }
+            continue
+        }
+        set source [driver $net]
+        if {$source eq "" || ![is_tie [$source getInst]]} { return }
+        lappend ties [$source getInst]
+    }
+    set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+    odb::dbInst_destroy $inst
+    foreach tie [lsort -unique $ties] {
+        set loads 0
+        foreach iterm [$tie getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+        if {!$loads} {
+            lappend nets {*}[lmap iterm [$tie getITerms] { $iterm getNet }]
+            odb::dbInst_destroy $tie
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -120,13 +157,14 @@ foreach tree $order {
             set source [pin_net [$flop findITerm QN] "[$flop getName]_scan"]
         }
 
-        # The chain leaves by a buffer of its own, in place of the tie cell that synthesis put on the port.
+        # The chain leaves by a buffer of its own, in place of the tie cell that synthesis put on the port, or the
+        # buffer that it put behind a tie.
         set out [pin_net [$block findBTerm "scan_out\[$bit\]"] "scan_out\[$bit\]"]
         foreach iterm [$out getITerms] {
             if {![$iterm isOutputSignal]} continue
-            set tie [$iterm getInst]
+            set old [$iterm getInst]
             $iterm disconnect
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+            if {[is_tie $old]} { odb::dbInst_destroy $old } else { drop_dead_cell $old }
         }
         set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
         [$buffer findITerm A] connect $source

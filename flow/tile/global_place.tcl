@@ -10,7 +10,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTer
 
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built.
-global_placement -timing_driven -virtual_cts -density 0.70
+global_placement -timing_driven {*}$::env(GLOBAL_PLACE_OPTIONS) -density 0.70
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)/gate_placement.tcl
 # scan_en is held at 0 by case analysis in functional mode, yet drives every scan flop and clock gate, so its net
 # is buffered as well.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 
 # LEGAL PLACEMENT
 detailed_placement

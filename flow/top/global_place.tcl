@@ -27,7 +27,7 @@ for {set index 0} {$index < 8} {incr index} {
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built. The strip is sparse, so the
 # density target only keeps clusters such as the counter banks from packing too tightly.
-global_placement -timing_driven -virtual_cts -density 0.6
+global_placement -timing_driven {*}$::env(GLOBAL_PLACE_OPTIONS) -density 0.6
 
 # The fences guide global placement only. Repair buffers join no group, and legalizing them out of a fence would
 # move them far, so the fences are removed before the netlist changes.

@@ -5,7 +5,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # scan_en is held at 0 by case analysis in functional mode, yet drives every scan flop and clock gate, so its net
 # is buffered as well.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
 
 # LEGAL PLACEMENT

@@ -1,0 +1,128 @@
+source $::env(FLOW_LEVEL)/scenes.tcl
+source $::env(FLOW_LEVEL)/timing_report.tcl
+set reports $::env(REPORTS)
+file mkdir $reports
+set output [file rootname $::env(STAGE_OUTPUT)]
+
+# LAYERS
+# Signals and clocks stay on M2 to M7. M8 and M9 carry the supply grid alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Writes a report's lines to a file and prints them.
+proc write_lines {file lines} {
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+}
+
+# Hot spots of a congestion report counted by place: 50 um wide columns, and bands of the south strip, the strip
+# top under the tiles, and the tiles and margins above.
+proc hot_spots {report} {
+    set counts {}
+    set total 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+            set column [expr {int(($x0 + $x1) / 2 / 50) * 50}]
+            set y [expr {($y0 + $y1) / 2}]
+            set band [expr {$y < $::strip_top - 4 ? "strip" : ($y < $::tile_bottom ? "strip top" : "tiles")}]
+            dict incr counts [format "%-9s x %3d-%3d um" $band $column [expr {$column + 50}]]
+            incr total
+        }
+        close $file
+    }
+    set lines [list "congested gcells in $report: $total"]
+    foreach {place count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+        lappend lines [format "  %-26s %5d" $place $count]
+    }
+    return $lines
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top 0.0
+foreach row [$block getRows] { set strip_top [expr {max($strip_top, [[$row getBBox] yMax] / double($dbu))}] }
+set tile_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin] / double($dbu))}] }
+}
+
+if {$::env(ROUTE_STEP) eq "global"} {
+    # GLOBAL ROUTE
+    # global_route stops on overflow. The hot spots are written first, so that a failed stage shows where.
+    set failed [catch {global_route -congestion_report_file $reports/groute.congestion.rpt -verbose} message]
+    write_lines $reports/groute.congestion.txt [hot_spots $reports/groute.congestion.rpt]
+    if {$failed} { error "global route overflows ($message): see $reports/groute.congestion.txt" }
+
+    estimate_parasitics -global_routing
+    read_constraints
+    set before [slack_report]
+
+    # REPAIR ON GLOBAL ROUTES
+    # Global routes overstate wire resistance against extraction, the clock wires of the top's registers by some
+    # 15%. The tiles therefore keep the balance of the clock tree stage, and slew is not repaired here: on the
+    # 450 um configuration nets to the end tiles that put in a buffer every 25 um and cost 40 ps.
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    check_placement
+    global_connect
+    set failed [catch {global_route -end_incremental -congestion_report_file $reports/groute.repaired.rpt} message]
+    write_lines $reports/groute.repaired.txt [hot_spots $reports/groute.repaired.rpt]
+    if {$failed} { error "global route overflows after repair ($message): see $reports/groute.repaired.txt" }
+
+    # REPORTS
+    estimate_parasitics -global_routing
+    read_constraints
+    set after [slack_report]
+    write_lines $reports/groute.slack.txt [concat {"before repair"} $before {"after repair"} $after]
+    write_lines $reports/groute.clock.txt [clock_report [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]]
+    report_checks -path_delay max -scenes func_ss -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+        > $reports/groute.setup.rpt
+    report_checks -path_delay min -scenes {func_ss func_ff shift_ss shift_ff} -group_path_count 10 \
+        -fields {slew cap fanout} -digits 1 > $reports/groute.hold.rpt
+    report_wire_length -summary -global_route
+    report_design_area
+    write_db $::env(STAGE_OUTPUT)
+
+    # JUDGEMENT
+    # Detailed routing moves setup by some tens of picoseconds at most, so a miss of over a tenth of the clk period,
+    # or a hold miss of over a twentieth, stops here. Edge links are judged apart: the top has no cells for them,
+    # and what they miss falls to the tiles' budgets.
+    set period 740.7
+    set lines {}
+    foreach scene {func_ss func_ff shift_ss shift_ff} {
+        set setup [dict get $::inner_slack $scene setup]
+        set hold [dict get $::inner_slack $scene hold]
+        if {($setup ne "" && $setup < -0.1 * $period) || ($hold ne "" && $hold < -0.05 * $period)} { set far $scene }
+        set setup [expr {$setup eq "" ? "met" : "$setup ps"}]
+        set hold [expr {$hold eq "" ? "met" : "$hold ps"}]
+        lappend lines [format "%-8s off the edge links: setup %-10s hold %s" $scene $setup $hold]
+    }
+    set clocked [lsearch -all -inline -regexp $after {(setup|hold) +(clk|scan_clk) }]
+    write_lines $reports/groute.summary.txt [concat $lines $clocked]
+    if {[info exists far]} {
+        error "timing at global route is far off in $far: see $reports/groute.setup.rpt and groute.hold.rpt"
+    }
+} else {
+    # DETAILED ROUTE
+    detailed_route -output_drc $reports/route.drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+
+    # FILL
+    filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R \
+        FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+    global_connect
+    check_placement
+
+    # ROUTED DATABASE
+    # Both files are written before any extraction, which drops the router's patches from the design.
+    write_db $::env(STAGE_OUTPUT)
+    write_def $output.def
+
+    report_wire_length -summary -detailed_route
+    write_lines $reports/route.summary.txt [list "router violations $violations"]
+}
