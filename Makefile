@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks signoff model clean
+.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -18,12 +18,16 @@ mutants:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
 # LAYOUT
-# The top reads the tile's abstract and timing views, so the tile runs first.
+# The top reads the tile's abstract and timing views, so the tile runs first, through routing and its
+# routed views. The top's GDS merge and the ECO rounds run outside CI.
 tile:
-	$(MAKE) -f flow/tile.mk tile
+	$(MAKE) -f flow/tile.mk tile tile-final
 
 top: tile
-	$(MAKE) -f flow/top.mk top
+	$(MAKE) -f flow/top.mk top top-routed
+
+gds: top
+	$(MAKE) -f flow/top.mk top-gds
 
 flow: top
 
@@ -34,9 +38,11 @@ early: flow
 
 # The floorplan and scan target check runs at the end of the top's flow.
 check: flow
-	python3 checks/pending_slack.py fernie_tile=build/fernie_tile/reports/func.summary.txt \
-	    fernie_tile=build/fernie_tile/reports/shift.summary.txt fernie_rtr=build/fernie_rtr/reports/func.slack.txt \
-	    fernie_rtr=build/fernie_rtr/reports/shift.slack.txt
+	python3 checks/flow_gate.py fernie_tile:placed=build/fernie_tile/reports/func.summary.txt \
+	    fernie_tile:placed=build/fernie_tile/reports/shift.summary.txt \
+	    fernie_rtr:placed=build/fernie_rtr/reports/func.slack.txt fernie_rtr:placed=build/fernie_rtr/reports/shift.slack.txt \
+	    fernie_tile:routed=build/fernie_tile/reports/route.summary.txt \
+	    fernie_rtr:routed=build/fernie_rtr/reports/final.summary.txt
 
 # CI runs each level's bench and mutants beside the layout, which holds most of the time.
 ci:
@@ -58,7 +64,7 @@ own-checks: flow
 	$(MAKE) -f checks/checks.mk scan-shift reset-xprop scan-shift-case reset-xprop-case
 
 # SIGN-OFF (outside CI)
-signoff: flow
+signoff: gds
 	$(SIGNOFF) run signoff/fernie_tile.toml
 	$(SIGNOFF) run signoff/fernie_rtr.toml
 

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/fernie_rtr/synth.v"
-def = "build/fernie_rtr/placed.def"
+def = "build/fernie_rtr/final.def"
+gds = "build/fernie_rtr/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,7 @@ sdc = ["constraints/fernie_rtr.shift.sdc"]
 [[macro]]
 name = "fernie_tile"
 lef = "build/fernie_tile/views/fernie_tile.lef"
+gds = "build/fernie_tile/final.gds"
 lib = { slow = "build/fernie_tile/views/fernie_tile.ss.lib", typical = "build/fernie_tile/views/fernie_tile.tt.lib", fast = "build/fernie_tile/views/fernie_tile.ff.lib" }
 
 # PORT DRIVERS, LOADS AND SHIFT-MODE BUDGETS
