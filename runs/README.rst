@@ -80,3 +80,13 @@ Area is the placed cell area without taps.
      - 0
      - 5,919
      - :doc:`tile_routing`
+   * - top-r1
+     - top
+     - detailed route
+     - -17.6 (func SS)
+     - -197
+     - -27.4 (shift FF)
+     - 0
+     - 0
+     - 3,775
+     - :doc:`top_routing`
