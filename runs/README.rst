@@ -29,7 +29,7 @@ Area is the placed cell area without taps.
      -
      -
      -
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - tile-p3
      - tile, depth 4
      - placement
@@ -39,7 +39,7 @@ Area is the placed cell area without taps.
      -
      -
      -
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - tile-p6
      - tile, depth 4
      - placement
@@ -49,7 +49,7 @@ Area is the placed cell area without taps.
      -
      -
      - 4,887
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - tile-p7
      - tile, depth 5
      - placement
@@ -59,7 +59,7 @@ Area is the placed cell area without taps.
      -
      -
      - 5,510
-     - :doc:`first_synthesis`
+     - ``first_synthesis.rst``
    * - top-p1
      - top
      - placement
@@ -69,7 +69,7 @@ Area is the placed cell area without taps.
      -
      -
      - 3,510
-     - :doc:`top_placement`
+     - ``top_placement.rst``
    * - tile-r2
      - tile, depth 5
      - detailed route
@@ -79,7 +79,7 @@ Area is the placed cell area without taps.
      - 0
      - 0
      - 5,919
-     - :doc:`tile_routing`
+     - ``tile_routing.rst``
    * - top-r1
      - top
      - detailed route
@@ -89,4 +89,4 @@ Area is the placed cell area without taps.
      - 0
      - 0
      - 3,775
-     - :doc:`top_routing`
+     - ``top_routing.rst``
