@@ -21,7 +21,7 @@ Constants and flit format
      - Value
      - Meaning
    * - BUFFER_DEPTH
-     - 4
+     - 5
      - buffer entries per VC at every input port
    * - QUIET_CYCLES
      - 8

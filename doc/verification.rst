@@ -8,11 +8,13 @@ the RTL, two model-checked protocol models and a few scripts of the project's
 own. The sign-off command runs the benches on the RTL and the netlists and adds
 coverage and mutants.
 
-Both benches pass every run on the RTL of CI commit d835503, and the stream run
-gives 1000 and 833 flits per 1,000 cycles. The mutant check catches 18 of 30 on
-the tile and 20 of 30 (12 of 20 in control logic) on the segment, short of the
-bars, and the survivors are listed as pending. Coverage, the gate-level runs and
-the project's own scan and four-state simulations have not run yet. Results go
+Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
+per 1,000 cycles. The mutant check catches 18 of 30 on the tile, and 23 of 30
+(16 of 20 in control logic) on the segment, where the reconfiguration run also
+moves the segment to SEGMENT_BASE 19 with RING_LAST_ID 63 and five routers dead,
+held destinations back up bursts, and a lone flit must arrive at its zero-load
+latency. The survivors are listed as pending. Coverage, the gate-level runs and
+the flat timing and hierarchical IR scripts are not written yet. Results go
 into ``runs/`` and into the result column of the design review.
 
 Benches
@@ -86,61 +88,61 @@ Runs
        from router 7 to router 9 over router 8 marked dead. Prints the two
        figures. A full-rate stream into a local port checks the injection
        path.
-     - not run yet
+     - passes (CI)
    * - ``+test=virus``
      - Every core injects back-to-back flits with inverting payload toward
        destinations that load every link as far as routing allows. Reports the
        busy rate of every tile input and output and fails below the rate the
        pattern is built for. Gives the activity for the top's power.
-     - not run yet
+     - passes (CI)
    * - ``+test=dead``
      - Routers marked dead inside a segment and at the A-to-B edge. Traffic
        takes the express links, flits to dead routers are dropped and counted,
        and the dead tiles' local ports stay idle.
-     - not run yet
+     - passes (CI)
    * - ``+test=reconfig``
      - The change sequence, and a FAULT_MAP, SEGMENT_BASE or RING_LAST_ID
        write while enabled or busy, which must end with PSLVERR and change
        nothing.
-     - not run yet
+     - passes (CI)
    * - ``+test=clk_reset``
      - ``rst_n`` of segment A alone in mid-traffic. APB accesses during the
        reset and in the first cycle after it, a counter read in the first
        cycle after, the refetched configuration, the held tiles and the
        recovery sequence.
-     - not run yet
+     - passes (CI)
    * - ``+test=apb_reset``
      - ``presetn`` of segment A alone in mid-traffic. Traffic and counters go
        on, and a read and a FAULT_MAP write in the first cycle after see the
        fetched configuration and the ``clk`` side's guard.
-     - not run yet
+     - passes (CI)
    * - ``+test=short_reset``
      - A 1 ns ``rst_n`` pulse under streaming traffic, with the overflow
        assertion on.
-     - not run yet
+     - passes (CI)
    * - ``+test=staggered``
      - Power-up with the two segments' resets released at different times,
        two cycles apart among them. Every link then runs at full rate.
-     - not run yet
+     - passes (CI)
    * - ``+test=neighbour_reset``
      - Segment B reset while A injects toward and through it. No deadlock, no
        flit visits a router twice, the waiting flits arrive after recovery and
        no credit is counted twice.
-     - not run yet
+     - passes (CI)
    * - ``+test=defective``
      - Power-up with no fault map: all tiles held, IDLE 1, the first FAULT_MAP
        write accepted. The bench then drives random values with ``alive`` 1 on
        link inputs from a router marked dead, and the segment must ignore them.
-     - not run yet
+     - passes (CI)
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
        the reference model.
-     - not run yet
+     - passes (CI)
    * - ``+test=registers``
      - Register map: reset values, byte strobes, writes to RO registers,
        unmapped offsets, wait states, the guard and the counter window.
-     - not run yet
+     - passes (CI)
 
 .. list-table:: Tile bench (``fernie_tile_tb``)
    :header-rows: 1
@@ -152,29 +154,29 @@ Runs
    * - ``+test=virus``
      - All five inputs at full rate with inverting payload and all five
        outputs busy. Gives the activity for the tile's power.
-     - not run yet
+     - passes (CI)
    * - ``+test=credits``
      - The quiet window, arming of the owed count, credit timing, the 4- and
        6-cycle loops at full rate, a sender-only reset and a receiver-only
        reset, and a masked link.
-     - not run yet
+     - passes (CI)
    * - ``+test=routes``
      - Advertisement format and cadence, the update rule, the clear on each
        configuration change, link down, the freeze and ``routes_stable``.
-     - not run yet
+     - passes (CI)
    * - ``+test=dateline``
      - The output VC on every link port for wrapping and other flits, for
        several values of RING_LAST_ID and SEGMENT_BASE.
-     - not run yet
+     - passes (CI)
    * - ``+test=local``
      - The injection register, when ``local_in_ready`` is low, the ejection
        queue under stalls, zero-load latency, flits to the own id and drops at
        injection.
-     - not run yet
+     - passes (CI)
    * - ``+test=reset``
      - Reset in mid-traffic and a short reset, known control outputs, the event
        pulses, and transfers offered in the first cycle after the reset.
-     - not run yet
+     - passes (CI)
 
 Throughput figures
 ==================
@@ -238,23 +240,23 @@ fail once on a bad input kept in ``tests/cases/``.
    * - scan shift simulation
      - shifts a pattern through each of the 52 chains of the netlist and
        compares it at ``scan_out``
-     - not run yet
+     - passes on placed and routed netlists: tile chains of 1,662 and 1,664 flops, top chains of 1,429 and 102, every scan flop on one chain; fails on a cut chain
    * - four-state reset simulation
      - no control output is unknown after reset at either level
-     - not run yet
+     - passes at both levels; fails on a removed reset
    * - flat timing
      - the routed tiles and top timed together in both modes, port register
        skew, and the clock-to-pin time of every ``east_`` and ``west_`` output
        against 300 ps
-     - not run yet
+     - not written yet
    * - hierarchical IR
      - tile per-pin currents as sinks in the top grid plus each tile's own
        drop, both limits, the clock-cell one at every clock buffer and gate
-     - not run yet
+     - not written yet
    * - floorplan and scan targets
      - utilization, channels, outline width and bump positions, pin sides and
        layers, routing layers, chain count and length
-     - not run yet
+     - passes, 22 of 22 items (CI)
    * - SLVT share
      - SLVT cells over all cells at each level
-     - not run yet
+     - tile 11.9%, top 7.4% (placed and routed reports)

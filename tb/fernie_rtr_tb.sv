@@ -24,6 +24,7 @@ module fernie_rtr_tb;
   } flit_t;
 
   typedef struct {
+    int                      source;            // the router that injected it
     logic [ID_WIDTH-1:0]     src;
     logic [ID_WIDTH-1:0]     dest;
     logic [DATA_WIDTH-1:0]   data;
@@ -259,7 +260,7 @@ module fernie_rtr_tb;
   end
 
   function automatic logic in_segment_a(input int router);
-    return router < TILE_COUNT;
+    return router >= 0 && router < TILE_COUNT;
   endfunction
 
   // Wiring of every link that segment B or a segment edge sees. An express link passing over a
@@ -416,6 +417,7 @@ module fernie_rtr_tb;
   longint          dut_enable_changed_at;
   logic            adv_check;                   // the design's tables are frozen and converged
   logic            mask_check;                  // the design's dead masks equal dut_map
+  logic [ID_WIDTH-1:0] segment_a_base;          // router id of tile 0, as SEGMENT_BASE
   logic            loss_window;
   logic            rst_n_sampled;
   longint          rst_fall_cycle;
@@ -529,6 +531,31 @@ module fernie_rtr_tb;
       return int'(distance[from][to]);
     endfunction
 
+    // Bench routers are numbered by place in the ring: 0 to 7 are the tiles of segment A and
+    // 8 to 15 segment B. Flits carry router ids, which differ from the places once SEGMENT_BASE
+    // moves segment A.
+    function automatic logic [ID_WIDTH-1:0] id_of(input int router);
+      if (in_segment_a(router))
+        return ID_WIDTH'(segment_a_base + ID_WIDTH'(router));
+      return ID_WIDTH'(router);
+    endfunction
+
+    function automatic int router_of(input logic [ID_WIDTH-1:0] id);
+      logic [ID_WIDTH-1:0] offset = ID_WIDTH'(id - segment_a_base);
+      if (offset < ID_WIDTH'(TILE_COUNT))
+        return int'(offset);
+      if (id >= ID_WIDTH'(TILE_COUNT) && id < ID_WIDTH'(RING_ROUTERS))
+        return int'(id);
+      return -1;
+    endfunction
+
+    function automatic int hops_to(input int from, input logic [ID_WIDTH-1:0] dest);
+      int to = router_of(dest);
+      if (from < 0 || to < 0)
+        return HOPS_UNREACHABLE;
+      return hops(from, to);
+    endfunction
+
     function automatic int flow_key(input logic [ID_WIDTH-1:0] src, input logic [ID_WIDTH-1:0] dest);
       return int'(src) * ROUTER_COUNT + int'(dest);
     endfunction
@@ -540,7 +567,7 @@ module fernie_rtr_tb;
       link_sum_bound = 0;
       foreach (outstanding[number])
         if (!outstanding[number].expect_drop)
-          link_sum_bound += hops(outstanding[number].src, outstanding[number].dest);
+          link_sum_bound += hops_to(outstanding[number].source, outstanding[number].dest);
       for (int tile = 0; tile < TILE_COUNT; tile++) begin
         expected_local[tile] = 0;
         expected_drop[tile] = 0;
@@ -579,13 +606,14 @@ module fernie_rtr_tb;
       record_t record;
       int unsigned number;
       void'(payload_number(flit.data, number));
+      record.source = core;
       record.src = flit.side[SIDE_SRC_LSB +: ID_WIDTH];
       record.dest = flit.side[SIDE_DEST_LSB +: ID_WIDTH];
       record.data = flit.data;
       record.side = flit.side;
       record.flow_index = flow_next[flow_key(record.src, record.dest)];
       flow_next[flow_key(record.src, record.dest)]++;
-      record.expect_drop = hops(core, record.dest) == HOPS_UNREACHABLE;
+      record.expect_drop = hops_to(core, record.dest) == HOPS_UNREACHABLE;
       record.may_lose = loss_window;
       record.visited = '0;
       record.visited[core] = 1'b1;
@@ -596,11 +624,11 @@ module fernie_rtr_tb;
       if (!record.expect_drop && !record.may_lose)
         pending_deliveries++;
       if (!record.expect_drop)
-        link_sum_bound += hops(core, record.dest);
+        link_sum_bound += hops_to(core, record.dest);
       if (in_segment_a(core)) begin
         if (record.expect_drop)
           expected_drop[core]++;
-        else if (record.dest != core)
+        else if (router_of(record.dest) != core)
           tile_link_floor[core]++;
       end
     endfunction
@@ -610,15 +638,15 @@ module fernie_rtr_tb;
     function automatic void check_hop(input int unsigned number, input int from, input int port, input int to,
                                       input logic vc, input string where);
       record_t record = outstanding[number];
-      logic expected_vc = output_vc(ID_WIDTH'(from), port, record.src, record.dest, RING_LAST);
+      logic expected_vc = output_vc(id_of(from), port, record.src, record.dest, RING_LAST);
       if (record.expect_drop)
         fail($sformatf("flit %0d to unreachable %0d left its source, seen at %s", number, record.dest, where));
       if (vc != expected_vc)
         fail($sformatf("flit %0d (%0d to %0d) on VC %0d at %s, dateline rule gives %0d", number, record.src,
                        record.dest, vc, where, expected_vc));
-      if (hops(from, record.dest) != hops(to, record.dest) + 1)
+      if (hops_to(from, record.dest) != hops_to(to, record.dest) + 1)
         fail($sformatf("flit %0d (%0d to %0d) took a hop %0d to %0d that is not on a minimal route (%0d then %0d hops)",
-                       number, record.src, record.dest, from, to, hops(from, record.dest), hops(to, record.dest)));
+                       number, record.src, record.dest, from, to, hops_to(from, record.dest), hops_to(to, record.dest)));
       if (!in_segment_a(from))
         outstanding[number].outside_hops++;
     endfunction
@@ -661,7 +689,7 @@ module fernie_rtr_tb;
         return;
       check_hop(number, from, port, tile, flit.vc, where);
       visit(number, tile, where);
-      if (outstanding[number].dest != tile)
+      if (router_of(outstanding[number].dest) != tile)
         tile_link_floor[tile]++;
     endfunction
 
@@ -683,7 +711,7 @@ module fernie_rtr_tb;
       if (!outstanding[number].expect_drop)
         fail($sformatf("flit %0d (%0d to %0d) dropped at router %0d, but its destination is reachable", number,
                        outstanding[number].src, outstanding[number].dest, router));
-      else if (router != outstanding[number].src)
+      else if (router != outstanding[number].source)
         fail($sformatf("flit %0d dropped at router %0d, not at its source %0d", number, router,
                        outstanding[number].src));
       dropped_count++;
@@ -700,7 +728,7 @@ module fernie_rtr_tb;
         return;
       record = outstanding[number];
       key = flow_key(record.src, record.dest);
-      if (record.dest != core)
+      if (router_of(record.dest) != core)
         fail($sformatf("flit %0d for %0d delivered to core %0d", number, record.dest, core));
       if (data != record.data || side != record.side)
         fail($sformatf("flit %0d corrupted: side %h data %h, sent side %h data %h", number, side, data,
@@ -719,7 +747,7 @@ module fernie_rtr_tb;
         first_delivery_latency[core] = cycle - record.injected_at;
       if (in_segment_a(core))
         expected_local[core]++;
-      expected_link_sum += hops(record.src, record.dest) - record.outside_hops;
+      expected_link_sum += hops_to(record.source, record.dest) - record.outside_hops;
       outstanding.delete(number);
     endfunction
 
@@ -729,14 +757,14 @@ module fernie_rtr_tb;
       logic [63:0] fill = invert || gen_mode[core] == GEN_PATTERN ? 64'h3C5A_96F0_0FA5_C369
                                                                   : {$urandom, $urandom};
       flit.data = make_payload(next_number++, fill, invert);
-      flit.side = make_side(ID_WIDTH'(core), dest, 4'($urandom));
+      flit.side = make_side(id_of(core), dest, 4'($urandom));
       return flit;
     endfunction
 
     function automatic logic [ID_WIDTH-1:0] random_destination(input int core);
       if (int'($urandom_range(999)) < gen_far_permille)
         return ID_WIDTH'($urandom_range(ROUTER_COUNT - 1, RING_ROUTERS));
-      return ID_WIDTH'($urandom_range(RING_ROUTERS - 1));
+      return id_of($urandom_range(RING_ROUTERS - 1));
     endfunction
 
     function automatic void generate_flits(input int core);
@@ -785,7 +813,7 @@ module fernie_rtr_tb;
         return;
       if (adv_check) begin
         automatic logic [ID_WIDTH-1:0] index = leaving.adv[11:6];
-        automatic logic [HOPS_WIDTH-1:0] expected = distance[tile][index];
+        automatic logic [HOPS_WIDTH-1:0] expected = HOPS_WIDTH'(hops_to(tile, index));
         if (leaving.adv[5:0] != expected)
           fail($sformatf("tile %0d advertises %0d hops to %0d on port %0d, the reference gives %0d", tile,
                          leaving.adv[5:0], index, port, expected));
@@ -1072,7 +1100,7 @@ module fernie_rtr_tb;
     function automatic void start_stream(input int src, input int dest);
       gen_mode[src] = GEN_FIXED;
       gen_rate[src] = 1000;
-      gen_dest[src] = ID_WIDTH'(dest);
+      gen_dest[src] = id_of(dest);
       gen_queue_limit[src] = 2;
     endfunction
 
@@ -1117,7 +1145,7 @@ module fernie_rtr_tb;
       foreach (outstanding[number]) begin
         if (outstanding[number].may_lose)
           lost_count++;
-        else if (outstanding[number].expect_drop && in_segment_a(outstanding[number].src))
+        else if (outstanding[number].expect_drop && in_segment_a(outstanding[number].source))
           dropped_count++;
         else
           fail($sformatf("flit %0d (%0d to %0d) still outstanding after draining", number,
@@ -1188,9 +1216,79 @@ module fernie_rtr_tb;
         permille[index] = (delivered_count[cores[index]] - start[index]) * 1000 / window;
     endtask
 
+    // DIRECTED TRAFFIC
+    // These start from an idle, enabled ring with every core ready.
+    task automatic wait_delivered(input string what);
+      longint start = cycle;
+      while (!cores_empty() || pending_deliveries != 0) begin
+        if (cycle - start > 2000)
+          fatal($sformatf("%s: %0d flits outstanding after 2000 cycles", what, pending_deliveries));
+        wait_clk(10);
+      end
+    endtask
+
+    // The destination core stops taking flits while a burst fills every buffer on the path to it,
+    // so that flits queue behind blocked heads. A flit that leaves on the wrong VC once the core
+    // lets go can pass an older one at the next router, and order is checked on delivery.
+    task automatic held_burst(input int src, input int dest, input int count);
+      held_ready_core = dest;
+      for (int flit = 0; flit < count; flit++)
+        send_queue[src].push_back(make_flit(src, id_of(dest), 1'b0));
+      wait_clk(150);
+      held_ready_core = -1;
+      wait_delivered($sformatf("burst from %0d to %0d", src, dest));
+    endtask
+
+    // A burst on one VC stalls behind a held core while a second stream from the same source takes
+    // the same link on the other VC. The allocator bound holds for any pattern of downstream
+    // credits, so the second stream must arrive while the first is still held.
+    task automatic blocked_vc_bypass(input int src, input int held, input int held_count, input int other,
+                                     input int other_count);
+      longint delivered_before = delivered_count[other];
+      held_ready_core = held;
+      for (int flit = 0; flit < held_count; flit++)
+        send_queue[src].push_back(make_flit(src, id_of(held), 1'b0));
+      for (int flit = 0; flit < other_count; flit++)
+        send_queue[src].push_back(make_flit(src, id_of(other), 1'b0));
+      wait_clk(300);
+      if (delivered_count[other] - delivered_before != other_count)
+        fail($sformatf("%0d of %0d flits from %0d to %0d arrived while the VC toward held core %0d was blocked",
+                       delivered_count[other] - delivered_before, other_count, src, other, held));
+      held_ready_core = -1;
+      wait_delivered($sformatf("streams from %0d to %0d and %0d", src, held, other));
+    endtask
+
+    // A single flit on an idle ring must see the zero-load latency of its path. The bench does
+    // not know which links a route takes, so each hop is allowed the express latency.
+    task automatic lone_flit(input int src, input int dest);
+      int route_hops = hops(src, dest);
+      int bound = route_hops == 0 ? 2 : 5 + 3 * (route_hops - 1);
+      longint injected_before = injected_count[src];
+      longint delivered_before = delivered_count[dest];
+      longint start = cycle;
+      longint accepted;
+      send_queue[src].push_back(make_flit(src, id_of(dest), 1'b0));
+      while (injected_count[src] == injected_before) begin
+        if (cycle - start > 50)
+          fatal($sformatf("core %0d cannot inject on an idle ring", src));
+        wait_clk(1);
+      end
+      accepted = cycle;
+      while (delivered_count[dest] == delivered_before) begin
+        if (cycle - accepted > bound + 2) begin
+          fail($sformatf("lone flit from %0d to %0d (%0d hops) not delivered within %0d cycles", src, dest,
+                         route_hops, bound + 1));
+          break;
+        end
+        wait_clk(1);
+      end
+      wait_delivered($sformatf("lone flit from %0d to %0d", src, dest));
+    endtask
+
     // RUNS
     // A change of the fault map that marks a live router dead makes the tables count to infinity
-    // (up to 63 sweeps), so a run that reconfigures only brings routers back.
+    // (up to 63 sweeps) in every tile that does not clear its table, so a run that reconfigures
+    // marks routers dead only together with a change of SEGMENT_BASE, which clears every tile.
     task automatic run_stream();
       int hop_cores [] = '{0, 15, 2};
       int bypass_cores [] = '{9, 5};
@@ -1245,6 +1343,9 @@ module fernie_rtr_tb;
       join_none
       wait_clk(2500);
       drain();
+
+      // ring hop 2 to 3 with its receiver held
+      held_burst(2, 3, 16);
       check_counters();
     endtask
 
@@ -1646,8 +1747,14 @@ module fernie_rtr_tb;
     task automatic run_reconfig();
       router_set_t first_set = '0;
       router_set_t second_set = '0;
+      router_set_t island_set = '0;
       logic [31:0] status;
       first_set[2] = 1'b1;
+      island_set[6] = 1'b1;
+      island_set[8] = 1'b1;
+      island_set[9] = 1'b1;
+      island_set[14] = 1'b1;
+      island_set[15] = 1'b1;
 
       power_up(first_set);
       start_random(300, 0);
@@ -1679,9 +1786,18 @@ module fernie_rtr_tb;
       read_expect(ADDR_FAULT_MAP, "after a refused write");
       held_ready_core = -1;
 
-      // the change sequence
+      // The change sequence moves segment A to ids 19 to 26 of a 64-router ring and marks both
+      // routers beyond each edge dead, which cuts it off from segment B. Tile 0 then has id 19
+      // and tile 5 id 24, so all six id bits and table entries above the ring of 16 are in use.
+      // Router 6 is dead as well. The edges are cut before the base moves, so that no tile keeps
+      // a route to segment B that could count to infinity, and tile 2 is released last, because
+      // the guard refuses writes while it arms its links.
       wait_idle();
-      write_fault_map(second_set);
+      write_fault_map(island_set | first_set);
+      write_expect(ADDR_SEGMENT_BASE, 32'd19, 4'hF, 1'b0, "base of the island");
+      write_expect(ADDR_RING_LAST_ID, 32'd63, 4'hF, 1'b0, "ring size of the island");
+      segment_a_base = ID_WIDTH'(19);
+      write_fault_map(island_set);
       read_status(status);
       if (status[STATUS_ROUTES_STABLE])
         fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
@@ -1690,6 +1806,11 @@ module fernie_rtr_tb;
       start_random(300, 0);
       wait_clk(1000);
       drain();
+
+      // two lone flits through the express east output of tile 5, first from its ring west
+      // input and then from its own core
+      lone_flit(4, 7);
+      lone_flit(5, 7);
       check_counters();
     endtask
 
@@ -1738,6 +1859,11 @@ module fernie_rtr_tb;
       resume_checks();
       wait_clk(1200);
       drain();
+
+      // With router 5 dead, 3 to 6 and 3 to 7 take the ring link from tile 3 to tile 4, 3 to 6 and
+      // 3 to 4 on VC 1 and 3 to 7 on VC 0.
+      held_burst(3, 6, 12);
+      blocked_vc_bypass(3, 7, 20, 4, 40);
       check_counters();
     endtask
 
@@ -1778,6 +1904,9 @@ module fernie_rtr_tb;
       apb_bound_check = 1'b1;
       wait_clk(600);
       drain();
+
+      // 4 to 0 over two express links, through tile 2
+      held_burst(4, 0, 12);
       check_counters();
     endtask
 
@@ -1946,8 +2075,9 @@ module fernie_rtr_tb;
           if (tile_in_ready[tile] || tile_out_valid[tile])
             fail($sformatf("tile %0d local port active before the first FAULT_MAP write", tile));
           for (int port = 0; port < LINK_COUNT; port++)
-            if (dut_forward[tile][port].alive || dut_forward[tile][port].valid || dut_forward[tile][port].adv[12]
-                || dut_reverse[tile][port].receiver_alive || dut_reverse[tile][port].credit != '0)
+            if (!in_segment_a(tile_far_router[tile][port])
+                && (dut_forward[tile][port].alive || dut_forward[tile][port].valid || dut_forward[tile][port].adv[12]
+                    || dut_reverse[tile][port].receiver_alive || dut_reverse[tile][port].credit != '0))
               fail($sformatf("tile %0d port %0d active before the first FAULT_MAP write", tile, port));
         end
         wait_clk(1);
@@ -2057,6 +2187,7 @@ module fernie_rtr_tb;
     dut_enable_changed_at = 0;
     adv_check = 1'b0;
     mask_check = 1'b0;
+    segment_a_base = '0;
     loss_window = 1'b0;
     last_status = '0;
     map_written = 1'b0;
