@@ -20,6 +20,9 @@ SIM_ROOT := --top
 # EQUIVALENCE
 EQ_THREADS := 4
 EQ := eqcheck --threads $(EQ_THREADS)
+EQ_BUDGET_SECONDS := 600
+EQUIVALENCE_SCRIPT := $(TOOLS_DIR)/equivalence.sh
+EQUIVALENCE := $(EQUIVALENCE_SCRIPT) --threads $(EQ_THREADS) --budget $(EQ_BUDGET_SECONDS)
 
 # lines of the synthesis log that the flow shows
 SYNTH_SUMMARY := FLOW-040|SLVT share
