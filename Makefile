@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks signoff model clean
+.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -56,7 +56,12 @@ ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
-ci-layout: early check own-checks
+ci-layout: early check own-checks equivalence
+
+# EQUIVALENCE
+# Each level's routed netlist against its RTL, and one changed gate that must be found.
+equivalence: flow
+	$(MAKE) -f checks/equivalence.mk equiv-tile equiv-top equiv-case
 
 # OWN SIMULATIONS
 # Scan shift through every chain and reset from unknown, each also run once on its bad case, which must fail.
