@@ -9,7 +9,8 @@ own. The sign-off command runs the benches on the RTL and the netlists and adds
 coverage and mutants.
 
 Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
-per 1,000 cycles. The mutant check catches 18 of 30 on the tile, and 23 of 30
+per 1,000 cycles. The mutant check catches 29 of 30 on the tile (20 of 20 in control logic), and
+23 of 30
 (16 of 20 in control logic) on the segment, where the reconfiguration run also
 moves the segment to SEGMENT_BASE 19 with RING_LAST_ID 63 and five routers dead,
 held destinations back up bursts, and a lone flit must arrive at its zero-load
@@ -194,15 +195,16 @@ below its goal.
 Assertions
 ==========
 
-The RTL carries assertions that the simulator checks and synthesis never sees:
+The RTL carries no assertions yet, so these rules are checked by the benches at
+the pins they see:
 
-* buffer overflow: no write into a full VC buffer
+* buffer overflow: no flit arrives at a port whose sender holds no credit for it
 * credits: a sender's count never exceeds BUFFER_DEPTH and a flit is never sent
   without a credit
-* owed credits: owed count plus occupancy never exceeds BUFFER_DEPTH
-* no flit visits a router twice: a flit that arrived on a west input never
-  leaves on a west output, and the mirror, because minimal routes never turn
-  back
+* no flit visits a router twice: the segment bench follows each flit's route
+  through the ring and fails on a router seen twice. A tile can still send a flit
+  back out on its own side, because the crossbar connects every input to every
+  output, and the tile bench uses that to reach every grant.
 
 Both benches also monitor every link that they see at the pins with the same
 credit rules.

@@ -10,6 +10,8 @@ module fernie_tile_tb;
   localparam int  CONFIG_LATENCY = 3;      // configuration pins to their effect
   localparam int  STABLE_SLACK   = 8;      // advertisement pipeline ahead of the stable counter
   localparam int  SETTLE         = 8;      // table entries younger than this are not compared
+  localparam int  ALONE_WAIT     = 9;      // request cycles before a grant, other VC of the input empty
+  localparam int  SHARED_WAIT    = 54;     // request cycles before a grant, both VCs of the input busy
   localparam logic [63:0] NOBODY = '0;
 
   // CLOCK
@@ -255,8 +257,32 @@ module fernie_tile_tb;
   int     fairness_last [PORT_COUNT] = '{default: 0};
   int     fairness_worst = 0;
   bit     probe_on = 0;
+  bit     uturn_on = 0;
+  bit     random_stall_on = 0;
+  int     random_stall_permille = 300;
   string  home_check = "";
   string  table_check = "";
+
+  // REQUEST WAITS
+  // Flits inside the tile by input, oldest first. The oldest of an input is at
+  // the head of its VC buffer, whichever VC it is on. The queues are only ever
+  // assigned whole, because the simulator loses push_back and delete on an
+  // element of an unpacked array of queues inside a function.
+  typedef struct {
+    logic [31:0] tag;
+    int          vc;
+    int          out_port;
+    int          out_vc;
+    longint      entered;
+  } waiting_t;
+
+  waiting_t    waiting [PORT_COUNT][$];
+  logic [31:0] oldest_tag [PORT_COUNT] = '{default: '1};
+  longint      oldest_since [PORT_COUNT] = '{default: 0};
+  int          oldest_waits [PORT_COUNT] = '{default: 0};
+  bit          oldest_alone [PORT_COUNT] = '{default: 1};
+  bit          oldest_reported [PORT_COUNT] = '{default: 0};
+  int          longest_wait = 0;
 
   // LINK STATE
   int     sender_end [LINK_COUNT][VC_COUNT] = '{default: '{default: 0}};
@@ -322,6 +348,7 @@ module fernie_tile_tb;
     int src = side_src(flit.side);
     int own = pin_self_id();
     logic [31:0] tag = data_tag(flit.data);
+    waiting_t entry;
     if (dest == own)
       flit.out_port = PORT_LOCAL;
     else if (routes.hops[dest] >= HOPS_UNREACHABLE)
@@ -337,6 +364,13 @@ module fernie_tile_tb;
       lost_in_reset++;
       return;
     end
+    entry.tag = tag;
+    entry.vc = flit.in_port < LINK_COUNT ? flit.in_vc : -1;
+    entry.out_port = flit.out_port;
+    entry.out_vc = flit.out_vc;
+    entry.entered = flit.entered;
+    waiting[flit.in_port] = {waiting[flit.in_port], entry};
+
     // A drop leaves at the head of its VC. Its credit cycle is known only when
     // nothing of unknown timing waits ahead of it.
     if (flit.out_port == PORT_DROP) begin
@@ -421,6 +455,7 @@ module fernie_tile_tb;
       fail($sformatf("flit %h crossed from %s to %s in %0d cycles without contention, expected %0d", tag,
                      port_name[flit.in_port], port_name[port], cycle - flit.entered, flit.min_latency));
 
+    waiting[flit.in_port] = waiting[flit.in_port].find(entry) with (entry.tag != tag);
     if (flit.in_port < LINK_COUNT && port < LINK_COUNT) begin
       outstanding[flit.in_port][flit.in_vc]--;
       departures[flit.in_port][flit.in_vc]++;
@@ -439,6 +474,7 @@ module fernie_tile_tb;
       end
     pending.delete();
     pending_count = 0;
+    foreach (waiting[p]) waiting[p] = {};
     drop_credits.delete();
     foreach (drops_unknown[p, v]) drops_unknown[p][v] = 0;
     foreach (outstanding[p, v]) outstanding[p][v] = 0;
@@ -458,8 +494,9 @@ module fernie_tile_tb;
     return routes.port[dest];
   endfunction
 
-  // A flit never leaves on the side it came from, which the tile asserts,
-  // so an input is picked from the side opposite to the flit's output.
+  // In a ring with settled tables a flit never turns back, so probes come in
+  // on the side opposite to their output. Flits that turn back are sent on
+  // purpose where a test sets uturn_on or names the input.
   function automatic int input_for(int dest, int choice);
     int route = route_of(dest);
     int candidates [$];
@@ -524,7 +561,7 @@ module fernie_tile_tb;
       for (int attempt = 0; attempt < 8; attempt++) begin
         int dest = $urandom_range(ring_size - 1);
         int route = route_of(dest);
-        if (route < LINK_COUNT && is_east(route) == is_east(p)) continue;
+        if (route < LINK_COUNT && is_east(route) == is_east(p) && !uturn_on) continue;
         send_link(p, $urandom_range(ring_size - 1), dest);
         break;
       end
@@ -580,6 +617,13 @@ module fernie_tile_tb;
       purge();
       purge_due = -1;
     end
+
+    // control outputs are known once reset has acted
+    for (int p = 0; p < LINK_COUNT; p++)
+      if ($isunknown({out_valid[p], out_adv[p][12], out_alive[p], in_credit[p], in_receiver_alive[p]}))
+        fail($sformatf("unknown control output on %s", port_name[p]));
+    if ($isunknown({local_in_ready, local_out_valid, status_idle, status_routes_stable, event_flit, event_drop}))
+      fail("unknown control output");
 
     // Both alive outputs of a port agree. Ports that are not masked follow the
     // tile's alive, masked ones stay low and reopen after a quiet window.
@@ -747,6 +791,48 @@ module fernie_tile_tb;
       end
   endfunction
 
+  // A request is set while its head has a route and the output VC holds a
+  // credit. Only cycles in which the bench is sure of that are counted, so the
+  // count can fall short of the tile's but never exceed it. The tile spends a
+  // credit at the grant, one cycle before the flit shows on the pins, so the
+  // flit on the pins now is taken off the count of the cycle before. A drop at
+  // the head leaves without a grant and is taken off after a few cycles.
+  function automatic void check_request_waits();
+    for (int i = 0; i < PORT_COUNT; i++) begin
+      waiting_t head;
+      bit      credit;
+      if (waiting[i].size() == 0) continue;
+      head = waiting[i][0];
+      if (head.tag != oldest_tag[i]) begin
+        oldest_tag[i] = head.tag;
+        oldest_since[i] = cycle;
+        oldest_waits[i] = 0;
+        oldest_alone[i] = 1;
+        oldest_reported[i] = 0;
+      end
+      if (cycle - head.entered < 3 || cycle - oldest_since[i] < 2) continue;
+      if (head.out_port == PORT_DROP) begin
+        if (cycle - oldest_since[i] >= 4) waiting[i] = waiting[i][1:$];
+        continue;
+      end
+      if (head.out_port >= LINK_COUNT || masked(head.out_port) || mask_settling(head.out_port)) continue;
+
+      credit = sender_before[head.out_port][head.out_vc] - int'(sent_last[head.out_port][head.out_vc]) > 0;
+      if (!credit) continue;
+      oldest_waits[i]++;
+      if (head.vc < 0) oldest_alone[i] = 0;
+      foreach (waiting[i][k])
+        if (waiting[i][k].vc != head.vc) oldest_alone[i] = 0;
+      if (oldest_waits[i] > longest_wait) longest_wait = oldest_waits[i];
+      if (!oldest_reported[i] && (oldest_waits[i] > SHARED_WAIT || oldest_alone[i] && oldest_waits[i] > ALONE_WAIT)) begin
+        fail($sformatf("flit %h from %s to %s VC %0d not granted in %0d cycles with a credit%s", head.tag, port_name[i],
+                       port_name[head.out_port], head.out_vc, oldest_waits[i],
+                       oldest_alone[i] ? ", its input's other VC empty" : ""));
+        oldest_reported[i] = 1;
+      end
+    end
+  endfunction
+
   // Credits the tile pays as receiver, against the owed rule.
   function automatic void check_owed_credits();
     int leaving [LINK_COUNT][VC_COUNT];
@@ -870,6 +956,7 @@ module fernie_tile_tb;
       if (local_out_valid && local_out_ready)
         observe(PORT_LOCAL, 1'b0, local_out_data, local_out_side);
       check_sender_credits();
+      check_request_waits();
       check_owed_credits();
       if (home_check != "") run_home_check();
       if (table_check != "") run_table_check();
@@ -915,6 +1002,9 @@ module fernie_tile_tb;
     end
 
     // neighbours
+    if (random_stall_on)
+      for (int p = 0; p < LINK_COUNT; p++)
+        neighbour[p].stall = $urandom_range(999) < random_stall_permille;
     for (int p = 0; p < LINK_COUNT; p++) begin
       forward_t from_tile;
       reverse_t tile_return;
@@ -1097,6 +1187,7 @@ module fernie_tile_tb;
     $display("flits in %0d %0d %0d %0d %0d, out %0d %0d %0d %0d %0d, dropped %0d, lost in reset %0d",
              injected[0], injected[1], injected[2], injected[3], injected[4], delivered[0], delivered[1],
              delivered[2], delivered[3], delivered[4], drops_expected, lost_in_reset);
+    $display("longest wait of a request with a credit %0d cycles", longest_wait);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -1369,7 +1460,7 @@ module fernie_tile_tb;
 
   task automatic test_routes();
     longint frozen_change;
-    watchdog_limit = 45000;
+    watchdog_limit = 110000;
     bring_up(3, 0, 15, '0, NOBODY);
     settle_sweeps(1);
 
@@ -1483,6 +1574,132 @@ module fernie_tile_tb;
     check_table("end");
     drain(200);
     check_credits_home("end");
+
+    sweep_every_entry();
+    check_credits_home("every entry");
+  endtask
+
+  // EVERY ENTRY THROUGH EVERY LINK
+  // On a ring of 64 ids one link offers every id and the others offer none, so
+  // every entry routes through that link. The two patterns offer complementary
+  // hop counts, so every bit of every entry holds both values once.
+  function automatic int sweep_offer(int index, int link, int pattern);
+    int offer = 1 + (index * 5 + link * 3) % 62;
+    return pattern ? HOPS_UNREACHABLE - offer : offer;
+  endfunction
+
+  task automatic offer_all_through(int link, int pattern);
+    string where = $sformatf("every id through %s, pattern %0d", port_name[link], pattern);
+    for (int p = 0; p < LINK_COUNT; p++)
+      foreach (neighbour[p].advertised[index])
+        neighbour[p].advertised[index] = p == link ? sweep_offer(index, link, pattern) - 1 : HOPS_UNREACHABLE;
+    settle_sweeps(2);
+    for (int index = 0; index < 64; index++)
+      if (index != self_id())
+        expect_entry(where, index, sweep_offer(index, link, pattern), link);
+  endtask
+
+  // First flow from in_port to out_port that arrives on in_vc and leaves on out_vc.
+  function automatic bit find_flow(int in_port, int out_port, int in_vc, int out_vc, output int src, output int dest);
+    int last = int'(want_ring_last_id);
+    for (int d = 0; d <= last; d++) begin
+      if (d == self_id() || route_of(d) != out_port) continue;
+      for (int s = 0; s <= last; s++)
+        if (upstream_vc(in_port, self_id(), s, d, last) == in_vc && dateline_vc(out_port, self_id(), s, d, last) == out_vc) begin
+          src = s;
+          dest = d;
+          return 1;
+        end
+    end
+    return 0;
+  endfunction
+
+  // Every input VC fills behind the stalled link with flits that alternate
+  // their output VC, so every buffer entry is read behind a head with both.
+  task automatic queue_behind(int link);
+    int flows [LINK_COUNT][VC_COUNT][VC_COUNT][2];
+    bit found [LINK_COUNT][VC_COUNT][VC_COUNT];
+    for (int p = 0; p < LINK_COUNT; p++)
+      foreach (found[p][a, b])
+        found[p][a][b] = find_flow(p, link, a, b, flows[p][a][b][0], flows[p][a][b][1]);
+    // The dateline rule leaves some pairs of VCs without a flow, and then the
+    // other output VC stands in.
+    for (int p = 0; p < LINK_COUNT; p++)
+      for (int a = 0; a < VC_COUNT; a++)
+        if (!found[p][a][0] && !found[p][a][1])
+          fail($sformatf("no flow from %s VC %0d to %s", port_name[p], a, port_name[link]));
+    neighbour[link].stall = 1;
+    for (int k = 0; k < 2 * BUFFER_DEPTH; k++)
+      for (int p = 0; p < LINK_COUNT; p++)
+        for (int a = 0; a < VC_COUNT; a++) begin
+          int b = found[p][a][k % 2] ? k % 2 : 1 - k % 2;
+          if (found[p][a][b]) send_link(p, flows[p][a][b][0], flows[p][a][b][1]);
+        end
+    // local input, both dest parities
+    for (int k = 0; k < 2 * BUFFER_DEPTH; k++) send_local(k % 2 ? 1 : 2);
+    step(60);
+    neighbour[link].stall = 0;
+    drain(1000);
+  endtask
+
+  // An advertisement that arrives up to one period before the fall of alive,
+  // at each offset from the tile's own cadence, must not outlive the fall.
+  task automatic links_down_after_offers(int link);
+    for (int offset = 0; offset < ADV_PERIOD; offset++) begin
+      string where = $sformatf("%s down %0d cycles after an offer", port_name[link], offset + 1);
+      int checked [LINK_COUNT];
+      for (int p = 0; p < LINK_COUNT; p++) checked[p] = advert_checked[p];
+      while (cycle % ADV_PERIOD != 0) step(1);
+      step(offset);
+      neighbour[link].reset_pulse(64 * ADV_PERIOD + 40);
+      step(64 * ADV_PERIOD + 30);
+      for (int index = 0; index < 64; index++)
+        if (index != self_id())
+          expect_entry(where, index, HOPS_UNREACHABLE, link);
+      for (int p = 0; p < LINK_COUNT; p++)
+        if (advert_checked[p] - checked[p] < 64)
+          fail($sformatf("%s: %0d advertisements compared on %s", where, advert_checked[p] - checked[p], port_name[p]));
+      step(QUIET_CYCLES + 24);
+      settle_sweeps(1);
+    end
+  endtask
+
+  task automatic sweep_every_entry();
+    pause_advertising(1);
+    step(16);
+    configure(3, 0, 63, '0, NOBODY);
+    step(16);
+    pause_advertising(0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      $display("%0d: every id through %s", cycle, port_name[link]);
+      offer_all_through(link, 0);
+
+      // every input crowds the link, flits that turn back included
+      wait_stable(STABLE_CYCLES + 600);
+      enable_injection();
+      uturn_on = 1;
+      random_stall_on = 1;
+      random_permille = 600;
+      random_on = 1;
+      step(400);
+      random_on = 0;
+      random_stall_on = 0;
+      uturn_on = 0;
+      for (int p = 0; p < LINK_COUNT; p++) neighbour[p].stall = 0;
+      drain(1500);
+      $display("%0d: queues behind %s", cycle, port_name[link]);
+      queue_behind(link);
+
+      want_inject = 0;
+      step(8);
+      offer_all_through(link, 1);
+      $display("%0d: %s down after offers", cycle, port_name[link]);
+      links_down_after_offers(link);
+    end
+    publish_world();
+    settle_sweeps(2);
+    wait_stable(STABLE_CYCLES + 600);
+    step(24);
   endtask
 
   // DATELINE
@@ -1530,7 +1747,7 @@ module fernie_tile_tb;
   // LOCAL PORT
   task automatic test_local();
     int taken;
-    watchdog_limit = 20000;
+    watchdog_limit = 40000;
     send_local(3);
     bring_up(3, 0, 15, '0, NOBODY);
     if (local_taken != 0) fail("a local flit was taken before injection was enabled");
@@ -1612,8 +1829,113 @@ module fernie_tile_tb;
     step(30);
     stop_streams();
     drain(200);
+
+    $display("%0d: arbitration rounds", cycle);
+    arbitration_rounds();
+    $display("%0d: floods with a rider", cycle);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      flood_with_rider(p, 0);
+      flood_with_rider(p, 1);
+    end
     probe_on = 0;
     check_credits_home("end");
+  endtask
+
+  // ARBITRATION
+  function automatic int dest_through(int out_port);
+    for (int dest = 0; dest <= int'(want_ring_last_id); dest++)
+      if (route_of(dest) == out_port) return dest;
+    fail($sformatf("no id routes through %s", port_name[out_port]));
+    return self_id();
+  endfunction
+
+  function automatic void send_from(int in_port, int dest);
+    if (in_port == PORT_LOCAL) send_local(dest);
+    else send_link(in_port, neighbour_id(in_port) == dest ? self_id() : neighbour_id(in_port), dest);
+  endfunction
+
+  function automatic bit slow_to_head(int in_port);
+    return in_port == PORT_LOCAL || in_port >= PORT_EXPRESS_EAST;
+  endfunction
+
+  // Flits on the express inputs and the local input take one cycle more to
+  // reach the head than flits on the ring inputs, so they are sent first.
+  task automatic send_together(int first, int second, int dest);
+    if (slow_to_head(first)) send_from(first, dest);
+    if (second != first && slow_to_head(second)) send_from(second, dest);
+    step(1);
+    if (!slow_to_head(first)) send_from(first, dest);
+    if (second != first && !slow_to_head(second)) send_from(second, dest);
+  endtask
+
+  // Each output is requested by one input or two at once, from every position
+  // of its pointer, which the previous lone winner sets. Inputs on the same side
+  // as the output are included, because the crossbar connects every input to
+  // every output.
+  task automatic arbitration_rounds();
+    for (int out_port = 0; out_port < PORT_COUNT; out_port++) begin
+      int dest = dest_through(out_port);
+      for (int last = 0; last < PORT_COUNT; last++)
+        for (int first = 0; first < PORT_COUNT; first++)
+          for (int second = first; second < PORT_COUNT; second++) begin
+            send_from(last, dest);
+            drain(60);
+            send_together(first, second, dest);
+            drain(60);
+          end
+    end
+  endtask
+
+  // VC FAIRNESS
+  // One VC of an input floods the local output and the other carries a single
+  // flit to a link output in the middle of the flood. The rider must pass
+  // within the bound for both VCs of one input requesting at once.
+  task automatic flood_with_rider(int in_port, int flood_vc);
+    int last = int'(want_ring_last_id);
+    int flood_src = -1;
+    int rider_src = -1;
+    int rider_dest = -1;
+    int taken = local_taken;
+    if (in_port == PORT_LOCAL) begin
+      // Which buffer of the local input a flit takes is not specified, so
+      // riders of both dest parities are tried.
+      flood_src = self_id();
+      for (int dest = 0; dest <= last && rider_dest < 0; dest++)
+        if (route_of(dest) < LINK_COUNT && (dest % 2) == (self_id() + flood_vc + 1) % 2) rider_dest = dest;
+    end else begin
+      for (int src = 0; src <= last && flood_src < 0; src++)
+        if (upstream_vc(in_port, self_id(), src, self_id(), last) == flood_vc) flood_src = src;
+      for (int dest = 0; dest <= last && rider_dest < 0; dest++) begin
+        int route = route_of(dest);
+        if (route >= LINK_COUNT || is_east(route) == is_east(in_port)) continue;
+        for (int src = 0; src <= last && rider_dest < 0; src++)
+          if (upstream_vc(in_port, self_id(), src, dest, last) != flood_vc) begin
+            rider_src = src;
+            rider_dest = dest;
+          end
+      end
+    end
+    if (flood_src < 0 || rider_dest < 0) begin
+      fail($sformatf("no flood and rider for %s VC %0d", port_name[in_port], flood_vc));
+      return;
+    end
+
+    // The rider's flow first fills its stalled output link, and the flood then
+    // fills its own VC buffer behind the held ejection queue. Both are released
+    // together, so both VCs request from the same cycle on.
+    neighbour[route_of(rider_dest)].stall = 1;
+    eject_hold = 1;
+    for (int i = 0; i <= BUFFER_DEPTH; i++)
+      if (in_port == PORT_LOCAL) send_local(rider_dest);
+      else send_link(in_port, rider_src, rider_dest);
+    step(40);
+    for (int i = 0; i < 140; i++)
+      if (in_port == PORT_LOCAL) send_local(self_id());
+      else send_link(in_port, flood_src, self_id());
+    step(40);
+    neighbour[route_of(rider_dest)].stall = 0;
+    eject_hold = 0;
+    drain(600);
   endtask
 
   // RESET
