@@ -154,9 +154,10 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_PLACED_VIEWS)/$(TILE).lef
 	@if [ -f $(TILE_VIEWS)/routed.txt ] && [ $(TILE_VIEWS)/routed.txt -nt $(TILE_BUILD)/placed.odb ]; then \
 	    echo "routed views of this placement stay in $(TILE_VIEWS)"; touch $@; \
 	else \
-	    rm -f $(TILE_VIEWS)/routed.txt; \
+	    rm -f $(TILE_VIEWS)/routed.txt; mkdir -p $(TILE_VIEWS); \
 	    for file in $(VIEW_FILES); do \
-	        cp $(TILE_PLACED_VIEWS)/$$file $(TILE_VIEWS)/.$$file.partial && mv -f $(TILE_VIEWS)/.$$file.partial $(TILE_VIEWS)/$$file; \
+	        cp $(TILE_PLACED_VIEWS)/$$file $(TILE_VIEWS)/.$$file.partial && mv -f $(TILE_VIEWS)/.$$file.partial $(TILE_VIEWS)/$$file \
+	            || exit 1; \
 	    done; \
 	    echo "placed views installed in $(TILE_VIEWS)"; \
 	fi

@@ -90,3 +90,13 @@ Area is the placed cell area without taps.
      - 0
      - 3,775
      - ``top_routing.rst``
+   * - top-c1
+     - top
+     - detailed route
+     - -34.8 (func SS)
+     - not recorded
+     - -33.0 (shift SS)
+     - 0
+     - 0
+     - 4,019
+     - ``top_closure_1.rst``
