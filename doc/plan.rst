@@ -252,28 +252,28 @@ will be replaced after the first synthesis.
    * - tile
      - 102.6 x 76.14 um (1,900 sites, 282 rows)
      - one ``fernie_tile``
-     -
+     - 107.5 x 80.2 um routed (tile-r2)
    * - channel between tiles
      - 10 um (limit 12)
      - ring wires only
-     -
+     - 5.0 um (CI at 6b89fd0)
    * - east and west margins
      - 4.6 um each
      - ring wires to the edge pins
-     -
+     - 2.59 and 2.70 um
    * - south strip
      - 29.97 um (111 rows), full width
      - express wiring, ``express_stage``, ``counter_bank``, ``apb_regs`` and
        ``config_sync`` (middle), ``reset_control``, clock trunk
-     -
+     - tiles at y = 29.95 um
    * - north margin
      - 4.05 um
      - local port wires
-     -
+     - 4.06 um
    * - outline
      - 900 x 110.16 um, ratio 8.2
      - one segment
-     -
+     - 900 x 114.21 um, ratio 7.88
 
 The width is 8 x 102.6 + 7 x 10 + 2 x 4.6 = 900 um, a multiple of the 50 um bump
 pitch. Tile 7 of one segment and tile 0 of the next are then 9.2 um apart, which
@@ -549,13 +549,13 @@ A buffer entry holds 150 bits: 128 data, 16 sideband, the output port one-hot
      - 5,088
      - 8,134
      - 9,654
-     -
+     - 9,982 at D = 5 (tile-r2)
    * - per scan chain (6)
      - limit 2,000
      - 848
      - 1,356
      - 1,609
-     -
+     - 1,662 to 1,664
 
 Flops in the top
 ----------------
@@ -571,7 +571,7 @@ Flops in the top
    * - ``express_stage`` (8)
      - 2 links x 163 bits each
      - 2,608
-     -
+     - 2,608
    * - ``counter_bank`` (8)
      - 6 x 32 bits each
      - 1,536
@@ -583,7 +583,7 @@ Flops in the top
    * - per ``clk`` chain (3)
      - limit 2,000
      - about 1,420
-     -
+     - 1,429
 
 The top holds the same flops at every BUFFER_DEPTH. Its ``pclk`` chain has about
 100 flops.
@@ -604,12 +604,12 @@ holds one link each way (326 pins).
    * - tile
      - ring 2 x 326, express 2 x 326, local 292, control and scan 43
      - 1,639
-     -
+     - 1,641 (placed DEF)
    * - top
      - six link ports 6 x 326, eight local ports 8 x 292, APB 88, scan 104,
        clocks, resets and test modes 7
      - 4,491
-     -
+     - 4,491 (placed DEF)
 
 Instances, area and outline
 ---------------------------
@@ -629,27 +629,27 @@ flop (SDFHx1, 0.365 um2) and an average of 0.078 um2 for the other cells.
      - 22,000
      - 34,000
      - 40,000
-     -
+     - 31,970 cells at D = 5, routed (tile-r2)
    * - tile cell area
      - 3,180 um2
      - 5,000 um2
      - 5,890 um2
-     -
+     - 5,953 um2 (tile-r2)
    * - tile outline at 64%
      - 4,970 um2
      - 7,812 um2
      - 9,200 um2
-     -
+     - 8,617 um2 die, 72.5% routed
    * - segment width (tile height kept)
      - 650 um
      - 900 um
      - 1,050 um
-     -
+     - 900 um
    * - instances per segment (top 18,000)
      - 194,000
      - 290,000
      - 338,000
-     -
+     - 283,809 (tile-r2, top-r1)
 
 At depth 4 the tile outline of 102.6 x 76.14 um gives 64.0% utilization. The
 top's 18,000 instances take about 2,660 um2, which is 10% of the strip, so the
