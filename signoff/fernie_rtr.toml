@@ -21,6 +21,54 @@ lef = "build/fernie_tile/views/fernie_tile.lef"
 gds = "build/fernie_tile/final.gds"
 lib = { slow = "build/fernie_tile/views/fernie_tile.ss.lib", typical = "build/fernie_tile/views/fernie_tile.tt.lib", fast = "build/fernie_tile/views/fernie_tile.ff.lib" }
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register field ends at bit 11, so the upper write bytes and their strobes carry nothing, and the slave gives every access the same treatment whatever its protection"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.clk_config", "u_config_sync.idle_held", "u_config_sync.ready", "u_config_sync.request", "u_config_sync.routes_stable_held"]
+reason = "request and acknowledge toggles of the configuration handshake, and the status flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_reset_control.u_pclk_reset_sync.u_stage0", "u_reset_control.u_pclk_reset_sync.u_stage1"]
+reason = "asynchronous APB reset, asserted at once and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_control.u_clk_reset_sync.u_stage0", "u_reset_control.u_clk_reset_sync.u_stage1"]
+reason = "asynchronous segment reset, asserted at once and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.u_clk_reset_sync.u_stage1"]
+reason = "the clk side's reset state reaches the pclk side only through the clk-running synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["presetn", "rst_n"]
+reason = "in shift mode scan_mode holds every reset inactive, and the synchronizers run on scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.request_counter", "u_config_sync.request_op", "u_config_sync.request_config"]
+reason = "request words held stable from before the request toggle until its acknowledge, taken on the clk side when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.response", "u_config_sync.response_refused"]
+reason = "response words held stable from before the acknowledge toggle, taken on the pclk side when the synchronized toggle changes"
+
 # PORT DRIVERS, LOADS AND SHIFT-MODE BUDGETS
 [[timing.port]]
 name = "clk"
