@@ -31,56 +31,66 @@ module local_port
   localparam int PAYLOAD_WIDTH = DATA_WIDTH + SIDE_WIDTH;
 
   // INJECTION REGISTER
-  // The gates open on registered state alone. local_in_valid only reaches the valid flags
-  // and local_in_ready, because the pins leave no time for a gate enable.
+  // Two slots, each loaded straight from the pins through its own gate, so every input pin
+  // drives only flops and can take hold padding without touching a setup path. The gates
+  // open on registered state alone, because the pins leave no time for a gate enable.
   logic                     accept;
-  logic                     inject_keep;
-  logic                     inject_tail_valid;
-  logic                     inject_head_load;
-  logic                     inject_tail_load;
+  logic                     drain;
+  logic [1:0]               slot_valid;
+  logic                     write_slot;
+  logic                     read_slot;
   logic [1:0]               inject_count_next;
-  logic [PAYLOAD_WIDTH-1:0] inject_tail;
-  logic                     inject_head_clk;
-  logic                     inject_tail_clk;
+  logic [PAYLOAD_WIDTH-1:0] slot0_payload;
+  logic [PAYLOAD_WIDTH-1:0] slot1_payload;
+  logic                     slot0_clk;
+  logic                     slot1_clk;
 
   assign accept = local_in_valid & local_in_ready;
-  assign inject_keep = inject_valid & ~inject_taken;
-  assign inject_head_load = ~inject_keep & (inject_tail_valid | local_in_ready);
-  assign inject_tail_load = ~inject_tail_valid & local_in_ready;
-  assign inject_count_next = 2'(inject_valid) + 2'(inject_tail_valid) + 2'(accept) - 2'(inject_taken);
+  assign drain = inject_valid & inject_taken;
+  assign inject_valid = |slot_valid;
+  assign {inject_data, inject_side} = read_slot ? slot1_payload : slot0_payload;
+  assign inject_count_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(drain);
 
-  clock_gate u_inject_head_gate (
+  clock_gate u_slot0_gate (
       .clk       (clk),
-      .enable    (inject_head_load),
+      .enable    (local_in_ready & ~slot_valid[0] & ~write_slot),
       .force_open(~reset_n),
       .scan_en   (scan_en),
-      .gated_clk (inject_head_clk)
+      .gated_clk (slot0_clk)
   );
 
-  clock_gate u_inject_tail_gate (
+  clock_gate u_slot1_gate (
       .clk       (clk),
-      .enable    (inject_tail_load),
+      .enable    (local_in_ready & ~slot_valid[1] & write_slot),
       .force_open(~reset_n),
       .scan_en   (scan_en),
-      .gated_clk (inject_tail_clk)
+      .gated_clk (slot1_clk)
   );
 
-  always_ff @(posedge inject_head_clk) begin
-    {inject_data, inject_side} <= inject_tail_valid ? inject_tail : {local_in_data, local_in_side};
+  always_ff @(posedge slot0_clk) begin
+    slot0_payload <= {local_in_data, local_in_side};
   end
 
-  always_ff @(posedge inject_tail_clk) begin
-    inject_tail <= {local_in_data, local_in_side};
+  always_ff @(posedge slot1_clk) begin
+    slot1_payload <= {local_in_data, local_in_side};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      inject_valid <= 1'b0;
-      inject_tail_valid <= 1'b0;
+      slot_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       local_in_ready <= 1'b0;
     end else begin
-      inject_valid <= inject_keep | inject_tail_valid | accept;
-      inject_tail_valid <= inject_keep ? (inject_tail_valid | accept) : (inject_tail_valid & accept);
+      for (int s = 0; s < 2; s++) begin
+        if (accept & (write_slot == 1'(s))) begin
+          slot_valid[s] <= 1'b1;
+        end else if (drain & (read_slot == 1'(s))) begin
+          slot_valid[s] <= 1'b0;
+        end
+      end
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ drain;
       local_in_ready <= tile_ready & (inject_count_next < 2'd2);
     end
   end
@@ -159,6 +169,6 @@ module local_port
     end
   end
 
-  assign empty = ~inject_valid & ~inject_tail_valid & ~local_out_valid & ~eject_tail_valid;
+  assign empty = ~inject_valid & ~local_out_valid & ~eject_tail_valid;
 
 endmodule
