@@ -15,6 +15,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORTS
 set link_inputs     [get_ports -filter "direction == input"  {ring_east_* ring_west_* express_east_* express_west_*}]
+set ring_inputs     [get_ports -filter "direction == input"  {ring_east_* ring_west_*}]
+set express_inputs  [get_ports -filter "direction == input"  {express_east_* express_west_*}]
 set ring_outputs    [get_ports -filter "direction == output" {ring_east_* ring_west_*}]
 set express_outputs [get_ports -filter "direction == output" {express_east_* express_west_*}]
 set local_inputs    [get_ports -filter "direction == input"  local_*]
@@ -39,15 +41,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ring and express links
+# Ring inputs are padded for hold here against 40 ps below zero, because at the segment edge the top's clock
+# derates take that much from them and the top has no cell on a ring wire. Padding inside the tile leaves the
+# lookup branch of each bit alone.
 set_input_delay {*}$outside -max 340 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min 0 $express_inputs
+set_input_delay {*}$outside -min -40 $ring_inputs
 set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 
 # local port
-set_input_delay {*}$outside -max 500 $local_inputs
-set_input_delay {*}$outside -min 0 $local_inputs
-set_output_delay {*}$outside -max 500 $local_outputs
+# The top's derates on its clock tree take about 30 ps from every local path, so the tile keeps 60 ps for the
+# top, and pads local inputs for hold against 40 ps below zero for the same reason.
+set_input_delay {*}$outside -max 540 $local_inputs
+set_input_delay {*}$outside -min -40 $local_inputs
+set_output_delay {*}$outside -max 540 $local_outputs
 set_output_delay {*}$outside -min 0 $local_outputs
 
 # configuration, reset, status and events

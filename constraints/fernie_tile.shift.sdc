@@ -16,6 +16,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
 set link_inputs     [get_ports -filter "direction == input"  {ring_east_* ring_west_* express_east_* express_west_*}]
+set ring_inputs     [get_ports -filter "direction == input"  {ring_east_* ring_west_*}]
+set express_inputs  [get_ports -filter "direction == input"  {express_east_* express_west_*}]
 set ring_outputs    [get_ports -filter "direction == output" {ring_east_* ring_west_*}]
 set express_outputs [get_ports -filter "direction == output" {express_east_* express_west_*}]
 set local_inputs    [get_ports -filter "direction == input"  local_*]
@@ -49,6 +51,9 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 set functional_inputs [concat $link_inputs $local_inputs $control_inputs]
 set functional_outputs [concat $ring_outputs $express_outputs $local_outputs $status_outputs]
 set_input_delay {*}$outside -max 4200 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min 0 [concat $express_inputs $control_inputs]
+
+# Ring and local inputs are padded for hold against 40 ps below zero, as in functional mode.
+set_input_delay {*}$outside -min -40 [concat $ring_inputs $local_inputs]
 set_output_delay {*}$outside -max 4200 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -287,6 +287,11 @@ the route table beside them. The local port's flops must be at the north edge
 because its pins leave the least time of any port (see Budgets), while the
 crossbar wants the middle.
 
+The express pins of the south edge form two mirrored halves, express west under
+the west half and express east under the east half. Each half begins at its outer
+corner with ``valid``, ``vc`` and ``side``, which feed the route lookup of cycle 1,
+so these wires are the shortest ones from an express stage or an edge port.
+
 .. list-table:: Pin sides and layers
    :header-rows: 1
 
@@ -439,8 +444,15 @@ fits in 718.7 ps. The flat timing script reports this clock-to-pin figure,
 because the sign-off command only checks the 418.7 ps.
 
 The tile's budgets are derived from the top's. The top's wiring between a tile
-edge and the die edge or an express stage gets 40 ps on link ports and 20 ps on
-local ports.
+edge and the die edge or an express stage gets 40 ps on link ports and 60 ps on
+local ports. The local share is the larger because the port budgets count from
+the mean clock arrival at the top's own registers, and the 5% derates on the
+top's tree (about 380 ps to its registers and 230 ps to a tile's clock pin at
+SS) cost about 30 ps on every path from a top port into a tile (run top-r1).
+The same derates cost hold, so ring and local inputs are padded inside the tile
+against a minimum input delay of 40 ps below zero. The tile pads only the branch
+of each input bit that needs it, while a cell at the top would delay the route
+lookup too.
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
@@ -452,8 +464,8 @@ local ports.
      - 340 ps
      - 378.7 ps
    * - local port
-     - 500 ps
-     - 218.7 ps
+     - 540 ps
+     - 178.7 ps
    * - configuration and strap inputs, ``rst_n``
      - 300 ps
      - 418.7 ps

@@ -56,10 +56,11 @@ place_along $east east {M4 M6} [expr {$bottom + $corner}] [expr {$top - $corner}
 place_along [lmap name $east {facing $name}] west {M4 M6} [expr {$bottom + $corner}] [expr {$top - $corner}]
 
 # SOUTH: EXPRESS, CONTROL, SCAN AND CLOCK
-# Express west lies under the west half and express east under the east half, both in the same order,
-# so the top's express wiring between tile k and tile k+2 never crosses itself.
-set express_east [link_ports express_east]
-set express_west [lmap name $express_east {facing $name}]
+# Express west lies under the west half and express east under the east half. Each half starts at its outer
+# corner with valid, vc and side, which feed the route lookup, so those wires from an express stage or an edge
+# port stay short. The two halves are mirror images of each other.
+set express_west [lmap name [link_ports express_east] {facing $name}]
+set express_east [lreverse [link_ports express_east]]
 set control {}
 foreach in [ports scan_in*] out [ports scan_out*] { lappend control $in $out }
 lappend control {*}[ports scan_en] {*}[ports rst_n] {*}[ports tile_index*] {*}[ports segment_base*] \
