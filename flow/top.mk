@@ -219,14 +219,14 @@ $(TOP_REPORTS)/final.summary.txt: $(TOP_BUILD)/final_reports.inputs
 PYTHON_EXE ?= python3
 TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_GDS)) $(TOP_FLOW)/gds_merge.py FORCE
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_GDS)) $(TOP_COMMON)/gds_merge.py FORCE
 	$(call top_stamp,$(PYTHON_EXE) $(TOP_CELL_GDS))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	@test -f $(TOP_TILE_GDS) || { echo "the GDS merge waits for $(TOP_TILE_GDS), the tile's routed layout"; exit 1; }
 	@echo "GDS merge -> $@"
 	@start=$$(date +%s); \
-	$(PYTHON_EXE) $(TOP_FLOW)/gds_merge.py --def $(TOP_BUILD)/final.def --top $(TOP) \
+	$(PYTHON_EXE) $(TOP_COMMON)/gds_merge.py --def $(TOP_BUILD)/final.def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_LEF) \
 	    --cells $(TOP_CELL_GDS) --blocks $(TOP_TILE_GDS) --out $@ > $(TOP_LOGS)/gds.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/gds.log; exit 1; }; \

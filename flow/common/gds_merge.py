@@ -1,21 +1,23 @@
 import argparse
 import os
+import re
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-parser = argparse.ArgumentParser(description="Streams a routed DEF with the cells' layouts into one GDS file.")
+parser = argparse.ArgumentParser(description="Streams a routed DEF with its cells and hardened blocks into one GDS file.")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file of the platform, for its layer map")
-parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
-parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
+parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and block LEFs")
+parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the standard cells")
+parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of the hardened blocks, one top cell each")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # READER SETTINGS
-# The layer map comes from the platform's technology file. Its LEF paths count from the DEF's folder, so they are
-# replaced by absolute ones: a via master that is not found is dropped with a warning alone.
+# The layer map is the platform's. LEF paths are made absolute, because a via master that is not found is dropped
+# with a warning alone.
 technology = ElementTree.parse(args.tech).getroot()
 layer_map = technology.find("reader-options/lefdef/layer-map").text
 options = db.LoadLayoutOptions()
@@ -38,38 +40,57 @@ lefdef.produce_blockages = False
 lefdef.produce_cell_outlines = False
 lefdef.dbu = 0.00025
 
-# DESIGN AND CELLS
+# DESIGN
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.cell(args.top)
 if top is None:
     raise SystemExit(f"{args.def_file} has no cell {args.top}")
 
-# The DEF reader draws each standard cell as its LEF abstract. Those are emptied and take the kit's layouts instead;
-# the vias that the DEF defines keep their own geometry.
-abstracts = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA")}
-for cell in layout.each_cell():
-    if cell.name in abstracts:
-        cell.clear()
-print(f"{len(abstracts)} cell masters, {sum(1 for cell in layout.each_cell()) - len(abstracts) - 1} via masters")
-for path in args.cells:
-    layout.read(path)
-missing = sorted(name for name in abstracts if layout.cell(name) is None or layout.cell(name).is_empty())
+# Cells that stand for LEF macros, as against the vias that the DEF defines.
+macros = set()
+for path in args.lef:
+    with open(path) as lef:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+used = {cell.name for cell in layout.each_cell() if cell.name in macros}
+
+
+def source_layout(paths):
+    source = db.Layout()
+    for path in paths:
+        source.read(path)
+    return source
+
+
+# CELL AND BLOCK LAYOUTS
+# Each abstract is emptied and takes the layout of its own name. A block's cells are copied under new names where
+# they clash, so a via of the block never takes the geometry of a top via of the same name.
+cells = source_layout(args.cells)
+blocks = source_layout(args.blocks)
+block_names = {cell.name for cell in blocks.top_cells()}
+missing = []
+for name in sorted(used):
+    source = blocks.cell(name) if name in block_names else cells.cell(name)
+    if source is None or source.is_empty():
+        missing.append(name)
+        continue
+    target = layout.cell(name)
+    target.clear()
+    target.copy_tree(source)
 if missing:
     raise SystemExit(f"no layout for {len(missing)} cells, first {missing[0]}")
+print(f"{len(used)} masters, {len(used & block_names)} of them blocks")
 
 # PIN SHAPES ON DRAWN METAL
-# Pins come from the DEF on datatype 251 alone, and the deck reads metal on datatype 0, so a wire of the level above
-# would end short of a pin. Each pin shape of the top cell is copied to the drawn layer of its metal.
+# Pins come from the DEF on datatype 251 alone, and the deck reads metal on datatype 0.
 copied = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != 251:
         continue
-    drawn = layout.layer(info.layer, 0)
     shapes = top.shapes(index)
     copied += shapes.size()
-    top.shapes(drawn).insert(shapes)
+    top.shapes(layout.layer(info.layer, 0)).insert(shapes)
 print(f"{copied} pin shapes copied to drawn metal")
 
 # TOP CELL ALONE
@@ -80,11 +101,10 @@ empty = [cell.name for cell in merged.each_cell() if cell.name != args.top and c
 if empty:
     raise SystemExit(f"{len(empty)} empty cells in the merged layout, first {empty[0]}")
 
-# Written under a temporary name and renamed, so a reader never sees half a file.
+# Written under a temporary name and renamed, so that a reader never sees half a file.
 partial = args.out + ".partial"
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
-save.gds2_write_timestamps = False
 merged.write(partial, save)
 os.replace(partial, args.out)
-print(f"wrote {args.out}")
+print(f"wrote {args.out}: {sum(1 for cell in merged.each_cell())} cells")
