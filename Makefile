@@ -44,16 +44,17 @@ check: flow
 	    fernie_tile:routed=build/fernie_tile/reports/route.summary.txt \
 	    fernie_rtr:routed=build/fernie_rtr/reports/final.summary.txt
 
-# CI runs each level's bench and mutants beside the layout, which holds most of the time.
+# CI runs each level's bench, coverage and mutants beside the layout, which holds most of the time. Coverage is
+# judged from RTL freeze on.
 ci:
 	$(MAKE) -j 3 ci-tile-function ci-top-function ci-layout
 
 ci-tile-function:
-	$(SIGNOFF) run signoff/fernie_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_tile.bench
+	$(SIGNOFF) run signoff/fernie_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_tile.bench
 	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/fernie_tile.mutants
 
 ci-top-function:
-	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fernie_rtr.bench
+	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
 ci-layout: early check own-checks equivalence
