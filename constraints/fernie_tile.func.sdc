@@ -51,11 +51,11 @@ set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 
 # local port
-# The top's derates on its clock tree take about 30 ps from every local path, so the tile keeps 60 ps for the
-# top, and pads local inputs for hold against 40 ps below zero for the same reason.
-set_input_delay {*}$outside -max 540 $local_inputs
-set_input_delay {*}$outside -min -40 $local_inputs
-set_output_delay {*}$outside -max 540 $local_outputs
+# Local inputs take no hold margin below zero. Their hold pads and those on the ejection registers' shared inputs
+# cost the same paths 100 ps or more at SS, which the 35% of the cycle left here cannot give.
+set_input_delay {*}$outside -max 500 $local_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
+set_output_delay {*}$outside -max 500 $local_outputs
 set_output_delay {*}$outside -min 0 $local_outputs
 
 # configuration, reset, status and events

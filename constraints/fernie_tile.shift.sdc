@@ -53,7 +53,8 @@ set functional_outputs [concat $ring_outputs $express_outputs $local_outputs $st
 set_input_delay {*}$outside -max 4200 $functional_inputs
 set_input_delay {*}$outside -min 0 [concat $express_inputs $control_inputs]
 
-# Ring and local inputs are padded for hold against 40 ps below zero, as in functional mode.
-set_input_delay {*}$outside -min -40 [concat $ring_inputs $local_inputs]
+# Ring inputs are padded for hold below zero, as in functional mode.
+set_input_delay {*}$outside -min -40 $ring_inputs
+set_input_delay {*}$outside -min 0 $local_inputs
 set_output_delay {*}$outside -max 4200 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

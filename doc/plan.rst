@@ -444,15 +444,25 @@ fits in 718.7 ps. The flat timing script reports this clock-to-pin figure,
 because the sign-off command only checks the 418.7 ps.
 
 The tile's budgets are derived from the top's. The top's wiring between a tile
-edge and the die edge or an express stage gets 40 ps on link ports and 60 ps on
-local ports. The local share is the larger because the port budgets count from
-the mean clock arrival at the top's own registers, and the 5% derates on the
-top's tree (about 380 ps to its registers and 230 ps to a tile's clock pin at
-SS) cost about 30 ps on every path from a top port into a tile (run top-r1).
-The same derates cost hold, so ring and local inputs are padded inside the tile
-against a minimum input delay of 40 ps below zero. The tile pads only the branch
-of each input bit that needs it, while a cell at the top would delay the route
-lookup too.
+edge and the die edge or an express stage gets 40 ps on link ports and 20 ps on
+local ports. The 5% derates on the top's tree (about 380 ps to its registers and
+230 ps to a tile's clock pin at SS) cost about 30 ps on every path from a top
+port into a tile (run top-r1), because the port budgets count from the mean
+clock arrival at the top's registers and the timer removes no common clock path
+between that reference and a tile register. The same derates cost hold, so ring
+inputs are padded inside the tile against a minimum input delay of 40 ps below
+zero. The tile pads only the branch of each input bit that needs it, while a
+cell at the top would delay the route lookup too.
+
+Local inputs keep a minimum input delay of 0 ps. At 25 ps below zero the hold
+pads on ``local_in_data`` took 103 ps at SS, and those on the ejection
+registers' inputs, which ``local_out_ready`` reaches in one gate, slowed the
+crossbar paths into them by 30 ps, so the tile missed setup by 35 to 44 ps at
+global route (runs tile-m25 and tile-m25b). A 60 ps local share for the top
+fared no better. The top's local inputs therefore miss hold by the derate cost,
+and setup by what the top's wires take beyond 20 ps. Both stay open for the
+closure work, whose candidates are hold cells in rows along the north margin and
+a top tree whose tiles are clocked nearer the mean of the top's registers.
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
@@ -464,8 +474,8 @@ lookup too.
      - 340 ps
      - 378.7 ps
    * - local port
-     - 540 ps
-     - 178.7 ps
+     - 500 ps
+     - 218.7 ps
    * - configuration and strap inputs, ``rst_n``
      - 300 ps
      - 418.7 ps

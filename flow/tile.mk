@@ -168,7 +168,7 @@ TILE_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$
 ROUTED_SETTINGS = SHIFT_SDC=$(TILE_SHIFT_SDC) REPORTS=$(TILE_REPORTS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(TILE_FILLERS)"
 
 $(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/placed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
-    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) FORCE
+    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) $(REPAIR_HOOK) FORCE
 	$(call stamp,$(PNR) $(DONT_USE))
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
@@ -178,7 +178,7 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 # GLOBAL ROUTE
 # The stage fails on overflow or on timing too far off to route in detail.
 $(TILE_BUILD)/groute.inputs: $(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
-    $(TILE_FLOW)/global_route.tcl FORCE
+    $(TILE_FLOW)/global_route.tcl $(REPAIR_HOOK) FORCE
 	$(call stamp,$(PNR) $(DONT_USE))
 
 $(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/groute.inputs

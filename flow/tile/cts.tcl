@@ -18,6 +18,7 @@ read_modes
 print_figures [slack_figures]
 
 # SETUP AND HOLD REPAIR
+source $::env(REPAIR_HOOK)
 # Setup is repaired to 10 ps beyond the target, which routing and the sign-off extraction eat in part. The hold
 # margin covers what flat timing at the top finds worse than the tile alone.
 repair_timing -setup -setup_margin 10

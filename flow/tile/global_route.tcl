@@ -12,6 +12,7 @@ read_modes
 print_figures [slack_figures]
 
 # REPAIR ON GLOBAL ROUTES
+source $::env(REPAIR_HOOK)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
