@@ -2,7 +2,8 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence signoff model clean
+.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
+    flat-timing flat-timing-case signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -36,13 +37,15 @@ early: flow
 	$(SIGNOFF) run signoff/fernie_tile.toml --early build/fernie_tile/placed.def --out $(SIGNOFF_OUT)/fernie_tile.early
 	$(SIGNOFF) run signoff/fernie_rtr.toml --early build/fernie_rtr/placed.def --out $(SIGNOFF_OUT)/fernie_rtr.early
 
-# The floorplan and scan target check runs at the end of the top's flow.
+# The floorplan and scan target check runs at the end of the top's flow. The SLVT share is counted on the routed
+# layouts of both levels. Each of these checks also runs once on a bad input and must fail there.
 check: flow
 	python3 checks/flow_gate.py fernie_tile:placed=build/fernie_tile/reports/func.summary.txt \
 	    fernie_tile:placed=build/fernie_tile/reports/shift.summary.txt \
 	    fernie_rtr:placed=build/fernie_rtr/reports/func.slack.txt fernie_rtr:placed=build/fernie_rtr/reports/shift.slack.txt \
 	    fernie_tile:routed=build/fernie_tile/reports/route.summary.txt \
 	    fernie_rtr:routed=build/fernie_rtr/reports/final.summary.txt
+	$(MAKE) -f checks/checks.mk slvt-share slvt-share-case floorplan-case flow-gate-case
 
 # CI runs each level's bench, coverage and mutants beside the layout, which holds most of the time. Coverage is
 # judged from RTL freeze on.
@@ -57,7 +60,7 @@ ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
-ci-layout: early check own-checks equivalence
+ci-layout: early check own-checks equivalence flat-timing-case
 
 # EQUIVALENCE
 # Each level's routed netlist against its RTL, and one changed gate that must be found.
@@ -69,13 +72,29 @@ equivalence: flow
 own-checks: flow
 	$(MAKE) -f checks/checks.mk scan-shift reset-xprop scan-shift-case reset-xprop-case
 
+# FLAT TIMING
+# Both levels' routed netlists and parasitics timed together in both modes at SS and FF. CI runs only the case,
+# with u_tile5's parasitics left out, which must fail.
+flat-timing: flow
+	$(MAKE) -f checks/flat_timing.mk flat-timing
+
+flat-timing-case: flow
+	$(MAKE) -f checks/flat_timing.mk flat-timing-case
+
 # SIGN-OFF (outside CI)
+# The tile's whole run comes first, because the top's levels check reads it. Every step runs, and the target
+# fails if any of them failed.
 signoff: gds
-	$(SIGNOFF) run signoff/fernie_tile.toml
-	$(SIGNOFF) run signoff/fernie_rtr.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/fernie_tile.toml --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
+	$(SIGNOFF) run signoff/fernie_rtr.toml --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
+	$(MAKE) -f checks/checks.mk NETLIST_STAGE=final CHECKS_BUILD=build/checks.final scan-shift || status=1; \
+	$(MAKE) -f checks/flat_timing.mk flat-timing flat-timing-case || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -f model/model.mk model
 
 clean:
-	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model build/checks
+	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model build/checks build/checks.final build/flat-timing \
+	    build/ir-hierarchy

@@ -11,7 +11,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-case reset-xprop reset-xprop-tile reset-xprop-top \
-    reset-xprop-case
+    reset-xprop-case slvt-share slvt-share-case floorplan-case flow-gate-case
 .DELETE_ON_ERROR:
 
 scan-shift: scan-shift-tile scan-shift-top
@@ -111,3 +111,46 @@ reset-xprop-case: tests/cases/reset_xprop_eject_valid.patch checks/reset_xprop_t
 	    fi; \
 	done
 	@echo "both reset benches failed on the RTL without the ejection valid reset, as they must"
+
+# SLVT SHARE
+# Counted on the routed DEF of each level where one exists, else on the placed one.
+LAYOUT_STAGE ?= final
+
+slvt-share: build/fernie_tile/$(LAYOUT_STAGE).def build/fernie_rtr/$(LAYOUT_STAGE).def checks/slvt_share.py
+	python3 checks/slvt_share.py --tile-def build/fernie_tile/$(LAYOUT_STAGE).def \
+	    --top-def build/fernie_rtr/$(LAYOUT_STAGE).def
+
+slvt-share-case: tests/cases/slvt_share_over.def checks/slvt_share.py
+	@mkdir -p $(CASES_BUILD)
+	@python3 checks/slvt_share.py --tile-def $< --top-def $< > $(CASES_BUILD)/slvt_share.txt; \
+	status=$$?; cat $(CASES_BUILD)/slvt_share.txt; \
+	test $$status -ne 0 && grep -q "^FAIL tile: SLVT 50.0%" $(CASES_BUILD)/slvt_share.txt \
+	    || { echo "the SLVT check did not fail on a tile with half its cells in SLVT"; exit 1; }
+	@echo "the SLVT check failed on a tile with half its cells in SLVT, as it must"
+
+# FLOORPLAN AND FLOW GATE CASES
+# The floorplan case moves one tile east by the distance in its file, which widens one channel past the limit.
+FLOORPLAN_CASE := tests/cases/floorplan_tile4_moved.txt
+
+floorplan-case: build/fernie_rtr/placed.def build/fernie_tile/placed.def $(FLOORPLAN_CASE) checks/floorplan_check.py
+	@mkdir -p $(CASES_BUILD)
+	@read instance shift < $(FLOORPLAN_CASE); \
+	awk -v instance=$$instance -v shift=$$shift \
+	    '$$1 == "-" && $$2 == instance && $$5 == "FIXED" { $$7 = $$7 + shift * 1000; moved++ } { print } \
+	     END { exit moved == 1 ? 0 : 1 }' build/fernie_rtr/placed.def > $(CASES_BUILD)/floorplan_moved.def \
+	    || { echo "the floorplan case found no placed $$instance to move"; exit 1; }
+	@python3 checks/floorplan_check.py --top-def $(CASES_BUILD)/floorplan_moved.def \
+	    --tile-def build/fernie_tile/placed.def --tile-lef build/fernie_tile/views/fernie_tile.lef \
+	    --platform $(PLATFORM_DIR) --flow flow > $(CASES_BUILD)/floorplan.txt; \
+	status=$$?; grep -E "^FAIL" $(CASES_BUILD)/floorplan.txt; \
+	test $$status -ne 0 && grep -q "^FAIL channel widths" $(CASES_BUILD)/floorplan.txt \
+	    || { echo "the floorplan check did not fail on the widened channel"; exit 1; }
+	@echo "the floorplan check failed on the widened channel, as it must"
+
+flow-gate-case: tests/cases/flow_gate_unlisted_slack.txt checks/flow_gate.py
+	@mkdir -p $(CASES_BUILD)
+	@python3 checks/flow_gate.py --pending /dev/null case:placed=$< > $(CASES_BUILD)/flow_gate.txt; \
+	status=$$?; cat $(CASES_BUILD)/flow_gate.txt; \
+	test $$status -ne 0 && grep -q "^FAIL case-placed-setup: .*not listed" $(CASES_BUILD)/flow_gate.txt \
+	    || { echo "the flow gate did not fail on an unlisted negative slack"; exit 1; }
+	@echo "the flow gate failed on an unlisted negative slack, as it must"
