@@ -76,6 +76,9 @@ module fernie_rtr_node
   int   quiet_count;
   logic alive_q;
   int   alive_low_cycles;
+  logic [LINK_COUNT-1:0] port_open;     // a masked port drives both alive outputs low
+  int   port_quiet [LINK_COUNT];
+  int   port_low_cycles [LINK_COUNT];
 
   int   credit_count [LINK_COUNT][VC_COUNT];
   int   owed [LINK_COUNT][VC_COUNT];
@@ -129,6 +132,9 @@ module fernie_rtr_node
     sender_alive_q = '0;
     quiet_count = 0;
     alive_q = 1'b0;
+    port_open = '0;
+    for (int port = 0; port < LINK_COUNT; port++)
+      port_quiet[port] = 0;
   endfunction
 
   // A flit launched before the sender saw this router's alive fall lands within one loop time.
@@ -173,6 +179,8 @@ module fernie_rtr_node
   initial begin
     errors = 0;
     alive_low_cycles = -16;
+    for (int port = 0; port < LINK_COUNT; port++)
+      port_low_cycles[port] = -16;
     reset_state();
   end
 
@@ -190,6 +198,7 @@ module fernie_rtr_node
     logic frozen;
     logic changed;
     logic idle_next;
+    logic [LINK_COUNT-1:0] link_alive;
 
     forward_next = '0;
     reverse_next = '0;
@@ -200,6 +209,8 @@ module fernie_rtr_node
     eject_next = 1'b0;
     eject_entry = '0;
     idle_next = 1'b1;
+    for (int port = 0; port < LINK_COUNT; port++)
+      link_alive[port] = alive_q && port_open[port];
 
     if (!rst_n) begin
       reset_state();
@@ -300,11 +311,11 @@ module fernie_rtr_node
         side_next[port] = arriving.side;
         if (!arriving.alive)
           report($sformatf("flit on link port %0d while its sender's alive is low", port));
-        if (!alive_q) begin
+        if (!link_alive[port]) begin
           kind_next[port] = 2'(EVENT_LOST);
-          if (alive_low_cycles > lost_grace(port))
+          if (alive_low_cycles > lost_grace(port) || alive_q && port_low_cycles[port] > lost_grace(port))
             report($sformatf("flit on link port %0d %0d cycles after this router's alive fell", port,
-                             alive_low_cycles));
+                             alive_q ? port_low_cycles[port] : alive_low_cycles));
           continue;
         end
         if (granted[port][arriving.vc] == 0)
@@ -346,7 +357,7 @@ module fernie_rtr_node
       // CREDITS RECEIVED
       for (int port = 0; port < LINK_COUNT; port++)
         for (int vc = 0; vc < VC_COUNT; vc++) begin
-          if (!alive_q || !out_reverse[port].receiver_alive || dead_mask[port]) begin
+          if (!link_alive[port] || !out_reverse[port].receiver_alive || dead_mask[port]) begin
             credit_count[port][vc] = 0;
             continue;
           end
@@ -358,7 +369,7 @@ module fernie_rtr_node
       // CREDITS OWED
       for (int port = 0; port < LINK_COUNT; port++)
         for (int vc = 0; vc < VC_COUNT; vc++) begin
-          if (!alive_q || !in_forward[port].alive || dead_mask[port]) begin
+          if (!link_alive[port] || !in_forward[port].alive || dead_mask[port]) begin
             owed[port][vc] = 0;
             armed[port][vc] = 1'b0;
             granted[port][vc] = 0;
@@ -426,8 +437,17 @@ module fernie_rtr_node
       else
         alive_q = 1'b1;
       for (int port = 0; port < LINK_COUNT; port++) begin
-        forward_next[port].alive = alive_q;
-        reverse_next[port].receiver_alive = alive_q;
+        if (dead_mask[port]) begin
+          port_quiet[port] = 0;
+          port_open[port] = 1'b0;
+        end else if (!port_open[port]) begin
+          if (port_quiet[port] < QUIET_CYCLES - 1)
+            port_quiet[port]++;
+          else
+            port_open[port] = 1'b1;
+        end
+        forward_next[port].alive = alive_q && port_open[port];
+        reverse_next[port].receiver_alive = alive_q && port_open[port];
         if (dead_mask[port])
           reverse_next[port].credit = '0;
       end
@@ -450,6 +470,8 @@ module fernie_rtr_node
     end
 
     alive_low_cycles = alive_q ? 0 : alive_low_cycles + 1;
+    for (int port = 0; port < LINK_COUNT; port++)
+      port_low_cycles[port] = alive_q && port_open[port] ? 0 : port_low_cycles[port] + 1;
 
     out_forward <= forward_next;
     in_reverse <= reverse_next;

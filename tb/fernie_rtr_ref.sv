@@ -17,6 +17,7 @@ package fernie_rtr_ref;
   } link_reverse_t;
 
   typedef logic [ROUTER_COUNT-1:0] router_set_t;
+  typedef logic [ROUTER_COUNT-1:0][LINK_COUNT-1:0] link_set_t;   // by router and link port
 
   // RING GEOMETRY
   function automatic int ring_size(input logic [ID_WIDTH-1:0] ring_last_id);
@@ -75,6 +76,13 @@ package fernie_rtr_ref;
 
   function automatic void all_distances(input router_set_t dead, input logic [ID_WIDTH-1:0] ring_last_id,
                                         output distance_table_t table_out);
+    all_distances_cut(dead, '0, ring_last_id, table_out);
+  endfunction
+
+  // A cut link joins two live routers whose fault maps disagree, so neither end uses it.
+  function automatic void all_distances_cut(input router_set_t dead, input link_set_t cut,
+                                            input logic [ID_WIDTH-1:0] ring_last_id,
+                                            output distance_table_t table_out);
     int size = ring_size(ring_last_id);
     int queue [ROUTER_COUNT];
     int head;
@@ -92,7 +100,7 @@ package fernie_rtr_ref;
         int here = queue[head++];
         for (int port = 0; port < LINK_COUNT; port++) begin
           int next = int'(ring_step(ID_WIDTH'(here), port_step(port), ring_last_id));
-          if (dead[next] || table_out[from][next] != HOPS_WIDTH'(HOPS_UNREACHABLE))
+          if (dead[next] || cut[here][port] || table_out[from][next] != HOPS_WIDTH'(HOPS_UNREACHABLE))
             continue;
           table_out[from][next] = table_out[from][here] + 1'b1;
           queue[tail++] = next;

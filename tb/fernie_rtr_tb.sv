@@ -69,7 +69,15 @@ module fernie_rtr_tb;
     forever #(5ns) pclk = ~pclk;
   end
 
-  initial forever #(5ns) scan_clk = ~scan_clk;
+  // scan_clk stops low on request, so that scan mode can be entered with both trees still.
+  logic scan_clk_stop = 1'b0;
+  logic scan_mode_request = 1'b0;
+
+  initial forever begin
+    #(5ns);
+    if (!scan_clk_stop || scan_clk)
+      scan_clk = ~scan_clk;
+  end
 
   // APB
   logic [11:0] apb_paddr = '0;
@@ -343,6 +351,9 @@ module fernie_rtr_tb;
       presetn_seen = presetn_request;
     end
     segment_b_rst_n = segment_b_request;
+    // scan_mode moves only while clk, pclk and scan_clk are low, so neither tree sees an edge
+    if (scan_mode_request != scan_mode && !pclk && !scan_clk)
+      scan_mode = scan_mode_request;
     for (int node = 0; node < NODE_COUNT; node++) begin
       node_rst_n[node] = segment_b_request && node_release[node] && !node_held[node];
       node_mask_pin[node] = node_dead_mask[node];
@@ -411,12 +422,14 @@ module fernie_rtr_tb;
   bit              finished;
   register_model   regs;
   router_set_t     dead_set;
+  link_set_t       cut_set;                     // live links that one segment's fault map masks
   distance_table_t distance;
   logic [FAULT_MAP_WIDTH-1:0] dut_map;
   logic            dut_enabled;                 // the clk side's INJECT_ENABLE as the bench knows it
   longint          dut_enable_changed_at;
   logic            adv_check;                   // the design's tables are frozen and converged
   logic            mask_check;                  // the design's dead masks equal dut_map
+  logic            cut_check;                   // cut_set has held since the routes were last stable
   logic [ID_WIDTH-1:0] segment_a_base;          // router id of tile 0, as SEGMENT_BASE
   logic            loss_window;
   logic            rst_n_sampled;
@@ -427,8 +440,8 @@ module fernie_rtr_tb;
 
   record_t         outstanding [int unsigned];
   int unsigned     next_number;
-  int unsigned     flow_next [RING_ROUTERS * ROUTER_COUNT];
-  longint          flow_last [RING_ROUTERS * ROUTER_COUNT];
+  int unsigned     flow_next [RING_ROUTERS * ROUTER_COUNT * ROUTER_COUNT];
+  longint          flow_last [RING_ROUTERS * ROUTER_COUNT * ROUTER_COUNT];
   longint          pending_deliveries;
   longint          injected_count [RING_ROUTERS];
   longint          delivered_count [RING_ROUTERS];
@@ -444,6 +457,8 @@ module fernie_rtr_tb;
   longint          link_sum_bound;
   longint          tile_link_floor [TILE_COUNT];
   longint          edge_exits [TILE_COUNT][LINK_COUNT];
+  longint          edge_out_vc [TILE_COUNT][LINK_COUNT][VC_COUNT];   // flits at the edge pins, by tile port and VC
+  longint          edge_in_vc [TILE_COUNT][LINK_COUNT][VC_COUNT];
   bit              counters_exact;
 
   longint          adv_last_cycle [TILE_COUNT][LINK_COUNT];
@@ -454,6 +469,8 @@ module fernie_rtr_tb;
   logic [ID_WIDTH-1:0] gen_dest [RING_ROUTERS];
   int              gen_queue_limit [RING_ROUTERS];
   logic            gen_invert [RING_ROUTERS];
+  logic            gen_mixed_src [RING_ROUTERS];     // fixed streams alternate src between the own id and its pair
+  logic            gen_pair_next [RING_ROUTERS];
   int              gen_far_permille;                 // random traffic: share of destinations beyond the ring
   int              offer_permille;                   // cycles in which a core offers its head flit
   int              out_ready_permille;               // cycles in which a core of segment A takes a flit
@@ -475,6 +492,7 @@ module fernie_rtr_tb;
 
   // Holds one core's local_out_ready at 0 while the other cores follow out_ready_permille.
   int held_ready_core = -1;
+  logic [TILE_COUNT-1:0] held_ready_mask = '0;
 
 
   class bench_control;
@@ -516,7 +534,7 @@ module fernie_rtr_tb;
     // REFERENCE STATE
     function automatic void apply_dead_set(input router_set_t dead);
       dead_set = dead;
-      all_distances(dead, RING_LAST, distance);
+      all_distances_cut(dead, cut_set, RING_LAST, distance);
       for (int node = 0; node < NODE_COUNT; node++) begin
         node_dead_mask[node] = link_dead_mask(ID_WIDTH'(FIRST_NODE + node), dead, RING_LAST);
         node_held[node] = dead[FIRST_NODE + node] && !node_defective[node];
@@ -525,6 +543,33 @@ module fernie_rtr_tb;
         for (int port = 0; port < LINK_COUNT; port++)
           if (!dead[tile] && !dead[far_id(ID_WIDTH'(tile), port, RING_LAST)])
             ever_unmasked[tile][port] = 1'b1;
+    endfunction
+
+    // Fault maps that disagree at an edge. a_marks are routers of segment B that segment A's map
+    // marks and B runs, b_marks routers of segment A that B masks and A runs. Each such mark
+    // takes the link between the two ends out of use, and nothing else.
+    function automatic void cut_link(input int router, input int port);
+      int far_router = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+      cut_set[router][port] = 1'b1;
+      cut_set[far_router][partner_port(port)] = 1'b1;
+    endfunction
+
+    function automatic void apply_views(input router_set_t dead, input router_set_t a_marks,
+                                        input router_set_t b_marks);
+      cut_set = '0;
+      cut_check = 1'b0;
+      for (int router = 0; router < RING_ROUTERS; router++)
+        for (int port = 0; port < LINK_COUNT; port++) begin
+          automatic int far_router = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+          if (in_segment_a(router) && !in_segment_a(far_router) && a_marks[far_router]
+              || !in_segment_a(router) && in_segment_a(far_router) && b_marks[far_router])
+            cut_link(router, port);
+        end
+      apply_dead_set(dead);
+      for (int node = 0; node < NODE_COUNT; node++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          if (b_marks[far_id(ID_WIDTH'(FIRST_NODE + node), port, RING_LAST)])
+            node_dead_mask[node][port] = 1'b1;
     endfunction
 
     function automatic int hops(input int from, input int to);
@@ -556,8 +601,11 @@ module fernie_rtr_tb;
       return hops(from, to);
     endfunction
 
-    function automatic int flow_key(input logic [ID_WIDTH-1:0] src, input logic [ID_WIDTH-1:0] dest);
-      return int'(src) * ROUTER_COUNT + int'(dest);
+    // Order holds per VC, which src and dest select. A run may put another router's id in src, so a
+    // flow is keyed by the injecting router as well.
+    function automatic int flow_key(input int source, input logic [ID_WIDTH-1:0] src,
+                                    input logic [ID_WIDTH-1:0] dest);
+      return (source * ROUTER_COUNT + int'(src)) * ROUTER_COUNT + int'(dest);
     endfunction
 
     // Start a new counter epoch after a reset of the design's clk side.
@@ -611,8 +659,8 @@ module fernie_rtr_tb;
       record.dest = flit.side[SIDE_DEST_LSB +: ID_WIDTH];
       record.data = flit.data;
       record.side = flit.side;
-      record.flow_index = flow_next[flow_key(record.src, record.dest)];
-      flow_next[flow_key(record.src, record.dest)]++;
+      record.flow_index = flow_next[flow_key(core, record.src, record.dest)];
+      flow_next[flow_key(core, record.src, record.dest)]++;
       record.expect_drop = hops_to(core, record.dest) == HOPS_UNREACHABLE;
       record.may_lose = loss_window;
       record.visited = '0;
@@ -674,6 +722,7 @@ module fernie_rtr_tb;
       int to = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
       string where = $sformatf("segment edge, tile %0d port %0d", tile, port);
       edge_exits[tile][port]++;
+      edge_out_vc[tile][port][flit.vc]++;
       departures[tile][port]++;
       if (!find_record(flit.data, where, number))
         return;
@@ -685,6 +734,7 @@ module fernie_rtr_tb;
       int unsigned number;
       int tile = int'(far_id(ID_WIDTH'(from), port, RING_LAST));
       string where = $sformatf("segment edge into tile %0d from router %0d", tile, from);
+      edge_in_vc[tile][partner_port(port)][flit.vc]++;
       if (!find_record(flit.data, where, number))
         return;
       check_hop(number, from, port, tile, flit.vc, where);
@@ -727,7 +777,7 @@ module fernie_rtr_tb;
       if (!find_record(data, where, number))
         return;
       record = outstanding[number];
-      key = flow_key(record.src, record.dest);
+      key = flow_key(record.source, record.src, record.dest);
       if (router_of(record.dest) != core)
         fail($sformatf("flit %0d for %0d delivered to core %0d", number, record.dest, core));
       if (data != record.data || side != record.side)
@@ -736,8 +786,8 @@ module fernie_rtr_tb;
       if (record.expect_drop)
         fail($sformatf("flit %0d to unreachable %0d delivered", number, record.dest));
       if (longint'(record.flow_index) <= flow_last[key])
-        fail($sformatf("flit %0d of flow %0d to %0d out of order (number %0d in the flow after %0d)", number,
-                       record.src, record.dest, record.flow_index, flow_last[key]));
+        fail($sformatf("flit %0d from router %0d to %0d out of order (number %0d in the flow after %0d)", number,
+                       record.source, record.dest, record.flow_index, flow_last[key]));
       flow_last[key] = record.flow_index;
       if (!record.may_lose)
         pending_deliveries--;
@@ -752,12 +802,14 @@ module fernie_rtr_tb;
     endfunction
 
     // CORES AND MONITORS
-    function automatic flit_t make_flit(input int core, input logic [ID_WIDTH-1:0] dest, input logic invert);
+    // src is the core's own id unless the caller names another, which the router carries unchecked.
+    function automatic flit_t make_flit(input int core, input logic [ID_WIDTH-1:0] dest, input logic invert,
+                                        input int src = -1);
       flit_t flit;
       logic [63:0] fill = invert || gen_mode[core] == GEN_PATTERN ? 64'h3C5A_96F0_0FA5_C369
                                                                   : {$urandom, $urandom};
       flit.data = make_payload(next_number++, fill, invert);
-      flit.side = make_side(id_of(core), dest, 4'($urandom));
+      flit.side = make_side(src < 0 ? id_of(core) : ID_WIDTH'(src), dest, 4'($urandom));
       return flit;
     endfunction
 
@@ -790,6 +842,12 @@ module fernie_rtr_tb;
           dest = ring_step(ID_WIDTH'(core), offset, RING_LAST);
         end
       endcase
+      // A src of the pair id flips src[0], which moves a flow that does not wrap to the other VC.
+      if (gen_mode[core] == GEN_FIXED && gen_mixed_src[core]) begin
+        send_queue[core].push_back(make_flit(core, dest, 1'b0, gen_pair_next[core] ? int'(id_of(core) ^ 1'b1) : -1));
+        gen_pair_next[core] = !gen_pair_next[core];
+        return;
+      end
       send_queue[core].push_back(make_flit(core, dest, gen_invert[core]));
       if (gen_mode[core] == GEN_PATTERN)
         gen_invert[core] = !gen_invert[core];
@@ -807,8 +865,11 @@ module fernie_rtr_tb;
                        port));
       if (mask_check && masked && (leaving.valid || leaving.adv[12] || returning.credit != '0))
         fail($sformatf("tile %0d sends or pays credits on port %0d toward a router marked dead", tile, port));
-      if (mask_check && dut_map_dead(tile) && (leaving.alive || returning.receiver_alive))
-        fail($sformatf("tile %0d is marked dead but drives alive on port %0d", tile, port));
+      if (mask_check && masked && (leaving.alive || returning.receiver_alive))
+        fail($sformatf("tile %0d drives alive on port %0d toward or from a router marked dead", tile, port));
+      if (cut_check && cut_set[tile][port] && (leaving.valid || returning.credit != '0))
+        fail($sformatf("tile %0d sends or pays credits on port %0d, whose far router's map cuts the link", tile,
+                       port));
       if (!leaving.adv[12])
         return;
       if (adv_check) begin
@@ -993,6 +1054,7 @@ module fernie_rtr_tb;
         wait_clk(100);
       end
       $display("routes stable at cycle %0d, %0d cycles after the wait began", cycle, cycle - start);
+      cut_check = 1'b1;
     endtask
 
     task automatic wait_idle();
@@ -1035,8 +1097,13 @@ module fernie_rtr_tb;
         fail($sformatf("STATUS %h after disabling still shows INJECT_ENABLED", status));
     endtask
 
-    task automatic write_fault_map(input router_set_t dead);
-      logic [FAULT_MAP_WIDTH-1:0] map = fault_map_of(dead, '0, RING_LAST);
+    task automatic write_fault_map(input router_set_t dead, input router_set_t a_marks = '0,
+                                   input router_set_t b_marks = '0);
+      write_map_value(fault_map_of(dead | a_marks, '0, RING_LAST), dead, a_marks, b_marks);
+    endtask
+
+    task automatic write_map_value(input logic [FAULT_MAP_WIDTH-1:0] map, input router_set_t dead,
+                                   input router_set_t a_marks, input router_set_t b_marks);
       logic [31:0] status;
       logic error;
       mask_check = 1'b0;
@@ -1047,7 +1114,7 @@ module fernie_rtr_tb;
       void'(regs.write(ADDR_FAULT_MAP, 32'(map), 4'hF, 1'b0, 1'b0, 1'b1));
       @(negedge clk);
       dut_map = map;
-      apply_dead_set(dead);
+      apply_views(dead, a_marks, b_marks);
       read_status(status);
       if (!status[STATUS_MAP_LOADED])
         fail($sformatf("STATUS %h after a FAULT_MAP write shows no MAP_LOADED", status));
@@ -1093,8 +1160,10 @@ module fernie_rtr_tb;
 
     // TRAFFIC
     function automatic void stop_traffic();
-      for (int core = 0; core < RING_ROUTERS; core++)
+      for (int core = 0; core < RING_ROUTERS; core++) begin
         gen_mode[core] = GEN_OFF;
+        gen_mixed_src[core] = 1'b0;
+      end
     endfunction
 
     function automatic void start_stream(input int src, input int dest);
@@ -1243,13 +1312,13 @@ module fernie_rtr_tb;
     // the same link on the other VC. The allocator bound holds for any pattern of downstream
     // credits, so the second stream must arrive while the first is still held.
     task automatic blocked_vc_bypass(input int src, input int held, input int held_count, input int other,
-                                     input int other_count);
+                                     input int other_count, input int other_src = -1);
       longint delivered_before = delivered_count[other];
       held_ready_core = held;
       for (int flit = 0; flit < held_count; flit++)
         send_queue[src].push_back(make_flit(src, id_of(held), 1'b0));
       for (int flit = 0; flit < other_count; flit++)
-        send_queue[src].push_back(make_flit(src, id_of(other), 1'b0));
+        send_queue[src].push_back(make_flit(src, id_of(other), 1'b0, other_src));
       wait_clk(300);
       if (delivered_count[other] - delivered_before != other_count)
         fail($sformatf("%0d of %0d flits from %0d to %0d arrived while the VC toward held core %0d was blocked",
@@ -1346,7 +1415,13 @@ module fernie_rtr_tb;
 
       // ring hop 2 to 3 with its receiver held
       held_burst(2, 3, 16);
+
+      // Core 3 sends to 7 with src 10, which the router carries unchecked, so the flit wraps and
+      // takes VC 1 on the express link from tile 3 to tile 5. Core 3's own flits to the held core 5
+      // fill VC 0 of that link meanwhile.
+      blocked_vc_bypass(3, 5, 9, 7, 10, 10);
       check_counters();
+      map_rewrite_links_up();
     endtask
 
     // Reads that run beside the traffic: ID and the RW registers keep their values and the
@@ -1812,6 +1887,41 @@ module fernie_rtr_tb;
       lone_flit(4, 7);
       lone_flit(5, 7);
       check_counters();
+      changes_with_links_up();
+    endtask
+
+    // Counting to infinity on the island. The first write marks tiles 3 and 5 and releases tile 6.
+    // Id 22 (tile 3) becomes unreachable, but tile 0 keeps its table and its route to 22, so the
+    // entries for 22 count up to 63. Tile 7 has no live link but its ring west port, so its entry
+    // ends at 63 hops through that port, and a flit from core 7 to 22 must be dropped at tile 7.
+    // The second write lifts the mark of router base - 2, which segment B holds in reset, and
+    // clears tile 0 alone.
+    task automatic changes_with_links_up();
+      router_set_t second_island = '0;
+      logic [31:0] status;
+      second_island[3] = 1'b1;
+      second_island[5] = 1'b1;
+      second_island[8] = 1'b1;
+      second_island[9] = 1'b1;
+      second_island[14] = 1'b1;
+      second_island[15] = 1'b1;
+
+      disable_injection();
+      wait_idle();
+      write_fault_map(second_island);
+      read_status(status);
+      if (status[STATUS_ROUTES_STABLE])
+        fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
+      wait_routes_stable();
+      write_map_value(fault_map_of(second_island, '0, RING_LAST) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR),
+                      second_island, '0, '0);
+      wait_routes_stable();
+      enable_injection();
+      send_queue[7].push_back(make_flit(7, ID_WIDTH'(22), 1'b0));
+      start_random(300, 0);
+      wait_clk(800);
+      drain();
+      check_counters();
     endtask
 
 
@@ -1825,13 +1935,17 @@ module fernie_rtr_tb;
       start_random(300, 40);
       wait_clk(1000);
 
-      // rst_n alone in mid-traffic
+      // rst_n alone in mid-traffic, with every core of segment A refusing flits for a while before,
+      // so that each ejection queue is full when the reset starts
+      held_ready_mask = '1;
+      wait_clk(100);
       @(negedge clk);
       adv_check = 1'b0;
       apb_bound_check = 1'b0;
       open_loss_window();
       rst_n_request = 1'b0;
       settle_segment_a_reset();
+      held_ready_mask = '0;
       do
         read_status(value);
       while (!value[STATUS_CLK_RESET]);
@@ -1907,6 +2021,44 @@ module fernie_rtr_tb;
 
       // 4 to 0 over two express links, through tile 2
       held_burst(4, 0, 12);
+      check_counters();
+      scan_mode_access();
+    endtask
+
+    // scan_mode selects scan_clk for both trees. With scan_clk stopped and pclk running, an access
+    // must wait with PREADY low, and it completes once scan_mode falls. The ring is idle, so
+    // nothing is in flight while the segment stands still.
+    task automatic scan_mode_access();
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      bit done = 1'b0;
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      scan_clk_stop = 1'b1;
+      scan_mode_request = 1'b1;
+      while (scan_mode !== 1'b1)
+        wait_clk(1);
+      fork
+        begin
+          apb_access(1'b0, ADDR_ID, '0, '0, value, error, wait_states);
+          done = 1'b1;
+        end
+      join_none
+      repeat (20) begin
+        wait_pclk(1);
+        if (done || apb_pready)
+          fail("an APB access completed while scan_mode selected the stopped scan_clk");
+      end
+      scan_mode_request = 1'b0;
+      while (scan_mode !== 1'b0)
+        wait_clk(1);
+      scan_clk_stop = 1'b0;
+      wait_pclk(8);
+      if (!done || error || value != ID_VALUE)
+        fail($sformatf("ID read after scan_mode fell: done %0d, %h PSLVERR %0d", done, value, error));
+      resume_checks();
+      lone_flit(4, 0);
       check_counters();
     endtask
 
@@ -2091,16 +2243,157 @@ module fernie_rtr_tb;
       wait_clk(1500);
       drain();
       check_counters();
+      edge_mark_cleared();
+      edge_mark_from_b();
+    endtask
+
+    // T2 of the model-check notes. Segment A's map marks router 8 while segment B runs it, so the
+    // two links between them must stay down on A's side. Once A clears the mark, both links must
+    // carry both VCs in both directions and every credit must be home when the ring is idle.
+    task automatic edge_mark_cleared();
+      int edge_cores [] = '{8, 10, 7, 6};
+      int edge_ports [2] = '{PORT_RING_EAST, PORT_EXPRESS_EAST};
+      int edge_tiles [2] = '{7, 6};
+      longint out_before [2][VC_COUNT];
+      longint in_before [2][VC_COUNT];
+      longint window_start;
+      longint permille [];
+
+      disable_injection();
+      wait_idle();
+
+      // router 8 back in service with segment B's map clear
+      node_held[0] = 1'b1;
+      wait_clk(4);
+      node_defective[0] = 1'b0;
+      apply_views('0, router_set_t'(1) << 8, '0);
+      wait_routes_stable();
+      write_fault_map('0);
+      wait_routes_stable();
+      enable_injection();
+
+      // 7 to 8 over the ring link and 6 to 10 over the express link, and back, each on both VCs
+      foreach (edge_cores[index]) begin
+        start_stream(edge_cores[index], edge_cores[index ^ 2]);
+        gen_mixed_src[edge_cores[index]] = 1'b1;
+        delivered_count[edge_cores[index]] = 0;
+      end
+      foreach (edge_tiles[link])
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+          out_before[link][vc] = edge_out_vc[edge_tiles[link]][edge_ports[link]][vc];
+          in_before[link][vc] = edge_in_vc[edge_tiles[link]][edge_ports[link]][vc];
+        end
+      window_start = cycle;
+      measure_streams(edge_cores, 1200, permille);
+      foreach (permille[index]) begin
+        $display("stream into core %0d after the edge mark cleared: %0d permille", edge_cores[index],
+                 permille[index]);
+        if (permille[index] < (index % 2 == 0 ? 1000 : 666))
+          fail($sformatf("stream into core %0d runs at %0d permille after the edge mark cleared",
+                         edge_cores[index], permille[index]));
+      end
+      foreach (edge_tiles[link])
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+          automatic longint leaving = edge_out_vc[edge_tiles[link]][edge_ports[link]][vc] - out_before[link][vc];
+          automatic longint entering = edge_in_vc[edge_tiles[link]][edge_ports[link]][vc] - in_before[link][vc];
+          automatic longint floor = (cycle - window_start) / 4;
+          $display("tile %0d port %0d VC %0d: %0d flits out, %0d in over %0d cycles", edge_tiles[link],
+                   edge_ports[link], vc, leaving, entering, cycle - window_start);
+          if (leaving < floor || entering < floor)
+            fail($sformatf("tile %0d port %0d VC %0d carried %0d flits out and %0d in over %0d cycles",
+                           edge_tiles[link], edge_ports[link], vc, leaving, entering, cycle - window_start));
+        end
+      drain();
+
+      // IDLE counts a link's credits only while both its alive signals are high.
+      foreach (edge_tiles[link])
+        if (!dut_forward[edge_tiles[link]][edge_ports[link]].alive
+            || !dut_reverse[edge_tiles[link]][edge_ports[link]].receiver_alive
+            || !forward_sink[edge_tiles[link]][edge_ports[link]].alive
+            || !reverse_sink[edge_tiles[link]][edge_ports[link]].receiver_alive)
+          fail($sformatf("link of tile %0d port %0d to router 8 is down at idle", edge_tiles[link],
+                         edge_ports[link]));
+      check_counters();
+    endtask
+
+    // The other way round: segment B's map marks tile 6, which segment A runs, so router 8 takes its
+    // express link to tile 6 out of use and tile 6 sees its alive low. The two reach each other only
+    // through tile 7, whose ring east input is then the only one bound for its ring west output.
+    task automatic edge_mark_from_b();
+      disable_injection();
+      wait_idle();
+      apply_views('0, '0, router_set_t'(1) << 6);
+      wait_clk(50);
+      wait_routes_stable();
+      enable_injection();
+      for (int flit = 0; flit < 30; flit++) begin
+        send_queue[8].push_back(make_flit(8, id_of(6), 1'b0));
+        send_queue[6].push_back(make_flit(6, id_of(8), 1'b0));
+      end
+      wait_delivered("bursts between router 8 and tile 6 through tile 7");
+      drain();
+      check_counters();
+    endtask
+
+    // T3 of the model-check notes. Two FAULT_MAP writes change the map while the links of segment A
+    // stay up: the first marks router 9, which segment B keeps running, and the second clears the
+    // mark. Routes fall and rise in the tiles meanwhile, and a link armed twice would hold more than
+    // BUFFER_DEPTH credits. Full buffers on both VCs behind held cores then overflow, and IDLE never
+    // returns.
+    task automatic map_rewrite_links_up();
+      logic [31:0] status;
+      disable_injection();
+      wait_idle();
+      for (int write = 0; write < 2; write++) begin
+        write_fault_map('0, write == 0 ? router_set_t'(1) << 9 : '0);
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE])
+          fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
+        wait_routes_stable();
+      end
+      enable_injection();
+      fill_behind_held_cores(40);
+      drain();
+      check_counters();
+    endtask
+
+    // Every core of segment A stops taking flits while each sends a burst to the next two tiles,
+    // alternating the VC, so that the buffers of every link on the way fill up.
+    task automatic fill_behind_held_cores(input int count);
+      held_ready_mask = '1;
+      for (int core = 0; core < TILE_COUNT; core++)
+        for (int flit = 0; flit < count; flit++)
+          send_queue[core].push_back(make_flit(core, id_of((core + 1 + flit % 2) % TILE_COUNT), 1'b0,
+                                               flit / 2 % 2 == 1 ? int'(id_of(core) ^ 1'b1) : -1));
+      wait_clk(300);
+      for (int core = 0; core < TILE_COUNT - 2; core++)
+        if (send_queue[core].size() == 0)
+          fail($sformatf("core %0d placed its whole burst, so the links behind the held cores never filled", core));
+      held_ready_mask = '0;
+      wait_delivered("bursts behind held cores");
     endtask
 
 
+    // T2 and T3 alone. The twelve runs of the sign-off end with them, in defective and random.
+    task automatic run_edge_mark();
+      power_up(router_set_t'(1) << 8);
+      edge_mark_cleared();
+    endtask
 
-
+    task automatic run_map_rewrite();
+      power_up('0);
+      start_random(300, 40);
+      wait_clk(500);
+      drain();
+      map_rewrite_links_up();
+    endtask
 
     function automatic int watchdog_cycles(input string name);
       case (name)
         "registers": return 20000;
-        "stream", "dead", "reconfig": return 60000;
+        "stream", "dead": return 60000;
+        "reconfig":  return 100000;
+        "defective": return 70000;
         default:     return 45000;
       endcase
     endfunction
@@ -2134,7 +2427,8 @@ module fernie_rtr_tb;
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
       if (cycle > SETTLE_CYCLES && tile_out_valid[tile] && out_ready_q[tile])
         control.note_delivery(tile, tile_out_data[tile], tile_out_side[tile]);
-      out_ready_q[tile] <= tile != held_ready_core && int'($urandom_range(999)) < out_ready_permille;
+      out_ready_q[tile] <= tile != held_ready_core && !held_ready_mask[tile]
+                           && int'($urandom_range(999)) < out_ready_permille;
     end
 
     // segment B events of the last edge
@@ -2181,12 +2475,14 @@ module fernie_rtr_tb;
     errors = 0;
     cycle = 0;
     finished = 1'b0;
+    cut_set = '0;
     regs = new();
     dut_map = '0;
     dut_enabled = 1'b0;
     dut_enable_changed_at = 0;
     adv_check = 1'b0;
     mask_check = 1'b0;
+    cut_check = 1'b0;
     segment_a_base = '0;
     loss_window = 1'b0;
     last_status = '0;
@@ -2223,6 +2519,8 @@ module fernie_rtr_tb;
       gen_dest[core] = '0;
       gen_queue_limit[core] = 4;
       gen_invert[core] = 1'b0;
+      gen_mixed_src[core] = 1'b0;
+      gen_pair_next[core] = 1'b0;
       injected_count[core] = 0;
       delivered_count[core] = 0;
       first_delivery_latency[core] = -1;
@@ -2237,6 +2535,10 @@ module fernie_rtr_tb;
       for (int port = 0; port < LINK_COUNT; port++) begin
         edge_exits[tile][port] = 0;
         adv_last_cycle[tile][port] = -1;
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+          edge_out_vc[tile][port][vc] = 0;
+          edge_in_vc[tile][port][vc] = 0;
+        end
         adv_last_index[tile][port] = '0;
       end
     end
@@ -2275,6 +2577,8 @@ module fernie_rtr_tb;
       "defective":       control.run_defective();
       "random":          control.run_random();
       "registers":       control.run_registers();
+      "edge_mark":       control.run_edge_mark();
+      "map_rewrite":     control.run_map_rewrite();
       default:           control.fail($sformatf("unknown run %s", test_name));
     endcase
     control.finish_run();
