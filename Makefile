@@ -3,7 +3,7 @@ LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
-    flat-timing flat-timing-case signoff model clean
+    flat-timing flat-timing-case ir-hierarchy signoff model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -81,6 +81,12 @@ flat-timing: flow
 flat-timing-case: flow
 	$(MAKE) -f checks/flat_timing.mk flat-timing-case
 
+# HIERARCHICAL IR
+# Reads the whole sign-off runs of both levels. The case runs even when the check fails on the design.
+ir-hierarchy:
+	$(MAKE) -f checks/ir_hierarchy.mk ir-hierarchy; status=$$?; \
+	$(MAKE) -f checks/ir_hierarchy.mk ir-hierarchy-case && exit $$status
+
 # SIGN-OFF (outside CI)
 # The tile's whole run comes first, because the top's levels check reads it. Every step runs, and the target
 # fails if any of them failed.
@@ -89,7 +95,10 @@ signoff: gds
 	$(SIGNOFF) run signoff/fernie_tile.toml --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
 	$(SIGNOFF) run signoff/fernie_rtr.toml --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
 	$(MAKE) -f checks/checks.mk NETLIST_STAGE=final CHECKS_BUILD=build/checks.final scan-shift || status=1; \
-	$(MAKE) -f checks/flat_timing.mk flat-timing flat-timing-case || status=1; \
+	$(MAKE) -f checks/flat_timing.mk flat-timing || status=1; \
+	$(MAKE) -f checks/flat_timing.mk flat-timing-case || status=1; \
+	$(MAKE) -f checks/ir_hierarchy.mk ir-hierarchy || status=1; \
+	$(MAKE) -f checks/ir_hierarchy.mk ir-hierarchy-case || status=1; \
 	exit $$status
 
 model:

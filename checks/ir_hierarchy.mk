@@ -1,0 +1,41 @@
+ifndef LIBS_SS
+include flow/common/platform.mk
+endif
+
+IR_BUILD := build/ir-hierarchy
+IR_TILE ?= build/fernie_tile
+IR_TOP ?= build/fernie_rtr
+IR_TILE_SIGNOFF ?= build/signoff/fernie_tile
+IR_TOP_SIGNOFF ?= build/signoff/fernie_rtr
+
+.PHONY: ir-hierarchy ir-hierarchy-case
+.DELETE_ON_ERROR:
+
+# HIERARCHICAL IR
+# Reads both levels' whole sign-off runs. The supply comes from the slow corner's Liberty, the corner of [power].
+IR_CHECK = python3 checks/ir_hierarchy.py --tech-lef $(TECH_LEF) --set-rc $(PLATFORM_DIR)/setRC.tcl \
+    --liberty $(firstword $(LIBS_SS)) \
+    --tile-def $(IR_TILE)/final.def --tile-lef $(IR_TILE)/views/fernie_tile.lef --tile-signoff $(IR_TILE_SIGNOFF) \
+    --top-def $(IR_TOP)/final.def --top-signoff $(IR_TOP_SIGNOFF)
+IR_INPUTS := $(IR_TILE)/final.def $(IR_TILE)/views/fernie_tile.lef $(IR_TOP)/final.def checks/ir_hierarchy.py
+
+ir-hierarchy: $(IR_INPUTS)
+	$(IR_CHECK) --out $(IR_BUILD)/run
+
+# FAILING CASE
+# Every current of both levels is multiplied by the factor in the case file, four times the virus power, under
+# which the drop must break its limit. The target passes only when the check fails on the drop itself. The same
+# check at the reciprocal factor must pass, so that the failure is the overload's and not the design's own.
+IR_CASE := tests/cases/ir_hierarchy_overload.txt
+
+ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE)
+	@mkdir -p $(IR_BUILD)/case $(IR_BUILD)/case-light
+	@$(IR_CHECK) --scale $$(cat $(IR_CASE)) --out $(IR_BUILD)/case > $(IR_BUILD)/case/check.txt; \
+	status=$$?; cat $(IR_BUILD)/case/check.txt; \
+	test $$status -eq 1 && grep -Eq "^FAIL drop/(VDD|VSS)/any " $(IR_BUILD)/case/check.txt \
+	    || { echo "the hierarchical IR check did not fail on the overloaded grid"; exit 1; }
+	@$(IR_CHECK) --scale $$(python3 -c "print(1 / float(open('$(IR_CASE)').read()))") --out $(IR_BUILD)/case-light \
+	    > $(IR_BUILD)/case-light/check.txt; \
+	status=$$?; grep -E "^(PASS|FAIL) drop/|^IR HIERARCHY" $(IR_BUILD)/case-light/check.txt; \
+	test $$status -eq 0 || { echo "the hierarchical IR check did not pass on the lightly loaded grid"; exit 1; }
+	@echo "the hierarchical IR check failed on the overloaded grid and passed on the light one, as it must"
