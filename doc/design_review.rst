@@ -38,7 +38,7 @@ the run or the CI commit.
        and the core and abutting segments are clocked to that edge.
      - sign-off timing in ``func`` and ``shift``, flat timing script (port
        register skew)
-     - placed timing meets with ideal clocks (tile-p7, top-p1); sign-off timing not run yet
+     - tile sign-off timing passes, port registers 9.0 ps from their mean against 37.0 ps (tile-r3); top sign-off misses setup by 12.7 ps and hold by 41.7 ps on port wires (top-r2); flat timing gives 22.8 ps of port register skew
    * - R3
      - A local flit's decode and 64-to-1 table read, VC choice and clock-gate
        enable straight from the north pins do not fit in 238.7 ps.
@@ -92,7 +92,7 @@ the run or the CI commit.
      - The ``clock_gate`` wrapper opens while its domain's reset is asserted.
      - four-state reset simulation, top ``+test=clk_reset`` (counter read in
        the first cycle after)
-     - top clk_reset passes (counter reads 0 after the reset); four-state simulation not run yet
+     - top clk_reset passes (counter reads 0 after the reset); four-state simulation passes at both levels (CI)
    * - R9
      - Top drop 1.4% at a tile pin and tile drop 0.5% at a clock gate there
        pass their shares but give 2.4% at 1.25 x, against 2%.
@@ -100,7 +100,7 @@ the run or the CI commit.
      - Shares are top 1.2% and tile 1.2% per rail, with the tile's clock cells
        held to 0.4%.
      - hierarchical IR script on the final routed design
-     - not run yet
+     - misses on tile-r3 and top-r2: 2.67% VDD and 2.69% VSS summed, 2.49% and 2.52% at clock cells; the tile's clock cells read 0.55% against their 0.4% share
    * - R10
      - A credit from the next segment registered raw before use makes the
        neighbour loop five cycles (800 permille at depth 4).
@@ -125,7 +125,7 @@ the run or the CI commit.
      - The hierarchical IR script uses each tile run's per-pin currents and
        adds the tile's own drop.
      - hierarchical IR script, IR maps and hot-spot records
-     - not run yet
+     - runs on tile-r3 and top-r2 with maps of both rails at both levels; the top run joins each tile's current at one node on its pin straps, which reads 12.2 mV where the tile's own via currents give 6.0 mV, and the check takes the larger
    * - R13
      - At depth 5, the fifth initial credit and the first returned credit fall
        in one cycle on one credit bit, and one is lost.
@@ -165,4 +165,4 @@ the run or the CI commit.
      - The tile virus drives all five inputs at full rate and sets the tile's
        power. The top virus loads what routing allows.
      - tile ``+test=virus``, top ``+test=virus``, hierarchical IR script
-     - tile virus keeps all five inputs and outputs busy 1000 per 1,000 cycles; IR not run yet
+     - tile virus keeps all five inputs and outputs busy 1000 per 1,000 cycles; the top's whole run counts each tile with this run's 28.84 mW (255.8 mW for the segment)

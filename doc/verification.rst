@@ -9,14 +9,13 @@ own. The sign-off command runs the benches on the RTL and the netlists and adds
 coverage and mutants.
 
 Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
-per 1,000 cycles. The mutant check catches 29 of 30 on the tile (20 of 20 in control logic), and
-23 of 30
-(16 of 20 in control logic) on the segment, where the reconfiguration run also
-moves the segment to SEGMENT_BASE 19 with RING_LAST_ID 63 and five routers dead,
-held destinations back up bursts, and a lone flit must arrive at its zero-load
-latency. The survivors are listed as pending. Coverage, the gate-level runs and
-the flat timing and hierarchical IR scripts are not written yet. Results go
-into ``runs/`` and into the result column of the design review.
+per 1,000 cycles. In the whole sign-off runs of tile-r3 and top-r2 the mutant
+check caught 29 of 30 on the tile (20 of 20 in control logic) and 26 of 30 on
+the segment (17 of 20 in control logic), and coverage reached 99.5% of lines
+and 99.2% of branches on the tile and 99.6% and 99.5% on the segment. The
+surviving mutants are listed below with the reason why no short run shows
+them. Results go into ``runs/`` and into the result column of the design
+review.
 
 Benches
 =======
@@ -134,11 +133,18 @@ Runs
      - Power-up with no fault map: all tiles held, IDLE 1, the first FAULT_MAP
        write accepted. The bench then drives random values with ``alive`` 1 on
        link inputs from a router marked dead, and the segment must ignore them.
+       Then case T2 of the model-checking notes (segment A masks router 8 while
+       segment B runs it, then clears the mask and streams across the edge), and
+       segment B masking tile 6, which A runs, with bursts both ways between
+       router 8 and tile 6. No tile may send or pay credits on a link that the
+       far side's map cuts.
      - passes (CI)
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
-       the reference model.
+       the reference model. Ends with case T3 of the model-checking notes: two
+       fault-map changes with the links up and drained, after which every
+       credit count stays at BUFFER_DEPTH.
      - passes (CI)
    * - ``+test=registers``
      - Register map: reset values, byte strobes, writes to RO registers,
@@ -223,8 +229,27 @@ Mutants and coverage
 
 The sign-off command runs mutants from the first landing whose benches pass,
 and coverage from RTL freeze on. A mutant that survives gets a better test. The
-design is never changed to remove one. Open items stand in ``tb/pending`` until
-they are met.
+design is never changed to remove one. These survived the segment's run and
+stay open:
+
+* The idle terms of the internal express stages 5 and 6. While a flit or a
+  credit is in such a stage, the tile that sent the flit or is owed the credit
+  has a count below BUFFER_DEPTH and is not idle over the same cycles.
+* The second-stage set of the STATUS.IDLE synchronizer. The first stage sets it
+  at the next ``pclk`` edge, and the APB registers leave reset at that edge, so
+  no read sees the difference.
+* A grant from tile 3's ring east input to its express east output. With
+  settled tables this needs a cut link between two live tiles inside the
+  segment. Only a flit passing during a table change could take the path, and
+  no short directed run puts one there.
+* Among the control mutants, tile 7's ejection tail flag without its reset
+  (it clears within two reset cycles, and every tile reset lasts longer) and the
+  upper halves of two counters, which need 65,536 events on one counter, beyond
+  the 40 s budget of the runs.
+
+The tile's one survivor holds one entry's clock gate shut in reset. Coverage
+misses one line and its branch on both levels: the drop backlog overflowing
+past 15 in ``tile_control``.
 
 The project's own scripts
 =========================
@@ -242,7 +267,7 @@ fail once on a bad input kept in ``tests/cases/``.
    * - scan shift simulation
      - shifts a pattern through each of the 52 chains of the netlist and
        compares it at ``scan_out``
-     - passes on placed and routed netlists: tile chains of 1,662 and 1,664 flops, top chains of 1,429 and 102, every scan flop on one chain; fails on a cut chain
+     - passes on the placed netlists (CI) and the routed ones of tile-r3 and top-r2: tile chains of 1,664 flops, top chains of 1,429 and 102, every scan flop on one chain; fails on a cut chain
    * - four-state reset simulation
      - no control output is unknown after reset at either level
      - passes at both levels; fails on a removed reset
@@ -250,15 +275,25 @@ fail once on a bad input kept in ``tests/cases/``.
      - the routed tiles and top timed together in both modes, port register
        skew, and the clock-to-pin time of every ``east_`` and ``west_`` output
        against 300 ps
-     - not written yet
+     - fails on tile-r3 and top-r2: setup -17.2 ps, hold -44.3 ps, clock-to-pin
+       400.3 ps; port register skew 22.8 ps against 37.0 ps; fails on u_tile5
+       left without parasitics
    * - hierarchical IR
      - tile per-pin currents as sinks in the top grid plus each tile's own
        drop, both limits, the clock-cell one at every clock buffer and gate
-     - not written yet
+     - fails on tile-r3 and top-r2: VDD 2.67% anywhere and 2.49% at clock
+       cells, VSS 2.69% and 2.52%, against 2.4% and 1.6%; fails at four times
+       the virus power and passes at a quarter of it
    * - floorplan and scan targets
      - utilization, channels, outline width and bump positions, pin sides and
        layers, routing layers, chain count and length
-     - passes, 22 of 22 items (CI)
+     - passes, 22 of 22 items (top-r2); fails on a tile moved 8 um east
    * - SLVT share
-     - SLVT cells over all cells at each level
-     - tile 11.9%, top 7.4% (placed and routed reports)
+     - SLVT cells over all cells at each level and over the segment
+     - tile 18.9%, top's own cells 6.7%, segment 17.6% (tile-r3, top-r2); fails
+       on a case with half its cells in SLVT
+   * - flow slack and router gate
+     - negative slack and router violations of each flow stage, against the
+       pending list
+     - passes with the rows that the pending list holds (CI); fails on an
+       unlisted negative slack
