@@ -145,6 +145,12 @@ registers at SS, while the balance step had left them within 6.5 ps:
                  tile registers against the mean: u_tile0 +13.4, u_tile1 +8.6, u_tile2 +12.7,
                  u_tile3 +16.7, u_tile4 -0.9, u_tile5 +13.1, u_tile6 +0.6, u_tile7 -2.7
    func_ff  clk  latency 265.8 / 273.1 / 291.1 ps  skew 25.3 ps
+   func_ss  pclk registers 118  latency 119.2 / 120.1 / 121.1 ps  skew 1.9 ps
+   shift_ss scan_clk registers 4409  latency 403.2 / 415.0 / 439.2 ps  skew 36.0 ps
+   shift_ff scan_clk  latency 269.1 / 276.6 / 294.5 ps  skew 25.3 ps
+
+These lines come from the top's final report (``final.clock.txt``), which the
+flow's own clock report script writes; the tile's come from its routed summary.
 
 The 27 setup misses all run from ``west_express1_in_*`` into the express stage
 of slice 0, and none is on the tile pins. Each carries ten or eleven hold
