@@ -88,6 +88,13 @@ Tile, run tile-r3
      - 28.2
      - 28.8
 
+.. image:: ../doc/images/fernie_tile_routed.png
+   :alt: routed tile
+
+The tile as routed in tile-r3, with the local port's pins on the north edge, the
+ring ports on the east and west edges and the express, control and scan pins on
+the south edge.
+
 Stage times at four threads in the rebuild: synthesis 16 s, tree and its repair
 311 s, global route 124 s, detailed route 22 s. Both mode summaries at FF and SS are in
 the tile's ``route.summary.txt``; its lines::
@@ -148,9 +155,11 @@ registers at SS, while the balance step had left them within 6.5 ps:
    func_ss  pclk registers 118  latency 119.2 / 120.1 / 121.1 ps  skew 1.9 ps
    shift_ss scan_clk registers 4409  latency 403.2 / 415.0 / 439.2 ps  skew 36.0 ps
    shift_ff scan_clk  latency 269.1 / 276.6 / 294.5 ps  skew 25.3 ps
+   scan_en drives 4445 sinks through 311 buffers in 20 levels, at most 28 loads a net
 
-These lines come from the top's final report (``final.clock.txt``), which the
-flow's own clock report script writes; the tile's come from its routed summary.
+These lines come from the top's clock reports (``final.clock.txt``, and
+``cts.clock.txt`` for scan_en), which the flow's own clock report script writes.
+The tile's come from its routed summary.
 
 The 27 setup misses all run from ``west_express1_in_*`` into the express stage
 of slice 0, and none is on the tile pins. Each carries ten or eleven hold
