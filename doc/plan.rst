@@ -252,15 +252,15 @@ will be replaced after the first synthesis.
    * - tile
      - 102.6 x 76.14 um (1,900 sites, 282 rows)
      - one ``fernie_tile``
-     - 107.5 x 80.2 um routed (tile-r2)
+     - 107.2 x 80.2 um routed (tile-r3)
    * - channel between tiles
      - 10 um (limit 12)
      - ring wires only
-     - 5.0 um (CI at 6b89fd0)
+     - 5.22 um (top-r2)
    * - east and west margins
      - 4.6 um each
      - ring wires to the edge pins
-     - 2.59 and 2.70 um
+     - 2.74 and 2.77 um (top-r2)
    * - south strip
      - 29.97 um (111 rows), full width
      - express wiring, ``express_stage``, ``counter_bank``, ``apb_regs`` and
@@ -273,7 +273,7 @@ will be replaced after the first synthesis.
    * - outline
      - 900 x 110.16 um, ratio 8.2
      - one segment
-     - 900 x 114.21 um, ratio 7.88
+     - 900 x 114.21 um, ratio 7.88 (top-r2)
 
 The width is 8 x 102.6 + 7 x 10 + 2 x 4.6 = 900 um, a multiple of the 50 um bump
 pitch. Tile 7 of one segment and tile 0 of the next are then 9.2 um apart, which
@@ -651,17 +651,17 @@ flop (SDFHx1, 0.365 um2) and an average of 0.078 um2 for the other cells.
      - 22,000
      - 34,000
      - 40,000
-     - 31,970 cells at D = 5, routed (tile-r2)
+     - 31,551 cells at D = 5, routed (tile-r3)
    * - tile cell area
      - 3,180 um2
      - 5,000 um2
      - 5,890 um2
-     - 5,953 um2 (tile-r2)
+     - 6,056 um2 (tile-r3)
    * - tile outline at 64%
      - 4,970 um2
      - 7,812 um2
      - 9,200 um2
-     - 8,617 um2 die, 72.5% routed
+     - 8,600 um2 die, 74.3% routed (tile-r3)
    * - segment width (tile height kept)
      - 650 um
      - 900 um
@@ -671,7 +671,7 @@ flop (SDFHx1, 0.365 um2) and an average of 0.078 um2 for the other cells.
      - 194,000
      - 290,000
      - 338,000
-     - 283,809 (tile-r2, top-r1)
+     - 282,379 (tile-r3, top-r2)
 
 At depth 4 the tile outline of 102.6 x 76.14 um gives 64.0% utilization. The
 top's 18,000 instances take about 2,660 um2, which is 10% of the strip, so the
@@ -683,8 +683,10 @@ The first synthesis came out smaller than this estimate. A placed tile held
 depth 5 comes nearest the planned 34,000 and the package sets BUFFER_DEPTH to 5.
 The placed tile at depth 5 is 106.9 x 79.9 um, and the segment is 900 x 113.94
 um with channels of 5.6 um, a ratio of 7.90 (run top-p1).
-Both levels stay well below the 110,000 cells that sign-off can take in one
-level.
+At RTL freeze the routed segment is 900 x 114.21 um (102,789 um2), with tiles
+of 107.2 x 80.2 um (8,600 um2) whose rows are 64% filled at the floorplan (runs
+tile-r3 and top-r2). Both levels stay well below the 110,000 cells that sign-off
+can take in one level.
 
 Quiet window
 ------------
