@@ -89,11 +89,12 @@ ir-hierarchy:
 
 # SIGN-OFF (outside CI)
 # The tile's whole run comes first, because the top's levels check reads it. Every step runs, and the target
-# fails if any of them failed.
+# fails if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
+SIGNOFF_FLAGS :=
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/fernie_tile.toml --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
-	$(SIGNOFF) run signoff/fernie_rtr.toml --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
+	$(SIGNOFF) run signoff/fernie_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
+	$(SIGNOFF) run signoff/fernie_rtr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
 	$(MAKE) -f checks/checks.mk NETLIST_STAGE=final CHECKS_BUILD=build/checks.final scan-shift || status=1; \
 	$(MAKE) -f checks/flat_timing.mk flat-timing || status=1; \
 	$(MAKE) -f checks/flat_timing.mk flat-timing-case || status=1; \
