@@ -3,7 +3,7 @@ LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
-    flat-timing flat-timing-case ir-hierarchy signoff model clean
+    flat-timing flat-timing-case ir-hierarchy signoff views model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -101,9 +101,16 @@ signoff: gds
 	$(MAKE) -f checks/ir_hierarchy.mk ir-hierarchy-case || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Written from the routed databases of both levels. The flow runs first only where they are missing, so after a
+# change of the design run 'make gds' before this.
+views:
+	@test -f build/fernie_tile/final.odb -a -f build/fernie_rtr/final.odb -a -f build/fernie_rtr/final.gds || $(MAKE) gds
+	$(MAKE) -f flow/views.mk views
+
 model:
 	$(MAKE) -f model/model.mk model
 
 clean:
 	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model build/checks build/checks.final build/flat-timing \
-	    build/ir-hierarchy
+	    build/ir-hierarchy build/views

@@ -1,0 +1,83 @@
+ifndef PNR
+include tools/tools.mk
+endif
+ifndef LIBS_SS
+include flow/common/platform.mk
+endif
+
+VIEWS_BUILD := build/views
+VIEWS_LOGS := $(VIEWS_BUILD)/logs
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_KINDS := gds lef v $(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .spef,$(VIEW_CORNERS)) \
+    $(addsuffix .sdc,$(VIEW_MODES) model)
+
+VIEWS_TILE := fernie_tile
+VIEWS_TOP := fernie_rtr
+TILE_OUT := $(VIEWS_BUILD)/$(VIEWS_TILE)
+TOP_OUT := $(VIEWS_BUILD)/$(VIEWS_TOP)
+
+.PHONY: views views-tile views-top
+.DELETE_ON_ERROR:
+
+views: views-tile views-top
+views-tile: $(foreach kind,$(VIEW_KINDS),$(TILE_OUT)/$(VIEWS_TILE).$(kind))
+views-top: $(foreach kind,$(VIEW_KINDS),$(TOP_OUT)/$(VIEWS_TOP).$(kind))
+
+# Runs a session of the place-and-route tool on a routed database; each run's wall time goes to logs/NAME.seconds.
+define view_session
+	@mkdir -p $(VIEWS_LOGS) $(@D)
+	@echo "$(1) -> $@"
+	@start=$$(date +%s); \
+	env $(2) $(PNR) $(3) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -30 $(VIEWS_LOGS)/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(VIEWS_LOGS)/$(1).seconds; echo "$(1): $$(cat $(VIEWS_LOGS)/$(1).seconds) s"
+endef
+
+# Copies a file under a temporary name first, so that an interrupted copy never stands as a view.
+define view_copy
+	@mkdir -p $(@D)
+	cp $< $@.partial && mv -f $@.partial $@
+endef
+
+# LAYOUT, PARASITICS AND MODES
+# ASAP7 has one set of extraction rules, so the routing stage's extraction serves every corner.
+define level_files
+$(2)/$(1).gds: build/$(1)/final.gds
+	$$(view_copy)
+
+$(foreach corner,$(VIEW_CORNERS),$(2)/$(1).$(corner).spef): $(2)/$(1).%.spef: build/$(1)/final.spef
+	$$(view_copy)
+
+$(foreach mode,$(VIEW_MODES),$(2)/$(1).$(mode).sdc): $(2)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(view_copy)
+
+# The models are written without the ports' driving cells, because a model counts the clock port's driver into
+# every arc.
+$(2)/$(1).model.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	grep -v -E '^\s*set_driving_cell\s' $$< > $$@
+
+$(2)/$(1).v: build/$(1)/final.odb flow/common/write_netlist.tcl
+	$$(call view_session,$(1)_netlist,STAGE_INPUT=$$< STAGE_OUTPUT=$$@,flow/common/write_netlist.tcl)
+endef
+
+$(eval $(call level_files,$(VIEWS_TILE),$(TILE_OUT)))
+$(eval $(call level_files,$(VIEWS_TOP),$(TOP_OUT)))
+
+# ABSTRACTS AND TIMING MODELS
+# Every corner's model is written in a session of its own, and the abstract comes with the slow one. The top's
+# models read the tile's model of the same corner.
+view_libs = $(LIBS_$(call uppercase,$(1)))
+uppercase = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+define model_rule
+$(3)/$(1).$(4).lib $(if $(filter ss,$(4)),$(3)/$(1).lef) &: build/$(1)/final.odb build/$(1)/final.spef $(3)/$(1).model.sdc \
+    flow/common/write_views.tcl $(5)
+	$$(call view_session,$(1)_model_$(4),DESIGN=$(1) VIEWS=$(3) VIEW_CORNER=$(4) VIEW_DB=build/$(1)/final.odb \
+	    VIEW_SPEF=build/$(1)/final.spef VIEW_SDC=$(3)/$(1).model.sdc VIEW_LIBS="$(call view_libs,$(4)) $(5)" \
+	    VIEW_SIGNAL_LAYERS=$(2) VIEW_CLOCK_LAYERS=M4-$(lastword $(subst -, ,$(2))),flow/common/write_views.tcl)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TILE),M2-M6,$(TILE_OUT),$(corner),)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TOP),M2-M7,$(TOP_OUT),$(corner),$(TILE_OUT)/$(VIEWS_TILE).$(corner).lib)))
+
