@@ -3,7 +3,7 @@ LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
-    flat-timing flat-timing-case ir-hierarchy signoff views model clean
+    flat-timing flat-timing-case ir-hierarchy signoff views model-check model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -107,6 +107,10 @@ signoff: gds
 views:
 	@test -f build/fernie_tile/final.odb -a -f build/fernie_rtr/final.odb -a -f build/fernie_rtr/final.gds || $(MAKE) gds
 	$(MAKE) -f flow/views.mk views
+
+# The top's timing models against its whole sign-off run, which MODEL_CHECK_SIGNOFF may name.
+model-check: views
+	$(MAKE) -f flow/views.mk model-check
 
 model:
 	$(MAKE) -f model/model.mk model

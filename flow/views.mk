@@ -17,7 +17,7 @@ VIEWS_TOP := fernie_rtr
 TILE_OUT := $(VIEWS_BUILD)/$(VIEWS_TILE)
 TOP_OUT := $(VIEWS_BUILD)/$(VIEWS_TOP)
 
-.PHONY: views views-tile views-top
+.PHONY: views views-tile views-top model-check
 .DELETE_ON_ERROR:
 
 views: views-tile views-top
@@ -81,3 +81,28 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TILE),M2-M6,$(TILE_OUT),$(corner),)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TOP),M2-M7,$(TOP_OUT),$(corner),$(TILE_OUT)/$(VIEWS_TILE).$(corner).lib)))
 
+# TOP MODEL AGAINST SIGN-OFF
+# The top's slow and fast models, each read in a session of its own with the top's port budgets, and their port
+# slacks set beside those of the top's whole sign-off run, which MODEL_CHECK_SIGNOFF names.
+MODEL_CHECK := $(VIEWS_BUILD)/model_check
+MODEL_CHECK_SIGNOFF ?= build/signoff/fernie_rtr
+MODEL_CHECK_CORNERS := ss ff
+PYTHON ?= python3
+
+model-check: $(MODEL_CHECK)/compare.txt
+
+$(MODEL_CHECK)/socket.v: $(TOP_OUT)/$(VIEWS_TOP).v flow/top/model_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/model_compare.py socket --netlist $< --out $@
+
+$(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/$(corner).slack.txt): $(MODEL_CHECK)/%.slack.txt: \
+    $(TOP_OUT)/$(VIEWS_TOP).%.lib $(MODEL_CHECK)/socket.v constraints/$(VIEWS_TOP).func.sdc flow/top/model_check.tcl \
+    flow/top/timing_report.tcl
+	$(call view_session,model_check_$*,FLOW_LEVEL=flow/top CHECK_MODEL=$< CHECK_SOCKET=$(MODEL_CHECK)/socket.v \
+	    CHECK_SDC=constraints/$(VIEWS_TOP).func.sdc CHECK_OUTPUT=$@ \
+	    CHECK_LIBS="$(call view_libs,$*) $<",flow/top/model_check.tcl)
+
+$(MODEL_CHECK)/compare.txt: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/$(corner).slack.txt) \
+    $(MODEL_CHECK_SIGNOFF)/report.json
+	$(PYTHON) flow/top/model_compare.py compare --model-dir $(MODEL_CHECK) --signoff $(MODEL_CHECK_SIGNOFF) \
+	    --corners $(MODEL_CHECK_CORNERS) --output $@
