@@ -22,7 +22,7 @@ TOP_OUT := $(VIEWS_BUILD)/$(VIEWS_TOP)
 
 views: views-tile views-top
 views-tile: $(foreach kind,$(VIEW_KINDS),$(TILE_OUT)/$(VIEWS_TILE).$(kind))
-views-top: $(foreach kind,$(VIEW_KINDS),$(TOP_OUT)/$(VIEWS_TOP).$(kind))
+views-top: $(foreach kind,$(VIEW_KINDS),$(TOP_OUT)/$(VIEWS_TOP).$(kind)) $(TOP_OUT)/$(VIEWS_TOP).edges.csv
 
 # Runs a session of the place-and-route tool on a routed database; each run's wall time goes to logs/NAME.seconds.
 define view_session
@@ -81,13 +81,19 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TILE),M2-M6,$(TILE_OUT),$(corner),)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TOP),M2-M7,$(TOP_OUT),$(corner),$(TILE_OUT)/$(VIEWS_TILE).$(corner).lib)))
 
+# EDGE PINS
+# Every east-edge pin of the segment beside the west-edge pin that it meets when two segments abut.
+PYTHON ?= python3
+
+$(TOP_OUT)/$(VIEWS_TOP).edges.csv: $(TOP_OUT)/$(VIEWS_TOP).lef flow/top/edge_pins.py
+	$(PYTHON) flow/top/edge_pins.py --lef $< --out $@
+
 # TOP MODEL AGAINST SIGN-OFF
 # The top's slow and fast models, each read in a session of its own with the top's port budgets, and their port
 # slacks set beside those of the top's whole sign-off run, which MODEL_CHECK_SIGNOFF names.
 MODEL_CHECK := $(VIEWS_BUILD)/model_check
 MODEL_CHECK_SIGNOFF ?= build/signoff/fernie_rtr
 MODEL_CHECK_CORNERS := ss ff
-PYTHON ?= python3
 
 model-check: $(MODEL_CHECK)/compare.txt
 
