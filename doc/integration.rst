@@ -2,100 +2,522 @@
 Integration notes
 =================
 
-A fernie-rtr segment is a hard block of 900 x 110.16 um that serves the eight
-cores north of it and abuts the next segments of its row ring at its east and
-west edges. The chip places one row of segments per ring, configures each over
-APB and marks the routers that wafer test found dead. The port behaviour is in
-the interface specification, and the floorplan, budgets and sizes are in the
-plan.
+A fernie-rtr segment is a hard block that serves the eight cores north of it and
+abuts the next segments of its row ring at its east and west edges. The chip
+places one row of segments per ring, feeds each with ``clk``, ``pclk`` and the
+test clock, powers it from bumps on M9, configures it over APB and marks the
+routers that wafer test found dead. What is seen at the ports and registers is
+specified in the interface specification. The floorplan, budgets and sizes are
+derived in the design and plan.
 
-The segment is not signed off yet. Every figure in the plan is an estimate until
-the run records in ``runs/`` replace it.
+The segment is not signed off. Every figure below names the run that made it.
+The current runs are tile-r3 and top-r2 (see the run records, "First full pass
+at both levels"). The tables are laid out so that a later run replaces one column
+or one row. Where something was not measured, the text says so.
 
-Clocking
-========
+Placement
+=========
 
-``clk`` enters at the south edge. Every port budget of the segment counts from
-the mean clock arrival at its port registers, not from the ``clk`` pin. The
-segment's Liberty model gives the latency from the ``clk`` pin to that mean
-arrival. The chip's clock tree must treat the ``clk`` pin as a sink with that
-latency, so that the port registers of the segment, of the abutting segments and
-of the cores' local ports are all clocked at the same edge.
+The segment is placed unmirrored (orientation N) with its lower left corner on
+the chip's bump grid, so that its VSS bump at (0, 0) falls on a chip VSS bump.
+The pins are not mirrored, so a flipped segment does not abut.
 
-* Abutting segments split their shared cycle as 300 ps outside each side, and
-  the outputs of each segment reach their pins within 300 ps. A difference
-  between the mean arrivals of two abutting segments is not covered by these
-  budgets and must come out of the chip's own skew margin.
-* The cores see the local outputs 480 ps before the next edge and must present
-  the local inputs 480 ps after it, both from the same mean arrival.
-* ``pclk`` and ``scan_clk`` are asynchronous to ``clk``. ``scan_clk`` is used
-  only in shift mode. Neither has a phase requirement at the boundary.
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - outline
+     - 900 x 114.21 um (102,789 um2)
+     - top-r2
+   * - tiles
+     - ``u_tile0`` to ``u_tile7``, 107.244 x 80.19 um each, lower edge at
+       y = 29.952 um, lower left corners at x = 2.736 + 112.464 k um
+     - tile-r3, top-r2
+   * - channel between tiles
+     - 5.22 um
+     - top-r2
+   * - west and east margins
+     - 2.736 and 2.772 um
+     - top-r2
+   * - routing layers
+     - signals on M1 to M7, M8 and M9 supply only; the tiles use M1 to M6
+     - top-r2
+
+The whole area is blocked on every layer up to M9 in the abstract, apart from
+the pins, so the chip routes nothing over the segment.
 
 Abutment
 ========
 
-Two segments abut without a channel. The link pins of the east edge of one
-segment sit at the same heights and on the same layers as the matching pins of
-the west edge of the next, so the wires continue straight across.
+Two segments abut without a channel. The chip must leave no gap and place no
+cell between them, because the edge pins of the two segments meet at the shared
+edge. The channel between tile 7 of one segment and tile 0 of the next is then
+2.772 + 2.736 = 5.508 um wide (top-r2), within the 12 um limit for plain
+channels, and holds the ring wires of that hop only.
 
-.. list-table::
+Edge pins
+---------
+
+The link ports sit on the east and west edges in two groups. The ring port of
+each edge lies in the tile span, and the two express ports lie in the south
+strip, both on M4 and M6. The ring signals follow each other from the bottom in
+this order: ``valid``, ``vc``, ``side``, ``data``, ``adv``, ``alive``,
+``credit``, ``receiver_alive``, each link on one layer with its pins about
+0.48 um apart. Express pins take every second M4 track and every M6 track of the
+strip, in the order of the stage or tile pins that they meet, which the edge
+table of the views gives pin by pin.
+
+.. list-table:: Edge pins (run top-r2)
    :header-rows: 1
 
-   * - East edge of segment S
-     - West edge of segment S+1
-     - Retiming stage
+   * - Edge
+     - Port
+     - Height (um)
+     - Layers
+   * - east
+     - ``east_ring_out_*``
+     - 31.068 to 108.780
+     - M4
+   * - east
+     - ``east_ring_in_*``
+     - 31.312 to 109.008
+     - M6
+   * - east
+     - ``east_express6_in_*``, then ``east_express6_out_*``
+     - 1.020 to 13.500
+     - M4, M6
+   * - east
+     - ``east_express7_*``
+     - 13.520 to 26.000
+     - M4, M6
+   * - west
+     - ``west_ring_in_*``
+     - 31.068 to 108.780
+     - M4
+   * - west
+     - ``west_ring_out_*``
+     - 31.312 to 109.008
+     - M6
+   * - west
+     - ``west_express1_in_*``, then ``west_express1_out_*``
+     - 1.020 to 13.500
+     - M4, M6
+   * - west
+     - ``west_express0_*``
+     - 13.520 to 26.000
+     - M4, M6
+
+``make views`` writes ``fernie_rtr.edges.csv``, which lists every east-edge
+pin with its layer and height beside the west-edge pin of the next segment that
+it must meet. The pairs are those of the interface specification:
+``east_ring`` meets ``west_ring``, ``east_express6`` meets ``west_express0`` and
+``east_express7`` meets ``west_express1``, each ``_out_`` signal meeting the
+``_in_`` signal of the same name.
+
+.. list-table:: Abutment of two segments
+   :header-rows: 1
+
+   * - Link at the east edge
+     - Meets at the west edge
+     - Pins that line up
+     - Run
    * - ``east_ring``
      - ``west_ring``
-     - none (ring link)
+     - 326 of 326
+     - top-r2
    * - ``east_express6``
      - ``west_express0``
-     - in S, over its tile 7
+     - 0 of 326
+     - top-r2
    * - ``east_express7``
      - ``west_express1``
-     - in S+1, over its tile 0
+     - 0 of 326
+     - top-r2
 
-An express link that passes over a router outside the segment has its stage in
-the neighbouring segment, so ``west_express0`` and ``east_express7`` go straight
-between a tile and the pins. Every express link therefore keeps exactly one
-stage, and every ring link none, across any abutment.
+The express pins of top-r2 do not abut. Both edges place the express port that
+runs to an express stage at the bottom of the strip and the port wired to the
+edge tile above it, so ``east_express6`` faces ``west_express1`` with inputs
+against inputs, and ``east_express7`` faces ``west_express0``. Two top-r2
+segments cannot be joined by abutment. The fix belongs to the top's pin
+placement: the west edge must take the east edge's heights for the link that it
+meets, with ``_in_`` and ``_out_`` exchanged. Until a run carries that fix, the
+express links across a segment edge have no physical path, and the chip must
+not plan a channel for them, because no budget is left for wire outside the
+pins (see Port budgets).
 
-The bump grid continues across an abutment because the outline width is a
-multiple of the 50 um pitch. The VDD columns lie 25 um inside each edge, and the
-VSS columns at x = 0 and x = 900 um are shared with the neighbour. The chip must
-place the segment's lower left corner on its bump grid with the VSS bumps at
-(0, 0) relative to it.
+Closing the ring
+----------------
 
 The link that closes the ring, from the east edge of the last segment to the
 west edge of the first, must meet the same 300 ps split and carry no register,
-because a register would lengthen both credit loops. A longer closing link is
-outside what this segment supports.
+because a register would lengthen both credit loops. A closing link longer than
+an abutment is outside what the segment supports.
 
-Identifiers and fault maps
-==========================
+Clocks
+======
 
-* SEGMENT_BASE of the segment at position ``s`` in the ring is ``8 s``.
-* RING_LAST_ID is the same in every segment of the ring, one less than the
-  number of routers (at most 63). The dateline then lies on the closing link.
-* FAULT_MAP bits 0 to 7 mark the segment's own tiles. Bits 8 to 11 mark the two
-  routers beyond each edge and must agree with the neighbours' own bits 6, 7
-  (west) and 0, 1 (east).
-* A router marked dead is held in reset. Its core sees ``local<k>_in_ready`` at
-  0 and no ejected flits, and must not rely on the ring.
+``clk``, ``pclk`` and ``scan_clk`` enter at the middle of the south edge on M7,
+at x = 450.064, 449.808 and 450.320 um (top-r2). A clock mux at each tree root
+selects ``scan_clk`` for both trees while ``scan_mode`` is 1.
 
-Software sequences
+Every port budget of the segment counts from the mean clock arrival at its own
+registers (sign-off's ``at_mean_arrival``), not from the ``clk`` pin. The chip's
+tree must therefore deliver ``clk`` to the pin one insertion delay ahead of the
+chip's own edge, so that the segment's registers, the registers of the
+abutting segments and those of the cores are all clocked at that edge. The
+chip should take the insertion from the segment's timing model of each corner,
+midway between its shortest and longest clock tree path, as the top takes a
+tile's.
+
+.. list-table:: Insertion delay from the pin to the mean register arrival (ps)
+   :header-rows: 1
+
+   * - Clock, mode
+     - Corner
+     - Model (chip uses)
+     - Flow's final report
+     - Sign-off
+     - Run
+   * - ``clk``, func
+     - SS
+     - 408.7
+     - 407.5
+     - 426.5
+     - top-r2
+   * - ``clk``, func
+     - TT
+     - 317.6
+     - not reported
+     - 337.7
+     - top-r2
+   * - ``clk``, func
+     - FF
+     - 271.5
+     - 273.1
+     - 290.7
+     - top-r2
+   * - ``pclk``, func
+     - SS
+     - 114.5
+     - 120.1
+     - 119.5
+     - top-r2
+   * - ``pclk``, func
+     - FF
+     - 64.5
+     - 66.9
+     - 66.6
+     - top-r2
+   * - ``scan_clk``, shift
+     - SS
+     - no model
+     - 415.0
+     - 433.2
+     - top-r2
+   * - ``scan_clk``, shift
+     - FF
+     - no model
+     - 276.6
+     - 293.6
+     - top-r2
+
+For ``clk``, sign-off reads 18 to 20 ps more than the model at every corner,
+and for ``pclk`` 2 to 5 ps more. Sign-off extracts the routed top with its own via resistances, the flow
+and the views with the kit's extraction rules, and we have not separated the
+difference further.
+
+.. list-table:: Skew (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Bound
+     - Run
+   * - ``clk`` port registers, furthest from their mean (sign-off)
+     - 20.2
+     - 21.7
+     - 22.7
+     - 37.0
+     - top-r2
+   * - ``clk`` registers of the top, spread (flow)
+     - 26.3
+     - not reported
+     - 25.3
+     -
+     - top-r2
+   * - tile registers against the top's mean (flow)
+     - -2.7 to +16.7
+     - not reported
+     - -6.2 to +3.6
+     -
+     - top-r2, tile-r3
+   * - ``scan_clk`` port registers, furthest from their mean (sign-off)
+     - 20.1
+     - 21.9
+     - 23.1
+     - 500
+     - top-r2
+
+The chip must match two things:
+
+* the insertion above at the ``clk`` pin of every segment, so that each
+  segment's mean arrival falls on the chip's edge
+* the skew between the edges seen by two abutting segments, and between a
+  segment and its cores, which no budget covers. The 300 ps and 480 ps budgets
+  below assume the same edge on both sides of a pin, so any such skew comes out
+  of the chip's own margin.
+
+``pclk`` and ``scan_clk`` are asynchronous to ``clk``. Configuration crosses by
+request and acknowledge, so ``pclk`` has no phase requirement against ``clk``.
+``scan_clk`` runs only in shift mode, where it drives both trees, and needs the
+same insertion treatment against the chip's test clock. No shift-mode model is
+written, so the chip takes the ``scan_clk`` insertion from the sign-off column.
+
+Port budgets
+============
+
+Each budget is the part of the cycle outside the segment, counted from the mean
+clock arrival. The minimum delays are 0 ps on every port.
+
+.. list-table:: Budgets of the segment's constraints
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Outside, in and out
+     - Left between pin and register
+   * - east, west
+     - ``east_*``, ``west_*`` (ring and express)
+     - ``clk``
+     - 300 ps
+     - 418.7 ps
+   * - north
+     - ``local0_`` to ``local7_``
+     - ``clk``
+     - 480 ps
+     - 238.7 ps
+   * - south
+     - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 5.98 ns
+   * - south
+     - ``scan_in[50:0]``, ``scan_out[50:0]`` in functional mode
+     - ``clk``
+     - 300 ps
+     - 418.7 ps
+   * - south
+     - ``scan_in[51]``, ``scan_out[51]`` in functional mode
+     - ``pclk``
+     - 4 ns
+     - 5.98 ns
+   * - south
+     - every port in shift mode
+     - ``scan_clk``
+     - 4 ns
+     - 5.98 ns
+   * - south
+     - ``rst_n``, ``presetn``
+     - none
+     - at most 500 ps from the pin to the synchronizer
+     -
+
+Two abutting segments share one cycle across their edge: 300 ps on each side,
+with the outputs held to 300 ps from the mean arrival to the pin. This holds for
+the ring outputs but not yet for every express output. The flat timing check
+of tile-r3 and top-r2 finds ``east_express7_out_*`` at 400.3 ps from the mean
+arrival to the pin at SS, because hold buffers sit behind their port buffers,
+so the abutting segment's 418.7 ps would be short by 100 ps. Sign-off does not
+see this, because it checks only the segment's own side of the budget.
+
+.. list-table:: Worst port slack, functional mode, sign-off (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Run
+   * - ``east_ring`` in, out
+     - 17.2, 177.9
+     - 60.0, 115.9
+     - 170.4, 293.1
+     - 22.6, 47.5
+     - top-r2
+   * - ``east_express6`` in, out
+     - 9.7, 156.7
+     - 115.5, 152.4
+     - 225.7, 291.1
+     - 30.2, 83.4
+     - top-r2
+   * - ``east_express7`` in, out
+     - 3.9, 49.9
+     - 10.3, 166.4
+     - 161.5, 248.2
+     - 6.2, 73.9
+     - top-r2
+   * - ``west_ring`` in, out
+     - 24.1, 157.8
+     - 52.3, 132.0
+     - 183.9, 296.7
+     - 18.7, 56.8
+     - top-r2
+   * - ``west_express0`` in, out
+     - -6.3, 85.0
+     - 5.0, 173.6
+     - 161.8, 251.3
+     - 1.4, 74.7
+     - top-r2
+   * - ``west_express1`` in, out
+     - -12.7, 143.0
+     - 151.5, 113.3
+     - 218.6, 280.4
+     - 50.2, 58.9
+     - top-r2
+   * - ``local*`` in, out
+     - -3.4, 75.0
+     - -40.0, 75.5
+     - 89.4, 157.0
+     - -25.5, 30.2
+     - top-r2
+   * - ``apb_*`` in, out
+     - 4965.7, 5505.5
+     - 95.5, 327.9
+     - 5499.3, 5759.8
+     - 37.1, 154.3
+     - top-r2
+   * - ``scan_in``, ``scan_out``
+     - 100.3, 51.3
+     - 36.3, 175.8
+     - 237.5, 173.7
+     - 9.5, 75.4
+     - top-r2
+
+An input figure is the worst endpoint whose own worst path starts at one of the
+ports, as sign-off lists one path per endpoint. The negative figures are open
+items of the closure (setup on ``west_express0`` and ``west_express1`` inputs,
+hold on the local inputs, which also fail by 41.7 ps in shift mode at SS).
+
+Timing model against sign-off
+-----------------------------
+
+``make model-check`` reads the top's SS and FF models, each in a session of its
+own, in a socket netlist that holds the model alone. The top's functional SDC
+gives the port budgets, with ideal clocks, and the model's clock pins are
+reached one model insertion ahead of the edge. It then writes the worst slack
+of each port group beside the sign-off figure above. This is what the chip's
+timer will see at the segment's pins.
+
+.. list-table:: Model slack less sign-off slack, functional mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+     - Run
+   * - edge and local inputs, setup
+     - +16.4 to +27.5
+     - +12.7 to +22.0
+     - top-r2, tile-r3
+   * - edge and local inputs, hold
+     - +34.3 to +47.4
+     - +20.2 to +27.7
+     - top-r2, tile-r3
+   * - edge and local outputs, setup
+     - +0.3 to +12.7
+     - -1.2 to +5.8
+     - top-r2, tile-r3
+   * - edge and local outputs, hold
+     - -12.4 to -3.8
+     - -5.7 to -0.2
+     - top-r2, tile-r3
+   * - APB, in and out
+     - -13.0 to +18.8
+     - -4.6 to +8.8
+     - top-r2, tile-r3
+   * - scan ports, in and out
+     - +0.7 to +34.9
+     - +3.3 to +20.5
+     - top-r2, tile-r3
+
+The outputs agree within 13 ps. The inputs read up to 27.5 ps more setup slack
+and up to 47.4 ps more hold slack on the model than in sign-off. For example the
+worst input setup, ``west_express1_in_data[90]``, reads +5.6 ps on the model and
+-12.7 ps in sign-off, and the worst input hold, ``local0_in_data[42]``, reads
+-5.7 ps on the model and -40.0 ps in sign-off. Two causes are known, and we have
+not split the difference between them:
+
+* Sign-off counts an input budget from the derated arrival of one reference
+  register, late for setup and early for hold, with no common path removed
+  against the capturing register. The model holds one insertion per clock pin,
+  so that pessimism is not in it.
+* Sign-off's mean arrival is about 18 ps later than the model's insertion (see
+  Clocks), which moves every input budget later in sign-off.
+
+Until this is settled, the chip should keep a margin on the model's input
+slacks that covers these differences: 30 ps in setup and 50 ps in hold at SS,
+25 and 30 ps at FF.
+The comparison was run once, on the top's models of top-r2 and the sign-off run
+of the same database. TT was not compared.
+
+Reset and power-up
 ==================
 
-At power-up, after ``rst_n`` and ``presetn`` have been released in any order,
-every tile is held until a fault map is written. For the whole ring:
+``rst_n`` resets the ``clk`` side and ``presetn`` the ``pclk`` side. Both are
+asserted asynchronously and released through the segment's own synchronizers,
+so the chip needs no timing relation between either reset and its clock, beyond
+the 500 ps from the pin to the synchronizer. ``scan_mode`` must be 0 in
+functional operation, because it holds every reset inactive.
 
+The tiles' internal reset starts within 4 ``clk`` cycles after ``rst_n`` falls
+and ends within 6 cycles after it rises. Every tile then stays held in reset
+until a fault map has been written, and a tile whose fault-map bit is set stays
+held after that.
+
+At power-up, with the clocks running, for the whole ring:
+
+#. Release ``rst_n`` and ``presetn`` in any order, and wait until STATUS reads
+   CLK_RESET 0 in every segment.
 #. Write SEGMENT_BASE and RING_LAST_ID in every segment.
-#. Write FAULT_MAP in every segment. This releases the live tiles.
+#. Write FAULT_MAP in every segment. This loads the fault map and releases the
+   live tiles.
 #. Wait until STATUS.ROUTES_STABLE reads 1 in every segment.
 #. Set CONTROL.INJECT_ENABLE in every segment.
 
-A change of the fault map, for example after a new defect is found, must be made
-with the whole ring drained, because the other segments' tables are frozen on
-the old map:
+The plan estimates stable routes about 8,200 ``clk`` cycles (6.1 us) after the
+fault map is written in a 64-router ring, and at most about 20,200 cycles
+(15 us) after a router is marked dead. These are estimates and were not
+measured on a full ring. Software should wait that long before it reports a
+fault.
+
+.. list-table:: Fault-map load
+   :header-rows: 1
+
+   * - Register field
+     - Value for the segment at ring position ``s``
+   * - SEGMENT_BASE
+     - ``8 s``
+   * - RING_LAST_ID
+     - one less than the number of routers of the ring (at most 63), the same
+       in every segment, which puts the dateline on the closing link
+   * - FAULT_MAP bits 0 to 7
+     - the segment's own tiles, 1 for dead
+   * - FAULT_MAP bits 8 and 9
+     - routers base - 2 and base - 1, equal to bits 6 and 7 of the west
+       neighbour
+   * - FAULT_MAP bits 10 and 11
+     - routers base + 8 and base + 9, equal to bits 0 and 1 of the east
+       neighbour
+
+A change of the fault map, for example after a new defect is found, needs the
+whole ring drained, because the other segments' tables are frozen on the old
+map:
 
 #. Clear CONTROL.INJECT_ENABLE in every segment.
 #. Wait until STATUS reads IDLE 1 and INJECT_ENABLED 0 in every segment.
@@ -111,8 +533,6 @@ configuration again, releases the tiles that are not marked dead, relearns its
 routes from the neighbours' frozen tables and opens its local ports once the
 routes are stable. No software action is needed, and the other segments keep
 running. Their flits toward the segment wait until its links are armed again.
-The plan estimates the time to stable routes, which software should allow
-before it reports a fault.
 
 Cores
 =====
@@ -122,63 +542,210 @@ Cores
 * ``local<k>_in_ready`` and ``local<k>_out_valid`` come from flops, and
   ``local<k>_in_valid`` and ``local<k>_out_ready`` go no further than the first
   flop, so the core's arbiter may be unregistered.
+* A router marked dead is held in reset. Its core sees ``local<k>_in_ready`` at
+  0 and no ejected flits, and must not rely on the ring.
 
 Scan
 ====
 
-The segment has 52 chains (the plan gives their lengths). Bits 6k to 6k+5 of
-``scan_in`` and ``scan_out`` are tile k's chains, bits 48 to 50 the top's
-``clk`` chains and bit 51 its ``pclk`` chain. For shift, set ``scan_mode`` and
-``scan_en`` to 1 and run ``scan_clk`` at up to 100 MHz. The resets are held
-inactive while ``scan_mode`` is 1. ``scan_in`` and ``scan_out`` have 4 ns each
-side of ``scan_clk``. The chain order is fixed in layout and delivered with the
+The segment has 52 chains. Every chain keeps to one clock tree, so no lock-up
+latch is needed, and the chain order is fixed in layout and delivered with the
 netlist.
 
-Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It is not a
-separately timed mode. It uses the same trees as functional mode at a slower
-clock, but its hold is not analysed on its own.
-
-Deliverables
-============
-
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
-
-.. list-table::
+.. list-table:: Scan chains
    :header-rows: 1
 
-   * - View
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Tree
+     - Flops per chain
+     - Run
+   * - 6k to 6k+5 (k = 0 to 7)
+     - tile k's six chains
+     - ``clk``
+     - 1,664
+     - tile-r3
+   * - 48 to 50
+     - the top's chains
+     - ``clk``
+     - 1,429
+     - top-r2
+   * - 51
+     - the top's chain
+     - ``pclk``
+     - 102
+     - top-r2
+
+For shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk`` at up to
+100 MHz. ``scan_mode`` passes ``scan_clk`` to both trees and holds the resets
+inactive. Every port has 4 ns on each side of the ``scan_clk`` edge. The
+longest chain takes 1,664 shift cycles. The project's scan shift simulation
+shifted every chain of the routed netlists of tile-r3 and top-r2 (run record of
+the first full pass).
+
+Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It uses the
+functional trees at a slower clock and is not timed as a mode of its own.
+
+Bumps
+=====
+
+VDD and VSS bumps lie on 50 um grids over the whole outline, the VSS grid offset
+by 25 um in both axes. With the outline's lower left corner as the origin:
+
+.. list-table:: Bump map (run top-r2)
+   :header-rows: 1
+
+   * - Net
+     - Bump centres
+     - Count
+   * - VDD
+     - x = 25 + 50 i (i = 0 to 17), y = 25 and 75
+     - 36
+   * - VSS
+     - x = 50 i (i = 0 to 18), y = 0, 50 and 100
+     - 57
+
+Each bump is a supply pin on M9, a 16 um square clipped at the outline, over a
+bundle of four 1.6 um M9 straps at -6, -2, +2 and +6 um from its centre. The VSS
+bumps at x = 0 and x = 900 um lie on the segment edges. Each segment holds only
+the two straps of its own side (x = 2 and 6 um, and x = 894 and 898 um), so one
+chip bump on the shared edge feeds both abutting segments, and the grids of a
+row continue across every abutment.
+
+Power and IR shares
+===================
+
+The specification allows 3% static drop on each rail anywhere and 2% at every
+clock buffer and clock gate, at 1.25 times the power-virus power. The plan
+shares the limits at virus power between the levels:
+
+.. list-table:: IR shares at virus power
+   :header-rows: 1
+
+   * - Limit at 1.25 x
+     - At 1 x
+     - Top share
+     - Tile share
+   * - 3% on each rail anywhere
+     - 2.4%
+     - 1.2% (7.6 mV)
+     - 1.2% (7.6 mV)
+   * - 2% at every clock buffer and clock gate
+     - 1.6%
+     - 1.2% (7.6 mV)
+     - 0.4% (2.5 mV)
+
+Both shares are measured from the M9 bumps, each taken as an ideal source in the
+segment's sign-off run. The whole limit is spent inside the segment, so the
+drop of the chip's own supply path above M9 (its grid over the bumps, the bumps
+and the package) is not covered by these figures and must be held by the chip
+on top of them.
+
+.. list-table:: Power and drop at virus power
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power of the segment, each tile counting its own run's power
+     - 255.8 mW (tiles 8 x 28.84 mW)
+     - top-r2, tile-r3
+   * - tile's own drop (sign-off)
+     - VDD 0.631%, VSS 0.692%
+     - tile-r3
+   * - top grid drop (sign-off)
+     - VDD 1.94%, VSS 1.98%, over its share
+     - top-r2
+   * - summed drop of both levels (hierarchical check)
+     - VDD 2.67%, VSS 2.69%; at clock cells 2.49% and 2.52%
+     - top-r2, tile-r3
+
+The summed drop misses both limits in the current runs. It is an open item of
+the closure, and the top's grid over the tiles is its first work.
+
+APB registers
+=============
+
+The register map, access rules, errors and the reads during resets are given in
+the interface specification, section "APB4 registers". The slave runs on
+``pclk`` with 4 ns budgets each way at the south edge.
+
+Views
+=====
+
+``make views`` writes every view from the routed databases of both levels into
+``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
+where those databases are missing. From existing databases the views took 192 s
+of wall time at four threads for tile-r3 and top-r2, most of it in the top's
+three timing models (about 50 s each). None of the views is kept in the
+repository.
+
+.. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)
+   :header-rows: 1
+
+   * - File
      - Contents
-   * - GDS
-     - the segment with the eight tiles merged in
-   * - LEF
-     - abstracts of ``fernie_tile`` and ``fernie_rtr``
-   * - Liberty
-     - timing models of both levels at SS, FF and TT
-   * - netlist
-     - Verilog of both levels after routing, with scan stitched
-   * - SPEF
-     - parasitics of both levels at each corner
-   * - SDC
-     - constraints of both levels in modes ``func`` and ``shift``
-   * - IR maps
-     - power-virus IR maps of both levels and the record of each hot spot
-       cleared
+     - Used for
+   * - ``LEVEL.gds``
+     - routed layout, the segment with the tile's layout merged in
+     - the chip's GDS merge, DRC and LVS
+   * - ``LEVEL.lef``
+     - abstract: size, signal pins with layers, VDD and VSS pins (tile on M6,
+       segment on M9), every routing layer blocked elsewhere
+     - the chip's floorplan and routing
+   * - ``LEVEL.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - timing model of the functional mode, one corner a session, with clock
+       tree paths for the insertion delay
+     - the chip's timing at each corner
+   * - ``LEVEL.v``
+     - routed netlist, with the scan chains stitched and the physical cells left
+       out
+     - gate-level simulation, equivalence, chain order
+   * - ``LEVEL.ss.spef``, ``.tt.spef``, ``.ff.spef``
+     - parasitics of the routed level
+     - flat timing with the netlist
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints in each mode
+     - budgets and modes at the boundary
+   * - ``LEVEL.model.sdc``
+     - the functional constraints without driving cells, from which the models
+       were written
+     - a record of how the models were made
+   * - ``fernie_rtr.edges.csv``
+     - each east-edge pin beside the west-edge pin that it meets on abutment
+     - checking the abutment
+
+Notes on the views:
+
+* ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
+  the same extraction.
+* The models are written without any driving cell on the ports, because a model
+  counts the clock port's driver into every arc. They leave out the SDC's path
+  exceptions that use ``-through`` or ``-to`` (the clock-crossing bounds), so
+  they may be tighter than sign-off there.
+* No model is written for shift mode.
+* The mode SDCs source the sign-off command's SDC helper for
+  ``at_mean_arrival``, which returns the clock and a reference register near the
+  mean arrival. A chip timer without it must provide that procedure.
+* The tile's models and abstract equal those that the top's flow and its
+  sign-off read (tile-r3).
 
 Known limits
 ============
 
-* The segment is not signed off. The open items stand in ``signoff/pending``
-  with their figures.
-* Only BUFFER_DEPTH 5 is built, the depth that the first synthesis chose.
-  Depths 2 to 4 are accepted by the RTL but change the outline and the
-  throughput (see the plan).
+* The segment is not signed off. The open items stand in the project's pending
+  list with their figures.
+* The express pins of top-r2 do not abut (see Abutment).
+* ``east_express7_out_*`` reach their pins 400.3 ps after the mean arrival at
+  SS, against 300 ps (see Port budgets).
+* The timing models read input slack 13 to 47 ps better than sign-off (see
+  Timing model against sign-off).
+* Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
+  the outline and the throughput.
 * Flits buffered in a segment that is reset, or in a tile marked dead, are lost,
   and so are flits that reach a tile in reset or in its quiet window.
 * A fault-map change needs the whole ring drained.
 * Where two ports offer a route of the same length, which one a table keeps is
   not specified, so the path of a flit can differ between runs.
-* Drops wait for the drop counter when several happen in one cycle, and more
-  than 255 waiting drops are not counted.
 * Counters are exact only while the segment is idle.
-* Capture mode is not timed on its own (see Scan).
+* Capture mode is not timed as a mode of its own.
