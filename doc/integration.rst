@@ -675,7 +675,7 @@ Views
 
 ``make views`` writes every view from the routed databases of both levels into
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
-where those databases are missing. From existing databases the views took 192 s
+where those databases are missing. From existing databases the views took 191 to 192 s
 of wall time at four threads for tile-r3 and top-r2, most of it in the top's
 three timing models (about 50 s each). None of the views is kept in the
 repository.
