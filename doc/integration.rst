@@ -410,61 +410,79 @@ Timing model against sign-off
 ``make model-check`` reads the top's SS and FF models, each in a session of its
 own, in a socket netlist that holds the model alone. The top's functional SDC
 gives the port budgets, with ideal clocks, and the model's clock pins are
-reached one model insertion ahead of the edge. It then writes the worst slack
-of each port group beside the sign-off figure above. This is what the chip's
+reached one insertion delay ahead of the edge. Each model is timed twice: with
+its own insertion (the figure that the chip uses, see Clocks) and with
+sign-off's mean clock arrival in its place. The worst slack of each port group
+is then set beside the sign-off figure above. The first pass is what the chip's
 timer will see at the segment's pins.
 
 .. list-table:: Model slack less sign-off slack, functional mode (ps)
    :header-rows: 1
 
    * - Ports
-     - SS
-     - FF
+     - SS, model's insertion
+     - SS, sign-off's arrival
+     - FF, model's insertion
+     - FF, sign-off's arrival
      - Run
    * - edge and local inputs, setup
      - +16.4 to +27.5
+     - -1.5 to +9.7
      - +12.7 to +22.0
+     - -6.5 to +2.7
      - top-r2, tile-r3
    * - edge and local inputs, hold
      - +34.3 to +47.4
+     - +52.1 to +65.3
      - +20.2 to +27.7
+     - +39.4 to +46.9
      - top-r2, tile-r3
    * - edge and local outputs, setup
      - +0.3 to +12.7
+     - +18.1 to +30.5
      - -1.2 to +5.8
+     - +18.0 to +25.0
      - top-r2, tile-r3
    * - edge and local outputs, hold
      - -12.4 to -3.8
+     - -30.2 to -21.6
      - -5.7 to -0.2
+     - -24.9 to -19.5
      - top-r2, tile-r3
    * - APB, in and out
      - -13.0 to +18.8
+     - -18.0 to +19.6
      - -4.6 to +8.8
+     - -6.7 to +8.3
      - top-r2, tile-r3
    * - scan ports, in and out
      - +0.7 to +34.9
+     - -17.1 to +52.8
      - +3.3 to +20.5
+     - -15.9 to +39.7
      - top-r2, tile-r3
 
-The outputs agree within 13 ps. The inputs read up to 27.5 ps more setup slack
-and up to 47.4 ps more hold slack on the model than in sign-off. For example the
-worst input setup, ``west_express1_in_data[90]``, reads +5.6 ps on the model and
--12.7 ps in sign-off, and the worst input hold, ``local0_in_data[42]``, reads
--5.7 ps on the model and -40.0 ps in sign-off. Two causes are known, and we have
-not split the difference between them:
+With the model's own insertion the outputs agree with sign-off within 13 ps,
+and the inputs read up to 27.5 ps more setup slack and up to 47.4 ps more hold
+slack than sign-off. For example the worst input setup,
+``west_express1_in_data[90]``, reads +5.6 ps on the model and -12.7 ps in
+sign-off, and the worst input hold, ``local0_in_data[42]``, reads -5.7 ps on the
+model and -40.0 ps in sign-off.
 
-* Sign-off counts an input budget from the derated arrival of one reference
-  register, late for setup and early for hold, with no common path removed
-  against the capturing register. The model holds one insertion per clock pin,
-  so that pessimism is not in it.
-* Sign-off's mean arrival is about 18 ps later than the model's insertion (see
-  Clocks), which moves every input budget later in sign-off.
+With sign-off's mean arrival, which is 17.8 ps later at SS and 19.2 ps at FF,
+input setup agrees within 10 ps, but the outputs then move the same distance
+away. No single insertion reproduces sign-off. Sign-off takes its input and
+output budgets from one reference register of the top, with the 5% derates on
+its clock path and no common path removed against the register at the other
+end, which a model with one insertion per clock pin cannot hold. The input hold
+difference is the largest and grows with the later arrival, and we have not
+found its cause. It stays an open item of the views.
 
-Until this is settled, the chip should keep a margin on the model's input
-slacks that covers these differences: 30 ps in setup and 50 ps in hold at SS,
-25 and 30 ps at FF.
-The comparison was run once, on the top's models of top-r2 and the sign-off run
-of the same database. TT was not compared.
+Until it is settled, the chip should use the model's insertion and keep a margin
+on the model's input slacks that covers the differences measured here: 30 ps in
+setup and 50 ps in hold at SS, 25 and 30 ps at FF. The comparison was run on the
+top's models of top-r2 against the whole sign-off run of the same database. TT
+and shift mode were not compared.
 
 Reset and power-up
 ==================
@@ -738,8 +756,9 @@ Known limits
 * The express pins of top-r2 do not abut (see Abutment).
 * ``east_express7_out_*`` reach their pins 400.3 ps after the mean arrival at
   SS, against 300 ps (see Port budgets).
-* The timing models read input slack 13 to 47 ps better than sign-off (see
-  Timing model against sign-off).
+* The timing models read input slack 13 to 47 ps better than sign-off, and the
+  cause of the hold difference is not known (see Timing model against
+  sign-off).
 * Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
   the outline and the throughput.
 * Flits buffered in a segment that is reset, or in a tile marked dead, are lost,

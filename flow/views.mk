@@ -90,7 +90,8 @@ $(TOP_OUT)/$(VIEWS_TOP).edges.csv: $(TOP_OUT)/$(VIEWS_TOP).lef flow/top/edge_pin
 
 # TOP MODEL AGAINST SIGN-OFF
 # The top's slow and fast models, each read in a session of its own with the top's port budgets, and their port
-# slacks set beside those of the top's whole sign-off run, which MODEL_CHECK_SIGNOFF names.
+# slacks set beside those of the top's whole sign-off run, which MODEL_CHECK_SIGNOFF names. Each model is timed
+# twice, once with its own insertion delay and once with sign-off's mean clock arrival in its place.
 MODEL_CHECK := $(VIEWS_BUILD)/model_check
 MODEL_CHECK_SIGNOFF ?= build/signoff/fernie_rtr
 MODEL_CHECK_CORNERS := ss ff
@@ -101,14 +102,19 @@ $(MODEL_CHECK)/socket.v: $(TOP_OUT)/$(VIEWS_TOP).v flow/top/model_compare.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/model_compare.py socket --netlist $< --out $@
 
+$(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/$(corner).arrival.txt): $(MODEL_CHECK)/%.arrival.txt: \
+    $(MODEL_CHECK_SIGNOFF)/report.json flow/top/model_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/top/model_compare.py arrivals --signoff $(MODEL_CHECK_SIGNOFF) --corner $* --out $@
+
 $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/$(corner).slack.txt): $(MODEL_CHECK)/%.slack.txt: \
-    $(TOP_OUT)/$(VIEWS_TOP).%.lib $(MODEL_CHECK)/socket.v constraints/$(VIEWS_TOP).func.sdc flow/top/model_check.tcl \
-    flow/top/timing_report.tcl
+    $(TOP_OUT)/$(VIEWS_TOP).%.lib $(MODEL_CHECK)/%.arrival.txt $(MODEL_CHECK)/socket.v constraints/$(VIEWS_TOP).func.sdc \
+    flow/top/model_check.tcl flow/top/timing_report.tcl
 	$(call view_session,model_check_$*,FLOW_LEVEL=flow/top CHECK_MODEL=$< CHECK_SOCKET=$(MODEL_CHECK)/socket.v \
-	    CHECK_SDC=constraints/$(VIEWS_TOP).func.sdc CHECK_OUTPUT=$@ \
+	    CHECK_SDC=constraints/$(VIEWS_TOP).func.sdc CHECK_ARRIVALS=$(MODEL_CHECK)/$*.arrival.txt CHECK_OUTPUT=$@ \
 	    CHECK_LIBS="$(call view_libs,$*) $<",flow/top/model_check.tcl)
 
 $(MODEL_CHECK)/compare.txt: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK)/$(corner).slack.txt) \
-    $(MODEL_CHECK_SIGNOFF)/report.json
+    $(MODEL_CHECK_SIGNOFF)/report.json flow/top/model_compare.py
 	$(PYTHON) flow/top/model_compare.py compare --model-dir $(MODEL_CHECK) --signoff $(MODEL_CHECK_SIGNOFF) \
 	    --corners $(MODEL_CHECK_CORNERS) --output $@

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import json
 import pathlib
 import re
 import sys
@@ -60,19 +61,33 @@ def signoff_slacks(facts):
 
 
 def model_slacks(path):
+    """{reference: {(group, in|out, setup|hold): slack in ps}} and {reference: {clock: insertion in ps}}."""
     slacks = {}
     insertion = {}
     for line in pathlib.Path(path).read_text().splitlines():
         fields = line.split()
-        if fields[0] == "insertion":
-            insertion[fields[1]] = float(fields[2])
+        if fields[0] == "insertion" and len(fields) == 4:
+            insertion.setdefault(fields[1], {})[fields[2]] = float(fields[3])
         elif fields[0] == "slack":
-            if len(fields) != 5:
-                sys.exit(f"{path}: no slack for {' '.join(fields[1:4])}")
-            slacks[tuple(fields[1:4])] = float(fields[4])
+            if len(fields) != 6:
+                sys.exit(f"{path}: no slack for {' '.join(fields[1:5])}")
+            slacks.setdefault(fields[1], {})[tuple(fields[2:5])] = float(fields[5])
         else:
             sys.exit(f"{path}: unread line: {line}")
+    if set(slacks) != {"model", "signoff"}:
+        sys.exit(f"{path}: slacks for {sorted(slacks)}, expected model and signoff")
     return slacks, insertion
+
+
+def write_arrivals(arguments):
+    figures = json.loads((pathlib.Path(arguments.signoff) / "report.json").read_text()).get("figures", {})
+    lines = []
+    for clock in ("clk", "pclk"):
+        key = f"clock_arrival_{clock}_func_{arguments.corner.upper()}_ns"
+        if key not in figures:
+            sys.exit(f"{arguments.signoff}/report.json: no figure {key}")
+        lines.append(f"{clock} {figures[key] * 1000.0:.1f}")
+    pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
 
 
 def compare(arguments):
@@ -83,14 +98,21 @@ def compare(arguments):
         if not facts.is_file():
             sys.exit(f"{facts}: missing")
         signoff = signoff_slacks(facts)
-        rows.append(f"{corner.upper()}: model insertion clk {insertion['clk']:.1f} ps, pclk {insertion['pclk']:.1f} ps")
-        for key in sorted(model, key=lambda key: (GROUPS.index(key[0]), key[1], key[2])):
+        rows.append(f"{corner.upper()}: insertion of clk and pclk, model's {insertion['model']['clk']:.1f} and "
+                    f"{insertion['model']['pclk']:.1f} ps, sign-off's mean arrival {insertion['signoff']['clk']:.1f} "
+                    f"and {insertion['signoff']['pclk']:.1f} ps")
+        rows.append(f"  {'':3s} {'ports':28s} {'sign-off':>9s} {'model':>9s} {'less s-o':>9s} {'model*':>9s} "
+                    f"{'less s-o':>9s}   sign-off path")
+        for key in sorted(model["model"], key=lambda key: (GROUPS.index(key[0]), key[1], key[2])):
+            own = model["model"][key]
+            shifted = model["signoff"][key]
             if key not in signoff:
-                rows.append(f"  {corner.upper()} {' '.join(key):28s} model {model[key]:8.1f}   sign-off none")
+                rows.append(f"  {corner.upper()} {' '.join(key):28s} {'none':>9s} {own:9.1f} {'':9s} {shifted:9.1f}")
                 continue
             slack, where = signoff[key]
-            rows.append(f"  {corner.upper()} {' '.join(key):28s} model {model[key]:8.1f}   sign-off {slack:8.1f}   "
-                        f"model - sign-off {model[key] - slack:+7.1f}   ({where})")
+            rows.append(f"  {corner.upper()} {' '.join(key):28s} {slack:9.1f} {own:9.1f} {own - slack:+9.1f} "
+                        f"{shifted:9.1f} {shifted - slack:+9.1f}   {where}")
+    rows.append("model: the model's insertion at its clock pins; model*: sign-off's mean arrival there")
     text = "\n".join(rows) + "\n"
     pathlib.Path(arguments.output).write_text(text)
     sys.stdout.write(text)
@@ -102,6 +124,10 @@ def main():
     socket = commands.add_parser("socket")
     socket.add_argument("--netlist", required=True)
     socket.add_argument("--out", required=True)
+    arrivals = commands.add_parser("arrivals")
+    arrivals.add_argument("--signoff", required=True)
+    arrivals.add_argument("--corner", required=True)
+    arrivals.add_argument("--out", required=True)
     table = commands.add_parser("compare")
     table.add_argument("--model-dir", required=True)
     table.add_argument("--signoff", required=True)
@@ -110,6 +136,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "socket":
         write_socket(arguments.netlist, arguments.out)
+    elif arguments.command == "arrivals":
+        write_arrivals(arguments)
     else:
         compare(arguments)
 
