@@ -475,8 +475,11 @@ away. No single insertion reproduces sign-off. Sign-off takes its input and
 output budgets from one reference register of the top, with the 5% derates on
 its clock path and no common path removed against the register at the other
 end, which a model with one insertion per clock pin cannot hold. The input hold
-difference is the largest and grows with the later arrival, and we have not
-found its cause. It stays an open item of the views.
+difference is the largest and grows with the later arrival. On the worst path,
+``local0_in_data[42]`` into ``u_tile0``, sign-off launches from its reference
+register's early arrival of 396.0 ps against the model's 408.7 ps, which accounts
+for 12.7 ps of the 34.3 ps. The other 21.6 ps lie in the model's hold arc, and
+we have not found why. It stays an open item of the views.
 
 Until it is settled, the chip should use the model's insertion and keep a margin
 on the model's input slacks that covers the differences measured here: 30 ps in
