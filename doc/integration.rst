@@ -42,7 +42,7 @@ The pins are not mirrored, so a flipped segment does not abut.
      - 2.736 and 2.772 um
      - top-r2
    * - routing layers
-     - signals on M1 to M7, M8 and M9 supply only; the tiles use M1 to M6
+     - signals up to M7, M8 and M9 supply only; the tiles route up to M6
      - top-r2
 
 The whole area is blocked on every layer up to M9 in the abstract, apart from
