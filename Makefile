@@ -45,7 +45,7 @@ check: flow
 	    fernie_rtr:placed=build/fernie_rtr/reports/func.slack.txt fernie_rtr:placed=build/fernie_rtr/reports/shift.slack.txt \
 	    fernie_tile:routed=build/fernie_tile/reports/route.summary.txt \
 	    fernie_rtr:routed=build/fernie_rtr/reports/final.summary.txt
-	$(MAKE) -f checks/checks.mk slvt-share slvt-share-case floorplan-case flow-gate-case
+	$(MAKE) -f checks/checks.mk slvt-share slvt-share-case floorplan-case flow-gate-case edge-pins edge-pins-case
 
 # CI runs each level's bench, coverage and mutants beside the layout, which holds most of the time. Coverage is
 # judged from RTL freeze on.

@@ -11,7 +11,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-case reset-xprop reset-xprop-tile reset-xprop-top \
-    reset-xprop-case slvt-share slvt-share-case floorplan-case flow-gate-case
+    reset-xprop-case slvt-share slvt-share-case floorplan-case flow-gate-case edge-pins edge-pins-case
 .DELETE_ON_ERROR:
 
 scan-shift: scan-shift-tile scan-shift-top
@@ -146,6 +146,27 @@ floorplan-case: build/fernie_rtr/placed.def build/fernie_tile/placed.def $(FLOOR
 	test $$status -ne 0 && grep -q "^FAIL channel widths" $(CASES_BUILD)/floorplan.txt \
 	    || { echo "the floorplan check did not fail on the widened channel"; exit 1; }
 	@echo "the floorplan check failed on the widened channel, as it must"
+
+# EDGE PINS
+# Two segments abut on straight wires, so each east-edge pin must meet its west-edge partner at its height and on its
+# layer. The case moves one west-edge pin up by the distance in its file.
+EDGE_PINS_CASE := tests/cases/edge_pins_one_moved.txt
+
+edge-pins: build/fernie_rtr/placed.def checks/edge_pins.py
+	python3 checks/edge_pins.py --def $<
+
+edge-pins-case: build/fernie_rtr/placed.def $(EDGE_PINS_CASE) checks/edge_pins.py
+	@mkdir -p $(CASES_BUILD)
+	@read pin shift < $(EDGE_PINS_CASE); \
+	awk -v pin="$$pin" -v shift=$$shift \
+	    '$$1 == "-" && $$2 == pin { found = 1 } found && $$2 == "FIXED" { $$5 = $$5 + shift * 1000; found = 0; moved++ } \
+	     { print } END { exit moved == 1 ? 0 : 1 }' $< > $(CASES_BUILD)/edge_pins_moved.def \
+	    || { echo "the edge pin case found no placed $$pin to move"; exit 1; }
+	@python3 checks/edge_pins.py --def $(CASES_BUILD)/edge_pins_moved.def > $(CASES_BUILD)/edge_pins.txt; \
+	status=$$?; cat $(CASES_BUILD)/edge_pins.txt; \
+	test $$status -ne 0 && grep -q "^FAIL east_express7_out_data\[7\] " $(CASES_BUILD)/edge_pins.txt \
+	    || { echo "the edge pin check did not fail on a moved west-edge pin"; exit 1; }
+	@echo "the edge pin check failed on a moved west-edge pin, as it must"
 
 flow-gate-case: tests/cases/flow_gate_unlisted_slack.txt checks/flow_gate.py
 	@mkdir -p $(CASES_BUILD)

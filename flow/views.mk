@@ -85,8 +85,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(VIEWS_TOP),M2-M7,$(T
 # Every east-edge pin of the segment beside the west-edge pin that it meets when two segments abut.
 PYTHON ?= python3
 
-$(TOP_OUT)/$(VIEWS_TOP).edges.csv: $(TOP_OUT)/$(VIEWS_TOP).lef flow/top/edge_pins.py
-	$(PYTHON) flow/top/edge_pins.py --lef $< --out $@
+$(TOP_OUT)/$(VIEWS_TOP).edges.csv: build/fernie_rtr/final.def checks/edge_pins.py
+	$(PYTHON) checks/edge_pins.py --def $< --csv $@
 
 # TOP MODEL AGAINST SIGN-OFF
 # The top's slow and fast models, each read in a session of its own with the top's port budgets, and their port

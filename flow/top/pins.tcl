@@ -82,30 +82,45 @@ foreach side {east west} {
 }
 
 # EAST AND WEST: EXPRESS
-# Express ports take the tracks on M4 (every second) and M6 below the tiles. The ports to the stages come first
-# from the bottom, then those wired to the edge tile, ordered so that the tile pin nearest the edge takes the
-# highest track.
-foreach side {east west} {
-    set edge [expr {$side eq "east" ? $width : 0.0}]
-    set to_stages {}
-    set to_tile {}
-    foreach entry [dict get $express $side] {
-        lassign $entry port pin
-        if {$pin eq ""} { lappend to_stages $port } else { lappend to_tile [list $port [lindex $pin 1]] }
+# Express ports take the tracks on M4 (every second) and M6 below the tiles. On the east edge the ports to the
+# stages come first from the bottom, then those wired to tile 7, ordered so that the tile pin nearest the edge takes
+# the highest track. A west port then takes the track of the east port that it meets when two segments abut
+# (west_express0 meets east_express6 and west_express1 meets east_express7, inputs facing outputs), so that the
+# abutting segments join on straight wires.
+set edge_slots {}
+set to_stages {}
+set to_tile {}
+foreach entry [dict get $express east] {
+    lassign $entry port pin
+    if {$pin eq ""} { lappend to_stages $port } else { lappend to_tile [list $port [lindex $pin 1]] }
+}
+set to_tile [lsort -real -index 1 $to_tile]
+set order [concat [lsort -dictionary $to_stages] [lmap entry $to_tile { lindex $entry 0 }]]
+set slots [lsort -real -index 1 [concat \
+    [lmap y [tracks M4 1.0 [expr {$tile_bottom - 0.5}] 2] { list M4 $y }] \
+    [lmap y [tracks M6 1.0 [expr {$tile_bottom - 0.5}]] { list M6 $y }]]]
+set slots [lmap slot $slots { if {[free east {*}$slot] && [free west {*}$slot]} { set slot } else continue }]
+if {[llength $slots] < [llength $order]} {
+    error "east edge: [llength $order] express ports, [llength $slots] tracks"
+}
+foreach port $order slot [lrange $slots 0 [llength $order]-1] {
+    lassign $slot layer y
+    put $port east $layer $width $y
+    dict set edge_slots $port $slot
+}
+
+foreach entry [dict get $express west] {
+    set port [lindex $entry 0]
+    if {![regexp {^west_express([01])_(in|out)_(.*)$} $port -> link direction signal]} {
+        error "$port: no express port of the east edge meets it"
     }
-    set to_tile [lsort -real -index 1 {*}[expr {$side eq "west" ? "-decreasing" : ""}] $to_tile]
-    set order [concat [lsort -dictionary $to_stages] [lmap entry $to_tile { lindex $entry 0 }]]
-    set slots [lsort -real -index 1 [concat \
-        [lmap y [tracks M4 1.0 [expr {$tile_bottom - 0.5}] 2] { list M4 $y }] \
-        [lmap y [tracks M6 1.0 [expr {$tile_bottom - 0.5}]] { list M6 $y }]]]
-    set slots [lmap slot $slots { if {[free $side {*}$slot]} { set slot } else continue }]
-    if {[llength $slots] < [llength $order]} {
-        error "$side edge: [llength $order] express ports, [llength $slots] tracks"
-    }
-    foreach port $order slot [lrange $slots 0 [llength $order]-1] {
-        lassign $slot layer y
-        put $port $side $layer $edge $y
-    }
+    set partner [format "east_express%d_%s_%s" [expr {$link + 6}] [expr {$direction eq "in" ? "out" : "in"}] $signal]
+    if {![dict exists $edge_slots $partner]} { error "$port meets $partner, which has no pin" }
+    lassign [dict get $edge_slots $partner] layer y
+    put $port west $layer 0.0 $y
+}
+if {[llength [dict get $express west]] != [dict size $edge_slots]} {
+    error "west edge: [llength [dict get $express west]] express ports against [dict size $edge_slots] on the east edge"
 }
 
 # NORTH: LOCAL PORTS
