@@ -24,7 +24,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=virus", "+test=credits", "+test=routes", "+test=dateline", "+test=local", "+test=reset"]
+    "plusargs": ["+test=virus", "+test=credits", "+test=routes", "+test=dateline", "+test=local", "+test=reset",
+                 "+test=edge_mask", "+test=table_clear"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fernie_tile_reference.sv",

@@ -666,8 +666,12 @@ module fernie_tile_tb;
       if (event_flit != 0 || event_drop) fail("event pulse in reset");
     end
 
+    // Ports masked through the reset open on their own timing, checked above.
     if (alive_state && !alive_state_last) begin
-      if (reset_high_tick > reset_low_tick) begin
+      bit unmasked_since = 0;
+      for (int p = 0; p < LINK_COUNT; p++)
+        if (unmask_tick[p] > reset_high_tick) unmasked_since = 1;
+      if (reset_high_tick > reset_low_tick && !unmasked_since) begin
         longint after = cycle - reset_high_tick;
         $display("%0d: alive rose %0d cycles after rst_n", cycle, after);
         if (after < QUIET_CYCLES + 1 || after > QUIET_CYCLES + 1 + RESET_LATENCY)
@@ -2006,6 +2010,144 @@ module fernie_tile_tb;
     check_credits_home("dead neighbours");
   endtask
 
+  // EDGE MASK
+  // A router beyond a segment edge can be marked dead on this side and run on the
+  // other. The neighbours here stay up through every mask, as that router does.
+  task automatic check_masked_quiet(string where, int paid [LINK_COUNT][VC_COUNT]);
+    for (int p = 0; p < LINK_COUNT; p++)
+      for (int v = 0; v < VC_COUNT; v++) begin
+        if (credits_paid[p][v] != paid[p][v])
+          fail($sformatf("%s: %0d credits paid on masked %s VC %0d", where, credits_paid[p][v] - paid[p][v],
+                         port_name[p], v));
+        if (neighbour[p].credits[v] != 0)
+          fail($sformatf("%s: the live router on masked %s holds %0d credits on VC %0d", where, port_name[p],
+                         neighbour[p].credits[v], v));
+      end
+  endtask
+
+  task automatic check_armed_once(string where, int paid [LINK_COUNT][VC_COUNT]);
+    for (int p = 0; p < LINK_COUNT; p++)
+      for (int v = 0; v < VC_COUNT; v++)
+        if (credits_paid[p][v] - paid[p][v] != BUFFER_DEPTH)
+          fail($sformatf("%s: %0d credits paid on %s VC %0d after the mask cleared, expected %0d", where,
+                         credits_paid[p][v] - paid[p][v], port_name[p], v, BUFFER_DEPTH));
+    check_credits_home(where);
+  endtask
+
+  // Both VCs of every link in both directions at the rate of the loop.
+  task automatic stream_every_link(string where);
+    for (int p = 0; p < LINK_COUNT; p++)
+      start_stream(p, virus_dest[p], virus_src[p][0], virus_src[p][1], -1);
+    step(64);
+    measure(1200);
+    stop_streams();
+    for (int p = 0; p < LINK_COUNT; p++)
+      if (permille(busy_in[p]) < loop_permille(p, 2) || permille(busy_out[p]) < loop_permille(p, 2))
+        fail($sformatf("%s: %s carries %0d permille in and %0d out, below %0d", where, port_name[p],
+                       permille(busy_in[p]), permille(busy_out[p]), loop_permille(p, 2)));
+    drain(600);
+    check_credits_home(where);
+  endtask
+
+  task automatic test_edge_mask();
+    int paid [LINK_COUNT][VC_COUNT];
+    watchdog_limit = 30000;
+
+    // every link masked from reset while the far routers come up
+    want_tile_index = 3'd3;
+    want_segment_base = '0;
+    want_ring_last_id = 6'd15;
+    want_dead_mask = 4'b1111;
+    world_dead = NOBODY;
+    publish_world();
+    want_inject = 0;
+    want_rst_n = 0;
+    step(10);
+    want_rst_n = 1;
+    for (int p = 0; p < LINK_COUNT; p++) neighbour[p].power_up();
+    paid = credits_paid;
+    wait_stable(STABLE_CYCLES + 600);
+    step(200);
+    check_masked_quiet("masked from reset", paid);
+
+    // mask cleared with the far routers still up
+    want_dead_mask = '0;
+    step(CONFIG_LATENCY + 1);
+    wait_stable(STABLE_CYCLES + 2000);
+    step(24);
+    check_table("mask cleared after reset");
+    check_armed_once("mask cleared after reset", paid);
+    stream_every_link("mask cleared after reset");
+
+    // masked again while armed, then cleared
+    pause_advertising(1);
+    step(16);
+    want_dead_mask = 4'b1111;
+    step(16);
+    pause_advertising(0);
+    paid = credits_paid;
+    wait_stable(STABLE_CYCLES + 600);
+    check_masked_quiet("masked while armed", paid);
+    want_dead_mask = '0;
+    step(CONFIG_LATENCY + 1);
+    wait_stable(STABLE_CYCLES + 2000);
+    step(24);
+    check_table("mask cleared again");
+    check_armed_once("mask cleared again", paid);
+    stream_every_link("mask cleared again");
+  endtask
+
+  // TABLE CLEARS WITH THE LINKS UP
+  // A clear drops status_routes_stable on every link that is armed, and its rise
+  // must not arm any of them again.
+  task automatic test_table_clear();
+    int paid [LINK_COUNT][VC_COUNT];
+    watchdog_limit = 30000;
+    bring_up(3, 0, 15, '0, NOBODY);
+    paid = credits_paid;
+
+    for (int clear = 0; clear < 2; clear++) begin
+      pause_advertising(1);
+      step(16);
+      configure(3, 0, clear == 0 ? 31 : 15, '0, NOBODY);
+      if (status_routes_stable) fail($sformatf("routes still stable after clear %0d", clear + 1));
+      step(16);
+      pause_advertising(0);
+      wait_stable(STABLE_CYCLES + 2000);
+      step(24);
+    end
+    check_table("two clears");
+    for (int p = 0; p < LINK_COUNT; p++)
+      for (int v = 0; v < VC_COUNT; v++)
+        if (credits_paid[p][v] != paid[p][v])
+          fail($sformatf("%0d credits paid on %s VC %0d over two clears with nothing sent", credits_paid[p][v] - paid[p][v],
+                         port_name[p], v));
+    check_credits_home("two clears");
+
+    // Every receiver stalls and every input fills both VCs. The tile must take
+    // exactly BUFFER_DEPTH flits per input VC beyond what the receivers hold.
+    for (int p = 0; p < LINK_COUNT; p++) neighbour[p].stall = 1;
+    for (int i = 0; i < 6 * BUFFER_DEPTH; i++)
+      for (int p = 0; p < LINK_COUNT; p++)
+        send_link(p, virus_src[p][i % 2], virus_dest[p]);
+    step(100);
+    for (int p = 0; p < LINK_COUNT; p++) begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        if (neighbour[p].occupancy[v] != BUFFER_DEPTH)
+          fail($sformatf("stalled receiver on %s holds %0d flits on VC %0d", port_name[p], neighbour[p].occupancy[v], v));
+        if (neighbour[p].credits[v] != 0)
+          fail($sformatf("sender into the full %s input holds %0d credits on VC %0d", port_name[p],
+                         neighbour[p].credits[v], v));
+      end
+      if (neighbour[p].transmit.size() != 2 * BUFFER_DEPTH)
+        fail($sformatf("the tile took %0d flits from %s behind the stall, expected %0d", 6 * BUFFER_DEPTH
+                       - neighbour[p].transmit.size(), port_name[p], 4 * BUFFER_DEPTH));
+    end
+    for (int p = 0; p < LINK_COUNT; p++) neighbour[p].stall = 0;
+    drain(800);
+    check_credits_home("after the fill");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "virus";
     $display("fernie_tile_tb +test=%s, clock %0.4f ns", test_name, period_ns);
@@ -2017,6 +2159,8 @@ module fernie_tile_tb;
       "dateline": test_dateline();
       "local":    test_local();
       "reset":    test_reset();
+      "edge_mask": test_edge_mask();
+      "table_clear": test_table_clear();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
