@@ -12,6 +12,8 @@ module fernie_rtr_tb;
   localparam int                  APB_BOUND    = 16;         // wait states of an access in normal operation
   localparam int                  STABLE_TIMEOUT = 40000;    // clk cycles
   localparam int                  SETTLE_CYCLES = 16;        // outputs before the first resets act are not judged
+  localparam int                  CARRY_FLITS   = 65560;     // events that take a counter past its lower 16 bits
+  localparam int                  CARRY_TIMEOUT = 80000;     // clk cycles
 
   localparam int GEN_OFF     = 0;
   localparam int GEN_FIXED   = 1;
@@ -459,6 +461,8 @@ module fernie_rtr_tb;
   longint          edge_exits [TILE_COUNT][LINK_COUNT];
   longint          edge_out_vc [TILE_COUNT][LINK_COUNT][VC_COUNT];   // flits at the edge pins, by tile port and VC
   longint          edge_in_vc [TILE_COUNT][LINK_COUNT][VC_COUNT];
+  longint          edge_credit_out [TILE_COUNT][LINK_COUNT][VC_COUNT];  // credits paid by a tile on its input
+  longint          edge_credit_in [TILE_COUNT][LINK_COUNT][VC_COUNT];   // credits returned to a tile's output
   bit              counters_exact;
 
   longint          adv_last_cycle [TILE_COUNT][LINK_COUNT];
@@ -1223,6 +1227,43 @@ module fernie_rtr_tb;
       outstanding.delete();
     endtask
 
+    // CREDIT LEDGER OF THE EDGE LINKS
+    longint ledger_flits_out [TILE_COUNT][LINK_COUNT][VC_COUNT];
+    longint ledger_flits_in [TILE_COUNT][LINK_COUNT][VC_COUNT];
+    longint ledger_credits_out [TILE_COUNT][LINK_COUNT][VC_COUNT];
+    longint ledger_credits_in [TILE_COUNT][LINK_COUNT][VC_COUNT];
+
+    function automatic void start_ledger();
+      ledger_flits_out = edge_out_vc;
+      ledger_flits_in = edge_in_vc;
+      ledger_credits_out = edge_credit_out;
+      ledger_credits_in = edge_credit_in;
+    endfunction
+
+    // Since start_ledger, each end of an edge link has paid one credit per flit that it took, and
+    // BUFFER_DEPTH per VC more on the links in `arming`, which must have armed exactly once.
+    // Judged with the ring idle, so that nothing is in flight.
+    function automatic void check_ledger(input string where, input link_set_t arming);
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++) begin
+          if (in_segment_a(tile_far_router[tile][port]))
+            continue;
+          for (int vc = 0; vc < VC_COUNT; vc++) begin
+            automatic longint extra = arming[tile][port] ? BUFFER_DEPTH : 0;
+            automatic longint taken = edge_in_vc[tile][port][vc] - ledger_flits_in[tile][port][vc];
+            automatic longint paid = edge_credit_out[tile][port][vc] - ledger_credits_out[tile][port][vc];
+            automatic longint sent = edge_out_vc[tile][port][vc] - ledger_flits_out[tile][port][vc];
+            automatic longint returned = edge_credit_in[tile][port][vc] - ledger_credits_in[tile][port][vc];
+            if (paid != taken + extra)
+              fail($sformatf("%s: tile %0d paid %0d credits on port %0d VC %0d for %0d flits taken, expected %0d",
+                             where, tile, paid, port, vc, taken, taken + extra));
+            if (returned != sent + extra)
+              fail($sformatf("%s: router %0d returned %0d credits to tile %0d port %0d VC %0d for %0d flits sent, expected %0d",
+                             where, tile_far_router[tile][port], returned, tile, port, vc, sent, sent + extra));
+          end
+        end
+    endfunction
+
     // COUNTERS
     task automatic check_counters();
       logic [31:0] value;
@@ -1398,6 +1439,19 @@ module fernie_rtr_tb;
       if (first_delivery_latency[5] != 6)
         fail($sformatf("first flit of the express hop 3 to 5 took %0d edges, the specification gives 5 + 1",
                        first_delivery_latency[5]));
+
+      // Two counters carry into their upper half: tile 2's local output takes the ring hop 1 to 2,
+      // and tile 0's ring west output the stream 0 to 15, one flit per cycle each. The counter
+      // check after the drain compares both exactly.
+      gen_mode[15] = GEN_OFF;
+      gen_mode[7] = GEN_OFF;
+      gen_mode[3] = GEN_OFF;
+      while (delivered_count[2] < CARRY_FLITS || delivered_count[15] < CARRY_FLITS) begin
+        if (cycle > CARRY_TIMEOUT)
+          fatal($sformatf("%0d and %0d flits delivered into cores 2 and 15 by cycle %0d, %0d needed", delivered_count[2],
+                          delivered_count[15], cycle, CARRY_FLITS));
+        wait_clk(200);
+      end
       drain();
       check_counters();
     endtask
@@ -2245,6 +2299,7 @@ module fernie_rtr_tb;
       check_counters();
       edge_mark_cleared();
       edge_mark_from_b();
+      edge_marks_counted();
     endtask
 
     // T2 of the model-check notes. Segment A's map marks router 8 while segment B runs it, so the
@@ -2335,25 +2390,102 @@ module fernie_rtr_tb;
       check_counters();
     endtask
 
-    // T3 of the model-check notes. Two FAULT_MAP writes change the map while the links of segment A
-    // stay up: the first marks router 9, which segment B keeps running, and the second clears the
-    // mark. Routes fall and rise in the tiles meanwhile, and a link armed twice would hold more than
-    // BUFFER_DEPTH credits. Full buffers on both VCs behind held cores then overflow, and IDLE never
-    // returns.
-    task automatic map_rewrite_links_up();
-      logic [31:0] status;
+    // C1 of the model-check notes at every edge link, counted credit by credit. Segment B clears
+    // its mark of tile 6 while segment A marks routers 9, 14 and 15, which segment B runs, and then
+    // segment A clears its marks. While a link is cut neither end may pay the other a credit. Once
+    // it comes back each end must pay exactly BUFFER_DEPTH per VC, VC 0 included, which the
+    // dateline keeps off the west edge links, and then one credit per flit.
+    task automatic edge_marks_counted();
+      int express_cores [] = '{0, 14, 1, 15, 7, 9};
+      int ring_cores [] = '{0, 15};
+      router_set_t a_marks = '0;
+      link_set_t arming = '0;
+      longint permille [];
+
+      // Segment B clears its mark of tile 6 while segment A marks routers that segment B runs.
+      a_marks[9] = 1'b1;
+      a_marks[14] = 1'b1;
+      a_marks[15] = 1'b1;
       disable_injection();
       wait_idle();
+      start_ledger();
+      write_fault_map('0, a_marks);
+      wait_clk(400);
+      wait_routes_stable();
+      wait_clk(20);
+      arming[6][PORT_EXPRESS_EAST] = 1'b1;
+      check_ledger("segment B's mark of tile 6 cleared, routers 9, 14 and 15 marked by segment A alone", arming);
+
+      // the marks cleared
+      start_ledger();
+      write_fault_map('0);
+      wait_routes_stable();
+      wait_clk(20);
+      arming = '0;
+      arming[0][PORT_RING_WEST] = 1'b1;
+      arming[0][PORT_EXPRESS_WEST] = 1'b1;
+      arming[1][PORT_EXPRESS_WEST] = 1'b1;
+      arming[7][PORT_EXPRESS_EAST] = 1'b1;
+      check_ledger("marks of segment A cleared", arming);
+
+      // each link that came back carries a stream both ways
+      enable_injection();
+      for (int index = 0; index < express_cores.size(); index += 2) begin
+        start_stream(express_cores[index], express_cores[index + 1]);
+        start_stream(express_cores[index + 1], express_cores[index]);
+      end
+      foreach (express_cores[index]) begin
+        gen_mixed_src[express_cores[index]] = 1'b1;
+        delivered_count[express_cores[index]] = 0;
+      end
+      measure_streams(express_cores, 1200, permille);
+      foreach (permille[index])
+        if (permille[index] < 666)
+          fail($sformatf("express stream into core %0d runs at %0d permille after the marks cleared",
+                         express_cores[index], permille[index]));
+      stop_traffic();
+      wait_delivered("express streams after the marks cleared");
+      start_stream(0, 15);
+      start_stream(15, 0);
+      foreach (ring_cores[index])
+        delivered_count[ring_cores[index]] = 0;
+      measure_streams(ring_cores, 1200, permille);
+      foreach (permille[index])
+        if (permille[index] < 1000)
+          fail($sformatf("ring stream into core %0d runs at %0d permille after the marks cleared",
+                         ring_cores[index], permille[index]));
+      drain();
+      check_ledger("streams over the links that came back", arming);
+      check_counters();
+    endtask
+
+    // T3 of the model-check notes. Two FAULT_MAP writes change the map while the links of segment A
+    // stay up: the first marks router 9, which segment B keeps running, and the second clears the
+    // mark. A RING_LAST_ID write to 31 and back goes with them, which clears every table of segment
+    // A, so that routes_stable falls and rises under every armed link. A link armed again at the rise
+    // would pay BUFFER_DEPTH credits per VC more, which the ledger of the edge links counts, and
+    // inside the segment full buffers on both VCs behind held cores then overflow.
+    task automatic map_rewrite_links_up();
+      logic [31:0] status;
+      link_set_t arming = '0;
+      disable_injection();
+      wait_idle();
+      start_ledger();
       for (int write = 0; write < 2; write++) begin
         write_fault_map('0, write == 0 ? router_set_t'(1) << 9 : '0);
+        write_expect(ADDR_RING_LAST_ID, write == 0 ? 32'd31 : 32'(RING_LAST), 4'hF, 1'b0, "ring size with the links up");
         read_status(status);
         if (status[STATUS_ROUTES_STABLE])
-          fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
+          fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP and RING_LAST_ID change", status));
         wait_routes_stable();
       end
+      wait_clk(20);
+      arming[7][PORT_EXPRESS_EAST] = 1'b1;
+      check_ledger("two map and ring size changes with the links up", arming);
       enable_injection();
       fill_behind_held_cores(40);
       drain();
+      check_ledger("buffers filled after two map and ring size changes", arming);
       check_counters();
     endtask
 
@@ -2374,10 +2506,21 @@ module fernie_rtr_tb;
     endtask
 
 
-    // T2 and T3 alone. The twelve runs of the sign-off end with them, in defective and random.
+    // T2, T3 and the counted C1 case alone. The twelve runs of the sign-off end with them, in
+    // defective and random.
     task automatic run_edge_mark();
       power_up(router_set_t'(1) << 8);
       edge_mark_cleared();
+    endtask
+
+    task automatic run_edge_counted();
+      power_up('0);
+      disable_injection();
+      apply_views('0, '0, router_set_t'(1) << 6);
+      wait_clk(400);
+      wait_routes_stable();
+      enable_injection();
+      edge_marks_counted();
     endtask
 
     task automatic run_map_rewrite();
@@ -2391,9 +2534,11 @@ module fernie_rtr_tb;
     function automatic int watchdog_cycles(input string name);
       case (name)
         "registers": return 20000;
-        "stream", "dead": return 60000;
+        "stream":    return 90000;
+        "dead":      return 60000;
         "reconfig":  return 100000;
-        "defective": return 70000;
+        "defective": return 110000;
+        "random", "edge_counted": return 70000;
         default:     return 45000;
       endcase
     endfunction
@@ -2462,6 +2607,10 @@ module fernie_rtr_tb;
           continue;
         if (leaving.valid)
           control.note_exit(tile, port, leaving);
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+          edge_credit_out[tile][port][vc] += dut_reverse[tile][port].credit[vc];
+          edge_credit_in[tile][port][vc] += reverse_sink[tile][port].credit[vc];
+        end
         if (entering.valid && !(!in_segment_a(far_router) && node_defective[far_router - FIRST_NODE]))
           control.note_entry(far_router, partner_port(port), entering);
         control.check_edge_outputs(tile, port, far_router, leaving);
@@ -2538,6 +2687,8 @@ module fernie_rtr_tb;
         for (int vc = 0; vc < VC_COUNT; vc++) begin
           edge_out_vc[tile][port][vc] = 0;
           edge_in_vc[tile][port][vc] = 0;
+          edge_credit_out[tile][port][vc] = 0;
+          edge_credit_in[tile][port][vc] = 0;
         end
         adv_last_index[tile][port] = '0;
       end
@@ -2579,6 +2730,7 @@ module fernie_rtr_tb;
       "registers":       control.run_registers();
       "edge_mark":       control.run_edge_mark();
       "map_rewrite":     control.run_map_rewrite();
+      "edge_counted":    control.run_edge_counted();
       default:           control.fail($sformatf("unknown run %s", test_name));
     endcase
     control.finish_run();
