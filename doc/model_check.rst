@@ -362,6 +362,15 @@ Each counterexample and each abstraction is a case for the tile or top testbench
        fifth initial credit.
      - All five initial credits and the returned credit arrive.
 
+Case T2 (C1) runs in the segment bench's ``+test=defective``, first at router 8
+and then at every edge link with each credit counted, and at the pins of the tile
+bench's ``+test=edge_mask``. Case T3 (C2) ends the segment bench's
+``+test=random``, where a RING_LAST_ID write with each fault-map change clears
+every table of the segment, and runs at the pins of the tile bench's
+``+test=table_clear``. All four pass on the RTL, and each fails on an RTL copy
+that keeps the counterexample's rule (a masked link's ``alive`` following the
+tile for C1, arming at every rise of ``routes_stable`` for C2).
+
 What the models leave out
 -------------------------
 

@@ -12,10 +12,11 @@ Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
 per 1,000 cycles. In the whole sign-off runs of tile-r3 and top-r2 the mutant
 check caught 29 of 30 on the tile (20 of 20 in control logic) and 26 of 30 on
 the segment (17 of 20 in control logic), and coverage reached 99.5% of lines
-and 99.2% of branches on the tile and 99.6% and 99.5% on the segment. The
-surviving mutants are listed below with the reason why no short run shows
-them. Results go into ``runs/`` and into the result column of the design
-review.
+and 99.2% of branches on the tile and 99.6% and 99.5% on the segment. With
+the directed cases added since, the segment's mutants reach 26 of 30 and 19 of
+20 (run ``tb-mutants``). The surviving mutants are listed below with the reason
+why no run shows them. Results go into ``runs/`` and into the result column of
+the design review.
 
 Benches
 =======
@@ -46,7 +47,11 @@ Every run of either bench:
   40 s in the simulator
 
 The routes must be stable before traffic starts, so STABLE_CYCLES sets most of a
-run's length.
+run's length. The stream run is the exception: its counter carry needs 65,536
+flits through one output, which keeps it at about 76,000 cycles. The twelve
+runs of the segment bench took 30 s one after another in the simulator, with the
+build of run ``tb-bench``, and the eight of the tile bench 3.3 s together in run
+``tb-tile-bench``.
 
 Reference model
 ===============
@@ -87,7 +92,9 @@ Runs
      - One VC streams from router 7 to router 8 across the A-to-B edge, and
        from router 7 to router 9 over router 8 marked dead. Prints the two
        figures. A full-rate stream into a local port checks the injection
-       path.
+       path. Two streams then go on until tile 2's local counter and tile 0's
+       ring west counter have passed 65,536 flits, so the exact counter check
+       after the drain sees the carry into their upper 16 bits.
      - passes (CI)
    * - ``+test=virus``
      - Every core injects back-to-back flits with inverting payload toward
@@ -137,14 +144,23 @@ Runs
        segment B runs it, then clears the mask and streams across the edge), and
        segment B masking tile 6, which A runs, with bursts both ways between
        router 8 and tile 6. No tile may send or pay credits on a link that the
-       far side's map cuts.
+       far side's map cuts. Ends with C1 counted at every edge link: segment B
+       clears its mark of tile 6 while segment A marks routers 9, 14 and 15,
+       which B runs, then A clears its marks. The edge ledger (below) must show
+       no credit on a cut link and exactly one arming on each link that comes
+       back, and the express and ring links that came back carry streams at
+       666 and 1000 permille.
      - passes (CI)
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
        the reference model. Ends with case T3 of the model-checking notes: two
-       fault-map changes with the links up and drained, after which every
-       credit count stays at BUFFER_DEPTH.
+       fault-map changes with the links up and drained, each with a
+       RING_LAST_ID write (31, then back to 15) that clears every table of the
+       segment, so routes_stable falls and rises under every armed link. The
+       edge ledger must show no credit paid meanwhile beyond the one arming of
+       the link that router 9's mark cut, and buffers filled behind held cores
+       must not overflow.
      - passes (CI)
    * - ``+test=registers``
      - Register map: reset values, byte strobes, writes to RO registers,
@@ -184,6 +200,20 @@ Runs
      - Reset in mid-traffic and a short reset, known control outputs, the event
        pulses, and transfers offered in the first cycle after the reset.
      - passes (CI)
+   * - ``+test=edge_mask``
+     - C1 of the model-checking notes at the pins. Every link is masked from
+       reset while the far routers come up and stay up, the mask is cleared,
+       set again with the links armed and cleared again. While masked, no
+       credit is paid either way. After each clear, exactly BUFFER_DEPTH
+       credits per VC are paid each way, and both VCs of every link run at the
+       loop rate in both directions.
+     - passes (CI)
+   * - ``+test=table_clear``
+     - C2 of the model-checking notes at the pins. Two table clears with every
+       link up (RING_LAST_ID 15, 31, 15), each followed by stable routes. No
+       credit may be paid, and every input filled behind stalled receivers
+       must take exactly BUFFER_DEPTH flits per VC.
+     - passes (CI)
 
 Throughput figures
 ==================
@@ -213,7 +243,14 @@ the pins they see:
   output, and the tile bench uses that to reach every grant.
 
 Both benches also monitor every link that they see at the pins with the same
-credit rules.
+credit rules. The segment bench also keeps a ledger of the six edge links. It
+counts the flits and credits that cross each link, both ways and per VC, and
+a run can check at idle that each end has paid exactly one credit per flit that
+it took since a chosen cycle, plus BUFFER_DEPTH per VC on a link that armed in
+between. This catches a credit that is lost or paid twice where a stream
+would not show it. An express stream on one VC with four of its five credits
+still meets the bench's bound of 666 permille, and a ring stream with four
+still runs at 1000.
 
 Protocol models
 ===============
@@ -229,27 +266,71 @@ Mutants and coverage
 
 The sign-off command runs mutants from the first landing whose benches pass,
 and coverage from RTL freeze on. A mutant that survives gets a better test. The
-design is never changed to remove one. These survived the segment's run and
-stay open:
+design is never changed to remove one.
 
-* The idle terms of the internal express stages 5 and 6. While a flit or a
-  credit is in such a stage, the tile that sent the flit or is owed the credit
-  has a count below BUFFER_DEPTH and is not idle over the same cycles.
-* The second-stage set of the STATUS.IDLE synchronizer. The first stage sets it
-  at the next ``pclk`` edge, and the APB registers leave reset at that edge, so
-  no read sees the difference.
-* A grant from tile 3's ring east input to its express east output. With
-  settled tables this needs a cut link between two live tiles inside the
-  segment. Only a flit passing during a table change could take the path, and
-  no short directed run puts one there.
-* Among the control mutants, tile 7's ejection tail flag without its reset
-  (it clears within two reset cycles, and every tile reset lasts longer) and the
-  upper halves of two counters, which need 65,536 events on one counter, beyond
-  the 40 s budget of the runs.
+The segment's mutants were last run alone in ``tb-mutants`` (``signoff run
+signoff/fernie_rtr.toml --only mutants -j 6``, 648 s), with the benches of this
+plan. It caught 26 of 30 over all modules and 19 of 20 in control logic, against
+26 and 17 in the whole run on top-r2. The stream run's counter carry caught the
+two counter mutants. Its draw is the one of top-r2, because the RTL has not
+changed. These five survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no run of the segment bench shows it
+   * - 10
+     - the idle term of express stage 5 ignores its eastbound flit
+     - Redundant with the tiles' own idle, in every state that the segment can
+       reach. A flit in the stage in cycle t was in the sending tile's output
+       register in cycle t-1, and a credit in the stage was still missing from
+       the count of the tile that it is owed to. That tile's registered
+       ``status_idle`` is therefore 0 in cycle t, and its slice flag is 0 in
+       the same cycle as the stage's. The sender counts the link as home with
+       something in the stage only once the far tile is held, and a held tile
+       takes the stage out of IDLE anyway. By the end of the quiet window that
+       follows its release, the stage has long been empty. No STATUS read or
+       write guard can differ. The command's proof cuts the tiles out,
+       so it cannot see this.
+   * - 13
+     - slice 6 treats router 5 as held, so express stage 6 never counts
+     - The same redundancy as mutant 10, for both directions of stage 6.
+   * - 17
+     - the second stage of the STATUS.IDLE synchronizer is not set by the
+       ``pclk`` reset
+     - Its data input is the first stage, which the reset holds at "not idle",
+       so the second stage takes the reset value at the first ``pclk`` edge of
+       the reset. The ``pclk`` reset synchronizer keeps the APB slave in reset
+       for two more ``pclk`` edges after ``presetn`` rises, so no access can
+       see the difference.
+   * - 24
+     - tile 3 never grants its ring east input to its express east output
+     - Minimal routes never turn back. For tile 4 to send a flit west to tile 3
+       and tile 3 to send it on to tile 5, router 4 would be two hops further
+       from the destination than router 5, while its ring link to router 5 makes
+       it at most one further. That link is out of use only when router 5 is
+       marked dead, which masks the express link from tile 3 to tile 5 as well.
+       The grant is thus reachable only while tables change with flits in
+       flight, which the reconfiguration sequence excludes inside a segment. The
+       tile bench reaches it by sending flits back on their own side, but the
+       segment's mutants are judged by the segment's benches alone.
+   * - 100
+     - tile 7's ejection tail flag loses its reset
+     - In reset ``local_out_valid`` is cleared at the first edge and the
+       crossbar offers nothing, so the flag clears at the second edge anyway.
+       The top's reset pipeline holds a tile in reset for at least two ``clk``
+       edges, because the synchronizer stretches an ``rst_n`` pulse of less
+       than a cycle to two and every other hold lasts longer. Only the tile
+       bench's one-cycle reset could show it.
 
 The tile's one survivor holds one entry's clock gate shut in reset. Coverage
 misses one line and its branch on both levels: the drop backlog overflowing
-past 15 in ``tile_control``.
+past 15 in ``tile_control``. The segment's coverage, run again with this plan's
+benches in ``tb-coverage``, is unchanged at 562 of 564 lines and 201 of 202
+branches.
 
 The project's own scripts
 =========================
