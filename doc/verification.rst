@@ -326,11 +326,16 @@ changed. These five survive:
        than a cycle to two and every other hold lasts longer. Only the tile
        bench's one-cycle reset could show it.
 
-The tile's one survivor holds one entry's clock gate shut in reset. Coverage
-misses one line and its branch on both levels: the drop backlog overflowing
-past 15 in ``tile_control``. The segment's coverage, run again with this plan's
-benches in ``tb-coverage``, is unchanged at 562 of 564 lines and 201 of 202
-branches.
+The tile's mutants, run again with its two new runs in ``tb-tile-mutants``,
+stay at 29 of 30 and 20 of 20 in control logic. Its one survivor holds one
+entry's clock gate shut in reset. The gate-level runs of the sign-off command
+have not yet been made with these benches, and the stream run is now between
+four and five times as long there too.
+
+Coverage misses one line and its branch on both levels: the drop backlog
+overflowing past 15 in ``tile_control``. The segment's coverage, run again with
+this plan's benches in ``tb-coverage``, is unchanged at 562 of 564 lines and 201
+of 202 branches.
 
 The project's own scripts
 =========================
