@@ -810,11 +810,18 @@ def draw_map(path, die, dbu, xs, ys, drops, full_scale, volts, outlines=(), wors
     image = np.full((height, width, 3), 40, dtype=np.uint8)
     filled = worst_map >= 0
     image[filled] = colours(worst_map[filled] / full_scale).astype(np.uint8)
+    # An outline edge outside the picture, as on a crop, is left out.
     for x0, y0, x1, y1 in outlines:
         left, right = (int((value - die[0]) / dbu * per_um) for value in (x0, x1))
         bottom, top = (height - 1 - int((value - die[1]) / dbu * per_um) for value in (y0, y1))
-        image[max(top, 0):bottom + 1, [max(left, 0), min(right, width - 1)]] = 200
-        image[[max(top, 0), min(bottom, height - 1)], max(left, 0):right + 1] = 200
+        rows = slice(max(top, 0), min(bottom, height - 1) + 1)
+        columns = slice(max(left, 0), min(right, width - 1) + 1)
+        for column in (left, right):
+            if 0 <= column < width:
+                image[rows, column] = 200
+        for row in (top, bottom):
+            if 0 <= row < height:
+                image[row, columns] = 200
     if worst is not None:
         column = int((worst[0] - die[0]) / dbu * per_um)
         row = height - 1 - int((worst[1] - die[1]) / dbu * per_um)
@@ -880,6 +887,8 @@ def main():
     parser.add_argument("--top-signoff", help="the top's sign-off output folder")
     parser.add_argument("--tile-only", action="store_true", help="stop after the tile; nothing is judged")
     parser.add_argument("--bump-columns", help="a file of 'NET X' lines; only those bump columns of NET feed it")
+    parser.add_argument("--crop", action="append", default=[], metavar="NAME=X0,Y0,X1,Y1",
+                        help="also draw the top maps inside this window (um) as NAME.RAIL.png")
     parser.add_argument("--scale", type=float, default=1.0, help="multiple of the virus power at both levels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -888,6 +897,16 @@ def main():
     for stale in list(out.glob("*.png")) + [out / "report.txt", out / "items.csv"]:
         stale.unlink(missing_ok=True)
     started = time.time()
+    crops = []
+    for text in args.crop:
+        name, _, numbers = text.partition("=")
+        try:
+            window = [float(value) for value in numbers.split(",")]
+        except ValueError:
+            window = []
+        if not re.fullmatch(r"[\w-]+", name) or len(window) != 4 or window[0] >= window[2] or window[1] >= window[3]:
+            parser.error(f"--crop {text}: NAME=X0,Y0,X1,Y1 in um is needed")
+        crops.append((name, window))
     kit = Kit(args.tech_lef, args.set_rc)
     volts = nominal_volts(args.liberty)
     report = Report(volts)
@@ -1117,6 +1136,20 @@ def main():
         worst = int(np.argmax(drops))
         draw_map(out / f"top.{rail}.png", top.die, top.dbu, xs, ys, drops, LIMIT_ANY * volts / 100, volts,
                  outlines=outlines, worst=(xs[worst], ys[worst]), width=1800)
+
+        # CROPPED MAPS
+        # The same cells and scale inside each window, drawn larger, with the worst cell of the window marked.
+        for name, window in crops:
+            box = [round(value * top.dbu) for value in window]
+            inside = (xs >= box[0]) & (xs <= box[2]) & (ys >= box[1]) & (ys <= box[3])
+            if not inside.any():
+                fail(f"crop {name} holds no cell")
+            pick = np.flatnonzero(inside)
+            worst = pick[int(np.argmax(drops[pick]))]
+            draw_map(out / f"{name}.{rail}.png", box, top.dbu, xs[pick], ys[pick], drops[pick],
+                     LIMIT_ANY * volts / 100, volts, outlines=outlines, worst=(xs[worst], ys[worst]), width=900)
+            report.say(f"crop {name} {rail}: worst {drops[worst] * 1e3:.2f} mV at ({xs[worst] / top.dbu:.3f}, "
+                       f"{ys[worst] / top.dbu:.3f} um)")
 
     usage = resource.getrusage(resource.RUSAGE_SELF)
     report.say()
