@@ -61,7 +61,7 @@ def is_load(master):
 # that class's CUTS, which divides the resistance of the long bar cuts in the V5 and V6 power vias by up to 16.
 class Kit:
     def __init__(self, tech_lef, set_rc):
-        widths, self.cut_classes = {}, {}
+        widths, self.cut_classes, self.pitch = {}, {}, {}
         layer = None
         for line in open(tech_lef):
             words = line.split("#")[0].split()
@@ -71,6 +71,8 @@ class Kit:
                 layer = None
             elif layer and words[:1] == ["WIDTH"] and layer not in widths:
                 widths[layer] = float(words[1])
+            elif layer and words[:1] == ["PITCH"] and layer not in self.pitch:
+                self.pitch[layer] = float(words[1])
             elif layer and words[:1] == ["CUTCLASS"] and "CUTS" in words:
                 width = float(words[words.index("WIDTH") + 1])
                 length = float(words[words.index("LENGTH") + 1]) if "LENGTH" in words else None
@@ -647,8 +649,12 @@ def tile_pins(lef_path, dbu, die):
 # TOP LEVEL
 # Each tile copy draws the tile run's via currents at its own M6 pins, which become wires of the top grid. With
 # lumped, each copy's whole current is drawn instead at one node tied to the middle of every pin shape, which is
-# how the sign-off solver hangs a macro's current, so that the two grids can be compared on the same load.
+# how the sign-off solver hangs a macro's current, so that the two grids can be compared on the same load. That
+# solver keeps one node in each window of ten track pitches along a wire (0.64 um on M6), so a via that lands that
+# close to the middle of a pin shape takes the current with no metal between. The lumped load is tied to such vias
+# too.
 LUMP_SIEMENS = 1e4
+NODE_WINDOW_PITCHES = 10
 
 
 def solve_top(design, kit, rail, cells, volts, pins, pin_currents, keep_columns, lumped=False):
@@ -673,9 +679,16 @@ def solve_top(design, kit, rail, cells, volts, pins, pin_currents, keep_columns,
         if lumped:
             hubs[name] = grid.node("hub", x0, y0)
             grid.sink[hubs[name]] += sum(amps for _, _, amps in pin_currents)
+            if "M6" not in kit.pitch:
+                fail("the technology LEF gives no pitch for M6")
+            window = NODE_WINDOW_PITCHES * kit.pitch["M6"] * design.dbu
             for x_low, y_low, x_high, y_high in pins[rail]:
-                node, _ = grid.attach("M6", x0 + (x_low + x_high) // 2, y0 + (y_low + y_high) // 2)
+                middle = x0 + (x_low + x_high) // 2
+                node, wire = grid.attach("M6", middle, y0 + (y_low + y_high) // 2)
                 grid.edges.append((hubs[name], node, LUMP_SIEMENS))
+                for along, index in wire.nodes.items():
+                    if index != node and abs(along - middle) <= window:
+                        grid.edges.append((hubs[name], index, LUMP_SIEMENS))
             continue
         own = {id(wire) for wire in straps[name]}
         for x, y, amps in pin_currents:
