@@ -15,37 +15,78 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS
-# Rails exist in the south strip only, where the rows are. The strip has no M5 or M6 straps, which leaves its
-# M4 and M6 to the express wiring, so the rails rise to M7 through via stacks.
+# Rails exist wherever there are rows. The strip has no M5 or M6 straps, which leaves its M4 and M6 to the express
+# wiring, so the rails rise to M7 through via stacks.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M7 STRAPS
-# Vertical pairs over the whole outline. Over the tiles they land on the tiles' M6 supply pins.
-set m7_pitch 10.8
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 1.0 -extend_to_boundary
+# Each strap runs the full height, so it also lands on the tiles' M6 pins and on the rails of any row.
+set m7_width 0.544
+proc m7_strap {net centre} {
+    add_pdn_stripe -grid top -layer M7 -nets $net -width $::m7_width -pitch 10.0 -number_of_straps 1 \
+        -offset [expr {$centre - $::core_left}] -extend_to_boundary
+}
+
+set tile_master [[ord::get_db] findMaster fernie_tile]
+set tile_half [expr {double([$tile_master getWidth]) / $dbu / 2}]
+set centres {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile_master} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centres [lsort -real $centres]
+
+# The straps are laid out from each tile's centre, so that every tile sees the same M7 whatever its place on the
+# bump grid. The sign-off solve hangs a tile's whole current at the middle of its M6 pin straps, so a spine of
+# eight straps of alternating nets stands on the centre line, each 0.544 um clear of the next. Pairs follow every
+# 5.4 um out to the tile's edges, which also keeps every rail of the strip within 2.7 um of a via stack.
+set spine {VSS -3.808 VDD -2.72 VSS -1.632 VDD -0.544 VSS 0.544 VDD 1.632 VSS 2.72 VDD 3.808}
+set pair_pitch 5.4
+set pair_half 0.544
+foreach centre $centres {
+    foreach {net offset} $spine { m7_strap $net [expr {$centre + $offset}] }
+    for {set k 1} {$k * $pair_pitch < $tile_half - 1.0} {incr k} {
+        foreach side {-1 1} {
+            set at [expr {$centre + $side * $k * $pair_pitch}]
+            m7_strap VDD [expr {$at - $pair_half}]
+            m7_strap VSS [expr {$at + $pair_half}]
+        }
+    }
+}
+
+# one pair in each channel and in each of the east and west margins
+foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    set at [expr {($left + $right) / 2}]
+    m7_strap VDD [expr {$at - $pair_half}]
+    m7_strap VSS [expr {$at + $pair_half}]
+}
+m7_strap VDD 1.0
+m7_strap VSS 2.088
+m7_strap VDD [expr {$width - 2.288}]
+m7_strap VSS [expr {$width - 1.2}]
 
 # M8 STRAPS
-# M8 carries power only, so it is nearly covered: pairs of the widest strap that the deck allows
-# (2 um less margin) every 5.2 um.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.5 -extend_to_boundary
+# M8 carries power only and is the one layer that takes a tile's current sideways to the bump columns, so it is
+# covered as far as the deck allows: pairs of 2 um straps, its widest, 1 um apart, its spacing for wide metal.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -extend_to_boundary
 
-# M9 STRAPS UNDER THE BUMPS
-# Each bump column gets a bundle of four straps across the bump's 16 um. The straps of one net stand 4 um apart,
-# because the grid generator drops a strap of the same net that comes closer. VDD columns lie at 25 + 50 i um and
-# VSS columns at 50 i um, so the VSS bundles at the two edges are half bundles that the abutting segments
-# complete. A strap offset counts to its centre from the core's edge.
+# M9 STRAPS
+# Twelve straps of 2 um in each 50 um bump period, 4.17 um apart: four under each VDD bump, four under each VSS
+# bump, and two of each net between the bumps, which carry current up and down the die. Straps any closer are
+# dropped by the grid generator. VDD columns lie at 25 + 50 i um and VSS columns at 50 i um, so the VSS bundles at
+# the two edges are half bundles that the abutting segments complete. A strap offset counts to its centre from the
+# core's edge.
 set bump_pitch 50.0
-set bundle {-6.0 -2.0 2.0 6.0}
-set strap 1.6
-foreach net {VDD VSS} first {25.0 0.0} {
-    foreach shift $bundle {
-        set centre [expr {$first + $shift}]
-        if {$centre - $strap / 2 < 0} { set centre [expr {$centre + $bump_pitch}] }
-        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap -pitch $bump_pitch \
-            -offset [expr {$centre - $core_left}] -extend_to_boundary -allow_out_of_core
-    }
+set m9_width 2.0
+set m9_nets {VSS VSS VDD VSS VDD VDD VDD VDD VSS VDD VSS VSS}
+set m9_step [expr {$bump_pitch / [llength $m9_nets]}]
+foreach net $m9_nets index [lsearch -all $m9_nets *] {
+    set centre [expr {($index + 0.5) * $m9_step}]
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
+        -offset [expr {$centre - $core_left}] -extend_to_boundary -allow_out_of_core
 }
 
 # VIAS
