@@ -17,7 +17,8 @@ IR_TOP_SIGNOFF ?= build/signoff/fernie_rtr
 # tile 3, and the two ends of the south strip.
 IR_CROPS := tile3=340,0,448,114.21 tile6=677,0,785,114.21 tile3_south=340,26,448,42 strip_west=0,0,60,30 \
     strip_east=840,0,900,30
-IR_CHECK = python3 checks/ir_hierarchy.py $(addprefix --crop ,$(IR_CROPS)) --tech-lef $(TECH_LEF) --set-rc $(PLATFORM_DIR)/setRC.tcl \
+IR_CHECK = python3 checks/ir_hierarchy.py $(addprefix --crop ,$(IR_CROPS)) \
+    --tech-lef $(TECH_LEF) --set-rc $(PLATFORM_DIR)/setRC.tcl \
     --liberty $(firstword $(LIBS_SS)) \
     --tile-def $(IR_TILE)/final.def --tile-lef $(IR_TILE)/views/fernie_tile.lef --tile-signoff $(IR_TILE_SIGNOFF) \
     --top-def $(IR_TOP)/final.def --top-signoff $(IR_TOP_SIGNOFF)

@@ -22,7 +22,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # M7 STRAPS
-# Each strap runs the full height, so it also lands on the tiles' M6 pins and on the rails of any row.
+# Each strap runs the full height, so it also lands on the tiles' M6 pins and on the rails of any row. The command
+# wants a pitch even for a single strap.
 set m7_width 0.544
 proc m7_strap {net centre} {
     add_pdn_stripe -grid top -layer M7 -nets $net -width $::m7_width -pitch 10.0 -number_of_straps 1 \
@@ -42,7 +43,7 @@ set centres [lsort -real $centres]
 # The straps are laid out from each tile's centre, so that every tile sees the same M7 whatever its place on the
 # bump grid. The sign-off solve hangs a tile's whole current at the middle of its M6 pin straps, so a spine of
 # eight straps of alternating nets stands on the centre line, each 0.544 um clear of the next. Pairs follow every
-# 5.4 um out to the tile's edges, which also keeps every rail of the strip within 2.7 um of a via stack.
+# 5.4 um out to the tile's edges, which also brings most points of the strip's rails within 2.7 um of a via stack.
 set spine {VSS -3.808 VDD -2.72 VSS -1.632 VDD -0.544 VSS 0.544 VDD 1.632 VSS 2.72 VDD 3.808}
 set pair_pitch 5.4
 set pair_half 0.544
@@ -63,6 +64,7 @@ foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
     m7_strap VDD [expr {$at - $pair_half}]
     m7_strap VSS [expr {$at + $pair_half}]
 }
+# The grid generator keeps a strap whole inside the core, so the east pair stands further in than the west one.
 m7_strap VDD 1.0
 m7_strap VSS 2.088
 m7_strap VDD [expr {$width - 2.288}]
@@ -83,7 +85,8 @@ set bump_pitch 50.0
 set m9_width 2.0
 set m9_nets {VSS VSS VDD VSS VDD VDD VDD VDD VSS VDD VSS VSS}
 set m9_step [expr {$bump_pitch / [llength $m9_nets]}]
-foreach net $m9_nets index [lsearch -all $m9_nets *] {
+for {set index 0} {$index < [llength $m9_nets]} {incr index} {
+    set net [lindex $m9_nets $index]
     set centre [expr {($index + 0.5) * $m9_step}]
     add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
         -offset [expr {$centre - $core_left}] -extend_to_boundary -allow_out_of_core
