@@ -144,3 +144,13 @@ Area is the placed cell area without taps.
      - 0
      - 4,125
      - ``first_full_pass.rst``
+   * - top-g1
+     - top
+     - detailed route, power and ir sign-off
+     - -7.5 (func SS)
+     - -35
+     - -29.7 (shift SS)
+     - 0
+     - 0
+     - 4,139
+     - ``top_power_grid.rst``
