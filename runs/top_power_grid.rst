@@ -325,8 +325,11 @@ What stays open or unchecked
   tile's node read 1.82 to 1.94 mV on both rails (an estimate, not a run of the
   command).
 * Current density is checked neither by the command nor by the project.
-* The margins have no rows yet. Their rails will meet the margin and channel M7
-  pairs and the full-height tile straps, which this run could not show.
+* The margins have no rows in top-g1. In a scratch copy of its clock-tree
+  database with 13 rows added across the north margin and 296 in each of the
+  east and west margins, the grid gave every margin rail a via stack to an M7
+  strap of each net, and both nets passed the grid's connection check. No
+  layout with such rows was routed or signed off here.
 * The M7 straps take about a fifth of M7 over the tiles and the strip. The top
   routed without violations here, but the clock tree and port buffers still to
   come will route through the same strip.
