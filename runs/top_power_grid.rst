@@ -166,7 +166,8 @@ The sign-off run on top-g1::
     fail pending/*: nothing fails under the pending row fernie_rtr:ir: remove the row
     figures: power_mw=255.38
 
-The hierarchical IR check on tile-r3 and top-g1::
+The hierarchical IR check on tile-r3 and top-g1 (``make -f checks/ir_hierarchy.mk
+ir-hierarchy IR_TOP_SIGNOFF=build/signoff/grid-1``)::
 
     PASS drop/VDD/any   10.99 mV (1.745%, 2.181% at 1.25 times) at u_tile4.output910, top 6.42 mV + tile 4.58 mV
     PASS drop/VDD/clock  9.86 mV (1.565%, 1.957% at 1.25 times) at u_tile4.clkbuf_leaf_7_clk, top 6.42 mV + tile 3.45 mV
@@ -328,8 +329,9 @@ What stays open or unchecked
 * The margins have no rows in top-g1. In a scratch copy of its clock-tree
   database with 13 rows added across the north margin and 296 in each of the
   east and west margins, the grid gave every margin rail a via stack to an M7
-  strap of each net, and both nets passed the grid's connection check. No
-  layout with such rows was routed or signed off here.
+  strap of each net, and both nets passed the grid's connection check. That
+  copy was made by hand and its script is not kept. No layout with such rows
+  was routed or signed off here.
 * The M7 straps take about a fifth of M7 over the tiles and the strip. The top
   routed without violations here, but the clock tree and port buffers still to
   come will route through the same strip.
