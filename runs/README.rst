@@ -146,7 +146,7 @@ Area is the placed cell area without taps.
      - ``first_full_pass.rst``
    * - top-g1
      - top
-     - detailed route, power and ir sign-off
+     - detailed route; sign-off power, ir, grid, routing, drc, lvs
      - -7.5 (func SS)
      - -35
      - -29.7 (shift SS)

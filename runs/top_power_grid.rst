@@ -335,4 +335,8 @@ What stays open or unchecked
 * The M7 straps take about a fifth of M7 over the tiles and the strip. The top
   routed without violations here, but the clock tree and port buffers still to
   come will route through the same strip.
-* DRC, LVS and the other sign-off checks were not run on top-g1.
+* The other sign-off checks on top-g1 were run only for the layout: ``grid``,
+  ``routing``, ``drc`` and ``lvs`` passed (``--out build/signoff/grid-1-layout``).
+  DRC ran on the 216 of 1,080 windows that the command samples, and whether
+  they include a spine was not looked at. Timing, electrical and the rest were
+  not run by the command on this layout.
