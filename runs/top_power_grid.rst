@@ -93,8 +93,9 @@ top-r2 run:
      - +1.42
 
 Under the tile's own via currents, the project's model of the same grid put the
-worst pin node of every copy at 6.0 to 7.4 mV, so about half of the sign-off
-figure at the worst tiles came from the way the current was joined. The rest
+worst pin node of every copy at 6.0 to 7.4 mV on VDD and 4.1 to 4.9 mV on VSS,
+so about half of the sign-off figure at the worst tiles came from the way the
+current was joined. The rest
 was the path from the bumps. In the project's model, under the joined load of
 tile 3, M9 alone reached 4.4 mV across the tile, because each bump column had
 only four 1.6 um straps to carry the tile's current up and down the die from the
@@ -207,7 +208,7 @@ ir-hierarchy IR_TOP_SIGNOFF=build/signoff/grid-1``)::
      - 1.55% (9.73 mV)
      - 1.6%
    * - top grid under the tile's via currents, worst pin node
-     - 6.0 to 7.4 mV
+     - 6.0 to 7.4 mV (VDD), 4.1 to 4.9 mV (VSS)
      - 3.5 to 3.7 mV (VDD), 2.2 to 2.7 mV (VSS)
      -
 
