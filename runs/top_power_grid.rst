@@ -3,7 +3,8 @@ Top power grid
 
 Run top-g1 is the first top layout on the grid that is laid out tile by tile.
 It was taken from the grid stage to GDS on the same synthesis, floorplan and
-tile views as top-r2, and the sign-off command ran ``power`` and ``ir`` on it.
+tile views as top-r2, and the sign-off command ran ``power`` and ``ir`` on it,
+then its layout checks.
 The hierarchical IR check then read that run with the tile's run tile-r3.
 
 The grid
@@ -37,7 +38,7 @@ Cause
 The sign-off solver joins a tile copy's whole current at one node tied to the
 middle of each of its M6 pin straps, so the current leaves the straps near the
 tile's centre line. The old grid had M7 pairs every 10.8 um from the core's
-edge. The tile pitch (112.464 um) leaves 4.464 um over nine M7 pitches, so the
+edge. The tile pitch (112.464 um) is 4.464 um more than ten M7 pitches, so the
 nearest M7 strap of each net fell between 0.27 and 5.3 um from a tile's centre,
 and that stretch of 0.288 um M6 carried the tile's current. The M7 offset and
 the distance to the nearest bump column together ordered the tiles. In the
