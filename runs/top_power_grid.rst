@@ -5,7 +5,7 @@ Run top-g1 is the first top layout on the grid that is laid out tile by tile.
 It was taken from the grid stage to GDS on the same synthesis, floorplan and
 tile views as top-r2, and the sign-off command ran ``power`` and ``ir`` on it,
 then its layout checks.
-The hierarchical IR check then read that run with the tile's run tile-r3.
+The hierarchical IR check read the power and ir run with the tile's run tile-r3.
 
 The grid
 --------
