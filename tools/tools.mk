@@ -37,9 +37,10 @@ REPAIR_DESIGN_OPTIONS := -case_ports
 
 # the clock tree builder's own skew and slew bounds
 CLOCK_TREE_HOOK := $(TOOLS_DIR)/hooks/clock_tree.tcl
+CLOCK_TRUNK_HOOK := $(TOOLS_DIR)/hooks/clock_tree_nets.tcl
 
 # the router's own settings for setup repair in the tile's clock tree and global route stages
 REPAIR_HOOK := $(TOOLS_DIR)/hooks/repair.tcl
 
 TOOL_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(PLACED_REPORT_HOOK)
-export SYNTH_THREADS PLACED_REPORT_HOOK CLOCK_TREE_HOOK REPAIR_HOOK GLOBAL_PLACE_OPTIONS REPAIR_DESIGN_OPTIONS
+export SYNTH_THREADS PLACED_REPORT_HOOK CLOCK_TREE_HOOK CLOCK_TRUNK_HOOK REPAIR_HOOK GLOBAL_PLACE_OPTIONS REPAIR_DESIGN_OPTIONS
