@@ -274,14 +274,24 @@ def main():
                    f"west {margins[0]:.3f}, east {margins[1]:.3f} um, so {sum(margins):.3f} um across an abutment "
                    f"(limit {CHANNEL_LIMIT})")
 
+            # Above the strip, cells may stand only in the north margin and in the east and west margins, where
+            # the port buffers and their hold pads are placed.
             strip_top = min(t["y"] for t in tiles) - KEEP_OUT
+            tile_top = min(t["y"] for t in tiles) + tile_height
+            row_west, row_east = tiles[0]["x"], tiles[-1]["x"] + tile_width
             cells = [c for c in top["components"].values() if c["master"] in macros
                      and macros[c["master"]]["class"] != "BLOCK" and c["x"] is not None]
-            above = [c for c in cells if cell_box(c, macros)[3] > strip_top + 1e-6]
+            above = []
+            for c in cells:
+                box = cell_box(c, macros)
+                if box[3] > strip_top + 1e-6 and box[1] < tile_top - 1e-6 and box[2] > row_west + 1e-6 \
+                        and box[0] < row_east - 1e-6:
+                    above.append(c)
             unplaced = [n for n, c in top["components"].items() if c["x"] is None]
             report("keep-outs", not above and not unplaced,
-                   f"{len(above)} of {len(cells)} cells above the strip top at {strip_top:.3f} um "
-                   f"({KEEP_OUT} um below the tiles), {len(unplaced)} unplaced")
+                   f"{len(above)} of {len(cells)} cells between the strip top at {strip_top:.3f} um "
+                   f"({KEEP_OUT} um below the tiles) and the tiles' north edge, outside the east and west margins, "
+                   f"{len(unplaced)} unplaced")
 
             outside = {}
             for name, c in top["components"].items():

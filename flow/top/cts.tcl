@@ -13,21 +13,21 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own at its pin. Ports on the edge links are left out, because
-# their pins have no rows near them.
-set tile_bottom [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}] }
-}
+# Every port that switches gets a buffer of its own at its pin, which the rows of the margins leave room for. The
+# margins are opened for them and for the hold pads to come.
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [[$bterm getBBox] yMin] >= $tile_bottom} continue
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
     set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
     if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
     set box [$bterm getBBox]
-    set x [expr {min(max([$box xMin] / double($dbu), 1.0), [[$block getDieArea] xMax] / double($dbu) - 1.0)}]
-    set y [expr {max([$box yMin] / double($dbu), 0.5)}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 1.0), $width - 1.0)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 0.5), $height - 0.5)}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
         -buffer_name port_buffer -net_name port_net
     incr buffered
@@ -39,45 +39,114 @@ detailed_placement
 # Each tree starts at its clock_mux at the south edge. The mux cells stay as the RTL places them.
 set_dont_touch [get_cells {u_clk_mux.* u_pclk_mux.*}]
 
+# CLK TRUNK
+# clk runs from its mux along a balanced trunk in the middle of the strip to one tap under each tile's clock pin.
+# Each tap then drives the tile pin and the top's registers and clock gates of its slice of the strip, those
+# nearest to it. The trunk cells and nets are kept from repair, and its nets get double width and spacing.
+source $::env(FLOW_LEVEL)/trunk.tcl
+set root_net [[[$block findInst u_clk_mux.u_select] findITerm Y] getNet]
+set sinks [lmap iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+set tile_positions [tile_pin_positions clk]
+set mux_box [[$block findInst u_clk_mux.u_select] getBBox]
+set trunk_y 13.5
+set taps [build_trunk clock_trunk BUFx24_ASAP7_75t_SL $root_net [expr {[$mux_box xMin] / double($dbu)}] \
+    $tile_positions $trunk_y 120.0]
+set slice_sinks {}
+foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set slice [nearest $tile_positions [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    $iterm disconnect
+    $iterm connect [lindex $taps $slice]
+    dict incr slice_sinks $slice
+}
+global_connect
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets [list [$root_net getName]]
+foreach inst $::trunk_insts(clock_trunk) {
+    set net [[$inst findITerm Y] getNet]
+    if {[lsearch -exact $taps $net] < 0} { lappend trunk_nets [$net getName] }
+}
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
+set_dont_touch [get_cells [lmap inst $::trunk_insts(clock_trunk) { $inst getName }]]
+set_dont_touch [get_nets $trunk_nets]
+puts "clk trunk: $::trunk_cells(clock_trunk) cells, sinks by slice [lsort -integer -stride 2 -index 0 $slice_sinks]"
+
 # TREES
-# One call builds clk, pclk and scan_clk, so in shift mode the short pclk tree gets its delay on the scan_clk side
-# of its mux and lands with the clk tree. A tile's insertion delay comes from max_clock_tree_path in its timing
-# model, which the tree builder adds at the tile's clock pin. It would ignore set_clock_latency on the pin.
+# The builder grows a tree below each tap and on the pclk mux's output. A tile's insertion delay comes from
+# max_clock_tree_path in its timing model, which the builder adds at the tile's clock pin, so the registers of
+# every slice are brought to the same depth below their tap, and the builder counts the time behind each clock gate.
+# A gate's own net is not named: behind a named gate the builder grows a tree that it does not balance against the
+# rest, and those registers came 100 ps after the others.
+set clock_nets [concat [lmap net $taps { $net getName }] \
+    [[[[$block findInst u_pclk_mux.u_select] findITerm Y] getNet] getName]]
+
+# A gate of the same pins with the strongest output drives the registers without a tree.
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $strong_gate }
+}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set max_skew 20
 set max_slew 55
-if {[info exists ::env(CLOCK_TREE_HOOK)]} {
-    source $::env(CLOCK_TREE_HOOK)
+if {[info exists ::env(CLOCK_TRUNK_HOOK)]} {
+    source $::env(CLOCK_TRUNK_HOOK)
 } else {
-    clock_tree_synthesis -buf_list $clock_buffers
+    clock_tree_synthesis -buf_list $clock_buffers -clk_nets $clock_nets
 }
 report_cts -out_file $reports/cts.tree.txt
-
-# TILE BALANCE
-# The tree builder brings a tile's pin in at the longest clock tree path of the tile's model, while the budgets
-# count from midway between its shortest and longest path, so the tile's registers come early.
 estimate_parasitics -placement
 read_constraints
 set tile_views [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]
-set balance [balance_tiles $tile_views 8.0]
-puts [join $balance \n]
 
-# EDGE LINKS
-# Ring and local links run straight from pin to pin through the channels and the north margin, which have no rows.
-# A repair buffer on one would sit in the south strip at the end of a long detour, so the repairs leave alone every
-# net whose pins all lie above the tiles' south edge.
-set links 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set boxes [lmap bterm [$net getBTerms] { $bterm getBBox }]
-    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-    if {[llength $boxes] < 2} continue
-    set low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-    if {$low < $tile_bottom + $dbu} continue
-    $net setDoNotTouch 1
-    incr links
+# SCAN_CLK INTO THE PCLK TREE
+# In shift mode both muxes pass scan_clk, and the short pclk tree must land with the clk tree, because the
+# configuration paths between the two trees are then timed as one clock. Buffers go on the scan_clk side of the
+# pclk mux until the two means meet, judged on the mean of SS and FF.
+set pclk_registers [dict keys [register_latencies func_ss pclk]]
+proc tree_offset {registers} {
+    set offsets {}
+    foreach scene {shift_ss shift_ff} {
+        set pclk_side {}
+        set clk_side {}
+        dict for {register latency} [register_latencies $scene scan_clk] {
+            if {$register in $registers} { lappend pclk_side $latency } else { lappend clk_side $latency }
+        }
+        lappend offsets [expr {[mean $pclk_side] - [mean $clk_side]}]
+    }
+    mean $offsets
 }
-puts "edge links kept as plain wires: $links"
+# The mux is released for the insertions and kept again after.
+set_mode shift
+unset_dont_touch [get_cells u_pclk_mux.u_select]
+set pclk_pin [get_pins u_pclk_mux.u_select/B1]
+set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] 1.0]
+set before [tree_offset $pclk_registers]
+set offset $before
+set delays 0
+while {$delays < 24 && $offset < -8.0} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pclk_pin -location $mux_location \
+        -buffer_name scan_clk_delay -net_name scan_clk_delay]
+    set_dont_touch $buffer
+    set next [tree_offset $pclk_registers]
+    if {abs($next) > abs($offset)} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+        break
+    }
+    set offset $next
+    incr delays
+}
+set_dont_touch [get_cells u_pclk_mux.u_select]
+set_mode func
+set pclk_balance [format "pclk tree in shift mode against the clk tree %+.1f ps, %d buffers put on its scan_clk side, then %+.1f ps" \
+    $before $delays $offset]
+puts $pclk_balance
+
+# TILE BALANCE
+# The budgets count a tile's registers midway between its shortest and longest clock tree path, while the builder
+# brings its pin in at the longest, so an early tile gets buffers at its pin.
+set balance [balance_tiles $tile_views 8.0]
+lappend balance $pclk_balance
+puts [join $balance \n]
 
 # NETS UNDER CASE ANALYSIS
 # scan_en is timed in shift mode only, where it reaches every scan flop and clock gate through its buffer tree.
@@ -90,12 +159,11 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 
 # TIMING REPAIR
-# Port delays now count from the mean clock arrival at the port registers. Hold is repaired in both modes at SS
-# and FF, with a little margin for routing.
+# Port delays now count from the mean clock arrival at the port registers. Hold waits for global routes, where the
+# clock wires are routed as they will stay.
 estimate_parasitics -placement
 read_constraints
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 
 # LEGAL PLACEMENT
 detailed_placement

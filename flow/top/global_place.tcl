@@ -2,8 +2,15 @@ source $::env(FLOW_COMMON)/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
+set tile_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}] }
+}
 set strip_top 0
-foreach row [$block getRows] { set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}] }
+foreach row [$block getRows] {
+    set top [[$row getBBox] yMax]
+    if {$top < $tile_bottom} { set strip_top [expr {max($strip_top, $top)}] }
+}
 set strip_bottom [[$block getCoreArea] yMin]
 
 # EXPRESS STAGES UNDER THEIR TILES
@@ -23,6 +30,13 @@ for {set index 0} {$index < 8} {incr index} {
     }
     puts "express stage $index: [llength [$group getInsts]] cells fenced under u_tile$index"
 }
+
+# MARGINS
+# The rows of the north, east and west margins are kept for the port buffers and the hold pads beside them, so
+# the placer sees them blocked until the clock tree stage puts the buffers in. The blockage is soft, because the
+# margins' taps stand under it.
+set die [$block getDieArea]
+[odb::dbBlockage_create $block [$die xMin] $strip_top [$die xMax] [$die yMax]] setSoft
 
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built. The strip is sparse, so the
