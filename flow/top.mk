@@ -47,7 +47,7 @@ top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/final.odb $(TOP_BUILD)/routed.png
 top-final: $(TOP_REPORTS)/final.summary.txt
 top-gds: $(TOP_BUILD)/final.gds
-top-eco: $(TOP_BUILD)/eco.odb
+top-eco: $(TOP_BUILD)/final.odb
 
 # CONTENT STAMPS
 # A stage's .inputs file holds the checksums of what it reads and of its settings. It is rewritten only when they
@@ -128,7 +128,7 @@ $(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/stitch.inputs
 
 # PLACEMENT AND REPAIR
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/stitched.odb $(TOP_TILE_LIB) $(TOP_SDC) $(TOP_COMMON)/load.tcl \
-    $(TOP_FLOW)/place.tcl FORCE
+    $(TOP_COMMON)/gate_placement.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/trunk.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def &: $(TOP_BUILD)/place.inputs
@@ -171,7 +171,7 @@ TOP_SCENE_SCRIPTS := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/timing_report.tcl $(TOP_
 
 # CLOCK TREE
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
-    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) FORCE
+    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl $(CLOCK_TRUNK_HOOK) FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
@@ -193,9 +193,21 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_TILE_LIB) $(TOP_TILE_FF
     $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/route.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/route.inputs
+$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TOP_BUILD)/route.inputs
 	$(call top_layout,route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_SCENES) ROUTE_STEP=detailed)
 	@cat $(TOP_REPORTS)/route.summary.txt
+
+# ECO
+# Hold buffers that the final clocks do not need come out, and setup and hold are repaired on the routed design's
+# own parasitics. The final database and DEF come from this stage, which passes the routed one on unchanged when
+# it has nothing to mend or mends nothing.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco.inputs
+	$(call top_layout,eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) SPEF=$(TOP_BUILD)/routed.spef)
+	@cat $(TOP_REPORTS)/eco.summary.txt
 
 $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/picture.tcl
 	@echo "picture -> $@"
@@ -231,14 +243,3 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	    --cells $(TOP_CELL_GDS) --blocks $(TOP_TILE_GDS) --out $@ > $(TOP_LOGS)/gds.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/gds.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(TOP_LOGS)/gds.seconds; echo "gds: $$(cat $(TOP_LOGS)/gds.seconds) s"
-
-# ECO
-# A round of repair on the routed database, from the extracted parasitics of the final reports. With nothing to
-# mend it writes the database unchanged.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.odb $(TOP_REPORTS)/final.summary.txt $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
-    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
-	$(call top_stamp,$(PNR) $(DONT_USE))
-
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.inputs
-	$(call top_layout,eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/final.odb,$(TOP_SCENES) SPEF=$(TOP_BUILD)/final.spef)
-	@cat $(TOP_REPORTS)/eco.summary.txt

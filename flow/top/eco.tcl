@@ -28,60 +28,145 @@ proc cell_states {} {
     return $states
 }
 
+proc negative_slack {lines} {
+    set total 0.0
+    foreach line $lines {
+        if {[regexp {TNS +(-?[0-9.]+) ps} $line -> tns]} { set total [expr {$total + $tns}] }
+    }
+    return $total
+}
+
 # PARASITICS
-# The final reports' extraction times the routed design as it stands.
+# The routed design's own extraction, written by the detailed route stage, times the design as it stands.
 read_spef $::env(SPEF)
 read_constraints
 set before [slack_report]
-set failing 0
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { incr failing }
+set scenes {func_ss func_ff shift_ss shift_ff}
+set file [open $reports/route.summary.txt]
+set router_violations [lindex [string trim [read $file]] end]
+close $file
+
+# HOLD BUFFERS THE FINAL CLOCKS DO NOT NEED
+# Hold buffers come in chains, each buffer driving the next alone. A chain's paths keep their worst hold slack in
+# each scene, and buffers are taken off its end while the sum of their early delays stays within that slack less a
+# margin, scene by scene. The margin covers the wires that the merged nets get when they are routed again; hold
+# repair below mends what it does not.
+proc hold_slack {pin scene} {
+    with_output_to_variable text {
+        report_checks -path_delay min -through $pin -scenes $scene -format end -digits 3
+    }
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+    return ""
 }
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-if {[regexp {[0-9]+\s+(violation|\(VIOLATED\))} $electrical]} { incr failing }
+
+# The larger of the rising and falling early delays of a buffer in a scene.
+proc early_delay {inst scene} {
+    set times {}
+    foreach pin {A Y} {
+        with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $inst/$pin] }
+        if {![regexp {\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} { return "" }
+        lappend times $rise $fall
+    }
+    lassign $times rise_in fall_in rise_out fall_out
+    expr {max($rise_out - $rise_in, $fall_out - $fall_in)}
+}
+
+proc is_hold_buffer {inst} {
+    expr {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# The one hold buffer that a net drives alone, or an empty string.
+proc next_in_chain {net} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
+    set inst [[lindex $loads 0] getInst]
+    expr {[is_hold_buffer $inst] ? $inst : ""}
+}
+
+set margin 10.0
+set chains {}
+foreach inst [$block getInsts] {
+    if {![is_hold_buffer $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver ne "" && [is_hold_buffer $driver] && [next_in_chain $input] eq $inst} continue
+    set chain [list $inst]
+    while {[set next [next_in_chain [[[lindex $chain end] findITerm Y] getNet]]] ne ""} { lappend chain $next }
+    lappend chains $chain
+}
+set hold_buffers [tcl::mathop::+ 0 {*}[lmap chain $chains { llength $chain }]]
+set removed {}
+foreach chain $chains {
+    set head [get_full_name [get_cells [[lindex $chain 0] getName]]]
+    if {[get_property [get_pins $head/A] slack_min] < $margin + 5.0} continue
+    set room {}
+    foreach scene $scenes {
+        set slack [hold_slack [get_pins $head/A] $scene]
+        dict set room $scene [expr {$slack eq "" ? 1e9 : $slack - $margin}]
+    }
+    foreach inst [lreverse $chain] {
+        set name [$inst getName]
+        set delays {}
+        foreach scene $scenes {
+            set delay [early_delay $name $scene]
+            if {$delay eq ""} { set delays ""; break }
+            dict set delays $scene $delay
+        }
+        if {$delays eq ""} break
+        set fits 1
+        foreach scene $scenes {
+            if {[dict get $delays $scene] > [dict get $room $scene]} { set fits 0 }
+        }
+        if {!$fits} break
+        foreach scene $scenes { dict set room $scene [expr {[dict get $room $scene] - [dict get $delays $scene]}] }
+        lappend removed $name
+    }
+}
+set prune_line [format "hold buffers %d in %d chains, %d taken out" $hold_buffers [llength $chains] [llength $removed]]
+puts $prune_line
 
 # REPAIR
 # Only new and resized cells may move: every standing cell is locked through the legalization.
 set old [cell_states]
-set touched {}
-if {$failing} {
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin 0
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
-        if {[lindex [dict get $old [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # Nets of every cell that is new, gone, resized or moved lose their wires and are routed again.
-    set new [cell_states]
-    foreach name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
-        set was [expr {[dict exists $old $name] ? [dict get $old $name] : ""}]
-        set is [expr {[dict exists $new $name] ? [dict get $new $name] : ""}]
-        if {$was eq $is} continue
-        foreach net [concat [lindex $was 3] [lindex $is 3]] { dict set touched $net 1 }
-    }
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
+remove_fillers
+global_route -start_incremental
+if {[llength $removed]} { remove_buffers [get_cells $removed] }
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
+    if {[lindex [dict get $old [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets of every cell that is new, gone, resized or moved lose their wires and are routed again.
+set new [cell_states]
+set touched {}
+foreach name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+    set was [expr {[dict exists $old $name] ? [dict get $old $name] : ""}]
+    set is [expr {[dict exists $new $name] ? [dict get $new $name] : ""}]
+    if {$was eq $is} continue
+    foreach net [concat [lindex $was 3] [lindex $is 3]] { dict set touched $net 1 }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
 
 if {![dict size $touched]} {
     # NOTHING TO MEND
     # The routed database is passed on unchanged, byte for byte.
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
-    write_lines $reports/eco.summary.txt [concat [list "no cell changed, the routed database is passed on as it is"] \
-        $before]
+    write_lines $reports/eco.summary.txt [concat [list "no cell changed, the routed database is passed on as it is" \
+        $prune_line "router violations $router_violations"] $before]
     return
 }
 
@@ -92,30 +177,23 @@ filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# Both files are written before the extraction below, which drops the router's patches from the design.
 write_db $::env(STAGE_OUTPUT)
 write_def $output.def
 
 # TIMING AFTER
-# A round that leaves more negative slack than it found, over all scenes, is dropped, and the routed database is
-# passed on unchanged.
-proc negative_slack {lines} {
-    set total 0.0
-    foreach line $lines {
-        if {[regexp {TNS +(-?[0-9.]+) ps} $line -> tns]} { set total [expr {$total + $tns}] }
-    }
-    return $total
-}
+# A round that leaves more negative slack than it found, over all scenes, or router violations where there were
+# none, is dropped, and the routed database is passed on unchanged.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
-read_spef $output.spef
 read_constraints
 set after [slack_report]
-set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
+set kept [expr {[negative_slack $after] >= [negative_slack $before] && $violations <= $router_violations}]
 if {!$kept} {
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
-    file delete $output.spef
+    set violations $router_violations
 }
-set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack than it found"}]
-write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" "nets routed again [dict size $touched]" \
-    "router violations $violations" "before"] $before [list "after"] $after]
+set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack or router violations than it found"}]
+write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" $prune_line \
+    "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] $after]

@@ -61,8 +61,9 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $name]} { incr slvt }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set file [open $reports/route.summary.txt]
-set router_violations [lindex [string trim [read $file]] end]
+# The ECO stage gives the count of the routed database that it passed on.
+set file [open $reports/eco.summary.txt]
+if {![regexp {router violations ([0-9]+)} [read $file] -> router_violations]} { error "no router violation count" }
 close $file
 
 # SUMMARY

@@ -42,11 +42,14 @@ proc hot_spots {report} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_top 0.0
-foreach row [$block getRows] { set strip_top [expr {max($strip_top, [[$row getBBox] yMax] / double($dbu))}] }
 set tile_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin] / double($dbu))}] }
+}
+set strip_top 0.0
+foreach row [$block getRows] {
+    set top [expr {[[$row getBBox] yMax] / double($dbu)}]
+    if {$top < $tile_bottom} { set strip_top [expr {max($strip_top, $top)}] }
 }
 
 if {$::env(ROUTE_STEP) eq "global"} {
@@ -125,4 +128,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
     report_wire_length -summary -detailed_route
     write_lines $reports/route.summary.txt [list "router violations $violations"]
+
+    # PARASITICS FOR THE ECO
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $output.spef
 }
