@@ -13,16 +13,28 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own at its pin, which the rows of the margins leave room for. The
-# margins are opened for them and for the hold pads to come.
+# Every port that switches gets a buffer of its own at its pin, the local ports in the rows of the north margin,
+# which are opened for them and for the hold pads to come. The ring ports on the east and west edges are left out,
+# because those margins have no rows.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
+set tile_bottom [$die yMax]
+set tile_top 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
+    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+}
+proc ring_port {bterm} {
+    set box [$bterm getBBox]
+    expr {[$box yMin] >= $::tile_bottom && [$box yMax] <= $::tile_top}
+}
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [ring_port $bterm]} continue
     set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
     if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
     set box [$bterm getBBox]
@@ -70,6 +82,17 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
 set_dont_touch [get_cells [lmap inst $::trunk_insts(clock_trunk) { $inst getName }]]
 set_dont_touch [get_nets $trunk_nets]
 puts "clk trunk: $::trunk_cells(clock_trunk) cells, sinks by slice [lsort -integer -stride 2 -index 0 $slice_sinks]"
+
+# RING LINKS
+# Ring ports run straight from pin to pin through the east and west margins. A repair buffer on one would sit at
+# the end of a long detour, so the repairs leave these nets alone.
+set links 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || ![ring_port $bterm]} continue
+    [$bterm getNet] setDoNotTouch 1
+    incr links
+}
+puts "ring links kept as plain wires: $links"
 
 # TREES
 # The builder grows a tree below each tap and on the pclk mux's output. A tile's insertion delay comes from

@@ -132,7 +132,6 @@ set old [cell_states]
 remove_fillers
 global_route -start_incremental
 if {[llength $removed]} { remove_buffers [get_cells $removed] }
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0
 set locked {}
@@ -185,10 +184,15 @@ write_def $output.def
 # TIMING AFTER
 # A round that leaves more negative slack than it found, over all scenes, or router violations where there were
 # none, is dropped, and the routed database is passed on unchanged.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_constraints
-set after [slack_report]
-set kept [expr {[negative_slack $after] >= [negative_slack $before] && $violations <= $router_violations}]
+# Extraction refuses a layout with router faults, and such a round is dropped too.
+set after [list "no extraction: $violations router violations"]
+set kept 0
+if {$violations <= $router_violations && \
+    ![catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    read_constraints
+    set after [slack_report]
+    set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
+}
 if {!$kept} {
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def

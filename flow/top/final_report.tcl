@@ -27,6 +27,23 @@ report_checks -path_delay min -scenes {func_ss func_ff shift_ss shift_ff} -group
     -fields {slew cap fanout} -digits 1 > $reports/final.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
 
+# CLOCK TO PIN
+# The abutting segment's input budget takes every link output 300 ps after the mean clk edge, so each must reach its
+# pin by then; the output's own setup check allows more.
+set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+set clock_to_pin 0.0
+set clock_to_pin_port ""
+foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+    with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
+    if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
+    set delay [expr {max($rise, $fall) - $clock_mean}]
+    if {$delay > $clock_to_pin} {
+        set clock_to_pin $delay
+        set clock_to_pin_port [get_name $port]
+    }
+}
+if {$clock_to_pin_port eq ""} { error "no link output has a clk arrival" }
+
 # POWER GRID
 # The platform gives M8 and M9 no resistance, which stops the grid analysis. They take the extraction rules'
 # values here.
@@ -72,8 +89,11 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
     lappend summary [format "%s_setup_ps %.1f" $scene [worst_slack -max -scene $scene]]
     lappend summary [format "%s_hold_ps %.1f" $scene [worst_slack -min -scene $scene]]
 }
+lappend summary [format "link_clock_to_pin_ps %.1f" $clock_to_pin]
 lappend summary "router_violations $router_violations" "top_cells $cells" [format "top_cell_area_um2 %.1f" $area]
 lappend summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
 lappend summary {*}$grid_lines
 write_lines $reports/final.summary.txt $summary
+write_lines $reports/final.clock_to_pin.txt [list [format "%.1f ps to %s after the mean clk arrival of %.1f ps at func SS" \
+    $clock_to_pin $clock_to_pin_port $clock_mean]]
 report_design_area

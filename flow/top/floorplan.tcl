@@ -95,40 +95,19 @@ for {set index 0} {$index < 8} {incr index} {
 
 # ROWS
 # The south strip keeps its rows up to a keep-out below the tiles, which leaves their south pins room. Above it,
-# rows stay only in the north margin and in the east and west margins beside the end tiles, so that every ring and
-# local port gets its buffer, and any hold pad, next to its pin. The channels between tiles keep no rows, and a
-# short gap keeps cells off each tile's edge pins.
+# rows stay only in the north margin, where every local port gets its buffer and any hold pad next to its pin, with
+# a short gap that keeps cells off the tiles' north pins. The channels and the east and west margins keep no rows:
+# with a buffer at each ring port, the 2.7 um margins would have to carry two nets for each of the 326 ring pins of
+# an end tile across 314 tracks (run top-c2).
 set keep_out 2.0
 set edge_gap 0.3
 set strip_top [expr {[microns $tile_y] - $keep_out}]
 set tile_top [expr {[microns $tile_y] + $tile_height}]
-set west_end [expr {[microns $first_x] - $edge_gap}]
-set east_start [expr {[microns [expr {$first_x + 7 * $pitch}]] + $tile_width + $edge_gap}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set sides {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set bottom [microns [$box yMin]]
-    set top [microns [$box yMax]]
-    if {$top <= $strip_top + 1e-6 || $bottom >= $tile_top + $edge_gap - 1e-6} continue
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set left [$box xMin]
-    set right [$box xMax]
-    set y [$box yMin]
-    set name [$row getName]
+    if {[microns [$box yMax]] <= $strip_top + 1e-6 || [microns [$box yMin]] >= $tile_top + $edge_gap - 1e-6} continue
     odb::dbRow_destroy $row
-    if {$top <= [microns $tile_y] - $edge_gap + 1e-6} continue
-    foreach side {west east} from [list $left [expr {round($east_start * $dbu)}]] \
-        to [list [expr {round($west_end * $dbu)}] $right] {
-        set from [expr {$left + int(ceil(double($from - $left) / $site_width)) * $site_width}]
-        set sites [expr {($to - $from) / $site_width}]
-        if {$sites < 1} continue
-        odb::dbRow_create $block ${name}_$side $site $from $y $orient HORIZONTAL $sites $site_width
-        dict incr sides $side
-    }
 }
-set margin_rows [dict get $sides west]
 
 # TAPS
 # Taps every 25 um keep every cell well within the kit's 30 um of a tap.
@@ -160,8 +139,7 @@ foreach row [$block getRows] {
 }
 lappend lines [format "south strip %.3f um, of which %.3f um of rows, north margin %.3f um" [microns $tile_y] \
     [expr {[microns $strip_rows_top] - $row_height}] [expr {$height - [microns $tile_y] - $tile_height}]]
-lappend lines [format "north margin rows from %.3f um, east and west margin rows %d each, %.3f and %.3f um wide" \
-    [expr {$tile_top + $edge_gap}] $margin_rows [expr {$west_end - $core_left}] [expr {$width - $core_left - $east_start}]]
+lappend lines [format "north margin rows from %.3f um" [expr {$tile_top + $edge_gap}]]
 puts [join $lines \n]
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [join $lines \n]
