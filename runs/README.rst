@@ -144,3 +144,73 @@ Area is the placed cell area without taps.
      - 0
      - 4,125
      - ``first_full_pass.rst``
+   * - top-c2
+     - top
+     - clock tree (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - -
+     - ``top_clock_and_ports.rst``
+   * - top-c3
+     - top
+     - clock tree (stopped)
+     - -220.3 (func SS)
+     - -30,341
+     - -142.5 (func SS)
+     - -
+     - -
+     - -
+     - ``top_clock_and_ports.rst``
+   * - top-c4
+     - top
+     - clock tree (stopped)
+     - -92.0 (func SS)
+     - -18,248
+     - not recorded
+     - -
+     - -
+     - -
+     - ``top_clock_and_ports.rst``
+   * - top-c5
+     - top
+     - global route (overflow)
+     - -17.0 (func SS, tree)
+     - -1,258
+     - not repaired
+     - 3,124 gcells
+     - -
+     - -
+     - ``top_clock_and_ports.rst``
+   * - top-c6
+     - top
+     - detailed route, ECO, sign-off slack and electrical
+     - -18.0 (func SS)
+     - -2,176
+     - -10.8 (func FF)
+     - 0
+     - 0
+     - 4,058
+     - ``top_clock_and_ports.rst``
+   * - top-c7
+     - top
+     - global route (stopped)
+     - -77.9 (func SS)
+     - -2,645
+     - +0.9 (shift FF)
+     - 0
+     - -
+     - -
+     - ``top_clock_and_ports.rst``
+   * - top-c8
+     - top
+     - detailed route, ECO, sign-off slack and electrical
+     - -22.8 (func SS)
+     - -1,562
+     - -7.9 (shift FF)
+     - 0
+     - 0
+     - 4,051
+     - ``top_clock_and_ports.rst``

@@ -59,16 +59,11 @@ proc hold_slack {pin scene} {
     return ""
 }
 
-# The larger of the rising and falling early delays of a buffer in a scene.
-proc early_delay {inst scene} {
-    set times {}
-    foreach pin {A Y} {
-        with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $inst/$pin] }
-        if {![regexp {\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} { return "" }
-        lappend times $rise $fall
-    }
-    lassign $times rise_in fall_in rise_out fall_out
-    expr {max($rise_out - $rise_in, $fall_out - $fall_in)}
+# The early arrival at a pin in a scene, the later of rise and fall.
+proc early_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
+    if {![regexp {\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} { return "" }
+    expr {max($rise, $fall)}
 }
 
 proc is_hold_buffer {inst} {
@@ -105,26 +100,51 @@ foreach chain $chains {
         set slack [hold_slack [get_pins $head/A] $scene]
         dict set room $scene [expr {$slack eq "" ? 1e9 : $slack - $margin}]
     }
-    foreach inst [lreverse $chain] {
-        set name [$inst getName]
-        set delays {}
-        foreach scene $scenes {
-            set delay [early_delay $name $scene]
-            if {$delay eq ""} { set delays ""; break }
-            dict set delays $scene $delay
-        }
-        if {$delays eq ""} break
+    # Taking off the buffers from the nth to the end saves what the arrival gains between that buffer's input
+    # and the end's output, wires between them included.
+    set tail [[lindex $chain end] getName]
+    set ends {}
+    foreach scene $scenes { dict set ends $scene [early_arrival $tail/Y $scene] }
+    set first [llength $chain]
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $chain $index] getName]
         set fits 1
         foreach scene $scenes {
-            if {[dict get $delays $scene] > [dict get $room $scene]} { set fits 0 }
+            set start [early_arrival $name/A $scene]
+            if {$start eq "" || [dict get $ends $scene] eq "" || \
+                [dict get $ends $scene] - $start > [dict get $room $scene]} { set fits 0 }
         }
         if {!$fits} break
-        foreach scene $scenes { dict set room $scene [expr {[dict get $room $scene] - [dict get $delays $scene]}] }
-        lappend removed $name
+        set first $index
     }
+    foreach inst [lrange $chain $first end] { lappend removed [$inst getName] }
 }
 set prune_line [format "hold buffers %d in %d chains, %d taken out" $hold_buffers [llength $chains] [llength $removed]]
 puts $prune_line
+
+# LINK OUTPUTS
+# The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. The
+# output's own check, against 300 ps of external delay, allows more, so a port that its data reaches later than
+# 290 ps after the mean at SS gets a strong buffer in place of the cell that drives it.
+set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set late_outputs {}
+foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+    with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
+    if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
+    if {max($rise, $fall) - $clock_mean <= 290.0} continue
+    set net [[$block findBTerm [get_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^BUFx[2-5]f?_} [[$driver getMaster] getName]] && [lsearch -exact $removed [$driver getName]] < 0} {
+            lappend late_outputs $driver
+        }
+    }
+}
+set late_line [format "link outputs later than 290 ps after the mean: %d, their drivers made BUFx6f" \
+    [llength $late_outputs]]
+puts $late_line
 
 # REPAIR
 # Only new and resized cells may move: every standing cell is locked through the legalization.
@@ -132,6 +152,7 @@ set old [cell_states]
 remove_fillers
 global_route -start_incremental
 if {[llength $removed]} { remove_buffers [get_cells $removed] }
+foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 repair_timing -setup
 repair_timing -hold -hold_margin 0
 set locked {}
@@ -165,7 +186,7 @@ if {![dict size $touched]} {
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
     write_lines $reports/eco.summary.txt [concat [list "no cell changed, the routed database is passed on as it is" \
-        $prune_line "router violations $router_violations"] $before]
+        $prune_line $late_line "router violations $router_violations"] $before]
     return
 }
 
@@ -199,5 +220,5 @@ if {!$kept} {
     set violations $router_violations
 }
 set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack or router violations than it found"}]
-write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" $prune_line \
+write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" $prune_line $late_line \
     "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] $after]

@@ -5,11 +5,23 @@ source $::env(FLOW_LEVEL)/trunk.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# REPAIR
+estimate_parasitics -placement
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+repair_timing -setup
+
+# CLOCK GATES
+# Each counter bank's clock gates drive their registers without a tree of their own, so they stand among them. They
+# move after repair, which would otherwise buffer their long enable wires for slew, and before the scan_en tree,
+# whose leaves are placed among the pins that they drive.
+source $::env(FLOW_COMMON)/gate_placement.tcl
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. It runs from a buffer at its pin along a balanced trunk to one
 # tap under each tile, and from there through one level of leaf buffers, each at the middle of up to 32 sinks of
-# its slice. The nets are kept from repair, which would otherwise grow a deep chain of its own.
-# Global placement has already buffered the net. Its buffers are taken out, and their sinks join the new tree.
+# its slice. The nets are kept from later repairs, which would otherwise grow a deep chain of their own.
+# Global placement and repair have already buffered the net. Their buffers are taken out, and their sinks join the
+# new tree.
 proc enable_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -80,14 +92,7 @@ foreach net $tree_nets { set_dont_touch [get_nets [$net getName]] }
 global_connect
 puts "scan_en tree: [llength $sinks] sinks, [llength $old_enable_buffers] buffers of placement taken out, $::trunk_cells(scan_en_trunk) trunk cells, $leaves leaf buffers"
 
-# REPAIR
-estimate_parasitics -placement
-repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
-repair_timing -setup
-
 # LEGAL PLACEMENT
-# Each counter bank's clock gates drive their registers without a tree of their own, so they stand among them.
-source $::env(FLOW_COMMON)/gate_placement.tcl
 detailed_placement
 # Swaps for wire length are kept within 5 um, so the express stages stay under their tiles.
 improve_placement -max_displacement 5
