@@ -198,15 +198,21 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 	@cat $(TOP_REPORTS)/route.summary.txt
 
 # ECO
-# Hold buffers that the final clocks do not need come out, and setup and hold are repaired on the routed design's
-# own parasitics. The final database and DEF come from this stage, which passes the routed one on unchanged when
-# it has nothing to mend or mends nothing.
+# Hold buffers that the final clocks do not need come out in a first round, and setup and hold are repaired in a
+# second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
+# nothing to mend, or mends nothing, passes its input on unchanged.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
     $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco.inputs
-	$(call top_layout,eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) SPEF=$(TOP_BUILD)/routed.spef)
+$(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TOP_BUILD)/eco.inputs
+	$(call top_layout,eco_prune,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/routed.spef ECO_STEP=prune)
+	@head -4 $(TOP_REPORTS)/eco.prune.summary.txt
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/pruned.odb
+	$(call top_layout,eco_repair,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/pruned.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/pruned.spef ECO_STEP=repair)
 	@cat $(TOP_REPORTS)/eco.summary.txt
 
 $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/picture.tcl

@@ -36,34 +36,54 @@ proc negative_slack {lines} {
     return $total
 }
 
+# ROUNDS
+# The prune round takes out what the final clocks do not need and routes the changes. The repair round then
+# repairs setup and hold on the prune round's own extraction, because nets merged by the first round have no
+# parasitics until they are routed.
+set step $::env(ECO_STEP)
+set summary [dict get {prune eco.prune.summary.txt repair eco.summary.txt} $step]
+set previous [dict get {prune route.summary.txt repair eco.prune.summary.txt} $step]
+set file [open $reports/$previous]
+if {![regexp {router violations ([0-9]+)} [read $file] -> router_violations]} { error "no router violation count" }
+close $file
+
 # PARASITICS
-# The routed design's own extraction, written by the detailed route stage, times the design as it stands.
 read_spef $::env(SPEF)
 read_constraints
 set before [slack_report]
 set scenes {func_ss func_ff shift_ss shift_ff}
-set file [open $reports/route.summary.txt]
-set router_violations [lindex [string trim [read $file]] end]
-close $file
 
 # HOLD BUFFERS THE FINAL CLOCKS DO NOT NEED
 # Hold buffers come in chains, each buffer driving the next alone. A chain's paths keep their worst hold slack in
-# each scene, and buffers are taken off its end while the sum of their early delays stays within that slack less a
-# margin, scene by scene. The margin covers the wires that the merged nets get when they are routed again; hold
-# repair below mends what it does not.
+# each scene, and buffers are taken off its end while the arrival that they add stays within that slack less a
+# margin, scene by scene. The margin covers the wires that the merged nets get when they are routed again; the
+# repair round mends what it does not.
+# Each asks for its scene's mode first: a scene of the other mode finds no path.
 proc hold_slack {pin scene} {
+    set_mode [lindex [split $scene _] 0]
     with_output_to_variable text {
         report_checks -path_delay min -through $pin -scenes $scene -format end -digits 3
     }
+    set_mode func
     if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
     return ""
 }
 
 # The early arrival at a pin in a scene, the later of rise and fall.
 proc early_arrival {pin scene} {
+    set_mode [lindex [split $scene _] 0]
     with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
+    set_mode func
     if {![regexp {\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} { return "" }
     expr {max($rise, $fall)}
+}
+
+# The input passed on as the output, dated now, so that the next round sees a new input.
+proc pass_on {input output} {
+    foreach extension {odb def spef} {
+        file copy -force [file rootname $input].$extension $output.$extension
+        file mtime $output.$extension [clock seconds]
+    }
 }
 
 proc is_hold_buffer {inst} {
@@ -78,83 +98,96 @@ proc next_in_chain {net} {
     expr {[is_hold_buffer $inst] ? $inst : ""}
 }
 
-set margin 10.0
-set chains {}
-foreach inst [$block getInsts] {
-    if {![is_hold_buffer $inst]} continue
-    set input [[$inst findITerm A] getNet]
-    set driver ""
-    foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver ne "" && [is_hold_buffer $driver] && [next_in_chain $input] eq $inst} continue
-    set chain [list $inst]
-    while {[set next [next_in_chain [[[lindex $chain end] findITerm Y] getNet]]] ne ""} { lappend chain $next }
-    lappend chains $chain
-}
-set hold_buffers [tcl::mathop::+ 0 {*}[lmap chain $chains { llength $chain }]]
-set removed {}
-foreach chain $chains {
-    set head [get_full_name [get_cells [[lindex $chain 0] getName]]]
-    if {[get_property [get_pins $head/A] slack_min] < $margin + 5.0} continue
-    set room {}
-    foreach scene $scenes {
-        set slack [hold_slack [get_pins $head/A] $scene]
-        dict set room $scene [expr {$slack eq "" ? 1e9 : $slack - $margin}]
-    }
-    # Taking off the buffers from the nth to the end saves what the arrival gains between that buffer's input
-    # and the end's output, wires between them included.
-    set tail [[lindex $chain end] getName]
-    set ends {}
-    foreach scene $scenes { dict set ends $scene [early_arrival $tail/Y $scene] }
-    set first [llength $chain]
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        set name [[lindex $chain $index] getName]
-        set fits 1
-        foreach scene $scenes {
-            set start [early_arrival $name/A $scene]
-            if {$start eq "" || [dict get $ends $scene] eq "" || \
-                [dict get $ends $scene] - $start > [dict get $room $scene]} { set fits 0 }
-        }
-        if {!$fits} break
-        set first $index
-    }
-    foreach inst [lrange $chain $first end] { lappend removed [$inst getName] }
-}
-set prune_line [format "hold buffers %d in %d chains, %d taken out" $hold_buffers [llength $chains] [llength $removed]]
-puts $prune_line
-
-# LINK OUTPUTS
-# The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. The
-# output's own check, against 300 ps of external delay, allows more, so a port that its data reaches later than
-# 290 ps after the mean at SS gets a strong buffer in place of the cell that drives it.
-set clock_mean [mean [dict values [register_latencies func_ss clk]]]
-set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set late_outputs {}
-foreach port [get_ports -filter "direction == output" {east_* west_*}] {
-    with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
-    if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
-    if {max($rise, $fall) - $clock_mean <= 290.0} continue
-    set net [[$block findBTerm [get_name $port]] getNet]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[regexp {^BUFx[2-5]f?_} [[$driver getMaster] getName]] && [lsearch -exact $removed [$driver getName]] < 0} {
-            lappend late_outputs $driver
-        }
-    }
-}
-set late_line [format "link outputs later than 290 ps after the mean: %d, their drivers made BUFx6f" \
-    [llength $late_outputs]]
-puts $late_line
-
 # REPAIR
 # Only new and resized cells may move: every standing cell is locked through the legalization.
 set old [cell_states]
 remove_fillers
 global_route -start_incremental
-if {[llength $removed]} { remove_buffers [get_cells $removed] }
+set removed {}
+set late_outputs {}
+set round_lines {}
+if {$step eq "prune"} {
+    set margin 10.0
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![is_hold_buffer $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver ne "" && [is_hold_buffer $driver] && [next_in_chain $input] eq $inst} continue
+        set chain [list $inst]
+        while {[set next [next_in_chain [[[lindex $chain end] findITerm Y] getNet]]] ne ""} { lappend chain $next }
+        lappend chains $chain
+    }
+    set hold_buffers [tcl::mathop::+ 0 {*}[lmap chain $chains { llength $chain }]]
+    foreach chain $chains {
+        set head [get_full_name [get_cells [[lindex $chain 0] getName]]]
+        if {[get_property [get_pins $head/A] slack_min] < $margin + 5.0} continue
+        set room {}
+        foreach scene $scenes {
+            set slack [hold_slack [get_pins $head/A] $scene]
+            dict set room $scene [expr {$slack eq "" ? 1e9 : $slack - $margin}]
+        }
+        # Taking off the buffers from the nth to the end saves what the arrival gains between that buffer's input
+        # and the end's output, wires between them included.
+        set tail [[lindex $chain end] getName]
+        set ends {}
+        foreach scene $scenes { dict set ends $scene [early_arrival $tail/Y $scene] }
+        set first [llength $chain]
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            set name [[lindex $chain $index] getName]
+            set fits 1
+            foreach scene $scenes {
+                set start [early_arrival $name/A $scene]
+                if {$start eq "" || [dict get $ends $scene] eq "" || \
+                    [dict get $ends $scene] - $start > [dict get $room $scene]} { set fits 0 }
+            }
+            if {!$fits} break
+            set first $index
+        }
+        # Chains in series share their paths' slack, so each chain comes out before the next one is timed.
+        set names [lmap inst [lrange $chain $first end] { $inst getName }]
+        if {[llength $names]} {
+            remove_buffers [get_cells $names]
+            lappend removed {*}$names
+        }
+    }
+    set prune_line [format "hold buffers %d in %d chains, %d taken out" $hold_buffers [llength $chains] [llength $removed]]
+    puts $prune_line
+
+    # LINK OUTPUTS
+    # The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. The
+    # output's own check, against 300 ps of external delay, allows more, so a port that its data reaches later than
+    # 290 ps after the mean at SS gets a strong buffer in place of the cell that drives it. Ports behind hold buffers
+    # are left to the pruning above: both at once broke their hold by up to 75 ps in shift mode.
+    set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+    set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+        with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
+        if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
+        if {max($rise, $fall) - $clock_mean <= 290.0} continue
+        set net [[$block findBTerm [get_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![regexp {^BUFx[2-5]f?_} [[$driver getMaster] getName]] || [is_hold_buffer $driver]} continue
+            set feeds_hold 0
+            foreach input [[[$driver findITerm A] getNet] getITerms] {
+                if {[$input isOutputSignal] && [is_hold_buffer [$input getInst]]} { set feeds_hold 1 }
+            }
+            if {!$feeds_hold} { lappend late_outputs $driver }
+        }
+    }
+    set late_line [format "link outputs later than 290 ps after the mean: %d, their drivers made BUFx6f" \
+        [llength $late_outputs]]
+    puts $late_line
+    set round_lines [list $prune_line $late_line]
+}
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
-repair_timing -setup
-repair_timing -hold -hold_margin 0
+if {$step eq "repair"} {
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
@@ -183,10 +216,9 @@ global_route -end_incremental
 if {![dict size $touched]} {
     # NOTHING TO MEND
     # The routed database is passed on unchanged, byte for byte.
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
-    write_lines $reports/eco.summary.txt [concat [list "no cell changed, the routed database is passed on as it is" \
-        $prune_line $late_line "router violations $router_violations"] $before]
+    pass_on $::env(STAGE_INPUT) $output
+    write_lines $reports/$summary [concat [list "no cell changed, the routed database is passed on as it is"] \
+        $round_lines [list "router violations $router_violations"] $before]
     return
 }
 
@@ -210,15 +242,16 @@ set after [list "no extraction: $violations router violations"]
 set kept 0
 if {$violations <= $router_violations && \
     ![catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    write_spef $output.spef
     read_constraints
     set after [slack_report]
     set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
 }
 if {!$kept} {
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
+    pass_on $::env(STAGE_INPUT) $output
     set violations $router_violations
 }
 set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack or router violations than it found"}]
-write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" $prune_line $late_line \
-    "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] $after]
+write_lines $reports/$summary [concat [list "the $step round was $verdict"] $round_lines \
+    [list "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] \
+    $after]
