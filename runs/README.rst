@@ -214,3 +214,13 @@ Area is the placed cell area without taps.
      - 0
      - 4,051
      - ``top_clock_and_ports.rst``
+   * - top-c9
+     - top
+     - detailed route, two-round ECO, sign-off slack and electrical
+     - -20.2 (func SS)
+     - -1,549
+     - -8.8 (func FF)
+     - 0
+     - 0
+     - 4,021
+     - ``top_clock_and_ports.rst``

@@ -9,7 +9,7 @@ because the margins held no rows, so 2,990 ports had no buffer and the local
 inputs could not be padded for hold. Hold repair ran at the clock tree stage, and
 the tree moved by up to 70 ps at the express stages before routing, so the paths
 from ``west_express1_in_*`` kept 330 ps of hold buffers with +221 ps of hold left.
-Runs top-c2 to top-c8 changed the clock distribution, the rows and the repair
+Runs top-c2 to top-c9 changed the clock distribution, the rows and the repair
 stages, and added the ECO stage.
 
 Clock distribution
@@ -42,8 +42,8 @@ leaves, each in the middle of up to 32 sinks of its slice.
 Attempts
 --------
 
-Runs top-c2 to top-c5 were judged at the clock tree stage or at global route and
-stopped there.
+Runs top-c2 to top-c5 and top-c7 were judged at the clock tree stage or at global
+route and stopped there.
 
 * top-c2 named every clock gate's own net to the builder beside the taps. The
   builder grew trees behind the gates without balancing them against the rest,
@@ -79,9 +79,16 @@ stopped there.
 * top-c7 moved the gates before the placement stage's repair, which then buffered
   their long enable wires for slew. Global route stopped itself at -77.9 ps on a
   gate enable behind three slew buffers.
-* top-c8 moves the gates after that repair and before the scan_en tree, measures
-  what each hold chain's removal saves from arrivals, wires included, and gives
-  late link outputs a strong driver.
+* top-c8 moved the gates after that repair and before the scan_en tree, measured
+  what each hold chain's removal saves from arrivals, wires included, and gave
+  late link outputs a strong driver, in one ECO round (setup -22.8 ps, hold -7.9
+  ps, link clock-to-pin 319.7 ps).
+* top-c9 is top-c8's layout through detailed route with the ECO in two rounds.
+  A first try of the prune round alone broke shift-mode hold on the APB inputs
+  by 75 ps and was dropped by its own check: the path from ``apb_pwdata[3]`` to
+  ``u_config_sync.request_config[22]`` ran through two chains in series, and each
+  had been given the path's whole slack. Chains now come out one at a time, each
+  timed after the one before.
 
 Port buffers and the edge links
 -------------------------------
@@ -100,8 +107,12 @@ The local inputs ``local*_in_valid`` and ``local*_out_ready`` have no window at
 the top. The tile's model asks for 31 to 39 ps of setup and 80 to 100 ps of hold
 at these pins at SS (67 ps of hold at FF), against the top's share of 20 ps in
 the 480 ps budget. The 5% derates on the reference and the tile's clock pin take
-about 40 ps at SS and 25 ps at FF, so the port buffer alone misses setup by 18 ps
-and any pad misses it further, while hold misses by 8 to 11 ps without pads.
+about 40 ps at SS and 25 ps at FF, so with the port buffer alone these pins
+missed setup by 26 ps at global route in top-c6, and any pad misses it further,
+while hold misses by 8 to 11 ps without pads. The data pins have more setup room
+inside the tile, so they take pads at the top, but their worst bits
+(``local*_in_data[59]``) end up short of setup behind a pad and a port buffer
+that setup repair sized down.
 ``local_out_ready`` selects the ejection head register's 146 D pins through the
 same mux that the crossbar's data passes, and ``local_in_valid`` reaches the
 injection count and ``local_in_ready`` through an adder, so the tile cannot pad
@@ -114,16 +125,18 @@ The detailed route stage now writes ``routed.odb`` and its own extraction, and
 the ECO stage makes ``final.odb`` and ``final.def`` from them, which the GDS and
 sign-off read. The stage, at the flow's four threads:
 
-* reads the routed design's parasitics and times every scene;
-* walks the chains of hold buffers and takes off each chain's end while the
-  arrival it saves stays within its worst hold slack less 10 ps, scene by scene;
-* gives the driver of every east and west output that its data reaches later
-  than 290 ps after the mean a BUFx6f;
-* repairs setup and then hold with the routed parasitics, legalizes with every
-  standing cell locked, and routes again the nets of every cell that changed;
-* extracts the result and keeps it only if the total negative slack over all
-  scenes did not grow and the router left no new faults, otherwise it passes the
-  routed design on.
+* in a prune round on the routed design's parasitics, walks the chains of hold
+  buffers and takes off each chain's end while the arrival it saves stays within
+  its worst hold slack less 10 ps, scene by scene, one chain at a time;
+* in the same round, gives the driver of every east and west output that its
+  data reaches later than 290 ps after the mean, and that no hold chain feeds, a
+  BUFx6f;
+* in a repair round on the prune round's own extraction, repairs setup and then
+  hold;
+* in each round, legalizes with every standing cell locked, routes again the nets
+  of every cell that changed, extracts the result and keeps it only if the total
+  negative slack over all scenes did not grow and the router left no new faults,
+  otherwise it passes its input on.
 
 Results
 -------
@@ -138,43 +151,43 @@ that mean.
    * - Figure
      - top-r2
      - top-c6
-     - top-c8
+     - top-c9
    * - insertion at SS (ps)
      - 396.3 / 407.5 / 422.6
      - 422.4 / 443.2 / 466.2
-     - 434.9 / 456.0 / 476.9
+     - 434.6 / 455.6 / 477.3
    * - skew at SS (ps)
      - 26.3
      - 43.8
-     - 42.0
+     - 42.7
    * - tile offsets at SS (ps)
      - -2.7 to +16.7
      - -1.3 to +4.6
-     - -0.1 to +2.5
+     - -0.3 to +2.4
    * - insertion at FF (ps)
      - 265.8 / 273.1 / 291.1
      - 282.8 / 298.2 / 317.7
-     - 290.8 / 308.8 / 326.8
+     - 290.8 / 308.8 / 327.3
    * - skew at FF (ps)
      - 25.3
      - 34.8
-     - 36.0
+     - 36.5
    * - tile offsets at FF (ps)
      - -6.2 to +3.6
      - -3.4 to +2.0
-     - -3.0 to -0.6
+     - -3.1 to -0.9
    * - port registers from their mean, SS (bound 37 ps)
      - 15.1
      - 22.9
-     - 20.9
+     - 21.7
    * - scan_clk in shift at SS (ps)
      - 403.2 / 415.0 / 439.2, skew 36.0
      - 423.7 / 446.5 / 521.9, skew 98.3
-     - 435.8 / 459.3 / 546.2, skew 110.4
+     - 435.4 / 458.8 / 546.6, skew 111.3
    * - scan_clk in shift at FF (ps)
      - 269.1 / 276.6 / 294.5, skew 25.3
      - 263.8 / 297.6 / 318.0, skew 54.1
-     - 276.4 / 308.2 / 327.0, skew 50.6
+     - 276.5 / 308.1 / 327.5, skew 51.0
    * - scan_en tree
      - 311 buffers, 20 levels
      - 161 buffers, 7 levels
@@ -185,29 +198,29 @@ that mean.
 
    * - Tile
      - SS top-r2
-     - SS top-c8
+     - SS top-c9
      - FF top-r2
-     - FF top-c8
+     - FF top-c9
    * - u_tile0
      - +13.4
-     - +2.2
+     - +1.7
      - +3.6
-     - -0.6
+     - -1.0
    * - u_tile1
      - +8.6
-     - 0.0
+     - -0.1
      - -0.7
-     - -2.5
+     - -2.6
    * - u_tile2
      - +12.7
-     - -0.1
+     - -0.3
      - +1.9
-     - -3.0
+     - -3.1
    * - u_tile3
      - +16.7
-     - +1.1
+     - +0.8
      - -0.3
-     - -2.0
+     - -2.1
    * - u_tile4
      - -0.9
      - +1.6
@@ -220,89 +233,66 @@ that mean.
      - -1.2
    * - u_tile6
      - +0.6
-     - 0.0
+     - +0.1
      - -6.2
-     - -3.0
+     - -2.9
    * - u_tile7
      - -2.7
-     - +2.5
+     - +2.4
      - -3.4
-     - -0.8
+     - -0.9
 
-
-.. list-table:: Timing, flow's final report (ps, failing endpoints)
-   :header-rows: 1
-
-   * - Scene
-     - Setup top-r2
-     - Setup top-c8
-     - Hold top-r2
-     - Hold top-c8
-   * - func SS
-     - -15.7 (27)
-     - -22.8 (250)
-     - -42.0 (541)
-     - -3.5 (8)
-   * - func FF
-     - +93.4
-     - +80.9
-     - -24.6 (1,127)
-     - -4.7 (16)
-   * - shift SS
-     - +868.9
-     - +907.2
-     - -45.6 (673)
-     - -4.3 (8)
-   * - shift FF
-     - +737.0
-     - +742.8
-     - -27.3 (1,162)
-     - -7.9 (43)
-
-The balance step put no buffer on any tile pin in top-c8: the builder had brought
-every tile within 3.4 ps of the mean at the clock tree stage. The pclk tree took
+The balance step put no buffer on any tile pin in top-c8 and top-c9: the
+builder had brought every tile within 3.4 ps of the mean at the clock tree stage. The pclk tree took
 17 buffers on its scan_clk side there, and after routing it lands 87 ps after the
 clk tree's mean in shift mode at SS (31.6 ps at FF), within the 500 ps that the
 10 ns shift clock allows, but it sets the scan_clk skew of 110 ps.
 
-Insertion rose by 49 ps at SS instead of falling. The trunk spends 31 to 41 ps at
+Insertion rose by 48 ps at SS instead of falling. The trunk spends 31 to 41 ps at
 FF on each 112 um hop: its non-default rule of double width and spacing was not
 taken by the router, which drew every segment at the default width (``TAPER`` in
 the DEF) on M6 with jogs on M7, and the slice trees must then reach the tile's own
 insertion of 140 ps at SS below each tap. The derate loss on the port paths is
 therefore about 5 ps larger than in top-r2.
 
-Figures of top-c8 from the flow and the checks:
+Figures of top-c9 from the flow and the checks:
 
 .. code-block:: text
 
-   eco: the round was kept
-        hold buffers 4812 in 2424 chains, 2948 taken out
-        link outputs later than 290 ps after the mean: 126, their drivers made BUFx6f
-        nets routed again 10691, router violations 0
+   eco prune: the prune round was kept
+              hold buffers 4812 in 2424 chains, 2720 taken out
+              link outputs later than 290 ps after the mean: 125, their drivers made BUFx6f
+              nets routed again 7279
+   eco repair: the repair round was kept, nets routed again 3790, router violations 0
    ports given a buffer: 2887; ring links kept as plain wires: 652
-   link_clock_to_pin_ps 319.7 (400.6 on top-r2, by the same script)
-   top_cells 29185, top_cell_area_um2 4051.0, slvt_pct 5.8
+   link_clock_to_pin_ps 318.7 (400.6 on top-r2, by the same script)
+   top_cells 28785, top_cell_area_um2 4021.3, slvt_pct 5.8
 
 The express paths of top-r2's setup misses now pass, ``west_express1_in_data[90]``
-into slice 0 at +86.3 ps of setup with +44.4 ps of hold at FF, though it still
-carries five hold buffers that the ECO's hold repair put back. The five buffers
-behind ``east_express7_out_data[12]`` are gone, and that output reaches its pin
-288 ps after the mean.
+into slice 0 at +93.1 ps of setup with +38.9 ps of hold at FF, though it still
+carries five hold buffers, two of them put back by the repair round. The five
+buffers behind ``east_express7_out_data[12]`` are gone, and that output reaches
+its pin 219 ps after the mean.
 
-Sign-off, slack and electrical only (``build/signoff/toptime-2``) on top-c8::
+Sign-off, slack and electrical only (``build/signoff/toptime-3``) on top-c9::
 
-    fail setup/func/SS: -0.023378 ns, local3_in_data[59] to u_tile3/local_in_data[59]; 253 of 15420 endpoints miss
-    fail hold/func/SS: -0.005908 ns, local4_out_ready to u_tile4/local_out_ready; 8 of 15412 endpoints miss
-    fail hold/func/FF: -0.008642 ns, local7_out_ready to u_tile7/local_out_ready; 127 of 15412 endpoints miss
-    fail hold/shift/FF: -0.010093 ns, local7_out_ready to u_tile7/local_out_ready; 316 of 19849 endpoints miss
-    fail slew/func/SS: 3 pins over; worst rebuffer16745/A 0.3286 ns (at most 0.32)
+    fail setup/func/SS: -0.022619 ns, local2_in_data[59] to u_tile2/local_in_data[59]; 315 of 15420 endpoints miss
+    fail hold/func/SS: -0.008677 ns, local4_out_ready to u_tile4/local_out_ready; 8 of 15412 endpoints miss
+    fail hold/func/FF: -0.008773 ns, local7_out_ready to u_tile7/local_out_ready; 43 of 15412 endpoints miss
+    fail hold/shift/FF: -0.010157 ns, local7_out_ready to u_tile7/local_out_ready; 151 of 19849 endpoints miss
+    fail slew/func/SS: 1 pins over; worst rebuffer16745/A 0.3233 ns (at most 0.32)
     fail port_buffers: 654 ports meet logic with no buffer or pad between
 
-Flat timing on tile-r3 and top-c8 failed 6 of 56 checks:
-setup -21.5 ps at func SS, hold -3.6, -7.7, -4.3 and -8.7 ps at func SS, func FF,
-shift SS and shift FF, all on the local ports, and clock-to-pin 319.3 ps on
-``east_express7_out_adv[10]``. Port register skew passed (20.95 ps at func SS
+Every miss stands in the pending list, so the run reads SIGNOFF PARTIAL with
+slack and electrical open. On top-c8 the same run (``toptime-2``) read setup
+-23.4 ps and hold -10.1 ps, and on top-c6 (``toptime-1``) it also failed slew at
+13 clock gate SE pins.
+
+Flat timing on tile-r3 and top-c9 failed 6 of 56 checks: setup -19.0 ps at func
+SS (``local2_in_data[59]`` into the injection register), hold -8.1, -7.6, -4.5
+and -9.2 ps at func SS, func FF, shift SS and shift FF (``local7_out_ready`` and
+``local0_out_ready`` into the ejection head register), and clock-to-pin 318.4 ps
+on ``east_express7_out_adv[10]``. Port register skew passed (21.66 ps at func SS
 against 37.04).
 
 What failed or stays open
@@ -317,16 +307,17 @@ What failed or stays open
   ``local_in_ready`` and the slot flags formed without it, so that both pins can
   take hold pads inside the tile. This is a change of the frozen RTL and was not
   made here.
-* Clock-to-pin of the express ``adv`` outputs (319.3 ps flat, 300 ps allowed):
+* Clock-to-pin of the express ``adv`` outputs (318.4 ps flat, 300 ps allowed):
   they come from the tile's route unit registers, 264 ps after the mean at the
   tile pin. The top's part is 55 ps with the ECO's BUFx6f.
 * The 652 ring ports have no buffer, for lack of routing room in the end margins.
 * Insertion is 456 ps at SS against 407.5 ps in top-r2, because the trunk's wide
   wires were not drawn.
-* Three pins of one net miss the slew limit by 8.6 ps after the ECO's setup
-  repair, which has no design repair behind it.
-* The ECO's hold repair puts back some of the hold buffers that it took out,
-  because the merged nets are timed without parasitics until they are routed.
+* One pin misses the slew limit by 3.3 ps, on a net that setup repair at global
+  route made. Neither that stage nor the ECO repairs slew.
+* The repair round puts back some of the hold buffers that the prune round took
+  out, and hold at func SS reads -8.0 ps after it against -2.9 ps after the prune
+  round's own extraction.
 * The top's power grid was not changed here, and ``ir`` was not run. The whole
   sign-off, the GDS merge and the checks other than flat timing and the
-  floorplan check were not run on top-c8.
+  floorplan check were not run on top-c9.
