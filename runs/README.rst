@@ -224,3 +224,13 @@ Area is the placed cell area without taps.
      - 0
      - 4,021
      - ``top_clock_and_ports.rst``
+   * - top-c10
+     - top
+     - detailed route; ECO stopped
+     - -52.9 (func SS)
+     - -3,305
+     - +0.1 (shift FF)
+     - 0
+     - 0
+     - -
+     - ``top_clock_and_ports.rst``

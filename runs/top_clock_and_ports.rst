@@ -89,6 +89,12 @@ route and stopped there.
   ``u_config_sync.request_config[22]`` ran through two chains in series, and each
   had been given the path's whole slack. Chains now come out one at a time, each
   timed after the one before.
+* top-c10 kept the port buffers from repair, because setup repair had sized the
+  buffers of the worst local data pins down to BUFx2. Global route read -52.9 ps,
+  since repair could then no longer size the ``local*_in_valid`` buffers up to
+  BUFx6f in SLVT (42.1 ps into the tile pin, against 17.4 ps), and the ECO stopped
+  when it tried to resize a held port buffer. The change was taken back, and
+  top-c9 stays the best top.
 
 Port buffers and the edge links
 -------------------------------
