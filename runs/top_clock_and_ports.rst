@@ -94,7 +94,8 @@ route and stopped there.
   since repair could then no longer size the ``local*_in_valid`` buffers up to
   BUFx6f in SLVT (42.1 ps into the tile pin, against 17.4 ps), and the ECO stopped
   when it tried to resize a held port buffer. The change was taken back, and
-  top-c9 stays the best top.
+  top-c9 stays the best top. Rebuilt from the committed flow after top-c10, it
+  gave the same final summary to the last digit.
 
 Port buffers and the edge links
 -------------------------------
