@@ -59,13 +59,10 @@ route and stopped there.
   behind them saw slews up to 909 ps (skew 185 ps).
 * top-c5 moved the gates among their registers. The tree was balanced (skew 41
   ps at SS, tiles +1.6 to +4.5 ps from the mean), but global routing overflowed
-  at both ends::
-
-      [WARNING GRT-1285] 652 nets must cross the edge of the area from (0.0, 30.2)
-      to (2.9, 109.4) um, but at these settings the router counts 314 tracks across it
-      congested gcells 3124: tiles x 0-50 um 1566, tiles x 850-900 um 1535
-
-  With a buffer at each of the 326 ring ports of an end tile, every ring pin needs
+  at both ends. The router found 652 nets to cross the edge of the west margin
+  (0 to 2.9 um, 30.2 to 109.4 um high) against 314 tracks, and the stage's
+  congestion report counted 3,124 congested gcells, 1,566 of them at x 0 to 50 um
+  and 1,535 at x 850 to 900 um. With a buffer at each of the 326 ring ports of an end tile, every ring pin needs
   two nets in a margin of 2.7 um, where the straight wires of top-r2 needed one
   track each. Rows stay in the north margin only from here on, and the ring ports
   run straight as before.
