@@ -234,3 +234,13 @@ Area is the placed cell area without taps.
      - 0
      - -
      - ``top_clock_and_ports.rst``
+   * - top-c11
+     - top
+     - detailed route, two-round ECO
+     - -27.8 (func SS)
+     - -5,068
+     - -7.1 (shift FF)
+     - 0
+     - 0
+     - 4,053
+     - ``top_clock_and_ports.rst``

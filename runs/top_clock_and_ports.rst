@@ -93,6 +93,11 @@ route and stopped there.
   when it tried to resize a held port buffer. The change was taken back, and
   top-c9 stays the best top. Rebuilt from the committed flow after top-c10, it
   gave the same final summary to the last digit.
+* top-c11 kept only the buffers of ``rst_n`` and ``presetn`` from repair, which
+  had taken them out. The repairs then went otherwise on the local ports: hold
+  came to -7.1 ps at worst, but setup to -27.8 ps with 481 failing endpoints (TNS
+  -5,068 ps, against -1,549 ps in top-c9), and link clock-to-pin to 322.5 ps. The
+  change was taken back, for two ports of 654, and top-c9 was rebuilt.
 
 Port buffers and the edge links
 -------------------------------
