@@ -28,60 +28,197 @@ proc cell_states {} {
     return $states
 }
 
+proc negative_slack {lines} {
+    set total 0.0
+    foreach line $lines {
+        if {[regexp {TNS +(-?[0-9.]+) ps} $line -> tns]} { set total [expr {$total + $tns}] }
+    }
+    return $total
+}
+
+# ROUNDS
+# The prune round takes out what the final clocks do not need and routes the changes. The repair round then
+# repairs setup and hold on the prune round's own extraction, because nets merged by the first round have no
+# parasitics until they are routed.
+set step $::env(ECO_STEP)
+set summary [dict get {prune eco.prune.summary.txt repair eco.summary.txt} $step]
+set previous [dict get {prune route.summary.txt repair eco.prune.summary.txt} $step]
+set file [open $reports/$previous]
+if {![regexp {router violations ([0-9]+)} [read $file] -> router_violations]} { error "no router violation count" }
+close $file
+
 # PARASITICS
-# The final reports' extraction times the routed design as it stands.
 read_spef $::env(SPEF)
 read_constraints
 set before [slack_report]
-set failing 0
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { incr failing }
+set scenes {func_ss func_ff shift_ss shift_ff}
+
+# HOLD BUFFERS THE FINAL CLOCKS DO NOT NEED
+# Hold buffers come in chains, each buffer driving the next alone. A chain's paths keep their worst hold slack in
+# each scene, and buffers are taken off its end while the arrival that they add stays within that slack less a
+# margin, scene by scene. The margin covers the wires that the merged nets get when they are routed again; the
+# repair round mends what it does not.
+# Each asks for its scene's mode first: a scene of the other mode finds no path.
+proc hold_slack {pin scene} {
+    set_mode [lindex [split $scene _] 0]
+    with_output_to_variable text {
+        report_checks -path_delay min -through $pin -scenes $scene -format end -digits 3
+    }
+    set_mode func
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+    return ""
 }
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-if {[regexp {[0-9]+\s+(violation|\(VIOLATED\))} $electrical]} { incr failing }
+
+# The early arrival at a pin in a scene, the later of rise and fall.
+proc early_arrival {pin scene} {
+    set_mode [lindex [split $scene _] 0]
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins $pin] }
+    set_mode func
+    if {![regexp {\) r (-?[0-9.]+):[-0-9.]+ f (-?[0-9.]+):} $text -> rise fall]} { return "" }
+    expr {max($rise, $fall)}
+}
+
+# The input passed on as the output, dated now, so that the next round sees a new input.
+proc pass_on {input output} {
+    foreach extension {odb def spef} {
+        file copy -force [file rootname $input].$extension $output.$extension
+        file mtime $output.$extension [clock seconds]
+    }
+}
+
+proc is_hold_buffer {inst} {
+    expr {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# The one hold buffer that a net drives alone, or an empty string.
+proc next_in_chain {net} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return "" }
+    set inst [[lindex $loads 0] getInst]
+    expr {[is_hold_buffer $inst] ? $inst : ""}
+}
 
 # REPAIR
 # Only new and resized cells may move: every standing cell is locked through the legalization.
 set old [cell_states]
-set touched {}
-if {$failing} {
-    remove_fillers
-    global_route -start_incremental
-    repair_design
+remove_fillers
+global_route -start_incremental
+set removed {}
+set late_outputs {}
+set round_lines {}
+if {$step eq "prune"} {
+    set margin 10.0
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![is_hold_buffer $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver ne "" && [is_hold_buffer $driver] && [next_in_chain $input] eq $inst} continue
+        set chain [list $inst]
+        while {[set next [next_in_chain [[[lindex $chain end] findITerm Y] getNet]]] ne ""} { lappend chain $next }
+        lappend chains $chain
+    }
+    set hold_buffers [tcl::mathop::+ 0 {*}[lmap chain $chains { llength $chain }]]
+    foreach chain $chains {
+        set head [get_full_name [get_cells [[lindex $chain 0] getName]]]
+        if {[get_property [get_pins $head/A] slack_min] < $margin + 5.0} continue
+        set room {}
+        foreach scene $scenes {
+            set slack [hold_slack [get_pins $head/A] $scene]
+            dict set room $scene [expr {$slack eq "" ? 1e9 : $slack - $margin}]
+        }
+        # Taking off the buffers from the nth to the end saves what the arrival gains between that buffer's input
+        # and the end's output, wires between them included.
+        set tail [[lindex $chain end] getName]
+        set ends {}
+        foreach scene $scenes { dict set ends $scene [early_arrival $tail/Y $scene] }
+        set first [llength $chain]
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            set name [[lindex $chain $index] getName]
+            set fits 1
+            foreach scene $scenes {
+                set start [early_arrival $name/A $scene]
+                if {$start eq "" || [dict get $ends $scene] eq "" || \
+                    [dict get $ends $scene] - $start > [dict get $room $scene]} { set fits 0 }
+            }
+            if {!$fits} break
+            set first $index
+        }
+        # Chains in series share their paths' slack, so each chain comes out before the next one is timed.
+        set names [lmap inst [lrange $chain $first end] { $inst getName }]
+        if {[llength $names]} {
+            remove_buffers [get_cells $names]
+            lappend removed {*}$names
+        }
+    }
+    set prune_line [format "hold buffers %d in %d chains, %d taken out" $hold_buffers [llength $chains] [llength $removed]]
+    puts $prune_line
+
+    # LINK OUTPUTS
+    # The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. The
+    # output's own check, against 300 ps of external delay, allows more, so a port that its data reaches later than
+    # 290 ps after the mean at SS gets a strong buffer in place of the cell that drives it. Ports behind hold buffers
+    # are left to the pruning above: both at once broke their hold by up to 75 ps in shift mode.
+    set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+    set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+        with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
+        if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
+        if {max($rise, $fall) - $clock_mean <= 290.0} continue
+        set net [[$block findBTerm [get_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![regexp {^BUFx[2-5]f?_} [[$driver getMaster] getName]] || [is_hold_buffer $driver]} continue
+            set feeds_hold 0
+            foreach input [[[$driver findITerm A] getNet] getITerms] {
+                if {[$input isOutputSignal] && [is_hold_buffer [$input getInst]]} { set feeds_hold 1 }
+            }
+            if {!$feeds_hold} { lappend late_outputs $driver }
+        }
+    }
+    set late_line [format "link outputs later than 290 ps after the mean: %d, their drivers made BUFx6f" \
+        [llength $late_outputs]]
+    puts $late_line
+    set round_lines [list $prune_line $late_line]
+}
+foreach driver $late_outputs { $driver swapMaster $strong_buffer }
+if {$step eq "repair"} {
     repair_timing -setup
     repair_timing -hold -hold_margin 0
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
-        if {[lindex [dict get $old [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # Nets of every cell that is new, gone, resized or moved lose their wires and are routed again.
-    set new [cell_states]
-    foreach name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
-        set was [expr {[dict exists $old $name] ? [dict get $old $name] : ""}]
-        set is [expr {[dict exists $new $name] ? [dict get $new $name] : ""}]
-        if {$was eq $is} continue
-        foreach net [concat [lindex $was 3] [lindex $is 3]] { dict set touched $net 1 }
-    }
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
+    if {[lindex [dict get $old [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets of every cell that is new, gone, resized or moved lose their wires and are routed again.
+set new [cell_states]
+set touched {}
+foreach name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+    set was [expr {[dict exists $old $name] ? [dict get $old $name] : ""}]
+    set is [expr {[dict exists $new $name] ? [dict get $new $name] : ""}]
+    if {$was eq $is} continue
+    foreach net [concat [lindex $was 3] [lindex $is 3]] { dict set touched $net 1 }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
 
 if {![dict size $touched]} {
     # NOTHING TO MEND
     # The routed database is passed on unchanged, byte for byte.
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
-    write_lines $reports/eco.summary.txt [concat [list "no cell changed, the routed database is passed on as it is"] \
-        $before]
+    pass_on $::env(STAGE_INPUT) $output
+    write_lines $reports/$summary [concat [list "no cell changed, the routed database is passed on as it is"] \
+        $round_lines [list "router violations $router_violations"] $before]
     return
 }
 
@@ -92,30 +229,29 @@ filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILL
     FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# Both files are written before the extraction below, which drops the router's patches from the design.
 write_db $::env(STAGE_OUTPUT)
 write_def $output.def
 
 # TIMING AFTER
-# A round that leaves more negative slack than it found, over all scenes, is dropped, and the routed database is
-# passed on unchanged.
-proc negative_slack {lines} {
-    set total 0.0
-    foreach line $lines {
-        if {[regexp {TNS +(-?[0-9.]+) ps} $line -> tns]} { set total [expr {$total + $tns}] }
-    }
-    return $total
+# A round that leaves more negative slack than it found, over all scenes, or router violations where there were
+# none, is dropped, and the routed database is passed on unchanged.
+# Extraction refuses a layout with router faults, and such a round is dropped too.
+set after [list "no extraction: $violations router violations"]
+set kept 0
+if {$violations <= $router_violations && \
+    ![catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    write_spef $output.spef
+    read_constraints
+    set after [slack_report]
+    set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
-read_spef $output.spef
-read_constraints
-set after [slack_report]
-set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
 if {!$kept} {
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    file copy -force [file rootname $::env(STAGE_INPUT)].def $output.def
-    file delete $output.spef
+    pass_on $::env(STAGE_INPUT) $output
+    set violations $router_violations
 }
-set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack than it found"}]
-write_lines $reports/eco.summary.txt [concat [list "the round was $verdict" "nets routed again [dict size $touched]" \
-    "router violations $violations" "before"] $before [list "after"] $after]
+set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack or router violations than it found"}]
+write_lines $reports/$summary [concat [list "the $step round was $verdict"] $round_lines \
+    [list "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] \
+    $after]

@@ -94,12 +94,19 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # ROWS
-# Rows stay in the south strip only, so the channels and the north margin never get cells. The top row ends a
-# keep-out below the tiles, which leaves their south pins room.
+# The south strip keeps its rows up to a keep-out below the tiles, which leaves their south pins room. Above it,
+# rows stay only in the north margin, where every local port gets its buffer and any hold pad next to its pin, with
+# a short gap that keeps cells off the tiles' north pins. The channels and the east and west margins keep no rows:
+# with a buffer at each ring port, the 2.7 um margins would have to carry two nets for each of the 326 ring pins of
+# an end tile across 314 tracks (run top-c2).
 set keep_out 2.0
+set edge_gap 0.3
 set strip_top [expr {[microns $tile_y] - $keep_out}]
+set tile_top [expr {[microns $tile_y] + $tile_height}]
 foreach row [$block getRows] {
-    if {[microns [[$row getBBox] yMax]] > $strip_top + 1e-6} { odb::dbRow_destroy $row }
+    set box [$row getBBox]
+    if {[microns [$box yMax]] <= $strip_top + 1e-6 || [microns [$box yMin]] >= $tile_top + $edge_gap - 1e-6} continue
+    odb::dbRow_destroy $row
 }
 
 # TAPS
@@ -125,10 +132,14 @@ foreach entry $tiles {
     set previous $right
 }
 lappend lines [format "east margin %.3f um" [expr {$width - $previous}]]
-set rows_top 0
-foreach row [$block getRows] { set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}] }
+set strip_rows_top 0
+foreach row [$block getRows] {
+    set top [[$row getBBox] yMax]
+    if {$top < $tile_y} { set strip_rows_top [expr {max($strip_rows_top, $top)}] }
+}
 lappend lines [format "south strip %.3f um, of which %.3f um of rows, north margin %.3f um" [microns $tile_y] \
-    [expr {[microns $rows_top] - $row_height}] [expr {$height - [microns $tile_y] - $tile_height}]]
+    [expr {[microns $strip_rows_top] - $row_height}] [expr {$height - [microns $tile_y] - $tile_height}]]
+lappend lines [format "north margin rows from %.3f um" [expr {$tile_top + $edge_gap}]]
 puts [join $lines \n]
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [join $lines \n]
