@@ -14,7 +14,7 @@ TILE_FLOW := flow/tile
 COMMON_FLOW := flow/common
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-place tile-reports tile-views \
-    tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco FORCE
+    tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco tile-units FORCE
 .DELETE_ON_ERROR:
 
 tile: tile-reports tile-views $(TILE_BUILD)/$(TILE).png
@@ -126,6 +126,18 @@ $(TILE_BUILD)/$(TILE).png: $(TILE_BUILD)/reports.inputs
 	@echo "picture -> $@"
 	@env PICTURE_DEF=$(TILE_BUILD)/placed.def PICTURE=$@ $(PICTURE) $(COMMON_FLOW)/picture.tcl \
 	    > $(TILE_LOGS)/picture.log 2>&1 || { tail -30 $(TILE_LOGS)/picture.log; exit 1; }
+
+# UNIT PICTURES
+# The placed cells coloured by unit and by port, from a table of each cell's unit.
+tile-units: $(TILE_BUILD)/units.png
+
+$(TILE_BUILD)/units.png: $(TILE_BUILD)/reports.inputs $(COMMON_FLOW)/units.tcl $(COMMON_FLOW)/unit_picture.py
+	@echo "unit pictures -> $@"
+	@env PICTURE_DEF=$(TILE_BUILD)/placed.def UNIT_TABLE=$(TILE_BUILD)/units.tsv $(PICTURE) $(COMMON_FLOW)/units.tcl \
+	    > $(TILE_LOGS)/units.log 2>&1 || { tail -30 $(TILE_LOGS)/units.log; exit 1; }
+	@grep "cells by unit" $(TILE_LOGS)/units.log
+	@$(PYTHON_EXE) $(COMMON_FLOW)/unit_picture.py --table $(TILE_BUILD)/units.tsv --by port --out $(TILE_BUILD)/ports.png
+	@$(PYTHON_EXE) $(COMMON_FLOW)/unit_picture.py --table $(TILE_BUILD)/units.tsv --out $@
 
 # ABSTRACT VIEWS
 # Each corner's timing view is written in a session of its own; the abstract comes with the slow one. The placed
