@@ -8,6 +8,91 @@ buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTerm scan_en] getNet] \
     -buffer_name scan_en_port -net_name scan_en_buffered
 
+# REGIONS BY DATA FLOW
+# Each link port's registers are held at the edge of its pins, the local port's at the north edge, and the allocator
+# and route table in the middle, beside the crossbar. Only registers keep their module's name after synthesis, so
+# they alone join a region. A region is closed to every cell outside its group, so the regions keep a channel
+# along the edges for the port buffers and leave the middle to the buffer reads, the crossbar, the local input
+# buffer, the tree and repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {double([$core xMin]) / $dbu}]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set right [expr {double([$core xMax]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
+set channel 3.0
+set region_density 0.75
+
+# Registers whose names match a pattern. The results of the route lookup (the head's route and VC, each entry's
+# stored route) stay free, so that they can sit between the table and their buffers.
+proc registers {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match *u_input.head_route* $name] || [string match *u_input.head_link_vc* $name] \
+            || [string match *.stored_route* $name]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc area {insts} {
+    global dbu
+    set sum 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set sum [expr {$sum + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $sum
+}
+
+proc fence {name x1 y1 x2 y2 insts} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+        [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts [format "region %s: %d registers, %.1f um2 in %.1f x %.1f um" $name [llength $insts] [area $insts] \
+        [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# Each band is as deep as its registers need at the region density.
+set ring_east [registers {{g_link_input\[0\]*} {g_link_output\[0\]*}}]
+set ring_west [registers {{g_link_input\[1\]*} {g_link_output\[1\]*}}]
+set express_east [registers {{g_link_input\[2\]*} {g_link_output\[2\]*}}]
+set express_west [registers {{g_link_input\[3\]*} {g_link_output\[3\]*}}]
+set local_port [registers {u_local.*}]
+set middle [registers {u_route.* u_allocator.*}]
+
+set width [expr {$right - $left - 2 * $channel}]
+set express_depth [expr {2 * [area $express_west] / $region_density / $width}]
+set local_depth [expr {[area $local_port] / $region_density / $width}]
+set south [expr {$bottom + $channel + $express_depth}]
+set north [expr {$top - $channel - $local_depth}]
+set ring_depth [expr {[area $ring_east] / $region_density / ($north - $south)}]
+set centre [expr {($left + $right) / 2}]
+
+fence express_west [expr {$left + $channel}] [expr {$bottom + $channel}] $centre $south $express_west
+fence express_east $centre [expr {$bottom + $channel}] [expr {$right - $channel}] $south $express_east
+fence ring_west [expr {$left + $channel}] $south [expr {$left + $channel + $ring_depth}] $north $ring_west
+fence ring_east [expr {$right - $channel - $ring_depth}] $south [expr {$right - $channel}] $north $ring_east
+fence local_port [expr {$left + $channel}] $north [expr {$right - $channel}] [expr {$top - $channel}] $local_port
+
+# The table and allocator take a box in the middle at a lower density, with room for the crossbar around it.
+set middle_side [expr {sqrt([area $middle] / 0.5)}]
+set middle_y [expr {($south + $north) / 2}]
+fence middle [expr {$centre - $middle_side / 2}] [expr {$middle_y - $middle_side / 2}] \
+    [expr {$centre + $middle_side / 2}] [expr {$middle_y + $middle_side / 2}] $middle
+
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built.
 global_placement -timing_driven {*}$::env(GLOBAL_PLACE_OPTIONS) -density 0.70
