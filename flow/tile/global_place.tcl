@@ -12,8 +12,8 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTer
 # Each link port's registers are held at the edge of its pins, the local port's at the north edge, and the allocator
 # and route table in the middle, beside the crossbar. Only registers keep their module's name after synthesis, so
 # they alone join a region. A region is closed to every cell outside its group, so the regions keep a channel
-# along the edges for the port buffers and leave the middle to the buffer reads, the crossbar, the local input
-# buffer, the tree and repair.
+# along the edges for the port buffers and leave the middle to the buffer reads, the crossbar and the local input
+# buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -96,6 +96,13 @@ fence middle [expr {$centre - $middle_side / 2}] [expr {$middle_y - $middle_side
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built.
 global_placement -timing_driven {*}$::env(GLOBAL_PLACE_OPTIONS) -density 0.70
+
+# REGIONS OFF
+# The regions shape global placement alone. Held through the later stages, they kept the clock tree's buffers
+# out of the registers that they drive, and the tree piled its leaf buffers along the region edges and in the
+# edge channels, where they drew the tile's worst drop at clock cells (run tile-f1).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 estimate_parasitics -placement
 report_worst_slack -max
