@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
-``--record`` for the tile (run tile-r3) and the top (run top-r2); it is generated
+``--record`` for the tile (run tile-f2) and the top (run top-r2); it is generated
 by that command and compared by its ``record`` check.
 
 One row per run that reached a stage worth keeping. Slack is at SS with 5% OCV
@@ -144,3 +144,53 @@ Area is the placed cell area without taps.
      - 0
      - 4,125
      - ``first_full_pass.rst``
+   * - tile-f1a
+     - tile, depth 5
+     - global placement (stopped, GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tile_floorplan.rst``
+   * - tile-f1b
+     - tile, depth 5
+     - placement (stopped, DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tile_floorplan.rst``
+   * - tile-f1c
+     - tile, depth 5
+     - placement (stopped)
+     - -20.7
+     - -624
+     - -6.1
+     -
+     -
+     - 5,563
+     - ``tile_floorplan.rst``
+   * - tile-f1
+     - tile, depth 5
+     - detailed route, whole sign-off
+     - +9.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 6,092
+     - ``tile_floorplan.rst``
+   * - tile-f2
+     - tile, depth 5
+     - detailed route, whole sign-off
+     - +3.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 6,129
+     - ``tile_floorplan.rst``
