@@ -93,16 +93,47 @@ set middle_y [expr {($south + $north) / 2}]
 fence middle [expr {$centre - $middle_side / 2}] [expr {$middle_y - $middle_side / 2}] \
     [expr {$centre + $middle_side / 2}] [expr {$middle_y + $middle_side / 2}] $middle
 
+# SOUTH ROWS
+# The port buffers of the express and control pins crowd the first rows and set the tile's worst drop there. A
+# partial blockage over the first eight rows spreads them further north. It is cut around the fixed tap and edge
+# cells of each row, because legalization refuses a fixed cell under a blockage.
+set row_height 0.27
+set south_rows 8
+set fixed {}
+set blockages {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} { lappend fixed [$inst getBBox] }
+}
+for {set row 0} {$row < $south_rows} {incr row} {
+    set y1 [expr {$bottom + $row * $row_height}]
+    set y2 [expr {$y1 + $row_height}]
+    set edges {}
+    foreach box $fixed {
+        if {[$box yMin] < round($y2 * $dbu) && [$box yMax] > round($y1 * $dbu)} {
+            lappend edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+    }
+    set x1 $left
+    foreach edge [lsort -real -index 0 $edges] {
+        lassign $edge start end
+        if {$start > $x1} { lappend blockages [create_blockage -region [list $x1 $y1 $start $y2] -max_density 50] }
+        set x1 [expr {max($x1, $end)}]
+    }
+    if {$right > $x1} { lappend blockages [create_blockage -region [list $x1 $y1 $right $y2] -max_density 50] }
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built.
 global_placement -timing_driven {*}$::env(GLOBAL_PLACE_OPTIONS) -density 0.70
 
-# REGIONS OFF
+# REGIONS AND BLOCKAGES OFF
 # The regions shape global placement alone. Held through the later stages, they kept the clock tree's buffers
 # out of the registers that they drive, and the tree piled its leaf buffers along the region edges and in the
-# edge channels, where they drew the tile's worst drop at clock cells (run tile-f1).
+# edge channels, where they drew the tile's worst drop at clock cells (run tile-f1). Legalization takes a
+# partial blockage as a full one and would empty the south rows, so the blockages go too.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 estimate_parasitics -placement
 report_worst_slack -max
