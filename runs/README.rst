@@ -2,7 +2,7 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
-``--record`` for the tile (run tile-f2) and the top (run top-r2); it is generated
+``--record`` for the tile (run tile-f3) and the top (run top-r2); it is generated
 by that command and compared by its ``record`` check.
 
 One row per run that reached a stage worth keeping. Slack is at SS with 5% OCV
@@ -193,4 +193,24 @@ Area is the placed cell area without taps.
      - 0
      - 0
      - 6,129
+     - ``tile_floorplan.rst``
+   * - tile-f3a
+     - tile, depth 5
+     - placement (stopped)
+     - +8.7
+     - 0
+     - +0.5
+     -
+     -
+     -
+     - ``tile_floorplan.rst``
+   * - tile-f3
+     - tile, depth 5
+     - detailed route, whole sign-off
+     - +17.4
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 6,116
      - ``tile_floorplan.rst``

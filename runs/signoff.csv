@@ -19,15 +19,15 @@ fernie_rtr,wire_length_um,829872
 fernie_tile,bench_cycles,6533
 fernie_tile,bench_virus_end_ns,4820
 fernie_tile,bench_virus_start_ns,3304
-fernie_tile,cell_area_um2,6129.43
+fernie_tile,cell_area_um2,6116.09
 fernie_tile,core_area_um2,8199.7
 fernie_tile,die_area_um2,8599.9
 fernie_tile,excepted_endpoints,0
 fernie_tile,exceptions,2
-fernie_tile,hold_slack_ns,0.006728
+fernie_tile,hold_slack_ns,0.005917
 fernie_tile,period_ns,0.7407
-fernie_tile,power_mw,30.742
-fernie_tile,setup_slack_ns,0.003636
+fernie_tile,power_mw,30.2655
+fernie_tile,setup_slack_ns,0.017432
 fernie_tile,synth_cells,23547
 fernie_tile,timed_endpoints,41676
-fernie_tile,wire_length_um,302979
+fernie_tile,wire_length_um,297381

@@ -5,9 +5,10 @@ The plan puts each port's logic at its own edge, the crossbar and allocator in
 the middle with the route table beside them, and the local port's flops at the
 north edge. Up to run tile-r3 the tile was placed by its pins and timing alone,
 and its grid doubled the M5 and M6 straps over the middle half of the core.
-Runs tile-f1 and tile-f2 guide placement by the data flow and move the dense
-straps to where the power virus draws its current. Both were taken through the
-whole sign-off, and both say SIGNOFF PASS. Run tile-f2 is the candidate.
+Runs tile-f1 to tile-f3 guide placement by the data flow and move the dense
+straps to where the power virus draws its current. All three were taken through
+the whole sign-off, and all three say SIGNOFF PASS. Run tile-f3 is the
+candidate.
 
 Cells by unit
 -------------
@@ -70,13 +71,24 @@ global placement, so they shape the placement and leave the tree and repair
 free. The flow's routed skew at SS fell from 22.4 to 11.1 ps (the sign-off runs read 21.4
 and 18.7 ps).
 
-.. image:: ../doc/images/tile_units_f2.png
-   :alt: tile-f2 placed, by unit
+The port buffers of the express and control pins still filled the first two
+rows, where the tile's worst cells lay. Run tile-f3 holds the first eight rows to
+half density during global placement with partial blockages, cut around the
+fixed tap and edge cells of each row. Legalization takes a partial blockage as a
+full one (the rows came out empty in run tile-f3a), so the blockages are removed with
+the fences before legalization, and the cells keep the spread that global
+placement gave them. Rows 1 to 7 went from 32% to 90% full (tile-f2) to 11% to
+47% (tile-f3) at placement. Setup after routing rose from +0.6 to +17.4 ps in the
+flow. We did not trace how much of that gain comes from the room in the south
+rows and how much from a different draw of global placement.
 
-.. image:: ../doc/images/tile_ports_f2.png
-   :alt: tile-f2 placed, by port
+.. image:: ../doc/images/tile_units_f3.png
+   :alt: tile-f3 placed, by unit
 
-Run tile-f2 as placed. The centre of each unit's cell area, in um from the die's
+.. image:: ../doc/images/tile_ports_f3.png
+   :alt: tile-f3 placed, by port
+
+Run tile-f3 as placed. The centre of each unit's cell area, in um from the die's
 lower left corner (die 107.2 x 80.2 um):
 
 .. list-table::
@@ -85,23 +97,23 @@ lower left corner (die 107.2 x 80.2 um):
    * - Unit
      - Plan
      - tile-r3
-     - tile-f2
+     - tile-f3
    * - ring east input and output
      - east edge
      - (78, 38), (67, 36)
-     - (95, 47), (96, 40)
+     - (94, 48), (96, 41)
    * - ring west input and output
      - west edge
      - (39, 40), (45, 38)
-     - (13, 48), (11, 41)
+     - (12, 48), (12, 41)
    * - express east input and output
      - south edge, east half
      - (70, 21), (73, 13)
-     - (78, 13), (79, 11)
+     - (79, 14), (79, 8)
    * - express west input and output
      - south edge, west half
      - (48, 20), (32, 10)
-     - (29, 13), (32, 11)
+     - (29, 14), (32, 8)
    * - local port (injection and ejection)
      - north edge
      - (55, 64)
@@ -109,15 +121,15 @@ lower left corner (die 107.2 x 80.2 um):
    * - crossbar
      - middle
      - (53, 39)
-     - (55, 45)
+     - (55, 44)
    * - allocator
      - middle
      - (21, 46)
-     - (57, 44)
+     - (59, 41)
    * - route table and lookup
      - beside the crossbar and allocator
      - (38, 65)
-     - (53, 45)
+     - (50, 46)
 
 All 584 registers of the local port now lie within 10 um of the north edge (54%
 in tile-r3). The local input buffer fills the north of the middle, between the
@@ -129,9 +141,9 @@ lookups (from ``ring_east_in_side`` and ``express_east_in_side`` to
 ``head_route``).
 
 The guided floorplan costs wire: the flits now cross from the edge buffers to
-the middle and back out. Routed wire grew from 269,873 um (tile-r3) to 302,979
-um (tile-f2) and the virus power from 28.84 to 30.74 mW, so every tile copy
-brings 1.9 mW more to the top grid.
+the middle and back out. Routed wire grew from 269,873 um (tile-r3) to 297,381
+um (tile-f3) and the virus power from 28.84 to 30.27 mW, so every tile copy
+brings 1.4 mW more to the top grid.
 
 Power grid
 ----------
@@ -163,17 +175,18 @@ core (39 pairs, 29 before), keeps the M6 pitch of 5.4 um, drops the extra M6
 straps of the middle half and doubles M6 over the southern 11 um instead (two
 more straps). The M5 straps now block about 13% of the M5 tracks.
 
-.. image:: ../doc/images/ir_tile_f2_vdd.png
-   :alt: VDD drop of tile-f2
+.. image:: ../doc/images/ir_tile_f3_vdd.png
+   :alt: VDD drop of tile-f3
 
-.. image:: ../doc/images/ir_tile_f2_vss.png
-   :alt: VSS drop of tile-f2
+.. image:: ../doc/images/ir_tile_f3_vss.png
+   :alt: VSS drop of tile-f3
 
 The maps are drawn by the hierarchical IR check with ``--tile-only`` from the
-sign-off run of tile-f2, each cell at the larger of the run's drop and the
-check's own, on a scale to 1.2%. The worst cells still lie in the southern row,
-under the express port buffers and the hold buffers beside them, at about half
-the tile's share.
+sign-off run of tile-f3, each cell at the larger of the run's drop and the
+check's own, on a scale to 1.2%. The worst VDD cells still lie in the first row,
+under the output buffers of the express pins (0.554%, 3.49 mV at ``output1039``,
+against 0.631% in tile-r3). On VSS the southern row no longer stands out, and
+the worst cell reads 0.390% (0.692% in tile-r3).
 
 Results
 -------
@@ -185,7 +198,9 @@ Results
      - tile-r3
      - tile-f1
      - tile-f2
+     - tile-f3
    * - verdict
+     - PASS
      - PASS
      - PASS
      - PASS
@@ -193,79 +208,95 @@ Results
      - +9.96
      - +9.23
      - +3.64
+     - +17.43
    * - hold, worst mode and corner (ps)
      - +2.22
      - +3.80
      - +6.73
+     - +5.92
    * - IR drop VDD, anywhere
      - 0.631% (3.97 mV)
      - 0.674% (4.25 mV)
      - 0.605% (3.81 mV)
+     - 0.554% (3.49 mV)
    * - IR drop VSS, anywhere
      - 0.692% (4.36 mV)
      - 0.595% (3.75 mV)
      - 0.543% (3.42 mV)
+     - 0.390% (2.46 mV)
    * - worst clock cell, VDD (run's voltages)
      - 0.433% (2.73 mV)
      - 0.353% (2.23 mV)
      - 0.271% (1.71 mV)
+     - 0.322% (2.03 mV)
    * - worst clock cell, VSS (run's voltages)
      - 0.531% (3.35 mV)
      - 0.434% (2.73 mV)
      - 0.333% (2.10 mV)
+     - 0.368% (2.32 mV)
    * - worst clock cell, hierarchical IR check's tile reading
      - 0.547% (VDD)
      - 0.473% (VSS)
      - 0.333% (VSS)
+     - 0.368% (VSS)
    * - clock skew at SS (ps)
      - 17.1
      - 21.4
      - 18.7
+     - 20.8
    * - virus power (mW)
      - 28.84
      - 30.54
      - 30.74
+     - 30.27
    * - routed wire (um)
      - 269,873
      - 321,898
      - 302,979
+     - 297,381
    * - cells (sign-off count)
      - 31,551
      - 32,364
      - 32,578
+     - 32,475
    * - cell area (um2)
      - 6,056
      - 6,092
      - 6,129
+     - 6,116
    * - SLVT share of cells
      - 18.9%
      - 18.6%
      - 21.7%
+     - 19.4%
    * - die (um)
      - 107.244 x 80.19
      - 107.244 x 80.19
      - 107.244 x 80.19
+     - 107.244 x 80.19
 
-The sign-off runs are ``build/signoff/tilefp-1`` (tile-f1) and
-``build/signoff/tilefp-2`` (tile-f2), both whole runs with ``--record``, so
-``runs/signoff.csv`` now holds the figures of tile-f2. The clock-cell drops are
-read from the runs' ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` at every
-clock gate and clock buffer, and the check's reading comes from its own tile
-solver, which it counts wherever that is the larger. The SLVT share is counted
-on the routed DEF as ``checks/slvt_share.py`` counts it. Lines of the tile-f2
-run::
+The sign-off runs are ``build/signoff/tilefp-1`` to ``tilefp-3`` (tile-f1 to
+tile-f3), each a whole run with ``--record``, so ``runs/signoff.csv`` now holds
+the figures of tile-f3. The clock-cell drops are read from the runs'
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` at every clock gate and clock
+buffer, and the check's reading comes from its own tile solver, which it counts
+wherever that is the larger. In tile-f3 the worst clock cell on both rails is
+the root buffer ``clkbuf_0_clk`` (BUFx24, 58 uW) in the middle of the tile, and
+the check reads 0.365% on VDD at a leaf buffer. The SLVT share is counted on the
+routed DEF as ``checks/slvt_share.py`` counts it. Lines of the tile-f3 run::
 
     PASS  slack        30 of 30 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        1 of 1 items passed
-    figures: die_area_um2=8599.9 cell_area_um2=6129.4 wire_length_um=3.0298e+05 power_mw=30.742
-      setup_slack_ns=0.003636 hold_slack_ns=0.006728
+    figures: die_area_um2=8599.9 cell_area_um2=6116.1 wire_length_um=2.9738e+05 power_mw=30.265
+      setup_slack_ns=0.017432 hold_slack_ns=0.005917
     SIGNOFF PASS fernie_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The flow's own figures for tile-f2 were +5.4 ps at placement with ideal clocks
-(-6.7 ps in tile-r3), -5.3 ps after the tree and its repair, -2.2 ps at global
-route and +0.6 ps routed, with hold +7.7 ps at FF, no overflow left and no
-router violation.
+The flow's own figures for tile-f3 were +1.9 ps at placement with ideal clocks
+(-6.7 ps in tile-r3, +5.4 ps in tile-f2), +0.4 ps after the tree and its repair,
++10.8 ps at global route and +17.4 ps routed, with hold +6.5 ps at FF, no
+overflow left and no router violation. The early sign-off run on the placed DEF
+of tile-f3 passed its lock, placement, exceptions, constrained and sdc checks.
 
 The tile's abstract keeps its size and its signal pins. Its supply pins, the M6
 straps, changed: 17 straps of each net (22 before), at 5.4 um pitch with two more
@@ -274,29 +305,33 @@ in the southern 11 um, where tile-r3 had seven more across the middle half.
 What failed or went unchecked
 -----------------------------
 
-* Setup margin fell from +10.0 to +3.6 ps. The worst paths are still the route
-  lookups from the side pins of the ring east and express east ports into
-  ``head_route``. They now cross from the edge to the table in the middle and
-  back.
-* The guided floorplan costs 12% more wire and 6.6% more virus power than
-  tile-r3, and SLVT rose from 18.9% to 21.7% of cells, within the 25% limit.
-* The tile's worst cells still sit in its southern row (0.605% VDD). A partial
-  blockage over the first eight rows, meant to spread the port buffers
-  northward, stopped legalization because it covered the fixed tap and edge
-  cells (run tile-f1b) and was dropped.
-* The hierarchical IR check with the top was not run on tile-f2, because the top
-  has not been rebuilt on its new supply pins and power. Only its tile part
-  (``--tile-only``) was read.
-* The top's flat timing was not run on the new tile views.
+* The guided floorplan costs 10% more wire and 4.9% more virus power than
+  tile-r3. The top grid carries that extra current too.
+* The route table sits in the middle with the crossbar in two lobes beside it,
+  not beside the crossbar as the plan draws it. The route lookups from the side
+  pins remain the tile's worst setup paths.
+* The worst VDD cells still sit in the first row, under the output buffers at the
+  express pins (0.554%).
+* The hierarchical IR check with the top was not run on the new tile, because
+  the top has not been rebuilt on its new supply pins and power. Only its tile
+  part (``--tile-only``) was read. The top's flat timing was not run on the new
+  tile views either.
+* The flow's ``clock_gates_middle_pct`` figure still counts the clock gates under
+  the former dense middle. It reads 0% now that the gates sit with their
+  registers at the edges, and no longer measures anything about the grid.
 
-Runs tile-f1a to tile-f1c were stopped in global placement or placement:
+Runs tile-f1a to tile-f1c and tile-f3a were stopped in global placement or
+placement:
 
 * tile-f1a: inclusive regions over the whole core stopped global placement
   (GPL-0301), because a region is closed to every cell outside its group, so the
   logic had no room.
-* tile-f1b: fences that also held the lookup results, with the partial blockage
-  along the south edge, stopped legalization (DPL-0033, fixed cells under the
-  blockage).
+* tile-f1b: fences that also held the lookup results, with a partial blockage
+  over the south rows held through legalization, stopped legalization
+  (DPL-0033, fixed cells under the blockage).
 * tile-f1c: fences holding the lookup results too reached -20.7 ps at placement
   (TNS -624 ps), on the lookups from the ring east pins into ``head_route`` in
   the east fence. Freeing those registers gave -0.0 ps (tile-f1).
+* tile-f3a: the partial blockages of tile-f3 held through legalization emptied
+  the first eight rows and packed the next four to 91% to 98%, at +8.7 ps at
+  placement.
