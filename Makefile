@@ -93,8 +93,8 @@ ir-hierarchy:
 SIGNOFF_FLAGS :=
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/fernie_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
-	$(SIGNOFF) run signoff/fernie_rtr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
+	$(SIGNOFF) run signoff/fernie_tile.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_tile || status=1; \
+	$(SIGNOFF) run signoff/fernie_rtr.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fernie_rtr || status=1; \
 	$(MAKE) -f checks/checks.mk NETLIST_STAGE=final CHECKS_BUILD=build/checks.final scan-shift || status=1; \
 	$(MAKE) -f checks/flat_timing.mk flat-timing || status=1; \
 	$(MAKE) -f checks/flat_timing.mk flat-timing-case || status=1; \
