@@ -268,8 +268,9 @@ will be replaced after the first synthesis.
      - tiles at y = 29.95 um
    * - north margin
      - 4.05 um
-     - local port wires
-     - 4.06 um
+     - local port wires, and one band of rows for the local ports' buffers and
+       hold cells
+     - 4.06 um, rows from y = 110.44 um (top-c9)
    * - outline
      - 900 x 110.16 um, ratio 8.2
      - one segment
@@ -359,12 +360,21 @@ Power
 =====
 
 Tiles carry M1 and M2 rails and straps on M5 (vertical) and M6 (horizontal),
-with their power pins on M6. We start with a strap pitch of 10.8 um on both
-layers, halved over the crossbar and over the clock buffers of the input
-buffers, where the virus run is expected to draw the most current. The IR runs
-set the final pitches. In the top, M7 straps land on the tiles' M6 straps and
-drop through via stacks to the strip's rails, M8 straps run horizontally, and
-M9 straps run under every bump column.
+with their power pins on M6. The first grid doubled both layers over the middle
+half of the core, where the crossbar was expected to draw the most. The IR run
+of tile-r3 showed otherwise. A cell's drop is set by the rails and the
+single-cut stacks up to M5, not by M6, the clock tree's leaf buffers stand
+beside their registers all over the core, and the port buffers of the southern
+rows draw two to three times the mean current density. M5 strap pairs now stand
+every 2.7 um over the whole core, and the M6 pairs every 5.4 um with the
+southern 11 um doubled (run tile-f3, ``runs/tile_floorplan.rst``).
+
+In the top, M7 straps land on the tiles' M6 straps and drop through via stacks
+to the strip's rails. They are placed from each tile's centre, found by query,
+so that every tile sees the same grid: a spine of eight straps on the centre
+line, where the sign-off run joins a tile's current, and pairs every 5.4 um to
+each side. M8 carries 2 um pairs every 6 um, and M9 twelve 2 um straps in each
+50 um bump period (run top-g1, ``runs/top_power_grid.rst``).
 
 The static IR limits hold at 1.25 times the power-virus power. Drop is linear in
 current, so we judge at the virus power itself with the limits divided by 1.25.
@@ -459,10 +469,12 @@ pads on ``local_in_data`` took 103 ps at SS, and those on the ejection
 registers' inputs, which ``local_out_ready`` reaches in one gate, slowed the
 crossbar paths into them by 30 ps, so the tile missed setup by 35 to 44 ps at
 global route (runs tile-m25 and tile-m25b). A 60 ps local share for the top
-fared no better. The top's local inputs therefore miss hold by the derate cost,
-and setup by what the top's wires take beyond 20 ps. Both stay open for the
-closure work, whose candidates are hold cells in rows along the north margin and
-a top tree whose tiles are clocked nearer the mean of the top's registers.
+fared no better. The top's tree now clocks every tile within 3 ps of the mean
+of the top's registers, and the north margin holds rows for the local ports'
+buffers and hold cells (run top-c9). The local paths still miss, because the
+tile's hold arcs on ``local_in_valid`` and ``local_out_ready`` ask more than the
+top's 20 ps share leaves for setup once the derates are counted. The fix lies
+inside the tile's local port (``runs/top_clock_and_ports.rst``).
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
