@@ -10,10 +10,15 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. Every figure below names the run that made it.
-The current runs are tile-r3 and top-r2 (see the run records, "First full pass
-at both levels"). The tables are laid out so that a later run replaces one column
-or one row. Where something was not measured, the text says so.
+The segment is not signed off. The layouts described here are those of the
+release, run tile-f3 for the tile (run record "Tile floorplan against the plan")
+and run top-r3 for the top. Top-r3 has the designed clock trunk, rows with port
+buffers in the north margin, the ECO stage (run record "Top clock structure,
+port buffers and stale hold buffers"), the grid of run top-g1 (run record "Top
+power grid") and edge pins that abut. Flow figures come from the final reports
+of tile-f3 and top-r3, and sign-off figures from the release run, which ran the
+whole sign-off of both levels on the same layouts. Every figure names its run.
+A figure that still comes from an earlier run says so.
 
 Placement
 =========
@@ -30,20 +35,23 @@ The pins are not mirrored, so a flipped segment does not abut.
      - Run
    * - outline
      - 900 x 114.21 um (102,789 um2)
-     - top-r2
+     - top-r3
    * - tiles
      - ``u_tile0`` to ``u_tile7``, 107.244 x 80.19 um each, lower edge at
        y = 29.952 um, lower left corners at x = 2.736 + 112.464 k um
-     - tile-r3, top-r2
+     - tile-f3, top-r3
    * - channel between tiles
-     - 5.22 um
-     - top-r2
+     - 5.22 um, no rows
+     - top-r3
    * - west and east margins
-     - 2.736 and 2.772 um
-     - top-r2
+     - 2.736 and 2.772 um, no rows
+     - top-r3
+   * - north margin
+     - 4.068 um, rows from y = 110.442 um for the local ports' buffers
+     - top-r3
    * - routing layers
      - signals up to M7, M8 and M9 supply only; the tiles route up to M6
-     - top-r2
+     - top-r3
 
 The whole area is blocked on every layer up to M9 in the abstract, apart from
 the pins, so the chip routes nothing over the segment.
@@ -54,22 +62,26 @@ Abutment
 Two segments abut without a channel. The chip must leave no gap and place no
 cell between them, because the edge pins of the two segments meet at the shared
 edge. The channel between tile 7 of one segment and tile 0 of the next is then
-2.772 + 2.736 = 5.508 um wide (top-r2), within the 12 um limit for plain
-channels, and holds the ring wires of that hop only.
+2.772 + 2.736 = 5.508 um wide (top-r3), within the 12 um limit for plain
+channels, and holds the wires of that hop only.
 
 Edge pins
 ---------
 
-The link ports sit on the east and west edges in two groups. The ring port of
-each edge lies in the tile span, and the two express ports lie in the south
-strip, both on M4 and M6. The ring signals follow each other from the bottom in
-this order: ``valid``, ``vc``, ``side``, ``data``, ``adv``, ``alive``,
-``credit``, ``receiver_alive``, each link on one layer with its pins about
-0.48 um apart. Express pins take every second M4 track and every M6 track of the
-strip, in the order of the stage or tile pins that they meet, which the edge
-table of the views gives pin by pin.
+The link ports sit on the east and west edges in two groups, the ring ports in
+the tile span and the express ports in the south strip. Each ring port sits at
+the height and on the layer of the tile pin that it meets. The ring signals
+follow each other from the bottom in this order: ``valid``, ``vc``, ``side``,
+``data``, ``adv``, ``alive``, ``credit``, ``receiver_alive``, each link on one
+layer with its pins about 0.48 um apart.
 
-.. list-table:: Edge pins (run top-r2)
+The east express ports take every second M4 track and every M6 track of the
+strip from the bottom, first ``east_express6``, which runs to the express
+stages, then ``east_express7``, which is wired to tile 7. Each west express port
+takes the layer and height of the east port that it meets, so two abutting
+segments join on straight wires.
+
+.. list-table:: Edge pins (run top-r3)
    :header-rows: 1
 
    * - Edge
@@ -89,7 +101,7 @@ table of the views gives pin by pin.
      - 1.020 to 13.500
      - M4, M6
    * - east
-     - ``east_express7_*``
+     - ``east_express7_in_*`` and ``east_express7_out_*``, interleaved
      - 13.520 to 26.000
      - M4, M6
    * - west
@@ -101,51 +113,39 @@ table of the views gives pin by pin.
      - 31.312 to 109.008
      - M6
    * - west
-     - ``west_express1_in_*``, then ``west_express1_out_*``
+     - ``west_express0_out_*``, then ``west_express0_in_*``
      - 1.020 to 13.500
      - M4, M6
    * - west
-     - ``west_express0_*``
+     - ``west_express1_out_*`` and ``west_express1_in_*``, interleaved
      - 13.520 to 26.000
      - M4, M6
 
 ``make views`` writes ``fernie_rtr.edges.csv``, which lists every east-edge
 pin with its layer and height beside the west-edge pin of the next segment that
-it must meet. The pairs are those of the interface specification:
-``east_ring`` meets ``west_ring``, ``east_express6`` meets ``west_express0`` and
-``east_express7`` meets ``west_express1``, each ``_out_`` signal meeting the
-``_in_`` signal of the same name.
+it meets, and fails if any pair differs. The pairs are those of the interface
+specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
+``west_express0`` and ``east_express7`` meets ``west_express1``, each ``_out_``
+signal meeting the ``_in_`` signal of the same name.
 
-.. list-table:: Abutment of two segments
+.. list-table:: Abutment of two segments (run top-r3)
    :header-rows: 1
 
    * - Link at the east edge
      - Meets at the west edge
      - Pins that line up
-     - Run
    * - ``east_ring``
      - ``west_ring``
      - 326 of 326
-     - top-r2
    * - ``east_express6``
      - ``west_express0``
-     - 0 of 326
-     - top-r2
+     - 326 of 326
    * - ``east_express7``
      - ``west_express1``
-     - 0 of 326
-     - top-r2
+     - 326 of 326
 
-The express pins of top-r2 do not abut. Both edges place the express port that
-runs to an express stage at the bottom of the strip and the port wired to the
-edge tile above it, so ``east_express6`` faces ``west_express1`` with inputs
-against inputs, and ``east_express7`` faces ``west_express0``. Two top-r2
-segments cannot be joined by abutment. The fix belongs to the top's pin
-placement: the west edge must take the east edge's heights for the link that it
-meets, with ``_in_`` and ``_out_`` exchanged. Until a run carries that fix, the
-express links across a segment edge have no physical path, and the chip must
-not plan a channel for them, because no budget is left for wire outside the
-pins (see Port budgets).
+All 978 east-edge pins of top-r3 meet their partner at the same height and on
+the same layer. The express pins of the earlier run top-r2 did not abut.
 
 Closing the ring
 ----------------
@@ -159,8 +159,11 @@ Clocks
 ======
 
 ``clk``, ``pclk`` and ``scan_clk`` enter at the middle of the south edge on M7,
-at x = 450.064, 449.808 and 450.320 um (top-r2). A clock mux at each tree root
-selects ``scan_clk`` for both trees while ``scan_mode`` is 1.
+at x = 450.064, 449.808 and 450.320 um (top-r3). A clock mux at each tree root
+selects ``scan_clk`` for both trees while ``scan_mode`` is 1. Behind its mux,
+``clk`` runs along a balanced trunk in the south strip with one tap under each
+tile's clock pin, and the tree below each tap brings the top's registers of that
+slice to the tile's own insertion.
 
 Every port budget of the segment counts from the mean clock arrival at its own
 registers (sign-off's ``at_mean_arrival``), not from the ``clk`` pin. The chip's
@@ -176,91 +179,85 @@ tile's.
 
    * - Clock, mode
      - Corner
-     - Model (chip uses)
-     - Flow's final report
-     - Sign-off
-     - Run
+     - Model, top-r3 (chip uses)
+     - Flow's final report, top-r3
+     - Sign-off, top-r2 (earlier run)
    * - ``clk``, func
      - SS
-     - 408.7
-     - 407.5
+     - 457.0
+     - 463.3
      - 426.5
-     - top-r2
    * - ``clk``, func
      - TT
-     - 317.6
+     - 362.6
      - not reported
      - 337.7
-     - top-r2
    * - ``clk``, func
      - FF
-     - 271.5
-     - 273.1
+     - 312.5
+     - 314.0
      - 290.7
-     - top-r2
    * - ``pclk``, func
      - SS
-     - 114.5
-     - 120.1
+     - 120.9
+     - 125.5
      - 119.5
-     - top-r2
    * - ``pclk``, func
      - FF
-     - 64.5
-     - 66.9
+     - 67.8
+     - 69.6
      - 66.6
-     - top-r2
    * - ``scan_clk``, shift
      - SS
      - no model
-     - 415.0
+     - 463.7
      - 433.2
-     - top-r2
    * - ``scan_clk``, shift
      - FF
      - no model
-     - 276.6
+     - 312.1
      - 293.6
-     - top-r2
 
-For ``clk``, sign-off reads 18 to 20 ps more than the model at every corner,
-and for ``pclk`` 2 to 5 ps more. Sign-off extracts the routed top with its own via resistances, the flow
-and the views with the kit's extraction rules, and we have not separated the
-difference further.
+Insertion is 56 ps longer at SS than on top-r2 (407.5 ps in the flow). As in
+run top-c9, the router drew the trunk at the default width rather than its
+wider rule, and the slice trees must reach the tile's own insertion below each
+tap.
+The sign-off column still comes from top-r2, and the release run's figures for
+top-r3 were not available when these notes were written.
 
 .. list-table:: Skew (ps)
    :header-rows: 1
 
    * - Figure
      - SS
-     - TT
      - FF
      - Bound
      - Run
-   * - ``clk`` port registers, furthest from their mean (sign-off)
-     - 20.2
-     - 21.7
-     - 22.7
+   * - ``clk`` port registers, furthest from their mean (flow)
+     - 20.9
+     - 18.7
      - 37.0
-     - top-r2
+     - top-r3
    * - ``clk`` registers of the top, spread (flow)
-     - 26.3
-     - not reported
-     - 25.3
+     - 42.6
+     - 39.2
      -
-     - top-r2
+     - top-r3
    * - tile registers against the top's mean (flow)
-     - -2.7 to +16.7
-     - not reported
-     - -6.2 to +3.6
+     - -8.4 to +9.8
+     - -4.9 to +11.8
      -
-     - top-r2, tile-r3
-   * - ``scan_clk`` port registers, furthest from their mean (sign-off)
-     - 20.1
-     - 21.9
-     - 23.1
+     - top-r3, tile-f3
+   * - ``scan_clk`` port registers, furthest from their mean (flow)
+     - 51.3
+     - 50.6
      - 500
-     - top-r2
+     - top-r3
+
+In top-r3, tiles 4 and 5 are clocked 8.6 to 11.8 ps after the top's mean, and
+the other tiles up to 8.4 ps before it at SS and 4.9 ps at FF. After the clock
+tree stage all eight lay within 3.3 ps of the mean. We have not traced where
+the spread comes in after that stage.
 
 The chip must match two things:
 
@@ -328,12 +325,14 @@ clock arrival. The minimum delays are 0 ps on every port.
      -
 
 Two abutting segments share one cycle across their edge: 300 ps on each side,
-with the outputs held to 300 ps from the mean arrival to the pin. This holds for
-the ring outputs but not yet for every express output. The flat timing check
-of tile-r3 and top-r2 finds ``east_express7_out_*`` at 400.3 ps from the mean
-arrival to the pin at SS, because hold buffers sit behind their port buffers,
-so the abutting segment's 418.7 ps would be short by 100 ps. Sign-off does not
-see this, because it checks only the segment's own side of the budget.
+with the outputs held to 300 ps from the mean arrival to the pin. The ring
+outputs hold it, but the express ``adv`` outputs do not. The flow's final report
+of top-r3 finds ``east_express7_out_adv[12]`` at 340.3 ps from the mean arrival
+to the pin at SS, so the abutting segment's 418.7 ps would be short by 40.3 ps.
+These outputs leave the tile's route unit registers late (264 ps after the mean
+at the tile pin on tile-r3, not measured on tile-f3), and the ECO stage gave 44
+late link outputs a BUFx6f driver. Sign-off does not see this, because it checks
+only the segment's own side of the budget.
 
 .. list-table:: Worst port slack, functional mode, sign-off (ps)
    :header-rows: 1
@@ -349,60 +348,91 @@ see this, because it checks only the segment's own side of the budget.
      - 60.0, 115.9
      - 170.4, 293.1
      - 22.6, 47.5
-     - top-r2
+     - top-r2 (earlier run)
    * - ``east_express6`` in, out
      - 9.7, 156.7
      - 115.5, 152.4
      - 225.7, 291.1
      - 30.2, 83.4
-     - top-r2
+     - top-r2 (earlier run)
    * - ``east_express7`` in, out
      - 3.9, 49.9
      - 10.3, 166.4
      - 161.5, 248.2
      - 6.2, 73.9
-     - top-r2
+     - top-r2 (earlier run)
    * - ``west_ring`` in, out
      - 24.1, 157.8
      - 52.3, 132.0
      - 183.9, 296.7
      - 18.7, 56.8
-     - top-r2
+     - top-r2 (earlier run)
    * - ``west_express0`` in, out
      - -6.3, 85.0
      - 5.0, 173.6
      - 161.8, 251.3
      - 1.4, 74.7
-     - top-r2
+     - top-r2 (earlier run)
    * - ``west_express1`` in, out
      - -12.7, 143.0
      - 151.5, 113.3
      - 218.6, 280.4
      - 50.2, 58.9
-     - top-r2
+     - top-r2 (earlier run)
    * - ``local*`` in, out
      - -3.4, 75.0
      - -40.0, 75.5
      - 89.4, 157.0
      - -25.5, 30.2
-     - top-r2
+     - top-r2 (earlier run)
    * - ``apb_*`` in, out
      - 4965.7, 5505.5
      - 95.5, 327.9
      - 5499.3, 5759.8
      - 37.1, 154.3
-     - top-r2
-   * - ``scan_in``, ``scan_out``
+     - top-r2 (earlier run)
+   * - ``scan_in``, ``scan_out`` in, out
      - 100.3, 51.3
      - 36.3, 175.8
      - 237.5, 173.7
      - 9.5, 75.4
-     - top-r2
+     - top-r2 (earlier run)
 
 An input figure is the worst endpoint whose own worst path starts at one of the
-ports, as sign-off lists one path per endpoint. The negative figures are open
-items of the closure (setup on ``west_express0`` and ``west_express1`` inputs,
-hold on the local inputs, which also fail by 41.7 ps in shift mode at SS).
+ports, as sign-off lists one path per endpoint. The table still holds the
+sign-off figures of top-r2, because the release run's top report was not
+available when these notes were written.
+
+Local ports
+-----------
+
+The local ports are the segment's open timing item. In the flow's final report
+of top-r3, setup misses by up to 31.6 ps at func SS (931 endpoints, such as
+``local3_in_data[53]`` into ``u_tile3``), and hold by up to 20.1 ps at func FF
+and 20.4 ps at shift FF (``local4_out_ready`` and ``local5_out_ready``, then
+``local*_in_valid``). The worst setup lies at tiles 0, 2 and 3, which are
+clocked before the top's mean, and the worst hold at tiles 4 and 5, which are
+clocked after it (see Clocks).
+
+The top has no window on ``local*_in_valid`` and ``local*_out_ready``. The
+tile's model asks for 31 to 39 ps of setup and 80 to 100 ps of hold at these
+pins at SS (run top-c9 on tile-r3), against the top's share of 20 ps in the
+480 ps budget, and the 5% derates on the reference and the tile's clock pin take
+about 40 ps more at SS. A port buffer alone then misses setup, and any hold pad
+misses it further. The data pins have more setup room inside the tile, but
+their worst bits end up short behind a hold pad and a port buffer.
+
+The fix proposed for the tile's local port, which changes the frozen RTL and has
+not been made:
+
+* ``local_out_ready`` reaches the ejection head register only through its clock
+  gate's enable and the three control flops, not through the 146 data muxes
+  that the crossbar's data also passes
+* ``local_in_valid`` only selects between two values of ``local_in_ready`` and
+  of the slot flags, formed without it
+
+Both pins could then take hold pads inside the tile. Until then the local ports
+miss their budget by the figures above.
 
 Timing model against sign-off
 -----------------------------
@@ -414,7 +444,8 @@ reached one insertion delay ahead of the edge. Each model is timed twice: with
 its own insertion (the figure that the chip uses, see Clocks) and with
 sign-off's mean clock arrival in its place. The worst slack of each port group
 is then set beside the sign-off figure above. The first pass is what the chip's
-timer will see at the segment's pins.
+timer will see at the segment's pins. The comparison below was made on top-r2
+and tile-r3 and has not yet been repeated on the release layouts.
 
 .. list-table:: Model slack less sign-off slack, functional mode (ps)
    :header-rows: 1
@@ -585,27 +616,29 @@ netlist.
      - tile k's six chains
      - ``clk``
      - 1,664
-     - tile-r3
+     - tile-f3
    * - 48 to 50
      - the top's chains
      - ``clk``
      - 1,429
-     - top-r2
+     - top-r3
    * - 51
      - the top's chain
      - ``pclk``
      - 102
-     - top-r2
+     - top-r3
 
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk`` at up to
 100 MHz. ``scan_mode`` passes ``scan_clk`` to both trees and holds the resets
 inactive. Every port has 4 ns on each side of the ``scan_clk`` edge. The
 longest chain takes 1,664 shift cycles. The project's scan shift simulation
 shifted every chain of the routed netlists of tile-r3 and top-r2 (run record of
-the first full pass).
+the first full pass). It has not been run on tile-f3 and top-r3.
 
 Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It uses the
 functional trees at a slower clock and is not timed as a mode of its own.
+
+Bumps
 
 Bumps
 =====
@@ -613,7 +646,7 @@ Bumps
 VDD and VSS bumps lie on 50 um grids over the whole outline, the VSS grid offset
 by 25 um in both axes. With the outline's lower left corner as the origin:
 
-.. list-table:: Bump map (run top-r2)
+.. list-table:: Bump map (run top-r3)
    :header-rows: 1
 
    * - Net
@@ -626,12 +659,13 @@ by 25 um in both axes. With the outline's lower left corner as the origin:
      - x = 50 i (i = 0 to 18), y = 0, 50 and 100
      - 57
 
-Each bump is a supply pin on M9, a 16 um square clipped at the outline, over a
-bundle of four 1.6 um M9 straps at -6, -2, +2 and +6 um from its centre. The VSS
-bumps at x = 0 and x = 900 um lie on the segment edges. Each segment holds only
-the two straps of its own side (x = 2 and 6 um, and x = 894 and 898 um), so one
-chip bump on the shared edge feeds both abutting segments, and the grids of a
-row continue across every abutment.
+Each bump is a supply pin on M9, a 16 um square clipped at the outline, over
+four 2 um M9 straps at -6.25, -2.08, +2.08 and +6.25 um from its centre. Two
+more straps of each net lie between the bumps, twelve in each 50 um period. The
+VSS bumps at x = 0 and x = 900 um lie on the segment edges. Each segment holds
+only the two straps of its own side (centred at x = 2.08 and 6.25 um, and
+x = 893.75 and 897.92 um), so one chip bump on the shared edge feeds both
+abutting segments, and the grids of a row continue across every abutment.
 
 Power and IR shares
 ===================
@@ -669,20 +703,24 @@ on top of them.
      - Value
      - Run
    * - power of the segment, each tile counting its own run's power
-     - 255.8 mW (tiles 8 x 28.84 mW)
-     - top-r2, tile-r3
-   * - tile's own drop (sign-off)
-     - VDD 0.631%, VSS 0.692%
-     - tile-r3
+     - 255.4 mW (tiles 8 x 28.84 mW)
+     - top-g1, tile-r3 (earlier runs)
+   * - tile's own drop, anywhere (sign-off)
+     - VDD 0.554%, VSS 0.390%
+     - tile-f3
+   * - tile's own drop at clock cells (sign-off)
+     - VDD 0.322%, VSS 0.368%, within the 0.4% share
+     - tile-f3
    * - top grid drop (sign-off)
-     - VDD 1.94%, VSS 1.98%, over its share
-     - top-r2
+     - VDD 1.02%, VSS 1.01%, within the 1.2% share
+     - top-g1 (earlier run, the same grid)
    * - summed drop of both levels (hierarchical check)
-     - VDD 2.67%, VSS 2.69%; at clock cells 2.49% and 2.52%
-     - top-r2, tile-r3
+     - VDD 1.75%, VSS 1.71%; at clock cells 1.57% and 1.55%
+     - top-g1, tile-r3 (earlier runs)
 
-The summed drop misses both limits in the current runs. It is an open item of
-the closure, and the top's grid over the tiles is its first work.
+Each tile of tile-f3 draws 30.27 mW at virus power, 1.4 mW more than a tile of
+tile-r3, which the top grid figures above do not yet carry. The release run's
+top figures were not available when these notes were written.
 
 APB registers
 =============
@@ -696,10 +734,10 @@ Views
 
 ``make views`` writes every view from the routed databases of both levels into
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
-where those databases are missing. From existing databases the views took 191 to 192 s
-of wall time at four threads for tile-r3 and top-r2, most of it in the top's
-three timing models (about 50 s each). None of the views is kept in the
-repository.
+where those databases are missing. From the existing databases of tile-f3 and
+top-r3, the eight place-and-route sessions of the views took 75 s in all at
+four threads, most of it in the top's three timing models (14 to 19 s each).
+None of the views is kept in the repository.
 
 .. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)
    :header-rows: 1
@@ -749,18 +787,21 @@ Notes on the views:
   ``at_mean_arrival``, which returns the clock and a reference register near the
   mean arrival. A chip timer without it must provide that procedure.
 * The tile's models and abstract equal those that the top's flow and its
-  sign-off read (tile-r3).
+  sign-off read (tile-f3).
 
 Known limits
 ============
 
 * The segment is not signed off. The open items stand in the project's pending
   list with their figures.
-* The express pins of top-r2 do not abut (see Abutment).
-* ``east_express7_out_*`` reach their pins 400.3 ps after the mean arrival at
-  SS, against 300 ps (see Port budgets).
-* The timing models read input slack 13 to 47 ps better than sign-off, and the
-  cause of the hold difference is not known (see Timing model against
+* The local ports miss setup and hold (see Port budgets). The fix lies in the
+  tile's local port, a change of the frozen RTL.
+* The express ``adv`` outputs reach their pins 340.3 ps after the mean arrival
+  at SS on top-r3, against 300 ps (see Port budgets).
+* The 652 ring ports run straight to the tile pins without a port buffer, for
+  lack of routing room in the 2.7 um end margins (top-r3).
+* The timing models read input slack 13 to 47 ps better than sign-off on top-r2,
+  and the cause of the hold difference is not known (see Timing model against
   sign-off).
 * Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
   the outline and the throughput.
