@@ -10,7 +10,8 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. The layouts described here are those of the
+The segment is not signed off. The tile passes the whole sign-off in the
+release run. The layouts described here are those of the
 release, run tile-f3 for the tile (run record "Tile floorplan against the plan")
 and run top-r3 for the top. Top-r3 has the designed clock trunk, rows with port
 buffers in the north margin, the ECO stage (run record "Top clock structure,
@@ -705,12 +706,15 @@ on top of them.
    * - power of the segment, each tile counting its own run's power
      - 255.4 mW (tiles 8 x 28.84 mW)
      - top-g1, tile-r3 (earlier runs)
+   * - power of one tile (sign-off)
+     - 30.27 mW
+     - release run (tile-f3)
    * - tile's own drop, anywhere (sign-off)
-     - VDD 0.554%, VSS 0.390%
-     - tile-f3
+     - VDD 0.554% (3.49 mV), VSS 0.390% (2.46 mV)
+     - release run (tile-f3)
    * - tile's own drop at clock cells (sign-off)
-     - VDD 0.322%, VSS 0.368%, within the 0.4% share
-     - tile-f3
+     - VDD 0.322%, VSS 0.368%, both at ``clkbuf_0_clk``, within the 0.4% share
+     - release run (tile-f3)
    * - top grid drop (sign-off)
      - VDD 1.02%, VSS 1.01%, within the 1.2% share
      - top-g1 (earlier run, the same grid)
