@@ -195,7 +195,7 @@ tile's.
      - 337.7
    * - ``clk``, func
      - FF
-     - 312.5
+     - 312.4
      - 314.0
      - 290.7
    * - ``pclk``, func
