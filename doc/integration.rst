@@ -10,10 +10,11 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. The tile passes the whole sign-off in the
-release run. The layouts described here are those of the
-release, run tile-f3 for the tile (run record "Tile floorplan against the plan")
-and run top-r3 for the top. Top-r3 has the designed clock trunk, rows with port
+The segment is not signed off. In the release run the tile passes the whole
+sign-off, and the top fails it on port slack, clock slew and port buffers (see
+Known limits). The layouts described here are those of the release, run tile-f3
+for the tile (run record "Tile floorplan against the plan") and run top-r3 for
+the top. Top-r3 has the designed clock trunk, rows with port
 buffers in the north margin, the ECO stage (run record "Top clock structure,
 port buffers and stale hold buffers"), the grid of run top-g1 (run record "Top
 power grid") and edge pins that abut. Flow figures come from the final reports
@@ -182,49 +183,50 @@ tile's.
      - Corner
      - Model, top-r3 (chip uses)
      - Flow's final report, top-r3
-     - Sign-off, top-r2 (earlier run)
+     - Sign-off, release run
    * - ``clk``, func
      - SS
      - 457.0
      - 463.3
-     - 426.5
+     - 474.1
    * - ``clk``, func
      - TT
      - 362.6
      - not reported
-     - 337.7
+     - 376.3
    * - ``clk``, func
      - FF
      - 312.4
      - 314.0
-     - 290.7
+     - 324.4
    * - ``pclk``, func
      - SS
      - 120.9
      - 125.5
-     - 119.5
+     - 124.2
    * - ``pclk``, func
      - FF
      - 67.8
      - 69.6
-     - 66.6
+     - 69.0
    * - ``scan_clk``, shift
      - SS
      - no model
      - 463.7
-     - 433.2
+     - 474.2
    * - ``scan_clk``, shift
      - FF
      - no model
      - 312.1
-     - 293.6
+     - 322.1
 
 Insertion is 56 ps longer at SS than on top-r2 (407.5 ps in the flow). As in
 run top-c9, the router drew the trunk at the default width rather than its
 wider rule, and the slice trees must reach the tile's own insertion below each
-tap.
-The sign-off column still comes from top-r2, and the release run's figures for
-top-r3 were not available when these notes were written.
+tap. For ``clk``, sign-off reads 17.1, 13.7 and 12.0 ps more than the model at
+SS, TT and FF, and for ``pclk`` 1.2 to 3.3 ps more. Sign-off extracts the
+routed top with its own via resistances, the flow and the views with the kit's
+extraction rules, and we have not separated the difference further.
 
 .. list-table:: Skew (ps)
    :header-rows: 1
@@ -234,11 +236,11 @@ top-r3 were not available when these notes were written.
      - FF
      - Bound
      - Run
-   * - ``clk`` port registers, furthest from their mean (flow)
-     - 20.9
-     - 18.7
+   * - ``clk`` port registers, furthest from their mean (sign-off)
+     - 23.4
+     - 20.8
      - 37.0
-     - top-r3
+     - release run
    * - ``clk`` registers of the top, spread (flow)
      - 42.6
      - 39.2
@@ -249,11 +251,11 @@ top-r3 were not available when these notes were written.
      - -4.9 to +11.8
      -
      - top-r3, tile-f3
-   * - ``scan_clk`` port registers, furthest from their mean (flow)
-     - 51.3
-     - 50.6
+   * - ``scan_clk`` port registers, furthest from their mean (sign-off)
+     - 35.1
+     - 63.0
      - 500
-     - top-r3
+     - release run
 
 In top-r3, tiles 4 and 5 are clocked 8.6 to 11.8 ps after the top's mean, and
 the other tiles up to 8.4 ps before it at SS and 4.9 ps at FF. After the clock
