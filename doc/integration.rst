@@ -347,75 +347,81 @@ only the segment's own side of the budget.
      - Hold FF
      - Run
    * - ``east_ring`` in, out
-     - 17.2, 177.9
-     - 60.0, 115.9
-     - 170.4, 293.1
-     - 22.6, 47.5
-     - top-r2 (earlier run)
+     - 16.0, 181.7
+     - 52.9, 109.0
+     - 173.8, 288.9
+     - 22.3, 45.0
+     - release run
    * - ``east_express6`` in, out
-     - 9.7, 156.7
-     - 115.5, 152.4
-     - 225.7, 291.1
-     - 30.2, 83.4
-     - top-r2 (earlier run)
+     - 106.9, 150.9
+     - 45.1, 134.9
+     - 269.9, 286.5
+     - 6.6, 69.2
+     - release run
    * - ``east_express7`` in, out
-     - 3.9, 49.9
-     - 10.3, 166.4
-     - 161.5, 248.2
-     - 6.2, 73.9
-     - top-r2 (earlier run)
+     - -13.2, 118.1
+     - 31.3, 133.9
+     - 157.8, 259.6
+     - 4.6, 63.9
+     - release run
    * - ``west_ring`` in, out
-     - 24.1, 157.8
-     - 52.3, 132.0
-     - 183.9, 296.7
-     - 18.7, 56.8
-     - top-r2 (earlier run)
+     - 19.4, 180.4
+     - 57.2, 110.3
+     - 183.3, 294.9
+     - 21.6, 46.4
+     - release run
    * - ``west_express0`` in, out
-     - -6.3, 85.0
-     - 5.0, 173.6
-     - 161.8, 251.3
-     - 1.4, 74.7
-     - top-r2 (earlier run)
+     - -13.7, 120.7
+     - 26.1, 138.4
+     - 165.1, 269.5
+     - 5.3, 67.9
+     - release run
    * - ``west_express1`` in, out
-     - -12.7, 143.0
-     - 151.5, 113.3
-     - 218.6, 280.4
-     - 50.2, 58.9
-     - top-r2 (earlier run)
+     - 123.2, 154.5
+     - 40.9, 129.0
+     - 273.3, 293.3
+     - 4.4, 62.4
+     - release run
    * - ``local*`` in, out
-     - -3.4, 75.0
-     - -40.0, 75.5
-     - 89.4, 157.0
-     - -25.5, 30.2
-     - top-r2 (earlier run)
+     - -30.8, 48.7
+     - -7.6, 101.1
+     - 84.7, 129.3
+     - -20.6, 51.3
+     - release run
    * - ``apb_*`` in, out
-     - 4965.7, 5505.5
-     - 95.5, 327.9
-     - 5499.3, 5759.8
-     - 37.1, 154.3
-     - top-r2 (earlier run)
+     - 5025.5, 5666.4
+     - 109.2, 205.1
+     - 5525.1, 5834.5
+     - 45.1, 91.8
+     - release run
    * - ``scan_in``, ``scan_out`` in, out
-     - 100.3, 51.3
-     - 36.3, 175.8
-     - 237.5, 173.7
-     - 9.5, 75.4
-     - top-r2 (earlier run)
+     - 109.9, 151.5
+     - 50.8, 151.1
+     - 266.1, 263.5
+     - 10.2, 68.9
+     - release run
 
 An input figure is the worst endpoint whose own worst path starts at one of the
-ports, as sign-off lists one path per endpoint. The table still holds the
-sign-off figures of top-r2, because the release run's top report was not
-available when these notes were written.
+ports, as sign-off lists one path per endpoint. Of the 912 endpoints that miss
+setup at func SS in the release run, 900 are local inputs. Six more start at
+``west_express0_in_side`` and four at ``east_express7_in_side``, the express
+side inputs of the end tiles, whose worst reads -13.7 ps
+(``west_express0_in_side[3]`` into ``u_tile0``). These side pins feed the
+tile's route lookups, its own worst paths. The other two are internal to the
+top.
 
 Local ports
 -----------
 
-The local ports are the segment's open timing item. In the flow's final report
-of top-r3, setup misses by up to 31.6 ps at func SS (931 endpoints, such as
-``local3_in_data[53]`` into ``u_tile3``), and hold by up to 20.1 ps at func FF
-and 20.4 ps at shift FF (``local4_out_ready`` and ``local5_out_ready``, then
-``local*_in_valid``). The worst setup lies at tiles 0, 2 and 3, which are
-clocked before the top's mean, and the worst hold at tiles 4 and 5, which are
-clocked after it (see Clocks).
+The local ports are the segment's main open timing item. In the release run,
+setup at func SS misses by up to 30.8 ps (``local3_in_data[53]`` into
+``u_tile3``), and hold misses at every corner of both modes on
+``local4_out_ready`` into ``u_tile4``, by 7.6, 15.1 and 20.6 ps at func SS, TT
+and FF and by 8.7, 16.4 and 23.2 ps in shift mode (2 to 505 endpoints). The
+local inputs of every tile miss setup, by 28.3 to 30.8 ps into tiles 0 to 3 and
+by 12.4 to 12.9 ps into tiles 4 and 5, which are clocked after the top's mean
+(see Clocks). For the same reason hold misses most at tiles 4 and 5, by 20.6 and
+19.5 ps at func FF on 146 endpoints each.
 
 The top has no window on ``local*_in_valid`` and ``local*_out_ready``. The
 tile's model asks for 31 to 39 ps of setup and 80 to 100 ps of hold at these
