@@ -453,10 +453,10 @@ reached one insertion delay ahead of the edge. Each model is timed twice: with
 its own insertion (the figure that the chip uses, see Clocks) and with
 sign-off's mean clock arrival in its place. The worst slack of each port group
 is then set beside the sign-off figure above. The first pass is what the chip's
-timer will see at the segment's pins. The comparison below was made on top-r2
-and tile-r3 and has not yet been repeated on the release layouts.
+timer will see at the segment's pins. The check ran on the models of top-r3
+against the release run.
 
-.. list-table:: Model slack less sign-off slack, functional mode (ps)
+.. list-table:: Model slack less sign-off slack, functional mode (ps, top-r3 models against the release run)
    :header-rows: 1
 
    * - Ports
@@ -464,68 +464,59 @@ and tile-r3 and has not yet been repeated on the release layouts.
      - SS, sign-off's arrival
      - FF, model's insertion
      - FF, sign-off's arrival
-     - Run
    * - edge and local inputs, setup
-     - +16.4 to +27.5
-     - -1.5 to +9.7
-     - +12.7 to +22.0
-     - -6.5 to +2.7
-     - top-r2, tile-r3
+     - +26.0 to +33.7
+     - +8.9 to +16.5
+     - +13.9 to +21.7
+     - +2.0 to +9.8
    * - edge and local inputs, hold
-     - +34.3 to +47.4
-     - +52.1 to +65.3
-     - +20.2 to +27.7
-     - +39.4 to +46.9
-     - top-r2, tile-r3
+     - +32.2 to +49.6
+     - +49.3 to +66.7
+     - +22.7 to +27.7
+     - +34.7 to +39.7
    * - edge and local outputs, setup
-     - +0.3 to +12.7
-     - +18.1 to +30.5
-     - -1.2 to +5.8
-     - +18.0 to +25.0
-     - top-r2, tile-r3
+     - -3.5 to +3.5
+     - +13.6 to +20.6
+     - -0.1 to +3.7
+     - +11.9 to +15.7
    * - edge and local outputs, hold
-     - -12.4 to -3.8
-     - -30.2 to -21.6
-     - -5.7 to -0.2
-     - -24.9 to -19.5
-     - top-r2, tile-r3
+     - -3.8 to +0.5
+     - -20.9 to -16.7
+     - -5.2 to -2.9
+     - -17.2 to -14.8
    * - APB, in and out
-     - -13.0 to +18.8
-     - -18.0 to +19.6
-     - -4.6 to +8.8
-     - -6.7 to +8.3
-     - top-r2, tile-r3
+     - -33.9 to +13.5
+     - -37.2 to +16.8
+     - -14.5 to +7.1
+     - -15.7 to +8.3
    * - scan ports, in and out
-     - +0.7 to +34.9
-     - -17.1 to +52.8
-     - +3.3 to +20.5
-     - -15.9 to +39.7
-     - top-r2, tile-r3
+     - +0.6 to +35.3
+     - -15.5 to +51.2
+     - -1.8 to +24.0
+     - -13.7 to +35.9
 
-With the model's own insertion the outputs agree with sign-off within 13 ps,
-and the inputs read up to 27.5 ps more setup slack and up to 47.4 ps more hold
-slack than sign-off. For example the worst input setup,
-``west_express1_in_data[90]``, reads +5.6 ps on the model and -12.7 ps in
-sign-off, and the worst input hold, ``local0_in_data[42]``, reads -5.7 ps on the
-model and -40.0 ps in sign-off.
+With the model's own insertion the outputs agree with sign-off within 6 ps, but
+the inputs read up to 33.7 ps more setup slack and up to 49.6 ps more hold slack
+than sign-off. The model hides both local-port misses: the worst input setup,
+``local3_in_data[53]``, reads +2.9 ps on the model and -30.8 ps in sign-off,
+and the worst input hold, ``local4_out_ready``, reads +24.6 ps on the model and
+-7.6 ps in sign-off.
 
-With sign-off's mean arrival, which is 17.8 ps later at SS and 19.2 ps at FF,
-input setup agrees within 10 ps, but the outputs then move the same distance
+With sign-off's mean arrival, which is 17.1 ps later at SS and 12.0 ps at FF,
+input setup comes within 17 ps, but the outputs then move the same distance
 away. No single insertion reproduces sign-off. Sign-off takes its input and
 output budgets from one reference register of the top, with the 5% derates on
 its clock path and no common path removed against the register at the other
-end, which a model with one insertion per clock pin cannot hold. The input hold
-difference is the largest and grows with the later arrival. On the worst path,
-``local0_in_data[42]`` into ``u_tile0``, sign-off launches from its reference
-register's early arrival of 396.0 ps against the model's 408.7 ps, which accounts
-for 12.7 ps of the 34.3 ps. The other 21.6 ps lie in the model's hold arc, and
-we have not found why. It stays an open item of the views.
+end, which a model with one insertion per clock pin cannot hold. Input hold
+differs most and grows with the later arrival. On top-r2 about a third of that
+difference came from the reference register's early arrival, and the rest lies
+in the model's hold arc, for a reason that we have not found. It stays an open
+item of the views.
 
 Until it is settled, the chip should use the model's insertion and keep a margin
-on the model's input slacks that covers the differences measured here: 30 ps in
-setup and 50 ps in hold at SS, 25 and 30 ps at FF. The comparison was run on the
-top's models of top-r2 against the whole sign-off run of the same database. TT
-and shift mode were not compared.
+on the model's input slacks that covers the differences measured here: 35 ps in
+setup and 50 ps in hold at SS, 25 and 30 ps at FF. TT and shift mode were not
+compared.
 
 Reset and power-up
 ==================
