@@ -703,27 +703,33 @@ on top of them.
      - Value
      - Run
    * - power of the segment, each tile counting its own run's power
-     - 255.4 mW (tiles 8 x 28.84 mW)
-     - top-g1, tile-r3 (earlier runs)
-   * - power of one tile (sign-off)
-     - 30.27 mW
-     - release run (tile-f3)
+     - 268.3 mW (tiles 8 x 30.27 mW)
+     - release run
    * - tile's own drop, anywhere (sign-off)
      - VDD 0.554% (3.49 mV), VSS 0.390% (2.46 mV)
-     - release run (tile-f3)
+     - release run
    * - tile's own drop at clock cells (sign-off)
-     - VDD 0.322%, VSS 0.368%, both at ``clkbuf_0_clk``, within the 0.4% share
-     - release run (tile-f3)
+     - VDD 0.322%, VSS 0.368%, both at ``clkbuf_0_clk``
+     - release run
    * - top grid drop (sign-off)
-     - VDD 1.02%, VSS 1.01%, within the 1.2% share
-     - top-g1 (earlier run, the same grid)
+     - VDD 1.184% (7.46 mV, at ``u_tile4``), VSS 1.126% (7.09 mV, at
+       ``u_tile1``)
+     - release run
    * - summed drop of both levels (hierarchical check)
      - VDD 1.75%, VSS 1.71%; at clock cells 1.57% and 1.55%
      - top-g1, tile-r3 (earlier runs)
 
-Each tile of tile-f3 draws 30.27 mW at virus power, 1.4 mW more than a tile of
-tile-r3, which the top grid figures above do not yet carry. The release run's
-top figures were not available when these notes were written.
+Each level now meets its own share. The tile holds its 0.4% share at clock
+cells, and the top grid holds 1.2% with 0.016% (0.1 mV) to spare on VDD,
+against 1.02% on top-g1 with tiles of tile-r3. A tile of tile-f3 draws 30.27 mW
+against 28.84 mW and has 17 M6 pin straps a net against 22, and we have not
+separated the two effects on the top's drop.
+
+The project's hierarchical check was not run on the release layouts, so the
+summed row still comes from the earlier runs. Adding each level's worst figure
+of the release run bounds the sum from above: 1.74% on VDD and 1.52% on VSS
+anywhere, against 2.4%, and 1.51% and 1.49% at clock cells, against 1.6%. The
+VDD clock-cell bound is within 0.6 mV of its limit.
 
 APB registers
 =============
