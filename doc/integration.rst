@@ -639,8 +639,6 @@ Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It uses the
 functional trees at a slower clock and is not timed as a mode of its own.
 
 Bumps
-
-Bumps
 =====
 
 VDD and VSS bumps lie on 50 um grids over the whole outline, the VSS grid offset
@@ -801,16 +799,22 @@ Notes on the views:
 Known limits
 ============
 
-* The segment is not signed off. The open items stand in the project's pending
-  list with their figures.
-* The local ports miss setup and hold (see Port budgets). The fix lies in the
-  tile's local port, a change of the frozen RTL.
+* The segment is not signed off. In the release run the top fails port slack
+  (below), clock slew at TT (132 clock pins of the counter banks' registers at
+  up to 108.3 ps against 60 ps) and port buffers (654 ports meet logic without a
+  buffer, the 652 ring ports among them). The open items stand in the project's
+  pending list with their figures.
+* The local ports miss setup by up to 30.8 ps and hold by up to 23.2 ps (see
+  Port budgets). The fix lies in the tile's local port, a change of the frozen
+  RTL.
+* The express side inputs of the end tiles miss setup by up to 13.7 ps at SS
+  (release run).
 * The express ``adv`` outputs reach their pins 340.3 ps after the mean arrival
   at SS on top-r3, against 300 ps (see Port budgets).
 * The 652 ring ports run straight to the tile pins without a port buffer, for
   lack of routing room in the 2.7 um end margins (top-r3).
-* The timing models read input slack 13 to 47 ps better than sign-off on top-r2,
-  and the cause of the hold difference is not known (see Timing model against
+* The timing models read input slack 26 to 50 ps better than sign-off at SS, and
+  the cause of the hold difference is not known (see Timing model against
   sign-off).
 * Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
   the outline and the throughput.
