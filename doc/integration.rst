@@ -11,8 +11,8 @@ specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
 The segment is not signed off. In the release run the tile passes the whole
-sign-off, and the top fails it on port slack, clock slew and port buffers (see
-Known limits). The layouts described here are those of the release, run tile-f3
+sign-off, and the top fails it on clock slew and port buffers, with port slack
+open (see Known limits). The layouts described here are those of the release, run tile-f3
 for the tile (run record "Tile floorplan against the plan") and run top-r3 for
 the top. Top-r3 has the designed clock trunk, rows with port
 buffers in the north margin, the ECO stage (run record "Top clock structure,
@@ -799,11 +799,13 @@ Notes on the views:
 Known limits
 ============
 
-* The segment is not signed off. In the release run the top fails port slack
-  (below), clock slew at TT (132 clock pins of the counter banks' registers at
-  up to 108.3 ps against 60 ps) and port buffers (654 ports meet logic without a
-  buffer, the 652 ring ports among them). The open items stand in the project's
-  pending list with their figures.
+* The segment is not signed off. In the release run the top fails clock slew
+  at TT (132 clock pins of the counter banks' registers at up to 108.3 ps
+  against 60 ps) and port buffers (654 ports meet logic without a buffer, the
+  652 ring ports among them), and its port slack is open (below). The
+  electrical check also fails because a pending row for signal slew no longer
+  matches any failure. The open items stand in the project's pending list with
+  their figures.
 * The local ports miss setup by up to 30.8 ps and hold by up to 23.2 ps (see
   Port budgets). The fix lies in the tile's local port, a change of the frozen
   RTL.
