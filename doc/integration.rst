@@ -424,10 +424,10 @@ by 12.4 to 12.9 ps into tiles 4 and 5, which are clocked after the top's mean
 19.5 ps at func FF on 146 endpoints each.
 
 The top has no window on ``local*_in_valid`` and ``local*_out_ready``. The
-tile's model asks for 31 to 39 ps of setup and 80 to 100 ps of hold at these
-pins at SS (run top-c9 on tile-r3), against the top's share of 20 ps in the
-480 ps budget, and the 5% derates on the reference and the tile's clock pin take
-about 40 ps more at SS. A port buffer alone then misses setup, and any hold pad
+tile's model of tile-f3 asks for 27 to 49 ps of setup and 63 to 95 ps of hold at
+these pins at SS, for input slews up to 40 ps, against the top's share of 20 ps
+in the 480 ps budget. The 5% derates on the reference and the tile's clock pin
+took about 40 ps more at SS in run top-c9. A port buffer alone then misses setup, and any hold pad
 misses it further. The data pins have more setup room inside the tile, but
 their worst bits end up short behind a hold pad and a port buffer.
 
