@@ -147,7 +147,7 @@ signal meeting the ``_in_`` signal of the same name.
      - 326 of 326
 
 All 978 east-edge pins of top-r3 meet their partner at the same height and on
-the same layer. The express pins of the earlier run top-r2 did not abut.
+the same layer.
 
 Closing the ring
 ----------------
@@ -220,10 +220,7 @@ tile's.
      - 312.1
      - 322.1
 
-Insertion is 56 ps longer at SS than on top-r2 (407.5 ps in the flow). As in
-run top-c9, the router drew the trunk at the default width rather than its
-wider rule, and the slice trees must reach the tile's own insertion below each
-tap. For ``clk``, sign-off reads 17.1, 13.7 and 12.0 ps more than the model at
+For ``clk``, sign-off reads 17.1, 13.7 and 12.0 ps more than the model at
 SS, TT and FF, and for ``pclk`` 1.2 to 3.3 ps more. Sign-off extracts the
 routed top with its own via resistances, the flow and the views with the kit's
 extraction rules, and we have not separated the difference further.
@@ -257,10 +254,9 @@ extraction rules, and we have not separated the difference further.
      - 500
      - release run
 
-In top-r3, tiles 4 and 5 are clocked 8.6 to 11.8 ps after the top's mean, and
-the other tiles up to 8.4 ps before it at SS and 4.9 ps at FF. After the clock
-tree stage all eight lay within 3.3 ps of the mean. We have not traced where
-the spread comes in after that stage.
+Tiles 4 and 5 are clocked 8.6 to 11.8 ps after the top's mean, and the other
+tiles up to 8.4 ps before it (top-r3). After the clock tree stage all eight lay
+within 3.3 ps of the mean, and we have not traced where the spread comes in.
 
 The chip must match two things:
 
@@ -403,12 +399,10 @@ only the segment's own side of the budget.
 
 An input figure is the worst endpoint whose own worst path starts at one of the
 ports, as sign-off lists one path per endpoint. Of the 912 endpoints that miss
-setup at func SS in the release run, 900 are local inputs. Six more start at
-``west_express0_in_side`` and four at ``east_express7_in_side``, the express
-side inputs of the end tiles, whose worst reads -13.7 ps
-(``west_express0_in_side[3]`` into ``u_tile0``). These side pins feed the
-tile's route lookups, its own worst paths. The other two are internal to the
-top.
+setup at func SS in the release run, 900 are local inputs and two are internal
+to the top. The other ten start at the express side inputs of the end tiles
+(``west_express0_in_side``, ``east_express7_in_side``), which feed the tile's
+route lookups, its own worst paths.
 
 Local ports
 -----------
@@ -717,11 +711,9 @@ on top of them.
      - VDD 1.75%, VSS 1.71%; at clock cells 1.57% and 1.55%
      - top-g1, tile-r3 (earlier runs)
 
-Each level now meets its own share. The tile holds its 0.4% share at clock
-cells, and the top grid holds 1.2% with 0.016% (0.1 mV) to spare on VDD,
-against 1.02% on top-g1 with tiles of tile-r3. A tile of tile-f3 draws 30.27 mW
-against 28.84 mW and has 17 M6 pin straps a net against 22, and we have not
-separated the two effects on the top's drop.
+Each level meets its own share. The top grid has 0.1 mV to spare on VDD
+(1.02% on top-g1 with the tiles of tile-r3, which drew 28.84 mW each and had 22
+M6 pin straps a net against 17 now).
 
 The project's hierarchical check was not run on the release layouts, so the
 summed row still comes from the earlier runs. Adding each level's worst figure
