@@ -441,11 +441,30 @@ class Grid:
                 if rail and (wire.low, wire.high) == (low, high):
                     wire.siemens_um += siemens_um
                     return wire
+                # Rails of abutting row segments can overlap by a cell or two; their metal is one rail over the union.
+                if rail and wire.width == width:
+                    wire.low, wire.high = min(wire.low, low), max(wire.high, high)
+                    self.join_rails(bucket, wire)
+                    return wire
                 fail(f"{layer} wires overlap at {centre / self.dbu:.3f} um from {low / self.dbu:.3f} to "
                      f"{high / self.dbu:.3f} um")
         wire = Wire(layer, horizontal, centre, low, high, width, siemens_um)
         bucket.append(wire)
         return wire
+
+    def join_rails(self, bucket, wire):
+        merged = True
+        while merged:
+            merged = False
+            for other in bucket:
+                if other is not wire and other.low < wire.high and wire.low < other.high:
+                    if other.width != wire.width:
+                        fail(f"{wire.layer} rails of different widths overlap at {wire.centre / self.dbu:.3f} um")
+                    wire.low, wire.high = min(wire.low, other.low), max(wire.high, other.high)
+                    wire.nodes.update(other.nodes)
+                    bucket.remove(other)
+                    merged = True
+                    break
 
     def find_wire(self, layer, x, y):
         for horizontal, centre, along in ((True, y, x), (False, x, y)):
@@ -1145,10 +1164,22 @@ def main():
         xs.append(np.array([result["top_cells"][name][0] for name in top_names], dtype=float))
         ys.append(np.array([result["top_cells"][name][1] for name in top_names], dtype=float))
         drops.append(np.array([result["top_drop"][name] for name in top_names]))
+        clock_mask = np.concatenate([result["clock"]] * len(result["parts"])
+                                    + [np.array([name in top_clock for name in top_names], dtype=bool)])
         xs, ys, drops = np.concatenate(xs), np.concatenate(ys), np.concatenate(drops)
         worst = int(np.argmax(drops))
         draw_map(out / f"top.{rail}.png", top.die, top.dbu, xs, ys, drops, LIMIT_ANY * volts / 100, volts,
                  outlines=outlines, worst=(xs[worst], ys[worst]), width=1800)
+
+        # CLOCK CELLS
+        # Only the clock buffers and clock gates of both levels, summed, on the scale of their own limit.
+        pick = np.flatnonzero(clock_mask)
+        worst = pick[int(np.argmax(drops[pick]))]
+        draw_map(out / f"clock.{rail}.png", top.die, top.dbu, xs[pick], ys[pick], drops[pick],
+                 LIMIT_CLOCK * volts / 100, volts, outlines=outlines, worst=(xs[worst], ys[worst]), width=1800,
+                 bin_um=1.62)
+        report.say(f"clock map {rail}: worst {drops[worst] * 1e3:.2f} mV at ({xs[worst] / top.dbu:.3f}, "
+                   f"{ys[worst] / top.dbu:.3f} um)")
 
         # CROPPED MAPS
         # The same cells and scale inside each window, drawn larger, with the worst cell of the window marked.

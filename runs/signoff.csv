@@ -3,19 +3,19 @@ fernie_rtr,bench_bypass_permille,833
 fernie_rtr,bench_hop_permille,1000
 fernie_rtr,bench_virus_from_ns,4814
 fernie_rtr,bench_virus_to_ns,11522
-fernie_rtr,cell_area_um2,4125.92
-fernie_rtr,core_area_um2,24755.3
+fernie_rtr,cell_area_um2,4065.55
+fernie_rtr,core_area_um2,102176
 fernie_rtr,die_area_um2,102789
 fernie_rtr,excepted_endpoints,270
 fernie_rtr,exceptions,11
-fernie_rtr,hold_slack_ns,-0.041663
+fernie_rtr,hold_slack_ns,-0.023161
 fernie_rtr,max_delays_ns,1.2407
 fernie_rtr,period_ns,0.7407
-fernie_rtr,power_mw,255.777
-fernie_rtr,setup_slack_ns,-0.012688
-fernie_rtr,synth_cells,12931
+fernie_rtr,power_mw,268.267
+fernie_rtr,setup_slack_ns,-0.030776
+fernie_rtr,synth_cells,12925
 fernie_rtr,timed_endpoints,39757
-fernie_rtr,wire_length_um,829872
+fernie_rtr,wire_length_um,840990
 fernie_tile,bench_cycles,6533
 fernie_tile,bench_virus_end_ns,4820
 fernie_tile,bench_virus_start_ns,3304
