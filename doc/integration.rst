@@ -626,8 +626,8 @@ For shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk`` at up to
 100 MHz. ``scan_mode`` passes ``scan_clk`` to both trees and holds the resets
 inactive. Every port has 4 ns on each side of the ``scan_clk`` edge. The
 longest chain takes 1,664 shift cycles. The project's scan shift simulation
-shifted every chain of the routed netlists of tile-r3 and top-r2 (run record of
-the first full pass). It has not been run on tile-f3 and top-r3.
+shifted every chain of the final netlists of tile-f3 and top-r3 in the release
+run (6 tile chains, and 52 chains through the segment).
 
 Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It uses the
 functional trees at a slower clock and is not timed as a mode of its own.

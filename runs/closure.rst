@@ -1,0 +1,188 @@
+Closure and release 1.0
+=======================
+
+The first full pass (tile-r3, top-r2) left the tile signed off and the top
+failing ``slack``, ``port_buffers`` and ``ir``, with flat timing and the
+hierarchical IR check failing beside it. The closure work took each class at its
+cause in runs of its own, recorded in ``top_clock_and_ports.rst``,
+``top_power_grid.rst`` and ``tile_floorplan.rst``. The release run then rebuilt
+both levels from a clean checkout with every change together: the tile as in
+run tile-f3 and the top as run top-r3.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``6f24b5e``, started on an empty build folder. It builds both levels to GDS,
+ECO included, runs the whole sign-off of the tile and then of the top, both with
+``--record``, the scan shift on the final netlists, flat timing and the
+hierarchical IR check. ``runs/signoff.csv`` holds the figures that it recorded.
+
+.. list-table:: Release run against the first full pass
+   :header-rows: 1
+
+   * - Figure
+     - tile-r3 / top-r2
+     - tile-f3 / top-r3 (release run)
+   * - tile verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - tile setup / hold
+     - +10.0 / +2.2 ps
+     - +17.4 / +5.9 ps
+   * - tile IR, VDD / VSS
+     - 0.631% / 0.692%
+     - 0.554% / 0.390%
+   * - tile power at the virus run
+     - 28.84 mW
+     - 30.27 mW
+   * - top verdict
+     - SIGNOFF FAIL (ir; slack and port_buffers open)
+     - SIGNOFF FAIL (clocks, and electrical on a stale pending row; slack
+       and port_buffers open)
+   * - top setup at func SS
+     - -12.7 ps
+     - -30.8 ps
+   * - top hold, worst
+     - -41.7 ps (shift SS)
+     - -23.2 ps (shift FF)
+   * - ports with no buffer
+     - 2,990
+     - 654
+   * - top IR (1.2% share)
+     - 1.94% VDD, 1.98% VSS
+     - 1.184% (worst rail)
+   * - segment power
+     - 255.8 mW
+     - 268.3 mW
+   * - clock slew at TT
+     - within 60 ps
+     - 108.3 ps at 132 counter registers
+   * - flat timing
+     - setup -17.2, hold -44.3, clock-to-pin 400.3 ps
+     - setup -30.8, hold -22.2, clock-to-pin 339.9 ps
+   * - edge pins that abut
+     - 326 of 978
+     - 978 of 978
+   * - hierarchical IR
+     - FAIL, 2.67% / 2.69%
+     - no verdict (agreement bound on VSS)
+   * - top mutants, control
+     - 26/30, 17/20
+     - 26/30, 19/20
+
+The scan shift passed through all 6 tile chains and all 52 chains of the
+segment on the final netlists. Routing has no violation at either level, LVS
+passes at both, and DRC passes at both, at the top on the 216 of its 1,080
+windows that the command samples.
+
+The top's ``electrical`` check failed on the pending row for signal slew, under
+which nothing failed any more, and its ``clocks`` check on clock slew at the
+counter banks, which no earlier run had judged (top-c9 ran only ``slack`` and
+``electrical``). Both rows are corrected in ``signoff/pending`` after the run.
+The hierarchical IR check first stopped on overlapping M1 rails of the new
+north-margin rows. The check now joins them, and then stops on its own
+agreement bound. Run with that bound set aside in a scratch copy, it read
+1.77% and 1.53% anywhere and 1.55% and 1.49% at clock cells, against 2.4% and
+1.6%. Those figures are not a pass, because the check's guard on its own model
+did not hold.
+
+Classes
+-------
+
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+clk now runs from its mux at the middle of the south edge along a mirrored trunk
+of BUFx24 cells to one tap under each tile's clock pin, and the builder grows a
+tree below each tap only, counting the tile's insertion from its timing model.
+scan_en is a designed tree of 163 buffers in 7 levels (311 in 20 before). The
+tiles of top-c9 sat within 2.4 ps of the top's mean at SS and 3.1 ps at FF,
+against up to 16.7 ps in top-r2. The insertion itself rose, from 407.5 to
+455.6 ps at SS in top-c9, because the router gave the trunk's nets default width
+and spacing despite their double-width rule, so the derates on port paths did not
+shrink. In top-r3, on the new tile and the abutting pins, tiles 4 and 5 come
+9.8 and 8.6 ps after the mean at SS (11.8 and 10.8 ps at FF), the rest 2.8 to
+8.4 ps before it. The cause of that spread was not traced before the release.
+Status: offsets met in top-c9, not in top-r3; insertion not reduced.
+
+Port buffers and hold on the edge links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north margin now holds a band of rows, so every local port gets its own
+buffer at its pin and its hold cells stand beside it. Rows beside the end tiles
+for the 652 ring ports overflowed global route (top-c5: 652 nets against 314
+tracks in each 2.7 um margin), so the ring ports still run straight to the tile
+pins, and ``port_buffers`` lists 654 ports (2,990 in top-r2). Hold on the local
+inputs fell from -41.7 ps (top-r2, sign-off) to -8.8 ps in top-c9. With the tile
+of tile-f3, whose local registers now sit at the north edge, the tile's hold arc
+on ``local_out_ready`` reads 73.8 ps at FF, and the top's hold is -20.1 ps at
+func FF and setup -31.6 ps at func SS (top-r3, flow). The fix lies inside the
+tile: ``local_out_ready`` reaches the ejection head register through the 146
+data multiplexers that the crossbar's data also passes, and ``local_in_valid``
+through the slot flags. Driving the head register's enable alone from
+``local_out_ready`` and choosing between precomputed values of ``local_in_ready``
+would let the tile take hold cells on those pins without a setup cost. That is an
+RTL change after freeze, with its reason from run tile-m25b and top-c9, and it
+was not made in this round. Status: open.
+
+Stale hold buffers and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is now repaired only after global route, on propagated clocks, and the ECO
+stage runs on every routed top in ``make gds``. Its first round removes the hold
+buffers that the final clocks do not need, one chain at a time, and its second
+repairs setup and hold on the pruned design's own extraction. In top-c9 it
+removed 2,720 of 4,812 hold buffers and drove 125 late link outputs with BUFx6f.
+The west express inputs that failed setup by 12.7 ps in top-r2 now pass, and the
+link outputs reach their pins 340.3 ps after the mean in top-r3 (400.3 ps in
+top-r2, 318.4 ps in top-c9), against 300 ps. The remaining 40 ps is the
+``express_*_out_adv`` outputs, which leave the tile's route unit registers
+264 ps after the mean. In top-r3 the repair round was dropped, because it left
+more negative slack than it found. The tile's ECO stage was not needed, since
+the tile meets timing. Status: prune done; clock-to-pin open.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top grid is laid out from each tile's centre: an eight-strap M7 spine on the
+centre line, M7 pairs every 5.4 um, 2 um M8 pairs and twelve 2 um M9 straps in
+each bump period (top-g1). The sign-off run on top-g1 read 1.02% on VDD and
+1.01% on VSS against the top's 1.2% share (1.94% and 1.98% on top-r2), and the
+hierarchical check 1.75% and 1.71% anywhere and 1.57% and 1.55% at clock cells
+against 2.4% and 1.6%. The hot-spot record is in ``top_power_grid.rst``.
+Status: met on top-g1; the release figures are in the table above.
+
+Tile floorplan against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pictures by unit showed that tile-r3 followed the plan only for the local and
+express ports. Run tile-f3 fences each port's registers at its own edge, the
+local port at the north edge and the route table and allocator in the middle
+during global placement only, holds the southern rows to half density, and
+moves the dense straps to where the virus current is: M5 pairs every 2.7 um over
+the whole core and M6 doubled along the south edge. The tile's sign-off setup
+rose from +10.0 to +17.4 ps, its drop fell from 0.631% to 0.554% (VDD) and from
+0.692% to 0.390% (VSS), and its worst clock cell from 0.547% to 0.368%, within
+the tile's 0.4% share. The tile's virus power rose from 28.84 to 30.27 mW, and
+its wire by 10%. Status: met.
+
+What stays open
+---------------
+
+* Top setup and hold on the local ports, -30.8 ps and -23.2 ps at sign-off.
+  The fix is an RTL change in the tile's local port (see Port buffers). Three
+  attempts at the top (rows in the margins, a tree that clocks the tiles at the
+  mean, hold repair after the final tree) did not close it.
+* Clock slew at the counter banks, 108.3 ps against 60 ps at TT. A tree below
+  each counter's gate, or a region that keeps each counter's registers together,
+  is the next step.
+* Clock-to-pin of the express ``adv`` outputs, 339.9 ps against 300 ps, set
+  mostly inside the tile.
+* 652 ring ports with no buffer at the top, since the east and west margins
+  cannot take rows without overflow, and the two reset ports.
+* Tiles 4 and 5 clocked 10 to 12 ps after the mean in top-r3.
+* The top's clk insertion of about 460 ps at SS, which the trunk's non-default
+  rule did not shorten because the router gave the trunk default wires.
+* The hierarchical IR check's VSS agreement with the sign-off run.
+* Current density, which neither the command nor the project checks.
