@@ -59,20 +59,11 @@ proc driver_of {net} {
     }
     return ""
 }
-proc signal_inputs {inst} {
+# The signal nets on an instance's inputs or on its outputs.
+proc signal_nets {inst direction} {
     set nets {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lappend nets $net
-    }
-    return $nets
-}
-proc signal_outputs {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {![expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         lappend nets $net
@@ -91,7 +82,7 @@ while {[llength $front]} {
     set next {}
     foreach inst $front {
         set unit [dict get $label $inst]
-        foreach net [signal_inputs $inst] {
+        foreach net [signal_nets $inst in] {
             set driver [driver_of $net]
             if {$driver eq "" || [dict exists $label $driver] || ![is_logic $driver]} continue
             dict set label $driver $unit
@@ -109,7 +100,7 @@ set ready {}
 foreach inst [$block getInsts] {
     if {![is_logic $inst]} continue
     set count 0
-    foreach net [signal_inputs $inst] {
+    foreach net [signal_nets $inst in] {
         set driver [driver_of $net]
         if {$driver ne "" && [is_logic $driver]} { incr count }
     }
@@ -124,7 +115,7 @@ foreach inst $registers {
     if {[string match u_local_input* $name]} { set bit 4 }
     if {[string match u_route* $name]} { set bit 5 }
     if {$bit < 0} continue
-    foreach net [signal_outputs $inst] {
+    foreach net [signal_nets $inst out] {
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
             if {[dict exists $mask $load]} { dict set mask $load [expr {[dict get $mask $load] | (1 << $bit)}] }
@@ -135,7 +126,7 @@ while {[llength $ready]} {
     set inst [lindex $ready end]
     set ready [lrange $ready 0 end-1]
     set bits [dict get $mask $inst]
-    foreach net [signal_outputs $inst] {
+    foreach net [signal_nets $inst out] {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
@@ -175,7 +166,7 @@ while {[llength $front]} {
     foreach inst $front {
         set unit [dict get $label $inst]
         if {[lindex $unit 0] eq "clock"} continue
-        foreach net [signal_outputs $inst] {
+        foreach net [signal_nets $inst out] {
             foreach iterm [$net getITerms] {
                 set load [$iterm getInst]
                 if {[dict exists $label $load] || ![is_logic $load]} continue
