@@ -174,6 +174,9 @@ What stays open
   The fix is an RTL change in the tile's local port (see Port buffers). Three
   attempts at the top (rows in the margins, a tree that clocks the tiles at the
   mean, hold repair after the final tree) did not close it.
+* Setup on the side-band inputs of the end tiles' express links
+  (``west_express0_in_side``, ``east_express7_in_side``), up to 13.7 ps at
+  sign-off, which run straight into the route lookup of the tile's cycle 1.
 * Clock slew at the counter banks, 108.3 ps against 60 ps at TT. A tree below
   each counter's gate, or a region that keeps each counter's registers together,
   is the next step.
