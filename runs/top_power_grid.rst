@@ -272,6 +272,16 @@ cell of the window marked. The "before" maps come from tile-r3 and top-r2, the
      - none in the top grid; see below
      - sign-off 6.10 to 6.42 mV
 
+In the release run (tile-f3 and top-r3), the top's sign-off run reads 7.28 mV at
+tile 3's VDD node and 6.83 mV at tile 6's VSS node, and 7.22 to 7.46 mV on VDD at
+tiles 0, 3, 4 and 7 and 6.81 to 7.09 mV on VSS at tiles 1, 2, 5 and 6, with its
+worst 7.46 mV (1.184%) within the 1.2% share. These figures are about 1 mV above
+top-g1's, because each tile of tile-f3 draws 30.27 mW (28.84 mW in tile-r3). The
+tile's own worst drop fell from 4.58 mV (tile-r3, south edge) to 3.49 mV on VDD
+and 2.46 mV on VSS (tile-f3). The summed figures and maps of the release
+layouts are missing, because the hierarchical check stopped on its agreement
+bound (``closure.rst``).
+
 .. list-table:: Maps
    :header-rows: 1
 
