@@ -97,6 +97,9 @@ class Kit:
         for index in range(1, 9):
             if f"V{index}" not in self.per_cut:
                 fail(f"{set_rc} gives no resistance for V{index}")
+        for index in range(1, 10):
+            if f"M{index}" not in self.pitch:
+                fail(f"{tech_lef} gives no pitch for M{index}")
 
     def cuts(self, layer, width, height):
         for class_width, class_length, count in self.cut_classes.get(layer, []):
@@ -174,17 +177,26 @@ class Design:
             rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", chunk)
             if not size:
                 fail(f"{self.path}: via {name} has no CUTSIZE")
-            count = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
-            each = kit.cuts(layers[1], int(size.group(1)) / self.dbu, int(size.group(2)) / self.dbu)
-            return layers[0], layers[1], layers[2], count * each
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            spacing = re.search(r"CUTSPACING\s+(\d+)\s+(\d+)", chunk)
+            if not spacing and rows * columns > 1:
+                fail(f"{self.path}: via {name} has no CUTSPACING")
+            width, height = int(size.group(1)), int(size.group(2))
+            space_x, space_y = (int(spacing.group(1)), int(spacing.group(2))) if spacing else (0, 0)
+            span = (columns * width + (columns - 1) * space_x, rows * height + (rows - 1) * space_y)
+            each = kit.cuts(layers[1], width / self.dbu, height / self.dbu)
+            return layers[0], layers[1], layers[2], rows * columns * each, span
         rects = re.findall(r"RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", chunk)
         cut_layers = sorted({rect[0] for rect in rects if rect[0].startswith("V")})
         metals = sorted({rect[0] for rect in rects if rect[0].startswith("M")}, key=lambda metal: int(metal[1:]))
         if len(cut_layers) != 1 or len(metals) != 2:
             fail(f"{self.path}: via {name} has layers {sorted({rect[0] for rect in rects})}")
-        cuts = sum(kit.cuts(layer, abs(int(x1) - int(x0)) / self.dbu, abs(int(y1) - int(y0)) / self.dbu)
-                   for layer, x0, y0, x1, y1 in rects if layer == cut_layers[0])
-        return metals[0], cut_layers[0], metals[1], cuts
+        cut_rects = [[int(value) for value in rect[1:]] for rect in rects if rect[0] == cut_layers[0]]
+        cuts = sum(kit.cuts(cut_layers[0], abs(x1 - x0) / self.dbu, abs(y1 - y0) / self.dbu)
+                   for x0, y0, x1, y1 in cut_rects)
+        xs = [value for rect in cut_rects for value in (rect[0], rect[2])]
+        ys = [value for rect in cut_rects for value in (rect[1], rect[3])]
+        return metals[0], cut_layers[0], metals[1], cuts, (max(xs) - min(xs), max(ys) - min(ys))
 
     def _shapes(self, chunk):
         wires, vias = [], []
@@ -399,6 +411,9 @@ def loads(run, design, rail, volts):
 # GRID MODEL
 # Nodes sit where vias land, where current is drawn and where the grid is fed. M1 and M2 rails are joined along
 # their whole length by via arrays, so each rail pair is one conductor with both layers' conductance.
+NODE_WINDOW_PITCHES = 10
+
+
 class Wire:
     def __init__(self, layer, horizontal, centre, low, high, width, siemens_um):
         self.layer, self.horizontal, self.centre = layer, horizontal, centre
@@ -494,13 +509,41 @@ class Grid:
         wire.nodes[along] = index
         return index, wire
 
+    # A via array's cuts are spread over their span along each wire, one node in each window of ten track pitches
+    # of that wire's layer, as the sign-off solver spreads them. Taken at its centre alone, a 2 um V7 or V8 array
+    # would send its current through up to 1 um of strap metal that its own cuts bridge.
+    def spread(self, layer, point, span):
+        index, wire = self.attach(layer, *point, required=False)
+        if wire is None:
+            return [index], None
+        extent = span[0] if wire.horizontal else span[1]
+        count = max(1, math.ceil(extent / (NODE_WINDOW_PITCHES * self.kit.pitch[layer] * self.dbu) - 1e-9))
+        if count == 1:
+            return [index], wire.horizontal
+        nodes = []
+        centre = wire.along(*point)
+        for part in range(count):
+            along = min(max(round(centre - extent / 2 + extent * (part + 0.5) / count), wire.low), wire.high)
+            place = (along, wire.centre) if wire.horizontal else (wire.centre, along)
+            nodes.append(self.node(wire.layer, *place))
+            wire.nodes[along] = nodes[-1]
+        return nodes, wire.horizontal
+
     def add_via(self, design, name, point):
-        bottom, cut, top, cuts = design.vias[name]
+        bottom, cut, top, cuts, span = design.vias[name]
         if (bottom, top) == ("M1", "M2"):
             return
-        low, _ = self.attach(bottom, *point, required=False)
-        high, _ = self.attach(top, *point, required=False)
-        self.edges.append((low, high, cuts / self.kit.per_cut[cut]))
+        siemens = cuts / self.kit.per_cut[cut]
+        lows, low_axis = self.spread(bottom, point, span)
+        highs, high_axis = self.spread(top, point, span)
+        if low_axis is None or high_axis is None or low_axis != high_axis:
+            for low in lows:
+                for high in highs:
+                    self.edges.append((low, high, siemens / (len(lows) * len(highs))))
+            return
+        count = max(len(lows), len(highs))
+        for part in range(count):
+            self.edges.append((lows[part * len(lows) // count], highs[part * len(highs) // count], siemens / count))
 
     def add_design(self, design, rail, origin=(0, 0)):
         if rail not in design.special:
@@ -668,12 +711,8 @@ def tile_pins(lef_path, dbu, die):
 # TOP LEVEL
 # Each tile copy draws the tile run's via currents at its own M6 pins, which become wires of the top grid. With
 # lumped, each copy's whole current is drawn instead at one node tied to the middle of every pin shape, which is
-# how the sign-off solver hangs a macro's current, so that the two grids can be compared on the same load. That
-# solver keeps one node in each window of ten track pitches along a wire (0.64 um on M6), so a via that lands that
-# close to the middle of a pin shape takes the current with no metal between. The lumped load is tied to such vias
-# too.
+# how the sign-off solver hangs a macro's current, so that the two grids can be compared on the same load.
 LUMP_SIEMENS = 1e4
-NODE_WINDOW_PITCHES = 10
 
 
 def solve_top(design, kit, rail, cells, volts, pins, pin_currents, keep_columns, lumped=False):
@@ -698,16 +737,9 @@ def solve_top(design, kit, rail, cells, volts, pins, pin_currents, keep_columns,
         if lumped:
             hubs[name] = grid.node("hub", x0, y0)
             grid.sink[hubs[name]] += sum(amps for _, _, amps in pin_currents)
-            if "M6" not in kit.pitch:
-                fail("the technology LEF gives no pitch for M6")
-            window = NODE_WINDOW_PITCHES * kit.pitch["M6"] * design.dbu
             for x_low, y_low, x_high, y_high in pins[rail]:
-                middle = x0 + (x_low + x_high) // 2
-                node, wire = grid.attach("M6", middle, y0 + (y_low + y_high) // 2)
+                node, _ = grid.attach("M6", x0 + (x_low + x_high) // 2, y0 + (y_low + y_high) // 2)
                 grid.edges.append((hubs[name], node, LUMP_SIEMENS))
-                for along, index in wire.nodes.items():
-                    if index != node and abs(along - middle) <= window:
-                        grid.edges.append((hubs[name], index, LUMP_SIEMENS))
             continue
         own = {id(wire) for wire in straps[name]}
         for x, y, amps in pin_currents:
