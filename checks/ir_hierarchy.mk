@@ -8,7 +8,7 @@ IR_TOP ?= build/fernie_rtr
 IR_TILE_SIGNOFF ?= build/signoff/fernie_tile
 IR_TOP_SIGNOFF ?= build/signoff/fernie_rtr
 
-.PHONY: ir-hierarchy ir-hierarchy-case
+.PHONY: ir-hierarchy ir-hierarchy-case ir-maps
 .DELETE_ON_ERROR:
 
 # HIERARCHICAL IR
@@ -44,3 +44,30 @@ ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE)
 	status=$$?; grep -E "^(PASS|FAIL) drop/|^IR HIERARCHY" $(IR_BUILD)/case-light/check.txt; \
 	test $$status -eq 0 || { echo "the hierarchical IR check did not pass on the lightly loaded grid"; exit 1; }
 	@echo "the hierarchical IR check failed on the overloaded grid and passed on the light one, as it must"
+
+# MAPS FOR THE DOCUMENTS
+# Runs the check and copies its maps into doc/images under the names of the runs that made the layouts and sign-off
+# folders it read: the summed drop of the segment, the clock cells, the top's own sign-off run, the tile's and the
+# hot spots of the top grid's record. A FAIL still gives maps, an error gives none.
+IR_TILE_RUN ?= tile-f3
+IR_TOP_RUN ?= top-r3
+IR_HOT_SPOTS := tile3.VDD tile6.VSS tile3_south.VDD strip_east.VDD strip_west.VSS
+IR_IMAGES := doc/images
+IR_PAIR = $(IR_TILE_RUN)_$(IR_TOP_RUN)
+
+ir-maps: $(IR_INPUTS)
+	@mkdir -p $(IR_BUILD)/maps
+	@$(IR_CHECK) --out $(IR_BUILD)/maps > $(IR_BUILD)/maps/check.txt; \
+	status=$$?; grep -E "^(PASS|FAIL) drop/|^IR HIERARCHY" $(IR_BUILD)/maps/check.txt; \
+	test $$status -le 1 || { tail -1 $(IR_BUILD)/maps/check.txt; exit 1; }
+	for rail in VDD VSS; do \
+	    name=$$(echo $$rail | tr A-Z a-z); \
+	    cp $(IR_BUILD)/maps/top.$$rail.png $(IR_IMAGES)/ir_sum_$${name}_$(IR_PAIR).png && \
+	    cp $(IR_BUILD)/maps/clock.$$rail.png $(IR_IMAGES)/ir_clock_$${name}_$(IR_PAIR).png && \
+	    cp $(IR_BUILD)/maps/signoff.$$rail.png $(IR_IMAGES)/ir_top_$${name}_$(IR_TOP_RUN).png && \
+	    cp $(IR_BUILD)/maps/tile.$$rail.png $(IR_IMAGES)/ir_tile_$(IR_TILE_RUN:tile-%=%)_$$name.png || exit 1; \
+	done
+	for spot in $(IR_HOT_SPOTS); do \
+	    name=$$(echo $$spot | tr A-Z. a-z_); \
+	    cp $(IR_BUILD)/maps/$$spot.png $(IR_IMAGES)/ir_$${name}_$(IR_PAIR).png || exit 1; \
+	done

@@ -1128,7 +1128,8 @@ def main():
         report.say(f"  {rail}: the run's figure for its copy is the larger top drop at {raised} of "
                    f"{len(names) * len(tiles)} tile cells")
         results[rail] = dict(names=names, xs=xs, ys=ys, own=own, clock=clock, parts=tile_parts,
-                             top_cells=top_cells, top_drop=top_drop, top_own_drop=top_own_drop, grid=grid)
+                             top_cells=top_cells, top_drop=top_drop, top_own_drop=top_own_drop, grid=grid,
+                             run_copy=run_copy)
 
     # JUDGEMENT
     report.say()
@@ -1212,6 +1213,23 @@ def main():
                  bin_um=1.62)
         report.say(f"clock map {rail}: worst {drops[worst] * 1e3:.2f} mV at ({xs[worst] / top.dbu:.3f}, "
                    f"{ys[worst] / top.dbu:.3f} um)")
+
+        # THE TOP'S SIGN-OFF RUN
+        # The run's own drop, without the tiles' part: its cells at their terminals, and each tile copy flat at the
+        # node that joins its pins, on the scale of the top's share.
+        run_xs = [result["xs"] + x0 for x0, _, _ in result["parts"].values()]
+        run_ys = [result["ys"] + y0 for _, y0, _ in result["parts"].values()]
+        run_drops = [np.full(len(result["xs"]), result["run_copy"][copy]) for copy in result["parts"]]
+        run_xs.append(np.array([result["top_cells"][name][0] for name in top_names], dtype=float))
+        run_ys.append(np.array([result["top_cells"][name][1] for name in top_names], dtype=float))
+        run_drops.append(np.array([result["top_own_drop"][name] for name in top_names]))
+        run_xs, run_ys, run_drops = np.concatenate(run_xs), np.concatenate(run_ys), np.concatenate(run_drops)
+        worst = int(np.argmax(run_drops))
+        draw_map(out / f"signoff.{rail}.png", top.die, top.dbu, run_xs, run_ys, run_drops,
+                 SHARES["top"] * volts / 100, volts, outlines=outlines, worst=(run_xs[worst], run_ys[worst]),
+                 width=1800)
+        report.say(f"sign-off map {rail}: worst {run_drops[worst] * 1e3:.2f} mV at ({run_xs[worst] / top.dbu:.3f}, "
+                   f"{run_ys[worst] / top.dbu:.3f} um)")
 
         # CROPPED MAPS
         # The same cells and scale inside each window, drawn larger, with the worst cell of the window marked.
