@@ -6,6 +6,8 @@ It was taken from the grid stage to GDS on the same synthesis, floorplan and
 tile views as top-r2, and the sign-off command ran ``power`` and ``ir`` on it,
 then its layout checks.
 The hierarchical IR check read the power and ir run with the tile's run tile-r3.
+The release layouts, tile-f3 and top-r3, keep this grid. Their figures close the
+hot-spot table, and the check's run on them is given under "Release run".
 
 The grid
 --------
@@ -220,10 +222,12 @@ The sign-off node of each tile on top-g1 reads 6.39, 2.92, 2.91, 6.25, 6.42,
 Hot spots
 ---------
 
-Each map is cropped from the hierarchical check's map of that rail (``make
-ir-hierarchy``), each cell at its summed drop on a scale to 2.4%, with the worst
-cell of the window marked. The "before" maps come from tile-r3 and top-r2, the
-"after" maps from tile-r3 and top-g1.
+Each map is cropped from the hierarchical check's map of that rail, each cell at
+its summed drop on a scale to 2.4%, with the worst cell of the window marked.
+The "before" maps come from tile-r3 and top-r2, the "after" maps from tile-r3
+and top-g1, and the release maps from tile-f3 and top-r3. The release figures
+come from the check's run of the release layouts (see below), which gives a
+verdict again.
 
 .. list-table:: Hot spots at virus power, summed drop unless noted
    :header-rows: 1
@@ -233,25 +237,32 @@ cell of the window marked. The "before" maps come from tile-r3 and top-r2, the
      - Cause
      - Fix
      - After (top-g1)
-   * - tile 3, VDD (its worst cell u_tile3.output910 at 426.37, 31.84 um)
+     - Release (tile-f3, top-r3)
+   * - tile 3, VDD (its worst cell u_tile3.output910 at 426.37, 31.84 um in
+       top-r2, u_tile3.output1057 at 350.96, 31.30 um in the release)
      - 16.79 mV; sign-off 12.21 mV at the tile's node
      - nearest VDD M7 strap 3.4 um from the tile's centre, nearest VDD bump
        strap 12.75 um away
      - spine of M7 straps on the centre line, pairs every 5.4 um, more M9 and
        wider M8
      - 10.83 mV; sign-off 6.25 mV
-   * - tile 6, VSS (u_tile6.input84 at 762.92, 32.11 um)
+     - 10.97 mV (top 7.28 + tile 3.69 mV); sign-off 7.28 mV
+   * - tile 6, VSS (u_tile6.input84 at 762.92, 32.11 um; u_tile6.output1121 at
+       704.39, 31.57 um in the release)
      - 16.94 mV; sign-off 12.50 mV
      - nearest VSS M7 strap 4.9 um from the centre
      - as for tile 3
      - 10.54 mV; sign-off 6.10 mV
+     - 9.36 mV (top 6.83 + tile 2.53 mV); sign-off 6.83 mV
    * - the tile's south-edge cells (u_tile3.output910, 1.89 um above the tile's
-       edge)
+       edge; output1057, 1.35 um above it, in tile-f3)
      - top 12.21 + tile 4.58 mV
      - the top's part as above; the tile's part is the tile's own grid along its
        south edge
-     - the top's part only
+     - the top's part only; in tile-f3, M5 pairs every 2.7 um and M6 doubled
+       over the southern 11 um
      - top 6.25 + tile 4.58 mV
+     - top 7.28 + tile 3.69 mV
    * - the strip's clock buffers, VDD (east end)
      - sign-off 6.36 mV at clkbuf_6_4_0__09018_ (849.47, 27.54 um); project's
        model 7.85 mV at the west end
@@ -260,27 +271,29 @@ cell of the window marked. The "before" maps come from tile-r3 and top-r2, the
      - M7 pairs every 5.4 um put a via stack within 2.7 um of most points of a
        rail, and within 3.8 um next to the channels
      - sign-off 3.97 mV at clkbuf_leaf_73__09018_; project's model 5.30 mV
+     - sign-off 3.86 mV at clkbuf_1_0_0_clock_trunk_net_17; project's model
+       3.50 mV
    * - the strip's clock buffers, VSS (west end)
      - sign-off 6.94 mV at clkbuf_leaf_16__09018_; project's model 8.66 mV
      - as above
      - as above
      - sign-off 3.70 mV; project's model 4.54 mV
+     - sign-off 2.77 mV at clkbuf_5_2__f_clock_trunk_net_5; project's model
+       3.52 mV
    * - tiles 0, 3, 4, 7 on VDD and 1, 2, 5, 6 on VSS (found on the way)
      - within the rows above
      - the joined current crosses 12 to 19 um of M8 to the far rail's bump
        columns
      - none in the top grid; see below
      - sign-off 6.10 to 6.42 mV
+     - sign-off 7.22 to 7.46 mV (VDD), 6.81 to 7.09 mV (VSS); summed 11.16 mV
+       at u_tile4.output1057 and 9.62 mV at u_tile1.output1121
 
-In the release run (tile-f3 and top-r3), the top's sign-off run reads 7.28 mV at
-tile 3's VDD node and 6.83 mV at tile 6's VSS node, and 7.22 to 7.46 mV on VDD at
-tiles 0, 3, 4 and 7 and 6.81 to 7.09 mV on VSS at tiles 1, 2, 5 and 6, with its
-worst 7.46 mV (1.184%) within the 1.2% share. These figures are about 1 mV above
-top-g1's, because each tile of tile-f3 draws 30.27 mW (28.84 mW in tile-r3). The
-tile's own worst drop fell from 4.58 mV (tile-r3, south edge) to 3.49 mV on VDD
-and 2.46 mV on VSS (tile-f3). The summed figures and maps of the release
-layouts are missing, because the hierarchical check stopped on its agreement
-bound (``closure.rst``).
+The release figures are about 1 mV above top-g1's at the tiles, because each
+tile of tile-f3 draws 30.27 mW (28.84 mW in tile-r3). The tile's own worst drop
+fell from 4.58 mV (tile-r3, south edge) to 3.69 mV on VDD and 2.53 mV on VSS in
+the check's own solver (3.49 and 2.46 mV in the tile's sign-off run), so the
+summed figures barely moved.
 
 .. list-table:: Maps
    :header-rows: 1
@@ -288,65 +301,268 @@ bound (``closure.rst``).
    * - Hot spot
      - top-r2
      - top-g1
+     - tile-f3, top-r3
    * - tile 3, VDD
      - .. image:: ../doc/images/ir_tile3_vdd_top-r2.png
      - .. image:: ../doc/images/ir_tile3_vdd_top-g1.png
+     - .. image:: ../doc/images/ir_tile3_vdd_tile-f3_top-r3.png
    * - tile 6, VSS
      - .. image:: ../doc/images/ir_tile6_vss_top-r2.png
      - .. image:: ../doc/images/ir_tile6_vss_top-g1.png
+     - .. image:: ../doc/images/ir_tile6_vss_tile-f3_top-r3.png
    * - south edge of tile 3, VDD
      - .. image:: ../doc/images/ir_tile3_south_vdd_top-r2.png
      - .. image:: ../doc/images/ir_tile3_south_vdd_top-g1.png
+     - .. image:: ../doc/images/ir_tile3_south_vdd_tile-f3_top-r3.png
    * - east end of the strip, VDD
      - .. image:: ../doc/images/ir_strip_east_vdd_top-r2.png
      - .. image:: ../doc/images/ir_strip_east_vdd_top-g1.png
+     - .. image:: ../doc/images/ir_strip_east_vdd_tile-f3_top-r3.png
    * - west end of the strip, VSS
      - .. image:: ../doc/images/ir_strip_west_vss_top-r2.png
      - .. image:: ../doc/images/ir_strip_west_vss_top-g1.png
+     - .. image:: ../doc/images/ir_strip_west_vss_tile-f3_top-r3.png
 
 The whole segment on top-g1, on the same scale, is in
 ``doc/images/ir_top_vdd_top-g1.png`` and ``ir_top_vss_top-g1.png``.
 
+Release run
+-----------
+
+The hierarchical check on tile-f3 and top-r3 (``make ir-hierarchy``, which also
+runs the overload case)::
+
+    VDD: median difference of the lumped own grid to the run +5.0%
+    VSS: median difference of the lumped own grid to the run +0.3%
+    PASS drop/VDD/any 11.16 mV (1.771%, 2.214% at 1.25 times) at u_tile4.output1057, top 7.46 mV + tile 3.69 mV
+    PASS drop/VDD/clock 9.76 mV (1.549%, 1.936% at 1.25 times) at u_tile4.clkbuf_leaf_16_clk, top 7.46 mV + tile 2.30 mV
+    PASS drop/VSS/any 9.62 mV (1.527%, 1.909% at 1.25 times) at u_tile1.output1121, top 7.09 mV + tile 2.53 mV
+    PASS drop/VSS/clock 9.41 mV (1.493%, 1.867% at 1.25 times) at u_tile1.clkbuf_0_clk, top 7.09 mV + tile 2.32 mV
+    IR HIERARCHY PASS
+    the hierarchical IR check failed on the overloaded grid and passed on the light one, as it must
+
+.. list-table:: Summed drop at virus power, tile-f3 and top-r3
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+     - Limit
+   * - anywhere
+     - 1.771% (11.16 mV)
+     - 1.527% (9.62 mV)
+     - 2.4%
+   * - at clock buffers and gates
+     - 1.549% (9.76 mV)
+     - 1.493% (9.41 mV)
+     - 1.6%
+   * - top's part (share, judged by the top's sign-off run)
+     - 1.184% (7.46 mV)
+     - 1.126% (7.09 mV)
+     - 1.2%
+   * - tile's part at clock cells (share)
+     - 0.365% (2.30 mV)
+     - 0.368% (2.32 mV)
+     - 0.4%
+
+At every one of the 259,800 tile cells on both rails, the top run's figure for
+the copy is larger than the check's own top grid under the tile's via currents,
+so the summed figures are the top run's figure plus the tile's own drop. Under
+the tile's via currents the check's grid reads 3.58 to 3.76 mV (VDD) and 2.65 to
+3.34 mV (VSS) at the worst pin node of each copy.
+
+The maps of the release layouts are drawn by ``make -f checks/ir_hierarchy.mk
+ir-maps`` and named after the runs (``IR_TILE_RUN`` and ``IR_TOP_RUN`` set
+them):
+
+* ``doc/images/ir_sum_vdd_tile-f3_top-r3.png`` and ``ir_sum_vss_...``, the
+  summed drop of the segment on a scale to 2.4%;
+* ``doc/images/ir_clock_vdd_tile-f3_top-r3.png`` and ``ir_clock_vss_...``, the
+  clock buffers and gates of both levels on a scale to 1.6%;
+* ``doc/images/ir_top_vdd_top-r3.png`` and ``ir_top_vss_top-r3.png``, the top's
+  own sign-off run on a scale to 1.2%, each tile copy flat at the node that
+  joins its pins;
+* ``doc/images/ir_tile_f3_vdd.png`` and ``ir_tile_f3_vss.png``, the tile's own
+  drop on a scale to 1.2% (unchanged);
+* the crops in the table above.
+
+They must be drawn again from any later release run.
+
+.. image:: ../doc/images/ir_sum_vdd_tile-f3_top-r3.png
+   :alt: summed VDD drop of the segment, tile-f3 and top-r3
+
+.. image:: ../doc/images/ir_sum_vss_tile-f3_top-r3.png
+   :alt: summed VSS drop of the segment, tile-f3 and top-r3
+
+.. image:: ../doc/images/ir_clock_vdd_tile-f3_top-r3.png
+   :alt: summed VDD drop at the clock buffers and gates, tile-f3 and top-r3
+
+.. image:: ../doc/images/ir_clock_vss_tile-f3_top-r3.png
+   :alt: summed VSS drop at the clock buffers and gates, tile-f3 and top-r3
+
 Agreement of the project's model
 --------------------------------
 
-On top-g1 the hierarchical check first stopped itself: its own grid under the
-joined load read 22.5% above the run in the median, outside its -5% to +15%
-bound. The sign-off solver keeps one node in each window of ten track pitches
-along a wire, 0.64 um on M6, so the middle of a pin strap falls together with a
-V6 array of the spine 0.544 um away, and the run sees no M6 between them. The
-check's joined load is now tied to such vias as well, which brought the median
-to +1.8% (VDD) and -3.0% (VSS) on top-g1, and +4.0% and +6.3% on top-r2. Under
-the physical load, with 0.544 um of M6 between the middle of each strap and the
-spine, the check's own grid reads 7.3 mV at tiles 0, 3, 4 and 7 on VDD. That
-load is no closer to the silicon than the run's, since the tile's current
-enters its pins at 638 via points per rail, which give 3.5 to 3.7 mV.
+The check compares its own top grid with the top's sign-off run on the run's
+own load, each tile copy's whole current at one node tied to the middle of
+every pin strap, and stops when the median of the eight copies lies outside
+-5% to +15%.
+
+On top-g1 it first read 22.5% above the run. We then tied the joined load to
+every via within a node window (0.64 um on M6) of a strap's middle as well,
+taking the run to see no M6 between the middle and the spine's V6 arrays
+0.544 um away. That brought the median to +1.8% (VDD) and -3.0% (VSS) on top-g1,
+but on top-r3 the check stopped on VSS at -7.5%, with tiles 0, 3, 4 and 7 reading
+12 to 18% low. Those are the tiles whose centres lie 6.25 um from a VSS bump
+column.
+
+To find the cause we had the sign-off solver write out the network that it
+builds (``write_pg_spice``, in a scratch copy of the run's own VSS script on the
+same database), and solved that network with the run's instance powers. Fed at
+every M9 node inside each pad, it reproduces all 794,171 VSS terminal voltages
+of ``ir/VSS.voltage.csv`` within 0.004 mV (3.681 mV at tile 3's node, 3.685 mV in
+the run). Fed at one node a pad, as the netlist writes its sources, tile 3 would
+read 5.51 mV. The run therefore feeds each pad over its footprint, as the check
+does, and the bump model is not the cause. The network showed two faults in the
+check's own model instead, on both rails:
+
+* Every pin strap of every copy keeps 0.718 ohm of M6 (0.544 um of 0.288 um
+  strap) between the node that joins the tile's current and the spine's V6
+  array. The tie that the check added on top-g1 shorted it.
+* The solver spreads each via array over its cuts: a V8 array is 42 to 63
+  resistors over its 2 x 2 um crossing and a V7 array spreads along the 2 um of
+  its M7 strap, with the same total conductance as the check's cut count
+  (48.57 S for the 306 cuts of every one of the 1,944 VDD and 2,052 VSS V8
+  arrays). The check had put each array at one
+  point, so current crossed up to 1 um of M7, M8 and M9 that the cuts bridge.
+
+The two errors cancelled on VDD and partly on VSS. Near a VSS bump column the
+path from a tile's node to the bumps is short, so the shorted M6 weighed more
+than the extra strap metal. The check now spreads the cuts of an array along
+each wire, one node in each window of ten track pitches of that wire's layer
+(0.64 um on M6 and M7, 0.8 um on M8 and M9, as the solver keeps its nodes), and
+ties the joined load only to the middle of each strap. At the tile level no via
+spans a window, so the tile's figures are unchanged.
+
+.. list-table:: Drop along the VSS path of tile 3 under the joined load, top-r3 (mV)
+   :header-rows: 1
+
+   * - Node
+     - Sign-off network
+     - Check, before
+     - Check, now
+   * - tile's node on the M6 pins (393.75, 63.95 um)
+     - 3.681
+     - 3.059
+     - 3.684
+   * - M6 at the spine's V6 (394.29, 63.95 um)
+     - 2.206
+     - 3.059
+     - 2.240
+   * - M7 spine strap (394.29, 63.95 um)
+     - 1.705
+     - 2.388
+     - 1.753
+   * - M8 strap at 63.77 um, over the spine
+     - 1.499
+     - 1.975
+     - 1.530
+   * - M8 strap at 51.77 um, under the bump at y = 50 um
+     - 0.088
+     - 0.334
+     - 0.135
+   * - M9 strap at 393.75 um, at y = 63.77 um
+     - 1.482
+     - 1.797
+     - 1.487
+
+.. list-table:: The check's lumped grid against the top run, top-r3
+   :header-rows: 1
+
+   * - Tile
+     - VDD before
+     - VDD now
+     - VSS before
+     - VSS now
+   * - 0
+     - +2.1%
+     - +2.7%
+     - -12.6%
+     - -1.0%
+   * - 1
+     - -3.2%
+     - +4.5%
+     - -2.3%
+     - +0.6%
+   * - 2
+     - -4.4%
+     - +7.1%
+     - -1.0%
+     - +3.8%
+   * - 3
+     - +3.0%
+     - +5.1%
+     - -17.0%
+     - -0.0%
+   * - 4
+     - +2.3%
+     - +2.8%
+     - -14.2%
+     - -0.8%
+   * - 5
+     - -1.5%
+     - +4.8%
+     - -2.3%
+     - +0.6%
+   * - 6
+     - -3.3%
+     - +7.4%
+     - -0.5%
+     - +4.2%
+   * - 7
+     - +3.3%
+     - +5.5%
+     - -18.4%
+     - -0.6%
+   * - median
+     - +0.3%
+     - +5.0%
+     - -7.5%
+     - +0.3%
+
+The bound was left at -5% to +15%. The scripts that wrote and solved the
+solver's network were scratch work and are not kept in the repository. The
+check was not run again on top-g1 or top-r2, whose sign-off folders are not in
+the current build.
 
 What stays open or unchecked
 ----------------------------
 
-* The VDD clock-cell sum passes with 0.22 mV to spare (9.86 mV against
-  10.08 mV). The tile's clock cells read 3.45 mV (0.547%) against the plan's
-  0.4% share for them, and the joined current puts 6.42 mV on the top's part.
-  Either a tile grid that holds its share or the change to the tile's pins
-  below would give the margin back.
-* The joined current alone keeps four tiles a rail at 6.1 to 6.4 mV. If the
-  tile's abstract gave each M6 pin strap as four abutting rectangles of
-  26.271 um, the metal unchanged, the sign-off solver would join the current at
-  88 points a rail across the tile instead of 22 on its centre line. With the
-  sign-off's solver on the top-g1 layout and such a copy of the abstract, every
-  tile's node read 1.82 to 1.94 mV on both rails (an estimate, not a run of the
-  command).
+* The VDD clock-cell sum passes with 0.32 mV to spare (9.76 mV against
+  10.08 mV on tile-f3 and top-r3). The top's part is 7.46 mV of it, set by the
+  joined current.
+* The joined current alone keeps four tiles a rail at 6.8 to 7.5 mV in the
+  release run. If the tile's abstract gave each M6 pin strap as four abutting
+  rectangles of 26.271 um, the metal unchanged, the sign-off solver would join
+  the current at four points a strap instead of one on the centre line. With
+  the sign-off's solver on the top-g1 layout and such a copy of the abstract,
+  every tile's node read 1.82 to 1.94 mV on both rails (an estimate, not a run
+  of the command).
+* The VDD agreement sits at +2.7% to +7.4% on every tile, about 5 points above
+  VSS. Its cause was not looked for.
+* The strip's cells are judged on the check's own grid under the tile's via
+  currents. Under the joined load the top run reads up to 4.51 mV (VDD,
+  clkbuf_1_0_0_clock_trunk_net_5 at 56.75, 27.00 um) and 4.71 mV (VSS,
+  clkbuf_5_0_0_clock_trunk_net_14 at 618.25, 26.73 um) at strip clock buffers
+  just below a tile's south edge, where the check reads 2.39 and 2.54 mV. Both
+  are within the 7.56 mV share and the 10.08 mV clock-cell limit.
 * Current density is checked neither by the command nor by the project.
 * The margins have no rows in top-g1. In a scratch copy of its clock-tree
   database with 13 rows added across the north margin and 296 in each of the
   east and west margins, the grid gave every margin rail a via stack to an M7
   strap of each net, and both nets passed the grid's connection check. That
-  copy was made by hand and its script is not kept. No layout with such rows
-  was routed or signed off here.
-* The M7 straps take about a fifth of M7 over the tiles and the strip. The top
-  routed without violations here, but the clock tree and port buffers still to
-  come will route through the same strip.
+  copy was made by hand and its script is not kept.
+* The M7 straps take about a fifth of M7 over the tiles and the strip.
 * The other sign-off checks on top-g1 were run only for the layout: ``grid``,
   ``routing``, ``drc`` and ``lvs`` passed (``--out build/signoff/grid-1-layout``).
   DRC ran on the 216 of 1,080 windows that the command samples, and whether
