@@ -708,18 +708,20 @@ on top of them.
        ``u_tile1``)
      - release run
    * - summed drop of both levels (hierarchical check)
-     - VDD 1.75%, VSS 1.71%; at clock cells 1.57% and 1.55%
-     - top-g1, tile-r3 (earlier runs)
+     - VDD 1.771%, VSS 1.527%; at clock cells 1.549% and 1.493%
+     - release run
 
 Each level meets its own share. The top grid has 0.1 mV to spare on VDD
 (1.02% on top-g1 with the tiles of tile-r3, which drew 28.84 mW each and had 22
 M6 pin straps a net against 17 now).
 
-The project's hierarchical check was not run on the release layouts, so the
-summed row still comes from the earlier runs. Adding each level's worst figure
-of the release run bounds the sum from above: 1.74% on VDD and 1.52% on VSS
-anywhere, against 2.4%, and 1.51% and 1.49% at clock cells, against 1.6%. The
-VDD clock-cell bound is within 0.6 mV of its limit.
+The project's hierarchical check adds the top's drop at every tile cell to the
+tile's own, cell by cell, and passes on the release layouts against 2.4% anywhere
+and 1.6% at clock buffers and gates. The VDD clock-cell sum (9.76 mV at
+``u_tile4.clkbuf_leaf_16_clk``) has 0.32 mV to spare. The summed and clock-cell
+maps are ``doc/images/ir_sum_*_tile-f3_top-r3.png`` and
+``ir_clock_*_tile-f3_top-r3.png``, and the hot spots are recorded in
+``runs/top_power_grid.rst``.
 
 APB registers
 =============
