@@ -720,8 +720,8 @@ tile's own, cell by cell, and passes on the release layouts against 2.4% anywher
 and 1.6% at clock buffers and gates. The VDD clock-cell sum (9.76 mV at
 ``u_tile4.clkbuf_leaf_16_clk``) has 0.32 mV to spare. The summed and clock-cell
 maps are ``doc/images/ir_sum_*_tile-f3_top-r3.png`` and
-``ir_clock_*_tile-f3_top-r3.png``, and the hot spots are recorded in
-``runs/top_power_grid.rst``.
+``ir_clock_*_tile-f3_top-r3.png``, and the hot spots are recorded in the run
+record "Top power grid", section "Hot spots".
 
 APB registers
 =============
