@@ -549,7 +549,12 @@ What stays open or unchecked
   every tile's node read 1.82 to 1.94 mV on both rails (an estimate, not a run
   of the command).
 * The VDD agreement sits at +2.7% to +7.4% on every tile, about 5 points above
-  VSS. Its cause was not looked for.
+  VSS. At tile 3 the check reads 7.646 mV at the tile's node against 7.272 mV in
+  the solver's network, and 0.27 mV of the 0.37 mV difference is already there
+  on the M8 strap over the spine (4.718 against 4.446 mV). At tile 1 the M8
+  strap under the bump at y = 75 um reads 0.171 against 0.074 mV. The offset
+  therefore lies between M8 and the bumps, where the solver keeps a finer mesh
+  under the pads than the check. It was not traced further.
 * The strip's cells are judged on the check's own grid under the tile's via
   currents. Under the joined load the top run reads up to 4.51 mV (VDD,
   clkbuf_1_0_0_clock_trunk_net_5 at 56.75, 27.00 um) and 4.71 mV (VSS,
