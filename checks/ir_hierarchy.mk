@@ -31,9 +31,11 @@ ir-hierarchy: $(IR_INPUTS)
 # Every current of both levels is multiplied by the factor in the case file, four times the virus power, under
 # which the drop must break its limit. The target passes only when the check fails on the drop itself. The same
 # check at the reciprocal factor must pass, so that the failure is the overload's and not the design's own.
+# The via arrays are spread by each layer's track pitch, so a technology LEF that gives none must stop the check.
 IR_CASE := tests/cases/ir_hierarchy_overload.txt
+IR_PITCH_CASE := tests/cases/ir_hierarchy_no_pitch.lef
 
-ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE)
+ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE) $(IR_PITCH_CASE)
 	@mkdir -p $(IR_BUILD)/case $(IR_BUILD)/case-light
 	@$(IR_CHECK) --scale $$(cat $(IR_CASE)) --out $(IR_BUILD)/case > $(IR_BUILD)/case/check.txt; \
 	status=$$?; cat $(IR_BUILD)/case/check.txt; \
@@ -44,6 +46,11 @@ ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE)
 	status=$$?; grep -E "^(PASS|FAIL) drop/|^IR HIERARCHY" $(IR_BUILD)/case-light/check.txt; \
 	test $$status -eq 0 || { echo "the hierarchical IR check did not pass on the lightly loaded grid"; exit 1; }
 	@echo "the hierarchical IR check failed on the overloaded grid and passed on the light one, as it must"
+	@mkdir -p $(IR_BUILD)/case-pitch
+	@$(IR_CHECK) --tech-lef $(IR_PITCH_CASE) --out $(IR_BUILD)/case-pitch > $(IR_BUILD)/case-pitch/check.txt; \
+	status=$$?; tail -1 $(IR_BUILD)/case-pitch/check.txt; \
+	test $$status -eq 2 && grep -q "gives no pitch for M1$$" $(IR_BUILD)/case-pitch/check.txt \
+	    || { echo "the hierarchical IR check did not stop on a technology LEF without pitches"; exit 1; }
 
 # MAPS FOR THE DOCUMENTS
 # Runs the check and copies its maps into doc/images under the names of the runs that made the layouts and sign-off
