@@ -340,6 +340,12 @@ runs the overload case)::
     PASS drop/VSS/clock 9.41 mV (1.493%, 1.867% at 1.25 times) at u_tile1.clkbuf_0_clk, top 7.09 mV + tile 2.32 mV
     IR HIERARCHY PASS
     the hierarchical IR check failed on the overloaded grid and passed on the light one, as it must
+    IR HIERARCHY ERROR: tests/cases/ir_hierarchy_no_pitch.lef gives no pitch for M1
+
+The overload case runs the check at four times and a quarter of the virus power
+and must fail and pass. The last line is the check stopping, as it must, on a
+technology LEF that gives no track pitch, which it now needs to spread the via
+arrays.
 
 .. list-table:: Summed drop at virus power, tile-f3 and top-r3
    :header-rows: 1
