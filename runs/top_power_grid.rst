@@ -272,7 +272,7 @@ verdict again.
        rail, and within 3.8 um next to the channels
      - sign-off 3.97 mV at clkbuf_leaf_73__09018_; project's model 5.30 mV
      - sign-off 3.86 mV at clkbuf_1_0_0_clock_trunk_net_17; project's model
-       3.50 mV
+       3.50 mV at clkbuf_leaf_9_clock_trunk_net_17
    * - the strip's clock buffers, VSS (west end)
      - sign-off 6.94 mV at clkbuf_leaf_16__09018_; project's model 8.66 mV
      - as above
@@ -292,8 +292,9 @@ verdict again.
 The release figures are about 1 mV above top-g1's at the tiles, because each
 tile of tile-f3 draws 30.27 mW (28.84 mW in tile-r3). The tile's own worst drop
 fell from 4.58 mV (tile-r3, south edge) to 3.69 mV on VDD and 2.53 mV on VSS in
-the check's own solver (3.49 and 2.46 mV in the tile's sign-off run), so the
-summed figures barely moved.
+the check's own solver (3.49 and 2.46 mV in the tile's sign-off run). The
+summed VDD figure therefore rose only from 10.99 to 11.16 mV, and the VSS one
+fell from 10.78 to 9.62 mV.
 
 .. list-table:: Maps
    :header-rows: 1
