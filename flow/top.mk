@@ -202,7 +202,7 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 # second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
 # nothing to mend, or mends nothing, passes its input on unchanged.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
-    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_COMMON)/hold_prune.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TOP_BUILD)/eco.inputs
