@@ -50,6 +50,14 @@ set_input_delay {*}$outside -min -40 $ring_inputs
 set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 
+# The top adds up to 76 ps between an adv pin and the segment edge at SS (top-r3), so the tile delivers adv by
+# 224 ps after the mean for the 300 ps clock-to-pin that the abutting segment assumes (740.7 - 22 - 224 = 495).
+set_output_delay {*}$outside -max 495 [get_ports {express_east_out_adv* express_west_out_adv*}]
+
+# The end tiles take side from the segment pins 300 ps after the mean, plus 35 ps of port buffer and wire and about
+# 36 ps that the top's clock derates take from the tile clock at SS (top-r3), so the tile keeps 375 ps outside.
+set_input_delay {*}$outside -max 375 [get_ports {express_east_in_side* express_west_in_side*}]
+
 # local port
 # Local inputs take no hold margin below zero. Their hold pads and those on the ejection registers' shared inputs
 # cost the same paths 100 ps or more at SS, which the 35% of the cycle left here cannot give.
