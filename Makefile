@@ -43,7 +43,7 @@ check: flow
 	python3 checks/flow_gate.py fernie_tile:placed=build/fernie_tile/reports/func.summary.txt \
 	    fernie_tile:placed=build/fernie_tile/reports/shift.summary.txt \
 	    fernie_rtr:placed=build/fernie_rtr/reports/func.slack.txt fernie_rtr:placed=build/fernie_rtr/reports/shift.slack.txt \
-	    fernie_tile:routed=build/fernie_tile/reports/route.summary.txt \
+	    fernie_tile:routed=build/fernie_tile/reports/eco.summary.txt \
 	    fernie_rtr:routed=build/fernie_rtr/reports/final.summary.txt
 	$(MAKE) -f checks/checks.mk slvt-share slvt-share-case floorplan-case flow-gate-case edge-pins edge-pins-case
 

@@ -18,7 +18,7 @@ COMMON_FLOW := flow/common
 .DELETE_ON_ERROR:
 
 tile: tile-reports tile-views $(TILE_BUILD)/$(TILE).png
-tile-final: tile-route tile-gds tile-routed-views
+tile-final: tile-eco tile-gds tile-routed-views $(TILE_BUILD)/routed.png
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-scan: $(TILE_BUILD)/scan.odb
@@ -29,10 +29,10 @@ tile-reports: $(TILE_REPORTS)/func.summary.txt $(TILE_REPORTS)/shift.summary.txt
 tile-views: $(TILE_VIEWS)/$(TILE).lef
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-groute: $(TILE_BUILD)/global_route.odb
-tile-route: $(TILE_BUILD)/final.odb $(TILE_BUILD)/routed.png
+tile-route: $(TILE_BUILD)/routed.odb
 tile-gds: $(TILE_BUILD)/final.gds
 tile-routed-views: $(TILE_VIEWS)/routed.txt
-tile-eco: $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.gds
+tile-eco: $(TILE_BUILD)/final.odb
 
 # CONTENT STAMPS
 # A stage's .inputs file holds the checksums of what it reads and its settings. It is rewritten only when they
@@ -202,7 +202,7 @@ $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/global_route.odb $(TILE_SDC) $(TILE_SH
     $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/route.tcl $(TILE_FLOW)/routed_reports.tcl FORCE
 	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS))
 
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/route.inputs
+$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.inputs
 	$(call layout,route,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/global_route.odb,$(ROUTED_SETTINGS))
 	@cat $(TILE_REPORTS)/route.summary.txt
 
@@ -247,21 +247,23 @@ $(TILE_VIEWS)/routed.txt: $(TILE_ROUTED_VIEWS)/$(TILE).lef
 	$(call install_views,$(TILE_ROUTED_VIEWS),routed)
 	@sha256sum $(TILE_BUILD)/final.odb > $@
 
-# ECO ROUND
-# A repair round on the routed database, which passes it on unchanged when nothing fails. ECO_SPEF may name a
-# sign-off run's extraction in place of the routing stage's.
+# ECO ROUNDS
+# Hold buffers on the local inputs that the routed clocks do not need come out in a first round, and what then fails
+# is repaired in a second on the first round's own parasitics. The final database comes from this stage, so the
+# GDS, the routed views and sign-off read it; a round that changes nothing passes its input on unchanged. ECO_SPEF
+# may name a sign-off run's extraction in place of the routing stage's.
 ECO_SPEF ?=
+ECO_SCRIPTS := $(COMMON_FLOW)/modes.tcl $(COMMON_FLOW)/clock_report.tcl $(COMMON_FLOW)/hold_prune.tcl $(TILE_FLOW)/eco.tcl \
+    $(TILE_FLOW)/routed_reports.tcl
 
-$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/final.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
-    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/routed_reports.tcl $(ECO_SPEF) FORCE
-	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS))
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(ECO_SCRIPTS) $(ECO_SPEF) FORCE
+	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS) $(ECO_SPEF))
 
-$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
-	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_SETTINGS) ECO_SPEF=$(ECO_SPEF))
+$(TILE_BUILD)/pruned.odb: $(TILE_BUILD)/eco.inputs
+	$(call layout,eco_prune,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/routed.odb,$(ROUTED_SETTINGS) ECO_STEP=prune \
+	    ECO_SPEF=$(ECO_SPEF))
+	@cat $(TILE_REPORTS)/eco_prune.summary.txt
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/pruned.odb
+	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/pruned.odb,$(ROUTED_SETTINGS) ECO_STEP=repair)
 	@cat $(TILE_REPORTS)/eco.summary.txt
-
-$(TILE_BUILD)/eco_gds.inputs: $(TILE_BUILD)/eco.odb $(COMMON_FLOW)/gds_merge.py FORCE
-	$(call stamp,$(PYTHON_EXE) $(TILE_CELL_GDS))
-
-$(TILE_BUILD)/eco.gds: $(TILE_BUILD)/eco_gds.inputs
-	$(call gds_merge,$(TILE_BUILD)/eco.def,eco_gds)
