@@ -1,0 +1,243 @@
+Tile ECO and port budgets
+=========================
+
+The tile is hardened once and placed eight times, so every picosecond that it
+keeps on a port path is paid at all eight tiles of the segment. In the release
+run the top missed three port classes against the tile of run tile-f3. Run
+tile-e1 takes the tile through two new pieces: an ECO stage that removes
+hold buffers on the local inputs that the routed clocks do not need, and
+tighter budgets on two kinds of express pin. The whole sign-off of tile-e1 says
+SIGNOFF PASS.
+
+Failing paths and their causes
+------------------------------
+
+The figures in this section are from run tile-f3, read in the flow on its
+routed extraction, and from run top-r3 of the release run.
+
+* ``local*_in_data`` missed setup at the top by 30.8 ps at func SS. Inside the
+  tile, ``local_in_data[53]`` reaches ``u_local.slot0_payload[69]`` through
+  three hold buffers besides the input buffer, 147 ps at SS. The same path keeps
+  19.9 ps of hold at FF (22.3 ps in sign-off), where the flow asks for 6 ps.
+  Hold is repaired at the clock tree and global route stages on estimated wires,
+  and the local port's registers, at the end of a long clock wire to the north
+  edge, come 25 ps after the mean clock arrival at FF and 21 ps before it at SS.
+* The express ``adv`` outputs reach the segment edge 339.9 ps after the mean at
+  SS, where the abutting segment assumes 300 ps. Every link output had 340 ps of
+  output delay in the tile, which let these pins take up to about 379 ps. In
+  tile-f3 the pin is reached 283.8 ps after the mean, through a weak inverter
+  and a BUFx2 driving the 25 fF load (``rebuffer2301`` and ``output831``,
+  198 ps from the register's output to the pin).
+* The end tiles' express side inputs (``west_express0_in_side``,
+  ``east_express7_in_side``) missed setup at the top by up to 13.7 ps. They are
+  the tile's own worst setup paths (+17.4 ps against 340 ps outside), from the
+  pin into the route lookup of cycle 1.
+
+Budgets
+-------
+
+Both budgets are set in the functional constraints of the tile. Shift mode keeps
+4.2 ns on every pin and is not changed.
+
+* ``express_*_out_adv``: 495 ps of output delay. Between the tile pin and the
+  segment edge the top adds 56.1 ps (tile-f3's 283.8 ps against 339.9 ps at the
+  edge) to 76 ps (264 ps in the flow of an earlier tile). The tile must then
+  deliver the pin by 300 - 76 = 224 ps after the mean, so the output delay is
+  740.7 - 22 - 224 = 494.7 ps.
+* ``express_*_in_side``: 375 ps of input delay. Timed in top-r3, the top's port
+  buffer and wire take 30.6 ps (east) and 35.0 ps (west) from the segment pin to
+  the tile pin. The top's clock derates between its reference register and the
+  tile's clock pin take about 36 ps more, which the tile does not see. With
+  17.4 ps to spare against 340 ps, the top still missed by 13.7 ps. To close the
+  top with no slack left in the tile, the tile needs 340 + 13.7 + 17.4 = 371.1 ps,
+  rounded to 375 ps.
+
+Both are stricter than the specification's budgets. The sign-off
+configuration still checks its 340 ps floor on these pins, which the
+constraints now exceed.
+
+Hold-buffer prune
+-----------------
+
+The top's ECO stage already pruned chains of hold buffers. Its procedures now
+live in ``flow/common/hold_prune.tcl``, which both levels source. Run on the
+routed database of top-r3, the top's prune round writes the same database, DEF
+and parasitics, byte for byte, before and after the move.
+
+The tile's ECO stage now runs in two rounds, in separate sessions, after the
+routing stage (``routed.odb``). The prune round reads the routed extraction and
+takes hold buffers off the end of each chain fed by ``local_in_data`` or
+``local_in_valid``. A buffer comes out only while the arrival saved stays within
+the chain's worst hold slack less 6 ps, in each of the four scenes. It then
+routes the changed nets and extracts again. The repair round repairs only what
+fails on that extraction and routes its changes. Its output, ``final.odb``, is
+now what the GDS, the routed views, ``signoff/fernie_tile.toml`` and the top
+read. The prune round on the same input gave the same database, DEF and
+parasitics byte for byte in a second run at four threads.
+
+The margin is 6 ps, the flow's own hold margin. Counted chain by chain on the
+local inputs of tile-f3, the buffers that could come out fall from 48 at a
+6 ps margin to 5 at 10 ps and 1 at 12 ps, and at 12 ps or more the path of
+``local_in_data[53]`` loses nothing. The flow's extraction already reads hold
+at FF 2 to 3 ps below sign-off's on that path (19.9 against 22.3 ps). The rest
+of the top's need is left to the top's own hold cells beside each local pin.
+Tiles 4 and 5 come up to 12 ps after the top's mean at FF, and flat timing
+finds 4 to 6 ps less hold inside a block. But tiles 4 and 5 also have 15 to
+18 ps more setup at their local pins than tiles 0 to 3, and a pad kept in the
+tile costs all eight tiles.
+
+Runs
+----
+
+Run tile-e1 starts from synthesis, because synthesis reads the new constraints.
+The prune was first tried on the routed database of tile-f3 with the release
+constraints. That trial is not a run and is not kept. It took out 43 of the 376
+buffers in 173 chains on the local inputs, and nothing failed afterwards. The
+flow's worst setup and hold stayed at +17.4 and +5.9 ps. The model's setup arc
+of ``local_in_data`` at SS fell from 40.6 to 31.6 ps, and its hold arc at FF
+rose from 71.5 to 73.4 ps.
+
+In tile-e1 the flow's global route left -5.5 ps on the side inputs of the
+express west port, and detailed routing brought it to +4.8 ps. The new clock
+tree has 9.3 ps of skew at SS (20.4 in tile-f3) and needs fewer hold buffers.
+The prune round found 246 buffers in 134 chains on the local inputs and took out
+4. Nothing failed afterwards, so the repair round passed its input on unchanged.
+
+.. list-table:: Whole tile sign-off
+   :header-rows: 1
+
+   * - Figure
+     - tile-f3 (release run)
+     - tile-e1
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, func SS (ps)
+     - +17.4
+     - +4.9 (``express_west_in_side[0]``)
+   * - hold (ps)
+     - +5.9
+     - +6.2 (func FF)
+   * - IR drop VDD, VSS (%)
+     - 0.554, 0.390
+     - 0.547, 0.420
+   * - worst clock cell drop (%)
+     - 0.368
+     - not measured (see below)
+   * - power under the virus (mW)
+     - 30.27
+     - 29.79
+   * - cells (taps and fill left out)
+     - 32,475
+     - 33,459
+   * - cell area without taps (um2)
+     - 6,116
+     - 6,179
+   * - SLVT share
+     - 19.4%
+     - 17.5%
+
+.. list-table:: Port paths in the flow, SS setup and FF hold (ps)
+   :header-rows: 1
+
+   * - Path
+     - tile-f3
+     - tile-e1
+   * - side input setup
+     - +17.4 against 340
+     - +4.8 against 375
+   * - ``adv`` output setup
+     - +72.4 against 340
+     - +32.0 against 495
+   * - ``adv`` pin after the mean
+     - 283.8
+     - 174.4
+   * - ``local_in_data[53]`` setup
+     - +20.0
+     - +66.3
+   * - ``local_in_data[53]`` hold, FF
+     - +19.9
+     - +9.7
+   * - clock skew, SS and FF
+     - 20.4, 20.6
+     - 9.3, 12.7
+   * - clk pin load (fF)
+     - 8.0
+     - 19.1
+
+Sign-off puts the ``adv`` pins of tile-e1 at 174.0 ps after the mean (+49.7 ps
+against 495 ps), and the local inputs' worst hold at FF at +6.5 ps
+(``local_in_data[78]``).
+
+The model arcs that the top reads are below. Each is the worst bit of the pin
+group, read from the tile's routed views at 20 ps of clock slew, 20 ps of data
+slew and 25 fF of load (``flow/common/model_arcs.py``).
+
+.. list-table:: Model arcs (ps)
+   :header-rows: 1
+
+   * - Arc
+     - tile-f3
+     - tile-e1
+   * - setup of ``local_in_data``, SS
+     - 40.6
+     - 32.3
+   * - setup of ``local_in_valid``, SS
+     - 35.5
+     - 40.7
+   * - setup of ``local_out_ready``, SS
+     - 40.4
+     - 59.1
+   * - hold of ``local_out_ready``, FF
+     - 72.3
+     - 52.8
+   * - hold of ``local_in_data``, FF
+     - 71.5
+     - 64.7
+   * - hold of ``local_in_valid``, FF
+     - 65.4
+     - 53.4
+   * - clock to ``express_*_out_adv``, SS
+     - 413.5
+     - 297.8
+   * - setup of ``express_west_in_side``, SS
+     - 195.6
+     - 194.5
+   * - setup of ``express_east_in_side``, SS
+     - 201.5
+     - 193.5
+   * - mean clk insertion, SS and FF
+     - 149.6, 98.0
+     - 143.8, 90.6
+
+The ``adv`` arc fell by 116 ps, so the segment edge should see these pins at
+about 250 ps after the mean. The local pins moved with the new synthesis and
+placement more than with the prune. The ``local_out_ready`` hold arc fell by
+19.5 ps, which helps the top's worst hold miss (-20.6 ps at func FF on
+``local4_out_ready`` in top-r3). Its setup arc rose by 18.7 ps, which the top
+will pay at SS.
+
+Against its own reference the tile now takes the side inputs about 22 ps earlier
+than in tile-f3. The model's setup arcs on these pins moved much less, by 1.1 ps
+(west) and 8.0 ps (east). A likely part of the difference is the clock pin,
+which now drives two leaf buffers and a branch buffer directly (19.1 fF, against
+one root buffer of 8.0 fF in tile-f3). The delay of the top's driver into that
+pin, which the model leaves out, is then a larger share of the tile's
+insertion. Whether the top's side inputs close therefore has to be read from the
+top's run on these views.
+
+Not checked
+-----------
+
+* The top was not run on the views of tile-e1, so the top's port slacks, flat
+  timing across the hierarchy and the clock-to-pin at the segment edge are
+  estimates from top-r3.
+* The hold that the prune leaves on the local inputs at tiles 4 and 5 of the
+  top, which come after the top's mean at FF, is left to the top.
+* The project's own checks (scan shift, reset from unknown, equivalence and
+  flat timing) were not run on tile-e1. Sign-off's own equivalence and
+  gate-level groups were run.
+* The hierarchical IR check, which gives the drop at the tile's clock cells
+  (0.4% share), stopped with an error: it needs a top sign-off run that matches
+  the top's layout, and none was at hand. Sign-off's own IR group passed.
+* Chains of hold buffers off the local inputs were not pruned.
