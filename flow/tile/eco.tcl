@@ -13,7 +13,7 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} { set spef $::env(E
 read_spef $spef
 read_modes
 
-# CELLS AND NETS BEFORE THE ECO
+# CELLS AND NETS BEFORE THE ROUND
 proc place_of {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
@@ -33,65 +33,11 @@ proc net_pins {} {
     }
     return $pins
 }
-set places_start [cell_places]
-set pins_start [net_pins]
-
-# What fails on the present parasitics, scene by scene.
-proc misses {} {
-    set setup 0
-    set hold 0
-    foreach scene $::scenes {
-        if {[worst_slack -max -scene $scene] < 0} { incr setup }
-        if {[worst_slack -min -scene $scene] < 0} { incr hold }
-    }
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "scenes that fail setup: $setup, hold: $hold; slew and capacitance violations: $limits"
-    list $setup $hold $limits
-}
-
-# Unchanged cells are locked while the placer runs, so only new and resized ones move. The wires of every net whose
-# pins changed, or one of whose cells was added, moved or resized, are destroyed, and the net is routed again.
-proc route_changes {places_before pins_before drc_report} {
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
-        if {[dict get $places_before $name] eq [place_of $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
-    global_connect
-
-    set touched {}
-    set changed 0
-    dict for {name place} [cell_places] {
-        if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
-        incr changed
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-        }
-    }
-    dict for {name pins} [net_pins] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
-    }
-    foreach name [dict keys $touched] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "cells new, moved or resized: $changed, nets routed again: [dict size $touched]"
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
-    list $changed [dict size $touched] [detailed_route_num_drvs]
-}
+set places_before [cell_places]
+set pins_before [net_pins]
 
 # ROUNDS
-# The prune round takes hold buffers out and routes the changes; the repair round mends what then fails, on the
+# The prune round takes hold buffers out and routes the changes. The repair round mends what then fails, on the
 # prune round's own extraction, because the merged nets have no parasitics until they are routed.
 set step $::env(ECO_STEP)
 set stage [dict get {prune eco_prune repair eco} $step]
@@ -105,7 +51,7 @@ if {$step eq "prune"} {
     # past the margin at FF once routed. Only chains fed by local_in_data or local_in_valid are pruned.
     # The margin is the flow's own 6 ps, which this extraction already reads 2 to 3 ps below sign-off at FF. The
     # top's late tiles (4 and 5, up to 12 ps after its mean at FF) and flat timing's 4 to 6 ps are left to the top's
-    # hold cells beside each local pin, because those tiles also have 16 to 18 ps more setup there and a pad kept in
+    # hold cells beside each local pin, because those tiles also have 15 to 18 ps more setup there and a pad kept in
     # the tile costs all eight tiles.
     set margin 6.0
     set chains {}
@@ -123,7 +69,14 @@ if {$step eq "prune"} {
 } else {
     # REPAIR OF WHAT FAILS
     # Only what fails is repaired, so that a setup miss alone does not pad every end that meets hold narrowly.
-    lassign [misses] setup_misses hold_misses limits
+    set setup_misses 0
+    set hold_misses 0
+    foreach scene $scenes {
+        if {[worst_slack -max -scene $scene] < 0} { incr setup_misses }
+        if {[worst_slack -min -scene $scene] < 0} { incr hold_misses }
+    }
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "scenes that fail setup: $setup_misses, hold: $hold_misses; slew and capacitance violations: $limits"
     if {$limits} { repair_design }
     if {$setup_misses} { repair_timing -setup }
     if {$hold_misses} { repair_timing -hold -hold_margin 6 }
@@ -131,7 +84,7 @@ if {$step eq "prune"} {
 
 # NOTHING CHANGED
 # The input is passed on byte for byte, so a round without work changes nothing.
-if {[cell_places] eq $places_start && [net_pins] eq $pins_start} {
+if {[cell_places] eq $places_before && [net_pins] eq $pins_before} {
     puts "nothing changed: $::env(STAGE_INPUT) is passed on unchanged"
     foreach extension {def spef} { file copy -force $input.$extension $output.$extension }
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
@@ -148,12 +101,52 @@ if {[cell_places] eq $places_start && [net_pins] eq $pins_start} {
     exit
 }
 
-# ROUTE THE CHANGES
-lassign [route_changes $places_start $pins_start $reports/${stage}_drc.rpt] changed rerouted violations
+# LEGAL PLACES FOR NEW AND RESIZED CELLS
+# Unchanged cells are locked while the placer runs, so only the new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+    if {[dict get $places_before $name] eq [place_of $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+global_connect
+
+# WIRES OF THE TOUCHED NETS
+# A net is routed again if its pins changed or one of its cells was added, moved or resized.
+set touched {}
+set changed 0
+dict for {name place} [cell_places] {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "cells new, moved or resized: $changed, nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILLERS
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# ROUND DATABASE
 # Both files are written before the extraction in the reports, which drops the router's patches from the design.
 write_db $::env(STAGE_OUTPUT)
 write_def $output.def
@@ -164,5 +157,5 @@ set summary [open $reports/$stage.summary.txt a]
 foreach {key value} $pruned_chains { puts $summary "$key $value" }
 puts $summary "eco_pruned_buffers [llength $removed]"
 puts $summary "eco_changed_cells $changed"
-puts $summary "eco_rerouted_nets $rerouted"
+puts $summary "eco_rerouted_nets [dict size $touched]"
 close $summary
