@@ -210,28 +210,85 @@ slew and 25 fF of load (``flow/common/model_arcs.py``).
      - 149.6, 98.0
      - 143.8, 90.6
 
-The ``adv`` arc fell by 116 ps, so the segment edge should see these pins at
-about 250 ps after the mean. The local pins moved with the new synthesis and
+The ``adv`` arc fell by 116 ps. By the tile's own figures the segment edge
+should see these pins about 250 ps after the mean, and 273.5 ps in the layout
+of top-r3 (below). The local pins moved with the new synthesis and
 placement more than with the prune. The ``local_out_ready`` hold arc fell by
 19.5 ps, which helps the top's worst hold miss (-20.6 ps at func FF on
 ``local4_out_ready`` in top-r3). Its setup arc rose by 18.7 ps, which the top
 will pay at SS.
 
-Against its own reference the tile now takes the side inputs about 22 ps earlier
-than in tile-f3. The model's setup arcs on these pins moved much less, by 1.1 ps
-(west) and 8.0 ps (east). A likely part of the difference is the clock pin,
-which now drives two leaf buffers and a branch buffer directly (19.1 fF, against
-one root buffer of 8.0 fF in tile-f3). The delay of the top's driver into that
-pin, which the model leaves out, is then a larger share of the tile's
-insertion. Whether the top's side inputs close therefore has to be read from the
-top's run on these views.
+The tile's own check overstates what the top gains on the side inputs. Against
+its own reference, tile-e1 takes the worst west and east side inputs 16.5 and
+23.9 ps earlier than tile-f3 (+23.3 and +17.4 ps against 340 ps in tile-f3,
++4.8 and +6.3 ps against 375 ps in tile-e1). The model's arcs on the same pins
+moved by only 1.1 ps (west) and 8.0 ps (east). The difference, about 15 ps on
+both sides, is the tile's insertion seen from its clock pin. The clock pin now
+drives two leaf buffers and a branch buffer directly (19.1 fF, against one root
+buffer of 8.0 fF in tile-f3), so the registers sit about 15 ps earlier after
+the pin. The tile's check counts from its own mean register and takes that as a
+gain. The model counts from the pin, and the top gains it only if its tree
+delays the tile's clock by as much, which costs the same hold at these pins.
+The flow's driving cell on the clock port takes 11 to 13 ps into the new pin
+load against 3 to 7 ps in tile-f3 (the model's arc less the tile's check, pin by
+pin), and the mean insertion with that driver fell by 5.8 ps.
+
+Views in the top
+----------------
+
+To see what the top reads from these views, the routed top of top-r3 was timed
+in the flow at func SS and FF with the views of tile-f3 and then with those of
+tile-e1. The top's tree and hold cells stay as placed for tile-f3, so this is
+not a run of the top, and the figures are the flow's, without sign-off's
+pessimism removal (top-r3 read -13.7 ps at sign-off where this reads -15.8 ps).
+
+.. list-table:: Worst slack at the top's pins, top-r3 layout (ps)
+   :header-rows: 1
+
+   * - Pins
+     - tile-f3 views
+     - tile-e1 views
+   * - ``west_express0_in_side`` setup, SS
+     - -15.8
+     - -14.6
+   * - ``east_express7_in_side`` setup, SS
+     - -14.9
+     - -7.2
+   * - ``local*_in_data`` setup, SS
+     - -31.0
+     - -46.3
+   * - ``local*_out_ready`` setup, SS
+     - -26.3
+     - -45.7
+   * - ``local*_in_data`` hold, FF
+     - -13.1
+     - -7.9
+   * - ``local*_out_ready`` hold, FF
+     - -20.5
+     - -2.4
+   * - ``local*_in_valid`` hold, FF
+     - -14.1
+     - -3.0
+   * - ``east_express7_out_adv`` arrival at the pin, SS
+     - 803.6
+     - 736.8
+
+The ``adv`` outputs reach the segment edge 66.8 ps earlier, at about 273.5 ps
+after the mean against 300 ps. The side inputs of the west end tile gain only
+1.2 ps and still miss. The local pins trade setup for hold. Part of that is
+the top's hold cells, which were sized bit by bit for tile-f3 (the worst
+local setup path of tile-e1, into ``u_tile2`` on ``local2_in_data[124]``, passes
+the top's ``hold24159``), and part is the tile's earlier registers. The top's
+own run on these views decides the real figures.
 
 Not checked
 -----------
 
-* The top was not run on the views of tile-e1, so the top's port slacks, flat
-  timing across the hierarchy and the clock-to-pin at the segment edge are
-  estimates from top-r3.
+* The top was not run on the views of tile-e1. The top's port slacks and the
+  clock-to-pin at the segment edge above come from the layout of top-r3, and
+  flat timing across the hierarchy was not run.
+* The side inputs of the west end tile still miss in that layout (-14.6 ps).
+  The tile met 375 ps with +4.8 ps, so a tighter budget was not tried.
 * The hold that the prune leaves on the local inputs at tiles 4 and 5 of the
   top, which come after the top's mean at FF, is left to the top.
 * The project's own checks (scan shift, reset from unknown, equivalence and
