@@ -281,6 +281,12 @@ local setup path of tile-e1, into ``u_tile2`` on ``local2_in_data[124]``, passes
 the top's ``hold24159``), and part is the tile's earlier registers. The top's
 own run on these views decides the real figures.
 
+By reasoning only: if the top's tree delays each tile's clock by the 15 ps that
+the tile's insertion lost, the side inputs of both end tiles would gain about
+that much (-14.6 and -7.2 ps become about +0.4 and +7.8 ps), the ``adv`` pins
+would reach the edge about 288 ps after the mean, and the local pins would give
+back at FF most of the hold that they gained here.
+
 Not checked
 -----------
 
