@@ -86,6 +86,15 @@ proc clock_report {file clock corners} {
                 set worst_register $register
             }
         }
+        # The local port's registers against the same mean, which the local pins' window at the top follows.
+        set local {}
+        dict for {register latency} $latencies {
+            if {[string match u_local.* [string map {\\ {}} $register]]} { lappend local [expr {$latency - $mean}] }
+        }
+        if {[llength $local]} {
+            lappend figures ${corner}_local_offset_min_ps [format %.1f [tcl::mathfunc::min {*}$local]] \
+                ${corner}_local_offset_max_ps [format %.1f [tcl::mathfunc::max {*}$local]]
+        }
         lappend figures \
             ${corner}_registers [llength $values] \
             ${corner}_insertion_min_ps [format %.1f $min] \
