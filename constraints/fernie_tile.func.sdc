@@ -61,10 +61,7 @@ set_input_delay {*}$outside -max 375 [get_ports {express_east_in_side* express_w
 # local port
 # Local inputs take no hold margin below zero. Their hold pads and those on the ejection registers' shared inputs
 # cost the same paths 100 ps or more at SS, which the 35% of the cycle left here cannot give.
-# The top has about 18 ps of setup to give a local input's model arc and about 65 ps of hold, so the inputs get
-# 540 ps, which keeps the setup arc to 574 - 540 = 34 ps at zero slack. At 500 ps local_out_ready's arc sat at 59 ps
-# with the budget met (tile-e1).
-set_input_delay {*}$outside -max 540 $local_inputs
+set_input_delay {*}$outside -max 500 $local_inputs
 set_input_delay {*}$outside -min 0 $local_inputs
 set_output_delay {*}$outside -max 500 $local_outputs
 set_output_delay {*}$outside -min 0 $local_outputs

@@ -45,7 +45,42 @@ remove_fillers
 global_route -start_incremental
 set removed {}
 set pruned_chains {}
+set swapped 0
 if {$step eq "prune"} {
+    # LOCAL INPUT REGISTERS IN LVT
+    # The first registers behind the local inputs take the LVT master of the same footprint. At SS the RVT scan
+    # flop's setup is about 11 ps longer, against 2.5 ps less hold at FF, and the top's window on a local pin is
+    # the sum of the two. Swapped at placement, the registers drew a new clock tree that missed the express side
+    # inputs (tile-e2), so they are swapped here on the routed tile, ahead of the prune, which then reads their
+    # hold times.
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [string match local_* [$bterm getName]]} { lappend nets [$bterm getNet] }
+    }
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isSequential]} {
+                if {[regexp {^S?DF\w*_ASAP7_75t_R$} $master]} {
+                    replace_cell [get_cells [$inst getName]] [string range $master 0 end-1]L
+                    incr swapped
+                }
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    puts "local input registers in LVT: $swapped"
+
     # HOLD BUFFERS ON THE LOCAL INPUTS
     # Hold is repaired at the clock tree and global route on estimated wires, which leaves the local inputs padded
     # past the margin at FF once routed. Only chains fed by a local input are pruned.
@@ -156,6 +191,7 @@ source $::env(FLOW_LEVEL)/routed_reports.tcl
 set summary [open $reports/$stage.summary.txt a]
 foreach {key value} $pruned_chains { puts $summary "$key $value" }
 puts $summary "eco_pruned_buffers [llength $removed]"
+puts $summary "eco_swapped_registers $swapped"
 puts $summary "eco_changed_cells $changed"
 puts $summary "eco_rerouted_nets [dict size $touched]"
 close $summary
