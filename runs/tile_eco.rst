@@ -287,6 +287,210 @@ that much (-14.6 and -7.2 ps become about +0.4 and +7.8 ps), the ``adv`` pins
 would reach the edge about 288 ps after the mean, and the local pins would give
 back at FF most of the hold that they gained here.
 
+Local port window
+-----------------
+
+The top's window on a local pin is the sum of the tile model's setup arc at SS
+and its hold arc at FF. The top can give about 70 to 80 ps in all (about 18 ps
+of setup with a faster port buffer and 53 to 65 ps of hold), and it pads the
+hold that remains at its own pins. ``model_arcs.py`` now reads this sum pin by
+pin (``window:PATTERN`` with ``--fast-lib``), because the top pads pin by pin
+and the worst setup and worst hold of a group often fall on different bits.
+
+Clock arrival of the local registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In tile-f3 the local port's registers came 21 ps before the mean arrival at SS
+and 25 ps after it at FF. We measured tile-e1 on its routed extraction, one
+corner a session, with the clock report's method (midway between early and late
+arrival, against the mean of all 9,984 registers). The clock report now also
+gives the spread of the ``u_local`` registers around the mean at each stage.
+
+.. list-table:: Local registers against the mean, tile-e1 routed (ps)
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - slot payload (``slot0_payload``, ``slot1_payload``)
+     - -1.5, -1.4
+     - +0.8, +0.6
+   * - ejection data and side (``local_out_data``, ``local_out_side``)
+     - +0.2, +0.3
+     - +2.3, +2.9
+   * - slot flags, ``write_slot``, ``local_in_ready``, ``local_out_valid``
+     - +0.9 to +1.1
+     - +4.3 to +4.6
+   * - every ``u_local`` register, lowest and highest
+     - -3.3, +1.1
+     - -1.6, +4.6
+   * - mean of all registers
+     - 143.8
+     - 90.6
+
+The tree of tile-e1 already keeps the local port within 5 ps of the mean at both
+corners. The north-edge fence only shapes global placement, and the tree built
+on tile-e1's placement has a short branch to the local port's clock gates
+(``clkbuf_leaf_0_clk`` straight to ``u_slot0_gate`` and ``u_eject_head_gate``).
+So the clock term of the window is already gone in tile-e1, and the tree was
+left as it is.
+
+What sets the sums
+~~~~~~~~~~~~~~~~~~
+
+The sums that remain come from the data paths. Read on tile-e1's routed
+extraction (the flow's derates included):
+
+* ``local_out_ready`` (112.0 ps) selects the next value of all 144 ejection
+  registers. Its longest path at SS runs through four gates of fanout after the
+  port buffer (``remap14072`` OR2x6, ``remap9272`` AND2x6, ``remap42909`` AND2x2,
+  ``remap42910`` AO221x1), 152 ps, and meets the 500 ps budget with 15.3 ps
+  to spare, so repair had no reason to make it shorter. Its shortest path at FF
+  takes three gates (45 ps). It has no hold buffer.
+* ``local_in_valid`` (94.1 ps) reaches ``write_slot`` through three gates into
+  an RVT scan flop, whose setup at SS is 33.9 ps against about 22 ps for the
+  LVT one.
+* ``local_in_side[0]`` (88.7 ps) reaches ``slot0_payload[0]`` through the shared
+  hold buffer and port buffer plus a hold buffer of its own (``hold51766``,
+  35.8 ps at SS), while ``slot1_payload[0]`` has none. The prune did not look at
+  ``local_in_side``, only at ``local_in_data`` and ``local_in_valid``.
+* ``local_in_data`` pins sum 78.9 ps at worst and 67.7 ps at the median. The
+  group figure of 97.0 ps adds the setup of bit 124 to the hold of bit 37.
+
+Fixes tried
+~~~~~~~~~~~
+
+* The first registers behind the local inputs take LVT masters (288 of them,
+  all RVT scan flops of the slot payload, slot flags and ``write_slot``). At SS
+  the setup falls by about 11 ps and at FF the hold rises by about 2.5 ps.
+* The prune covers every local input (``local_in_side`` and
+  ``local_out_ready`` join).
+* A tighter budget of 540 ps on the local inputs, or on ``local_out_ready``
+  alone, so that the setup arc is held to 574 - 540 = 34 ps at zero slack.
+
+Runs tile-e2 and tile-e3 put the swap at placement, and tile-e3 also gave every
+local input 540 ps. Both drew a new tree and missed setup in the flow. In
+tile-e2 the express west side inputs missed by 6.5 ps (-21.2 ps after the tree,
+against -10.4 ps in tile-e1), and in tile-e3 ``local_out_ready`` itself missed
+by 10.9 ps and the express east side inputs by 9.3 ps. Run tile-e5 gave 540 ps
+to ``local_out_ready`` alone and stopped at global route at -24.8 ps. Run
+tile-e4 keeps tile-e1's layout and makes the swap in the ECO's prune round on
+the routed tile, ahead of the prune. Its build reproduced tile-e1 up to the
+routed database (flow setup +4.8 ps, hold +6.6 ps, 389 tree cells).
+
+.. list-table:: Local registers against the mean, routed (ps)
+   :header-rows: 1
+
+   * - Run
+     - SS, lowest and highest
+     - FF, lowest and highest
+   * - tile-e1
+     - -3.3, +1.1
+     - -1.6, +4.6
+   * - tile-e2
+     - -3.6, +8.1
+     - -4.4, +6.0
+   * - tile-e3
+     - -3.4, +1.2
+     - -3.1, +3.9
+   * - tile-e4 (after the ECO)
+     - -3.2, +1.1
+     - -1.7, +4.5
+
+.. list-table:: Setup at SS plus hold at FF, worst pin of each group (ps)
+   :header-rows: 1
+
+   * - Pins
+     - tile-e1
+     - tile-e2
+     - tile-e3
+     - tile-e4
+   * - ``local_in_data``
+     - 78.9 (18.2 + 60.7)
+     - 72.3
+     - 72.8
+     - 84.1 (25.0 + 59.1)
+   * - ``local_in_side``
+     - 88.7 (33.2 + 55.5)
+     - 71.6
+     - 65.3
+     - 66.0 (15.5 + 50.5)
+   * - ``local_in_valid``
+     - 94.1 (40.7 + 53.4)
+     - 81.5
+     - 86.5
+     - 84.6 (31.8 + 52.8)
+   * - ``local_out_ready``
+     - 112.0 (59.1 + 52.8)
+     - 108.0
+     - 92.9 (22.8 + 70.2)
+     - 112.0 (59.1 + 52.9)
+   * - ``adv`` clock to output, SS
+     - 297.8
+     - 320.5
+     - 322.8
+     - 297.8
+   * - setup of ``express_west_in_side``, ``express_east_in_side``, SS
+     - 194.5, 193.5
+     - 185.7, 182.6
+     - 180.5, 194.3
+     - 194.5, 193.5
+   * - flow setup at SS after the ECO
+     - +4.8
+     - -6.5
+     - -8.8
+     - +4.8
+
+In tile-e4 the median ``local_in_data`` pin falls from 67.7 to 63.8 ps, but the
+worst pin rises. On ``local_in_data[59]`` the hold buffer ``hold51727`` in front
+of ``slot0_payload[75]`` came out in tile-e1's prune. With the LVT flop's longer
+hold it no longer fits the 6 ps margin and stays, so that pin's setup arc rises
+from 2.8 to 25.0 ps. The swap also speeds the slot registers' outputs, and the
+flow's worst hold at FF falls from 6.6 to 4.2 ps (``slot1_payload[30]`` to
+``slot0_payload[38]``), which the repair round leaves because it passes.
+
+The whole sign-off of tile-e4 says SIGNOFF PASS.
+
+.. list-table:: Whole tile sign-off
+   :header-rows: 1
+
+   * - Figure
+     - tile-e1
+     - tile-e4
+   * - setup, func SS (ps)
+     - +4.9
+     - +6.0
+   * - hold, func FF (ps)
+     - +6.2
+     - +3.9
+   * - IR drop VDD (%)
+     - 0.547
+     - 0.547
+   * - power under the virus (mW)
+     - 29.79
+     - 29.82
+   * - cells (taps and fill left out)
+     - 33,459
+     - 33,458
+   * - cell area without taps (um2)
+     - 6,179
+     - 6,179
+   * - SLVT share
+     - 17.5%
+     - 17.5%
+   * - mean clock arrival, SS and FF (ps)
+     - 142.8, 90.3
+     - 142.8, 90.3
+
+Sign-off's hold of +3.9 ps is 2.3 ps below tile-e1's and within the flow's
+4.2 ps. It is still met, but it is less than the 6 ps margin that the flow
+keeps for flat timing at the top.
+
+``local_out_ready`` keeps its 112 ps in tile-e4. A tighter budget does cut its
+setup arc (59.1 to 22.8 ps in tile-e3), but the repair that shortens the long
+path also speeds the short one (hold 52.8 to 70.2 ps), and neither tile-e3 nor
+tile-e5 met timing in the flow.
+
 Not checked
 -----------
 
@@ -304,3 +508,12 @@ Not checked
   (0.4% share), stopped with an error: it needs a top sign-off run that matches
   the top's layout, and none was at hand. Sign-off's own IR group passed.
 * Chains of hold buffers off the local inputs were not pruned.
+* The top was not run on tile-e4's views. The window figures are the tile
+  model's arcs, not the top's slack.
+* ``local_out_ready`` still sums 112 ps, far above the top's window, and the
+  worst ``local_in_data`` pin rose from 78.9 to 84.1 ps in tile-e4.
+* Swapping the registers after the prune, which would keep tile-e1's pruned
+  buffers and leave the local inputs 3.5 ps of hold margin instead of 6 ps, was
+  not tried.
+* The project's own checks (scan shift, reset from unknown, equivalence and
+  flat timing) were not run on tile-e4.
