@@ -62,10 +62,6 @@ set_input_delay {*}$outside -max 375 [get_ports {express_east_in_side* express_w
 # Local inputs take no hold margin below zero. Their hold pads and those on the ejection registers' shared inputs
 # cost the same paths 100 ps or more at SS, which the 35% of the cycle left here cannot give.
 set_input_delay {*}$outside -max 500 $local_inputs
-# local_out_ready selects the ejection registers' next value through four gates of fanout, and at 500 ps its model
-# setup arc sat at 59 ps with the budget met (tile-e1), where the top has about 18 ps to give. 540 ps keeps the arc
-# to 574 - 540 = 34 ps at zero slack.
-set_input_delay {*}$outside -max 540 [get_ports local_out_ready]
 set_input_delay {*}$outside -min 0 $local_inputs
 set_output_delay {*}$outside -max 500 $local_outputs
 set_output_delay {*}$outside -min 0 $local_outputs
