@@ -67,7 +67,7 @@ and parasitics, byte for byte, before and after the move.
 The tile's ECO stage now runs in two rounds, in separate sessions, after the
 routing stage (``routed.odb``). The prune round reads the routed extraction and
 takes hold buffers off the end of each chain fed by ``local_in_data`` or
-``local_in_valid``. A buffer comes out only while the arrival saved stays within
+``local_in_valid`` (every local input since tile-e4). A buffer comes out only while the arrival saved stays within
 the chain's worst hold slack less 6 ps, in each of the four scenes. It then
 routes the changed nets and extracts again. The repair round repairs only what
 fails on that extraction and routes its changes. Its output, ``final.odb``, is
