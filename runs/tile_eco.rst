@@ -491,6 +491,16 @@ setup arc (59.1 to 22.8 ps in tile-e3), but the repair that shortens the long
 path also speeds the short one (hold 52.8 to 70.2 ps), and neither tile-e3 nor
 tile-e5 met timing in the flow.
 
+Tile taken forward
+------------------
+
+The flow goes on with tile-e1's ECO stage, not tile-e4's. Both pass the whole
+sign-off, but tile-e4 leaves the tile 3.9 ps of hold at FF against 6.2 ps, below
+the flow's own margin, where flat timing has found hold inside a block 4 to 6 ps
+worse than alone; its worst ``local_in_data`` pin sums more than tile-e1's; and
+the top's closure runs were judged on tile-e1's views. The LVT swap of tile-e4
+stays in this record as a tried step.
+
 Not checked
 -----------
 

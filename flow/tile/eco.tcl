@@ -45,45 +45,10 @@ remove_fillers
 global_route -start_incremental
 set removed {}
 set pruned_chains {}
-set swapped 0
 if {$step eq "prune"} {
-    # LOCAL INPUT REGISTERS IN LVT
-    # The first registers behind the local inputs take the LVT master of the same footprint. At SS the RVT scan
-    # flop's setup is about 11 ps longer, against 2.5 ps less hold at FF, and the top's window on a local pin is
-    # the sum of the two. Swapped at placement, the registers drew a new clock tree that missed the express side
-    # inputs (tile-e2), so they are swapped here on the routed tile, ahead of the prune, which then reads their
-    # hold times.
-    set nets {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && [string match local_* [$bterm getName]]} { lappend nets [$bterm getNet] }
-    }
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets end]
-        set nets [lrange $nets 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[dict exists $seen [$inst getName]]} continue
-            dict set seen [$inst getName] 1
-            set master [[$inst getMaster] getName]
-            if {[[$inst getMaster] isSequential]} {
-                if {[regexp {^S?DF\w*_ASAP7_75t_R$} $master]} {
-                    replace_cell [get_cells [$inst getName]] [string range $master 0 end-1]L
-                    incr swapped
-                }
-                continue
-            }
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-            }
-        }
-    }
-    puts "local input registers in LVT: $swapped"
-
     # HOLD BUFFERS ON THE LOCAL INPUTS
     # Hold is repaired at the clock tree and global route on estimated wires, which leaves the local inputs padded
-    # past the margin at FF once routed. Only chains fed by a local input are pruned.
+    # past the margin at FF once routed. Only chains fed by local_in_data or local_in_valid are pruned.
     # The margin is the flow's own 6 ps, which this extraction already reads 2 to 3 ps below sign-off at FF. The
     # top's late tiles (4 and 5, up to 12 ps after its mean at FF) and flat timing's 4 to 6 ps are left to the top's
     # hold cells beside each local pin, because those tiles also have 15 to 18 ps more setup there and a pad kept in
@@ -94,7 +59,7 @@ if {$step eq "prune"} {
         set starts [lmap pin [get_fanin -to [get_pins [[lindex $chain 0] getName]/A] -startpoints_only] {
             get_full_name $pin
         }]
-        if {[llength [lsearch -all -inline -regexp $starts {^local_}]]} { lappend chains $chain }
+        if {[llength [lsearch -all -inline -regexp $starts {^local_in_(data|valid)}]]} { lappend chains $chain }
     }
     foreach chain $chains { lappend removed {*}[prune_chain $chain $scenes $margin] }
     set pruned_chains [list eco_local_hold_chains [llength $chains] \
@@ -191,7 +156,6 @@ source $::env(FLOW_LEVEL)/routed_reports.tcl
 set summary [open $reports/$stage.summary.txt a]
 foreach {key value} $pruned_chains { puts $summary "$key $value" }
 puts $summary "eco_pruned_buffers [llength $removed]"
-puts $summary "eco_swapped_registers $swapped"
 puts $summary "eco_changed_cells $changed"
 puts $summary "eco_rerouted_nets [dict size $touched]"
 close $summary
