@@ -1,8 +1,10 @@
 source $::env(FLOW_COMMON)/modes.tcl
+source $::env(FLOW_COMMON)/hold_prune.tcl
 set reports $::env(REPORTS)
 file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
 set input [file rootname $::env(STAGE_INPUT)]
+set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED DESIGN
 # Those of the routing stage by default; a sign-off run's extraction can be named instead.
@@ -11,39 +13,16 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} { set spef $::env(E
 read_spef $spef
 read_modes
 
-# WHAT IS LEFT TO FIX
-set setup_misses 0
-set hold_misses 0
-foreach scene $scenes {
-    if {[worst_slack -max -scene $scene] < 0} { incr setup_misses }
-    if {[worst_slack -min -scene $scene] < 0} { incr hold_misses }
-}
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "scenes that fail setup: $setup_misses, hold: $hold_misses; slew and capacitance violations: $limits"
-
-# NOTHING TO FIX
-# The routed design is passed on byte for byte, so an ECO round without work changes nothing.
-if {!$setup_misses && !$hold_misses && !$limits} {
-    puts "nothing to repair: $::env(STAGE_INPUT) is passed on unchanged"
-    foreach extension {def spef} { file copy -force $input.$extension $output.$extension }
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    set figures [slack_figures]
-    lappend figures eco_changed_cells 0 eco_rerouted_nets 0
-    set summary [open $reports/eco.summary.txt w]
-    foreach {key value} $figures { puts $summary "$key $value" }
-    close $summary
-    print_figures $figures
-    exit
-}
-
-# CELLS AND NETS BEFORE THE REPAIR
-set block [ord::get_db_block]
+# CELLS AND NETS BEFORE THE ROUND
 proc place_of {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 proc cell_places {} {
     set places {}
-    foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [place_of $inst] }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        dict set places [$inst getName] [place_of $inst]
+    }
     return $places
 }
 proc net_pins {} {
@@ -54,16 +33,73 @@ proc net_pins {} {
     }
     return $pins
 }
-remove_fillers
 set places_before [cell_places]
 set pins_before [net_pins]
 
-# REPAIR
-# Only what fails is repaired, so that a setup miss alone does not pad every end that meets hold narrowly.
+# ROUNDS
+# The prune round takes hold buffers out and routes the changes. The repair round mends what then fails, on the
+# prune round's own extraction, because the merged nets have no parasitics until they are routed.
+set step $::env(ECO_STEP)
+set stage [dict get {prune eco_prune repair eco} $step]
+remove_fillers
 global_route -start_incremental
-if {$limits} { repair_design }
-if {$setup_misses} { repair_timing -setup }
-if {$hold_misses} { repair_timing -hold -hold_margin 6 }
+set removed {}
+set pruned_chains {}
+if {$step eq "prune"} {
+    # HOLD BUFFERS ON THE LOCAL INPUTS
+    # Hold is repaired at the clock tree and global route on estimated wires, which leaves the local inputs padded
+    # past the margin at FF once routed. Only chains fed by local_in_data or local_in_valid are pruned.
+    # The margin is the flow's own 6 ps, which this extraction already reads 2 to 3 ps below sign-off at FF. The
+    # top's late tiles (4 and 5, up to 12 ps after its mean at FF) and flat timing's 4 to 6 ps are left to the top's
+    # hold cells beside each local pin, because those tiles also have 15 to 18 ps more setup there and a pad kept in
+    # the tile costs all eight tiles.
+    set margin 6.0
+    set chains {}
+    foreach chain [hold_chains $block] {
+        set starts [lmap pin [get_fanin -to [get_pins [[lindex $chain 0] getName]/A] -startpoints_only] {
+            get_full_name $pin
+        }]
+        if {[llength [lsearch -all -inline -regexp $starts {^local_in_(data|valid)}]]} { lappend chains $chain }
+    }
+    foreach chain $chains { lappend removed {*}[prune_chain $chain $scenes $margin] }
+    set pruned_chains [list eco_local_hold_chains [llength $chains] \
+        eco_local_hold_buffers [tcl::mathop::+ 0 {*}[lmap chain $chains { llength $chain }]]]
+    puts "hold buffers on the local inputs: [lindex $pruned_chains 3] in [llength $chains] chains,\
+        [llength $removed] taken out"
+} else {
+    # REPAIR OF WHAT FAILS
+    # Only what fails is repaired, so that a setup miss alone does not pad every end that meets hold narrowly.
+    set setup_misses 0
+    set hold_misses 0
+    foreach scene $scenes {
+        if {[worst_slack -max -scene $scene] < 0} { incr setup_misses }
+        if {[worst_slack -min -scene $scene] < 0} { incr hold_misses }
+    }
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "scenes that fail setup: $setup_misses, hold: $hold_misses; slew and capacitance violations: $limits"
+    if {$limits} { repair_design }
+    if {$setup_misses} { repair_timing -setup }
+    if {$hold_misses} { repair_timing -hold -hold_margin 6 }
+}
+
+# NOTHING CHANGED
+# The input is passed on byte for byte, so a round without work changes nothing.
+if {[cell_places] eq $places_before && [net_pins] eq $pins_before} {
+    puts "nothing changed: $::env(STAGE_INPUT) is passed on unchanged"
+    foreach extension {def spef} { file copy -force $input.$extension $output.$extension }
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    set previous [open $reports/[dict get {prune route.summary.txt repair eco_prune.summary.txt} $step]]
+    if {![regexp {route_violations ([0-9]+)} [read $previous] -> violations]} { error "no router violation count" }
+    close $previous
+    set figures [slack_figures]
+    lappend figures route_violations $violations {*}$pruned_chains eco_pruned_buffers 0 eco_changed_cells 0 \
+        eco_rerouted_nets 0
+    set summary [open $reports/$stage.summary.txt w]
+    foreach {key value} $figures { puts $summary "$key $value" }
+    close $summary
+    print_figures $figures
+    exit
+}
 
 # LEGAL PLACES FOR NEW AND RESIZED CELLS
 # Unchanged cells are locked while the placer runs, so only the new and resized ones move.
@@ -82,7 +118,7 @@ check_placement
 global_connect
 
 # WIRES OF THE TOUCHED NETS
-# A net is routed again if its pins changed or one of its cells was moved, resized or added.
+# A net is routed again if its pins changed or one of its cells was added, moved or resized.
 set touched {}
 set changed 0
 dict for {name place} [cell_places] {
@@ -104,20 +140,22 @@ puts "cells new, moved or resized: $changed, nets routed again: [dict size $touc
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILLERS
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# ECO DATABASE
+# ROUND DATABASE
+# Both files are written before the extraction in the reports, which drops the router's patches from the design.
 write_db $::env(STAGE_OUTPUT)
 write_def $output.def
 
 # REPORTS
-set stage eco
 source $::env(FLOW_LEVEL)/routed_reports.tcl
-set summary [open $reports/eco.summary.txt a]
+set summary [open $reports/$stage.summary.txt a]
+foreach {key value} $pruned_chains { puts $summary "$key $value" }
+puts $summary "eco_pruned_buffers [llength $removed]"
 puts $summary "eco_changed_cells $changed"
 puts $summary "eco_rerouted_nets [dict size $touched]"
 close $summary
