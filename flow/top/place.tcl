@@ -10,6 +10,37 @@ estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 repair_timing -setup
 
+# COUNTERS TOGETHER
+# Each counter's clock gate drives its 33 registers with no tree, so the registers must lie close together. The
+# placer spread some counters over up to 144 um of the strip (top-r3), because all 48 are read through the APB
+# multiplexer in the middle. A fence per bank, under its tile or side by side in the middle, overflowed global
+# route (top-k1, top-k2), and so did gathering each counter's registers on a tight grid (top-k3). Registers that
+# lie further than 12 um across or 6 um up or down from their counter's median place are pulled in to that
+# distance, and the rest stay where the placer put them.
+proc median {values} { lindex [lsort -real $values] [expr {[llength $values] / 2}] }
+set reach_x [expr {round(12.0 * $dbu)}]
+set reach_y [expr {round(6.0 * $dbu)}]
+set pulled 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || ![string match *u_counter_bank* [$inst getName]]} continue
+    set registers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [[[$iterm getInst] getMaster] isSequential]} { lappend registers [$iterm getInst] }
+    }
+    if {![llength $registers]} continue
+    set x [median [lmap register $registers { lindex [$register getLocation] 0 }]]
+    set y [median [lmap register $registers { lindex [$register getLocation] 1 }]]
+    foreach register $registers {
+        lassign [$register getLocation] register_x register_y
+        set new_x [expr {min(max($register_x, $x - $reach_x), $x + $reach_x)}]
+        set new_y [expr {min(max($register_y, $y - $reach_y), $y + $reach_y)}]
+        if {$new_x == $register_x && $new_y == $register_y} continue
+        $register setLocation $new_x $new_y
+        incr pulled
+    }
+}
+puts "counter registers pulled in to their counter: $pulled"
+
 # CLOCK GATES
 # Each counter bank's clock gates drive their registers without a tree of their own, so they stand among them. They
 # move after repair, which would otherwise buffer their long enable wires for slew, and before the scan_en tree,
