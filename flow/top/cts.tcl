@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own at its pin, the local ports in the rows of the north margin,
 # which are opened for them and for the hold pads to come. The ring ports on the east and west edges are left out,
-# because those margins have no rows.
+# because those margins have no rows. The local inputs have 20 ps of the 480 ps budget for the wire to the tile pin,
+# so they take a strong SLVT buffer, and hold pads go after it on the port's own net.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
@@ -40,7 +41,9 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 1.0), $width - 1.0)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 0.5), $height - 0.5)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+    set cell BUFx4_ASAP7_75t_R
+    if {[string match local* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} { set cell BUFx6f_ASAP7_75t_SL }
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
         -buffer_name port_buffer -net_name port_net
     incr buffered
 }

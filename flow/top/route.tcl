@@ -67,9 +67,84 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # Global routes overstate wire resistance against extraction, the clock wires of the top's registers by some
     # 15%. The tiles therefore keep the balance of the clock tree stage, and slew is not repaired here: on the
     # 450 um configuration nets to the end tiles that put in a buffer every 25 um and cost 40 ps.
+    # The local inputs are left out of both repairs. Their pins have a narrow window between the tile's setup
+    # and hold arcs, and hold repair padded them past setup or sized their port buffers down to BUFx2 (top-r3,
+    # top-k5). Their port buffers and nets are held here and padded below.
+    set local_held {}
+    set local_pins {}
+    foreach port [get_ports -filter "direction == input" local*] {
+        set port_net [get_nets -of_objects $port]
+        foreach pin [get_pins -of_objects $port_net] {
+            set buffer [$pin instance]
+            if {![string match port_buffer* [get_full_name $buffer]]} continue
+            set buffer_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+            lappend local_held $buffer
+            foreach load [get_pins -of_objects $buffer_net] {
+                if {[get_full_name [$load instance]] ne [get_full_name $buffer]} { lappend local_pins $load }
+            }
+            set_dont_touch [list $port_net $buffer_net]
+        }
+    }
+    set_dont_touch $local_held
     global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin 5
+    unset_dont_touch $local_held
+    foreach buffer $local_held {
+        unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+        unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+    }
+
+    # HOLD PADS ON THE LOCAL INPUTS
+    # A tile pin that misses hold in any scene gets pads on its port's own net, between the port buffer and the
+    # pin. Each pad is the slowest of the ladder that leaves setup at SS met, or no worse where it already failed,
+    # so a pin without a window keeps its setup and misses hold.
+    proc pin_slack {pin side scenes} {
+        with_output_to_variable text {
+            report_checks -to $pin -path_delay $side -scenes $scenes -format end -group_path_count 1
+        }
+        set worst ""
+        foreach line [split $text \n] {
+            if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+        }
+        return $worst
+    }
+    set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+    set hold_scenes {func_ss func_ff shift_ss shift_ff}
+    set pads 0
+    set padded 0
+    set short 0
+    foreach pin $local_pins {
+        set hold [pin_slack $pin min $hold_scenes]
+        if {$hold eq "" || $hold >= 0.0} continue
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.5}]]
+        set count 0
+        while {$count < 4 && $hold < 0.0} {
+            set setup [pin_slack $pin max func_ss]
+            set placed ""
+            foreach cell $pad_cells {
+                set pad [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                    -buffer_name local_hold_pad -net_name local_hold_pad]
+                set after [pin_slack $pin max func_ss]
+                if {$after >= min(0.0, $setup)} {
+                    set placed $pad
+                    break
+                }
+                remove_buffers [get_cells [get_full_name $pad]]
+            }
+            if {$placed eq ""} break
+            set hold [pin_slack $pin min $hold_scenes]
+            incr count
+        }
+        incr pads $count
+        if {$count} { incr padded }
+        if {$hold < 0.0} { incr short }
+    }
+    set pad_line "local input pins missing hold after repair: $padded padded with $pads pads, $short still short"
+    puts $pad_line
     detailed_placement
     check_placement
     global_connect
@@ -106,7 +181,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
         lappend lines [format "%-8s off the edge links: setup %-10s hold %s" $scene $setup $hold]
     }
     set clocked [lsearch -all -inline -regexp $after {(setup|hold) +(clk|scan_clk) }]
-    write_lines $reports/groute.summary.txt [concat $lines $clocked]
+    write_lines $reports/groute.summary.txt [concat $lines $clocked [list $pad_line]]
     if {[info exists far]} {
         error "timing at global route is far off in $far: see $reports/groute.setup.rpt and groute.hold.rpt"
     }
