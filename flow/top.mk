@@ -197,17 +197,29 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 	$(call top_layout,route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_SCENES) ROUTE_STEP=detailed)
 	@cat $(TOP_REPORTS)/route.summary.txt
 
+# TRUNK BALANCE
+# The clk trunk's taps are evened out after routing by the threshold voltage of their cells, which keeps the wires
+# and their extraction.
+$(TOP_BUILD)/balance.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/trunk_balance.tcl FORCE
+	$(call top_stamp,$(PNR))
+
+$(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.def $(TOP_BUILD)/balanced.spef &: $(TOP_BUILD)/balance.inputs
+	$(call top_layout,balance,$(TOP_FLOW)/trunk_balance.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/routed.spef)
+	@head -9 $(TOP_REPORTS)/balance.txt
+
 # ECO
 # Hold buffers that the final clocks do not need come out in a first round, and setup and hold are repaired in a
 # second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
 # nothing to mend, or mends nothing, passes its input on unchanged.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
     $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TOP_BUILD)/eco.inputs
-	$(call top_layout,eco_prune,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) \
-	    SPEF=$(TOP_BUILD)/routed.spef ECO_STEP=prune)
+	$(call top_layout,eco_prune,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/balanced.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/balanced.spef ECO_STEP=prune)
 	@head -4 $(TOP_REPORTS)/eco.prune.summary.txt
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/pruned.odb
