@@ -28,7 +28,7 @@ TOP_CHAIN_BITS := 48 49 50 51
 TOP_SCAN_SKIP := *_sync.u_stage0 *_sync.u_stage1
 
 .PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-reports \
-    top-picture top-check top-routed top-cts top-groute top-route top-final top-gds top-eco FORCE
+    top-picture top-check top-routed top-cts top-groute top-route top-final top-gds top-eco top-clock-slew FORCE
 .DELETE_ON_ERROR:
 
 top: top-reports top-picture top-check
@@ -232,6 +232,21 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/pi
 	@env CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ \
 	    $(PICTURE) $(TOP_COMMON)/picture.tcl > $(TOP_LOGS)/routed_picture.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/routed_picture.log; exit 1; }
+
+# CLOCK SLEW AT TT
+# Worst clock-pin slew at the typical corner, on the clock tree stage's estimate and on the final extraction.
+TOP_TILE_TT_LIB := build/fernie_tile/views/fernie_tile.tt.lib
+TOP_TT = LIBS_TT="$(LIBS_TT) $(TOP_TILE_TT_LIB)"
+
+top-clock-slew: $(TOP_REPORTS)/cts.clock_slew.txt $(TOP_REPORTS)/final.clock_slew.txt
+
+$(TOP_REPORTS)/cts.clock_slew.txt: $(TOP_BUILD)/cts.odb $(TOP_TILE_TT_LIB) $(TOP_SDC) $(TOP_FLOW)/clock_slew.tcl
+	$(call top_layout,cts_clock_slew,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/cts.odb,$(TOP_TT) SLEW_REPORT=$@)
+
+$(TOP_REPORTS)/final.clock_slew.txt: $(TOP_REPORTS)/final.summary.txt $(TOP_TILE_TT_LIB) $(TOP_SDC) \
+    $(TOP_FLOW)/clock_slew.tcl
+	$(call top_layout,final_clock_slew,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/final.odb,$(TOP_TT) \
+	    SPEF=$(TOP_BUILD)/final.spef SLEW_REPORT=$@)
 
 # FINAL REPORTS
 # Extracted timing in every scene, the clock trees, and the static drop of both supplies.
