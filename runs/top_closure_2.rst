@@ -250,7 +250,69 @@ violations in its middle passes before it ended clean.
 Sign-off
 --------
 
-The sign-off run on top-k9 without DRC had not finished when this record was written.
+We ran the top's sign-off on top-k9 with every check but ``drc``
+(``signoff run signoff/fernie_rtr.toml -j 6 --only ...`` into
+``build/signoff/fernie_rtr.nodrc``, without ``--record``). Its ``levels`` check
+read the whole sign-off run of tile-e1, which said SIGNOFF PASS and was copied
+into ``build/signoff/fernie_tile`` from where that run was made, not rerun.
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 14 items passed
+           fail pending/slew*: nothing fails under the pending row fernie_rtr:clocks:slew*: remove the row
+   OPEN  slack        40 of 45 items passed
+           fail setup/func/SS: -0.019774 ns, local7_out_ready to u_tile7/local_out_ready; 396 of 15420 endpoints miss
+           fail hold/func/TT: -0.007142 ns, local0_in_side[0] to u_tile0/local_in_side[0]; 14 of 15412 endpoints miss
+           fail hold/func/FF: -0.015401 ns, local0_in_side[0] to u_tile0/local_in_side[0]; 509 of 15412 endpoints miss
+           fail hold/shift/TT: -0.008188 ns, local0_in_side[0] to u_tile0/local_in_side[0]; 15 of 19849 endpoints miss
+           fail hold/shift/FF: -0.016898 ns, local0_in_side[0] to u_tile0/local_in_side[0]; 761 of 19849 endpoints miss
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 654 ports meet logic with no buffer or pad between
+   FAIL  record       15 of 18 items passed
+           fail cell_area_um2: 4180.1, recorded as 4065.6 (within 81.3)
+           fail synth_cells: 13514, recorded as 12925 (within 258)
+           fail wire_length_um: 8.2286e+05, recorded as 8.4099e+05 (within 1.68e+04)
+   SIGNOFF FAIL fernie_rtr (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
+
+The clock slew itself passed at 48.9 ps against 60 ps, so the pending row of the
+release run was removed after this run. ``record`` compares with the release
+run's figures in ``runs/signoff.csv``, which this run did not renew. The
+synthesized top is larger (13,514 cells against 12,925) because it was
+synthesized against the tile-e1 view.
+
+Sign-off read hold on the local inputs about 5 ps worse than the flow's final
+report. ``local0_in_side[0]`` into u_tile0 reads -10.7 ps in the flow and
+-15.4 ps at sign-off, and the flow had 1,030 endpoints at func FF between 0 and
+5 ps of hold, many of which sign-off counts as misses. The pads at global route
+therefore aim at the same 5 ps margin as hold repair from run top-k10 on.
+
+.. list-table:: Sign-off figures, release run against top-k9
+   :header-rows: 1
+
+   * - Figure
+     - top-r3
+     - top-k9
+   * - setup, worst
+     - -30.8 ps (func SS)
+     - -19.8 ps (func SS)
+   * - hold, worst
+     - -23.2 ps (shift FF)
+     - -16.9 ps (shift FF)
+   * - clock slew at TT
+     - 108.3 ps
+     - 48.9 ps
+   * - clk latency at SS
+     - 474.1 ps
+     - 457.8 ps
+   * - clock skew / port skew, as sign-off figures them
+     - not recorded
+     - 76.5 / 56.9 ps
+   * - ports with no buffer
+     - 654
+     - 654
+   * - power
+     - 268.3 mW
+     - 264.5 mW
 
 What failed or stays open
 -------------------------
@@ -272,4 +334,4 @@ What failed or stays open
 * The 652 ring ports keep no buffer, as before.
 * Top-k1 to top-k3, top-k5 and top-k7 stopped at global route. Flat timing,
   the hierarchical IR check, DRC and the scan shift on the final netlists were
-  not run on top-k9.
+  not run on top-k9. DRC was left out of its sign-off run.
