@@ -96,9 +96,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
 
     # HOLD PADS ON THE LOCAL INPUTS
-    # A tile pin that misses hold in any scene gets pads on its port's own net, between the port buffer and the
-    # pin. Each pad is the slowest of the ladder that leaves setup at SS met, or no worse where it already failed,
-    # so a pin without a window keeps its setup and misses hold.
+    # A tile pin within 5 ps of missing hold in any scene gets pads on its port's own net, between the port buffer
+    # and the pin. Each pad is the slowest of the ladder that leaves setup at SS met, or no worse where it already
+    # failed, so a pin without a window keeps its setup and misses hold. The margin is that of hold repair above:
+    # sign-off read these pins about 5 ps worse than the flow's final report (top-k9).
     proc pin_slack {pin side scenes} {
         with_output_to_variable text {
             report_checks -to $pin -path_delay $side -scenes $scenes -format end -group_path_count 1
@@ -113,16 +114,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
     set hold_scenes {func_ss func_ff shift_ss shift_ff}
+    set pad_margin 5.0
     set pads 0
     set padded 0
     set short 0
     foreach pin $local_pins {
         set hold [pin_slack $pin min $hold_scenes]
-        if {$hold eq "" || $hold >= 0.0} continue
+        if {$hold eq "" || $hold >= $pad_margin} continue
         lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.5}]]
         set count 0
-        while {$count < 4 && $hold < 0.0} {
+        while {$count < 4 && $hold < $pad_margin} {
             set setup [pin_slack $pin max func_ss]
             set placed ""
             foreach cell $pad_cells {
@@ -143,7 +145,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
         if {$count} { incr padded }
         if {$hold < 0.0} { incr short }
     }
-    set pad_line "local input pins missing hold after repair: $padded padded with $pads pads, $short still short"
+    set pad_line "local input pins within $pad_margin ps of missing hold after repair: $padded padded with $pads pads, $short still missing hold"
     puts $pad_line
     detailed_placement
     check_placement
