@@ -314,6 +314,14 @@ therefore aim at the same 5 ps margin as hold repair from run top-k10 on.
      - 268.3 mW
      - 264.5 mW
 
+Run top-k10 is top-k9 with the 5 ps pad margin, through the ECO rounds to GDS.
+At global route 695 pins took 735 pads and the stage's figures did not move.
+The ECO dropped its prune round this time, so the hold buffers of global route
+stayed, and the final report reads setup -19.9 ps at func SS with 792 failing
+endpoints (TNS -4,733 ps), hold -13.0 ps at func FF and -13.3 ps at shift FF,
+and a worst clock slew at TT of 45.1 ps. The whole sign-off was not run on it,
+so top-k9 stays the run of record.
+
 What failed or stays open
 -------------------------
 
