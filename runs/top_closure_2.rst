@@ -319,8 +319,12 @@ At global route 695 pins took 735 pads and the stage's figures did not move.
 The ECO dropped its prune round this time, so the hold buffers of global route
 stayed, and the final report reads setup -19.9 ps at func SS with 792 failing
 endpoints (TNS -4,733 ps), hold -13.0 ps at func FF and -13.3 ps at shift FF,
-and a worst clock slew at TT of 45.1 ps. The whole sign-off was not run on it,
-so top-k9 stays the run of record.
+and a worst clock slew at TT of 45.1 ps. Sign-off's ``slack`` alone on top-k10
+read setup -22.1 ps at func SS (463 endpoints) and hold -13.8 ps at func FF
+(471), -14.6 ps at shift FF (615), -5.9 and -6.8 ps at TT and -0.4 ps at func SS,
+so the margin traded about 2 ps of setup for 2 to 3 ps of hold and moved few
+endpoints. The whole sign-off was not run on it, so top-k9 stays the run of
+record, although the build folder now holds top-k10.
 
 What failed or stays open
 -------------------------
