@@ -28,7 +28,7 @@ TOP_CHAIN_BITS := 48 49 50 51
 TOP_SCAN_SKIP := *_sync.u_stage0 *_sync.u_stage1
 
 .PHONY: top top-synth top-floorplan top-grid top-scan top-global-place top-stitch top-place top-reports \
-    top-picture top-check top-routed top-cts top-groute top-route top-final top-gds top-eco FORCE
+    top-picture top-check top-routed top-cts top-groute top-route top-final top-gds top-eco top-clock-slew FORCE
 .DELETE_ON_ERROR:
 
 top: top-reports top-picture top-check
@@ -197,17 +197,29 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 	$(call top_layout,route,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/groute.odb,$(TOP_SCENES) ROUTE_STEP=detailed)
 	@cat $(TOP_REPORTS)/route.summary.txt
 
+# TRUNK BALANCE
+# The clk trunk's taps are evened out after routing by the threshold voltage of their cells, which keeps the wires
+# and their extraction.
+$(TOP_BUILD)/balance.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/trunk_balance.tcl FORCE
+	$(call top_stamp,$(PNR))
+
+$(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.def $(TOP_BUILD)/balanced.spef &: $(TOP_BUILD)/balance.inputs
+	$(call top_layout,balance,$(TOP_FLOW)/trunk_balance.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/routed.spef)
+	@head -9 $(TOP_REPORTS)/balance.txt
+
 # ECO
 # Hold buffers that the final clocks do not need come out in a first round, and setup and hold are repaired in a
 # second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
 # nothing to mend, or mends nothing, passes its input on unchanged.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
     $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_COMMON)/hold_prune.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TOP_BUILD)/eco.inputs
-	$(call top_layout,eco_prune,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/routed.odb,$(TOP_SCENES) \
-	    SPEF=$(TOP_BUILD)/routed.spef ECO_STEP=prune)
+	$(call top_layout,eco_prune,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/balanced.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/balanced.spef ECO_STEP=prune)
 	@head -4 $(TOP_REPORTS)/eco.prune.summary.txt
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/pruned.odb
@@ -220,6 +232,21 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/pi
 	@env CELL_LEFS="$(CELL_LEFS) $(TOP_TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE=$@ \
 	    $(PICTURE) $(TOP_COMMON)/picture.tcl > $(TOP_LOGS)/routed_picture.log 2>&1 \
 	    || { tail -30 $(TOP_LOGS)/routed_picture.log; exit 1; }
+
+# CLOCK SLEW AT TT
+# Worst clock-pin slew at the typical corner, on the clock tree stage's estimate and on the final extraction.
+TOP_TILE_TT_LIB := build/fernie_tile/views/fernie_tile.tt.lib
+TOP_TT = LIBS_TT="$(LIBS_TT) $(TOP_TILE_TT_LIB)"
+
+top-clock-slew: $(TOP_REPORTS)/cts.clock_slew.txt $(TOP_REPORTS)/final.clock_slew.txt
+
+$(TOP_REPORTS)/cts.clock_slew.txt: $(TOP_BUILD)/cts.odb $(TOP_TILE_TT_LIB) $(TOP_SDC) $(TOP_FLOW)/clock_slew.tcl
+	$(call top_layout,cts_clock_slew,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/cts.odb,$(TOP_TT) SLEW_REPORT=$@)
+
+$(TOP_REPORTS)/final.clock_slew.txt: $(TOP_REPORTS)/final.summary.txt $(TOP_TILE_TT_LIB) $(TOP_SDC) \
+    $(TOP_FLOW)/clock_slew.tcl
+	$(call top_layout,final_clock_slew,$(TOP_FLOW)/clock_slew.tcl,$(TOP_BUILD)/final.odb,$(TOP_TT) \
+	    SPEF=$(TOP_BUILD)/final.spef SLEW_REPORT=$@)
 
 # FINAL REPORTS
 # Extracted timing in every scene, the clock trees, and the static drop of both supplies.
