@@ -13,28 +13,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own at its pin, the local ports in the rows of the north margin,
-# which are opened for them and for the hold pads to come. The ring ports on the east and west edges are left out,
-# because those margins have no rows.
+# Every port that switches gets a buffer of its own at its pin, the local ports in the rows of the north margin and
+# the ring ports in those of the east and west margins, which are opened for them and for the hold pads to come.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-set tile_bottom [$die yMax]
-set tile_top 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
-    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
-}
-proc ring_port {bterm} {
-    set box [$bterm getBBox]
-    expr {[$box yMin] >= $::tile_bottom && [$box yMax] <= $::tile_top}
-}
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [ring_port $bterm]} continue
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
     set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
     if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
     set box [$bterm getBBox]
@@ -46,6 +34,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports given a buffer: $buffered"
 detailed_placement
+
+# Repair would otherwise take out the buffers of inputs that drive only a few registers, such as rst_n and presetn.
+# The output ports' buffers stay free, because the ECO stage swaps the late link outputs' buffers for stronger ones.
+foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        if {[string match port_buffer* [get_full_name [$pin instance]]]} { set_dont_touch [$pin instance] }
+    }
+}
 
 # ROOTS
 # Each tree starts at its clock_mux at the south edge. The mux cells stay as the RTL places them.
@@ -83,16 +79,6 @@ set_dont_touch [get_cells [lmap inst $::trunk_insts(clock_trunk) { $inst getName
 set_dont_touch [get_nets $trunk_nets]
 puts "clk trunk: $::trunk_cells(clock_trunk) cells, sinks by slice [lsort -integer -stride 2 -index 0 $slice_sinks]"
 
-# RING LINKS
-# Ring ports run straight from pin to pin through the east and west margins. A repair buffer on one would sit at
-# the end of a long detour, so the repairs leave these nets alone.
-set links 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL" || ![ring_port $bterm]} continue
-    [$bterm getNet] setDoNotTouch 1
-    incr links
-}
-puts "ring links kept as plain wires: $links"
 
 # TREES
 # The builder grows a tree below each tap and on the pclk mux's output. A tile's insertion delay comes from

@@ -12,15 +12,17 @@ proc snap_up {value step} { expr {$step * ceil($value / $step - 1e-9)} }
 
 # OUTLINE
 # The width is the least multiple of the bump pitch that leaves a channel of at least 4 um between tiles, which is
-# room enough for the straight ring wires. The tile pitch is an eighth of it on the 0.144 um step of the M3 and M5
-# tracks, and the east and west margins share what is left, so the channel across an abutment is within a
-# fraction of a micron of the others.
+# room enough for the straight ring wires. The tile pitch, on the 0.144 um step of the M3 and M5 tracks, is the
+# least that keeps the channel across an abutment, the east and west margins together, within the channel limit.
+# The margins are thus as wide as the limit allows, because they hold a buffer for each of the 326 ring ports of
+# an end tile, and each such port needs two nets there.
 set bump_pitch 50.0
 set least_channel 4.0
 set channel_limit 12.0
 set width [expr {$bump_pitch * ceil(8 * ($tile_width + $least_channel) / $bump_pitch - 1e-9)}]
 set step_x [expr {round(0.144 * $dbu)}]
-set pitch [expr {round($width / 8 * $dbu / $step_x) * $step_x}]
+set least_pitch [expr {($width - $channel_limit - $tile_width) / 7}]
+set pitch [expr {round(ceil(max($least_pitch, $tile_width + $least_channel) * $dbu / $step_x - 1e-9)) * $step_x}]
 set channel [expr {[microns $pitch] - $tile_width}]
 set abutment [expr {$width - 7 * [microns $pitch] - $tile_width}]
 if {max($channel, $abutment) > $channel_limit} {
@@ -95,18 +97,34 @@ for {set index 0} {$index < 8} {incr index} {
 
 # ROWS
 # The south strip keeps its rows up to a keep-out below the tiles, which leaves their south pins room. Above it,
-# rows stay only in the north margin, where every local port gets its buffer and any hold pad next to its pin, with
-# a short gap that keeps cells off the tiles' north pins. The channels and the east and west margins keep no rows:
-# with a buffer at each ring port, the 2.7 um margins would have to carry two nets for each of the 326 ring pins of
-# an end tile across 314 tracks (run top-c2).
+# rows stay in the north margin, where every local port gets its buffer and any hold pad next to its pin, and in
+# the east and west margins, where every ring port gets its own. A short gap keeps cells off the tiles' pins. The
+# channels between tiles keep no rows.
 set keep_out 2.0
 set edge_gap 0.3
 set strip_top [expr {[microns $tile_y] - $keep_out}]
 set tile_top [expr {[microns $tile_y] + $tile_height}]
+set west_end [expr {[[[$block findInst u_tile0] getBBox] xMin] - round($edge_gap * $dbu)}]
+set east_start [expr {[[[$block findInst u_tile7] getBBox] xMax] + round($edge_gap * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[microns [$box yMax]] <= $strip_top + 1e-6 || [microns [$box yMin]] >= $tile_top + $edge_gap - 1e-6} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set core_right [$box xMax]
     odb::dbRow_destroy $row
+    set west_sites [expr {($west_end - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x + $site_width * int(ceil(double($east_start - $row_x) / $site_width))}]
+    set east_sites [expr {($core_right - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
 }
 
 # TAPS
