@@ -7,13 +7,6 @@ file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
-proc write_lines {file lines} {
-    set out [open $file w]
-    puts $out [join $lines \n]
-    close $out
-    puts [join $lines \n]
-}
-
 # Each standard cell as name, master, place and signal nets, to find what a repair changed.
 proc cell_states {} {
     set states {}

@@ -4,7 +4,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(REPORTS)
 file mkdir $reports
 
-proc write_lines {file lines} {
+proc write_quietly {file lines} {
     set out [open $file w]
     puts $out [join $lines \n]
     close $out
@@ -19,8 +19,8 @@ read_constraints
 
 # TIMING
 set slack_lines [slack_report]
-write_lines $reports/final.slack.txt $slack_lines
-write_lines $reports/final.clock.txt [clock_report [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]]
+write_quietly $reports/final.slack.txt $slack_lines
+write_quietly $reports/final.clock.txt [clock_report [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]]
 report_checks -path_delay max -scenes func_ss -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $reports/final.setup.rpt
 report_checks -path_delay min -scenes {func_ss func_ff shift_ss shift_ff} -group_path_count 10 \
@@ -61,7 +61,7 @@ foreach net {VDD VSS} {
         }
     }
 }
-write_lines $reports/final.grid.txt $grid_lines
+write_quietly $reports/final.grid.txt $grid_lines
 
 # AREA AND CELLS
 set block [ord::get_db_block]
@@ -93,7 +93,7 @@ lappend summary [format "link_clock_to_pin_ps %.1f" $clock_to_pin]
 lappend summary "router_violations $router_violations" "top_cells $cells" [format "top_cell_area_um2 %.1f" $area]
 lappend summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
 lappend summary {*}$grid_lines
-write_lines $reports/final.summary.txt $summary
-write_lines $reports/final.clock_to_pin.txt [list [format "%.1f ps to %s after the mean clk arrival of %.1f ps at func SS" \
+write_quietly $reports/final.summary.txt $summary
+write_quietly $reports/final.clock_to_pin.txt [list [format "%.1f ps to %s after the mean clk arrival of %.1f ps at func SS" \
     $clock_to_pin $clock_to_pin_port $clock_mean]]
 report_design_area

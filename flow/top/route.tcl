@@ -8,14 +8,6 @@ set output [file rootname $::env(STAGE_OUTPUT)]
 # Signals and clocks stay on M2 to M7. M8 and M9 carry the supply grid alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Writes a report's lines to a file and prints them.
-proc write_lines {file lines} {
-    set out [open $file w]
-    puts $out [join $lines \n]
-    close $out
-    puts [join $lines \n]
-}
-
 # Hot spots of a congestion report counted by place: 50 um wide columns, and bands of the south strip, the strip
 # top under the tiles, and the tiles and margins above.
 proc hot_spots {report} {

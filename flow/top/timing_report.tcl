@@ -214,3 +214,11 @@ proc buffer_tree {port} {
     format "%s drives %d sinks through %d buffers in %d levels, at most %d loads a net" \
         $port $sinks $buffers [expr {$levels - 1}] $widest
 }
+
+# A report file that is also printed to the log.
+proc write_lines {file lines} {
+    set out [open $file w]
+    puts $out [join $lines \n]
+    close $out
+    puts [join $lines \n]
+}

@@ -5,13 +5,6 @@ file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
-proc write_lines {file lines} {
-    set out [open $file w]
-    puts $out [join $lines \n]
-    close $out
-    puts [join $lines \n]
-}
-
 read_spef $::env(SPEF)
 read_constraints
 set tile_views [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]
