@@ -23,9 +23,9 @@ an abutment. The rows of the east and west margins come back beside the tiles,
 and the clock tree stage gives every port a buffer, the ring ports included.
 The repairs no longer skip the ring nets.
 
-Run top-p1 left three inputs without a buffer of their own (``rst_n``,
+Run top-b1 left three inputs without a buffer of their own (``rst_n``,
 ``presetn`` and ``apb_paddr[8]``): repair had taken out buffers that drive only
-a few registers. In run top-p2 the input ports' buffers are kept from repair;
+a few registers. In run top-b2 the input ports' buffers are kept from repair;
 the output ports' buffers stay free, because the ECO stage swaps the late link
 outputs' buffers for stronger ones.
 
@@ -34,8 +34,8 @@ outputs' buffers for stronger ones.
 
    * - Figure
      - top-r3 (release)
-     - top-p1
-     - top-p2
+     - top-b1
+     - top-b2
    * - channel between tiles, margins
      - 5.22, 2.74 / 2.77 um
      - 4.356, 5.760 / 5.796 um
@@ -70,10 +70,10 @@ outputs' buffers for stronger ones.
      - 978 of 978
 
 Both runs use the tile of tile-f3 and the top's scripts of the release
-otherwise. Their setup misses are the local inputs, as in top-r3. In top-p2 the
+otherwise. Their setup misses are the local inputs, as in top-r3. In top-b2 the
 hold repair, kept off the local inputs' port buffers, put a hold buffer on the
 port's side of each (``hold27830`` ahead of ``port_buffer16438`` on
 ``local6_in_data[53]``), which costs 27 ps more setup there. The local inputs
-are handled in their own record. The sign-off command was not run on top-p1 or
-top-p2, so the ``port_buffers`` figure above is the project's count of ports
+are handled in their own record. The sign-off command was not run on top-b1 or
+top-b2, so the ``port_buffers`` figure above is the project's count of ports
 whose net meets one buffer and nothing else, the rule the command states.
