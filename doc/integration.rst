@@ -40,14 +40,14 @@ The pins are not mirrored, so a flipped segment does not abut.
      - top-r3
    * - tiles
      - ``u_tile0`` to ``u_tile7``, 107.244 x 80.19 um each, lower edge at
-       y = 29.952 um, lower left corners at x = 2.736 + 112.464 k um
-     - tile-f3, top-r3
+       y = 29.952 um, lower left corners at x = 5.760 + 111.6 k um
+     - tile-e1, top-r4
    * - channel between tiles
-     - 5.22 um, no rows
-     - top-r3
+     - 4.356 um, no rows
+     - top-r4
    * - west and east margins
-     - 2.736 and 2.772 um, no rows
-     - top-r3
+     - 5.760 and 5.796 um, rows for the ring ports' buffers
+     - top-r4
    * - north margin
      - 4.068 um, rows from y = 110.442 um for the local ports' buffers
      - top-r3
@@ -64,8 +64,10 @@ Abutment
 Two segments abut without a channel. The chip must leave no gap and place no
 cell between them, because the edge pins of the two segments meet at the shared
 edge. The channel between tile 7 of one segment and tile 0 of the next is then
-2.772 + 2.736 = 5.508 um wide (top-r3), within the 12 um limit for plain
-channels, and holds the wires of that hop only.
+5.796 + 5.760 = 11.556 um wide, within the 12 um channel limit. It holds the
+wires of that hop and, on each side of the edge, one band of rows with the
+segment's own buffer at each ring port (runs top-b2 and top-r4). The channels inside the
+segment are 4.356 um and hold the straight ring wires only.
 
 Edge pins
 ---------

@@ -256,11 +256,12 @@ will be replaced after the first synthesis.
    * - channel between tiles
      - 10 um (limit 12)
      - ring wires only
-     - 5.22 um (top-r2)
+     - 4.356 um (top-r4)
    * - east and west margins
      - 4.6 um each
-     - ring wires to the edge pins
-     - 2.74 and 2.77 um (top-r2)
+     - ring wires to the edge pins, and a band of rows with a buffer for each
+       ring port
+     - 5.76 and 5.80 um (top-r4)
    * - south strip
      - 29.97 um (111 rows), full width
      - express wiring, ``express_stage``, ``counter_bank``, ``apb_regs`` and
@@ -280,6 +281,13 @@ The width is 8 x 102.6 + 7 x 10 + 2 x 4.6 = 900 um, a multiple of the 50 um bump
 pitch. Tile 7 of one segment and tile 0 of the next are then 9.2 um apart, which
 is a plain channel within the 12 um limit. Tile ``k`` has its lower left corner
 at x = 4.6 + 112.6 k um, y = 29.97 um.
+
+As built, the margins take what the channel limit leaves across an abutment:
+each ring port needs its own buffer at its pin, and with it two nets in the
+margin, which 2.7 um margins could not route (run top-c5). The tile pitch is
+therefore the least one on the 0.144 um track step that keeps both margins
+together within 12 um, so the inner channels are 4.356 um and the margins 5.76
+and 5.80 um, 11.56 um across an abutment (record "Ring port buffers").
 
 Inside the tile, each port's logic sits at its own edge: the ring inputs and
 outputs at the east and west edges, the express ports at the south edge and the
