@@ -97,54 +97,7 @@ if {$step eq "prune"} {
     set late_line [format "link outputs later than 290 ps after the mean: %d, their drivers made BUFx6f" \
         [llength $late_outputs]]
     puts $late_line
-
-    # SLEW
-    # A long net behind a weak driver can come out of extraction a few picoseconds over Liberty's slew limit, and
-    # design repair is left out of these rounds. The driver of every net whose slew at SS lies within 10% of the
-    # limit takes the next size of its own cell.
-    set_max_transition 288.0 [current_design]
-    with_output_to_variable text { report_check_types -max_slew -violators -scenes func_ss }
-    set slow_drivers {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        foreach driver_pin [[$iterm getNet] getITerms] {
-            if {[$driver_pin isOutputSignal]} { dict set slow_drivers [[$driver_pin getInst] getName] 1 }
-        }
-    }
-    set_max_transition 1e6 [current_design]
-    set resized 0
-    foreach name [dict keys $slow_drivers] {
-        set inst [$block findInst $name]
-        if {[$inst isDoNotTouch]} continue
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master -> family whole - fraction - suffix]} continue
-        set size [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
-        set next ""
-        set next_size 1e9
-        foreach lib [[ord::get_db] getLibs] {
-            foreach candidate [$lib getMasters] {
-                set candidate_name [$candidate getName]
-                if {![regexp "^${family}x(\[0-9\]+)(p(\[0-9\]+))?f?${suffix}\$" $candidate_name -> w - f]} continue
-                set banned 0
-                foreach pattern $::env(DONT_USE) { if {[string match $pattern $candidate_name]} { set banned 1 } }
-                if {$banned} continue
-                set candidate_size [expr {$w + ($f eq "" ? 0 : "0.$f")}]
-                if {$candidate_size > $size && $candidate_size < $next_size} {
-                    set next $candidate
-                    set next_size $candidate_size
-                }
-            }
-        }
-        if {$next eq ""} continue
-        $inst swapMaster $next
-        incr resized
-    }
-    set slew_line [format "drivers within 10%% of the slew limit at SS: %d, given the next size: %d" \
-        [dict size $slow_drivers] $resized]
-    puts $slew_line
-    set round_lines [list $prune_line $late_line $slew_line]
+    set round_lines [list $prune_line $late_line]
 }
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 if {$step eq "repair"} {
