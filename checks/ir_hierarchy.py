@@ -62,10 +62,21 @@ def is_load(master):
 class Kit:
     def __init__(self, tech_lef, set_rc):
         widths, self.cut_classes, self.pitch = {}, {}, {}
+        self.vias = {}
         layer = None
+        via, via_layer = None, None
         for line in open(tech_lef):
             words = line.split("#")[0].split()
-            if words[:1] == ["LAYER"] and len(words) == 2:
+            if words[:1] == ["VIA"] and len(words) >= 2:
+                via, via_layer = words[1], None
+                self.vias[via] = []
+            elif via and words == ["END", via]:
+                via = None
+            elif via and words[:1] == ["LAYER"]:
+                via_layer = words[1].rstrip(";")
+            elif via and via_layer and words[:1] == ["RECT"]:
+                self.vias[via].append((via_layer, *[float(value) for value in words[1:5]]))
+            elif words[:1] == ["LAYER"] and len(words) == 2:
                 layer = words[1]
             elif layer and words == ["END", layer]:
                 layer = None
@@ -140,6 +151,7 @@ class Design:
     def __init__(self, path, kit):
         text = open(path).read()
         self.path = path
+        self.kit = kit
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(value) for value in die.groups()]
@@ -220,8 +232,14 @@ class Design:
                     index += 1
             via_names = [word for word in rest if word not in ("+", "SHAPE", shape, ";") and not word.isdigit()]
             if via_names:
+                if via_names[-1] not in self.vias and via_names[-1] in self.kit.vias:
+                    # A via of the technology LEF, which the DEF names without defining it.
+                    rects = " ".join(f"RECT {layer} ( {round(x0 * self.dbu)} {round(y0 * self.dbu)} ) "
+                                     f"( {round(x1 * self.dbu)} {round(y1 * self.dbu)} )"
+                                     for layer, x0, y0, x1, y1 in self.kit.vias[via_names[-1]])
+                    self.vias[via_names[-1]] = self._via(f"{via_names[-1]} {rects}", self.kit)
                 if via_names[-1] not in self.vias:
-                    fail(f"{self.path}: special via {via_names[-1]} is not in VIAS")
+                    fail(f"{self.path}: special via {via_names[-1]} is not in VIAS or the technology LEF")
                 vias.append((via_names[-1], points[-1]))
             elif len(points) < 2:
                 fail(f"{self.path}: special wire piece not understood: {piece.strip()[:80]}")
