@@ -167,25 +167,111 @@ rose from +10.0 to +17.4 ps, its drop fell from 0.631% to 0.554% (VDD) and from
 the tile's 0.4% share. The tile's virus power rose from 28.84 to 30.27 mW, and
 its wire by 10%. Status: met.
 
+Second closure round
+--------------------
+
+The release run left the top failing ``clocks`` and ``electrical`` and its
+slack open. A second round took each miss at its cause in runs of its own:
+the tile's ECO stage and express budgets (``tile_eco.rst``), the top's counter
+clocks, local inputs and trunk balance (``top_closure_2.rst``), and the ring
+port buffers (``top_ring_ports.rst``). The hierarchical IR check's VSS
+disagreement was traced to two faults in its own grid model (the lumped tile
+load tied across a pin strap's M6, and via arrays taken as one point), which
+are fixed (``top_power_grid.rst``). ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit ``d6c96fd`` then rebuilt both levels: the tile as
+tile-e1, the top as top-r4.
+
+.. list-table:: Release run against the run of commit d6c96fd
+   :header-rows: 1
+
+   * - Figure
+     - tile-f3 / top-r3 (release 1.0)
+     - tile-e1 / top-r4
+   * - tile verdict, setup / hold
+     - SIGNOFF PASS, +17.4 / +5.9 ps
+     - SIGNOFF PASS, +4.9 / +6.2 ps
+   * - top verdict
+     - FAIL (clocks, electrical); slack open
+     - FAIL (drc, electrical); slack open
+   * - top setup at func SS
+     - -30.8 ps
+     - -23.9 ps
+   * - top hold, worst
+     - -23.2 ps (shift FF)
+     - -13.9 ps (shift FF)
+   * - ports with no buffer of their own
+     - 654
+     - 0
+   * - clock slew at TT
+     - 108.3 ps at 132 counter registers
+     - 34.2 ps
+   * - signal slew at SS
+     - within limits
+     - 323.8 ps against 320 ps at one strip net
+   * - DRC markers judged
+     - 0
+     - 1 (V7.M7.EN.1)
+   * - tiles against the top's mean at SS
+     - -8.4 to +9.8 ps
+     - -0.1 to +9.2 ps
+   * - clk insertion at SS (mean of the top's registers)
+     - 463.3 ps
+     - 450.9 ps
+   * - flat timing
+     - setup -30.8, hold -22.2, clock-to-pin 339.9 ps
+     - setup -21.6, hold -12.9, clock-to-pin 336.7 ps
+   * - hierarchical IR, anywhere / clock cells
+     - no verdict
+     - PASS, 1.739% / 1.491% (VDD), 1.612% / 1.477% (VSS)
+   * - segment power at the virus run
+     - 268.3 mW
+     - 264.6 mW
+
+The hierarchical IR figures come from the check as fixed after the run, on the
+run's layouts and sign-off outputs: the check stopped in the run itself on a
+technology-LEF via (``VIA45``) that the top's new DEF names without defining,
+which it now reads from the LEF. That reading path has no failing case of its
+own. The scan shift passed on all chains of both final netlists.
+
+Per class:
+
+1. Top clock structure. The trunk taps are balanced after routing by their
+   threshold voltage, which took the tiles from up to 9.8 ps after the mean to
+   within 9.2 ps in top-r4 (within 5.4 ps in top-k9). The insertion was not
+   reduced (450.9 ps at SS), so the derates still take about 45 ps from every
+   port path's window. Attempts and figures are in ``top_closure_2.rst``.
+   Status: offsets improved; insertion open.
+2. Port buffers and hold on the edge links. Every port now has its own
+   buffer: the end margins were widened to 5.8 um within the 12 um abutment
+   channel and given rows (third attempt, after rows in 2.7 um margins and
+   straight ring wires). The local pins stay open: the sum of the tile model's
+   setup arc at SS and hold arc at FF on a local pin (79 to 112 ps in
+   tile-e1) exceeds the 70 to 80 ps that the top's window leaves, so setup and
+   hold can only be traded. Three tile attempts (hold-buffer prune, LVT input
+   registers, 540 ps budgets) and the top's pads narrowed the misses from
+   -30.8/-23.2 to -23.9/-13.9 ps. The RTL change to the local port (ready to
+   the ejection head register's enable alone) remains the next step.
+   Status: port buffers fixed; local-pin slack open.
+3. Stale hold buffers. The prune now runs at both levels from one set of
+   procedures. Clock-to-pin is set by the ring ``adv`` outputs of u_tile7
+   (336.7 ps against 300 ps) since the express ``adv`` budget was tightened in
+   the tile. Status: open on the ring ``adv`` outputs.
+4. Top grid. Met in the sign-off run (1.169% against the 1.2% share) and in the
+   hierarchical check. The narrower channels left one V7 enclosure marker at
+   the north end of the channel between tiles 5 and 6, not yet traced to the
+   grid script. Status: IR met; one DRC marker open.
+5. Tile floorplan. Unchanged since tile-f3; the local registers track the
+   tile's mean within 5 ps at both corners in tile-e1. Status: met.
+6. Sign-off. The run above; its figures are in ``runs/signoff.csv``.
+
 What stays open
 ---------------
 
-* Top setup and hold on the local ports, -30.8 ps and -23.2 ps at sign-off.
-  The fix is an RTL change in the tile's local port (see Port buffers). Three
-  attempts at the top (rows in the margins, a tree that clocks the tiles at the
-  mean, hold repair after the final tree) did not close it.
-* Setup on the side-band inputs of the end tiles' express links
-  (``west_express0_in_side``, ``east_express7_in_side``), up to 13.7 ps at
-  sign-off, which run straight into the route lookup of the tile's cycle 1.
-* Clock slew at the counter banks, 108.3 ps against 60 ps at TT. A tree below
-  each counter's gate, or a region that keeps each counter's registers together,
-  is the next step.
-* Clock-to-pin of the express ``adv`` outputs, 339.9 ps against 300 ps, set
-  mostly inside the tile.
-* 652 ring ports with no buffer at the top, since the east and west margins
-  cannot take rows without overflow, and the two reset ports.
-* Tiles 4 and 5 clocked 10 to 12 ps after the mean in top-r3.
-* The top's clk insertion of about 460 ps at SS, which the trunk's non-default
-  rule did not shorten because the router gave the trunk default wires.
-* The hierarchical IR check's VSS agreement with the sign-off run.
+* Setup and hold on the local pins at the top, -23.9 ps and -13.9 ps at
+  sign-off (top-r4), for the window reason above.
+* The clock-to-pin time of the ring ``adv`` outputs, 336.7 ps against 300 ps.
+* One DRC marker (V7.M7.EN.1) at the north end of a channel, and one strip net
+  whose slew sign-off reads at 323.8 ps against 320 ps while the flow reads
+  51 ps.
+* The top's clk insertion of about 450 ps at SS.
 * Current density, which neither the command nor the project checks.

@@ -407,6 +407,67 @@ They must be drawn again from any later release run.
 .. image:: ../doc/images/ir_clock_vss_tile-f3_top-r3.png
    :alt: summed VSS drop at the clock buffers and gates, tile-f3 and top-r3
 
+Final layouts
+-------------
+
+The run of commit ``d6c96fd`` rebuilt the segment as tile-e1 and top-r4, with
+narrower channels (4.356 um) and wider end margins (5.8 um) holding the ring
+ports' buffers, on the same grid script. Its hierarchical check stopped on a
+technology-LEF via in the new DEF, which the check now reads from the LEF. Run
+again on that run's layouts and sign-off outputs::
+
+    VDD: median difference of the lumped own grid to the run +5.3%
+    VSS: median difference of the lumped own grid to the run +1.1%
+    PASS drop/VDD/any 10.95 mV (1.739%, 2.173% at 1.25 times) at u_tile4.output946, top 7.36 mV + tile 3.59 mV
+    PASS drop/VDD/clock 9.40 mV (1.491%, 1.864% at 1.25 times) at u_tile4.clkbuf_leaf_0_clk, top 7.36 mV + tile 2.03 mV
+    PASS drop/VSS/any 10.16 mV (1.612%, 2.015% at 1.25 times) at u_tile6.output1380, top 7.25 mV + tile 2.91 mV
+    PASS drop/VSS/clock 9.31 mV (1.477%, 1.846% at 1.25 times) at u_tile6.clkbuf_leaf_0_clk, top 7.25 mV + tile 2.06 mV
+    IR HIERARCHY PASS
+
+.. list-table:: Summed drop at virus power, tile-e1 and top-r4
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+     - Limit
+   * - anywhere
+     - 1.739% (10.95 mV)
+     - 1.612% (10.16 mV)
+     - 2.4%
+   * - at clock buffers and gates
+     - 1.491% (9.40 mV)
+     - 1.477% (9.31 mV)
+     - 1.6%
+   * - top's part (share, judged by the top's sign-off run)
+     - 1.169% (7.36 mV)
+     - 1.150% (7.25 mV)
+     - 1.2%
+   * - tile's part at clock cells (share)
+     - 0.323% (2.03 mV)
+     - 0.327% (2.06 mV)
+     - 0.4%
+
+The VDD clock-cell margin grew from 0.32 to 0.68 mV, because the tile of
+tile-e1 puts 0.27 mV less on its worst clock buffer. The maps of these layouts,
+drawn by ``make -f checks/ir_hierarchy.mk ir-maps IR_TILE_RUN=tile-e1
+IR_TOP_RUN=top-r4``, are the hand-off maps: ``ir_sum_*_tile-e1_top-r4.png``,
+``ir_clock_*_tile-e1_top-r4.png``, ``ir_top_*_top-r4.png``,
+``ir_tile_e1_*.png`` and the hot-spot crops ``ir_*_tile-e1_top-r4.png`` in
+``doc/images``. The overload case was run on them too.
+
+.. image:: ../doc/images/ir_sum_vdd_tile-e1_top-r4.png
+   :alt: summed VDD drop of the segment, tile-e1 and top-r4
+
+.. image:: ../doc/images/ir_sum_vss_tile-e1_top-r4.png
+   :alt: summed VSS drop of the segment, tile-e1 and top-r4
+
+.. image:: ../doc/images/ir_clock_vdd_tile-e1_top-r4.png
+   :alt: summed VDD drop at the clock buffers and gates, tile-e1 and top-r4
+
+.. image:: ../doc/images/ir_clock_vss_tile-e1_top-r4.png
+   :alt: summed VSS drop at the clock buffers and gates, tile-e1 and top-r4
+
 Agreement of the project's model
 --------------------------------
 
@@ -545,9 +606,9 @@ the current build.
 What stays open or unchecked
 ----------------------------
 
-* The VDD clock-cell sum passes with 0.32 mV to spare (9.76 mV against
-  10.08 mV on tile-f3 and top-r3). The top's part is 7.46 mV of it, set by the
-  joined current.
+* The VDD clock-cell sum passes with 0.68 mV to spare (9.40 mV against
+  10.08 mV on tile-e1 and top-r4; 0.32 mV on tile-f3 and top-r3). The top's
+  part is 7.36 mV of it, set by the joined current.
 * The joined current alone keeps four tiles a rail at 6.8 to 7.5 mV in the
   release run. If the tile's abstract gave each M6 pin strap as four abutting
   rectangles of 26.271 um, the metal unchanged, the sign-off solver would join
