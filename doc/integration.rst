@@ -795,22 +795,22 @@ Notes on the views:
 Known limits
 ============
 
-* The segment is not signed off. In the release run the top fails clock slew
-  at TT (132 clock pins of the counter banks' registers at up to 108.3 ps
-  against 60 ps) and port buffers (654 ports meet logic without a buffer, the
-  652 ring ports among them), and its port slack is open (below). The
-  electrical check also fails because a pending row for signal slew no longer
-  matches any failure. The open items stand in the project's pending list with
-  their figures.
-* The local ports miss setup by up to 30.8 ps and hold by up to 23.2 ps (see
-  Port budgets). The fix lies in the tile's local port, a change of the frozen
-  RTL.
-* The express side inputs of the end tiles miss setup by up to 13.7 ps at SS
-  (release run).
-* The express ``adv`` outputs reach their pins 340.3 ps after the mean arrival
-  at SS on top-r3, against 300 ps (see Port budgets).
-* The 652 ring ports run straight to the tile pins without a port buffer, for
-  lack of routing room in the 2.7 um end margins (top-r3).
+* The segment is not signed off. The figures of this section come from the run
+  of commit ``d6c96fd`` (tile-e1, top-r4), which is later than the views and
+  figures of the sections above (tile-f3, top-r3). There the top fails ``drc``
+  on one marker of V7 enclosure at the north end of the channel between tiles 5
+  and 6, and ``electrical`` on one strip net whose slew reads 323.8 ps against
+  320 ps, and its port slack is open. Every port now has a buffer of its own,
+  the ring ports in rows of the end margins. The open items stand in the
+  project's pending list with their figures.
+* The local ports miss setup by up to 23.9 ps and hold by up to 13.9 ps at
+  sign-off. The tile's setup and hold arcs on a local pin need a wider window
+  than the top's 480 ps budget leaves once the derates on about 450 ps of
+  insertion are taken, so the fix lies in the tile's local port, a change of
+  the frozen RTL.
+* The ring ``adv`` outputs reach their pins 336.7 ps after the mean arrival at
+  SS (flat timing), against 300 ps. The express ``adv`` outputs and side inputs
+  now meet their budgets through tighter tile constraints.
 * The timing models read input slack 26 to 50 ps better than sign-off at SS, and
   the cause of the hold difference is not known (see Timing model against
   sign-off).
