@@ -271,7 +271,8 @@ What stays open
   sign-off (top-r4), for the window reason above.
 * The clock-to-pin time of the ring ``adv`` outputs, 336.7 ps against 300 ps.
 * One DRC marker (V7.M7.EN.1) at the north end of a channel, and one strip net
-  whose slew sign-off reads at 323.8 ps against 320 ps while the flow reads
-  51 ps.
+  whose slew sign-off reads at 323.8 ps against 320 ps: the inverted
+  ``scan_mode``, which the flow holds constant by case analysis in both modes,
+  so that its timer computes no slew there and repair never sees it.
 * The top's clk insertion of about 450 ps at SS.
 * Current density, which neither the command nor the project checks.
