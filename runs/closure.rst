@@ -258,8 +258,9 @@ Per class:
    the tile. Status: open on the ring ``adv`` outputs.
 4. Top grid. Met in the sign-off run (1.169% against the 1.2% share) and in the
    hierarchical check. The narrower channels left one V7 enclosure marker at
-   the north end of the channel between tiles 5 and 6, not yet traced to the
-   grid script. Status: IR met; one DRC marker open.
+   the north end of the channel between tiles 5 and 6: the grid put a
+   one-column array of 24 V7 cuts from an M8 strap onto a minimum-width M7
+   shape there, with no M7 enclosure. Status: IR met; one DRC marker open.
 5. Tile floorplan. Unchanged since tile-f3; the local registers track the
    tile's mean within 5 ps at both corners in tile-e1. Status: met.
 6. Sign-off. The run above; its figures are in ``runs/signoff.csv``.
