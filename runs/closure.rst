@@ -230,8 +230,8 @@ tile-e1, the top as top-r4.
 The hierarchical IR figures come from the check as fixed after the run, on the
 run's layouts and sign-off outputs: the check stopped in the run itself on a
 technology-LEF via (``VIA45``) that the top's new DEF names without defining,
-which it now reads from the LEF. That reading path has no failing case of its
-own. The scan shift passed on all chains of both final netlists.
+which it now reads from the LEF. A copy of that DEF with the vias renamed must
+stop the check, and does. The scan shift passed on all chains of both final netlists.
 
 Per class:
 
