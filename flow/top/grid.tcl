@@ -25,9 +25,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # Each strap runs the full height, so it also lands on the tiles' M6 pins and on the rails of any row. The command
 # wants a pitch even for a single strap.
 set m7_width 0.544
+set m7_straps {}
 proc m7_strap {net centre} {
     add_pdn_stripe -grid top -layer M7 -nets $net -width $::m7_width -pitch 10.0 -number_of_straps 1 \
         -offset [expr {$centre - $::core_left}] -extend_to_boundary
+    lappend ::m7_straps [list $net [expr {$centre - $::m7_width / 2}] [expr {$centre + $::m7_width / 2}]]
 }
 
 set tile_master [[ord::get_db] findMaster fernie_tile]
@@ -69,6 +71,36 @@ m7_strap VDD 1.0
 m7_strap VSS 2.088
 m7_strap VDD [expr {$width - 2.288}]
 m7_strap VSS [expr {$width - 1.2}]
+
+# ROWS OUT OF REACH
+# The tap step cuts the north margin's lowest rows around each tile with its 2 um halo, which leaves in every channel
+# a piece of six or seven sites that holds only its two end taps. Its rails lie between the channel's VDD and VSS
+# straps, and pdngen would tie them up with a minimum-width M7 strap whose V7 cuts to the M8 strap above have no
+# enclosure (V7.M7.EN.1). A row that does not lie under an M7 strap of each net is removed here with its cells.
+set dropped_rows 0
+set dropped_cells 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_left [expr {double([$box xMin]) / $dbu}]
+    set row_right [expr {double([$box xMax]) / $dbu}]
+    set reached {}
+    foreach strap $m7_straps {
+        lassign $strap net left right
+        if {$left < $row_right && $right > $row_left} { dict set reached $net 1 }
+    }
+    if {[dict exists $reached VDD] && [dict exists $reached VSS]} continue
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin] \
+            && [$cell xMax] <= [$box xMax]} {
+            odb::dbInst_destroy $inst
+            incr dropped_cells
+        }
+    }
+    odb::dbRow_destroy $row
+    incr dropped_rows
+}
+puts "rows under no M7 strap of each net: $dropped_rows removed, with $dropped_cells cells"
 
 # M8 STRAPS
 # M8 carries power only and is the one layer that takes a tile's current sideways to the bump columns, so it is
@@ -144,6 +176,25 @@ foreach net_name {VDD VSS} first {25.0 0.0} {
     }
     puts "$net_name: $count bumps"
 }
+
+# NARROW M7
+# Every M7 shape of the grid must be a full strap. A narrower one is a strap that pdngen added by itself to tie up
+# rails that no strap reaches.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set narrow {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+            if {[$wire getDX] < round($m7_width * $dbu)} {
+                lappend narrow [format "%s %.3f um wide at x %.3f, y %.3f to %.3f um" $net_name \
+                    [expr {double([$wire getDX]) / $dbu}] [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                    [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+            }
+        }
+    }
+}
+if {[llength $narrow]} { error "M7 grid shapes narrower than a strap:\n[join $narrow \n]" }
 
 check_power_grid -net VDD
 check_power_grid -net VSS
