@@ -22,6 +22,31 @@ proc cell_states {} {
     return $states
 }
 
+# The next larger cell of the same family and threshold voltage that may be used, or an empty string.
+proc next_size {master} {
+    if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family whole - fraction suffix]} {
+        return ""
+    }
+    set size [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+    set next ""
+    set next_size 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^${family}x(\[0-9\]+)(p(\[0-9\]+))?f?${suffix}\$" $name -> w - f]} continue
+            if {[llength [lmap pattern $::env(DONT_USE) { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+                continue
+            }
+            set candidate_size [expr {$w + ($f eq "" ? 0 : "0.$f")}]
+            if {$candidate_size > $size && $candidate_size < $next_size} {
+                set next $candidate
+                set next_size $candidate_size
+            }
+        }
+    }
+    return $next
+}
+
 proc negative_slack {lines} {
     set total 0.0
     foreach line $lines {
@@ -98,6 +123,47 @@ if {$step eq "prune"} {
         [llength $late_outputs]]
     puts $late_line
     set round_lines [list $prune_line $late_line]
+
+    # SCAN_MODE NETS
+    # scan_mode is held by case analysis in both modes, so the nets behind it have no slew here unless the case is
+    # lifted. The clock tree stage repairs them on placement estimates, and the routed wire then took the inverted
+    # scan_mode over Liberty's 320 ps at SS (323.8 ps at sign-off in top-r4, 372.8 ps here on the same database).
+    # With the case lifted, the driver of every net whose slew at SS is within 10% of the limit takes the next size
+    # of its own cell, until none is left or no larger size exists. Design repair is not used: on the routed
+    # database it also rebuffered some 2,800 other nets.
+    set_mode func
+    unset_case_analysis [get_ports scan_mode]
+    set_max_transition 288.0 [current_design]
+    set resized {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        with_output_to_variable text { report_check_types -max_slew -violators -scenes func_ss -digits 1 }
+        set drivers {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            foreach driver_pin [[$iterm getNet] getITerms] {
+                if {[$driver_pin isOutputSignal]} { dict set drivers [[$driver_pin getInst] getName] $slew }
+            }
+        }
+        set changed 0
+        dict for {name slew} $drivers {
+            set inst [$block findInst $name]
+            set next [next_size [$inst getMaster]]
+            if {$next eq "" || [$inst isDoNotTouch]} continue
+            lappend resized [format "%s %s -> %s at %s ps" $name [[$inst getMaster] getName] [$next getName] $slew]
+            $inst swapMaster $next
+            incr changed
+        }
+        if {!$changed} break
+    }
+    set slew_line [format "drivers of nets within 10%% of the slew limit at SS with scan_mode free: %d resized" \
+        [llength $resized]]
+    puts $slew_line
+    puts [join $resized \n]
+    lappend round_lines $slew_line {*}$resized
+    set_max_transition 1e6 [current_design]
+    read_constraints
 }
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 if {$step eq "repair"} {
