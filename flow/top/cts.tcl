@@ -16,7 +16,8 @@ estimate_parasitics -placement
 # Every port that switches gets a buffer of its own at its pin, the local ports in the rows of the north margin and
 # the ring ports in those of the east and west margins, which are opened for them and for the hold pads to come.
 # The local inputs have 20 ps of the 480 ps budget for the wire to the tile pin, so they take a strong SLVT buffer,
-# and hold pads go after it on the port's own net.
+# and hold pads go after it on the port's own net. The ring ports of the end tiles and the clock ports take the same
+# buffer: a BUFx4 RVT cost the ring inputs 43 ps at SS, and 20 ps more than the SLVT one ahead of the clock mux.
 foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
@@ -30,8 +31,12 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 1.0), $width - 1.0)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 0.5), $height - 0.5)}]
+    set name [$bterm getName]
     set cell BUFx4_ASAP7_75t_R
-    if {[string match local* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} { set cell BUFx6f_ASAP7_75t_SL }
+    if {([string match local* $name] && [$bterm getIoType] eq "INPUT") || [string match *_ring_* $name] \
+        || $name in {clk scan_clk pclk}} {
+        set cell BUFx6f_ASAP7_75t_SL
+    }
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
         -buffer_name port_buffer -net_name port_net
     incr buffered
