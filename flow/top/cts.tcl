@@ -44,9 +44,10 @@ foreach bterm [$block getBTerms] {
 puts "ports given a buffer: $buffered"
 detailed_placement
 
-# Repair would otherwise take out the buffers of inputs that drive only a few registers, such as rst_n and presetn.
-# The output ports' buffers stay free, because the ECO stage swaps the late link outputs' buffers for stronger ones.
-foreach port [get_ports -filter "direction == input"] {
+# Repair would otherwise take out the buffers of inputs that drive only a few registers, such as rst_n and presetn,
+# and size the ring outputs' buffers down to the small port load (BUFx2 RVT on 222 of them in top-s1). The other
+# output ports' buffers stay free, because the ECO stage swaps the late link outputs' buffers for stronger ones.
+foreach port [concat [get_ports -filter "direction == input"] [get_ports -filter "direction == output" *_ring_*]] {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
         if {[string match port_buffer* [get_full_name [$pin instance]]]} { set_dont_touch [$pin instance] }
     }
