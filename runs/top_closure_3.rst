@@ -300,6 +300,12 @@ the ring adv clock-to-pin::
 The clock-to-pin fell from 336.7 ps (``east_ring_out_adv[0]``, top-r4) to
 316.9 ps, and the worst output is now ``west_ring_out_adv[12]`` of u_tile0.
 
+The project's SLVT count on the routed layouts of tile-e1 and top-s2
+(``checks/slvt_share.py``)::
+
+    PASS top cells: SLVT 8.5% (2614 of 30686 cells, limit 25%)
+    PASS segment (8 tiles and the top): SLVT 16.6% (49446 of 298358 cells, limit 25%)
+
 What failed or was not checked
 ------------------------------
 
