@@ -211,6 +211,8 @@ Sign-off
 --------
 
 The grid stage of top-s2 removed the same 42 rows and found no narrow M7 shape.
+Its final DEF holds 6,846 V7 arrays, all of them ``via7_8_544_2000_26_7`` between
+a full M7 strap and an M8 strap, and none of the 32 nm kind (seven in top-r4).
 We then ran the sign-off command on the routed layouts, group by group, each into its own
 folder and without ``--record``. On top-s1 it ran ``drc`` and ``electrical``.
 On top-s2 it ran ``drc`` twice (the default draw of windows, and ``--seed 2``),
