@@ -54,7 +54,9 @@ set_dont_touch [get_cells {u_clk_mux.* u_pclk_mux.*}]
 # CLK TRUNK
 # clk runs from its mux along a balanced trunk in the middle of the strip to one tap under each tile's clock pin.
 # Each tap then drives the tile pin and the top's registers and clock gates of its slice of the strip, those
-# nearest to it. The trunk cells and nets are kept from repair, and its nets get double width and spacing.
+# nearest to it. The trunk cells and nets are kept from repair, and its nets get double width. Double spacing as
+# well left no M6 track free between the M6 pads of the strip's rail via stacks (0.216 um apart), so the trunk
+# stepped between M6 and M7 at every strap and read 2.1 kOhm on a 112 um hop.
 source $::env(FLOW_LEVEL)/trunk.tcl
 set root_net [[[$block findInst u_clk_mux.u_select] findITerm Y] getNet]
 set sinks [lmap iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
@@ -72,7 +74,7 @@ foreach iterm $sinks {
     dict incr slice_sinks $slice
 }
 global_connect
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *1}
 set trunk_nets [list [$root_net getName]]
 foreach inst $::trunk_insts(clock_trunk) {
     set net [[$inst findITerm Y] getNet]
