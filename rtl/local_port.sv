@@ -34,22 +34,42 @@ module local_port
   // Two slots, each loaded straight from the pins through its own gate, so every input pin
   // drives only flops and can take hold padding without touching a setup path. The gates
   // open on registered state alone, because the pins leave no time for a gate enable.
-  logic                     accept;
+  // local_in_valid only picks the next value of each flag, and both values are formed
+  // without it, so the pin is one mux away from its flops.
   logic                     drain;
   logic [1:0]               slot_valid;
   logic                     write_slot;
   logic                     read_slot;
-  logic [1:0]               inject_count_next;
+  logic [1:0]               kept_count;
+  logic [1:0]               taken_count;
+  logic [1:0]               kept_slot_valid;
+  logic [1:0]               taken_slot_valid;
+  logic                     taken_write_slot;
+  logic                     kept_ready;
+  logic                     taken_ready;
   logic [PAYLOAD_WIDTH-1:0] slot0_payload;
   logic [PAYLOAD_WIDTH-1:0] slot1_payload;
   logic                     slot0_clk;
   logic                     slot1_clk;
 
-  assign accept = local_in_valid & local_in_ready;
   assign drain = inject_valid & inject_taken;
   assign inject_valid = |slot_valid;
   assign {inject_data, inject_side} = read_slot ? slot1_payload : slot0_payload;
-  assign inject_count_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(drain);
+
+  // No flit offered
+  assign kept_count = 2'(slot_valid[0]) + 2'(slot_valid[1]) - 2'(drain);
+  assign kept_ready = tile_ready & (kept_count < 2'd2);
+  for (genvar s = 0; s < 2; s++) begin : g_kept
+    assign kept_slot_valid[s] = slot_valid[s] & ~(drain & (read_slot == 1'(s)));
+  end
+
+  // Flit offered, taken when local_in_ready is high
+  assign taken_count = kept_count + 2'(local_in_ready);
+  assign taken_ready = tile_ready & (taken_count < 2'd2);
+  assign taken_write_slot = write_slot ^ local_in_ready;
+  for (genvar s = 0; s < 2; s++) begin : g_taken
+    assign taken_slot_valid[s] = (local_in_ready & (write_slot == 1'(s))) | kept_slot_valid[s];
+  end
 
   clock_gate u_slot0_gate (
       .clk       (clk),
@@ -82,23 +102,18 @@ module local_port
       read_slot <= 1'b0;
       local_in_ready <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (accept & (write_slot == 1'(s))) begin
-          slot_valid[s] <= 1'b1;
-        end else if (drain & (read_slot == 1'(s))) begin
-          slot_valid[s] <= 1'b0;
-        end
-      end
-      write_slot <= write_slot ^ accept;
+      slot_valid <= local_in_valid ? taken_slot_valid : kept_slot_valid;
+      write_slot <= local_in_valid ? taken_write_slot : write_slot;
       read_slot <= read_slot ^ drain;
-      local_in_ready <= tile_ready & (inject_count_next < 2'd2);
+      local_in_ready <= local_in_valid ? taken_ready : kept_ready;
     end
   end
 
   // EJECTION QUEUE
   // The crossbar writes here directly, and eject_room is a flop, so the allocator never
-  // waits on local_out_ready. The pin only selects between two outcomes formed without it,
-  // because it arrives with little of the cycle left.
+  // waits on local_out_ready. The pin reaches the head registers only through their gate
+  // enable, and only selects between two values of each flag formed without it, because it
+  // arrives with little of the cycle left.
   logic                     eject_valid;
   logic [PAYLOAD_WIDTH-1:0] eject_payload;
   logic                     eject_tail_valid;
@@ -106,7 +121,6 @@ module local_port
   logic                     eject_tail_load;
   logic [PAYLOAD_WIDTH-1:0] eject_tail;
   logic [PAYLOAD_WIDTH-1:0] eject_next;
-  logic [PAYLOAD_WIDTH-1:0] eject_held;
   logic                     eject_head_clk;
   logic                     eject_tail_clk;
   logic                     moved_valid;
@@ -121,7 +135,6 @@ module local_port
   assign eject_head_load = eject_tail_valid | eject_wanted;
   assign eject_tail_load = ~eject_tail_valid & eject_wanted;
   assign eject_next = eject_tail_valid ? eject_tail : eject_payload;
-  assign eject_held = local_out_valid ? {local_out_data, local_out_side} : eject_next;
 
   // Head delivered or empty
   assign moved_valid = eject_tail_valid | eject_valid;
@@ -135,7 +148,7 @@ module local_port
 
   clock_gate u_eject_head_gate (
       .clk       (clk),
-      .enable    (eject_head_load),
+      .enable    (eject_head_load & (local_out_ready | ~local_out_valid)),
       .force_open(~reset_n),
       .scan_en   (scan_en),
       .gated_clk (eject_head_clk)
@@ -150,7 +163,7 @@ module local_port
   );
 
   always_ff @(posedge eject_head_clk) begin
-    {local_out_data, local_out_side} <= local_out_ready ? eject_next : eject_held;
+    {local_out_data, local_out_side} <= eject_next;
   end
 
   always_ff @(posedge eject_tail_clk) begin
