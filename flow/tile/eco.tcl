@@ -48,7 +48,7 @@ set pruned_chains {}
 if {$step eq "prune"} {
     # HOLD BUFFERS ON THE LOCAL INPUTS
     # Hold is repaired at the clock tree and global route on estimated wires, which leaves the local inputs padded
-    # past the margin at FF once routed. Only chains fed by local_in_data or local_in_valid are pruned.
+    # past the margin at FF once routed. Only chains fed by a local input are pruned.
     # The margin is the flow's own 6 ps, which this extraction already reads 2 to 3 ps below sign-off at FF. The
     # top's late tiles (4 and 5, up to 12 ps after its mean at FF) and flat timing's 4 to 6 ps are left to the top's
     # hold cells beside each local pin, because those tiles also have 15 to 18 ps more setup there and a pad kept in
@@ -59,7 +59,8 @@ if {$step eq "prune"} {
         set starts [lmap pin [get_fanin -to [get_pins [[lindex $chain 0] getName]/A] -startpoints_only] {
             get_full_name $pin
         }]
-        if {[llength [lsearch -all -inline -regexp $starts {^local_in_(data|valid)}]]} { lappend chains $chain }
+        set local_starts [lsearch -all -inline -regexp $starts {^local_(in_data|in_valid|in_side|out_ready)}]
+        if {[llength $local_starts]} { lappend chains $chain }
     }
     foreach chain $chains { lappend removed {*}[prune_chain $chain $scenes $margin] }
     set pruned_chains [list eco_local_hold_chains [llength $chains] \
