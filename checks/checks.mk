@@ -179,7 +179,7 @@ flow-gate-case: tests/cases/flow_gate_unlisted_slack.txt checks/flow_gate.py
 
 # LOCAL PORT AGAINST ITS FROZEN RTL
 # The local port changed after RTL freeze, so its ports are proved to behave as those of the frozen file, taken from
-# the freeze commit. The case holds the ejection head with local_out_valid low, which the proof must refute.
+# the freeze commit. The case moves write_slot in a cycle with local_in_valid low, which the proof must refute.
 LOCAL_PORT_FROZEN := 6e53e78
 LOCAL_PORT_PROOF := $(CHECKS_BUILD)/local_port
 
@@ -197,10 +197,10 @@ local-port-equivalence: rtl/local_port.sv checks/local_port_equivalence.sv check
 	$(call local_port_proof,rtl/local_port.sv,$(LOCAL_PORT_PROOF))
 	@test "$$(cat $(LOCAL_PORT_PROOF)/status)" = 0 && grep -q "DONE (PASS" $(LOCAL_PORT_PROOF)/proof.log
 
-local-port-equivalence-case: tests/cases/local_port_head_held.patch checks/local_port_equivalence.sv checks/local_port_equivalence.sby
+local-port-equivalence-case: tests/cases/local_port_write_slot.patch checks/local_port_equivalence.sv checks/local_port_equivalence.sby
 	@rm -rf $(LOCAL_PORT_PROOF).case && mkdir -p $(LOCAL_PORT_PROOF).case && cp -r rtl $(LOCAL_PORT_PROOF).case/rtl
 	@patch -s -d $(LOCAL_PORT_PROOF).case -p1 < $<
 	$(call local_port_proof,$(LOCAL_PORT_PROOF).case/rtl/local_port.sv,$(LOCAL_PORT_PROOF).case/proof)
 	@grep -q "DONE (FAIL" $(LOCAL_PORT_PROOF).case/proof/proof.log \
-	    || { echo "the proof did not refute the held ejection head"; exit 1; }
-	@echo "the proof refuted the held ejection head, as it must"
+	    || { echo "the proof did not refute the moved write slot"; exit 1; }
+	@echo "the proof refuted the moved write slot, as it must"

@@ -29,8 +29,6 @@ module local_port
 );
 
   localparam int PAYLOAD_WIDTH = DATA_WIDTH + SIDE_WIDTH;
-  localparam int HEAD_GATES = 8;
-  localparam int HEAD_SLICE = PAYLOAD_WIDTH / HEAD_GATES;
 
   // INJECTION REGISTER
   // Two slots, each loaded straight from the pins through its own gate, so every input pin
@@ -113,9 +111,8 @@ module local_port
 
   // EJECTION QUEUE
   // The crossbar writes here directly, and eject_room is a flop, so the allocator never
-  // waits on local_out_ready. The pin reaches the head registers only through their gate
-  // enable, and only selects between two values of each flag formed without it, because it
-  // arrives with little of the cycle left.
+  // waits on local_out_ready. The pin only selects between two outcomes formed without it,
+  // because it arrives with little of the cycle left.
   logic                     eject_valid;
   logic [PAYLOAD_WIDTH-1:0] eject_payload;
   logic                     eject_tail_valid;
@@ -123,9 +120,8 @@ module local_port
   logic                     eject_tail_load;
   logic [PAYLOAD_WIDTH-1:0] eject_tail;
   logic [PAYLOAD_WIDTH-1:0] eject_next;
-  logic [PAYLOAD_WIDTH-1:0] eject_head;
-  logic                     eject_head_enable;
-  logic [HEAD_GATES-1:0]    eject_head_clk;
+  logic [PAYLOAD_WIDTH-1:0] eject_held;
+  logic                     eject_head_clk;
   logic                     eject_tail_clk;
   logic                     moved_valid;
   logic                     moved_tail_valid;
@@ -139,6 +135,7 @@ module local_port
   assign eject_head_load = eject_tail_valid | eject_wanted;
   assign eject_tail_load = ~eject_tail_valid & eject_wanted;
   assign eject_next = eject_tail_valid ? eject_tail : eject_payload;
+  assign eject_held = local_out_valid ? {local_out_data, local_out_side} : eject_next;
 
   // Head delivered or empty
   assign moved_valid = eject_tail_valid | eject_valid;
@@ -150,6 +147,14 @@ module local_port
   assign held_tail_valid = local_out_valid ? moved_valid : moved_tail_valid;
   assign held_room = local_out_valid ? ~moved_valid : moved_room;
 
+  clock_gate u_eject_head_gate (
+      .clk       (clk),
+      .enable    (eject_head_load),
+      .force_open(~reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (eject_head_clk)
+  );
+
   clock_gate u_eject_tail_gate (
       .clk       (clk),
       .enable    (eject_tail_load),
@@ -158,25 +163,8 @@ module local_port
       .gated_clk (eject_tail_clk)
   );
 
-  // Head registers
-  // local_out_ready reaches the head only through these enables. Each gate clocks one slice,
-  // so it drives its registers with no buffer between and its enable is checked against a
-  // clock close to theirs. A single gate for all 144 sat about 43 ps before them.
-  assign eject_head_enable = eject_head_load & (local_out_ready | ~local_out_valid);
-  assign {local_out_data, local_out_side} = eject_head;
-
-  for (genvar g = 0; g < HEAD_GATES; g++) begin : g_head
-    clock_gate u_eject_head_gate (
-        .clk       (clk),
-        .enable    (eject_head_enable),
-        .force_open(~reset_n),
-        .scan_en   (scan_en),
-        .gated_clk (eject_head_clk[g])
-    );
-
-    always_ff @(posedge eject_head_clk[g]) begin
-      eject_head[g*HEAD_SLICE+:HEAD_SLICE] <= eject_next[g*HEAD_SLICE+:HEAD_SLICE];
-    end
+  always_ff @(posedge eject_head_clk) begin
+    {local_out_data, local_out_side} <= local_out_ready ? eject_next : eject_held;
   end
 
   always_ff @(posedge eject_tail_clk) begin
