@@ -14,7 +14,7 @@ TILE_FLOW := flow/tile
 COMMON_FLOW := flow/common
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-place tile-reports tile-views \
-    tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco tile-units FORCE
+    tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco tile-units tile-port-slack FORCE
 .DELETE_ON_ERROR:
 
 tile: tile-reports tile-views $(TILE_BUILD)/$(TILE).png
@@ -254,7 +254,7 @@ $(TILE_VIEWS)/routed.txt: $(TILE_ROUTED_VIEWS)/$(TILE).lef
 # may name a sign-off run's extraction in place of the routing stage's.
 ECO_SPEF ?=
 ECO_SCRIPTS := $(COMMON_FLOW)/modes.tcl $(COMMON_FLOW)/clock_report.tcl $(COMMON_FLOW)/hold_prune.tcl $(TILE_FLOW)/eco.tcl \
-    $(TILE_FLOW)/routed_reports.tcl
+    $(TILE_FLOW)/routed_reports.tcl $(REPAIR_HOOK)
 
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(ECO_SCRIPTS) $(ECO_SPEF) FORCE
 	$(call stamp,$(PNR) $(DONT_USE) $(TILE_FILLERS) $(ECO_SPEF))
@@ -267,3 +267,12 @@ $(TILE_BUILD)/pruned.odb: $(TILE_BUILD)/eco.inputs
 $(TILE_BUILD)/final.odb: $(TILE_BUILD)/pruned.odb
 	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/pruned.odb,$(ROUTED_SETTINGS) ECO_STEP=repair)
 	@cat $(TILE_REPORTS)/eco.summary.txt
+
+# PORT SLACK
+# Setup at SS and hold at FF of every local pin, and setup of the segment edge's pins, on the final database.
+tile-port-slack: $(TILE_REPORTS)/port_slack.tsv
+
+$(TILE_REPORTS)/port_slack.tsv: $(TILE_BUILD)/final.odb $(TILE_SDC) $(COMMON_FLOW)/modes.tcl $(TILE_FLOW)/port_slack.tcl
+	$(call layout,port_slack,$(TILE_FLOW)/port_slack.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_SETTINGS) \
+	    PORT_SPEF=$(TILE_BUILD)/final.spef PORT_TABLE=$@)
+	@grep -E "^(window|setup) " $(TILE_LOGS)/port_slack.log

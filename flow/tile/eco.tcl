@@ -69,7 +69,9 @@ if {$step eq "prune"} {
         [llength $removed] taken out"
 } else {
     # REPAIR OF WHAT FAILS
-    # Only what fails is repaired, so that a setup miss alone does not pad every end that meets hold narrowly.
+    # Only what fails is repaired, so that a setup miss alone does not pad every end that meets hold narrowly. The
+    # repair takes the settings of the tile's earlier repairs.
+    source $::env(REPAIR_HOOK)
     set setup_misses 0
     set hold_misses 0
     foreach scene $scenes {
