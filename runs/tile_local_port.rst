@@ -1,0 +1,281 @@
+Tile local port and segment edge budgets
+========================================
+
+The top of the run of commit ``d6c96fd`` (top-r4 on tile-e1) misses setup at
+func SS by up to 23.9 ps and hold at FF by up to 13.9 ps on the local pins into
+the tiles. The ring inputs of the end tiles miss setup by up to 20.5 ps, and
+flat timing puts the ring ``adv`` outputs 336.7 ps after the mean at the
+segment edge, against 300 ps. The top's derates act on its whole insertion of
+about 450 ps, so each local pin needs about 75 ps of setup at SS plus hold at
+FF inside the tile, and the tile model's setup and hold arcs on it may sum to
+about 65 ps at most.
+
+This record covers runs tile-g1 to tile-g5. They change the injection flags of
+the local port, let the ECO prune reach every local input, and give the end
+tiles' ring pins the budgets of the express pins.
+
+Causes in tile-e1
+-----------------
+
+All figures in this section are from tile-e1's final database, timed in the flow
+on its own extraction with the tile's present constraints
+(``make -f flow/tile.mk tile-port-slack`` reads the same report from any run).
+The local pins keep 500 ps of input delay and 0 ps of minimum delay, so the
+ring groups below read against the new budgets.
+
+* ``local_out_ready`` (15.0 ps of setup plus 14.5 ps of hold) selects the next
+  value of all 144 ejection head registers, through four gates of fanout after
+  its port buffer.
+* ``local_in_valid`` (35.9 plus 12.6 ps) reaches ``write_slot`` and the slot
+  flags through three gates, because ``accept`` and the injection count are
+  formed from it.
+* ``local_in_side[0]`` (35.7 plus 11.3 ps) keeps ``hold51766`` on its
+  ``slot0_payload`` branch, which the prune did not look at.
+* The ring ``adv`` outputs leave ``u_route.adv_entry`` through three SLVT
+  inverters and a BUFx2 port buffer into 20 fF, 436.4 ps after the clock edge
+  against 364.0 ps required at 495 ps (-72.4 ps). They were constrained at
+  340 ps, which let them take up to about 379 ps.
+* ``ring_west_in_valid`` misses 375 ps by 23.3 ps. Its path into the credit
+  count ``owed[2]`` carries two hold buffers (``hold51496``, ``hold51499``), and
+  ``ring_east_out_credit[1]`` carries four on its way into the output credit
+  count, padded against the ring inputs' 40 ps below zero.
+
+RTL change
+----------
+
+``local_in_valid`` now only selects between two next values of each injection
+flag (``slot_valid``, ``write_slot``, ``local_in_ready``). Both values are
+formed from registered state, ``local_in_ready`` and ``drain``, as if no flit
+and as if a flit were offered. The slot payloads and their gates are unchanged.
+
+The ejection head was first rebuilt so that ``local_out_ready`` reaches it only
+through the head gate's enable (``eject_head_load & (local_out_ready |
+~local_out_valid)``), with ``eject_next`` alone at the registers' D. That form
+was taken back after two runs, and the head is again the frozen one:
+
+* In tile-g1 the head gate was clocked 87.6 ps after the edge, against 131 ps
+  at its registers, and its enable setup was 84.2 ps at SS. On estimated wires
+  after the clock tree, ``local_out_ready`` missed the gate by 3.1 ps.
+* Tile-g2 split the head into eight gates of 18 registers each. At global route
+  the path into ``u_local.g_head[5].u_eject_head_gate.u_icg`` missed by
+  41.1 ps, the gate (ICGx4DC) clocked at 103.4 ps with 115.1 ps of enable
+  setup. The tree builder still places the gates well ahead of their registers.
+* The data select of tile-e1 meets the same pin with +15.0 ps.
+
+The ports behave as before, cycle for cycle. The project's own check
+``make -f checks/checks.mk local-port-equivalence`` proves the local port equal
+at its ports to the file of the freeze commit, from the end of a two-edge reset
+and with payloads compared while their valid is 1 (the allocator's grant and
+room rules are assumed). It failed, as it must, on the tried head with
+``~local_out_valid`` left out of the enable, and fails on its case, which moves
+``write_slot`` while ``local_in_valid`` is low. The interface description needs
+no change: ``local_in_ready`` still does not depend on ``local_in_valid`` in the
+same cycle.
+
+The tile and segment benches pass on every version (sign-off's design and bench
+groups, 11 and 17 items), and so does its mutant group (29 of 30 caught, the one
+survivor being the known one in ``clock_gate``). No bench was changed.
+
+Prune and budgets
+-----------------
+
+The prune round of the tile's ECO now takes every local input: chains fed by
+``local_in_side`` and ``local_out_ready`` join those of ``local_in_data`` and
+``local_in_valid``. It took out 3 of 251 hold buffers in 161 chains in tile-g3,
+15 of 297 in 177 chains in tile-g4 and 46 of 322 in 162 chains in tile-g5. The
+ECO's repair round now takes the tile's repair settings too.
+
+In the functional constraints the end tiles' ring ``valid``, ``vc``,
+``out_credit`` and ``out_receiver_alive`` inputs take the 375 ps of the express
+side inputs, and the ring ``adv`` outputs the 495 ps of the express ``adv``
+outputs. Ring ``side`` could not be held to 375 ps:
+
+* At 375 ps (tile-g1) its lookup into ``head_route`` and ``stored_route``
+  missed by 28.6 ps at global route (twelve levels after the port buffer), and
+  the flow stopped there.
+* At 360 ps it met in tile-g3 (+1.6 ps) and missed by 0.1 ps in tile-g4, but
+  in both runs the express west side inputs then missed 375 ps (-6.9 and
+  -4.8 ps routed, -6.8 ps at sign-off in tile-g4). Tile-e1 had met them with
+  +4.8 ps.
+* Tile-g5 gave ring ``side`` its former 340 ps (+4.0 ps routed), and the
+  express east side inputs missed 375 ps by 6.7 ps instead. The express side
+  miss does not follow the ring budget, so the constraints keep 360 ps.
+
+The express side paths are set by their structure. In tile-g4 the worst one
+(``express_west_in_side[3]`` into ``stored_route[1]`` of an entry of link 3)
+spends 55 ps in the pin's fanout tree (BUFx12f, INVx11, INVx8), 117 ps in the
+lookup and 56 ps in the tree that carries the result to ten entries (INVx5,
+INVx8, BUFx12f), all SLVT but the LVT flop. The ECO's repair found nothing to
+gain (-4.9 ps estimated after the repair round in tile-g3, -6.9 ps extracted).
+
+The shift constraints keep 4.2 ns on every pin and are not changed.
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Outcome
+   * - tile-g1
+     - head on its gate enable, ring side 375 ps
+     - stopped at global route, -28.6 ps (``ring_west_in_side[3]``)
+   * - tile-g2
+     - eight head gates, ring side 360 ps
+     - stopped at global route, -41.1 ps (``local_out_ready`` into a head gate)
+   * - tile-g3
+     - frozen head, ring side 360 ps
+     - routed, -6.9 ps after the ECO (``express_west_in_side[1]``)
+   * - tile-g4
+     - tile-g3's placement, then tree, routes and ECO with setup repair at up
+       to 30% of area for 1% of the period
+     - routed, -4.8 ps (``express_west_in_side[3]``)
+   * - tile-g5
+     - tile-g4's settings from synthesis, with ring side at 340 ps
+     - routed, -6.7 ps after the ECO (``express_east_in_side[2]``)
+
+.. list-table:: Setup at SS plus hold at FF, worst pin of each local group, tile level (ps)
+   :header-rows: 1
+
+   * - Pins
+     - tile-e1
+     - tile-g3
+     - tile-g4
+     - tile-g5
+   * - ``local_in_data``
+     - 54.5 (47.4 + 7.1)
+     - 58.6 (55.0 + 3.6)
+     - 58.8 (49.8 + 9.0)
+     - 61.6 (44.5 + 17.1)
+   * - ``local_in_side``
+     - 47.0 (35.7 + 11.3)
+     - 65.7 (59.8 + 5.9)
+     - 74.4 (62.0 + 12.3)
+     - 65.8 (49.4 + 16.4)
+   * - ``local_in_valid``
+     - 48.5 (35.9 + 12.6)
+     - 18.6 (12.5 + 6.1)
+     - 20.3 (13.9 + 6.3)
+     - 34.8 (17.5 + 17.3)
+   * - ``local_out_ready``
+     - 29.5 (15.0 + 14.5)
+     - 28.3 (19.2 + 9.0)
+     - 33.0 (22.2 + 10.8)
+     - 27.6 (15.2 + 12.4)
+
+.. list-table:: Model window, setup arc at SS plus hold arc at FF, worst pin (ps)
+   :header-rows: 1
+
+   * - Pins
+     - tile-e1
+     - tile-g3
+     - tile-g4
+     - tile-g5
+   * - ``local_in_data``
+     - 78.9
+     - 74.8
+     - 78.3
+     - 80.4
+   * - ``local_in_side``
+     - 88.7
+     - 72.7
+     - 65.5
+     - 76.2
+   * - ``local_in_valid``
+     - 94.1
+     - 118.6
+     - 114.4
+     - 105.8
+   * - ``local_out_ready``
+     - 112.0
+     - 111.0
+     - 104.4
+     - 115.7
+
+.. list-table:: Segment edge pins, setup slack at SS against the present budgets (ps)
+   :header-rows: 1
+
+   * - Pins (budget)
+     - tile-e1
+     - tile-g3
+     - tile-g4
+     - tile-g5
+   * - ``ring_*_in_side`` (360 in tile-g3 and tile-g4, 340 in tile-g5)
+     - -19.3 at 375
+     - +1.6
+     - -0.1
+     - +4.0
+   * - ``ring_*_in_valid`` (375)
+     - -23.3
+     - +6.6
+     - +6.3
+     - +9.6
+   * - ``ring_*_in_vc`` (375)
+     - -20.4
+     - +5.6
+     - +10.1
+     - +7.4
+   * - ``ring_*_out_credit`` (375)
+     - -15.6
+     - +21.5
+     - +20.5
+     - +9.1
+   * - ``ring_*_out_receiver_alive`` (375)
+     - -16.6
+     - +31.3
+     - +26.2
+     - +32.1
+   * - ``express_*_in_side`` (375)
+     - +4.8
+     - -6.9
+     - -4.8
+     - -6.7
+   * - ``ring_*_out_adv`` (495)
+     - -72.4
+     - +33.0
+     - +19.5
+     - +37.1
+   * - ``express_*_out_adv`` (495)
+     - +32.0
+     - +13.8
+     - +13.3
+     - +35.4
+   * - model clock to ``ring_*_out_adv``, SS
+     - 415.1
+     - 320.6
+     - 334.0
+     - 303.2
+   * - model clock to ``express_*_out_adv``, SS
+     - 297.8
+     - 316.5
+     - 315.5
+     - 282.4
+
+The tile-level sums stay below 75 ps on every local group, and
+``local_in_valid`` lost about 30 ps against tile-e1. Its path in tile-g3 runs
+from the port buffer (BUFx2, RVT, 40.4 ps) through an RVT AO33x2 (65.6 ps), an
+inverter and an AND4 into ``local_in_ready``. Synthesis folded the select back
+into the count logic, and repair left the path alone because it met its budget
+with 12.5 ps. The select in the RTL therefore did not reach the netlist, and
+the tile's constraints do not ask for more than the budget.
+
+Whole sign-off
+--------------
+
+The whole sign-off of tile-g4 was run (``build/signoff/fernie_tile.g4``). Its
+verdict and figures follow when the run ends.
+
+Not checked
+-----------
+
+* The top was not run on any of these views, so the top's local pin slack and
+  the clock-to-pin at the segment edge are not known. The targets of a tile sum
+  of at least 75 ps and a model window of at most 65 ps are not met.
+* The optional swap of the first local registers to LVT after the prune was
+  not run.
+* The project's own scan shift, reset and flat timing checks were not run on
+  these layouts. The proof of the local port against its frozen RTL was run.
+* Ring ``side`` keeps 340 ps in tile-g5, below the 375 ps that the top's ring
+  input miss asks for and below 360 ps.
