@@ -18,10 +18,10 @@ Causes in tile-e1
 -----------------
 
 All figures in this section are from tile-e1's final database, timed in the flow
-on its own extraction with the tile's present constraints
-(``make -f flow/tile.mk tile-port-slack`` reads the same report from any run).
-The local pins keep 500 ps of input delay and 0 ps of minimum delay, so the
-ring groups below read against the new budgets.
+on its own extraction with the tile's present constraints. The report is the
+one that ``make -f flow/tile.mk tile-port-slack`` writes for the run in the
+build folder. The local pins keep 500 ps of input delay and 0 ps of minimum
+delay, and the ring groups read against their new budgets.
 
 * ``local_out_ready`` (15.0 ps of setup plus 14.5 ps of hold) selects the next
   value of all 144 ejection head registers, through four gates of fanout after
@@ -73,8 +73,10 @@ no change: ``local_in_ready`` still does not depend on ``local_in_valid`` in the
 same cycle.
 
 The tile and segment benches pass on every version (sign-off's design and bench
-groups, 11 and 17 items), and so does its mutant group (29 of 30 caught, the one
-survivor being the known one in ``clock_gate``). No bench was changed.
+groups, 11 and 17 items). Sign-off's mutant group on the final RTL caught 29 of
+30 mutants and all 20 control mutants. The one survivor is the known one in
+``clock_gate`` (``force_open`` stuck at 0 in an entry gate of an input port), and
+all five mutants that fell in ``local_port`` were caught. No bench was changed.
 
 Prune and budgets
 -----------------
@@ -264,8 +266,63 @@ the tile's constraints do not ask for more than the budget.
 Whole sign-off
 --------------
 
-The whole sign-off of tile-g4 was run (``build/signoff/fernie_tile.g4``). Its
-verdict and figures follow when the run ends.
+The whole sign-off of tile-g4 was run with its own output folder. It says
+``SIGNOFF FAIL fernie_tile (not signed off): 25 passed; failed: slack, goals,
+record``. Equivalence, gate-level simulation, bench, coverage, mutants, DRC,
+LVS, electrical, clocks and IR pass.
+
+* ``slack``: ``fail setup/func/SS: -0.006812 ns (at least 0),
+  express_west_in_side[3] to g_link_input[3].u_input.g_vc[1].g_entry[0].stored_route[1]$_DFF_P_/D;
+  31 of 20026 endpoints miss``. Hold is +4.2 ps at func FF.
+* ``goals``: ``fail die_area_um2: 8612.9 (at most 8600)``. The floorplan sizes
+  the core from the synthesized cell area with scan at 64% utilization, and
+  tile-g3's synthesis came out at 5253.9 um2, so the core is 1949 sites wide
+  against 1945 in tile-e1 (107.41 um against 107.19 um of die). The tile is
+  then 0.216 um wider than the one that the top's floorplan was drawn for.
+  Tile-g5's core is 1948 sites.
+* ``record``: ``fail wire_length_um: 3.0633e+05, recorded as 2.9515e+05
+  (within 5.9e+03)``. The recorded figures are those of tile-e1, and the run
+  was made without ``--record``.
+
+.. list-table:: Whole tile sign-off
+   :header-rows: 1
+
+   * - Figure
+     - tile-e1
+     - tile-g4
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (slack, goals, record)
+   * - setup, func SS (ps)
+     - +4.9
+     - -6.8 (``express_west_in_side[3]``)
+   * - hold, func FF (ps)
+     - +6.2
+     - +4.2
+   * - cells (taps and fill left out)
+     - 33,459
+     - 31,779
+   * - cell area without taps (um2)
+     - 6,179
+     - 6,074
+   * - die area (um2)
+     - 8,595.6
+     - 8,612.9
+   * - power under the virus (mW)
+     - 29.79
+     - 29.83
+   * - IR drop VDD (%)
+     - 0.547
+     - 0.401
+   * - SLVT share (project's script)
+     - 17.5%
+     - 19.6%
+   * - mean clock arrival, SS and FF (ps)
+     - 142.8, 90.3
+     - 149.6, 96.2
+
+Tile-g5's SLVT share is 24.4%, just under the 25% limit, because its synthesis
+and repairs ran with the wider area allowance from the start.
 
 Not checked
 -----------
@@ -277,5 +334,15 @@ Not checked
   not run.
 * The project's own scan shift, reset and flat timing checks were not run on
   these layouts. The proof of the local port against its frozen RTL was run.
-* Ring ``side`` keeps 340 ps in tile-g5, below the 375 ps that the top's ring
-  input miss asks for and below 360 ps.
+* No run passes setup in the flow or at sign-off, so there are no new views
+  for the top, and tile-e1 stays the signed-off tile. The express side inputs
+  miss 375 ps by 4.8 to 6.9 ps in every run, on the structure described above.
+* Ring ``side`` holds 360 ps at best, not 375 ps. The whole sign-off of
+  tile-g3 and tile-g5 was not run.
+* The tile's outline follows the synthesized area and grew by 4 sites in
+  tile-g4, which fails the die goal, and the top's floorplan was derived for
+  tile-e1's width. Fixing the outline at tile-e1's 289 rows of 1945 sites was
+  not tried.
+* The shortfall of ``local_in_valid`` against tile-e1 (20.3 against 48.5 ps)
+  is left open. Keeping the two next values of each flag as separate nets in
+  synthesis was not tried.
