@@ -818,8 +818,9 @@ Known limits
   now meet their budgets through tighter tile constraints. The ring ``adv``
   outputs and the end tiles' ring inputs have the express pins' budgets too
   since run tile-g3 (ring ``side`` 360 ps), but no tile on those constraints
-  has passed sign-off: the express side inputs miss 375 ps by 4.8 to 6.9 ps
-  (runs tile-g3 to tile-g5).
+  has passed sign-off. The express side inputs miss 375 ps by 2.7 to 6.9 ps in
+  the flow (runs tile-g3 to tile-g7), except in tile-g6, which misses by
+  0.05 ps at sign-off and has 29.0% SLVT cells against the 25% limit.
 * The timing models read input slack 26 to 50 ps better than sign-off at SS, and
   the cause of the hold difference is not known (see Timing model against
   sign-off).

@@ -102,6 +102,8 @@ outputs. Ring ``side`` could not be held to 375 ps:
 * Tile-g5 gave ring ``side`` its former 340 ps (+4.0 ps routed), and the
   express east side inputs missed 375 ps by 6.7 ps instead. The express side
   miss does not follow the ring budget, so the constraints keep 360 ps.
+* Tile-g6, on tile-e1's outline, met 360 ps with +8.4 ps and the express side
+  inputs with +0.2 ps in the flow.
 
 The express side paths are set by their structure. In tile-g4 the worst one
 (``express_west_in_side[3]`` into ``stored_route[1]`` of an entry of link 3)
@@ -137,6 +139,14 @@ Runs
    * - tile-g5
      - tile-g4's settings from synthesis, with ring side at 340 ps
      - routed, -6.7 ps after the ECO (``express_east_in_side[2]``)
+   * - tile-g6
+     - tile-g4's settings with the core held at tile-e1's outline
+     - routed, +0.2 ps (``express_west_in_side[2]``), TNS 0, hold +5.5 ps;
+       SLVT 29.0%, over the 25% limit
+   * - tile-g7
+     - tile-g6 with setup repair back at 10% of area for 1% of the period (the
+       hook's one figure changed back, outside the branch)
+     - routed, -2.7 ps after the ECO; SLVT 19.7%
 
 .. list-table:: Setup at SS plus hold at FF, worst pin of each local group, tile level (ps)
    :header-rows: 1
@@ -146,26 +156,31 @@ Runs
      - tile-g3
      - tile-g4
      - tile-g5
+     - tile-g6
    * - ``local_in_data``
      - 54.5 (47.4 + 7.1)
      - 58.6 (55.0 + 3.6)
      - 58.8 (49.8 + 9.0)
      - 61.6 (44.5 + 17.1)
+     - 63.3 (44.2 + 19.1)
    * - ``local_in_side``
      - 47.0 (35.7 + 11.3)
      - 65.7 (59.8 + 5.9)
      - 74.4 (62.0 + 12.3)
      - 65.8 (49.4 + 16.4)
+     - 67.9 (49.3 + 18.6)
    * - ``local_in_valid``
      - 48.5 (35.9 + 12.6)
      - 18.6 (12.5 + 6.1)
      - 20.3 (13.9 + 6.3)
      - 34.8 (17.5 + 17.3)
+     - 32.6 (25.3 + 7.3)
    * - ``local_out_ready``
      - 29.5 (15.0 + 14.5)
      - 28.3 (19.2 + 9.0)
      - 33.0 (22.2 + 10.8)
      - 27.6 (15.2 + 12.4)
+     - 25.2 (15.1 + 10.1)
 
 .. list-table:: Model window, setup arc at SS plus hold arc at FF, worst pin (ps)
    :header-rows: 1
@@ -175,26 +190,31 @@ Runs
      - tile-g3
      - tile-g4
      - tile-g5
+     - tile-g6
    * - ``local_in_data``
      - 78.9
      - 74.8
      - 78.3
      - 80.4
+     - 75.1
    * - ``local_in_side``
      - 88.7
      - 72.7
      - 65.5
      - 76.2
+     - 74.7
    * - ``local_in_valid``
      - 94.1
      - 118.6
      - 114.4
      - 105.8
+     - 102.2
    * - ``local_out_ready``
      - 112.0
      - 111.0
      - 104.4
      - 115.7
+     - 116.6
 
 .. list-table:: Segment edge pins, setup slack at SS against the present budgets (ps)
    :header-rows: 1
@@ -204,56 +224,67 @@ Runs
      - tile-g3
      - tile-g4
      - tile-g5
-   * - ``ring_*_in_side`` (360 in tile-g3 and tile-g4, 340 in tile-g5)
+     - tile-g6
+   * - ``ring_*_in_side`` (360, but 340 in tile-g5)
      - -19.3 at 375
      - +1.6
      - -0.1
      - +4.0
+     - +8.4
    * - ``ring_*_in_valid`` (375)
      - -23.3
      - +6.6
      - +6.3
      - +9.6
+     - +11.2
    * - ``ring_*_in_vc`` (375)
      - -20.4
      - +5.6
      - +10.1
      - +7.4
+     - +10.4
    * - ``ring_*_out_credit`` (375)
      - -15.6
      - +21.5
      - +20.5
      - +9.1
+     - +17.8
    * - ``ring_*_out_receiver_alive`` (375)
      - -16.6
      - +31.3
      - +26.2
      - +32.1
+     - +11.5
    * - ``express_*_in_side`` (375)
      - +4.8
      - -6.9
      - -4.8
      - -6.7
+     - +0.2
    * - ``ring_*_out_adv`` (495)
      - -72.4
      - +33.0
      - +19.5
      - +37.1
+     - +50.0
    * - ``express_*_out_adv`` (495)
      - +32.0
      - +13.8
      - +13.3
      - +35.4
+     - +49.7
    * - model clock to ``ring_*_out_adv``, SS
      - 415.1
      - 320.6
      - 334.0
      - 303.2
+     - 293.7
    * - model clock to ``express_*_out_adv``, SS
      - 297.8
      - 316.5
      - 315.5
      - 282.4
+     - 275.9
 
 The tile-level sums stay below 75 ps on every local group, and
 ``local_in_valid`` lost about 30 ps against tile-e1. Its path in tile-g3 runs
@@ -334,15 +365,17 @@ Not checked
   not run.
 * The project's own scan shift, reset and flat timing checks were not run on
   these layouts. The proof of the local port against its frozen RTL was run.
-* No run passes setup in the flow or at sign-off, so there are no new views
-  for the top, and tile-e1 stays the signed-off tile. The express side inputs
-  miss 375 ps by 4.8 to 6.9 ps in every run, on the structure described above.
+* No run passes sign-off, so tile-e1 stays the signed-off tile. The express
+  side inputs miss 375 ps by 2.7 to 6.9 ps in the flow in every run but
+  tile-g6, on the structure described above, and tile-g6 misses by 0.05 ps at
+  sign-off.
+* Tile-g6 has 29.0% SLVT cells by the project's script, over the 25% limit,
+  from setup repair at 30% of area for 1% of the period. Tile-g7, at 10%, keeps
+  19.7% but misses setup by 2.7 ps. A recovery of Vt on tile-g6's routed
+  database (``repair_timing -recover_power 100 -match_cell_footprint``) was
+  tried by hand and changed no cell.
 * Ring ``side`` holds 360 ps at best, not 375 ps. The whole sign-off of
-  tile-g3 and tile-g5 was not run.
-* The tile's outline follows the synthesized area and grew by 4 sites in
-  tile-g4, which fails the die goal, and the top's floorplan was derived for
-  tile-e1's width. Fixing the outline at tile-e1's 289 rows of 1945 sites was
-  not tried.
+  tile-g3, tile-g5 and tile-g7 was not run.
 * The shortfall of ``local_in_valid`` against tile-e1 (20.3 against 48.5 ps)
   is left open. Keeping the two next values of each flag as separate nets in
   synthesis was not tried.
