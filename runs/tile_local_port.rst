@@ -297,7 +297,8 @@ the tile's constraints do not ask for more than the budget.
 Whole sign-off
 --------------
 
-The whole sign-off of tile-g4 was run with its own output folder. It says
+The whole sign-off of tile-g4 was run with an output folder of its own, and
+that of tile-g6 in ``build/signoff/fernie_tile``. Tile-g4's says
 ``SIGNOFF FAIL fernie_tile (not signed off): 25 passed; failed: slack, goals,
 record``. Equivalence, gate-level simulation, bench, coverage, mutants, DRC,
 LVS, electrical, clocks and IR pass.
@@ -315,45 +316,68 @@ LVS, electrical, clocks and IR pass.
   (within 5.9e+03)``. The recorded figures are those of tile-e1, and the run
   was made without ``--record``.
 
+The core of tile-g6 is held at tile-e1's outline, and its whole sign-off says
+``SIGNOFF FAIL fernie_tile (not signed off): 26 passed; failed: slack,
+record``. The die goal passes (8595.6 um2).
+
+* ``slack``: ``fail setup/func/SS: -5.1e-05 ns (at least 0),
+  express_west_in_side[2] to g_link_input[3].u_input.head_route[6]$_DFFE_PP_/D;
+  1 of 20026 endpoints miss``. The flow read +0.2 ps on the same path.
+* ``record``: ``fail power_mw: 32.787, recorded as 29.793 (within 0.596)``.
+  The power rises with the SLVT share.
+
 .. list-table:: Whole tile sign-off
    :header-rows: 1
 
    * - Figure
      - tile-e1
      - tile-g4
+     - tile-g6
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF FAIL (slack, goals, record)
+     - SIGNOFF FAIL (slack, record)
    * - setup, func SS (ps)
      - +4.9
      - -6.8 (``express_west_in_side[3]``)
+     - -0.05 (``express_west_in_side[2]``)
    * - hold, func FF (ps)
      - +6.2
      - +4.2
+     - +5.4
    * - cells (taps and fill left out)
      - 33,459
      - 31,779
+     - 32,335
    * - cell area without taps (um2)
      - 6,179
      - 6,074
+     - 6,226
    * - die area (um2)
      - 8,595.6
      - 8,612.9
+     - 8,595.6
    * - power under the virus (mW)
      - 29.79
      - 29.83
+     - 32.79
    * - IR drop VDD (%)
      - 0.547
      - 0.401
+     - 0.539
    * - SLVT share (project's script)
      - 17.5%
      - 19.6%
+     - 29.0%
    * - mean clock arrival, SS and FF (ps)
      - 142.8, 90.3
      - 149.6, 96.2
+     - 150.7, 94.8
 
-Tile-g5's SLVT share is 24.4%, just under the 25% limit, because its synthesis
-and repairs ran with the wider area allowance from the start.
+Tile-g5's SLVT share is 24.4%, just under the 25% limit, and tile-g6's is
+29.0%, over it. Both ran every repair from the clock tree on with the wider
+area allowance, which tile-g4 had only from its tree on, and tile-g7 without it
+keeps 19.7%.
 
 Not checked
 -----------
