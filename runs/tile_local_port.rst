@@ -375,9 +375,10 @@ record``. The die goal passes (8595.6 um2).
      - 150.7, 94.8
 
 Tile-g5's SLVT share is 24.4%, just under the 25% limit, and tile-g6's is
-29.0%, over it. Both ran every repair from the clock tree on with the wider
-area allowance, which tile-g4 had only from its tree on, and tile-g7 without it
-keeps 19.7%.
+29.0%, over it. Tile-g4, tile-g5 and tile-g6 all repaired with the wider area
+allowance from the clock tree on, and tile-g7, on tile-g6's placement without
+it, keeps 19.7%. Why tile-g4 stayed at 19.6% with the same allowance was not
+looked into.
 
 Not checked
 -----------
