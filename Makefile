@@ -68,11 +68,9 @@ equivalence: flow
 	$(MAKE) -f checks/equivalence.mk equiv-tile equiv-top equiv-case
 
 # OWN SIMULATIONS
-# Scan shift through every chain, reset from unknown and the local port against its frozen RTL, each also run once
-# on its bad case, which must fail.
+# Scan shift through every chain and reset from unknown, each also run once on its bad case, which must fail.
 own-checks: flow
-	$(MAKE) -f checks/checks.mk scan-shift reset-xprop scan-shift-case reset-xprop-case \
-	    local-port-equivalence local-port-equivalence-case
+	$(MAKE) -f checks/checks.mk scan-shift reset-xprop scan-shift-case reset-xprop-case
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics timed together in both modes at SS and FF. CI runs only the case,

@@ -11,8 +11,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-case reset-xprop reset-xprop-tile reset-xprop-top \
-    reset-xprop-case slvt-share slvt-share-case floorplan-case flow-gate-case edge-pins edge-pins-case \
-    local-port-equivalence local-port-equivalence-case
+    reset-xprop-case slvt-share slvt-share-case floorplan-case flow-gate-case edge-pins edge-pins-case
 .DELETE_ON_ERROR:
 
 scan-shift: scan-shift-tile scan-shift-top
@@ -176,31 +175,3 @@ flow-gate-case: tests/cases/flow_gate_unlisted_slack.txt checks/flow_gate.py
 	test $$status -ne 0 && grep -q "^FAIL case-placed-setup: .*not listed" $(CASES_BUILD)/flow_gate.txt \
 	    || { echo "the flow gate did not fail on an unlisted negative slack"; exit 1; }
 	@echo "the flow gate failed on an unlisted negative slack, as it must"
-
-# LOCAL PORT AGAINST ITS FROZEN RTL
-# The local port changed after RTL freeze, so its ports are proved to behave as those of the frozen file, taken from
-# the freeze commit. The case moves write_slot in a cycle with local_in_valid low, which the proof must refute.
-LOCAL_PORT_FROZEN := 6e53e78
-LOCAL_PORT_PROOF := $(CHECKS_BUILD)/local_port
-
-define local_port_proof
-	@rm -rf $(2) && mkdir -p $(2)
-	@git show $(LOCAL_PORT_FROZEN):rtl/local_port.sv | sed 's/^module local_port$$/module local_port_frozen/' \
-	    > $(2)/local_port_frozen.sv
-	@grep -q "^module local_port_frozen" $(2)/local_port_frozen.sv || { echo "no frozen local port"; exit 1; }
-	@cp rtl/fernie_pkg.sv rtl/clock_gate.sv checks/local_port_equivalence.sv checks/local_port_equivalence.sby $(2)/
-	@cp $(1) $(2)/local_port.sv
-	@cd $(2) && { sby -f local_port_equivalence.sby > proof.log 2>&1; echo $$? > status; tail -3 proof.log; }
-endef
-
-local-port-equivalence: rtl/local_port.sv checks/local_port_equivalence.sv checks/local_port_equivalence.sby
-	$(call local_port_proof,rtl/local_port.sv,$(LOCAL_PORT_PROOF))
-	@test "$$(cat $(LOCAL_PORT_PROOF)/status)" = 0 && grep -q "DONE (PASS" $(LOCAL_PORT_PROOF)/proof.log
-
-local-port-equivalence-case: tests/cases/local_port_write_slot.patch checks/local_port_equivalence.sv checks/local_port_equivalence.sby
-	@rm -rf $(LOCAL_PORT_PROOF).case && mkdir -p $(LOCAL_PORT_PROOF).case && cp -r rtl $(LOCAL_PORT_PROOF).case/rtl
-	@patch -s -d $(LOCAL_PORT_PROOF).case -p1 < $<
-	$(call local_port_proof,$(LOCAL_PORT_PROOF).case/rtl/local_port.sv,$(LOCAL_PORT_PROOF).case/proof)
-	@grep -q "DONE (FAIL" $(LOCAL_PORT_PROOF).case/proof/proof.log \
-	    || { echo "the proof did not refute the moved write slot"; exit 1; }
-	@echo "the proof refuted the moved write slot, as it must"

@@ -52,21 +52,11 @@ set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 
 # The top adds up to 76 ps between an adv pin and the segment edge at SS (top-r3), so the tile delivers adv by
 # 224 ps after the mean for the 300 ps clock-to-pin that the abutting segment assumes (740.7 - 22 - 224 = 495).
-# The ring adv outputs of the end tiles reach the segment edge the same way (336.7 ps after the mean in top-r4).
 set_output_delay {*}$outside -max 495 [get_ports {express_east_out_adv* express_west_out_adv*}]
-set_output_delay {*}$outside -max 495 [get_ports {ring_east_out_adv* ring_west_out_adv*}]
 
 # The end tiles take side from the segment pins 300 ps after the mean, plus 35 ps of port buffer and wire and about
 # 36 ps that the top's clock derates take from the tile clock at SS (top-r3), so the tile keeps 375 ps outside.
-# The end tiles' ring inputs that feed the route lookup and the credit counters come from the segment edge too
-# (up to 20.5 ps short at the top in top-r4), so they keep the same 375 ps. Ring data, adv and alive keep 340 ps.
-# Ring side keeps 360 ps: its lookup of twelve levels stayed 28.6 ps short of 375 at global route (tile-g1).
 set_input_delay {*}$outside -max 375 [get_ports {express_east_in_side* express_west_in_side*}]
-set_input_delay {*}$outside -max 360 [get_ports {ring_east_in_side* ring_west_in_side*}]
-set_input_delay {*}$outside -max 375 [get_ports {ring_east_in_valid ring_west_in_valid}]
-set_input_delay {*}$outside -max 375 [get_ports {ring_east_in_vc ring_west_in_vc}]
-set_input_delay {*}$outside -max 375 [get_ports {ring_east_out_credit* ring_west_out_credit*}]
-set_input_delay {*}$outside -max 375 [get_ports {ring_east_out_receiver_alive ring_west_out_receiver_alive}]
 
 # local port
 # Local inputs take no hold margin below zero. Their hold pads and those on the ejection registers' shared inputs

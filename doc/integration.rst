@@ -427,22 +427,17 @@ took about 40 ps more at SS in run top-c9. A port buffer alone then misses setup
 misses it further. The data pins have more setup room inside the tile, but
 their worst bits end up short behind a hold pad and a port buffer.
 
-The local port was changed after RTL freeze, and its ports behave as before,
-cycle for cycle (record "Tile local port and segment edge budgets"):
+The fix proposed for the tile's local port, which changes the frozen RTL and has
+not been made:
 
+* ``local_out_ready`` reaches the ejection head register only through its clock
+  gate's enable and the three control flops, not through the 146 data muxes
+  that the crossbar's data also passes
 * ``local_in_valid`` only selects between two values of ``local_in_ready`` and
-  of the slot flags, formed without it.
-* ``local_out_ready`` still selects the data of the ejection head. As the
-  enable of the head's clock gate it missed by 41.1 ps at global route in run
-  tile-g2, because the gate is clocked about 50 ps before its registers and its
-  enable setup is 84 to 115 ps at SS. The data select met with +15.0 ps in
-  tile-e1.
+  of the slot flags, formed without it
 
-Synthesis folds the select on ``local_in_valid`` back into the count logic, so
-the pin gains nothing in the netlist. The tile's setup at SS plus hold at FF
-stays below the 75 ps that the top needs on every local group, from 20.3 ps
-(``local_in_valid``) to 74.4 ps (``local_in_side``) in run tile-g4, and the
-local ports still miss their budget.
+Both pins could then take hold pads inside the tile. Until then the local ports
+miss their budget by the figures above.
 
 Timing model against sign-off
 -----------------------------
@@ -811,16 +806,11 @@ Known limits
 * The local ports miss setup by up to 23.9 ps and hold by up to 13.9 ps at
   sign-off. The tile's setup and hold arcs on a local pin need a wider window
   than the top's 480 ps budget leaves once the derates on about 450 ps of
-  insertion are taken. The change of the local port's injection flags after
-  RTL freeze did not widen it (see Local ports).
+  insertion are taken, so the fix lies in the tile's local port, a change of
+  the frozen RTL.
 * The ring ``adv`` outputs reach their pins 336.7 ps after the mean arrival at
   SS (flat timing), against 300 ps. The express ``adv`` outputs and side inputs
-  now meet their budgets through tighter tile constraints. The ring ``adv``
-  outputs and the end tiles' ring inputs have the express pins' budgets too
-  since run tile-g3 (ring ``side`` 360 ps), but no tile on those constraints
-  has passed sign-off. The express side inputs miss 375 ps by 2.7 to 6.9 ps in
-  the flow (runs tile-g3 to tile-g7), except in tile-g6, which misses by
-  0.05 ps at sign-off and has 29.0% SLVT cells against the 25% limit.
+  now meet their budgets through tighter tile constraints.
 * The timing models read input slack 26 to 50 ps better than sign-off at SS, and
   the cause of the hold difference is not known (see Timing model against
   sign-off).

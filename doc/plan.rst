@@ -482,16 +482,7 @@ of the top's registers, and the north margin holds rows for the local ports'
 buffers and hold cells (run top-c9). The local paths still miss, because the
 tile's hold arcs on ``local_in_valid`` and ``local_out_ready`` ask more than the
 top's 20 ps share leaves for setup once the derates are counted. The fix lies
-inside the tile's local port (record "Top clock structure, port buffers and
-stale hold buffers"). The injection flags now take ``local_in_valid`` only as a
-final select, while the ejection head keeps ``local_out_ready`` on its data
-select, because as the head gate's enable it missed by 41.1 ps (record "Tile
-local port and segment edge budgets", run tile-g2).
-
-The end tiles take their ring inputs from the segment edge and drive their ring
-``adv`` outputs to it, as the express stages' pins do. The tile therefore gives
-those pins the express pins' budgets, except ring ``side``, whose route lookup
-kept only 360 ps (run tile-g3).
+inside the tile's local port (``runs/top_clock_and_ports.rst``).
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
@@ -502,15 +493,6 @@ kept only 360 ps (run tile-g3).
    * - ring and express links
      - 340 ps
      - 378.7 ps
-   * - express ``side``, ring ``valid``, ``vc``, ``out_credit``, ``out_receiver_alive`` inputs
-     - 375 ps
-     - 343.7 ps
-   * - ring ``side`` inputs
-     - 360 ps
-     - 358.7 ps
-   * - ring and express ``adv`` outputs
-     - 495 ps
-     - 223.7 ps
    * - local port
      - 500 ps
      - 218.7 ps

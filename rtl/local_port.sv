@@ -34,42 +34,22 @@ module local_port
   // Two slots, each loaded straight from the pins through its own gate, so every input pin
   // drives only flops and can take hold padding without touching a setup path. The gates
   // open on registered state alone, because the pins leave no time for a gate enable.
-  // local_in_valid only picks the next value of each flag, and both values are formed
-  // without it, so the pin is one mux away from its flops.
+  logic                     accept;
   logic                     drain;
   logic [1:0]               slot_valid;
   logic                     write_slot;
   logic                     read_slot;
-  logic [1:0]               kept_count;
-  logic [1:0]               taken_count;
-  logic [1:0]               kept_slot_valid;
-  logic [1:0]               taken_slot_valid;
-  logic                     taken_write_slot;
-  logic                     kept_ready;
-  logic                     taken_ready;
+  logic [1:0]               inject_count_next;
   logic [PAYLOAD_WIDTH-1:0] slot0_payload;
   logic [PAYLOAD_WIDTH-1:0] slot1_payload;
   logic                     slot0_clk;
   logic                     slot1_clk;
 
+  assign accept = local_in_valid & local_in_ready;
   assign drain = inject_valid & inject_taken;
   assign inject_valid = |slot_valid;
   assign {inject_data, inject_side} = read_slot ? slot1_payload : slot0_payload;
-
-  // No flit offered
-  assign kept_count = 2'(slot_valid[0]) + 2'(slot_valid[1]) - 2'(drain);
-  assign kept_ready = tile_ready & (kept_count < 2'd2);
-  for (genvar s = 0; s < 2; s++) begin : g_kept
-    assign kept_slot_valid[s] = slot_valid[s] & ~(drain & (read_slot == 1'(s)));
-  end
-
-  // Flit offered, taken when local_in_ready is high
-  assign taken_count = kept_count + 2'(local_in_ready);
-  assign taken_ready = tile_ready & (taken_count < 2'd2);
-  assign taken_write_slot = write_slot ^ local_in_ready;
-  for (genvar s = 0; s < 2; s++) begin : g_taken
-    assign taken_slot_valid[s] = (local_in_ready & (write_slot == 1'(s))) | kept_slot_valid[s];
-  end
+  assign inject_count_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(drain);
 
   clock_gate u_slot0_gate (
       .clk       (clk),
@@ -102,10 +82,16 @@ module local_port
       read_slot <= 1'b0;
       local_in_ready <= 1'b0;
     end else begin
-      slot_valid <= local_in_valid ? taken_slot_valid : kept_slot_valid;
-      write_slot <= local_in_valid ? taken_write_slot : write_slot;
+      for (int s = 0; s < 2; s++) begin
+        if (accept & (write_slot == 1'(s))) begin
+          slot_valid[s] <= 1'b1;
+        end else if (drain & (read_slot == 1'(s))) begin
+          slot_valid[s] <= 1'b0;
+        end
+      end
+      write_slot <= write_slot ^ accept;
       read_slot <= read_slot ^ drain;
-      local_in_ready <= local_in_valid ? taken_ready : kept_ready;
+      local_in_ready <= tile_ready & (inject_count_next < 2'd2);
     end
   end
 

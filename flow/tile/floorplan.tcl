@@ -15,11 +15,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is held at 289 rows of 1945 sites, the outline that the top's floorplan is drawn for (64% of the cell area
-# with scan in tile-e1). Derived afresh from each synthesis, a few square microns more widened the tile by 4 sites and
-# took the die over its 8,600 um2 goal (tile-g4).
-set rows 289
-set sites 1945
+set utilization 0.64
+set width_over_height 1.35
 set margin 1.08
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -27,9 +24,11 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$rows * $row_height * $sites * $site_width}]
-puts [format "cell area with scan %.1f um2, %.1f%% of a core of %d rows of %d sites (%.2f x %.2f um)" \
-    $area [expr {100 * $area / $core_area}] $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set core_area [expr {$area / $utilization}]
+set rows [expr {int(ceil(sqrt($core_area / $width_over_height) / $row_height))}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "cell area with scan %.1f um2, core %d rows of %d sites (%.2f x %.2f um)" \
+    $area $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
