@@ -82,6 +82,21 @@ if {$step eq "prune"} {
     puts "scenes that fail setup: $setup_misses, hold: $hold_misses; slew and capacitance violations: $limits"
     if {$limits} { repair_design }
     if {$setup_misses} { repair_timing -setup }
+
+    # LINK OUTPUTS AT THE ABUTMENT
+    # An end tile's ring and express outputs reach the segment edge behind the top's port buffer and must be there
+    # 300 ps after the mean, so this repair holds them to 450 ps (the express adv outputs keep their 495 ps).
+    # Synthesis and placement keep 340 ps, at which the express side inputs close, and the constraints are read
+    # again after.
+    set_mode func
+    set link_outputs [get_ports -filter "direction == output" {ring_east_* ring_west_* express_east_* express_west_*}]
+    set adv_outputs [get_ports {express_east_out_adv* express_west_out_adv*}]
+    set_output_delay {*}[at_mean_arrival clk] -max 450 [lmap port $link_outputs {
+        if {$port in $adv_outputs} continue
+        set port
+    }]
+    if {[worst_slack -max -scene ss] < 0} { repair_timing -setup }
+    read_modes
     if {$hold_misses} { repair_timing -hold -hold_margin 6 }
 }
 
