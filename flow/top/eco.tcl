@@ -168,6 +168,36 @@ if {$step eq "prune"} {
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 if {$step eq "repair"} {
     repair_timing -setup
+
+    # LINK OUTPUTS AT THE ABUTMENT
+    # The abutting segment takes every east and west output 300 ps after the mean. Setup repair stops at the
+    # local pins' misses before it reaches them, so on each output still later than 290 ps every cell of its
+    # latest path takes the next size of its own cell, the tiles and cells kept from repair left out, in up to
+    # three passes.
+    set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set sized 0
+        foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+            with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
+            if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
+            if {max($rise, $fall) - $clock_mean <= 290.0} continue
+            foreach end [find_timing_paths -to $port -path_delay max -scenes func_ss] {
+                foreach point [get_property $end points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+                    set inst [$block findInst [get_full_name [$pin instance]]]
+                    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+                    set next [next_size [$inst getMaster]]
+                    if {$next eq ""} continue
+                    lappend round_lines [format "%s %s -> %s for %s" [$inst getName] [[$inst getMaster] getName] \
+                        [$next getName] [get_name $port]]
+                    $inst swapMaster $next
+                    incr sized
+                }
+            }
+        }
+        if {!$sized} break
+    }
     repair_timing -hold -hold_margin 0
 }
 set locked {}
