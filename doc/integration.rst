@@ -427,17 +427,20 @@ took about 40 ps more at SS in run top-c9. A port buffer alone then misses setup
 misses it further. The data pins have more setup room inside the tile, but
 their worst bits end up short behind a hold pad and a port buffer.
 
-The fix proposed for the tile's local port, which changes the frozen RTL and has
-not been made:
+A fix in the tile's local port, a change of the frozen RTL, was tried in runs
+tile-g1 to tile-g7 (run record "Tile local port and segment edge budgets") and
+taken back:
 
-* ``local_out_ready`` reaches the ejection head register only through its clock
-  gate's enable and the three control flops, not through the 146 data muxes
-  that the crossbar's data also passes
-* ``local_in_valid`` only selects between two values of ``local_in_ready`` and
-  of the slot flags, formed without it
+* ``local_out_ready`` reached the ejection head only through its clock gate's
+  enable. The gate is clocked about 45 ps before its registers and its enable
+  needs 84 to 115 ps of setup at SS, so the pin missed by 3.1 to 41.1 ps.
+* ``local_in_valid`` only selected between two values of each injection flag.
+  Synthesis folded the select back into the count logic, and the pin's window
+  in the tile fell from 48.5 to 32.6 ps.
 
-Both pins could then take hold pads inside the tile. Until then the local ports
-miss their budget by the figures above.
+The local port keeps its frozen RTL. The tile's ECO now prunes the hold buffers
+on every local input (run tile-e6), which gives the side pins about 18 ps more
+window. The local ports still miss their budget (see Known limits).
 
 Timing model against sign-off
 -----------------------------

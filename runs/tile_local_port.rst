@@ -10,9 +10,9 @@ about 450 ps, so each local pin needs about 75 ps of setup at SS plus hold at
 FF inside the tile, and the tile model's setup and hold arcs on it may sum to
 about 65 ps at most.
 
-This record covers runs tile-g1 to tile-g5. They change the injection flags of
-the local port, let the ECO prune reach every local input, and give the end
-tiles' ring pins the budgets of the express pins.
+This record covers runs tile-g1 to tile-g7, tile-h1, tile-h2 and tile-e6. They
+change the injection flags of the local port, let the ECO prune reach every
+local input, and give the end tiles' ring pins the budgets of the express pins.
 
 Causes in tile-e1
 -----------------
@@ -62,15 +62,13 @@ was taken back after two runs, and the head is again the frozen one:
   setup. The tree builder still places the gates well ahead of their registers.
 * The data select of tile-e1 meets the same pin with +15.0 ps.
 
-The ports behave as before, cycle for cycle. The project's own check
-``make -f checks/checks.mk local-port-equivalence`` proves the local port equal
-at its ports to the file of the freeze commit, from the end of a two-edge reset
-and with payloads compared while their valid is 1 (the allocator's grant and
-room rules are assumed). It failed, as it must, on the tried head with
-``~local_out_valid`` left out of the enable, and fails on its case, which moves
-``write_slot`` while ``local_in_valid`` is low. The interface description needs
-no change: ``local_in_ready`` still does not depend on ``local_in_valid`` in the
-same cycle.
+The ports behaved as before, cycle for cycle. While the change stood, a formal
+proof compared the local port at its ports with the file of the freeze commit,
+from the end of a two-edge reset and with payloads compared while their valid
+is 1 (the allocator's grant and room rules assumed). It failed, as it must, on
+the tried head with ``~local_out_valid`` left out of the enable, and on a case
+that moves ``write_slot`` while ``local_in_valid`` is low. The proof left the
+project together with the change (see Tile taken forward).
 
 The tile and segment benches pass on every version (sign-off's design and bench
 groups, 11 and 17 items). Sign-off's mutant group on the final RTL caught 29 of
@@ -380,16 +378,70 @@ allowance from the clock tree on, and tile-g7, on tile-g6's placement without
 it, keeps 19.7%. Why tile-g4 stayed at 19.6% with the same allowance was not
 looked into.
 
+Tile taken forward
+------------------
+
+None of the tiles synthesized from the changed RTL or constraints gives the
+top a wider window, and none passes sign-off. Two more runs kept the frozen
+local port:
+
+* Tile-h1 takes tile-g6's constraints, outline and repair settings with the
+  frozen RTL. It misses setup in the flow by 1.4 ps (``ring_east_in_side[3]``
+  at 360 ps), holds +1.7 ps at FF, and its local sums are data 54.1, side 61.4,
+  valid 41.3 and ready 30.0 ps.
+* Tile-h2 keeps tile-e1's budgets and settings and adds only the 495 ps on the
+  ring ``adv`` outputs and the prune on every local input. Synthesis then
+  changes too, and the express west side inputs miss 375 ps by 1.3 ps in the
+  flow. Its local sums are data 54.3, side 66.5, valid 37.1 and ready 20.2 ps.
+
+Each new synthesis moves the express side inputs, which tile-e1 meets with
++4.8 ps, by a few picoseconds either way, and the local sums do not follow the
+RTL. The project therefore goes back to the frozen RTL, to tile-e1's
+constraints, floorplan and synthesis, and to setup repair at 10% of area. The
+proof against the frozen file goes too, since there is nothing left for it to
+compare. What stays is the prune on every local input and the port slack
+report.
+
+Run tile-e6 is tile-e1's routed layout with that ECO. The prune takes 6 of the
+278 hold buffers in 152 chains on the local inputs, and the flow's figures stay
+those of tile-e1 (setup +4.8 ps, hold +6.6 ps at FF).
+
+.. list-table:: Tile-level setup at SS plus hold at FF, worst pin (ps)
+   :header-rows: 1
+
+   * - Pins
+     - tile-e1
+     - tile-e6
+   * - ``local_in_data``
+     - 54.5
+     - 54.5
+   * - ``local_in_side``
+     - 47.0
+     - 65.3
+   * - ``local_in_valid``
+     - 48.5
+     - 48.5
+   * - ``local_out_ready``
+     - 29.5
+     - 29.5
+   * - ring ``adv`` setup at 495 ps
+     - -72.4
+     - -72.4 (constrained at 340 ps, +82.6)
+
+The ring ``adv`` outputs thus keep their 340 ps, and the clock-to-pin at the
+segment edge stays open.
+
 Not checked
 -----------
 
-* The top was not run on any of these views, so the top's local pin slack and
-  the clock-to-pin at the segment edge are not known. The targets of a tile sum
-  of at least 75 ps and a model window of at most 65 ps are not met.
+* The top was not run on the views of the tile-g and tile-h runs, so the top's
+  local pin slack and the clock-to-pin at the segment edge are known only for
+  tile-e6 (run top-s5 in ``top_closure_3.rst``). The targets of a tile sum of
+  at least 75 ps and a model window of at most 65 ps are met by no run.
 * The optional swap of the first local registers to LVT after the prune was
   not run.
 * The project's own scan shift, reset and flat timing checks were not run on
-  these layouts. The proof of the local port against its frozen RTL was run.
+  the tile-g and tile-h layouts.
 * No run passes sign-off, so tile-e1 stays the signed-off tile. The express
   side inputs miss 375 ps by 2.7 to 6.9 ps in the flow in every run but
   tile-g6, on the structure described above, and tile-g6 misses by 0.05 ps at

@@ -308,6 +308,71 @@ The project's SLVT count on the routed layouts of tile-e1 and top-s2
     PASS top cells: SLVT 8.5% (2614 of 30686 cells, limit 25%)
     PASS segment (8 tiles and the top): SLVT 16.6% (49446 of 298358 cells, limit 25%)
 
+Clock trunk wire
+----------------
+
+The routed trunk of top-r4 did not run straight. ``clock_trunk_net_10``, one
+112 um hop from x = 560.7 to 672.4 um, was routed in 92 pieces of M6 and 87 of
+M7 and read 2.07 kOhm and 22.5 fF in the routing stage's extraction, about
+60 ps a hop at SS. The strip's rails rise to M7 through via stacks under every
+M7 strap, so M6 carries a pad at each rail, 0.27 um apart, under each strap. The
+trunk's rule asked for double width and double spacing on M4 to M7, which needs
+about 0.192 um of the 0.216 um between two pads, and the 64 nm track grid
+seldom puts a track in that window. The router then stepped up to M7 and back at
+every strap.
+
+The rule now keeps double width at single spacing. Run top-s3 (top-r4's
+placement, tile-e1) routed the same hop in 23 pieces of M6 and 18 of M7 at
+1.62 kOhm and 19.2 fF, and the tile clock pins came about 10 ps earlier at SS
+(300 to 311 ps before the trunk balance, against 312 to 320 ps). Run top-s4
+joins this to top-s2's changes.
+
+.. list-table:: Trunk wire and insertion, flow figures
+   :header-rows: 1
+
+   * - Figure
+     - top-r4
+     - top-s2
+     - top-s4
+   * - ``clock_trunk_net_10`` resistance (kOhm)
+     - 2.07
+     - not read
+     - 1.62 (top-s3)
+   * - clk mean latency, func SS (ps)
+     - 450.9
+     - 433.9
+     - 425.5
+   * - clk mean latency, func FF (ps)
+     - 304.7
+     - 297.4
+     - 288.5
+   * - setup func SS (ps)
+     - -21.6
+     - -16.8
+     - -13.9
+   * - hold, worst scene (ps)
+     - -11.9 (shift FF)
+     - -13.5 (func FF)
+     - -12.4 (shift FF)
+   * - clock-to-pin (ps)
+     - 337.7
+     - 318.7
+     - 321.0
+
+Top on tile-e6
+--------------
+
+Run top-s5 is top-s4 on the views of tile-e6, whose ECO prunes the hold buffers
+on every local input (``tile_local_port.rst``). The tile's side pins gain about
+18 ps of window, and hold at FF improves to -4.6 ps (func) and -6.6 ps (shift),
+while setup at func SS reads -17.4 ps, now led by ``local*_out_ready`` (-13.1 to
+-17.4 ps on every tile) and ``local*_in_data``. The clock-to-pin of 338.8 ps is
+set by ``east_express6_out_data[126]``, from the express stage register of
+slice 7, which its tree clocks 35.6 ps after the mean at SS. Its QN drives
+13 fF through an INVx1 to the port buffer (148.0 and 82.9 ps). The ECO's step
+for late link outputs only changes a BUFx2 to BUFx5 that drives the port, and
+that port's driver was already a BUFx6f.
+
 What failed or was not checked
 ------------------------------
 
@@ -326,12 +391,14 @@ What failed or was not checked
 * DRC judged 216 of the 1,080 windows in each draw, 432 on top-s2 in its two
   draws if they do not overlap. Which windows hold the channels' north ends was
   not looked at, apart from window 143.
-* The insertion was cut only at the clock ports. A trunk hop of 240 um in place
-  of 120 um was judged by estimate and not run.
+* The insertion was cut at the clock ports and by the trunk's wire rule. A
+  trunk hop of 240 um in place of 120 um was judged by estimate and not run.
+* The late express output of top-s5 has no ECO step of its own yet.
 * ``lvs``, ``routing``, ``antenna``, ``power``, ``record`` and the rest of the
   whole sign-off were not run on top-s1 or top-s2. Nor were the hierarchical IR
   check and the scan shift on the final netlists.
-* No new tile views came during this round, so both runs use tile-e1.
+* Runs top-s1 to top-s4 use tile-e1's views and top-s5 those of tile-e6. No
+  view of the tile-g or tile-h runs was used at the top.
 * Top-s2 was built in a folder of its own (``TOP_BUILD=build/top-s2``) while
   DRC ran on top-s1, then moved to ``build/fernie_rtr`` for sign-off, so the
   stage stamps there name the old folder and the next make runs from the
