@@ -373,6 +373,67 @@ slice 7, which its tree clocks 35.6 ps after the mean at SS. Its QN drives
 for late link outputs only changes a BUFx2 to BUFx5 that drives the port, and
 that port's driver was already a BUFx6f.
 
+Link outputs at the segment edge
+--------------------------------
+
+In top-s5 the late outputs are of two kinds. Some leave an end tile straight to
+the edge: ring outputs and the express credits and alive of u_tile7's east and
+u_tile0's west express inputs, whose express stage stands in the abutting
+segment. Others leave a top register, such as the express stage of slice 7.
+The tile constrains its outputs at 340 ps and the top at 300 ps, while the
+abutting segment takes them 300 ps after the mean, which is 418.7 ps of output
+delay. Both checks therefore pass on outputs that arrive too late for the
+neighbour.
+
+Both ECO stages now repair against the neighbour's budget:
+
+* The tile's repair round holds its ring and express outputs to 450 ps (the
+  express adv outputs keep their 495 ps), which leaves about 23 ps for the top's
+  port buffer and 5 ps of margin. Synthesis and placement keep 340 ps, because
+  every tile synthesized with tighter link budgets missed the express side
+  inputs (``tile_local_port.rst``). Run tile-e7 held only the ring adv outputs,
+  to 495 ps. Run tile-e8 held every ring output to 495 ps and broke the express
+  adv outputs, which share the adv registers (-5.8 ps). Run tile-e9 holds ring
+  and express outputs to 450 ps and keeps +4.3 ps of setup and +5.5 ps of hold
+  in the flow, 166 cells changed.
+* The top's repair round first tried setup repair against 418.7 ps on the link
+  outputs (top-s6, top-s7). Repair stopped at the local pins' misses before it
+  reached them (``Unable to repair all setup violations``, WNS at
+  ``u_tile0/local_out_ready``). The round now sizes every cell on the latest
+  path of each output still later than 290 ps after the mean, one size at a
+  time in up to three passes. In top-s8 it sized 55 cells, for example::
+
+    g_slice\[7\].u_express_stage.east_out_data\[107\]$_DFF_P_ SDFHx3_ASAP7_75t_R -> SDFHx4_ASAP7_75t_R for east_express6_out_data[107]
+    _17345_ INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R for east_express6_out_data[107]
+    rebuffer8203 BUFx6f_ASAP7_75t_R -> BUFx8_ASAP7_75t_R for east_express6_out_data[107]
+
+.. list-table:: Clock-to-pin at the segment edge, flow figures at func SS
+   :header-rows: 1
+
+   * - Run
+     - Tile
+     - Worst output
+     - Clock-to-pin (ps)
+   * - top-s5
+     - tile-e6
+     - ``east_express6_out_data[126]``
+     - 338.8
+   * - top-s6
+     - tile-e7
+     - ``east_ring_out_valid``
+     - 306.0
+   * - top-s7
+     - tile-e8
+     - ``east_express7_in_credit[0]``
+     - 304.8
+   * - top-s8
+     - tile-e9
+     - ``west_express1_out_side[2]``
+     - 291.3
+
+Top-s8 also reads setup -11.0 ps at func SS, the best of this round, and hold
+-9.5 ps at func FF and -11.5 ps at shift FF on the local pins.
+
 What failed or was not checked
 ------------------------------
 
@@ -393,12 +454,11 @@ What failed or was not checked
   not looked at, apart from window 143.
 * The insertion was cut at the clock ports and by the trunk's wire rule. A
   trunk hop of 240 um in place of 120 um was judged by estimate and not run.
-* The late express output of top-s5 has no ECO step of its own yet.
 * ``lvs``, ``routing``, ``antenna``, ``power``, ``record`` and the rest of the
   whole sign-off were not run on top-s1 or top-s2. Nor were the hierarchical IR
   check and the scan shift on the final netlists.
-* Runs top-s1 to top-s4 use tile-e1's views and top-s5 those of tile-e6. No
-  view of the tile-g or tile-h runs was used at the top.
+* Runs top-s1 to top-s4 use tile-e1's views, and top-s5 to top-s8 those of
+  tile-e6 to tile-e9. No view of the tile-g or tile-h runs was used at the top.
 * Top-s2 was built in a folder of its own (``TOP_BUILD=build/top-s2``) while
   DRC ran on top-s1, then moved to ``build/fernie_rtr`` for sign-off, so the
   stage stamps there name the old folder and the next make runs from the
