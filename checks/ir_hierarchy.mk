@@ -34,7 +34,8 @@ ir-hierarchy: $(IR_INPUTS)
 # The via arrays are spread by each layer's track pitch, so a technology LEF that gives none must stop the check.
 IR_CASE := tests/cases/ir_hierarchy_overload.txt
 IR_PITCH_CASE := tests/cases/ir_hierarchy_no_pitch.lef
-# The via case renames the top's technology-LEF vias in a copy of its DEF, so that no definition is found.
+# The via case renames every via of the top's special nets in a copy of its DEF, so that no definition is found in
+# the DEF or the technology LEF.
 
 ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE) $(IR_PITCH_CASE)
 	@mkdir -p $(IR_BUILD)/case $(IR_BUILD)/case-light
@@ -53,7 +54,8 @@ ir-hierarchy-case: $(IR_INPUTS) $(IR_CASE) $(IR_PITCH_CASE)
 	test $$status -eq 2 && grep -q "gives no pitch for M1$$" $(IR_BUILD)/case-pitch/check.txt \
 	    || { echo "the hierarchical IR check did not stop on a technology LEF without pitches"; exit 1; }
 	@mkdir -p $(IR_BUILD)/case-via
-	@sed 's/ VIA45$$/ VIA45_UNDEFINED/' $(IR_TOP)/final.def > $(IR_BUILD)/case-via/final.def
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/s/ \([Vv][Ii][Aa][0-9]*\)[0-9A-Za-z_]*$$/ \1_UNDEFINED/' \
+	    $(IR_TOP)/final.def > $(IR_BUILD)/case-via/final.def
 	@$(IR_CHECK) --top-def $(IR_BUILD)/case-via/final.def --out $(IR_BUILD)/case-via > $(IR_BUILD)/case-via/check.txt; \
 	status=$$?; tail -1 $(IR_BUILD)/case-via/check.txt; \
 	test $$status -eq 2 && grep -q "is not in VIAS or the technology LEF$$" $(IR_BUILD)/case-via/check.txt \
