@@ -799,21 +799,20 @@ Known limits
 ============
 
 * The segment is not signed off. The figures of this section come from the run
-  of commit ``d6c96fd`` (tile-e1, top-r4), which is later than the views and
-  figures of the sections above (tile-f3, top-r3). There the top fails ``drc``
-  on one marker of V7 enclosure at the north end of the channel between tiles 5
-  and 6, and ``electrical`` on one strip net whose slew reads 323.8 ps against
-  320 ps, and its port slack is open. Every port now has a buffer of its own,
-  the ring ports in rows of the end margins. The open items stand in the
-  project's pending list with their figures.
-* The local ports miss setup by up to 23.9 ps and hold by up to 13.9 ps at
+  of commit ``a80e0a6`` (tile-e9, top-s8), which is later than the views and
+  figures of the sections above (tile-f3, top-r3). There the tile passes the
+  whole sign-off and the top passes every check but its port slack. Every port
+  has a buffer of its own, the ring ports in rows of the end margins, and the
+  open items stand in the project's pending list with their figures.
+* The local ports miss setup by up to 14.3 ps and hold by up to 12.3 ps at
   sign-off. The tile's setup and hold arcs on a local pin need a wider window
-  than the top's 480 ps budget leaves once the derates on about 450 ps of
-  insertion are taken, so the fix lies in the tile's local port, a change of
-  the frozen RTL.
-* The ring ``adv`` outputs reach their pins 336.7 ps after the mean arrival at
-  SS (flat timing), against 300 ps. The express ``adv`` outputs and side inputs
-  now meet their budgets through tighter tile constraints.
+  than the top's 480 ps budget leaves once the derates on about 430 ps of
+  insertion are taken. The change of the local port's RTL that was tried did
+  not widen it.
+* The link outputs reach the segment edge 291.3 ps after the mean arrival at SS
+  (flat timing), within the 300 ps that the abutting segment assumes. The
+  sign-off command checks only the segment's own 300 ps output budget, so the
+  flat timing script is the check of this figure.
 * The timing models read input slack 26 to 50 ps better than sign-off at SS, and
   the cause of the hold difference is not known (see Timing model against
   sign-off).

@@ -265,15 +265,94 @@ Per class:
    tile's mean within 5 ps at both corners in tile-e1. Status: met.
 6. Sign-off. The run above; its figures are in ``runs/signoff.csv``.
 
+Third closure round
+-------------------
+
+The run of ``d6c96fd`` left the top failing ``drc`` and ``electrical`` with its
+slack open. The third round fixed the grid in the channels, the scan_mode slew
+and the end tiles' ring inputs at the top (``top_closure_3.rst``), tried the
+local port's RTL change in the tile and took it back (``tile_local_port.rst``),
+and held the link outputs to the abutting segment's budget in both ECO stages.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``a80e0a6`` rebuilt the tile as tile-e9 and the top as top-s8.
+
+.. list-table:: Run of commit d6c96fd against the run of commit a80e0a6
+   :header-rows: 1
+
+   * - Figure
+     - tile-e1 / top-r4
+     - tile-e9 / top-s8
+   * - tile verdict, setup / hold
+     - SIGNOFF PASS, +4.9 / +6.2 ps
+     - SIGNOFF PASS, +4.5 / +4.4 ps
+   * - top verdict
+     - FAIL (drc, electrical); slack open
+     - OPEN (slack only, on the pending list)
+   * - top setup at func SS
+     - -23.9 ps (598 endpoints)
+     - -14.3 ps (313 endpoints)
+   * - top hold, worst
+     - -13.9 ps (shift FF)
+     - -12.3 ps (shift FF)
+   * - DRC markers judged
+     - 1 (V7.M7.EN.1)
+     - 0
+   * - worst signal slew at SS
+     - 323.8 ps against 320 ps
+     - within limits
+   * - clk mean arrival at SS / FF, sign-off
+     - 460.0 / 313.6 ps
+     - 432.1 / 295.9 ps
+   * - flat timing
+     - setup -21.6, hold -12.9, clock-to-pin 336.7 ps (4 of 56 fail)
+     - setup -12.2, hold -11.1, clock-to-pin 291.3 ps (3 of 56 fail)
+   * - hierarchical IR, anywhere / clock cells
+     - PASS, 1.739% / 1.491% (VDD), 1.612% / 1.477% (VSS)
+     - PASS, 1.741% / 1.493% (VDD), 1.614% / 1.479% (VSS)
+   * - top's IR share
+     - 1.169%
+     - 1.170%
+   * - SLVT share, segment
+     - 16.6% (tile-e1 with top-s2)
+     - 17.0%
+   * - segment power at the virus run
+     - 264.6 mW
+     - 265.6 mW
+
+The scan shift passed on all 6 tile chains and all 52 chains of the segment on
+the final netlists, and the flat timing case failed as it must. The hierarchical
+IR check's via case did not: the new grid leaves no technology-LEF via in the
+top's special nets, so its renaming changed only signal vias, and the check
+stopped on its layout guard. The case now renames every via of the special
+nets and was seen to stop on the undefined via, on that run's layouts, after
+the run.
+
+Per class:
+
+1. Top clock structure. The trunk's wire rule keeps double width at single
+   spacing, so the trunk no longer steps between M6 and M7 around the strip's
+   via stacks, and the clock ports take SLVT buffers. The mean arrival at
+   sign-off fell from 460.0 to 432.1 ps at SS. Status: improved, but the
+   insertion still costs the port windows about 0.1 times its value.
+2. Port buffers and hold on the edge links. The ring inputs of the end tiles now
+   meet their budget with SLVT port buffers. The local pins stay open. The RTL
+   change to the local port was made and taken back, because the gate-enable
+   head missed by up to 41.1 ps and the flag select lost 16 ps of window to
+   synthesis. The prune on every local input stays. Attempts so far: the
+   hold-buffer prune, LVT input registers and 540 ps budgets in the tile; SLVT
+   port buffers and pads at the top; the RTL change; the cut in insertion.
+   Status: open, at -14.3 ps of setup and -12.3 ps of hold at sign-off.
+3. Stale hold buffers and link outputs. Both ECO stages now hold the link
+   outputs to the abutting segment's 300 ps. Flat timing's clock-to-pin passes
+   at 291.3 ps. Status: fixed.
+4. Top grid. IR met and the DRC marker gone. Status: fixed.
+5. Tile floorplan. Status: met, unchanged.
+6. Sign-off. The run above; its figures are in ``runs/signoff.csv``.
+
 What stays open
 ---------------
 
-* Setup and hold on the local pins at the top, -23.9 ps and -13.9 ps at
-  sign-off (top-r4), for the window reason above.
-* The clock-to-pin time of the ring ``adv`` outputs, 336.7 ps against 300 ps.
-* One DRC marker (V7.M7.EN.1) at the north end of a channel, and one strip net
-  whose slew sign-off reads at 323.8 ps against 320 ps: the inverted
-  ``scan_mode``, which the flow holds constant by case analysis in both modes,
-  so that its timer computes no slew there and repair never sees it.
-* The top's clk insertion of about 450 ps at SS.
+* Setup and hold on the local pins at the top, -14.3 ps and -12.3 ps at
+  sign-off (top-s8), for the window reason above.
+* The top's clk insertion of about 430 ps at SS, whose derates take that window.
 * Current density, which neither the command nor the project checks.

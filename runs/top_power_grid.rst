@@ -468,6 +468,32 @@ IR_TOP_RUN=top-r4``, are the hand-off maps: ``ir_sum_*_tile-e1_top-r4.png``,
 .. image:: ../doc/images/ir_clock_vss_tile-e1_top-r4.png
    :alt: summed VSS drop at the clock buffers and gates, tile-e1 and top-r4
 
+The run of commit ``a80e0a6`` rebuilt the segment as tile-e9 and top-s8. The
+grid script now takes out the north margin's row pieces in the channels, which
+lay under no strap (``top_closure_3.rst``), and the grid is otherwise the same.
+The hierarchical check in that run::
+
+    PASS drop/VDD/any 10.97 mV (1.741%, 2.176% at 1.25 times) at u_tile4.output946, top 7.37 mV + tile 3.60 mV
+    PASS drop/VDD/clock 9.41 mV (1.493%, 1.866% at 1.25 times) at u_tile4.clkbuf_leaf_0_clk, top 7.37 mV + tile 2.03 mV
+    PASS drop/VSS/any 10.17 mV (1.614%, 2.017% at 1.25 times) at u_tile6.output1380, top 7.26 mV + tile 2.91 mV
+    PASS drop/VSS/clock 9.32 mV (1.479%, 1.849% at 1.25 times) at u_tile6.clkbuf_leaf_0_clk, top 7.26 mV + tile 2.06 mV
+    IR HIERARCHY PASS
+
+The top's sign-off run reads 1.170% on VDD against its 1.2% share, and the
+tile's clock cells 0.323% against 0.4%. These are now the hand-off maps, drawn
+by ``make -f checks/ir_hierarchy.mk ir-maps IR_TILE_RUN=tile-e9
+IR_TOP_RUN=top-s8``: ``ir_sum_*_tile-e9_top-s8.png``,
+``ir_clock_*_tile-e9_top-s8.png``, ``ir_top_*_top-s8.png``,
+``ir_tile_e9_*.png`` and the hot-spot crops ``ir_*_tile-e9_top-s8.png`` in
+``doc/images``. The maps of tile-e1 and top-r4 above stay as the record of
+that run.
+
+.. image:: ../doc/images/ir_sum_vdd_tile-e9_top-s8.png
+   :alt: summed VDD drop of the segment, tile-e9 and top-s8
+
+.. image:: ../doc/images/ir_clock_vdd_tile-e9_top-s8.png
+   :alt: summed VDD drop at the clock buffers and gates, tile-e9 and top-s8
+
 Agreement of the project's model
 --------------------------------
 
