@@ -106,12 +106,15 @@ signoff: gds
 # Written from the routed databases of both levels. The flow runs first only where they are missing, so after a
 # change of the design run 'make gds' before this.
 views:
-	@test -f build/fernie_tile/final.odb -a -f build/fernie_rtr/final.odb -a -f build/fernie_rtr/final.gds || $(MAKE) gds
-	$(MAKE) -f flow/views.mk views
+	@test -f build/fernie_tile/final.odb -a -f build/fernie_rtr/final.odb -a -f build/fernie_rtr/final.def \
+	    -a -f build/fernie_rtr/final.gds || $(MAKE) gds
+	$(MAKE) -j 4 -f flow/views.mk views
 
-# The top's timing models against its whole sign-off run, which MODEL_CHECK_SIGNOFF may name.
+# Every timing model of both levels against the level's whole sign-off run (after make signoff), and the case of a
+# deliberately optimistic model, which must fail. Both run even if the first fails.
 model-check: views
-	$(MAKE) -f flow/views.mk model-check
+	$(MAKE) -j 4 -f flow/views.mk model-check; status=$$?; \
+	$(MAKE) -f flow/views.mk model-check-case && exit $$status
 
 model:
 	$(MAKE) -f model/model.mk model

@@ -17,9 +17,7 @@ read_spef $::env(VIEW_SPEF)
 # VIEWS
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS)
-file mkdir $views
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_MODEL)
