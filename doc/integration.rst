@@ -10,17 +10,17 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. In the release run the tile passes the whole
-sign-off, and the top fails it on clock slew and port buffers, with port slack
-open (see Known limits). The layouts described here are those of the release, run tile-f3
-for the tile (run record "Tile floorplan against the plan") and run top-r3 for
-the top. Top-r3 has the designed clock trunk, rows with port
-buffers in the north margin, the ECO stage (run record "Top clock structure,
-port buffers and stale hold buffers"), the grid of run top-g1 (run record "Top
-power grid") and edge pins that abut. Flow figures come from the final reports
-of tile-f3 and top-r3, and sign-off figures from the release run, which ran the
-whole sign-off of both levels on the same layouts. Every figure names its run.
-A figure that still comes from an earlier run says so.
+The segment is not signed off. The layouts described here are those of the run
+of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
+the tile and run top-s8 for the top. The tile passes the whole sign-off, and the
+top passes every check but its port slack, which misses on the local pins (see
+Local ports and Known limits). Top-s8 has the balanced clock trunk, a buffer of
+its own at every port, the grid of run top-g1, ECO stages at both levels that
+hold the link outputs to the abutting segment's budget, and edge pins that abut
+(run records "Closure and release 1.0" and "Top closure, third round"). Flow
+figures come from the final reports of tile-e9 and top-s8, and sign-off figures
+from the whole sign-off of both levels in the same run. Every figure names its
+run, and a figure that can only come from an earlier run says so.
 
 Placement
 =========
@@ -37,23 +37,23 @@ The pins are not mirrored, so a flipped segment does not abut.
      - Run
    * - outline
      - 900 x 114.21 um (102,789 um2)
-     - top-r3
+     - top-s8
    * - tiles
-     - ``u_tile0`` to ``u_tile7``, 107.244 x 80.19 um each, lower edge at
+     - ``u_tile0`` to ``u_tile7``, 107.19 x 80.19 um each, lower edge at
        y = 29.952 um, lower left corners at x = 5.760 + 111.6 k um
-     - tile-e1, top-r4
+     - tile-e9, top-s8
    * - channel between tiles
-     - 4.356 um, no rows
-     - top-r4
+     - 4.410 um, no rows
+     - top-s8
    * - west and east margins
-     - 5.760 and 5.796 um, rows for the ring ports' buffers
-     - top-r4
+     - 5.760 and 5.850 um, rows for the ring ports' buffers
+     - top-s8
    * - north margin
      - 4.068 um, rows from y = 110.442 um for the local ports' buffers
-     - top-r3
+     - top-s8
    * - routing layers
      - signals up to M7, M8 and M9 supply only; the tiles route up to M6
-     - top-r3
+     - tile-e9, top-s8
 
 The whole area is blocked on every layer up to M9 in the abstract, apart from
 the pins, so the chip routes nothing over the segment.
@@ -64,10 +64,10 @@ Abutment
 Two segments abut without a channel. The chip must leave no gap and place no
 cell between them, because the edge pins of the two segments meet at the shared
 edge. The channel between tile 7 of one segment and tile 0 of the next is then
-5.796 + 5.760 = 11.556 um wide, within the 12 um channel limit. It holds the
-wires of that hop and, on each side of the edge, one band of rows with the
-segment's own buffer at each ring port (runs top-b2 and top-r4). The channels inside the
-segment are 4.356 um and hold the straight ring wires only.
+5.850 + 5.760 = 11.610 um wide (top-s8), within the 12 um channel limit. It
+holds the wires of that hop and, on each side of the edge, one band of rows with
+the segment's own buffer at each ring port (run record "Ring port buffers"). The
+channels inside the segment are 4.410 um and hold the straight ring wires only.
 
 Edge pins
 ---------
@@ -85,7 +85,7 @@ stages, then ``east_express7``, which is wired to tile 7. Each west express port
 takes the layer and height of the east port that it meets, so two abutting
 segments join on straight wires.
 
-.. list-table:: Edge pins (run top-r3)
+.. list-table:: Edge pins (run top-s8)
    :header-rows: 1
 
    * - Edge
@@ -132,7 +132,7 @@ specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
 ``west_express0`` and ``east_express7`` meets ``west_express1``, each ``_out_``
 signal meeting the ``_in_`` signal of the same name.
 
-.. list-table:: Abutment of two segments (run top-r3)
+.. list-table:: Abutment of two segments (run top-s8)
    :header-rows: 1
 
    * - Link at the east edge
@@ -148,8 +148,9 @@ signal meeting the ``_in_`` signal of the same name.
      - ``west_express1``
      - 326 of 326
 
-All 978 east-edge pins of top-r3 meet their partner at the same height and on
-the same layer.
+All 978 east-edge pins of top-s8 meet their partner at the same height and on
+the same layer. These counts were taken from top-s8's final DEF, because the
+run of commit ``a80e0a6`` did not write the views.
 
 Closing the ring
 ----------------
@@ -163,7 +164,7 @@ Clocks
 ======
 
 ``clk``, ``pclk`` and ``scan_clk`` enter at the middle of the south edge on M7,
-at x = 450.064, 449.808 and 450.320 um (top-r3). A clock mux at each tree root
+at x = 450.064, 449.808 and 450.320 um (top-s8). A clock mux at each tree root
 selects ``scan_clk`` for both trees while ``scan_mode`` is 1. Behind its mux,
 ``clk`` runs along a balanced trunk in the south strip with one tap under each
 tile's clock pin, and the tree below each tap brings the top's registers of that
@@ -178,54 +179,52 @@ chip should take the insertion from the segment's timing model of each corner,
 midway between its shortest and longest clock tree path, as the top takes a
 tile's.
 
-.. list-table:: Insertion delay from the pin to the mean register arrival (ps)
+.. list-table:: Insertion delay from the pin to the mean register arrival, top-s8 (ps)
    :header-rows: 1
 
    * - Clock, mode
      - Corner
-     - Model, top-r3 (chip uses)
-     - Flow's final report, top-r3
-     - Sign-off, release run
+     - Flow's final report
+     - Sign-off
    * - ``clk``, func
      - SS
-     - 457.0
-     - 463.3
-     - 474.1
+     - 419.7
+     - 432.1
    * - ``clk``, func
      - TT
-     - 362.6
      - not reported
-     - 376.3
+     - 343.1
    * - ``clk``, func
      - FF
-     - 312.4
-     - 314.0
-     - 324.4
+     - 284.5
+     - 295.9
    * - ``pclk``, func
      - SS
-     - 120.9
-     - 125.5
-     - 124.2
+     - 102.4
+     - 101.3
    * - ``pclk``, func
      - FF
-     - 67.8
-     - 69.6
-     - 69.0
+     - 59.4
+     - 58.9
    * - ``scan_clk``, shift
      - SS
-     - no model
-     - 463.7
-     - 474.2
+     - 420.7
+     - 432.7
    * - ``scan_clk``, shift
      - FF
-     - no model
-     - 312.1
-     - 322.1
+     - 283.0
+     - 294.0
 
-For ``clk``, sign-off reads 17.1, 13.7 and 12.0 ps more than the model at
-SS, TT and FF, and for ``pclk`` 1.2 to 3.3 ps more. Sign-off extracts the
-routed top with its own via resistances, the flow and the views with the kit's
-extraction rules, and we have not separated the difference further.
+Sign-off reads the ``clk`` insertion 12.4 ps later than the flow at SS and
+11.4 ps later at FF, and ``pclk`` within 1.1 ps. Sign-off extracts the routed
+top with its own via resistances, the flow with the kit's extraction rules, and
+we have not separated the difference further.
+
+No timing model of top-s8 has been written, because ``make signoff`` does not
+write the views (see Views). The models of top-r3, the last ones written, read
+the ``clk`` insertion 17.1, 13.7 and 12.0 ps earlier than that run's sign-off
+at SS, TT and FF. The models must be written from the delivered layouts before
+the chip takes its insertion from them.
 
 .. list-table:: Skew (ps)
    :header-rows: 1
@@ -236,29 +235,29 @@ extraction rules, and we have not separated the difference further.
      - Bound
      - Run
    * - ``clk`` port registers, furthest from their mean (sign-off)
-     - 23.4
-     - 20.8
+     - 19.2
+     - 17.5
      - 37.0
-     - release run
+     - top-s8
    * - ``clk`` registers of the top, spread (flow)
-     - 42.6
-     - 39.2
+     - 40.8
+     - 27.8
      -
-     - top-r3
+     - top-s8
    * - tile registers against the top's mean (flow)
-     - -8.4 to +9.8
-     - -4.9 to +11.8
+     - +1.6 to +9.9
+     - +1.4 to +7.3
      -
-     - top-r3, tile-f3
+     - top-s8, tile-e9
    * - ``scan_clk`` port registers, furthest from their mean (sign-off)
-     - 35.1
-     - 63.0
+     - 53.3
+     - 44.8
      - 500
-     - release run
+     - top-s8
 
-Tiles 4 and 5 are clocked 8.6 to 11.8 ps after the top's mean, and the other
-tiles up to 8.4 ps before it (top-r3). After the clock tree stage all eight lay
-within 3.3 ps of the mean, and we have not traced where the spread comes in.
+Every tile is clocked after the top's mean, ``u_tile7`` earliest and ``u_tile6``
+latest at SS. The trunk taps are balanced after routing by their threshold
+voltage (run record "Top clock and local-port closure, second round").
 
 The chip must match two things:
 
@@ -326,16 +325,16 @@ clock arrival. The minimum delays are 0 ps on every port.
      -
 
 Two abutting segments share one cycle across their edge: 300 ps on each side,
-with the outputs held to 300 ps from the mean arrival to the pin. The ring
-outputs hold it, but the express ``adv`` outputs do not. The flow's final report
-of top-r3 finds ``east_express7_out_adv[12]`` at 340.3 ps from the mean arrival
-to the pin at SS, so the abutting segment's 418.7 ps would be short by 40.3 ps.
-These outputs leave the tile's route unit registers late (264 ps after the mean
-at the tile pin on tile-r3, not measured on tile-f3), and the ECO stage gave 44
-late link outputs a BUFx6f driver. Sign-off does not see this, because it checks
-only the segment's own side of the budget.
+with the outputs held to 300 ps from the mean arrival to the pin. In top-s8 the
+latest link output, ``west_express1_out_side[2]`` from the express stage of
+slice 0, reaches its pin 291.3 ps after the mean arrival at SS, in the flow's
+final report and in flat timing alike. Both ECO stages repair the link outputs
+against this budget. The tile's holds its ring and express outputs to 450 ps
+(tile-e9), and the top's sizes every cell on the latest path of an output still
+later than 290 ps (top-s8). Sign-off does not check this figure, because it
+checks only the segment's own side of the budget.
 
-.. list-table:: Worst port slack, functional mode, sign-off (ps)
+.. list-table:: Worst port slack, functional mode, sign-off of top-s8 (ps)
    :header-rows: 1
 
    * - Ports
@@ -343,89 +342,102 @@ only the segment's own side of the budget.
      - Hold SS
      - Setup FF
      - Hold FF
-     - Run
    * - ``east_ring`` in, out
-     - 16.0, 181.7
-     - 52.9, 109.0
-     - 173.8, 288.9
-     - 22.3, 45.0
-     - release run
+     - 12.7, 164.8
+     - 62.6, 164.5
+     - 176.5, 279.5
+     - 27.0, 74.5
    * - ``east_express6`` in, out
-     - 106.9, 150.9
-     - 45.1, 134.9
-     - 269.9, 286.5
-     - 6.6, 69.2
-     - release run
+     - 81.6, 167.0
+     - 84.5, 138.2
+     - 249.9, 299.0
+     - 22.6, 69.1
    * - ``east_express7`` in, out
-     - -13.2, 118.1
-     - 31.3, 133.9
-     - 157.8, 259.6
-     - 4.6, 63.9
-     - release run
+     - 0.7, 166.6
+     - 54.5, 149.4
+     - 177.9, 284.6
+     - 13.5, 72.9
    * - ``west_ring`` in, out
-     - 19.4, 180.4
-     - 57.2, 110.3
-     - 183.3, 294.9
-     - 21.6, 46.4
-     - release run
+     - 10.2, 165.0
+     - 69.1, 135.9
+     - 173.7, 278.2
+     - 19.8, 66.3
    * - ``west_express0`` in, out
-     - -13.7, 120.7
-     - 26.1, 138.4
-     - 165.1, 269.5
-     - 5.3, 67.9
-     - release run
+     - -2.6, 161.2
+     - 48.1, 150.5
+     - 167.7, 284.2
+     - 9.2, 75.6
    * - ``west_express1`` in, out
-     - 123.2, 154.5
-     - 40.9, 129.0
-     - 273.3, 293.3
-     - 4.4, 62.4
-     - release run
+     - 86.2, 162.2
+     - 100.1, 135.1
+     - 257.1, 290.1
+     - 21.2, 68.1
    * - ``local*`` in, out
-     - -30.8, 48.7
-     - -7.6, 101.1
-     - 84.7, 129.3
-     - -20.6, 51.3
-     - release run
+     - -14.3, 43.3
+     - 0.7, 117.3
+     - 87.8, 135.0
+     - -11.7, 60.8
    * - ``apb_*`` in, out
-     - 5025.5, 5666.4
-     - 109.2, 205.1
-     - 5525.1, 5834.5
-     - 45.1, 91.8
-     - release run
+     - 4941.1, 5667.5
+     - 199.3, 222.9
+     - 5480.7, 5833.6
+     - 89.3, 102.1
    * - ``scan_in``, ``scan_out`` in, out
-     - 109.9, 151.5
-     - 50.8, 151.1
-     - 266.1, 263.5
-     - 10.2, 68.9
-     - release run
+     - 111.5, 151.7
+     - 55.3, 176.9
+     - 260.5, 282.5
+     - 10.7, 78.6
 
 An input figure is the worst endpoint whose own worst path starts at one of the
-ports, as sign-off lists one path per endpoint. Of the 912 endpoints that miss
-setup at func SS in the release run, 900 are local inputs and two are internal
-to the top. The other ten start at the express side inputs of the end tiles
-(``west_express0_in_side``, ``east_express7_in_side``), which feed the tile's
-route lookups, its own worst paths.
+ports, as sign-off lists one path per endpoint. Of the 313 endpoints that miss
+setup at func SS in top-s8, 312 are local inputs (see Local ports). The other is
+``west_express0_in_side[0]`` into the route lookup of ``u_tile0``, by 2.6 ps.
+The flow's final report of top-s8 finds no failing endpoint on the edge links,
+so this miss shows at sign-off only.
 
 Local ports
 -----------
 
-The local ports are the segment's main open timing item. In the release run,
-setup at func SS misses by up to 30.8 ps (``local3_in_data[53]`` into
-``u_tile3``), and hold misses at every corner of both modes on
-``local4_out_ready`` into ``u_tile4``, by 7.6, 15.1 and 20.6 ps at func SS, TT
-and FF and by 8.7, 16.4 and 23.2 ps in shift mode (2 to 505 endpoints). The
-local inputs of every tile miss setup, by 28.3 to 30.8 ps into tiles 0 to 3 and
-by 12.4 to 12.9 ps into tiles 4 and 5, which are clocked after the top's mean
-(see Clocks). For the same reason hold misses most at tiles 4 and 5, by 20.6 and
-19.5 ps at func FF on 146 endpoints each.
+The local ports are the segment's main open timing item. In the sign-off of
+top-s8 the worst setup at func SS is -14.3 ps (``local7_out_ready`` into
+``u_tile7``). Hold misses by up to 11.7 ps at func FF and 12.3 ps at shift FF
+(``local0_in_valid`` into ``u_tile0``), and by 4.2 and 4.3 ps at func and shift
+TT (``local6_out_ready`` into ``u_tile6``). Hold at SS passes by 0.7 ps, and the
+local outputs pass at every corner.
 
-The top has no window on ``local*_in_valid`` and ``local*_out_ready``. The
-tile's model of tile-f3 asks for 27 to 49 ps of setup and 63 to 95 ps of hold at
-these pins at SS, for input slews up to 40 ps, against the top's share of 20 ps
-in the 480 ps budget. The 5% derates on the reference and the tile's clock pin
-took about 40 ps more at SS in run top-c9. A port buffer alone then misses setup, and any hold pad
-misses it further. The data pins have more setup room inside the tile, but
-their worst bits end up short behind a hold pad and a port buffer.
+.. list-table:: Local input endpoints that miss, sign-off of top-s8
+   :header-rows: 1
+
+   * - Pins
+     - Setup, func SS
+     - Hold, func FF
+     - Hold, shift FF
+   * - ``local*_in_data``
+     - 279
+     - 54
+     - 115
+   * - ``local*_in_side``
+     - 24
+     - 5
+     - 18
+   * - ``local*_in_valid``
+     - 1
+     - 8
+     - 8
+   * - ``local*_out_ready``
+     - 8
+     - 8
+     - 8
+
+A local pin's window is the sum of its setup slack at SS and its hold slack at
+FF. Setup and hold can only trade within it. In tile-e9's own timing the tile
+leaves 29.5 ps of window on ``local_out_ready`` and 54.5 ps on
+``local_in_data``. The top's budget counts from the mean arrival at its own
+registers, with 5% derates on that reference clock path and on the tile's clock
+path and no common path removed. Every picosecond of the top's insertion at SS
+(432.1 ps in top-s8) therefore takes about 0.10 ps of setup and 0.07 ps of FF
+hold from every local path, which with the port buffer and the top's wire
+leaves less than the tile needs.
 
 A fix in the tile's local port, a change of the frozen RTL, was tried in runs
 tile-g1 to tile-g7 (run record "Tile local port and segment edge budgets") and
@@ -436,11 +448,14 @@ taken back:
   needs 84 to 115 ps of setup at SS, so the pin missed by 3.1 to 41.1 ps.
 * ``local_in_valid`` only selected between two values of each injection flag.
   Synthesis folded the select back into the count logic, and the pin's window
-  in the tile fell from 48.5 to 32.6 ps.
+  in the tile fell from 48.5 to 32.6 ps (tile-g6).
 
-The local port keeps its frozen RTL. The tile's ECO now prunes the hold buffers
-on every local input (run tile-e6), which gives the side pins about 18 ps more
-window. The local ports still miss their budget (see Known limits).
+The local port keeps its frozen RTL. The tile's ECO prunes the hold buffers on
+every local input (from run tile-e6 on), which gives the side pins about 18 ps
+more window. A two-slot ejection queue with a registered read pointer and a
+clock tap for each tile were reviewed after release 1.0 and not taken (Design
+review, rows L1 to L5 and K1 to K5). The local ports still miss their budget
+(see Known limits).
 
 Timing model against sign-off
 -----------------------------
@@ -615,24 +630,24 @@ netlist.
      - tile k's six chains
      - ``clk``
      - 1,664
-     - tile-f3
+     - tile-e9
    * - 48 to 50
      - the top's chains
      - ``clk``
      - 1,429
-     - top-r3
+     - top-s8
    * - 51
      - the top's chain
      - ``pclk``
      - 102
-     - top-r3
+     - top-s8
 
 For shift, set ``scan_mode`` and ``scan_en`` to 1 and run ``scan_clk`` at up to
 100 MHz. ``scan_mode`` passes ``scan_clk`` to both trees and holds the resets
 inactive. Every port has 4 ns on each side of the ``scan_clk`` edge. The
 longest chain takes 1,664 shift cycles. The project's scan shift simulation
-shifted every chain of the final netlists of tile-f3 and top-r3 in the release
-run (6 tile chains, and 52 chains through the segment).
+shifted every chain of the final netlists of tile-e9 and top-s8 in the run of
+commit ``a80e0a6`` (6 tile chains, and 52 chains through the segment).
 
 Capture runs with ``scan_mode`` 1 and ``scan_en`` 0 on ``scan_clk``. It uses the
 functional trees at a slower clock and is not timed as a mode of its own.
@@ -643,7 +658,7 @@ Bumps
 VDD and VSS bumps lie on 50 um grids over the whole outline, the VSS grid offset
 by 25 um in both axes. With the outline's lower left corner as the origin:
 
-.. list-table:: Bump map (run top-r3)
+.. list-table:: Bump map (run top-s8)
    :header-rows: 1
 
    * - Net
@@ -700,33 +715,33 @@ on top of them.
      - Value
      - Run
    * - power of the segment, each tile counting its own run's power
-     - 268.3 mW (tiles 8 x 30.27 mW)
-     - release run
+     - 265.6 mW (tiles 8 x 29.84 mW)
+     - top-s8, tile-e9
    * - tile's own drop, anywhere (sign-off)
-     - VDD 0.554% (3.49 mV), VSS 0.390% (2.46 mV)
-     - release run
-   * - tile's own drop at clock cells (sign-off)
-     - VDD 0.322%, VSS 0.368%, both at ``clkbuf_0_clk``
-     - release run
+     - VDD 0.548% (3.45 mV), VSS 0.420% (2.65 mV)
+     - tile-e9
+   * - tile's own drop at clock cells (hierarchical check's solver)
+     - VDD 0.323% (2.03 mV), VSS 0.327% (2.06 mV), both at
+       ``clkbuf_leaf_0_clk``
+     - tile-e9
    * - top grid drop (sign-off)
-     - VDD 1.184% (7.46 mV, at ``u_tile4``), VSS 1.126% (7.09 mV, at
-       ``u_tile1``)
-     - release run
+     - VDD 1.170% (7.37 mV, at ``u_tile4``), VSS 1.152% (7.26 mV, at
+       ``u_tile6``)
+     - top-s8
    * - summed drop of both levels (hierarchical check)
-     - VDD 1.771%, VSS 1.527%; at clock cells 1.549% and 1.493%
-     - release run
+     - VDD 1.741%, VSS 1.614%; at clock cells 1.493% and 1.479%
+     - tile-e9, top-s8
 
-Each level meets its own share. The top grid has 0.1 mV to spare on VDD
-(1.02% on top-g1 with the tiles of tile-r3, which drew 28.84 mW each and had 22
-M6 pin straps a net against 17 now).
+Each level meets its own share. The top grid has 0.19 mV to spare on VDD
+(7.37 against 7.56 mV).
 
 The project's hierarchical check adds the top's drop at every tile cell to the
-tile's own, cell by cell, and passes on the release layouts against 2.4% anywhere
-and 1.6% at clock buffers and gates. The VDD clock-cell sum (9.76 mV at
-``u_tile4.clkbuf_leaf_16_clk``) has 0.32 mV to spare. The summed and clock-cell
-maps are ``doc/images/ir_sum_*_tile-f3_top-r3.png`` and
-``ir_clock_*_tile-f3_top-r3.png``, and the hot spots are recorded in the run
-record "Top power grid", section "Hot spots".
+tile's own, cell by cell, and passes on the tile-e9 and top-s8 layouts against
+2.4% anywhere and 1.6% at clock buffers and gates. The VDD clock-cell sum
+(9.41 mV at ``u_tile4.clkbuf_leaf_0_clk``) has 0.67 mV to spare. The summed and
+clock-cell maps are ``doc/images/ir_sum_*_tile-e9_top-s8.png`` and
+``ir_clock_*_tile-e9_top-s8.png``, and the hot spots are recorded in the run
+record "Top power grid", sections "Hot spots" and "Final layouts".
 
 APB registers
 =============
@@ -740,10 +755,12 @@ Views
 
 ``make views`` writes every view from the routed databases of both levels into
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
-where those databases are missing. From the existing databases of tile-f3 and
-top-r3, the eight place-and-route sessions of the views took 75 s in all at
-four threads, most of it in the top's three timing models (14 to 19 s each).
-None of the views is kept in the repository.
+where those databases are missing. None of the views is kept in the repository.
+The views were last written from tile-f3 and top-r3, where the eight
+place-and-route sessions took 75 s in all at four threads, most of it in the
+top's three timing models (14 to 19 s each). They have not been written from
+tile-e9 and top-s8, because ``make signoff`` does not write them, and they must
+be written from the delivered layouts before hand-off.
 
 .. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)
    :header-rows: 1
@@ -792,30 +809,34 @@ Notes on the views:
 * The mode SDCs source the sign-off command's SDC helper for
   ``at_mean_arrival``, which returns the clock and a reference register near the
   mean arrival. A chip timer without it must provide that procedure.
-* The tile's models and abstract equal those that the top's flow and its
-  sign-off read (tile-f3).
+* On tile-f3 the tile's models and abstract that ``make views`` wrote equalled
+  those that the top's flow and its sign-off read. This was not checked on
+  tile-e9.
 
 Known limits
 ============
 
-* The segment is not signed off. The figures of this section come from the run
-  of commit ``a80e0a6`` (tile-e9, top-s8), which is later than the views and
-  figures of the sections above (tile-f3, top-r3). There the tile passes the
-  whole sign-off and the top passes every check but its port slack. Every port
-  has a buffer of its own, the ring ports in rows of the end margins, and the
-  open items stand in the project's pending list with their figures.
+* The segment is not signed off. In the run of commit ``a80e0a6`` the tile
+  (tile-e9) passes the whole sign-off and the top (top-s8) passes every check
+  but its port slack. Every port has a buffer of its own, the ring ports in rows
+  of the end margins, and the open items stand in the project's pending list
+  with their figures.
 * The local ports miss setup by up to 14.3 ps and hold by up to 12.3 ps at
-  sign-off. The tile's setup and hold arcs on a local pin need a wider window
-  than the top's 480 ps budget leaves once the derates on about 430 ps of
+  sign-off (top-s8). The tile's setup and hold arcs on a local pin need a wider
+  window than the top's 480 ps budget leaves once the derates on 432 ps of
   insertion are taken. The change of the local port's RTL that was tried did
-  not widen it.
+  not widen it, and the two structures reviewed after release 1.0 were not
+  taken.
+* ``west_express0_in_side[0]`` misses setup at func SS by 2.6 ps at sign-off
+  (top-s8), while the flow's final report passes it.
 * The link outputs reach the segment edge 291.3 ps after the mean arrival at SS
   (flat timing), within the 300 ps that the abutting segment assumes. The
   sign-off command checks only the segment's own 300 ps output budget, so the
   flat timing script is the check of this figure.
-* The timing models read input slack 26 to 50 ps better than sign-off at SS, and
-  the cause of the hold difference is not known (see Timing model against
-  sign-off).
+* The timing models of top-r3 read input slack 26 to 50 ps better than the
+  release run's sign-off at SS, and the cause of the hold difference is not
+  known (see Timing model against sign-off). The views of tile-e9 and top-s8
+  have not been written, so their models were not compared.
 * Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
   the outline and the throughput.
 * Flits buffered in a segment that is reset, or in a tile marked dead, are lost,
