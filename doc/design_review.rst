@@ -5,7 +5,18 @@ Design review
 The plan was reviewed before design work by reading only the requirements and
 the plan and working concrete cases through it. A second review of the fixed
 plan found four more cases (S1 to S4). Each row gives the failing case, the fix
-now in the specification and the test or run that covers it. Bench runs are
+now in the specification and the test or run that covers it.
+
+After release 1.0 two proposals for the local pins were reviewed the same way.
+L1 to L5 are the cases of a proposal to close the top's local pins (a two-slot
+ejection queue, the injection flags, the clock insertion at the top, local
+registers at their pins, timing models), worked from the requirements, the
+plan, the local port's RTL, the closure records and the constraints. K1 to K5
+are those of a clock tap for each tile (``clk[7:0]`` on the south edge, the
+shift clock on the same taps, no ``clk`` mux), worked from the plan with that
+section added, the earlier findings and the project. The two-slot ejection
+queue with a registered read pointer and the tap for each tile were not taken,
+and their rows give the reason in place of a fix. Bench runs are
 named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
 (``fernie_tile_tb``). The result column gives what the runs showed, and names
 the run or the CI commit.
@@ -166,3 +177,120 @@ the run or the CI commit.
        power. The top virus loads what routing allows.
      - tile ``+test=virus``, top ``+test=virus``, hierarchical IR script
      - tile virus keeps all five inputs and outputs busy 1000 per 1,000 cycles; the top's whole run counts each tile with this run's 28.84 mW (255.8 mW for the segment)
+   * - L1
+     - ``local_out_data[k]`` at func SS with the launch register at the mean
+       arrival, behind a two-slot ejection queue. 740.7 - 480 - 22 = 238.7 ps,
+       less 43.4 ps of derates on 433.9 ps of insertion and 33 to 45 ps of the
+       top's port buffer, leaves 141 to 153 ps from the tile register's clock
+       pin to the tile pin. A flop, one read pointer fanning out to 144 AO22
+       selects (three buffer levels, about 55 ps), the AO22 and the port buffer
+       take about 170 ps in SLVT. The tile's 500 ps output delay lets 205 ps
+       pass, so the tile run does not see the miss.
+     - high
+     - Not taken. The queue would need a copy of the read pointer for every
+       few bits (about 18) in SLVT, which brings the path to about 123 ps, the
+       tile's local output delay set to the top's share (about 550 ps), and an
+       exception to the rule that outputs come straight from flops, for one
+       select on the local outputs only.
+     - top output setup on ``local*_out_data`` at func SS
+     - not built; on the frozen RTL the local outputs pass by 43.3 ps at func SS (top-s8)
+   * - L2
+     - ``local_in_valid`` already reaches only the injection flags. The frozen
+       RTL forms ``accept`` from it into ``slot_valid``, ``write_slot`` and
+       ``local_in_ready`` only, and the slot gates open on registered state.
+       The flag-select form (tile-g3 to tile-g6) cut the pin's window from
+       48.5 ps to 18.6 to 34.8 ps. The pin fails hold at the top, and a
+       shallower path lowers its FF delay further.
+     - high
+     - The injection-flag item is dropped. The pin's hold is bought from its
+       tile setup slack (35.9 ps) with pads, at about 1.6 ps of SS setup for
+       each ps of FF hold, or from lower insertion.
+     - ``local_in_valid`` rows of the window table (run record "Local-port
+       window, top-s8 on tile-e9")
+     - open: hold -11.7 ps at func FF and -12.3 ps at shift FF on ``local0_in_valid`` (top-s8)
+   * - L3
+     - The proposed levers do not add up to the misses. The ``local_in_data``
+       pins already drive only flops and still miss at the top (-11.0 ps in
+       top-s8's flow). Each ps of top insertion cut at SS gives about 0.10 ps
+       of setup and 0.07 ps of FF hold, so the -14.3 ps setup miss alone needs
+       143 ps of cut, against about 36 ps in sight (SLVT mux, port buffers).
+       Moving a register's clock by d changes the window by about 0.23 d.
+     - high
+     - The window table of every local pin group is built from one run pair
+       before any RTL change, with these rates, and a lever is taken only where
+       the table shows that it closes a group. Where none can, the miss stays
+       listed with its best figure and the table.
+     - window table before and after a change (run record "Local-port window,
+       top-s8 on tile-e9")
+     - misses stay listed at -14.3 ps setup and -12.3 ps hold (top-s8)
+   * - L4
+     - The proposal's clock stage delays come from mixed runs. Those of top-r4
+       sum to 341.2 ps to tile 7's tap, which with the tile's 140 ps gives
+       481 ps, above top-r4's maximum of 471.5 ps and far from top-s2's mean of
+       433.9 ps.
+     - low
+     - Every figure of the table is taken from top-s8 on tile-e9.
+     - the table names its run
+     - window table of top-s8 on tile-e9
+   * - L5
+     - The worst hold miss, -12.3 ps, is at shift FF, where the tiles are
+       clocked from ``scan_clk`` through its own port buffer and the mux's
+       other input, so a cut at the ``clk`` port buffer does not reach it.
+     - low
+     - Any insertion cut is made on the ``scan_clk`` side too, and shift FF is
+       a row of the window table.
+     - sign-off hold at shift FF
+     - open: -12.3 ps at shift FF (top-s8)
+   * - K1
+     - South-edge taps leave the core and tile clocks split far up the chip's
+       tree. The cores lie north of a 7.2 mm row of abutted segments whose
+       abstracts block M1 to M9, so a net beside south tap ``i`` reaches core
+       ``i`` only around the row's end or from another branch of the chip's
+       tree. The derate on a local path still runs from that split, and the
+       45 ps gain would show in the segment's sign-off but not on silicon.
+     - high
+     - Not taken. The taps would have to stand at the north edge beside the
+       local pins, each dropped over its tile on M7 to the clock pin, with
+       about 40 ps more insertion.
+     - none, the structure was not taken
+     - not built
+   * - K2
+     - Sign-off charges the whole tap skew S to every port path.
+       ``at_mean_arrival`` picks one reference register on one tap, and an
+       input-delay path gets no common-path removal. After the insertion gain,
+       ``local7_out_ready`` setup is +12.4 - S ps and ``local0_in_valid`` hold
+       at shift FF +5.8 - S ps. The segment's own balanced trunk spread its
+       tiles over 9.6 to 16.7 ps, so at a realistic S hold misses again.
+     - high
+     - None within the specification's limits. The 480 ps and 0 ps bounds
+       leave no way to give S back, so the miss stays listed.
+     - local-port window table (run record "Local-port window, top-s8 on
+       tile-e9")
+     - not built
+   * - K3
+     - The timing model writer gives every port identical arcs from each of the
+       eight tap pins and one tree delay over all of them, so the chip would
+       time core 7's data against tap 0.
+     - high
+     - Not taken. It would need views written from an SDC with one clock for
+       each tap.
+     - none, the structure was not taken
+     - not built
+   * - K4
+     - The scan stitch groups the top's flops by clock tree. Eight taps and the
+       ``pclk`` tree need nine chains against four top scan port pairs, or
+       lock-up latches at every tap crossing, so the top's chains no longer
+       keep to one clock tree.
+     - high
+     - Not taken. It would need more chains or lock-up latches.
+     - none, the structure was not taken
+     - not built
+   * - K5
+     - Paths between taps pay derates and skew, not one in place of the other.
+       Tile 6 to tile 7 paid 0.10 x (43.7 + 140) = 18.4 ps of derate at SS in
+       release 1.0 and would pay 16.5 ps plus S, and neighbouring pairs get
+       worse once S passes about 2 ps.
+     - low
+     - Not taken. The proposal's statement is corrected.
+     - none, the structure was not taken
+     - not built
