@@ -481,8 +481,8 @@ fared no better. The top's tree now clocks every tile within 3 ps of the mean
 of the top's registers, and the north margin holds rows for the local ports'
 buffers and hold cells (run top-c9). The local paths still miss, because the
 tile's hold arcs on ``local_in_valid`` and ``local_out_ready`` ask more than the
-top's 20 ps share leaves for setup once the derates are counted. The fix lies
-inside the tile's local port (``runs/top_clock_and_ports.rst``).
+top's 20 ps share leaves for setup once the derates are counted (see Local ports
+after release 1.0).
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
@@ -517,6 +517,29 @@ and timing repair moves to LVT before SLVT. The cones of cycle 1 (five lookups)
 and cycle 2 (buffer read, allocation, crossbar) hold about 10,500 of the tile's
 34,000 instances, or 31%, so they cannot all go to SLVT. The project's own
 script reports the share per level.
+
+Local ports after release 1.0
+=============================
+
+After release 1.0 the top stays open on the local pins. In run top-s8 on
+tile-e9, setup misses by 14.3 ps at func SS and hold by 12.3 ps at shift FF,
+and one express side input of tile 0 misses setup by 2.6 ps. Port budgets count
+from the mean arrival, with 5% derates on the reference and capture clock paths
+and no common path removed. Each ps of segment insertion at SS therefore costs
+about 0.10 ps of setup and 0.07 ps of FF hold on every port path, on about
+432 ps of insertion at SS. The core shares none of the segment's clock path, so
+that loss is physical.
+
+Two further structures were reviewed and not taken (Design review, L1 to L5 and
+K1 to K5). Cutting stages of the one trunk gives about 6 ps of window. A clock
+tap for each tile would give about 40 ps, but only with the taps at the north
+edge beside the cores. Sign-off charges the whole tap-to-tap skew to every port
+path, so at a skew that the chip can hold (about 10 ps) the taps net a few ps at
+best, and they cost the hand-off models and the top's scan chains. Nor can the
+RTL widen the window of a local pin that goes straight to a flop, because hold
+pads there cost about 1.6 ps of SS setup for each ps of FF hold. The miss stays
+listed with its figures, and the integration notes state what the segment
+achieves at each local pin group.
 
 Sizes and margins
 =================
