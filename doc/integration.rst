@@ -58,6 +58,25 @@ The pins are not mirrored, so a flipped segment does not abut.
 The whole area is blocked on every layer up to M9 in the abstract, apart from
 the pins, so the chip routes nothing over the segment.
 
+Tile layout
+-----------
+
+Each tile keeps a port's logic at that port's edge: the local port along the
+north edge under the local pins, the express ports along the south edge, the
+ring ports at the east and west edges, and the route table and allocator in the
+middle. The pictures show the final database of tile-e9, each cell coloured by
+its unit and by its port, with the legend below. They were drawn by ``make -f
+flow/tile.mk tile-units UNITS_DEF=build/fernie_tile/final.def`` in the build of
+the run of commit ``a80e0a6``. Logic takes the unit of the nearest registers
+that it feeds, so the split of the logic between units is an estimate (run
+record "Tile floorplan against the plan", section "Cells by unit").
+
+.. image:: images/tile_units_e9.png
+   :alt: tile-e9 final layout, cells by unit
+
+.. image:: images/tile_ports_e9.png
+   :alt: tile-e9 final layout, cells by port
+
 Abutment
 ========
 

@@ -128,12 +128,15 @@ $(TILE_BUILD)/$(TILE).png: $(TILE_BUILD)/reports.inputs
 	    > $(TILE_LOGS)/picture.log 2>&1 || { tail -30 $(TILE_LOGS)/picture.log; exit 1; }
 
 # UNIT PICTURES
-# The placed cells coloured by unit and by port, from a table of each cell's unit.
+# The placed cells coloured by unit and by port, from a table of each cell's unit. UNITS_DEF=$(TILE_BUILD)/final.def
+# draws the final database instead.
+UNITS_DEF ?= $(TILE_BUILD)/placed.def
+
 tile-units: $(TILE_BUILD)/units.png
 
-$(TILE_BUILD)/units.png: $(TILE_BUILD)/reports.inputs $(COMMON_FLOW)/units.tcl $(COMMON_FLOW)/unit_picture.py
-	@echo "unit pictures -> $@"
-	@env PICTURE_DEF=$(TILE_BUILD)/placed.def UNIT_TABLE=$(TILE_BUILD)/units.tsv $(PICTURE) $(COMMON_FLOW)/units.tcl \
+$(TILE_BUILD)/units.png: $(TILE_BUILD)/reports.inputs $(COMMON_FLOW)/units.tcl $(COMMON_FLOW)/unit_picture.py FORCE
+	@echo "unit pictures of $(UNITS_DEF) -> $@"
+	@env PICTURE_DEF=$(UNITS_DEF) UNIT_TABLE=$(TILE_BUILD)/units.tsv $(PICTURE) $(COMMON_FLOW)/units.tcl \
 	    > $(TILE_LOGS)/units.log 2>&1 || { tail -30 $(TILE_LOGS)/units.log; exit 1; }
 	@grep "cells by unit" $(TILE_LOGS)/units.log
 	@$(PYTHON_EXE) $(COMMON_FLOW)/unit_picture.py --table $(TILE_BUILD)/units.tsv --by port --out $(TILE_BUILD)/ports.png
