@@ -350,10 +350,10 @@ and the rest on the tile's own tree (121.6 ps to ``local_out_data[107]``).
   after repair: 1041 padded with 1117 pads, 242 still missing hold``.
 * ``local6_in_valid`` has a BUFx4 RVT port buffer (42.0 ps at SS), where the
   other seven ``local_in_valid`` pins have a BUFx6f SLVT (17.5 ps on
-  ``local0_in_valid``). Of the
-  ``local_in_data`` pins, 257 have a BUFx2 RVT and 67 a BUFx4 RVT, and 31
-  ``local_in_side`` pins a BUFx2 RVT. ``u_tile6`` also has the latest clock pin,
-  so its register ``write_slot`` is clocked 12.0 ps after the mean.
+  ``local0_in_valid``). Of the ``local_in_data`` pins, 257 have a BUFx2 RVT and
+  67 a BUFx4 RVT, and 31 ``local_in_side`` pins a BUFx2 RVT. ``u_tile6`` also
+  has the latest clock pin, so its register ``write_slot`` is clocked 12.0 ps
+  after the mean.
 * At FF the capture registers are clocked 3.9 to 11.7 ps after the mean, which
   comes off hold.
 
