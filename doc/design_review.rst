@@ -203,8 +203,10 @@ the run or the CI commit.
        shallower path lowers its FF delay further.
      - high
      - The injection-flag item is dropped. The pin's hold is bought from its
-       tile setup slack (35.9 ps) with pads, at about 1.6 ps of SS setup for
-       each ps of FF hold, or from lower insertion.
+       tile setup slack (35.9 ps) with pads, or from lower insertion. The
+       review took 1.6 ps of SS setup for each ps of FF hold from the clock
+       tree's SS to FF ratio. The window record measures about 2.4 ps for the
+       pads on these paths (2.0 ps in SLVT), so a pad narrows the window.
      - ``local_in_valid`` rows of the window table (run record "Local-port
        window, top-s8 on tile-e9")
      - open: hold -11.7 ps at func FF and -12.3 ps at shift FF on ``local0_in_valid`` (top-s8)

@@ -239,11 +239,30 @@ Sign-off reads the ``clk`` insertion 12.4 ps later than the flow at SS and
 top with its own via resistances, the flow with the kit's extraction rules, and
 we have not separated the difference further.
 
-No timing model of top-s8 has been written, because ``make signoff`` does not
-write the views (see Views). The models of top-r3, the last ones written, read
-the ``clk`` insertion 17.1, 13.7 and 12.0 ps earlier than that run's sign-off
-at SS, TT and FF. The models must be written from the delivered layouts before
-the chip takes its insertion from them.
+The segment's timing models of top-s8 give the insertion that the chip uses,
+midway between each model's shortest and longest clock tree path. It differs
+from sign-off's mean arrival, and the models' arcs make up the difference (see
+Timing model against sign-off).
+
+.. list-table:: Insertion of the timing models of top-s8, midway between the clock tree paths (ps)
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``, func
+     - 429.9
+     - 341.8
+     - 296.2
+   * - ``pclk``, func
+     - 96.5
+     - 70.9
+     - 56.8
+   * - ``scan_clk``, shift
+     - 445.5
+     - 341.2
+     - 278.7
 
 .. list-table:: Skew (ps)
    :header-rows: 1
@@ -290,8 +309,8 @@ The chip must match two things:
 ``pclk`` and ``scan_clk`` are asynchronous to ``clk``. Configuration crosses by
 request and acknowledge, so ``pclk`` has no phase requirement against ``clk``.
 ``scan_clk`` runs only in shift mode, where it drives both trees, and needs the
-same insertion treatment against the chip's test clock. No shift-mode model is
-written, so the chip takes the ``scan_clk`` insertion from the sign-off column.
+same insertion treatment against the chip's test clock, taken from the
+shift-mode models.
 
 Port budgets
 ============
@@ -456,7 +475,11 @@ registers, with 5% derates on that reference clock path and on the tile's clock
 path and no common path removed. Every picosecond of the top's insertion at SS
 (432.1 ps in top-s8) therefore takes about 0.10 ps of setup and 0.07 ps of FF
 hold from every local path, which with the port buffer and the top's wire
-leaves less than the tile needs.
+leaves less than the tile needs. The pin capacitance ranges of the cell
+libraries add up to 0.05 ps of setup and 0.03 ps of hold for each ps, and a hold
+pad costs about 2.4 ps of SS setup for each ps of FF hold that it buys. The run
+record "Local-port window, top-s8 on tile-e9" takes the worst pin of each group
+apart.
 
 A fix in the tile's local port, a change of the frozen RTL, was tried in runs
 tile-g1 to tile-g7 (run record "Tile local port and segment edge budgets") and
@@ -476,80 +499,147 @@ clock tap for each tile were reviewed after release 1.0 and not taken (Design
 review, rows L1 to L5 and K1 to K5). The local ports still miss their budget
 (see Known limits).
 
+What the segment achieves at the local pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives every local pin 480 ps outside the segment in each
+direction and 0 ps of minimum delay, both counted from the mean clock arrival at
+the segment's registers. That stays the target. The table sets beside it what
+the sign-off of the run of commit ``a80e0a6`` (top-s8 on tile-e9) measured,
+worst over all eight tiles, in sign-off's own terms with the derates and
+uncertainties inside the segment's share.
+
+For an input, the latest arrival is 480 ps plus the group's worst setup slack at
+func SS, and the earliest change is 0 ps less its worst hold slack at func and
+shift FF. For an output, the latest time at which it is valid is
+740.7 - 480 = 260.7 ps less its worst setup slack at func SS, and the earliest
+change is its worst hold slack at FF. All times are in ps after the mean clock
+edge.
+
+.. list-table:: Local pins, specification and sign-off of top-s8 on tile-e9 (ps after the mean edge)
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Latest, specified
+     - Latest, top-s8
+     - Earliest change, specified
+     - Earliest change, top-s8
+   * - ``local<k>_in_data``
+     - in
+     - 480.0
+     - 468.4
+     - 0.0
+     - 8.7
+   * - ``local<k>_in_side``
+     - in
+     - 480.0
+     - 470.4
+     - 0.0
+     - 1.0
+   * - ``local<k>_in_valid``
+     - in
+     - 480.0
+     - 468.0
+     - 0.0
+     - 12.3
+   * - ``local<k>_out_ready``
+     - in
+     - 480.0
+     - 465.7
+     - 0.0
+     - 11.1
+   * - ``local<k>_out_data``
+     - out
+     - 260.7
+     - 217.4
+     - 0.0
+     - 60.8
+   * - ``local<k>_out_side``
+     - out
+     - 260.7
+     - 213.2
+     - 0.0
+     - 62.7
+   * - ``local<k>_out_valid``
+     - out
+     - 260.7
+     - 206.4
+     - 0.0
+     - 67.7
+   * - ``local<k>_in_ready``
+     - out
+     - 260.7
+     - 208.7
+     - 0.0
+     - 73.5
+
+The outputs meet the specification with 43.3 ps or more to spare. The inputs do
+not: a core must deliver them up to 14.3 ps earlier (``local7_out_ready``) and
+hold them up to 12.3 ps after the edge (``local0_in_valid``, shift mode). The
+cause is the window at these pins, which the run record "Local-port window,
+top-s8 on tile-e9" takes apart. These figures describe top-s8 and are not a
+relaxed budget.
+
 Timing model against sign-off
 -----------------------------
 
-``make model-check`` reads the top's SS and FF models, each in a session of its
-own, in a socket netlist that holds the model alone. The top's functional SDC
-gives the port budgets, with ideal clocks, and the model's clock pins are
-reached one insertion delay ahead of the edge. Each model is timed twice: with
-its own insertion (the figure that the chip uses, see Clocks) and with
-sign-off's mean clock arrival in its place. The worst slack of each port group
-is then set beside the sign-off figure above. The first pass is what the chip's
-timer will see at the segment's pins. The check ran on the models of top-r3
-against the release run.
+Each level has a timing model for each mode and corner, and each model gives
+its level's sign-off port slack when the chip clocks it as in Clocks: the
+budgets counted from an ideal edge, the model's clock pin reached one insertion
+delay ahead of it, midway between the model's shortest and longest clock tree
+path, and no further derate on the model. ``make model-check`` times every model
+so in a socket netlist and sets each port beside the level's whole sign-off run.
+A port group that reads more than 3 ps more slack on the model than at sign-off
+fails, and a model made 10 ps optimistic on one pin is seen to fail
+(``make model-check-case``).
 
-.. list-table:: Model slack less sign-off slack, functional mode (ps, top-r3 models against the release run)
+.. list-table:: Largest model less sign-off slack, every port group, both modes, SS, TT and FF (ps)
    :header-rows: 1
 
-   * - Ports
-     - SS, model's insertion
-     - SS, sign-off's arrival
-     - FF, model's insertion
-     - FF, sign-off's arrival
-   * - edge and local inputs, setup
-     - +26.0 to +33.7
-     - +8.9 to +16.5
-     - +13.9 to +21.7
-     - +2.0 to +9.8
-   * - edge and local inputs, hold
-     - +32.2 to +49.6
-     - +49.3 to +66.7
-     - +22.7 to +27.7
-     - +34.7 to +39.7
-   * - edge and local outputs, setup
-     - -3.5 to +3.5
-     - +13.6 to +20.6
-     - -0.1 to +3.7
-     - +11.9 to +15.7
-   * - edge and local outputs, hold
-     - -3.8 to +0.5
-     - -20.9 to -16.7
-     - -5.2 to -2.9
-     - -17.2 to -14.8
-   * - APB, in and out
-     - -33.9 to +13.5
-     - -37.2 to +16.8
-     - -14.5 to +7.1
-     - -15.7 to +8.3
-   * - scan ports, in and out
-     - +0.6 to +35.3
-     - -15.5 to +51.2
-     - -1.8 to +24.0
-     - -13.7 to +35.9
+   * - Level
+     - Models written until release 1.0 (functional mode only)
+     - Models of release 1.1
+   * - ``fernie_tile``
+     - +34.0 (``ring_east_in_adv[9]``, hold at SS)
+     - 0.0
+   * - ``fernie_rtr``
+     - +56.9 (``east_express6_out_receiver_alive``, hold at SS)
+     - 0.0
 
-With the model's own insertion the outputs agree with sign-off within 6 ps, but
-the inputs read up to 33.7 ps more setup slack and up to 49.6 ps more hold slack
-than sign-off. The model hides both local-port misses: the worst input setup,
-``local3_in_data[53]``, reads +2.9 ps on the model and -30.8 ps in sign-off,
-and the worst input hold, ``local4_out_ready``, reads +24.6 ps on the model and
--7.6 ps in sign-off.
+Both figures are on tile-e9 and top-s8 against the sign-off of the run of
+commit ``a80e0a6``. The earlier models hid both local-pin misses
+(``local5_out_ready`` read +13.8 ps of setup against -14.2 ps at sign-off), and
+had no arc on ``scan_clk``.
 
-With sign-off's mean arrival, which is 17.1 ps later at SS and 12.0 ps at FF,
-input setup comes within 17 ps, but the outputs then move the same distance
-away. No single insertion reproduces sign-off. Sign-off takes its input and
-output budgets from one reference register of the top, with the 5% derates on
-its clock path and no common path removed against the register at the other
-end, which a model with one insertion per clock pin cannot hold. Input hold
-differs most and grows with the later arrival. On top-r2 about a third of that
-difference came from the reference register's early arrival, and the rest lies
-in the model's hold arc, for a reason that we have not found. It stays an open
-item of the views.
+Sign-off counts each budget from one reference register near the mean arrival,
+with its clock path derated 5% late or early, and an input-delay path gets no
+common path removal. The pin capacitance ranges widen that spread further. The
+router's model writer puts the level's own derates into the arcs but writes its
+clock tree paths without derates and without the clock port's driver, so the
+model's insertion lies ahead of sign-off's mean (122.4 against 142.9 ps on the
+tile at SS). A model with one insertion per clock pin cannot hold the reference
+register's derates, because inputs and outputs would need that insertion moved
+in opposite directions. We carry the difference in the arcs. Each port's setup
+and hold checks and its clock-to-output arcs are moved by its slack on the model
+as written less its slack in the level's own timing, which the open timer
+computes on the routed DEF with an extraction made as sign-off makes it. The
+model's insertion is left as written, and it is the figure that the chip uses.
+The run record "Timing models against sign-off" gives the causes and figures.
 
-Until it is settled, the chip should use the model's insertion and keep a margin
-on the model's input slacks that covers the differences measured here: 35 ps in
-setup and 50 ps in hold at SS, 25 and 30 ps at FF. TT and shift mode were not
-compared.
+The chip keeps these margins and limits in mind:
+
+* The arcs hold the 5% derates on the segment's own clock and data paths and on
+  sign-off's reference register. A chip timer that also derates the model's arcs
+  counts them twice, which is pessimistic by about 5% of each arc.
+* The moved arcs equal sign-off at the SDC's drivers and loads (BUFx2 on the
+  inputs, 10 to 25 fF on the outputs) and at an ideal clock pin. At other slews
+  and loads the writer's tables set the change, with the same offset.
+* Sign-off lists only the worst path of each endpoint, so ports whose worst path
+  is hidden behind another port's are compared through the level's own timing
+  alone, which equals sign-off wherever both list a path.
+* The models hold the budgets' reference as sign-off has it, so they are as far
+  from closing the local pins as sign-off is (see Local ports).
 
 Reset and power-up
 ==================
@@ -775,11 +865,9 @@ Views
 ``make views`` writes every view from the routed databases of both levels into
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
 where those databases are missing. None of the views is kept in the repository.
-The views were last written from tile-f3 and top-r3, where the eight
-place-and-route sessions took 75 s in all at four threads, most of it in the
-top's three timing models (14 to 19 s each). They have not been written from
-tile-e9 and top-s8, because ``make signoff`` does not write them, and they must
-be written from the delivered layouts before hand-off.
+For release 1.1 they were written from tile-e9 and top-s8, where the 53 sessions
+took 854 s in all at four threads. ``make model-check`` then holds every model
+to its level's sign-off (see Timing model against sign-off).
 
 .. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)
    :header-rows: 1
@@ -794,24 +882,21 @@ be written from the delivered layouts before hand-off.
      - abstract: size, signal pins with layers, VDD and VSS pins (tile on M6,
        segment on M9), every routing layer blocked elsewhere
      - the chip's floorplan and routing
-   * - ``LEVEL.ss.lib``, ``.tt.lib``, ``.ff.lib``
-     - timing model of the functional mode, one corner a session, with clock
-       tree paths for the insertion delay
-     - the chip's timing at each corner
+   * - ``LEVEL.MODE.CORNER.lib`` (``MODE`` ``func`` or ``shift``, ``CORNER``
+       ``ss``, ``tt`` or ``ff``)
+     - timing model of one mode and corner, with clock tree paths for the
+       insertion delay and arcs that give the level's sign-off port slack
+     - the chip's timing in each mode at each corner
    * - ``LEVEL.v``
      - routed netlist, with the scan chains stitched and the physical cells left
        out
      - gate-level simulation, equivalence, chain order
    * - ``LEVEL.ss.spef``, ``.tt.spef``, ``.ff.spef``
-     - parasitics of the routed level
+     - parasitics of the routed level, extracted as sign-off extracts them
      - flat timing with the netlist
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the level's constraints in each mode
      - budgets and modes at the boundary
-   * - ``LEVEL.model.sdc``
-     - the functional constraints without driving cells, from which the models
-       were written
-     - a record of how the models were made
    * - ``fernie_rtr.edges.csv``
      - each east-edge pin beside the west-edge pin that it meets on abutment
      - checking the abutment
@@ -824,13 +909,14 @@ Notes on the views:
   counts the clock port's driver into every arc. They leave out the SDC's path
   exceptions that use ``-through`` or ``-to`` (the clock-crossing bounds), so
   they may be tighter than sign-off there.
-* No model is written for shift mode.
 * The mode SDCs source the sign-off command's SDC helper for
   ``at_mean_arrival``, which returns the clock and a reference register near the
   mean arrival. A chip timer without it must provide that procedure.
-* On tile-f3 the tile's models and abstract that ``make views`` wrote equalled
-  those that the top's flow and its sign-off read. This was not checked on
-  tile-e9.
+* The top's flow and sign-off read the tile's own flow models
+  (``build/fernie_tile/views``), which hold the tile's paths with their derates
+  and none of the tile's budget reference. The tile's hand-off models differ from
+  them by that reference, so they serve a chip that times the tile on its own
+  budgets, not inside this segment.
 
 Known limits
 ============
@@ -852,10 +938,9 @@ Known limits
   (flat timing), within the 300 ps that the abutting segment assumes. The
   sign-off command checks only the segment's own 300 ps output budget, so the
   flat timing script is the check of this figure.
-* The timing models of top-r3 read input slack 26 to 50 ps better than the
-  release run's sign-off at SS, and the cause of the hold difference is not
-  known (see Timing model against sign-off). The views of tile-e9 and top-s8
-  have not been written, so their models were not compared.
+* The timing models agree with sign-off at the SDC's drivers and loads and are
+  pessimistic in a chip timer that derates them again (see Timing model against
+  sign-off).
 * Only BUFFER_DEPTH 5 is built. Depths 2 to 4 are accepted by the RTL but change
   the outline and the throughput.
 * Flits buffered in a segment that is reset, or in a tile marked dead, are lost,

@@ -537,7 +537,8 @@ edge beside the cores. Sign-off charges the whole tap-to-tap skew to every port
 path, so at a skew that the chip can hold (about 10 ps) the taps net a few ps at
 best, and they cost the hand-off models and the top's scan chains. Nor can the
 RTL widen the window of a local pin that goes straight to a flop, because hold
-pads there cost about 1.6 ps of SS setup for each ps of FF hold. The miss stays
+pads there cost about 2.4 ps of SS setup for each ps of FF hold (run record
+"Local-port window, top-s8 on tile-e9"). The miss stays
 listed with its figures, and the integration notes state what the segment
 achieves at each local pin group.
 
