@@ -12,7 +12,9 @@ derived in the design and plan.
 
 The segment is not signed off. The layouts described here are those of the run
 of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
-the tile and run top-s8 for the top. The tile passes the whole sign-off, and the
+the tile and run top-s8 for the top. The release 1.1 run, on a clean checkout
+of commit ``85f811f``, rebuilt both layouts and gave the same figures in every
+check, and its ``make views`` wrote the views described here. The tile passes the whole sign-off, and the
 top passes every check but its port slack, which misses on the local pins (see
 Local ports and Known limits). Top-s8 has the balanced clock trunk, a buffer of
 its own at every port, the grid of run top-g1, ECO stages at both levels that
@@ -608,7 +610,8 @@ fails, and a model made 10 ps optimistic on one pin is seen to fail
      - 0.0
 
 Both figures are on tile-e9 and top-s8 against the sign-off of the run of
-commit ``a80e0a6``. The earlier models hid both local-pin misses
+commit ``a80e0a6``, and the release 1.1 run gave the same models and 0.0 ps
+against its own sign-off. The earlier models hid both local-pin misses
 (``local5_out_ready`` read +13.8 ps of setup against -14.2 ps at sign-off), and
 had no arc on ``scan_clk``.
 
@@ -865,8 +868,8 @@ Views
 ``make views`` writes every view from the routed databases of both levels into
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
 where those databases are missing. None of the views is kept in the repository.
-For release 1.1 they were written from tile-e9 and top-s8, where the 53 sessions
-took 854 s in all at four threads. ``make model-check`` then holds every model
+For release 1.1 they were written from tile-e9 and top-s8 in the release run,
+where the 53 sessions took 664 s in all at four threads each, four at a time. ``make model-check`` then holds every model
 to its level's sign-off (see Timing model against sign-off).
 
 .. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)

@@ -134,12 +134,13 @@ The views now write one model for each level, mode and corner (``make views``,
 
 The pessimism of sign-off's budgets therefore stands in the arcs, and the
 insertion stays the model's own, which the chip uses to clock the segment. The
-53 sessions of both levels took 854 s in all at four threads.
+53 sessions of both levels took 854 s in all at four threads each, and 664 s in
+the release 1.1 run.
 
 After
 -----
 
-.. list-table:: Largest optimism of the new models, both modes, SS, TT and FF (ps)
+.. list-table:: Largest optimism of the new models, both modes, SS, TT and FF, on the sign-off of a80e0a6 and again in the release 1.1 run (ps)
    :header-rows: 1
 
    * - Level
@@ -157,7 +158,8 @@ After
 
 ``make model-check-case`` moves the setup checks of the tile's
 ``local_out_ready`` in the functional SS model so that it reads 10 ps more
-slack, and the comparison fails on it as it must::
+slack, and the comparison fails on it as it must, here and in the release 1.1
+run::
 
     FAIL func ss local input setup: model +10.0 ps against sign-off on local_out_ready
 
