@@ -610,7 +610,7 @@ fails, and a model made 10 ps optimistic on one pin is seen to fail
      - 0.0
 
 Both figures are on tile-e9 and top-s8 against the sign-off of the run of
-commit ``a80e0a6``, and the release 1.1 run gave the same models and 0.0 ps
+commit ``a80e0a6``, and the release 1.1 run gave 0.0 ps on every row
 against its own sign-off. The earlier models hid both local-pin misses
 (``local5_out_ready`` read +13.8 ps of setup against -14.2 ps at sign-off), and
 had no arc on ``scan_clk``.
@@ -869,8 +869,9 @@ Views
 ``build/views/fernie_tile`` and ``build/views/fernie_rtr``. The flow runs first
 where those databases are missing. None of the views is kept in the repository.
 For release 1.1 they were written from tile-e9 and top-s8 in the release run,
-where the 53 sessions took 664 s in all at four threads each, four at a time. ``make model-check`` then holds every model
-to its level's sign-off (see Timing model against sign-off).
+where ``make views`` took 214 s after ``make signoff``, at four threads a
+session and four sessions at a time. ``make model-check`` then holds every
+model to its level's sign-off (see Timing model against sign-off).
 
 .. list-table:: Views of each level (``LEVEL`` is ``fernie_tile`` or ``fernie_rtr``)
    :header-rows: 1
@@ -924,9 +925,9 @@ Notes on the views:
 Known limits
 ============
 
-* The segment is not signed off. In the run of commit ``a80e0a6`` the tile
-  (tile-e9) passes the whole sign-off and the top (top-s8) passes every check
-  but its port slack. Every port has a buffer of its own, the ring ports in rows
+* The segment is not signed off. In the release 1.1 run, as in the run of
+  commit ``a80e0a6``, the tile (tile-e9) passes the whole sign-off and the top
+  (top-s8) passes every check but its port slack. Every port has a buffer of its own, the ring ports in rows
   of the end margins, and the open items stand in the project's pending list
   with their figures.
 * The local ports miss setup by up to 14.3 ps and hold by up to 12.3 ps at

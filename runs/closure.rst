@@ -356,3 +356,11 @@ What stays open
   sign-off (top-s8), for the window reason above.
 * The top's clk insertion of about 430 ps at SS, whose derates take that window.
 * Current density, which neither the command nor the project checks.
+
+Release 1.1
+-----------
+
+The release 1.1 run rebuilt tile-e9 and top-s8 from a clean checkout of commit
+``85f811f`` with the same figures in every check, and wrote the views whose
+timing models agree with each level's sign-off (``release_1_1.rst``). The
+items above stay open.

@@ -134,8 +134,8 @@ The views now write one model for each level, mode and corner (``make views``,
 
 The pessimism of sign-off's budgets therefore stands in the arcs, and the
 insertion stays the model's own, which the chip uses to clock the segment. The
-53 sessions of both levels took 854 s in all at four threads each, and 664 s in
-the release 1.1 run.
+53 sessions of both levels took 854 s in all at four threads each. In the
+release 1.1 run, ``make views`` took 214 s after ``make signoff``.
 
 After
 -----
