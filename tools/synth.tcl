@@ -43,8 +43,8 @@ foreach folder [setting SYNTH_INCLUDES] { lappend options -include $folder }
 read_rtl {*}$options {*}$sources
 link_design
 
-# Clock gates that the RTL places stay, also one whose enable turns out constant.
-set gates [get_cells -filter "ref_name =~ ICG*"]
+# Clock gates and pin select cells that the RTL places stay, also one whose enable turns out constant.
+set gates [get_cells -filter "ref_name =~ ICG* || ref_name == AO21x2_ASAP7_75t_R || ref_name == AOI21x1_ASAP7_75t_R"]
 if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $sdc
