@@ -3,6 +3,7 @@
   "files": [
     "rtl/fernie_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/pin_select.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",

@@ -49,8 +49,8 @@ scan-shift-top: $(TOP_NETLIST) $(TILE_NETLIST) checks/scan_shift.py
 # RESET FROM UNKNOWN
 XPROP_RTL ?= rtl
 XPROP_WORK ?= $(CHECKS_BUILD)/reset_xprop
-XPROP_FILES_reset_xprop_tile := fernie_pkg.sv clock_gate.sv crossbar.sv switch_allocator.sv input_port.sv \
-    output_port.sv route_unit.sv local_port.sv tile_control.sv fernie_tile.sv
+XPROP_FILES_reset_xprop_tile := fernie_pkg.sv clock_gate.sv pin_select.sv crossbar.sv switch_allocator.sv \
+    input_port.sv output_port.sv route_unit.sv local_port.sv tile_control.sv fernie_tile.sv
 XPROP_FILES_reset_xprop_top := fernie_pkg.sv $(filter-out fernie_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv))))
 
 # Runs one bench on the RTL in folder $(2), shows its result lines and keeps its exit status beside the log in $(3).

@@ -3,6 +3,7 @@
   "files": [
     "rtl/fernie_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/pin_select.sv",
     "rtl/crossbar.sv",
     "rtl/switch_allocator.sv",
     "rtl/input_port.sv",

@@ -6,7 +6,7 @@ TILE_BUILD := build/$(TILE)
 TILE_LOGS := $(TILE_BUILD)/logs
 TILE_REPORTS := $(TILE_BUILD)/reports
 TILE_VIEWS := $(TILE_BUILD)/views
-TILE_RTL := $(addprefix rtl/,fernie_pkg.sv clock_gate.sv crossbar.sv input_port.sv local_port.sv \
+TILE_RTL := $(addprefix rtl/,fernie_pkg.sv clock_gate.sv pin_select.sv crossbar.sv input_port.sv local_port.sv \
     output_port.sv route_unit.sv switch_allocator.sv tile_control.sv fernie_tile.sv)
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc

@@ -29,27 +29,28 @@ module local_port
 );
 
   localparam int PAYLOAD_WIDTH = DATA_WIDTH + SIDE_WIDTH;
+  localparam int GROUP_WIDTH = 18;
+  localparam int OUTPUT_GROUPS = (PAYLOAD_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
   // INJECTION REGISTER
-  // Two slots, each loaded straight from the pins through its own gate, so every input pin
-  // drives only flops and can take hold padding without touching a setup path. The gates
-  // open on registered state alone, because the pins leave no time for a gate enable.
-  logic                     accept;
+  // Two slots, each loaded straight from the pins through its own gate, so every data pin
+  // drives only flops. The gates open on registered state alone, because the pins leave no
+  // time for a gate enable.
   logic                     drain;
   logic [1:0]               slot_valid;
   logic                     write_slot;
   logic                     read_slot;
-  logic [1:0]               inject_count_next;
   logic [PAYLOAD_WIDTH-1:0] slot0_payload;
   logic [PAYLOAD_WIDTH-1:0] slot1_payload;
   logic                     slot0_clk;
   logic                     slot1_clk;
 
-  assign accept = local_in_valid & local_in_ready;
   assign drain = inject_valid & inject_taken;
   assign inject_valid = |slot_valid;
   assign {inject_data, inject_side} = read_slot ? slot1_payload : slot0_payload;
-  assign inject_count_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(drain);
+
+  // The write slot is the read slot moved on by the occupancy, so it needs no flop of its own.
+  assign write_slot = read_slot ^ slot_valid[0] ^ slot_valid[1];
 
   clock_gate u_slot0_gate (
       .clk       (clk),
@@ -77,98 +78,170 @@ module local_port
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      slot_valid <= '0;
-      write_slot <= 1'b0;
       read_slot <= 1'b0;
-      local_in_ready <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (accept & (write_slot == 1'(s))) begin
-          slot_valid[s] <= 1'b1;
-        end else if (drain & (read_slot == 1'(s))) begin
-          slot_valid[s] <= 1'b0;
-        end
-      end
-      write_slot <= write_slot ^ accept;
       read_slot <= read_slot ^ drain;
-      local_in_ready <= tile_ready & (inject_count_next < 2'd2);
     end
   end
 
+  // INJECTION FLAGS
+  // local_in_valid reaches each flag through one pin_select cell and nothing else. Both
+  // outcomes are formed from registered state and drain, and the reset is folded into
+  // them, because a reset gate behind the cell would put a second cell on the pin.
+  logic [1:0] slot_kept;
+  logic [1:0] slot_written;
+  logic [1:0] slot_valid_next;
+  logic [1:0] count_kept;
+  logic [1:0] count_accepted;
+  logic       ready_kept;
+  logic       ready_accepted;
+  logic       ready_next;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_kept[s] = reset_n & slot_valid[s] & ~(drain & (read_slot == 1'(s)));
+    assign slot_written[s] = reset_n & local_in_ready & (write_slot == 1'(s));
+
+    pin_select #(
+        .CLEAR(1'b0)
+    ) u_valid_select (
+        .pin   (local_in_valid),
+        .enable(slot_written[s]),
+        .base  (slot_kept[s]),
+        .result(slot_valid_next[s])
+    );
+  end
+
+  // An accept can only raise the count, so ready_accepted never exceeds ready_kept and the
+  // pin only clears.
+  assign count_kept = 2'(slot_valid[0]) + 2'(slot_valid[1]) - 2'(drain);
+  assign count_accepted = count_kept + 2'(local_in_ready);
+  assign ready_kept = reset_n & tile_ready & (count_kept < 2'd2);
+  assign ready_accepted = reset_n & tile_ready & (count_accepted < 2'd2);
+
+  pin_select #(
+      .CLEAR(1'b1)
+  ) u_ready_select (
+      .pin   (local_in_valid),
+      .enable(~ready_accepted),
+      .base  (ready_kept),
+      .result(ready_next)
+  );
+
+  always_ff @(posedge clk) begin
+    slot_valid <= slot_valid_next;
+    local_in_ready <= ready_next;
+  end
+
   // EJECTION QUEUE
-  // The crossbar writes here directly, and eject_room is a flop, so the allocator never
-  // waits on local_out_ready. The pin only selects between two outcomes formed without it,
-  // because it arrives with little of the cycle left.
+  // local_out_ready goes into copy flops alone, so the queue state lags the core by one
+  // cycle: it holds the previous cycle's queue with that cycle's push, and whether its
+  // head was offered. The copies then take the pop and choose the head. A flit pushed into
+  // an empty queue is written into both entries, so either choice shows it.
+  logic                     ready_seen;         // local_out_ready one cycle earlier, for the queue control
   logic                     eject_valid;
   logic [PAYLOAD_WIDTH-1:0] eject_payload;
-  logic                     eject_tail_valid;
-  logic                     eject_head_load;
-  logic                     eject_tail_load;
-  logic [PAYLOAD_WIDTH-1:0] eject_tail;
-  logic [PAYLOAD_WIDTH-1:0] eject_next;
-  logic [PAYLOAD_WIDTH-1:0] eject_held;
-  logic                     eject_head_clk;
-  logic                     eject_tail_clk;
-  logic                     moved_valid;
-  logic                     moved_tail_valid;
-  logic                     moved_room;
-  logic                     held_valid;
-  logic                     held_tail_valid;
-  logic                     held_room;
+  logic [PAYLOAD_WIDTH-1:0] first_entry;
+  logic [PAYLOAD_WIDTH-1:0] second_entry;
+  logic                     first_clk;
+  logic                     second_clk;
+  logic                     first_valid;        // at least one flit stored
+  logic                     second_valid;       // two flits stored
+  logic                     offered;            // local_out_valid in the previous cycle
+  logic                     valid_if_ready;
+  logic                     room_if_stalled;
+  logic                     room_if_ready;
+  logic                     pop;
+  logic                     holds_one;
+  logic                     holds_two;
+  logic                     first_next;
+  logic                     second_next;
+  logic [PAYLOAD_WIDTH-1:0] head_payload;
 
   assign eject_valid = eject_flit[FLIT_WIDTH-1];
   assign eject_payload = eject_flit[PAYLOAD_WIDTH-1:0];
-  assign eject_head_load = eject_tail_valid | eject_wanted;
-  assign eject_tail_load = ~eject_tail_valid & eject_wanted;
-  assign eject_next = eject_tail_valid ? eject_tail : eject_payload;
-  assign eject_held = local_out_valid ? {local_out_data, local_out_side} : eject_next;
 
-  // Head delivered or empty
-  assign moved_valid = eject_tail_valid | eject_valid;
-  assign moved_tail_valid = eject_tail_valid & eject_valid;
-  assign moved_room = ~moved_tail_valid;
-
-  // Head held while local_out_ready is low
-  assign held_valid = local_out_valid | moved_valid;
-  assign held_tail_valid = local_out_valid ? moved_valid : moved_tail_valid;
-  assign held_room = local_out_valid ? ~moved_valid : moved_room;
-
-  clock_gate u_eject_head_gate (
-      .clk       (clk),
-      .enable    (eject_head_load),
-      .force_open(~reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (eject_head_clk)
-  );
-
-  clock_gate u_eject_tail_gate (
-      .clk       (clk),
-      .enable    (eject_tail_load),
-      .force_open(~reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (eject_tail_clk)
-  );
-
-  always_ff @(posedge eject_head_clk) begin
-    {local_out_data, local_out_side} <= local_out_ready ? eject_next : eject_held;
+  always_ff @(posedge clk) begin
+    ready_seen <= local_out_ready;
   end
 
-  always_ff @(posedge eject_tail_clk) begin
-    eject_tail <= eject_payload;
+  // Queue in this cycle
+  assign pop = ready_seen & offered;
+  assign holds_one = second_valid | (first_valid & ~pop);
+  assign holds_two = second_valid & ~pop;
+
+  assign eject_room = room_if_stalled | (ready_seen & room_if_ready);
+
+  // Queue in the next cycle, before its pop
+  assign first_next = holds_one | eject_valid;
+  assign second_next = holds_two | (holds_one & eject_valid);
+
+  clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    ((pop & second_valid) | (~holds_one & eject_wanted)),
+      .force_open(~reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+  );
+
+  clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (~holds_two & eject_wanted),
+      .force_open(~reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_entry <= holds_one ? second_entry : eject_payload;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_entry <= eject_payload;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      local_out_valid <= 1'b0;
-      eject_tail_valid <= 1'b0;
-      eject_room <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      offered <= 1'b0;
+      valid_if_ready <= 1'b0;
+      room_if_stalled <= 1'b0;
+      room_if_ready <= 1'b0;
     end else begin
-      local_out_valid <= local_out_ready ? moved_valid : held_valid;
-      eject_tail_valid <= local_out_ready ? moved_tail_valid : held_tail_valid;
-      eject_room <= local_out_ready ? moved_room : held_room;
+      first_valid <= first_next;
+      second_valid <= second_next;
+      offered <= holds_one;
+      valid_if_ready <= holds_one ? second_next : first_next;
+      room_if_stalled <= ~second_next;
+      room_if_ready <= holds_one | ~second_next;
     end
   end
 
-  assign empty = ~inject_valid & ~local_out_valid & ~eject_tail_valid;
+  // HEAD TO THE CORE
+  // Every group of output bits, and local_out_valid, reads its own copy of the pin.
+  logic ready_valid_copy;   // as ready_seen, for local_out_valid alone
+
+  for (genvar g = 0; g < OUTPUT_GROUPS; g++) begin : g_output
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int HIGH = (LOW + GROUP_WIDTH < PAYLOAD_WIDTH) ? LOW + GROUP_WIDTH - 1 : PAYLOAD_WIDTH - 1;
+
+    logic ready_copy;   // as ready_seen, for this group alone
+
+    always_ff @(posedge clk) begin
+      ready_copy <= local_out_ready;
+    end
+
+    assign head_payload[HIGH:LOW] = ready_copy ? second_entry[HIGH:LOW] : first_entry[HIGH:LOW];
+  end
+
+  always_ff @(posedge clk) begin
+    ready_valid_copy <= local_out_ready;
+  end
+
+  assign local_out_valid = ready_valid_copy ? valid_if_ready : first_valid;
+
+  assign {local_out_data, local_out_side} = head_payload;
+
+  assign empty = ~inject_valid & ~holds_one;
 
 endmodule
