@@ -472,7 +472,7 @@ inputs are padded inside the tile against a minimum input delay of 40 ps below
 zero. The tile pads only the branch of each input bit that needs it, while a
 cell at the top would delay the route lookup too.
 
-Local inputs keep a minimum input delay of 0 ps. At 25 ps below zero the hold
+Up to release 1.1 the local inputs kept a minimum input delay of 0 ps. At 25 ps below zero the hold
 pads on ``local_in_data`` took 103 ps at SS, and those on the ejection
 registers' inputs, which ``local_out_ready`` reaches in one gate, slowed the
 crossbar paths into them by 30 ps, so the tile missed setup by 35 to 44 ps at
@@ -482,7 +482,9 @@ of the top's registers, and the north margin holds rows for the local ports'
 buffers and hold cells (run top-c9). The local paths still miss, because the
 tile's hold arcs on ``local_in_valid`` and ``local_out_ready`` ask more than the
 top's 20 ps share leaves for setup once the derates are counted (see Local ports
-after release 1.0).
+after release 1.0). Release 1.2 takes the logic off those pins, and the tile's
+local budgets now carry the top's whole share (see Tile budgets of the local
+port).
 
 .. list-table:: Tile port budgets (``fernie_tile``)
    :header-rows: 1
@@ -493,9 +495,12 @@ after release 1.0).
    * - ring and express links
      - 340 ps
      - 378.7 ps
-   * - local port
-     - 500 ps
-     - 218.7 ps
+   * - local port, inputs
+     - 545 ps, hold -27 ps
+     - 173.7 ps
+   * - local port, outputs
+     - 520 ps
+     - 198.7 ps
    * - configuration and strap inputs, ``rst_n``
      - 300 ps
      - 418.7 ps
@@ -541,6 +546,163 @@ pads there cost about 2.4 ps of SS setup for each ps of FF hold (run record
 "Local-port window, top-s8 on tile-e9"). The miss stays
 listed with its figures, and the integration notes state what the segment
 achieves at each local pin group.
+
+Local-port boundary on an early branch (release 1.2)
+=====================================================
+
+Every local pin must get its FF hold from somewhere. In release 1.1 it comes
+from logic depth and hold pads, which cost about 3.4 and 2.4 ps of SS setup for
+each ps of FF hold. A capture register clocked D ps earlier than the tile's
+other registers costs about 1.27 ps of setup for each ps of hold (0.93 D of
+setup against 0.73 D of hold, the tree's FF delay being about 0.685 of its SS
+delay). The branch alone narrows the window by about 0.2 ps for each ps of D,
+so the window is won by taking the logic and pads off the pins, and the branch
+then buys the hold back cheaply.
+
+Release 1.2 therefore changes ``local_port`` so that every local input pin
+reaches its register through the tile's port buffer and at most one cell, and
+clocks those registers early on a short branch of the tile's tree. The ports
+stay the same cycle for cycle.
+
+* Injection. ``local_in_data`` and ``local_in_side`` go straight to the two
+  slot registers, whose clock gates open on registered state. ``local_in_valid``
+  reaches ``slot_valid[1:0]`` and ``local_in_ready`` through one kit cell each,
+  kept through synthesis by the ``pin_select`` wrapper. The kit has no
+  multiplexer, so each select is monotonic in the pin: an AO21 for a flag that
+  an accept can only set, an AOI21 for ``local_in_ready``, which an accept can
+  only clear. The write slot is no longer a register. It is the read slot
+  crossed with the parity of the two valid flags.
+* Ejection. ``local_out_ready`` goes straight into ``ready_seen`` and its
+  copies, which hold the pin's value of the previous cycle. The two entries and
+  every flag that captures the allocator's grant stay on the ordinary tree,
+  because the grant arrives late in cycle 2. The flags describe the queue
+  before the previous cycle's read, and ``ready_seen`` applies that read. The
+  outputs leave through a two-way select driven by the copies (at most 18
+  selects a copy), and ``eject_room`` is an OR of two registers and a copy, so
+  it takes no path from the pin in its cycle.
+* Branch. The boundary registers (the injection flags, the slot gates with the
+  payloads behind them, and the ``ready_seen`` copies) are found by a query
+  from the pins and hang on a buffered branch of their own from the tile's
+  clock root, which the tree builder does not balance.
+
+Injection flags and ``ready_seen`` copies can be clocked about 60 ps early at
+SS. The 288 payload registers sit behind their two gates at the north edge,
+80 um from the clock pin, and reach about 36 ps.
+
+Consequences elsewhere:
+
+* The branch registers sit 40 to 70 ps from the tile's mean, beyond sign-off's
+  port-register bound of 37 ps, so the tile's sign-off configuration lists them
+  as offsets with their reason, and the flat timing script holds them to the
+  same list.
+* The top's tile balance and the insertion that the top adds at each tile
+  clock pin use the mean of the tile's ordinary registers at each corner, which
+  the tile run records. The model's shortest clock path moves to the branch, and
+  a balance that read it would clock every tile about 32 ps late at SS.
+* Registers on the branch launch D early into the tile's own logic, so those
+  paths gain setup and need about 0.685 D more FF hold, which ordinary hold
+  repair gives them. The scan chains keep the branch registers in a segment of
+  their own, with hold repair at each crossing.
+
+Tile budgets of the local port
+------------------------------
+
+The tile's local budgets carry the top's share of the window, so that the
+tile's own sign-off passes only where the segment's local pins can. Every term
+is a clock or data arrival in ps, derates and pin-load ranges included, as
+sign-off times them, read from the release 1.1 layouts (top-s8 on tile-e9):
+
+* ``T_ref``, the top's reference register for the local budgets, at its late
+  and early arrival
+* ``T_pin``, a tile's clock pin in the top (``u_tile7`` for setup, ``u_tile0``
+  for hold, the worst of the eight)
+* ``M``, the tile's own reference register in its sign-off, counted from the
+  ``clk`` port, and ``C``, the delay of the driving cell on ``clk`` that the
+  tile's constraints set
+* ``P``, the top's port buffer and wire between the segment pin and the tile
+  pin
+
+For an input, the tile's data must reach the same point against its capture
+register as at the top, so the input delay is
+480 + P + (T_ref late - T_pin early) - (M late - C early) for setup, and
+P + (T_ref early - T_pin late) - (M early - C late) for hold. For an output the
+reference register is the capture register, which the budget helper times late
+in a setup check and early in a hold check, so the output delay is
+480 + P + (T_pin late - T_ref late) + (M late - C late) for setup and
+(M early - C early) - (T_ref early - T_pin early) + P for hold.
+
+.. list-table:: Local budgets of the tile (ps)
+   :header-rows: 1
+
+   * - Budget
+     - Corner
+     - P
+     - Top clock terms
+     - Tile clock terms
+     - Result
+     - Set
+   * - input, latest arrival
+     - SS
+     - 20.5 (SLVT BUFx6f)
+     - 464.1 - 286.3
+     - 156.6 - 22.3
+     - 544.0
+     - 545
+   * - input, latest arrival
+     - FF
+     - 10.1
+     - 316.9 - 197.5
+     - 98.1 - 10.2
+     - 522.2
+     - (545)
+   * - input, earliest change
+     - FF
+     - 9.6
+     - 274.9 - 230.9
+     - 82.5 - 17.5
+     - -11.4
+     - -27
+   * - input, earliest change
+     - SS
+     - 15.8
+     - 400.1 - 330.4
+     - 129.1 - 25.1
+     - -18.6
+     - (-27)
+   * - output, latest valid
+     - SS
+     - 41.7 (RVT BUFx4)
+     - 330.4 - 464.1
+     - 156.6 - 25.1
+     - 519.5
+     - 520
+   * - output, earliest change
+     - FF
+     - 18.4
+     - 274.9 - 197.5
+     - 82.5 - 10.2
+     - +13.3
+     - 0
+
+The setup budgets bind at SS and the hold budgets at FF, and one value serves
+every corner, so the other corner is held to a tighter budget than it needs.
+The earliest output change may not go below the specification's 0 ps.
+
+The input hold budget has one more term. The top reads the tile's timing model,
+and at the top's port buffer that model's hold arcs on the local inputs are up
+to 15.2 ps more pessimistic than the tile's own timing at the BUFx2 driving cell
+that the specification sets on the tile's inputs (``local0_out_ready`` misses
+hold by 10.5 ps at the top and passes by 4.7 ps in the tile at the -11.4 ps of
+the table). Its setup arcs are up to 14 ps less pessimistic, which the tile's
+545 ps already covers. The hold budget is therefore -11.4 less 15.2, set at
+-27 ps, and the shift mode keeps the same hold budget, because the segment
+holds its local pins to 0 ps in that mode too.
+
+With these budgets tile-e9 shows the top's misses at its own level (timing
+alone, on the release 1.1 layout): setup -28.3 ps at func SS on
+``local_out_ready`` (146 endpoints), and hold -19.9 ps at func and shift FF
+(377 endpoints) and -9.5 ps at TT, with every local input group below zero
+(run record "Local-port boundary on an early branch").
 
 Sizes and margins
 =================
