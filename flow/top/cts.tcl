@@ -37,6 +37,13 @@ foreach bterm [$block getBTerms] {
         || $name in {clk scan_clk pclk}} {
         set cell BUFx6f_ASAP7_75t_SL
     }
+
+    # The express side inputs that go straight into an end tile's route lookup have 35 ps of the tile's 375 ps
+    # for buffer and wire. A BUFx4 RVT took 51.5 ps on west_express0_in_side[0] at SS (release 1.1), the SLVT
+    # one about 34 ps, and a BUFx6f SLVT would leave them 1 ps of FF hold.
+    if {[string match west_express0_in_side* $name] || [string match east_express7_in_side* $name]} {
+        set cell BUFx4_ASAP7_75t_SL
+    }
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \
         -buffer_name port_buffer -net_name port_net
     incr buffered

@@ -81,7 +81,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_route -start_incremental
     repair_timing -setup
     repair_timing -hold -hold_margin 5
-    unset_dont_touch $local_held
+    # The port buffers themselves stay held to the end, so that no later repair sizes them down (release 1.1
+    # ended with 257 data pins and local6_in_valid on BUFx2 and BUFx4 RVT buffers). Only their nets are freed,
+    # for the pads below.
     foreach buffer $local_held {
         unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
         unset_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
