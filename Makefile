@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all gds ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
+.PHONY: all gds local-port ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
     flat-timing flat-timing-case ir-hierarchy signoff views model-check model clean
 .DELETE_ON_ERROR:
 
@@ -55,6 +55,13 @@ ci:
 ci-tile-function:
 	$(SIGNOFF) run signoff/fernie_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_tile.bench
 	$(SIGNOFF) run signoff/fernie_tile.toml --only mutants -j 3 --out $(SIGNOFF_OUT)/fernie_tile.mutants
+	$(MAKE) local-port
+
+# LOCAL PORT AGAINST RELEASE 1.1
+# The local port's boundary was rebuilt after the freeze, so it is proved equal at its ports to release 1.1's, and
+# the proof is seen to fail on a late eject_room.
+local-port:
+	$(MAKE) -f checks/local_port.mk local-port-equivalence local-port-equivalence-case
 
 ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_rtr.bench
