@@ -326,6 +326,21 @@ changed. These five survive:
        than a cycle to two and every other hold lasts longer. Only the tile
        bench's one-cycle reset could show it.
 
+With release 1.2's local port the draw changed, because the mutants are drawn
+over the RTL. The runs ``tb-mutants-1.2`` (``--only mutants``, tile -j 3 in
+121 s, segment -j 4 in 723 s) caught 29 of 30 on the tile and 26 of 30 on the
+segment, 20 of 20 in control logic at both levels. Mutant 100 is gone with the
+ejection tail flag that it changed. Mutant 26 is the old 24 and mutants 10 and
+13 are unchanged. Mutant 18 is new: the first stage of the STATUS.IDLE
+synchronizer is not set by the ``pclk`` reset. As with the old mutant 17, the
+``pclk`` reset synchronizer keeps the APB slave in reset for two more ``pclk``
+edges after ``presetn`` rises, and by then both stages hold the synchronized
+value of the ``clk`` side, so no access can see the difference. This is
+reasoned, not shown by a run. Coverage with these benches
+(``tb-coverage-1.2``) reached 394 of 396 lines and 110 of 111 branches on the
+tile and 565 of 567 and 190 of 191 on the segment, missing only the drop
+backlog's overflow.
+
 The tile's mutants, run again with its two new runs in ``tb-tile-mutants``,
 stay at 29 of 30 and 20 of 20 in control logic. Its one survivor holds one
 entry's clock gate shut in reset. The gate-level runs of the sign-off command
@@ -378,6 +393,18 @@ fail once on a bad input kept in ``tests/cases/``.
      - SLVT cells over all cells at each level and over the segment
      - tile 18.9%, top's own cells 6.7%, segment 17.6% (tile-r3, top-r2); fails
        on a case with half its cells in SLVT
+   * - local port against release 1.1
+     - the local port's outputs equal release 1.1's in every cycle after reset,
+       for every input sequence (unbounded proof by the open model checker),
+       data compared while its valid is 1; the allocator's room and wanted
+       rules that the proof assumes are proved on the tile
+     - passes (152 s); fails on ``eject_room`` one cycle late
+   * - local pins
+     - every local input pin of the routed tile reaches its registers through
+       its port buffer and at most one cell
+     - fails on release 1.1 (113 of 128 data pins, 13 of 16 side pins,
+       ``local_in_valid`` three cells deep, ``local_out_ready`` seven); fails on
+       a planted extra buffer
    * - flow slack and router gate
      - negative slack and router violations of each flow stage, against the
        pending list

@@ -33,7 +33,7 @@ module local_port
   localparam int OUTPUT_GROUPS = (PAYLOAD_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
 
   // INJECTION REGISTER
-  // Two slots, each loaded straight from the pins through its own gate, so every data pin
+  // Two slots, each loaded straight from the pins through its own gates, so every data pin
   // drives only flops. The gates open on registered state alone, because the pins leave no
   // time for a gate enable.
   logic                     drain;
@@ -42,8 +42,6 @@ module local_port
   logic                     read_slot;
   logic [PAYLOAD_WIDTH-1:0] slot0_payload;
   logic [PAYLOAD_WIDTH-1:0] slot1_payload;
-  logic                     slot0_clk;
-  logic                     slot1_clk;
 
   assign drain = inject_valid & inject_taken;
   assign inject_valid = |slot_valid;
@@ -52,28 +50,47 @@ module local_port
   // The write slot is the read slot moved on by the occupancy, so it needs no flop of its own.
   assign write_slot = read_slot ^ slot_valid[0] ^ slot_valid[1];
 
-  clock_gate u_slot0_gate (
-      .clk       (clk),
-      .enable    (local_in_ready & ~slot_valid[0] & ~write_slot),
-      .force_open(~reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (slot0_clk)
-  );
+  // Each slot has a gate for every group of 18 bits, so that each gate drives its flops
+  // without a tree below it and the slots take almost the whole lead of the early clock branch.
+  logic [PAYLOAD_WIDTH-1:0] slot_input;
+  logic                     slot0_enable;
+  logic                     slot1_enable;
 
-  clock_gate u_slot1_gate (
-      .clk       (clk),
-      .enable    (local_in_ready & ~slot_valid[1] & write_slot),
-      .force_open(~reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (slot1_clk)
-  );
+  assign slot_input = {local_in_data, local_in_side};
 
-  always_ff @(posedge slot0_clk) begin
-    slot0_payload <= {local_in_data, local_in_side};
-  end
+  assign slot0_enable = local_in_ready & ~slot_valid[0] & ~write_slot;
+  assign slot1_enable = local_in_ready & ~slot_valid[1] & write_slot;
 
-  always_ff @(posedge slot1_clk) begin
-    slot1_payload <= {local_in_data, local_in_side};
+  for (genvar g = 0; g < OUTPUT_GROUPS; g++) begin : g_slot_group
+    localparam int LOW = g * GROUP_WIDTH;
+    localparam int HIGH = (LOW + GROUP_WIDTH < PAYLOAD_WIDTH) ? LOW + GROUP_WIDTH - 1 : PAYLOAD_WIDTH - 1;
+
+    logic slot0_clk;
+    logic slot1_clk;
+
+    clock_gate u_slot0_gate (
+        .clk       (clk),
+        .enable    (slot0_enable),
+        .force_open(~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (slot0_clk)
+    );
+
+    clock_gate u_slot1_gate (
+        .clk       (clk),
+        .enable    (slot1_enable),
+        .force_open(~reset_n),
+        .scan_en   (scan_en),
+        .gated_clk (slot1_clk)
+    );
+
+    always_ff @(posedge slot0_clk) begin
+      slot0_payload[HIGH:LOW] <= slot_input[HIGH:LOW];
+    end
+
+    always_ff @(posedge slot1_clk) begin
+      slot1_payload[HIGH:LOW] <= slot_input[HIGH:LOW];
+    end
   end
 
   always_ff @(posedge clk) begin
