@@ -16,7 +16,13 @@ are those of a clock tap for each tile (``clk[7:0]`` on the south edge, the
 shift clock on the same taps, no ``clk`` mux), worked from the plan with that
 section added, the earlier findings and the project. The two-slot ejection
 queue with a registered read pointer and the tap for each tile were not taken,
-and their rows give the reason in place of a fix. Bench runs are
+and their rows give the reason in place of a fix. After release 1.1 the
+early-branch boundary of the local port was reviewed the same way from the plan
+with its release 1.2 section, the release 1.1 window table, the local port's
+RTL, the benches' latency checks and the earlier findings (E1 to E6). Its
+ejection side was then built with copies of ``local_out_ready`` that hold the
+pin's previous value, in place of a read pointer behind a kept select, because
+the kit has no multiplexer cell. Bench runs are
 named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
 (``fernie_tile_tb``). The result column gives what the runs showed, and names
 the run or the CI commit.
@@ -296,3 +302,69 @@ the run or the CI commit.
      - Not taken. The proposal's statement is corrected.
      - none, the structure was not taken
      - not built
+   * - E1
+     - The one-cell select from ``local_in_valid`` does not survive synthesis.
+       Tile-g3 built the same RTL form and synthesis folded it back into the
+       count logic (BUFx2 RVT 40.4 ps, AO33x2 65.6 ps, an inverter and an
+       AND4), and the tile-level window fell from 48.5 ps to 18.6 to 34.8 ps.
+     - high
+     - The select is a kit cell in a wrapper that synthesis keeps (AO21 for a
+       flag that an accept sets, AOI21 for ``local_in_ready``), and a netlist
+       check holds every local input pin to its port buffer and at most one
+       cell.
+     - local pin check; tile run with each pin path at 40 ps or less at SS
+     - synthesis keeps the three cells; tile-k3: 35.9 ps from the pin, 41.5 ps
+       from the driving cell (over); check fails release 1.1 as it must
+   * - E2
+     - The top's tile balance takes the midpoint of the model's shortest and
+       longest clock tree paths. With the branch the shortest falls by about
+       D, the tile offsets move to about -24 to -17 ps, and the balance clocks
+       every tile about 32 ps late, so ``local_out_data`` is valid about
+       276 ps after the mean against 260.7 ps.
+     - high
+     - The balance and the top's insertion use the mean of the tile's ordinary
+       registers at each corner, which the tile run records.
+     - the top's clock report (tile offsets), sign-off's output checks on the
+       local pins
+     - open: the tile's clock reports give the ordinary mean (tile-k3); the
+       top does not read it yet
+   * - E3
+     - Registers moved D early sit 58 to 77 ps from the tile's mean at SS,
+       beyond sign-off's 37.0 ps port-register bound, so the ``clocks`` check
+       and flat timing's own bound fail on them.
+     - high
+     - The branch registers are listed as offsets in the tile's sign-off
+       configuration with their reason, and flat timing holds them to the same
+       list.
+     - the tile's ``clocks`` check; flat timing
+     - tile-k3: ``clocks`` passes with 301 listed registers; the list and
+       flat timing's use of it are not in the repository yet
+   * - E4
+     - The payloads sit behind two gates at the north edge, 80 um from the
+       clock pin, so they reach only about 36 ps of D against about 60 ps for
+       the flags, and the data pins need 17 to 20 ps of pads each.
+     - low
+     - The plan budgets both values of D. Tile-k3 gave the payloads 38.6 ps
+       at SS and 28.5 ps at FF, and they missed hold by 19.5 ps with no pad
+       allowed on the pins, so each slot now has a gate for every 18 payloads.
+     - window table before and after
+     - open: payload hold -19.5 ps in tile-k3; sixteen gates not yet laid out
+   * - E5
+     - Slips in the budget table: the ``local_out_ready`` hold intercept is
+       -47.9 ps, a copy built as a scan flop lowers the setup intercept from
+       112 to 97 ps, and the branch trades 1.27 ps of setup for a ps of hold.
+     - low
+     - The table is corrected.
+     - window table
+     - corrected in the plan
+   * - E6
+     - The flags that capture the allocator's grant would lose 0.95 D (57 to
+       76 ps) on a cycle-2 path if they moved to the branch.
+     - open
+     - Every flag that captures the grant stays on the ordinary tree. The
+       queue's flags hold its state before the previous cycle's read, and the
+       copies of ``local_out_ready`` apply that read, so ``eject_room`` takes
+       no path from the pin in its cycle.
+     - grant path timed on tile-e9, then the tile's sign-off
+     - tile-e9: 46.2 ps of setup from ``eject_room`` at SS sign-off; tile-k3:
+       grants reach the ejection flags with 175.1 ps or more at SS

@@ -586,8 +586,11 @@ stay the same cycle for cycle.
   clock root, which the tree builder does not balance.
 
 Injection flags and ``ready_seen`` copies can be clocked about 60 ps early at
-SS. The 288 payload registers sit behind their two gates at the north edge,
-80 um from the clock pin, and reach about 36 ps.
+SS. The 288 payload registers sit behind slot gates at the north edge, 80 um
+from the clock pin. Behind one gate a slot, with a level of leaf buffers below
+it, they led by 38.6 ps at SS and 28.5 ps at FF (tile-k3), where the -27 ps hold
+budget asks about 48 ps at FF, so each slot has a gate for every 18 payloads,
+which drives its flops without leaves.
 
 Consequences elsewhere:
 
