@@ -495,12 +495,9 @@ port).
    * - ring and express links
      - 340 ps
      - 378.7 ps
-   * - local port, inputs
-     - 545 ps, hold -27 ps
-     - 173.7 ps
-   * - local port, outputs
-     - 520 ps
-     - 198.7 ps
+   * - local port
+     - 500 ps (545 ps and -27 ps for inputs, 520 ps for outputs, with the early branch)
+     - 218.7 ps
    * - configuration and strap inputs, ``rst_n``
      - 300 ps
      - 418.7 ps
@@ -700,6 +697,11 @@ the table). Its setup arcs are up to 14 ps less pessimistic, which the tile's
 545 ps already covers. The hold budget is therefore -11.4 less 15.2, set at
 -27 ps, and the shift mode keeps the same hold budget, because the segment
 holds its local pins to 0 ps in that mode too.
+
+These budgets go into the tile's constraints and sign-off configuration with
+the early branch. Without it, hold repair pads ``local_out_ready`` to meet
+-27 ps and the tile stops at global route with setup -30.7 ps, so the
+constraints keep 500 ps and 0 ps until the branch is part of the flow.
 
 With these budgets tile-e9 shows the top's misses at its own level (timing
 alone, on the release 1.1 layout): setup -28.3 ps at func SS on
