@@ -135,7 +135,8 @@ environment_log = open(os.path.join(work, "environment.log")).read()
 
 
 def task_result(text, task):
-    done = re.findall(rf"^SBY \S+ \[[^\]]*{task}\] DONE \((\w+), rc=(\d+)\)", text, re.M)
+    # The log pads an hour of one digit with a space.
+    done = re.findall(rf"^SBY\s+\S+\s+\[[^\]]*{task}\] DONE \((\w+), rc=(\d+)\)", text, re.M)
     return done[-1][0] if done else None
 
 
