@@ -18,7 +18,7 @@ budgets of the local port): inputs 545 ps for setup and 27 ps below zero for
 hold, outputs 520 ps. They went into the constraints in commit ``cb50047`` and
 out again, because without the branch the tile's hold repair padded
 ``local_out_ready`` and the flow stopped at global route with setup -30.7 ps
-(CI of commit ``d32db97``), while the same local port with 500 ps and 0 ps met
+(CI of commit ``0adde5a``), while the same local port with 500 ps and 0 ps met
 setup by 4.0 ps and hold by 6.9 ps there. Tile-e9, the tile of release 1.1, was timed with them
 (``signoff run signoff/fernie_tile.toml --only timing`` in a folder of its
 own, on the release 1.1 layout):
