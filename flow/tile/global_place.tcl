@@ -61,7 +61,7 @@ proc fence {name x1 y1 x2 y2 insts} {
         [expr {round($y2 * $dbu)}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts { $group addInst $inst }
-    puts [format "region %s: %d registers, %.1f um2 in %.1f x %.1f um" $name [llength $insts] [area $insts] \
+    puts [format "region %s: %d cells, %.1f um2 in %.1f x %.1f um" $name [llength $insts] [area $insts] \
         [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
@@ -87,8 +87,54 @@ fence ring_west [expr {$left + $channel}] $south [expr {$left + $channel + $ring
 fence ring_east [expr {$right - $channel - $ring_depth}] $south [expr {$right - $channel}] $north $ring_east
 fence local_port [expr {$left + $channel}] $north [expr {$right - $channel}] [expr {$top - $channel}] $local_port
 
-# The table and allocator take a box in the middle at a lower density, with room for the crossbar around it.
-set middle_side [expr {sqrt([area $middle] / 0.5)}]
+# ROUTE LOOKUP
+# The table's entry decode and the five lookup selects, the cells that the table registers reach on their way to a
+# lookup result, go into the middle box with the table. Left out, they could not enter the box, and all five lookups
+# gathered at one side of it, so the side inputs of the far side crossed the tile to the lookup and back.
+set table_fanout {}
+set nets {}
+foreach inst [$block getInsts] {
+    if {![string match u_route.table_* [plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
+}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [dict exists $table_fanout [$inst getName]]} continue
+        dict set table_fanout [$inst getName] $inst
+        foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] } }
+    }
+}
+set lookup {}
+set nets {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![[$inst getMaster] isSequential] || !([string match *u_input.head_route* $name] \
+        || [string match *u_local_input.head_route* $name] || [string match *.stored_route* $name])} continue
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} { lappend nets [$data getNet] }
+}
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![dict exists $table_fanout [$inst getName]] || [dict exists $lookup [$inst getName]]} {
+            continue
+        }
+        dict set lookup [$inst getName] $inst
+        foreach input [$inst getITerms] { if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] } }
+    }
+}
+set lookup [dict values $lookup]
+if {![llength $lookup]} { error "no route lookup logic found between the table and the lookup results" }
+
+# The table and allocator take a box in the middle at a lower density, with room for the crossbar around it. The
+# lookup logic adds its area at the density of the other regions.
+set middle_side [expr {sqrt([area $middle] / 0.5 + [area $lookup] / $region_density)}]
+set middle [concat $middle $lookup]
 set middle_y [expr {($south + $north) / 2}]
 fence middle [expr {$centre - $middle_side / 2}] [expr {$middle_y - $middle_side / 2}] \
     [expr {$centre + $middle_side / 2}] [expr {$middle_y + $middle_side / 2}] $middle
