@@ -13,6 +13,12 @@ TILE_SHIFT_SDC := constraints/$(TILE).shift.sdc
 TILE_FLOW := flow/tile
 COMMON_FLOW := flow/common
 
+# The local port's boundary registers are the registers and clock gates within this many cells of a local input
+# pin behind its port buffer. Only 1 builds the design; a deeper query serves development on an earlier local port,
+# and its check of the registers found then only warns.
+BRANCH_DEPTH ?= 1
+export BRANCH_DEPTH
+
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-global-place tile-stitch tile-place tile-reports tile-views \
     tile-final tile-cts tile-groute tile-route tile-gds tile-routed-views tile-eco tile-units tile-port-slack FORCE
 .DELETE_ON_ERROR:
@@ -87,23 +93,25 @@ $(TILE_BUILD)/scan.odb: $(TILE_BUILD)/scan.inputs
 
 # GLOBAL PLACEMENT
 $(TILE_BUILD)/global_place.inputs: $(TILE_BUILD)/scan.odb $(TILE_SDC) $(COMMON_FLOW)/load.tcl \
-    $(TILE_FLOW)/global_place.tcl FORCE
-	$(call stamp,$(PNR) $(DONT_USE))
+    $(TILE_FLOW)/global_place.tcl $(TILE_FLOW)/local_boundary.tcl FORCE
+	$(call stamp,$(PNR) $(DONT_USE) boundary depth $(BRANCH_DEPTH))
 
 $(TILE_BUILD)/global_place.odb: $(TILE_BUILD)/global_place.inputs
 	$(call layout,global_place,$(TILE_FLOW)/global_place.tcl,$(TILE_BUILD)/scan.odb)
 
 # SCAN CHAINS
+# The boundary registers form a segment of their own in one chain.
 $(TILE_BUILD)/stitch.inputs: $(TILE_BUILD)/global_place.odb $(TILE_SDC) $(COMMON_FLOW)/load.tcl \
-    $(COMMON_FLOW)/scan_stitch.tcl FORCE
-	$(call stamp,$(PNR) $(DONT_USE) chains of 2000)
+    $(COMMON_FLOW)/scan_stitch.tcl $(TILE_FLOW)/scan_segment.tcl $(TILE_FLOW)/local_boundary.tcl FORCE
+	$(call stamp,$(PNR) $(DONT_USE) chains of 2000 boundary depth $(BRANCH_DEPTH))
 
 $(TILE_BUILD)/stitch.odb: $(TILE_BUILD)/stitch.inputs
-	$(call layout,stitch,$(COMMON_FLOW)/scan_stitch.tcl,$(TILE_BUILD)/global_place.odb,SCAN_MAX_FLOPS=2000)
+	$(call layout,stitch,$(COMMON_FLOW)/scan_stitch.tcl,$(TILE_BUILD)/global_place.odb,SCAN_MAX_FLOPS=2000 \
+	    SCAN_SEGMENT=$(TILE_FLOW)/scan_segment.tcl)
 
 # PLACEMENT
 $(TILE_BUILD)/place.inputs: $(TILE_BUILD)/stitch.odb $(TILE_SDC) $(COMMON_FLOW)/load.tcl $(COMMON_FLOW)/gate_placement.tcl \
-    $(TILE_FLOW)/place.tcl FORCE
+    $(TILE_FLOW)/place.tcl $(TILE_FLOW)/local_boundary.tcl FORCE
 	$(call stamp,$(PNR) $(DONT_USE))
 
 $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/place.inputs
@@ -178,13 +186,15 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_PLACED_VIEWS)/$(TILE).lef
 	fi
 
 # CLOCK TREE
-# Stages after the tree read both modes, and their port budgets follow the tree.
+# Stages after the tree read both modes, and their port budgets follow the tree. The boundary registers are clocked
+# from an early branch of their own (clock_branch.tcl).
 TILE_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ROUTED_SETTINGS = SHIFT_SDC=$(TILE_SHIFT_SDC) REPORTS=$(TILE_REPORTS) CLOCK_TREE_BUILT=1 FILL_CELLS="$(TILE_FILLERS)"
 
 $(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/placed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
-    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) $(REPAIR_HOOK) FORCE
-	$(call stamp,$(PNR) $(DONT_USE))
+    $(COMMON_FLOW)/clock_report.tcl $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/local_boundary.tcl $(TILE_FLOW)/clock_branch.tcl \
+    $(CLOCK_TREE_HOOK) $(REPAIR_HOOK) FORCE
+	$(call stamp,$(PNR) $(DONT_USE) boundary depth $(BRANCH_DEPTH))
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 	$(call layout,cts,$(TILE_FLOW)/cts.tcl,$(TILE_BUILD)/placed.odb,SHIFT_SDC=$(TILE_SHIFT_SDC) REPORTS=$(TILE_REPORTS))
@@ -193,7 +203,7 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 # GLOBAL ROUTE
 # The stage fails on overflow or on timing too far off to route in detail.
 $(TILE_BUILD)/groute.inputs: $(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(COMMON_FLOW)/modes.tcl \
-    $(TILE_FLOW)/global_route.tcl $(REPAIR_HOOK) FORCE
+    $(TILE_FLOW)/global_route.tcl $(TILE_FLOW)/local_boundary.tcl $(REPAIR_HOOK) FORCE
 	$(call stamp,$(PNR) $(DONT_USE))
 
 $(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/groute.inputs
@@ -272,10 +282,11 @@ $(TILE_BUILD)/final.odb: $(TILE_BUILD)/pruned.odb
 	@cat $(TILE_REPORTS)/eco.summary.txt
 
 # PORT SLACK
-# Setup at SS and hold at FF of every local pin, and setup of the segment edge's pins, on the final database.
+# Setup at SS and hold at FF of every local pin with its delay to the register at SS, and setup of the segment
+# edge's pins, on the final database.
 tile-port-slack: $(TILE_REPORTS)/port_slack.tsv
 
 $(TILE_REPORTS)/port_slack.tsv: $(TILE_BUILD)/final.odb $(TILE_SDC) $(COMMON_FLOW)/modes.tcl $(TILE_FLOW)/port_slack.tcl
 	$(call layout,port_slack,$(TILE_FLOW)/port_slack.tcl,$(TILE_BUILD)/final.odb,$(ROUTED_SETTINGS) \
 	    PORT_SPEF=$(TILE_BUILD)/final.spef PORT_TABLE=$@)
-	@grep -E "^(window|setup) " $(TILE_LOGS)/port_slack.log
+	@grep -E "^(window|delay|setup) " $(TILE_LOGS)/port_slack.log

@@ -17,7 +17,7 @@ sdc = ["constraints/fernie_tile.shift.sdc"]
 
 # PORT BUDGETS
 # The tile's budgets are derived from the top's in the plan (Budgets): the top's 300 ps beyond its pins
-# plus 40 ps of top wiring on the links, 480 plus 20 ps on the local port, and the top's registers elsewhere.
+# plus 40 ps of top wiring on the links, the top's registers elsewhere, and the local port below.
 [[timing.port]]
 name = "clk"
 driver = "BUFx8_ASAP7_75t_R"         # a clock buffer of the top's tree
@@ -53,11 +53,25 @@ input_ns = [0.0, 0.340]
 output_ns = [0.0, 0.340]
 load_ff = 25
 
+# The local port's budgets carry the top's share of its window (plan, Tile budgets of the local port), so this
+# level passes only where the segment's own local pins can.
 [[timing.port]]
 name = "local_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [-0.027, 0.545]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "local_*"
+modes = ["shift"]
+input_ns = [-0.027, 4.2]
+
+# The local port's boundary registers are clocked from an early branch of their own, which leads the ordinary
+# registers' mean, so that the local pins gain hold (plan, Local-port boundary on an early branch).
+[[timing.offset]]
+name = ["u_local.slot_valid*", "u_local.local_in_ready*", "u_local.ready_seen*", "u_local.ready_valid_copy*",
+        "u_local.g_output*.ready_copy*", "u_local.slot0_payload*", "u_local.slot1_payload*"]
+reason = "boundary registers of the local port, clocked early from a branch of their own for hold at the local pins"
 
 [[inserted]]
 hold = { scan_en = 0 }

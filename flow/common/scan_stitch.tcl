@@ -89,13 +89,42 @@ proc pin_net {object name} {
     return $net
 }
 
+# SEGMENT
+# SCAN_SEGMENT may name a script that sets segment to groups of flops, each a list of instances, which must stay
+# together in one chain, such as registers clocked apart from the tree.
+set segment {}
+if {[info exists ::env(SCAN_SEGMENT)] && $::env(SCAN_SEGMENT) ne ""} { source $::env(SCAN_SEGMENT) }
+set in_segment {}
+foreach group $segment { foreach inst $group { dict set in_segment [$inst getName] 1 } }
+
 # FLOPS BY CLOCK TREE
 set trees {}
+set segment_tree ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SI] eq "NULL"} continue
     set tree [clock_tree [$inst findITerm CLK] [string match SDFH* [$master getName]]]
+    if {[dict exists $in_segment [$inst getName]]} {
+        if {$segment_tree ne "" && $tree ne $segment_tree} {
+            error "the scan segment spans the trees $segment_tree and $tree"
+        }
+        set segment_tree $tree
+        if {![dict exists $trees $tree]} { dict set trees $tree {} }
+        continue
+    }
     dict lappend trees $tree [list $inst {*}[center $inst]]
+}
+if {[dict size $in_segment] && $segment_tree eq ""} { error "no flop of the scan segment has a scan input" }
+
+# The segment runs through its groups in turn, each from west to east and back by turns, so that it leaves near
+# where it was entered when the group count is even. Its length counts with its tree.
+set segment_path {}
+set eastward 1
+foreach group $segment {
+    set flops [lsort -integer -index 1 [lmap inst $group { list $inst {*}[center $inst] }]]
+    if {!$eastward} { set flops [lreverse $flops] }
+    lappend segment_path {*}[lmap flop $flops { lindex $flop 0 }]
+    set eastward [expr {!$eastward}]
 }
 
 # CHAINS FOR EACH TREE
@@ -108,15 +137,18 @@ set ports [lsort -integer $ports]
 if {[info exists ::env(SCAN_CHAIN_BITS)]} { set ports $::env(SCAN_CHAIN_BITS) }
 set chains {}
 set needed 0
+proc tree_length {tree} {
+    expr {[llength [dict get $::trees $tree]] + ($tree eq $::segment_tree ? [llength $::segment_path] : 0)}
+}
 dict for {tree flops} $trees {
-    dict set chains $tree [expr {int(ceil([llength $flops] / double($max_flops)))}]
+    dict set chains $tree [expr {int(ceil([tree_length $tree] / double($max_flops)))}]
     incr needed [dict get $chains $tree]
 }
 if {$needed > [llength $ports]} { error "$needed chains needed, [llength $ports] scan ports" }
 for {set spare [expr {[llength $ports] - $needed}]} {$spare > 0} {incr spare -1} {
     set longest ""
     dict for {tree count} $chains {
-        set length [expr {[llength [dict get $trees $tree]] / double($count)}]
+        set length [expr {[tree_length $tree] / double($count)}]
         if {$longest eq "" || $length > $best} { set longest $tree; set best $length }
     }
     dict incr chains $longest
@@ -124,23 +156,31 @@ for {set spare [expr {[llength $ports] - $needed}]} {$spare > 0} {incr spare -1}
 
 # The larger trees take the lower port bits, and within a tree the chains go from west to east with the bits.
 set order [lsort -decreasing -command {apply {{a b} {
-    expr {[llength [dict get $::trees $a]] - [llength [dict get $::trees $b]]}
+    expr {[tree_length $a] - [tree_length $b]}
 }}} [dict keys $trees]]
 
 # ORDER BY LOCATION
 # A tree's flops are cut into stripes of equal count from west to east. Each chain climbs the west half of its
-# stripe and comes back down the east half, so both of its ends lie near the scan pins on the south edge.
+# stripe and comes back down the east half, so both of its ends lie near the scan pins on the south edge. The
+# westmost chain of the segment's tree takes the segment at the top of its climb, in place of as many flops of its
+# stripe.
 set report {}
 set next 0
 foreach tree $order {
     set flops [lsort -integer -index 1 [dict get $trees $tree]]
     set count [dict get $chains $tree]
-    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    set extra [expr {$tree eq $segment_tree ? [llength $segment_path] : 0}]
+    set size [expr {int(ceil(([llength $flops] + $extra) / double($count)))}]
+    if {$extra > $size} { error "the scan segment of $extra flops is longer than a chain of its tree ($size)" }
+    set from 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set stripe [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set taken [expr {$chain == 0 ? $size - $extra : $size}]
+        set stripe [lrange $flops $from [expr {$from + $taken - 1}]]
+        incr from $taken
         set half [expr {[llength $stripe] / 2}]
-        set path [concat [lsort -integer -index 2 [lrange $stripe 0 $half-1]] \
-                         [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
+        set path [lsort -integer -index 2 [lrange $stripe 0 $half-1]]
+        if {$chain == 0 && $extra} { lappend path {*}[lmap inst $segment_path { list $inst }] }
+        lappend path {*}[lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
         set path [lmap flop $path { lindex $flop 0 }]
 
         # A flop named in SCAN_NOT_LAST, such as a synchronizer's first stage, must not end a chain.
@@ -173,8 +213,13 @@ foreach tree $order {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
 
-        lappend report [format "chain %d: %d flops, tree %s (%s), from %s to %s" $bit [llength $path] \
-            {*}$tree [[lindex $path 0] getName] [[lindex $path end] getName]]
+        set note ""
+        if {$chain == 0 && $extra} {
+            set at [lsearch -exact $path [lindex $segment_path 0]]
+            set note [format ", segment of %d flops from position %d" $extra $at]
+        }
+        lappend report [format "chain %d: %d flops, tree %s (%s), from %s to %s%s" $bit [llength $path] \
+            {*}$tree [[lindex $path 0] getName] [[lindex $path end] getName] $note]
     }
 }
 global_connect

@@ -1,5 +1,14 @@
 source $::env(FLOW_COMMON)/modes.tcl
 source $::env(FLOW_COMMON)/clock_report.tcl
+source $::env(FLOW_LEVEL)/local_boundary.tcl
+source $::env(FLOW_LEVEL)/clock_branch.tcl
+set block [ord::get_db_block]
+
+# BOUNDARY REGISTERS OFF THE TREE
+set clock_net [[$block findBTerm clk] getNet]
+set boundary [local_boundary $branch_depth]
+set boundary_lines [check_boundary $boundary]
+detach_branch_sinks $boundary $clock_net
 
 # CLOCK TREE
 # Large SLVT buffers alone keep the tree shallow. Every port path pays the 5% derates on the whole insertion delay,
@@ -10,6 +19,10 @@ set max_skew 25
 set max_slew 55
 source $::env(CLOCK_TREE_HOOK)
 global_connect
+
+# EARLY BRANCH
+set branch_figures [build_branch $boundary $clock_net]
+print_figures $branch_figures
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
@@ -33,6 +46,10 @@ set reports $::env(REPORTS)
 file mkdir $reports
 set figures [slack_figures]
 lappend figures {*}[clock_report $reports/clock_tree.txt clk {ss ff}]
+set out [open $reports/clock_tree.txt a]
+foreach {key value} $branch_figures { puts $out "$key $value" }
+foreach line $boundary_lines { puts $out [string map {"boundary " boundary_} $line] }
+close $out
 print_figures $figures
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.setup.rpt
 report_checks -path_delay min -scenes {ss ff shift_ss shift_ff} -group_path_count 10 -fields {slew cap fanout} -digits 1 \

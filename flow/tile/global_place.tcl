@@ -8,6 +8,37 @@ buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTerm scan_en] getNet] \
     -buffer_name scan_en_port -net_name scan_en_buffered
 
+# LOCAL PIN PATHS
+# The local input pins have little time at the top, so nothing may be added between a pin and its boundary
+# register: the pin nets, the port buffers and the kept cells between them are kept from every later repair, hold
+# repair included. The port buffers are strong SLVT buffers and the kept cells take their SLVT twins.
+source $::env(FLOW_LEVEL)/local_boundary.tcl
+set boundary [local_boundary 1]
+check_boundary $boundary
+set port_buffers 0
+foreach inst [dict get $boundary buffers] {
+    set input [[$inst findITerm A] getNet]
+    if {![llength [$input getBTerms]]} {
+        puts "WARNING buffer [plain_name $inst] ([[$inst getMaster] getName]) stands on a local pin path behind the\
+            port buffer"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+    incr port_buffers
+}
+foreach inst [dict get $boundary cells] {
+    set master [[$inst getMaster] getName]
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
+    if {$twin eq "NULL"} { error "no SLVT twin of $master for [plain_name $inst]" }
+    $inst swapMaster $twin
+}
+set_dont_touch [get_cells [lmap inst [concat [dict get $boundary buffers] [dict get $boundary cells]] {
+    get_full_name [get_cells [$inst getName]]
+}]]
+set_dont_touch [get_nets [dict get $boundary nets]]
+puts "local pin paths: $port_buffers port buffers in BUFx6f SLVT, [llength [dict get $boundary cells]] kept cells in\
+    SLVT, [llength [dict get $boundary nets]] nets kept"
+
 # REGIONS BY DATA FLOW
 # Each link port's registers are held at the edge of its pins, the local port's at the north edge, and the allocator
 # and route table in the middle, beside the crossbar. Only registers keep their module's name after synthesis, so

@@ -46,7 +46,36 @@ set worst [worst_slack -max -scene ss]
 if {$worst < -0.03 * $period} {
     error [format "setup slack %.1f ps at global route is over 3%% of the period: see $reports/groute.setup.rpt" $worst]
 }
+# The local pin paths are kept from every repair (global_place.tcl), so their hold rests on the early clock branch
+# alone. Their misses are reported here and judged at sign-off; a miss anywhere else stops the tile. The worst ends
+# one more than the boundary registers hold at least one other end.
+source $::env(FLOW_LEVEL)/local_boundary.tcl
+set boundary [local_boundary 1]
+set local_ends {}
+foreach inst [concat [dict get $boundary registers] [dict get $boundary gated]] {
+    dict set local_ends [get_full_name [get_cells [$inst getName]]]/D 1
+}
 foreach scene $scenes {
     set hold [worst_slack -min -scene $scene]
-    if {$hold < 0} { error [format "hold slack %.1f ps in $scene at global route: see $reports/groute.hold.rpt" $hold] }
+    if {$hold >= 0} continue
+    set_mode [expr {[string match shift* $scene] ? "shift" : "func"}]
+    with_output_to_variable text {
+        report_checks -path_delay min -scenes $scene -format end -group_path_count [expr {[dict size $local_ends] + 1}]
+    }
+    set_mode func
+    set other ""
+    set local_misses 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+) .*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> end slack]} continue
+        if {[dict exists $local_ends $end]} {
+            if {$slack < 0} { incr local_misses }
+        } elseif {$other eq "" || $slack < $other} {
+            set other $slack
+        }
+    }
+    puts [format "hold in %s: worst %.1f ps, %d local pin ends miss, worst other end %s ps" $scene $hold \
+        $local_misses $other]
+    if {$other ne "" && $other < 0} {
+        error [format "hold slack %.1f ps in $scene at global route: see $reports/groute.hold.rpt" $other]
+    }
 }
