@@ -43,8 +43,10 @@ $(FLAT_TOP_NETLIST): $(FLAT_TOP)/final.odb flow/common/write_netlist.tcl
 FLAT_CHECK = python3 checks/flat_timing.py --timer "$(FLAT_TIMING)" --jobs $(FLAT_JOBS) --timeout $(FLAT_SECONDS) \
     --tile-netlist $(FLAT_TILE_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
     --tile-spef $(FLAT_TILE)/final.spef --top-spef $(FLAT_TOP)/final.spef \
-    --tile-summary $(FLAT_TILE)/reports/eco.summary.txt --top-summary $(FLAT_TOP)/reports/final.summary.txt
-FLAT_INPUTS := $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) checks/flat_timing.py checks/flat_timing.tcl
+    --tile-summary $(FLAT_TILE)/reports/eco.summary.txt --top-summary $(FLAT_TOP)/reports/final.summary.txt \
+    --offsets signoff/fernie_tile.toml
+FLAT_INPUTS := $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) checks/flat_timing.py checks/flat_timing.tcl \
+    signoff/fernie_tile.toml
 
 flat-timing: $(FLAT_INPUTS)
 	$(FLAT_CHECK) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --copies $(FLAT_COPIES) --out $(FLAT_BUILD)/run

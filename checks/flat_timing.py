@@ -7,6 +7,7 @@ import signal
 import subprocess
 import sys
 import time
+import tomllib
 
 CHECK = re.compile(r"^check (\S+) (-?\d+\.\d+) (min|max) (-?\d+\.\d+) (.+)$")
 NOTE = re.compile(r"^note (\S+) (\S+) (.+)$")
@@ -50,6 +51,7 @@ def start(session, args):
         "TILE_SPEF": args.tile_spef,
         "TOP_SPEF": args.top_spef,
         "TILE_SPEF_COPIES": " ".join(args.copies),
+        "FLAT_OFFSETS": " ".join(args.offset_names),
     })
     session.log = open(os.path.join(session.folder, "session.log"), "w")
     session.process = subprocess.Popen(shlex.split(args.timer) + [args.script], env=env, stdout=session.log,
@@ -193,6 +195,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--offsets", help="sign-off configuration whose [[timing.offset]] registers are clocked apart")
     args = parser.parse_args()
 
     # INPUTS
@@ -203,6 +206,17 @@ def main():
                  *(SDC[mode] for mode in args.modes)):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             failures.append(f"missing or empty input {path}")
+    # The tile's registers that sign-off lists as clocked apart from the mean are held to the same list here.
+    args.offset_names = []
+    if args.offsets:
+        try:
+            with open(args.offsets, "rb") as handle:
+                offsets = tomllib.load(handle).get("timing", {}).get("offset", [])
+            args.offset_names = [name for entry in offsets for name in entry.get("name", [])]
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            failures.append(f"cannot read the offsets of {args.offsets}: {error}")
+        if not args.offset_names and not failures:
+            failures.append(f"{args.offsets} lists no [[timing.offset]] register")
     for corner in args.corners:
         if not os.environ.get(f"LIBS_{corner}", "").strip():
             failures.append(f"no Liberty files in LIBS_{corner}")

@@ -160,12 +160,27 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
 # bound is the larger of 30 ps and 5% of the clock's period.
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Registers of a tile that its sign-off lists as clocked apart, named as inside the tile. They are reported on their
+# own and left out of the bound, and a name that matches no register fails the check.
+set offset_names $::env(FLAT_OFFSETS)
+proc clocked_apart {register} {
+    set parts [split $register /]
+    if {[llength $parts] < 2 || [lindex $parts 0] ni $::copies} { return "" }
+    set inside [join [lrange $parts 1 end] /]
+    foreach name $::offset_names {
+        if {[string match $name $inside]} { return $name }
+    }
+    return ""
+}
+
 set means {}
+set offset_found {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set all {}
     set own {}
     set on_ports {}
+    set apart {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[drives_clock $cell]} continue
@@ -174,6 +189,12 @@ foreach clock [all_clocks] {
         lappend all $value
         set register [get_full_name $cell]
         if {[lindex [split $register /] 0] ni $copies} { lappend own $value }
+        set listed [clocked_apart $register]
+        if {$listed ne ""} {
+            dict set offset_found $listed 1
+            dict set apart $register $value
+            continue
+        }
         if {[dict exists $port_registers $register]} { dict set on_ports $register $value }
     }
     if {![llength $own]} { error "$name clocks no register outside the tile copies" }
@@ -196,6 +217,14 @@ foreach clock [all_clocks] {
     }
     set bound [expr {max(30.0, 0.05 * [get_property $clock period])}]
     check port_skew_${name}_ps $furthest max $bound $where
+    if {[dict size $apart]} {
+        set leads [lmap value [dict values $apart] { expr {$reference - $value} }]
+        note offset_registers_${name} [dict size $apart] [format "clocked %.2f to %.2f ps before the mean" \
+            [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+}
+foreach listed $offset_names {
+    if {![dict exists $offset_found $listed]} { error "the offset register name $listed matches no tile register" }
 }
 
 # CLOCK TO PIN
