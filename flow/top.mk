@@ -17,6 +17,7 @@ TOP_COMMON := flow/common
 TOP_TILE_LEF := build/fernie_tile/views/fernie_tile.lef
 TOP_TILE_LIB := build/fernie_tile/views/fernie_tile.ss.lib
 TOP_TILE_FF_LIB := build/fernie_tile/views/fernie_tile.ff.lib
+TOP_TILE_CLOCKS := build/fernie_tile/reports/eco_clock_tree.txt
 TOP_TILE_GDS := build/fernie_tile/final.gds
 TOP_TILE_DEF := build/fernie_tile/placed.def
 
@@ -166,11 +167,11 @@ top-check: $(TOP_BUILD)/placed.def
 # SETTINGS AFTER THE CLOCK TREE
 # From the tree on, every stage times both modes at SS and FF, each with the tile's view of that corner.
 TOP_SCENES = LIBS_FF="$(LIBS_FF) $(TOP_TILE_FF_LIB)" SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_SS_LIB=$(TOP_TILE_LIB) \
-    TILE_FF_LIB=$(TOP_TILE_FF_LIB)
+    TILE_FF_LIB=$(TOP_TILE_FF_LIB) TILE_CLOCK_REPORT=$(TOP_TILE_CLOCKS)
 TOP_SCENE_SCRIPTS := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/timing_report.tcl $(TOP_FLOW)/tile_balance.tcl
 
 # CLOCK TREE
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
     $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl $(CLOCK_TRUNK_HOOK) FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
@@ -180,7 +181,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 
 # GLOBAL ROUTE
 # The stage stops on overflow, or on timing too far off to be worth a detailed route.
-$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/cts.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
     $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/route.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
@@ -189,7 +190,7 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs
 	@cat $(TOP_REPORTS)/groute.summary.txt
 
 # DETAILED ROUTE AND FILL
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
     $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/route.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
@@ -200,7 +201,7 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 # TRUNK BALANCE
 # The clk trunk's taps are evened out after routing by the threshold voltage of their cells, which keeps the wires
 # and their extraction.
-$(TOP_BUILD)/balance.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+$(TOP_BUILD)/balance.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) \
     $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/trunk_balance.tcl FORCE
 	$(call top_stamp,$(PNR))
 
@@ -213,7 +214,7 @@ $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.def $(TOP_BUILD)/balanced.spef &
 # Hold buffers that the final clocks do not need come out in a first round, and setup and hold are repaired in a
 # second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
 # nothing to mend, or mends nothing, passes its input on unchanged.
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) \
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) \
     $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_COMMON)/hold_prune.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
@@ -250,7 +251,7 @@ $(TOP_REPORTS)/final.clock_slew.txt: $(TOP_REPORTS)/final.summary.txt $(TOP_TILE
 
 # FINAL REPORTS
 # Extracted timing in every scene, the clock trees, and the static drop of both supplies.
-$(TOP_BUILD)/final_reports.inputs: $(TOP_BUILD)/final.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_SDC) \
+$(TOP_BUILD)/final_reports.inputs: $(TOP_BUILD)/final.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) \
     $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/final_report.tcl FORCE
 	$(call top_stamp,$(PNR))
 

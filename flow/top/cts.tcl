@@ -38,10 +38,11 @@ foreach bterm [$block getBTerms] {
         set cell BUFx6f_ASAP7_75t_SL
     }
 
-    # The express side inputs that go straight into an end tile's route lookup have 35 ps of the tile's 375 ps
-    # for buffer and wire. A BUFx4 RVT took 51.5 ps on west_express0_in_side[0] at SS (release 1.1), the SLVT
-    # one about 34 ps, and a BUFx6f SLVT would leave them 1 ps of FF hold.
-    if {[string match west_express0_in_side* $name] || [string match east_express7_in_side* $name]} {
+    # The express inputs that go straight into an end tile have 40 ps of the tile's budget for buffer and wire
+    # (35 ps on the side inputs). A BUFx4 RVT took 51.5 ps on west_express0_in_side[0] at SS (release 1.1) and
+    # 47.5 ps on west_express0_in_valid (top-n2), the SLVT one about 34 ps, and a BUFx6f SLVT would leave them
+    # 1 ps of FF hold.
+    if {[string match west_express0_in_* $name] || [string match east_express7_in_* $name]} {
         set cell BUFx4_ASAP7_75t_SL
     }
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x $y] \

@@ -1,7 +1,6 @@
 # CLOCK TREE FIGURES
 # Latencies are those of the rising edge, midway between its early and late arrival, as the port budgets count them.
-# A tile's registers are clocked at its pin's latency plus the insertion delay of its timing model, midway between
-# the model's shortest and longest clock tree path.
+# A tile's registers are clocked at its pin's latency plus the insertion delay of its ordinary registers.
 
 proc rise_latency {pin scene clock} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -27,7 +26,31 @@ proc tree_path {library text kind slew} {
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}
 }
 
-# The tile's insertion delay at the given pin slew, midway between its shortest and longest clock tree path.
+# How far the mean of the tile's ordinary registers lies before its latest register at a corner, from the tile
+# run's clock report. The registers of the local port's early branch are left out of that mean, and the model's
+# shortest clock tree path now runs to them, so the midpoint of the model's paths would read the insertion about
+# 30 ps short at SS.
+proc ordinary_gap {corner} {
+    if {![info exists ::tile_gaps]} {
+        set file [open $::env(TILE_CLOCK_REPORT)]
+        set ::tile_gaps [dict create]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^ordinary_mean_(\w+)_ps\s+(-?[0-9.]+)$} $line -> at value]} {
+                dict set ::tile_gaps $at mean $value
+            } elseif {[regexp {^(\w+)_ordinary_max_ps\s+(-?[0-9.]+)$} $line -> at value]} {
+                dict set ::tile_gaps $at max $value
+            }
+        }
+        close $file
+    }
+    if {![dict exists $::tile_gaps $corner max] || ![dict exists $::tile_gaps $corner mean]} {
+        error "$::env(TILE_CLOCK_REPORT): no ordinary register mean and maximum at $corner"
+    }
+    expr {[dict get $::tile_gaps $corner max] - [dict get $::tile_gaps $corner mean]}
+}
+
+# The tile's insertion delay at the given pin slew: the mean arrival of its ordinary registers, which is the
+# model's longest clock tree path less the gap that the tile run records.
 proc tile_insertion {lib slew} {
     if {![info exists ::tile_libraries($lib)]} {
         set file [open $lib]
@@ -37,7 +60,8 @@ proc tile_insertion {lib slew} {
     set library $::tile_libraries($lib)
     if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $library found]} { error "$lib: no clock pin clk" }
     set pin [string range $library [lindex $found 0] [lindex $found 0]+20000]
-    expr {([tree_path $library $pin min $slew] + [tree_path $library $pin max $slew]) / 2.0}
+    set corner [expr {$lib eq $::env(TILE_FF_LIB) ? "ff" : "ss"}]
+    expr {[tree_path $library $pin max $slew] - [ordinary_gap $corner]}
 }
 
 # The mean latency of a clock's registers in a scene, and the latencies, as a list. Macros and clock gates are no
