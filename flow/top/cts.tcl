@@ -128,17 +128,29 @@ read_constraints
 set tile_views [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]
 
 # SCAN_CLK INTO THE PCLK TREE
-# In shift mode both muxes pass scan_clk, and the short pclk tree must land with the clk tree, because the
-# configuration paths between the two trees are then timed as one clock. Buffers go on the scan_clk side of the
-# pclk mux until the two means meet, judged on the mean of SS and FF.
+# In shift mode both muxes pass scan_clk, and the short pclk tree must land with the clk registers that it
+# exchanges configuration with, because those paths are then timed as one clock. Buffers go on the scan_clk side of
+# the pclk mux until the two means meet, judged on the mean of SS and FF. The partners are the configuration
+# synchronizer's clk registers, which sit about 30 ps behind the clk tree's mean in shift mode, and the buffers are
+# SLVT like the clk tree's: an RVT chain balanced on the mean of the corners left the pclk registers 92 ps ahead
+# of clk_config at FF and missed hold at sign-off by 11.4 ps (top-n3).
 set pclk_registers [dict keys [register_latencies func_ss pclk]]
-proc tree_offset {registers} {
+set partners {}
+foreach register [dict keys [register_latencies func_ss clk]] {
+    if {[string match u_config_sync.* $register]} { lappend partners $register }
+}
+if {![llength $partners]} { error "no clk register of the configuration synchronizer found" }
+proc tree_offset {registers partners} {
     set offsets {}
     foreach scene {shift_ss shift_ff} {
         set pclk_side {}
         set clk_side {}
         dict for {register latency} [register_latencies $scene scan_clk] {
-            if {$register in $registers} { lappend pclk_side $latency } else { lappend clk_side $latency }
+            if {$register in $registers} {
+                lappend pclk_side $latency
+            } elseif {$register in $partners} {
+                lappend clk_side $latency
+            }
         }
         lappend offsets [expr {[mean $pclk_side] - [mean $clk_side]}]
     }
@@ -149,14 +161,14 @@ set_mode shift
 unset_dont_touch [get_cells u_pclk_mux.u_select]
 set pclk_pin [get_pins u_pclk_mux.u_select/B1]
 set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] 1.0]
-set before [tree_offset $pclk_registers]
+set before [tree_offset $pclk_registers $partners]
 set offset $before
 set delays 0
-while {$delays < 24 && $offset < -8.0} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pclk_pin -location $mux_location \
+while {$delays < 64 && $offset < -4.0} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pclk_pin -location $mux_location \
         -buffer_name scan_clk_delay -net_name scan_clk_delay]
     set_dont_touch $buffer
-    set next [tree_offset $pclk_registers]
+    set next [tree_offset $pclk_registers $partners]
     if {abs($next) > abs($offset)} {
         remove_buffers [get_cells [get_full_name $buffer]]
         break
@@ -166,7 +178,7 @@ while {$delays < 24 && $offset < -8.0} {
 }
 set_dont_touch [get_cells u_pclk_mux.u_select]
 set_mode func
-set pclk_balance [format "pclk tree in shift mode against the clk tree %+.1f ps, %d buffers put on its scan_clk side, then %+.1f ps" \
+set pclk_balance [format "pclk tree in shift mode against the configuration synchronizer's clk registers %+.1f ps, %d buffers put on its scan_clk side, then %+.1f ps" \
     $before $delays $offset]
 puts $pclk_balance
 

@@ -55,6 +55,31 @@ proc negative_slack {lines} {
     return $total
 }
 
+# The worst slack of each scene and check over its path groups.
+proc worst_slacks {lines} {
+    set worst {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(setup|hold)\s.*WNS +(-?[0-9.]+) ps} $line -> scene check slack]} continue
+        set key "$scene $check"
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} { dict set worst $key $slack }
+    }
+    return $worst
+}
+
+# Whether a round leaves a worse worst slack in any scene and check, and whether it betters one, by half a ps.
+proc worst_change {before after} {
+    set worse 0
+    set better 0
+    set now [worst_slacks $after]
+    dict for {key was} [worst_slacks $before] {
+        if {![dict exists $now $key]} continue
+        set is [dict get $now $key]
+        if {$is < 0 && $is < $was - 0.5} { set worse 1 }
+        if {$was < 0 && $is > $was + 0.5} { set better 1 }
+    }
+    list $worse $better
+}
+
 # ROUNDS
 # The prune round takes out what the final clocks do not need and routes the changes. The repair round then
 # repairs setup and hold on the prune round's own extraction, because nets merged by the first round have no
@@ -198,7 +223,28 @@ if {$step eq "repair"} {
         }
         if {!$sized} break
     }
+
+    # LINK OUTPUTS DURING HOLD REPAIR
+    # Hold repair also pads link outputs that already meet hold. On top-n3's layout it put 347 buffers on west
+    # outputs with 60 ps of hold at FF, and the clock-to-pin rose to 318.7 ps against 298.2 ps without them. The
+    # nets from the launching cell to each link output that meets hold in every scene are held for the repair.
+    set held {}
+    foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+        set paths [find_timing_paths -to $port -path_delay min -scenes $scenes]
+        if {![llength $paths] || [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] <= 0} continue
+        set net [[$block findBTerm [get_name $port]] getNet]
+        while {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "nets held from hold repair on link outputs: [llength $held]"
     repair_timing -hold -hold_margin 0
+    foreach net $held { $net setDoNotTouch 0 }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -247,8 +293,11 @@ write_db $::env(STAGE_OUTPUT)
 write_def $output.def
 
 # TIMING AFTER
-# A round that leaves more negative slack than it found, over all scenes, or router violations where there were
-# none, is dropped, and the routed database is passed on unchanged.
+# A prune round that leaves more negative slack than it found, over all scenes, or router violations where there
+# were none, is dropped, and the routed database is passed on unchanged. The repair round is judged on the worst
+# slack of each scene and check, as sign-off judges, and on the total only where no worst slack moved. Judged on
+# the total, top-n3 dropped a repair round that took FF hold from -8.5 to -3.0 ps at the same setup WNS, and the
+# link output sizes with it.
 # Extraction refuses a layout with router faults, and such a round is dropped too.
 set after [list "no extraction: $violations router violations"]
 set kept 0
@@ -257,13 +306,19 @@ if {$violations <= $router_violations && \
     write_spef $output.spef
     read_constraints
     set after [slack_report]
-    set kept [expr {[negative_slack $after] >= [negative_slack $before]}]
+    set total_kept [expr {[negative_slack $after] >= [negative_slack $before]}]
+    if {$step eq "repair"} {
+        lassign [worst_change $before $after] worse better
+        set kept [expr {!$worse && ($better || $total_kept)}]
+    } else {
+        set kept $total_kept
+    }
 }
 if {!$kept} {
     pass_on $::env(STAGE_INPUT) $output
     set violations $router_violations
 }
-set verdict [expr {$kept ? "kept" : "dropped, because it left more negative slack or router violations than it found"}]
+set verdict [expr {$kept ? "kept" : "dropped, because it left worse slack or router violations than it found"}]
 write_lines $reports/$summary [concat [list "the $step round was $verdict"] $round_lines \
     [list "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] \
     $after]
