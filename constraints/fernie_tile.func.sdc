@@ -59,12 +59,11 @@ set_output_delay {*}$outside -max 495 [get_ports {express_east_out_adv* express_
 set_input_delay {*}$outside -max 375 [get_ports {express_east_in_side* express_west_in_side*}]
 
 # local port
-# The local budgets carry the top's share of the segment's 480 ps: its port buffer and wire, the derates and pin
-# loads of its tree to its reference register and to the tile's clock pin, and the part of the top's timing model
-# that is more pessimistic in hold than this level's own timing (plan, Tile budgets of the local port). Setup is
-# taken at SS and hold at FF, where each binds, so the other corner is held to a tighter budget than it needs.
+# The local budgets carry the top's share of the segment's 480 ps, so that this level passes only where the
+# segment's local pins can. They follow from the slack that the top and this level each leave on every local group
+# of the last run pair (plan, Tile budgets of the local port). Setup is taken at SS and hold at FF, where each binds.
 set_input_delay {*}$outside -max 545 $local_inputs
-set_input_delay {*}$outside -min -27 $local_inputs
+set_input_delay {*}$outside -min -9 $local_inputs
 set_output_delay {*}$outside -max 520 $local_outputs
 set_output_delay {*}$outside -min 0 $local_outputs
 

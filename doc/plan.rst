@@ -698,10 +698,75 @@ the table). Its setup arcs are up to 14 ps less pessimistic, which the tile's
 -27 ps, and the shift mode keeps the same hold budget, because the segment
 holds its local pins to 0 ps in that mode too.
 
-These budgets go into the tile's constraints and sign-off configuration with
-the early branch. Without it, hold repair pads ``local_out_ready`` to meet
--27 ps and the tile stops at global route with setup -30.7 ps, so the
-constraints keep 500 ps and 0 ps until the branch is part of the flow.
+These budgets went into the tile's constraints with the early branch. Without
+it, hold repair padded ``local_out_ready`` to meet -27 ps and the tile stopped
+at global route with setup -30.7 ps.
+
+The early branch changes the terms. The tile's clock pin now drives one clock
+input buffer, its ordinary registers' mean rose from 146.0 to 185.2 ps at SS,
+and the top places each tile by that mean. The budgets were therefore taken
+again from the first run pair with the branch, top-n3 on tile-k6, from the slack
+that each level leaves on the worst pin of every local group. A tile budget
+moved by the difference makes the tile's slack equal the top's, and that
+difference holds the top's port buffer, wire, clock terms and the model's
+residual together.
+
+.. list-table:: Local input budgets from the run pair top-n3 on tile-k6 (ps)
+   :header-rows: 1
+
+   * - Group
+     - Tile setup at 545, SS
+     - Top setup, SS
+     - Latest arrival
+     - Tile hold at -27, FF
+     - Top hold, FF
+     - Earliest change
+   * - ``local_in_data``
+     - +6.9
+     - +7.9
+     - 544.0
+     - -3.8
+     - +15.0
+     - -8.2
+   * - ``local_in_side``
+     - +8.4
+     - +13.2
+     - 540.2
+     - -3.8
+     - +15.0
+     - -8.2
+   * - ``local_in_valid``
+     - +16.5
+     - +15.8
+     - 545.7
+     - +1.8
+     - +20.6
+     - -8.2
+   * - ``local_out_ready``
+     - +9.9
+     - +9.4
+     - 545.5
+     - +0.5
+     - +19.5
+     - -8.0
+
+The inputs' earliest change goes to -9 ps. The 15.2 ps by which the model of
+release 1.1 read hold more pessimistically than the tile does not appear in
+this pair. The latest arrival stays at 545 ps: the pair gives 540.2 to 545.7 ps,
+and ``local_in_valid``, the one group above 545, keeps 16.5 ps of setup in the
+tile. Synthesis reads the latest arrival and not the earliest, so this keeps
+the netlist of tile-k6; with 546 ps the new netlist stopped at global route on
+the route table's own paths (tile-k8, -39.8 ps). The top figures are the
+flow's final report with the tile's model, the tile figures its own final
+timing, both on extracted wires.
+
+The output budgets stay at 520 ps and 0 ps. Taken the same way the outputs
+would need 542 ps and an earliest change 27 ps after the mean
+(``set_output_delay -min -27``), but the top's flow and sign-off disagree there
+by more than 13 ps of FF hold (the flow reads -8.5 ps on ``local_out_side``,
+sign-off meets hold at func FF), and with those budgets hold repair padded the
+ready copies' output paths until the tile stopped at global route with setup
+-43.6 ps (tile-k7). The outputs are judged at the top.
 
 With these budgets tile-e9 shows the top's misses at its own level (timing
 alone, on the release 1.1 layout): setup -28.3 ps at func SS on

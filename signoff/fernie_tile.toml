@@ -58,13 +58,13 @@ load_ff = 25
 [[timing.port]]
 name = "local_*"
 modes = ["func"]
-input_ns = [-0.027, 0.545]
+input_ns = [-0.009, 0.545]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "local_*"
 modes = ["shift"]
-input_ns = [-0.027, 4.2]
+input_ns = [-0.009, 4.2]
 
 # The local port's boundary registers are clocked from an early branch of their own, which leads the ordinary
 # registers' mean, so that the local pins gain hold (plan, Local-port boundary on an early branch).
