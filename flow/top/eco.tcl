@@ -192,7 +192,10 @@ if {$step eq "prune"} {
 }
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 if {$step eq "repair"} {
-    repair_timing -setup
+    # Setup is repaired to 3 ps beyond zero: sign-off's extraction and its reference register for the port budgets
+    # differ from this session's by a few tenths of a ps and more (local7_in_side[0]: -0.1 ps here, -0.25 ps at
+    # sign-off on top-n4).
+    repair_timing -setup -setup_margin 3
 
     # LINK OUTPUTS AT THE ABUTMENT
     # The abutting segment takes every east and west output 300 ps after the mean. Setup repair stops at the
@@ -243,6 +246,29 @@ if {$step eq "repair"} {
         }
     }
     puts "nets held from hold repair on link outputs: [llength $held]"
+
+    # The local inputs took their pads in the routing stage, each the slowest that left setup met. Hold repair here
+    # does not weigh setup on them and padded local7_in_side[0] with a BUFx4 RVT of 32.8 ps at SS, so that it missed
+    # setup at sign-off by 0.25 ps (top-n4). Their nets from the port to the tile pin are held where they meet hold.
+    set local_held 0
+    foreach port [get_ports -filter "direction == input" local*] {
+        set paths [find_timing_paths -from $port -path_delay min -scenes $scenes]
+        if {![llength $paths] || [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] <= 0} continue
+        set net [[$block findBTerm [get_name $port]] getNet]
+        while {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+            incr local_held
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    puts "nets held from hold repair on local inputs: $local_held"
     repair_timing -hold -hold_margin 0
     foreach net $held { $net setDoNotTouch 0 }
 }
