@@ -2,7 +2,7 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all gds local-port ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
+.PHONY: all gds local-port local-pins ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
     flat-timing flat-timing-case ir-hierarchy signoff views model-check model clean
 .DELETE_ON_ERROR:
 
@@ -63,11 +63,16 @@ ci-tile-function:
 local-port:
 	$(MAKE) -f checks/local_port.mk local-port-equivalence local-port-equivalence-case
 
+# Every local input pin of the routed tile reaches its registers through its port buffer and at most one cell, and
+# the check fails a copy of the netlist with one more buffer.
+local-pins: flow
+	$(MAKE) -f checks/local_port.mk local-pins local-pins-case
+
 ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
 
-ci-layout: early check own-checks equivalence flat-timing-case
+ci-layout: early check own-checks equivalence flat-timing-case local-pins
 
 # EQUIVALENCE
 # Each level's routed netlist against its RTL, and one changed gate that must be found.
