@@ -313,8 +313,10 @@ the run or the CI commit.
        check holds every local input pin to its port buffer and at most one
        cell.
      - local pin check; tile run with each pin path at 40 ps or less at SS
-     - synthesis keeps the three cells; tile-k3: 35.9 ps from the pin, 41.5 ps
-       from the driving cell (over); check fails release 1.1 as it must
+     - synthesis keeps the three cells; the check passes tile-k9's routed
+       netlist and fails release 1.1 and a planted buffer as it must (CI);
+       tile-k9: 36.8 ps at most from a pin at SS, 41.8 ps for
+       ``local_in_valid`` from its driving cell
    * - E2
      - The top's tile balance takes the midpoint of the model's shortest and
        longest clock tree paths. With the branch the shortest falls by about
@@ -326,8 +328,9 @@ the run or the CI commit.
        registers at each corner, which the tile run records.
      - the top's clock report (tile offsets), sign-off's output checks on the
        local pins
-     - open: the tile's clock reports give the ordinary mean (tile-k3); the
-       top does not read it yet
+     - top-n2 on tile-k6: tiles +2.3 to +5.1 ps from the mean, no buffer on
+       a tile pin, no hold pad on a local input; top-n4: ``local_out_data``
+       -3.8 ps of setup in the flow, the other local outputs met
    * - E3
      - Registers moved D early sit 58 to 77 ps from the tile's mean at SS,
        beyond sign-off's 37.0 ps port-register bound, so the ``clocks`` check
@@ -337,8 +340,9 @@ the run or the CI commit.
        configuration with their reason, and flat timing holds them to the same
        list.
      - the tile's ``clocks`` check; flat timing
-     - tile-k3: ``clocks`` passes with 301 listed registers; the list and
-       flat timing's use of it are not in the repository yet
+     - tile-k6: ``clocks`` passes with the 301 listed registers; flat timing
+       of top-n4 on tile-k9 reports 2,408 of them (eight copies) 38.2 to
+       52.8 ps before the mean and holds them to the list
    * - E4
      - The payloads sit behind two gates at the north edge, 80 um from the
        clock pin, so they reach only about 36 ps of D against about 60 ps for
@@ -348,7 +352,9 @@ the run or the CI commit.
        at SS and 28.5 ps at FF, and they missed hold by 19.5 ps with no pad
        allowed on the pins, so each slot now has a gate for every 18 payloads.
      - window table before and after
-     - open: payload hold -19.5 ps in tile-k3; sixteen gates not yet laid out
+     - tile-k9: payloads lead by 81.1 ps at SS and 49.0 ps at FF, more than
+       the flags; local data and side pins meet hold by 12.7 ps in the tile
+       and by 5.8 ps at the top (top-n4) with no pad
    * - E5
      - Slips in the budget table: the ``local_out_ready`` hold intercept is
        -47.9 ps, a copy built as a scan flop lowers the setup intercept from

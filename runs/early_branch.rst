@@ -7,8 +7,10 @@ SS on ``local7_out_ready`` and hold -11.7 and -12.3 ps at func and shift FF on
 window there goes to logic depth and hold pads between the pins and their
 registers. Release 1.2's plan takes both off the pins and clocks the boundary
 registers early on a branch of the tile's tree (plan, Local-port boundary on an
-early branch). This record covers the work of that change up to the tile's
-layout. The change is not closed, and release 1.1 stays the released design.
+early branch). This record covers the change from the tile's budgets to the
+run pair top-n6 on tile-k9, in which every local input group has a positive
+window at the top and both levels meet sign-off's slack check. The change is not closed, and release
+1.1 stays the released design.
 
 Tile budgets
 ------------
@@ -65,47 +67,106 @@ payload D pins. The netlist check of the local pins fails release 1.1's routed
 tile on 113 of 128 data pins, 13 of 16 side pins, ``local_in_valid`` (three
 cells) and ``local_out_ready`` (seven).
 
+
 Clock branch
 ------------
 
-The branch was built in a working copy of the flow, on the local port with two
-slot gates of 144 payloads each, in runs tile-k0 to tile-k3. Its scripts find
-the boundary registers from the pins (3 flags, 10 copies, 2 gates, 288
-payloads), take them off ``clk`` before the tree, and after the tree drive them
-from root buffers beside the clk pin with one wire of about 80 um north for each
-gate and one for the flags and copies. Those scripts are not yet part of the
-repository, so these runs do not rebuild from it.
+The flow finds the boundary registers from the pins (``flow/tile/local_boundary.tcl``:
+3 flags, 10 ready copies, 16 slot gates, 288 payloads), takes them off ``clk``
+before the tree, and after it drives them from root buffers beside the clk pin,
+one wire of about 80 um north for each slot gate and one for the flags and
+copies (``flow/tile/clock_branch.tcl``). Runs tile-k0 to tile-k3 built it in a
+working copy on the local port with two slot gates, and tile-k4 to tile-k9 from
+the repository's scripts on the local port with sixteen.
 
-.. list-table:: Lead on the mean of the ordinary registers after routing (ps)
+.. list-table:: Lead on the mean of the ordinary registers (ps)
    :header-rows: 1
 
    * - Run
      - Branch
      - Flags and copies, SS / FF
      - Payloads, SS / FF
-   * - tile-k0
-     - none (global route only, local hold -53.1 ps at FF)
-     -
-     -
+     - Ordinary mean, SS
    * - tile-k1
      - one BUFx24 root and one wire for both gates and the flags
      - 46.0 / 25.0
      - 17.5 / 8.6
+     -
    * - tile-k2
      - a BUFx24 root and a wire for each gate and the flags
      - 70.4 / 48.5
      - 33.9 / 25.1
+     -
    * - tile-k3
      - BUFx12f roots, each gate driving six leaf buffers
      - 67.8 / 44.2
      - 38.6 / 28.5
+     - 155.4
+   * - tile-k4 (clock tree stage)
+     - sixteen gates, 17 roots on the clk pin
+     - 60.6 / 34.7
+     - 54.9 / 32.7
+     - 194.6
+   * - tile-k5 (clock tree stage)
+     - as tile-k4 behind one clock input buffer
+     - 67.9 / 41.2
+     - 55.1 / 32.9
+     - 167.2
+   * - tile-k6
+     - as tile-k5, routed
+     - 70.3 / 46.9
+     - 80.7 / 52.6
+     - 185.2
+   * - tile-k9
+     - as tile-k6, routed
+     - 70.1 / 43.3
+     - 81.1 / 49.0
+     - 184.4
 
-The router drew the wire of tile-k1 at the layer's least width although the
-plan was four times as wide, so the 80 um wire extracted at 2.1 kOhm and
-carried both gates' pins. The ordinary mean of tile-k3 is 155.4 ps at SS and
-98.9 ps at FF, against 146.0 ps at SS in tile-e9.
+The leads of tile-k1 to tile-k3 and tile-k6 and tile-k9 are after routing. In
+tile-k4 the 17 root buffers hung on the clk pin itself, 75 fF with their wire,
+so the port's BUFx8 driving cell took 61.3 ps at SS and every register paid it.
+One BUFx24 SLVT clock input buffer at the pin now drives the roots and the
+tree's first buffer, which took the mean from 194.6 to 167.2 ps at the clock
+tree stage. After routing the mean is 184.4 ps at SS (tile-e9: 146.0), because
+the tree builder put one more stage ahead of the leaves, and the payloads,
+whose gates take their wire without leaves, lead by more than the flags. The
+plan expected about 60 ps for the flags and 36 ps for the payloads.
 
-.. list-table:: Local pins of tile-k3, final database (ps)
+Route lookup
+------------
+
+Tile-k4 stopped at global route with setup -58.0 ps on the express side
+inputs, and tile-k0 and tile-k3 had stopped there at -23.0 and -24.4 ps. The
+route table's registers are fenced in a box in the middle of the tile, and a
+fence is closed to other cells, so the table's entry decode and the five
+lookup selects (about 1,580 cells) could not enter it and gathered on one side.
+In tile-k4 they sat on the west side, and ``express_east_in_side[1]`` ran 203 um
+of wire for 49 um of distance to ``stored_route`` (-44.0 ps at placement). The
+side of the pile flips with small changes of the netlist: with release 1.1's
+local budgets it was the east side, and the express west inputs lost. Commit
+``1cafc05`` puts that logic into the middle group and sizes the box for it.
+
+.. list-table:: Worst setup at SS, express side inputs of the tile (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Before (tile-k4)
+     - After
+   * - placement, ideal clocks
+     - -44.0
+     - -6.3 (seeds 2 and 3: -1.0, -7.8, against -29.7, -39.4)
+   * - clock tree, after repair
+     - -57.6
+     - -29.2 (without the clock input buffer)
+   * - final, tile-k6 / tile-k9
+     -
+     - -6.9 / -1.0
+
+Local pins of tile-k9
+---------------------
+
+.. list-table:: Local pins of tile-k9, final database, budgets 545 / -9 ps in and 520 / 0 ps out (ps)
    :header-rows: 1
 
    * - Pins
@@ -114,42 +175,183 @@ carried both gates' pins. The ordinary mean of tile-k3 is 155.4 ps at SS and
      - Setup, SS
      - Hold, FF
    * - ``local_in_data``
-     - 24.6
-     - 32.6
-     - 42.7
-     - -18.7
+     - 19.4
+     - 24.5
+     - 7.6
+     - 12.7
    * - ``local_in_side``
-     - 20.8
-     - 30.7
-     - 44.3
-     - -18.2
+     - 18.4
+     - 23.3
+     - 11.0
+     - 14.0
    * - ``local_in_valid``
-     - 35.9
-     - 41.5
-     - 18.7
-     - 6.6
+     - 36.8
+     - 41.8
+     - 10.7
+     - 15.5
    * - ``local_out_ready``
-     - 21.2
-     - 26.2
-     - 29.4
-     - 4.1
+     - 21.9
+     - 26.9
+     - 26.5
+     - 15.0
 
-Sign-off timing of tile-k3 fails slack alone::
+Every local input reaches its register in 36.8 ps or less from its pin at SS,
+within the plan's 40 ps. ``local_in_valid`` takes 41.8 ps from the input of
+the driving cell that the constraints set.
 
-    setup/func/SS  -7.0 ps  express_east_in_side[1], 32 endpoints   (TT +60.4, FF +80.8)
-    hold           -15.0, -19.5, -19.5 ps at SS, TT, FF in both modes, the 288 payloads alone
-    clocks         pass: 301 listed registers not held to the mean, 7,347 port registers within 7.5 ps of it
+Tile budgets from the new pair
+------------------------------
 
-The flags and copies close hold with the branch, and the allocator's grants
-reach the ejection flags with 175.1 ps or more at SS. The payloads miss by
-19.5 ps, because a gate and a level of leaf buffers behind an 80 um wire give
-28.5 ps of lead at FF where the -27 ps budget asks about 48 ps. Commit
-``0adde5a`` therefore gives each slot a gate for every 18 payloads, so that the
-gate drives its flops without leaves. That local port has passed the benches
-and the proof, but no layout of it has run.
+With the budgets of ``cb50047`` (inputs 545 / -27 ps) tile-k6 missed hold by
+3.8 ps on the payloads, while the top on it (top-n3) met hold on the same pins
+by 15.0 ps. The budgets were taken again from the slack that each level leaves
+on the worst pin of each local group (plan, Tile budgets of the local port):
+the inputs' earliest change went to -9 ps, and the latest arrival stays at 545
+ps. Synthesis reads only the latest arrival, so tile-k9 has tile-k6's netlist.
+Two other settings were tried and dropped:
 
-Express side inputs
--------------------
+* Outputs at 542 ps and an earliest change 27 ps after the mean, with SLVT
+  output buffers (tile-k7). Hold repair padded the ready copies' paths to the
+  outputs, and the tile stopped at global route with setup -43.6 ps. The
+  copies launch about 45 ps early at FF, and the same paths are the latest at
+  SS, so the tile alone cannot give both.
+* Inputs at 546 ps (tile-k8). Synthesis gave a new netlist, whose route table
+  paths stopped the tile at global route with setup -39.8 ps.
+
+Top
+---
+
+The top places each tile by the mean of its ordinary registers, from the tile
+run's clock report (commit ``bda22c9``), because the model's shortest clock
+tree path now runs to the branch.
+
+.. list-table:: Top runs on the branch (flow final report, ps)
+   :header-rows: 1
+
+   * - Run
+     - Tile
+     - Change
+     - Setup, func SS
+     - Hold, FF
+     - Local input pads
+   * - top-n1
+     - tile-k3
+     - midpoint balance
+     - -75.6 at global route (stopped)
+     - -0.9
+     - 3,401
+   * - top-n2
+     - tile-k6
+     - balance on the ordinary mean
+     - -38.9 (``west_express0_in_valid``)
+     - +1.6
+     - 0
+   * - top-n3
+     - tile-k6
+     - SLVT BUFx4 on the end tiles' express inputs
+     - -21.8 (``east_ring_out_credit``)
+     - -8.5 (local outputs)
+     - 0
+   * - top-n4
+     - tile-k9
+     - ECO repair round kept on worst slack, link outputs held from hold pads,
+       no skew on purpose in the top's trees, pclk tree on the configuration
+       synchronizer's clk registers
+     - -3.8 (``local4_out_data``)
+     - +3.5
+     - 0
+   * - top-n5
+     - tile-k10
+     - as top-n4, on a tile with SLVT BUFx6f local output buffers
+     - global route stopped, 13 gcells of overflow in the south strip
+     -
+     -
+   * - top-n6
+     - tile-k9
+     - as top-n4, ECO setup repair aimed 3 ps past zero, local inputs that meet
+       hold held from the ECO's hold repair
+     - -3.8 (``local4_out_data``)
+     - +1.0
+     - 0
+
+In top-n2 the eight tiles sat +2.3 to +5.1 ps from the top's mean with no
+buffer on any tile clock pin, and no local input pin needed a hold pad. The
+rest of the top's misses in top-n3 came from the top itself:
+
+* The ECO's repair round judged itself on total negative slack over all scenes
+  and dropped a round that took FF hold from -8.5 to -3.0 ps at the same
+  setup WNS, and with it the sizes of the late link outputs. The link outputs'
+  clock-to-pin rose from 291.3 to 340.9 ps in flat timing. The round is now
+  judged on each scene's worst slack (``flow/top/eco.tcl``), and link outputs
+  that already meet hold are held from hold repair, which had put 347 buffers
+  on west outputs with 60 ps of FF hold.
+* The tree builder made the trees of three slices 38 to 44 ps early on purpose,
+  so that no top register sat within 10 ps of the mean that the port budgets
+  count from. It now makes no skew on purpose (``tools/hooks/clock_tree_nets.tcl``).
+* In shift mode the pclk tree was balanced on the clk tree's mean with an RVT
+  delay chain, which left the pclk registers 92 ps ahead of
+  ``u_config_sync.clk_config`` at FF. Sign-off of top-n3 missed hold there by
+  11.4 ps. The chain is now SLVT, as the clk tree is, and aims at the
+  synchronizer's own clk registers: 26 buffers, +2.7 ps in top-n4.
+
+Window at global route
+----------------------
+
+The window of a pin group is its worst setup slack at func SS and its worst hold
+slack at FF, the worse of func and shift. Release 1.1's figures are sign-off's
+on top-s8 (run record "Local-port window, top-s8 on tile-e9"); the new ones are
+the flow's, for top-n4 at global route and top-n6 on its final database.
+
+.. list-table:: Local pin groups at the top (ps)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, setup / hold
+     - top-n4 at global route
+     - top-n6 final
+   * - ``local_in_data``
+     - -11.6 / -8.7
+     - +12.2 / +4.7
+     - +5.0 / +1.0
+   * - ``local_in_side``
+     - -9.6 / -1.0
+     - +12.1 / +4.8
+     - +4.7 / +1.9
+   * - ``local_in_valid``
+     - -12.0 / -12.3
+     - +11.0 / +6.0
+     - +4.2 / +3.4
+   * - ``local_out_ready``
+     - -14.3 / -11.1
+     - +24.6 / +5.8
+     - +17.8 / +3.0
+   * - ``local_out_data``
+     - passes
+     - -32.3 / +0.5
+     - -3.8 / +3.8
+   * - ``local_out_side``
+     - passes
+     - -27.0 / +1.3
+     - +0.6 / +8.3
+   * - ``local_out_valid``
+     - passes
+     - -30.4 / +3.8
+     - +4.0 / +10.6
+   * - ``local_in_ready``
+     - passes
+     - +2.7 / +7.6
+     - +10.3 / +14.1
+
+Every local input group had a positive window at global route, and the outputs
+missed setup there by up to 32.3 ps, which the ECO's sizing of the output paths
+took back to -3.8 ps. In top-n6 the local inputs keep 1.0 to 3.4 ps of hold,
+against 5.8 to 15.5 ps in top-n4, for a few ps more of setup. What moved them was
+not traced. The detailed route was started with those output misses,
+because the ECO stage closes the late link and local outputs by sizing and had
+done so in release 1.1.
+
+Express side inputs at the top
+------------------------------
 
 ``west_express0_in_side[0]`` missed setup by 2.6 ps at the top's sign-off of
 release 1.1 and passed in the flow by 0.4 ps. Sign-off's session was rerun on
@@ -159,34 +361,107 @@ and the two registers differ by 2.45 ps at SS, while the two extractions differ
 by 0.5 ps. The cause is the top's port buffer, a BUFx4 RVT that took 48.3 ps
 where the tile's 375 ps budget leaves 35 ps for buffer and wire. A BUFx4 SLVT
 in its place, swapped on the routed top-s8 in sign-off's own session, gave
-+16.8 ps of setup with 7.8 ps of FF hold left, against 1.1 ps for a BUFx6f SLVT.
-Commit ``93b52e1`` puts BUFx4 SLVT on the 32 side inputs that go straight into
-an end tile. It has not been through a top run.
++16.8 ps of setup with 7.8 ps of FF hold left, against 1.1 ps for a BUFx6f
+SLVT. Commit ``93b52e1`` puts BUFx4 SLVT on the side inputs that go straight
+into an end tile, and commit ``bda22c9`` on their valid and vc inputs too
+(``west_express0_in_valid``: -38.9 ps in top-n2 behind a 47.5 ps BUFx4 RVT,
+-19.6 ps in top-n3). No express input of an end tile misses in top-n4.
 
-Inside the tile the express side inputs miss too, with the new local port:
-tile-k0 and tile-k3 stop at the flow's global route judgement at -23.0 and
--24.4 ps (``express_east_in_side[1]`` into the route lookup), and tile-k3 reads
--7.0 ps at sign-off. Tile-e9 met it by 4.5 ps. The cause was not traced.
+Sign-off timing
+---------------
 
-Top
----
+``signoff run --only timing`` (and ``--only clocks``, ``--only sdc``), each in a
+folder of its own, on the layouts named:
 
-A trial top on tile-k3's views (top-k3) stopped at the flow's global route
-judgement: setup -75.6 ps at func SS after 3,401 hold pads on 1,168 local pins,
-with 34 pins still missing hold. The window table of the new run pair could not
-be built from it. The top's clock balance now has to read the ordinary
-registers' mean (plan, Local-port boundary on an early branch), which was
-written for the flow but has not been run.
+.. list-table:: Sign-off's slack check (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, func SS
+     - Hold
+     - Verdict of the check
+   * - tile-k6, inputs 545 / -27 ps
+     - -5.9 (``express_east_in_side[2]``, 31 ends)
+     - -3.9 at func and shift FF (payloads, 44 ends)
+     - fail
+   * - tile-k9, inputs 545 / -9 ps
+     - met
+     - met
+     - pass (the stale pending row aside)
+   * - top-n3 on tile-k6
+     - -22.5 (``east_ring_out_credit[0]``, 40 ends)
+     - -11.4 at shift FF (``u_config_sync.clk_config``, 28 ends), func met
+     - fail
+   * - top-n4 on tile-k9
+     - -0.25 (``local7_in_side[0]``, one end, behind a 32.8 ps hold buffer of
+       the ECO)
+     - met
+     - fail
+   * - top-n6 on tile-k9
+     - met
+     - met
+     - pass (the stale pending row aside)
+
+The tile's ``clocks`` check passed on tile-k6 with the 301 listed registers
+not held to the mean, and its ``sdc`` check passed there. The slack checks of
+the top read the tile's timing model, and flat timing of the same pair finds
+what the model does not:
+
+.. list-table:: Flat timing of top-n6 on tile-k9 (``make -f checks/flat_timing.mk flat-timing``)
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - setup, func SS
+     - -4.02 ps, ``u_tile4/u_local.second_entry[90]`` to ``local4_out_data[74]``
+     - fail
+   * - hold, func and shift FF
+     - +2.16 and +2.00 ps
+     - pass
+   * - clock to pin of the link outputs
+     - 301.38 ps against 300 ps, ``u_tile0/u_control.link_alive[3]`` to
+       ``west_express0_out_alive``
+     - fail
+   * - offset registers
+     - 2,408 (301 in each tile copy), 38.2 to 52.8 ps before the mean at shift FF
+     - reported, held to the tile's list
+
+Of 56 checks, these two fail. On the routed tile-k9 every local input pin reaches
+its registers through its port buffer and at most one cell (``make -f
+checks/local_port.mk local-pins``), and the check fails the copy with a planted
+buffer. The scan shift passes on the tile's 6 chains and the segment's 52, with
+the branch registers as one segment of a chain, and both reset checks and the
+equivalence checks of both levels pass.
+
+Link inputs at 375 ps
+---------------------
+
+A trial in a working copy set every ring and express input of the tile to 375
+ps, the share that the top's clock derates take from an end tile's link input.
+It split the route lookups into a box for each side, kept the link inputs' SLVT
+port buffers at their pins and padded hold with SLVT cells, and the tile then
+routed with setup +0.4 ps and hold +3.1 ps. The SLVT share rose to 29.6%, over
+the specification's 25%, from about 4,100 SLVT hold buffers, and without them
+the tile missed setup by 5.5 ps. It was not taken, because top-n4 and top-n6
+meet the end tiles' link inputs at sign-off with the tile's 340 ps.
 
 What failed and what was not checked
 ------------------------------------
 
-* The payload hold misses of tile-k3 (-19.5 ps), and the express side setup in
-  the tile (-7.0 ps at sign-off, -24.4 ps at global route).
-* ``local_in_valid`` takes 41.5 ps from the driving cell's input to its flags,
-  over the 40 ps of the plan, and 35.9 ps from the pin.
-* No layout of the local port with sixteen slot gates, no top with the branch,
-  no window table at global route, no sign-off of either level and no release
-  run were made.
-* The branch's scripts, the top's balance on the ordinary mean and the flat
-  timing script's list of offset registers are not in the repository.
+* Flat timing fails two checks on top-n6 and tile-k9 (above), both on outputs:
+  ``local4_out_data`` by 4.02 ps and the link outputs' clock-to-pin by 1.38 ps.
+  The local outputs leave through a select that the ready copies, on the early
+  branch, and the queue entries, on the ordinary tree, both drive, so the
+  outputs change early at FF and late at SS, and their window at the top is
+  about 5 ps. The tiles' registers sit 12 to 15 ps after the top's mean, which
+  the local inputs' setup needs and the outputs pay for.
+* The flow's final report of top-n6 reads -3.8 ps of setup on
+  ``local4_out_data``, which sign-off with the tile's model meets.
+* No whole sign-off of either level was run on these layouts, so DRC, LVS, IR,
+  antennas and the rest were not checked on them, and the hierarchical IR check,
+  the model check and the release run were not made.
+* Tile-k10 (SLVT local output buffers) routed with setup +2.6 ps and hold
+  +1.5 ps, but its top, top-n5, stopped at global route on 13 gcells of
+  overflow in the south strip, so the local outputs' gain from it was not
+  measured at the top.
