@@ -97,6 +97,11 @@ read_constraints
 set before [slack_report]
 set scenes {func_ss func_ff shift_ss shift_ff}
 
+# Whether every path of a list meets hold; false for an empty list.
+proc meets_hold {paths} {
+    expr {[llength $paths] && [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] > 0}
+}
+
 # The input passed on as the output, dated now, so that the next round sees a new input.
 proc pass_on {input output} {
     foreach extension {odb def spef} {
@@ -233,8 +238,7 @@ if {$step eq "repair"} {
     # nets from the launching cell to each link output that meets hold in every scene are held for the repair.
     set held {}
     foreach port [get_ports -filter "direction == output" {east_* west_*}] {
-        set paths [find_timing_paths -to $port -path_delay min -scenes $scenes]
-        if {![llength $paths] || [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] <= 0} continue
+        if {![meets_hold [find_timing_paths -to $port -path_delay min -scenes $scenes]]} continue
         set net [[$block findBTerm [get_name $port]] getNet]
         while {$net ne "NULL" && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
@@ -252,8 +256,7 @@ if {$step eq "repair"} {
     # setup at sign-off by 0.25 ps (top-n4). Their nets from the port to the tile pin are held where they meet hold.
     set local_held 0
     foreach port [get_ports -filter "direction == input" local*] {
-        set paths [find_timing_paths -from $port -path_delay min -scenes $scenes]
-        if {![llength $paths] || [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] <= 0} continue
+        if {![meets_hold [find_timing_paths -from $port -path_delay min -scenes $scenes]]} continue
         set net [[$block findBTerm [get_name $port]] getNet]
         while {$net ne "NULL" && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
