@@ -583,6 +583,63 @@ cause is the window at these pins, which the run record "Local-port window,
 top-s8 on tile-e9" takes apart. These figures describe top-s8 and are not a
 relaxed budget.
 
+Local pins with the early branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The local-port boundary of release 1.2, which is not released, changes these
+figures. In the run pair top-n6 on tile-k9 the tile's ordinary registers have a
+mean arrival of 184.4 ps at SS and 120.9 ps at FF from the tile's clock pin,
+and the top places each tile by that mean. The local port's 301 boundary
+registers are clocked apart from it on an early branch: the flags and ready
+copies lead it by 70.1 ps at SS and 43.3 ps at FF, the slot payloads by 81.1 and
+49.0 ps (run record "Local-port boundary on an early branch"). Sign-off's slack
+check passes on both layouts. The flow's final report of top-n6 gives these
+times, in the terms of the table above:
+
+.. list-table:: Local pins, flow's final report of top-n6 on tile-k9 (ps after the mean edge)
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Latest
+     - Earliest change
+   * - ``local<k>_in_data``
+     - in
+     - 485.0
+     - -1.0
+   * - ``local<k>_in_side``
+     - in
+     - 484.7
+     - -1.9
+   * - ``local<k>_in_valid``
+     - in
+     - 484.2
+     - -3.4
+   * - ``local<k>_out_ready``
+     - in
+     - 497.8
+     - -3.0
+   * - ``local<k>_out_data``
+     - out
+     - 264.5
+     - 3.8
+   * - ``local<k>_out_side``
+     - out
+     - 260.1
+     - 8.3
+   * - ``local<k>_out_valid``
+     - out
+     - 256.7
+     - 10.6
+   * - ``local<k>_in_ready``
+     - out
+     - 250.4
+     - 14.1
+
+Every input now meets the specification, with 4.2 ps or more of setup and
+1.0 ps or more of hold. ``local<k>_out_data`` is valid 3.8 ps late in the flow
+(4.02 ps in flat timing) and is met at sign-off, which reads the tile's model.
+
 Timing model against sign-off
 -----------------------------
 

@@ -464,4 +464,7 @@ What failed and what was not checked
 * Tile-k10 (SLVT local output buffers) routed with setup +2.6 ps and hold
   +1.5 ps, but its top, top-n5, stopped at global route on 13 gcells of
   overflow in the south strip, so the local outputs' gain from it was not
-  measured at the top.
+  measured at the top. Top-n7, top-n6 with SLVT BUFx4 port buffers on the local
+  outputs and SLVT strong buffers on the late link outputs, left the outputs'
+  hold to the ECO's hold repair, whose pads cost them setup: -21.1 ps on
+  ``local4_out_data``, clock-to-pin 302.3 ps. Neither change was taken.
