@@ -275,7 +275,10 @@ tree path now runs to the branch.
      - 0
 
 In top-n2 the eight tiles sat +2.3 to +5.1 ps from the top's mean with no
-buffer on any tile clock pin, and no local input pin needed a hold pad. The
+buffer on any tile clock pin, and no local input pin needed a hold pad. In
+top-n6 the routing stage put one pad each on 144 of the 1,168 local input pins,
+where it keeps 5 ps of hold in hand, every local input's port buffer is a
+BUFx6f SLVT, and the tile has no pad on any local pin path. The
 rest of the top's misses in top-n3 came from the top itself:
 
 * The ECO's repair round judged itself on total negative slack over all scenes
