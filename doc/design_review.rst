@@ -329,8 +329,9 @@ the run or the CI commit.
      - the top's clock report (tile offsets), sign-off's output checks on the
        local pins
      - top-n2 on tile-k6: tiles +2.3 to +5.1 ps from the mean, no buffer on
-       a tile pin, no hold pad on a local input; top-n4: ``local_out_data``
-       -3.8 ps of setup in the flow, the other local outputs met
+       a tile pin, no hold pad on a local input; top-n6: sign-off's slack
+       check passes (make signoff of ``2c76680``), flat timing misses
+       ``local4_out_data`` by 4.02 ps
    * - E3
      - Registers moved D early sit 58 to 77 ps from the tile's mean at SS,
        beyond sign-off's 37.0 ps port-register bound, so the ``clocks`` check
@@ -373,4 +374,5 @@ the run or the CI commit.
        no path from the pin in its cycle.
      - grant path timed on tile-e9, then the tile's sign-off
      - tile-e9: 46.2 ps of setup from ``eject_room`` at SS sign-off; tile-k3:
-       grants reach the ejection flags with 175.1 ps or more at SS
+       grants reach the ejection flags with 175.1 ps or more at SS; tile-k9:
+       sign-off's slack check passes (make signoff of ``2c76680``)

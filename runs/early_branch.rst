@@ -449,6 +449,47 @@ the specification's 25%, from about 4,100 SLVT hold buffers, and without them
 the tile missed setup by 5.5 ps. It was not taken, because top-n4 and top-n6
 meet the end tiles' link inputs at sign-off with the tile's 340 ps.
 
+Run of make signoff
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+``2c76680`` with an empty build folder and took 5,200 s. It rebuilt tile-k9 and
+top-n6, whose final DEFs are identical to those of the two runs. Its figures were not written into ``runs/signoff.csv``, which keeps
+release 1.1's, the released design's. The verdicts::
+
+    SIGNOFF FAIL fernie_tile (not signed off): 26 passed; failed: goals
+        fail die_area_um2: 8641.9 (at most 8600)
+    SIGNOFF FAIL fernie_rtr (not signed off): 26 passed; failed: ir, levels, goals
+        fail drop/VDD: 1.2279 % (at most 1.2), 7.74 mV at u_tile4 (505.719, 65.917)
+        fail fernie_tile: build/signoff/fernie_tile/report.json says FAIL
+        fail die_area_um2: 1.0303e+05 (at most 1.028e+05)
+    SCAN SHIFT PASS fernie_tile: 6 chains
+    SCAN SHIFT PASS fernie_rtr: 52 chains
+    FLAT TIMING FAIL: 2 of 56 checks failed
+    FAIL drop/VDD/clock 10.75 mV (1.707%, 2.133% at 1.25 times), limit 1.6% (10.08 mV, 2.00% at 1.25 times),
+        at u_tile4.clock_branch_12 (501.048, 31.302 um, clock buffer), top 7.74 mV + tile 3.02 mV
+    IR HIERARCHY FAIL
+
+Every slack, clock, electrical, DRC, LVS, bench, mutant and coverage check
+passes at both levels: the top's setup is +4.3 ps and its hold +1.6 ps (release
+1.1: -14.3 and -12.3 ps), the tile's +0.8 and +3.3 ps, and the stream figures
+are 1000 and 833 per mille. Three new misses came with the change:
+
+* The die areas. The new local port added 0.6% of cell area (5,271.4 um2 with
+  scan), the tile's outline is sized at 64% utilization, and it grew from
+  8,595.6 to 8,641.9 um2, over the specification's 8,600. The segment's
+  outline follows the tile's height and grew to 103,032 um2 against 102,800.
+  Tile-k11 held the tile to 8,600 um2 by its width, at 64.3%; its route lookups
+  moved and it missed setup by 8.6 ps on the express side inputs in the flow,
+  and it kept the height that sets the segment's outline, so it was not taken.
+* The top's IR drop over tile 4, 1.2279% against its 1.2% share (release 1.1:
+  1.169%). The tile's power at the power virus rose 4.1%, from 29.84 to
+  31.06 mW. What in the tile makes the 4.1% was not taken apart.
+* The hierarchical IR check at clock cells, 1.707% against 1.6%, at a root
+  buffer of the early branch beside the clock pin, where the top's worst drop
+  adds to the tile's 3.02 mV at the cluster of 17 root buffers and the clock
+  input buffer.
+
 What failed and what was not checked
 ------------------------------------
 
@@ -461,9 +502,12 @@ What failed and what was not checked
   the local inputs' setup needs and the outputs pay for.
 * The flow's final report of top-n6 reads -3.8 ps of setup on
   ``local4_out_data``, which sign-off with the tile's model meets.
-* No whole sign-off of either level was run on these layouts, so DRC, LVS, IR,
-  antennas and the rest were not checked on them, and the hierarchical IR check,
-  the model check and the release run were not made.
+* The whole sign-off of both levels, the scan shift, flat timing and the
+  hierarchical IR check ran on these layouts (above), and ``make views`` (269 s)
+  and ``make model-check`` after them: no port group of either level's models
+  reads more than 3.0 ps more slack than its sign-off, and the case of a model
+  10 ps optimistic on ``local_out_ready`` fails as it must. The release run was
+  not made, because items stay open.
 * Tile-k10 (SLVT local output buffers) routed with setup +2.6 ps and hold
   +1.5 ps, but its top, top-n5, stopped at global route on 13 gcells of
   overflow in the south strip, so the local outputs' gain from it was not
