@@ -490,6 +490,20 @@ are 1000 and 833 per mille. Three new misses came with the change:
   adds to the tile's 3.02 mV at the cluster of 17 root buffers and the clock
   input buffer.
 
+Outline within the limits
+-------------------------
+
+Tile-k12 takes rows away from the tile's outline until its die fits 8,600 um2:
+288 rows of 1,949 sites, 107.41 x 79.92 um (8,583.9 um2), 64.4% filled at the
+floorplan, and the segment's outline follows at 900 x 113.94 um (102,546 um2).
+The tile routed with setup -2.8 ps and hold +2.4 ps in the flow and passes
+sign-off's slack check. Its top, top-n9, reads setup -1.5 ps and hold -0.2 ps
+at shift FF in the flow, and sign-off's slack check misses by 6.0 ps on
+``west_express0_in_vc`` into ``u_tile0`` (19 endpoints); flat timing reads
+-5.80 ps there and a clock-to-pin of 308.94 ps. The change was not taken in
+this round, because it trades the two die areas for that miss and its whole
+sign-off was not run; it is the next step for the outlines.
+
 What failed and what was not checked
 ------------------------------------
 
