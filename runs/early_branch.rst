@@ -500,9 +500,14 @@ The tile routed with setup -2.8 ps and hold +2.4 ps in the flow and passes
 sign-off's slack check. Its top, top-n9, reads setup -1.5 ps and hold -0.2 ps
 at shift FF in the flow, and sign-off's slack check misses by 6.0 ps on
 ``west_express0_in_vc`` into ``u_tile0`` (19 endpoints); flat timing reads
--5.80 ps there and a clock-to-pin of 308.94 ps. The change was not taken in
-this round, because it trades the two die areas for that miss and its whole
-sign-off was not run; it is the next step for the outlines.
+-5.80 ps there and a clock-to-pin of 308.94 ps. The tile's whole sign-off on
+tile-k12 (``signoff run signoff/fernie_tile.toml`` without ``--record``, in a
+folder of its own) passes 27 checks, goals and IR included, and fails only
+``record``, whose figures are release 1.1's: cell area 6,324.7 against 6,179.4
+um2, power 31.59 against 29.84 mW and wire length 305.0 against 295.2 mm.
+The change was not taken in this round, because the top then misses sign-off's
+slack check and the top's whole sign-off was not run; it is the next step for
+the outlines.
 
 What failed and what was not checked
 ------------------------------------
