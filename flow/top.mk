@@ -212,10 +212,13 @@ $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.def $(TOP_BUILD)/balanced.spef &
 
 # ECO
 # Hold buffers that the final clocks do not need come out in a first round, and setup and hold are repaired in a
-# second on the first round's own parasitics. The final database and DEF come from this stage; a round that has
-# nothing to mend, or mends nothing, passes its input on unchanged.
+# second on the first round's own parasitics. A third round times the repaired layout on sign-off's extraction,
+# gives the tile inputs still short of setup faster pads and mends slew. The final database and DEF come from this
+# stage; a round that has nothing to mend, or mends nothing, passes its input on unchanged.
+TOP_ECO_SCRIPTS := $(TOP_SCENE_SCRIPTS) $(TOP_COMMON)/hold_prune.tcl $(TOP_FLOW)/input_pads.tcl $(TOP_FLOW)/eco_route.tcl
+
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) \
-    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_COMMON)/hold_prune.tcl $(TOP_FLOW)/input_pads.tcl $(TOP_FLOW)/eco.tcl FORCE
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TOP_BUILD)/eco.inputs
@@ -223,10 +226,39 @@ $(TOP_BUILD)/pruned.odb $(TOP_BUILD)/pruned.def $(TOP_BUILD)/pruned.spef &: $(TO
 	    SPEF=$(TOP_BUILD)/balanced.spef ECO_STEP=prune)
 	@head -4 $(TOP_REPORTS)/eco.prune.summary.txt
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/pruned.odb
+$(TOP_BUILD)/repaired.odb $(TOP_BUILD)/repaired.def &: $(TOP_BUILD)/pruned.odb
 	$(call top_layout,eco_repair,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/pruned.odb,$(TOP_SCENES) \
 	    SPEF=$(TOP_BUILD)/pruned.spef ECO_STEP=repair)
 	@cat $(TOP_REPORTS)/eco.summary.txt
+
+# EXTRACTION
+# Sign-off extracts the routed DEF in OpenROAD with the platform's via resistances on the cut layers, which gives
+# the clock trunk more delay than the router's own extraction: sign-off read local1_in_data[9] at -4.3 ps of setup
+# where the flow read -0.1 ps (top-n13). The last ECO round and the final reports read that extraction.
+define top_extraction
+	@mkdir -p $(TOP_LOGS)
+	@echo "extraction -> $@"
+	@start=$$(date +%s); \
+	env VIEW_DEF=$< VIEW_MACRO_LEFS=$(TOP_TILE_LEF) VIEW_SPEF=$@ $(OPENROAD) -no_splash -threads 4 -exit \
+	    $(TOP_COMMON)/extract_views.tcl > $(TOP_LOGS)/$(1).log 2>&1 || { tail -30 $(TOP_LOGS)/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(TOP_LOGS)/$(1).seconds; echo "$(1): $$(cat $(TOP_LOGS)/$(1).seconds) s"
+endef
+
+$(TOP_BUILD)/repaired.extracted.spef: $(TOP_BUILD)/repaired.def $(TOP_TILE_LEF) $(TOP_COMMON)/read_layout.tcl \
+    $(TOP_COMMON)/extract_views.tcl
+	$(call top_extraction,repaired_extraction)
+
+$(TOP_BUILD)/eco_extracted.inputs: $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/repaired.extracted.spef $(TOP_TILE_LIB) \
+    $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FLOW)/eco_extracted.tcl FORCE
+	$(call top_stamp,$(PNR) $(DONT_USE))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco_extracted.inputs
+	$(call top_layout,eco_extracted,$(TOP_FLOW)/eco_extracted.tcl,$(TOP_BUILD)/repaired.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/repaired.extracted.spef)
+	@head -3 $(TOP_REPORTS)/eco.extracted.summary.txt
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/read_layout.tcl $(TOP_COMMON)/extract_views.tcl
+	$(call top_extraction,final_extraction)
 
 $(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/picture.tcl
 	@echo "picture -> $@"
@@ -251,7 +283,7 @@ $(TOP_REPORTS)/final.clock_slew.txt: $(TOP_REPORTS)/final.summary.txt $(TOP_TILE
 
 # FINAL REPORTS
 # Extracted timing in every scene, the clock trees, and the static drop of both supplies.
-$(TOP_BUILD)/final_reports.inputs: $(TOP_BUILD)/final.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) \
+$(TOP_BUILD)/final_reports.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) \
     $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/final_report.tcl FORCE
 	$(call top_stamp,$(PNR))
 

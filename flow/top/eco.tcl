@@ -2,51 +2,12 @@ source $::env(FLOW_LEVEL)/scenes.tcl
 source $::env(FLOW_LEVEL)/timing_report.tcl
 source $::env(FLOW_COMMON)/hold_prune.tcl
 source $::env(FLOW_LEVEL)/input_pads.tcl
+source $::env(FLOW_LEVEL)/eco_route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(REPORTS)
 file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
-
-# Each standard cell as name, master, place and signal nets, to find what a repair changed.
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
-        set nets [lmap iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-            [$iterm getNet] getName
-        }]
-        dict set states [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $nets]
-    }
-    return $states
-}
-
-# The next larger cell of the same family and threshold voltage that may be used, or an empty string.
-proc next_size {master} {
-    if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family whole - fraction suffix]} {
-        return ""
-    }
-    set size [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
-    set next ""
-    set next_size 1e9
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set name [$candidate getName]
-            if {![regexp "^${family}x(\[0-9\]+)(p(\[0-9\]+))?f?${suffix}\$" $name -> w - f]} continue
-            if {[llength [lmap pattern $::env(DONT_USE) { if {[string match $pattern $name]} { set pattern } else continue }]]} {
-                continue
-            }
-            set candidate_size [expr {$w + ($f eq "" ? 0 : "0.$f")}]
-            if {$candidate_size > $size && $candidate_size < $next_size} {
-                set next $candidate
-                set next_size $candidate_size
-            }
-        }
-    }
-    return $next
-}
 
 proc negative_slack {lines} {
     set total 0.0
@@ -101,14 +62,6 @@ set scenes {func_ss func_ff shift_ss shift_ff}
 # Whether every path of a list meets hold; false for an empty list.
 proc meets_hold {paths} {
     expr {[llength $paths] && [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] > 0}
-}
-
-# The input passed on as the output, dated now, so that the next round sees a new input.
-proc pass_on {input output} {
-    foreach extension {odb def spef} {
-        file copy -force [file rootname $input].$extension $output.$extension
-        file mtime $output.$extension [clock seconds]
-    }
 }
 
 # REPAIR
@@ -175,42 +128,12 @@ if {$step eq "prune"} {
     # scan_mode is held by case analysis in both modes, so the nets behind it have no slew here unless the case is
     # lifted. The clock tree stage repairs them on placement estimates, and the routed wire then took the inverted
     # scan_mode over Liberty's 320 ps at SS (323.8 ps at sign-off in top-r4, 372.8 ps here on the same database).
-    # With the case lifted, the driver of every net whose slew at SS is within 10% of the limit takes the next size
-    # of its own cell, until none is left or no larger size exists. Design repair is not used: on the routed
-    # database it also rebuffered some 2,800 other nets.
-    set_mode func
-    unset_case_analysis [get_ports scan_mode]
-    set_max_transition 288.0 [current_design]
-    set resized {}
-    for {set pass 0} {$pass < 4} {incr pass} {
-        with_output_to_variable text { report_check_types -max_slew -violators -scenes func_ss -digits 1 }
-        set drivers {}
-        foreach line [split $text \n] {
-            if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            foreach driver_pin [[$iterm getNet] getITerms] {
-                if {[$driver_pin isOutputSignal]} { dict set drivers [[$driver_pin getInst] getName] $slew }
-            }
-        }
-        set changed 0
-        dict for {name slew} $drivers {
-            set inst [$block findInst $name]
-            set next [next_size [$inst getMaster]]
-            if {$next eq "" || [$inst isDoNotTouch]} continue
-            lappend resized [format "%s %s -> %s at %s ps" $name [[$inst getMaster] getName] [$next getName] $slew]
-            $inst swapMaster $next
-            incr changed
-        }
-        if {!$changed} break
-    }
-    set slew_line [format "drivers of nets within 10%% of the slew limit at SS with scan_mode free: %d resized" \
+    set resized [repair_slew]
+    set slew_line [format "drivers of nets within 10%% of the slew limit at SS with scan_mode free: %d changed" \
         [llength $resized]]
     puts $slew_line
     puts [join $resized \n]
     lappend round_lines $slew_line {*}$resized
-    set_max_transition 1e6 [current_design]
-    read_constraints
 }
 foreach driver $late_outputs { $driver swapMaster $strong_buffer }
 if {$step eq "repair"} {
@@ -322,54 +245,15 @@ if {$step eq "repair"} {
     repair_timing -hold -hold_margin 0
     foreach net $held { $net setDoNotTouch 0 }
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old [$inst getName]]} continue
-    if {[lindex [dict get $old [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# Nets of every cell that is new, gone, resized or moved lose their wires and are routed again.
-set new [cell_states]
-set touched {}
-foreach name [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
-    set was [expr {[dict exists $old $name] ? [dict get $old $name] : ""}]
-    set is [expr {[dict exists $new $name] ? [dict get $new $name] : ""}]
-    if {$was eq $is} continue
-    foreach net [concat [lindex $was 3] [lindex $is 3]] { dict set touched $net 1 }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-
-if {![dict size $touched]} {
+lassign [route_changes $old $reports/eco.drc.rpt] routed violations
+if {!$routed} {
     # NOTHING TO MEND
     # The routed database is passed on unchanged, byte for byte.
-    pass_on $::env(STAGE_INPUT) $output
+    pass_on $::env(STAGE_INPUT) $output {odb def spef}
     write_lines $reports/$summary [concat [list "no cell changed, the routed database is passed on as it is"] \
         $round_lines [list "router violations $router_violations"] $before]
     return
 }
-
-# ROUTE THE CHANGES
-detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-
-# A call can end with a few knots left, and a further call goes on from its wires: one short in the south strip
-# dropped the whole repair round of a trial on top-n9.
-for {set call 1} {$violations && $call < 3} {incr call} {
-    detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [detailed_route_num_drvs]
-}
-filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R \
-    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
 
 # Both files are written before the extraction below, which drops the router's patches from the design.
 write_db $::env(STAGE_OUTPUT)
@@ -398,10 +282,10 @@ if {$violations <= $router_violations && \
     }
 }
 if {!$kept} {
-    pass_on $::env(STAGE_INPUT) $output
+    pass_on $::env(STAGE_INPUT) $output {odb def spef}
     set violations $router_violations
 }
 set verdict [expr {$kept ? "kept" : "dropped, because it left worse slack or router violations than it found"}]
 write_lines $reports/$summary [concat [list "the $step round was $verdict"] $round_lines \
-    [list "nets routed again [dict size $touched]" "router violations $violations" "before"] $before [list "after"] \
+    [list "nets routed again $routed" "router violations $violations" "before"] $before [list "after"] \
     $after]

@@ -10,10 +10,8 @@ proc write_quietly {file lines} {
     close $out
 }
 
-# EXTRACTION
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF)
+# PARASITICS
+# Sign-off's extraction of the final layout. ASAP7 has one set of extraction rules, so every corner reads it.
 read_spef $::env(SPEF)
 read_constraints
 

@@ -85,6 +85,60 @@ proc pad_tile_pins {pins hold_margin setup_floor} {
     list $padded $pads $short
 }
 
+# The pads between a tile pin and its port buffer, the nearest to the pin first.
+proc pin_pads {pin} {
+    set pads {}
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![is_hold_buffer $driver]} break
+        lappend pads $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $pads
+}
+
+# Pads before a tile pin short of the setup floor are swapped for faster cells of the ladder, the nearest to the pin
+# first. Each takes the slowest cell that brings the pin to the floor, or else the one that gains most, as long as the
+# pin keeps the hold margin in every scene. Returns the pins that gained, the swaps and the pins still short of zero.
+proc trim_tile_pins {pins setup_floor hold_margin} {
+    set hold_scenes {func_ss func_ff shift_ss shift_ff}
+    set ladder [lmap name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
+    set gained 0
+    set swaps {}
+    set short 0
+    foreach pin $pins {
+        set setup [pin_slack $pin max func_ss]
+        if {$setup eq "" || $setup >= $setup_floor} continue
+        set start $setup
+        foreach pad [pin_pads $pin] {
+            if {$setup >= $setup_floor} break
+            set was [$pad getMaster]
+            set best $was
+            foreach master $ladder {
+                if {$master eq $was} continue
+                $pad swapMaster $master
+                set after [pin_slack $pin max func_ss]
+                if {$after <= $setup + 0.05 || [pin_slack $pin min $hold_scenes] < $hold_margin} continue
+                set best $master
+                set setup $after
+                if {$setup >= $setup_floor} break
+            }
+            $pad swapMaster $best
+            if {$best ne $was} {
+                lappend swaps [format "%s %s -> %s for %s" [$pad getName] [$was getName] [$best getName] \
+                    [get_full_name $pin]]
+            }
+        }
+        if {$setup > $start} { incr gained }
+        if {$setup < 0.0} { incr short }
+    }
+    list $gained $swaps $short
+}
+
 # The nets from each port to its tile pin, through the port buffer and any pads.
 proc straight_nets {ports} {
     set block [ord::get_db_block]
