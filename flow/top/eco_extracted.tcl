@@ -30,16 +30,26 @@ lassign [trim_tile_pins [tile_input_pins [straight_inputs]] 2.0 4.0] gained swap
 set round_lines [list "tile input pins short of setup given faster pads: $gained, $short still short of zero" \
     {*}$swaps]
 
+# TILE INPUTS SHORT OF HOLD
+# The same ladder as in the routing stage pads a tile pin short of 2 ps of hold, with a setup floor of 2 ps.
+lassign [pad_tile_pins [tile_input_pins [straight_inputs]] 2.0 2.0] padded pads still
+lappend round_lines "tile input pins short of hold: $padded padded with $pads pads, $still still short of zero"
+
 # LOCAL OUTPUTS
 # A local output short of 2 ps of setup gets a stronger port buffer as long as it keeps 4 ps of hold in every scene.
 # Repair left many of them BUFx2 and BUFx4 RVT, 45.3 ps at SS into the port's 4 fF on local4_out_data[58], which
-# had 17 ps of hold at FF (top-n13).
+# had 17 ps of hold at FF (top-n13). One short of 2 ps of hold gets the fastest slower port buffer that brings it
+# there, as long as it keeps 2 ps of setup: local6_out_data[56] kept -2.2 ps of hold at FF behind a BUFx2 SLVT with
+# 18.5 ps of setup (top-n14).
 set block [ord::get_db_block]
-set port_buffers [lmap name {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
+set hold_scenes {func_ss func_ff shift_ss shift_ff}
+set stronger [lmap name {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
+set slower [lmap name {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} { [ord::get_db] findMaster $name }]
 set sized {}
 foreach port [get_ports -filter "direction == output" local*] {
     set setup [pin_slack $port max func_ss]
-    if {$setup eq "" || $setup >= 2.0} continue
+    set hold [pin_slack $port min $hold_scenes]
+    if {$setup eq "" || $hold eq "" || ($setup >= 2.0 && $hold >= 2.0)} continue
     set driver ""
     foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -47,33 +57,54 @@ foreach port [get_ports -filter "direction == output" local*] {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
     set was [$driver getMaster]
     set best $was
-    foreach master $port_buffers {
-        if {$master eq $was} continue
-        $driver swapMaster $master
-        set after [pin_slack $port max func_ss]
-        if {$after <= $setup + 0.05 || [pin_slack $port min {func_ss func_ff shift_ss shift_ff}] < 4.0} continue
-        set best $master
-        set setup $after
-        if {$setup >= 2.0} break
+    if {$setup < 2.0} {
+        foreach master $stronger {
+            if {$master eq $was} continue
+            $driver swapMaster $master
+            set after [pin_slack $port max func_ss]
+            if {$after <= $setup + 0.05 || [pin_slack $port min $hold_scenes] < 4.0} continue
+            set best $master
+            set setup $after
+            if {$setup >= 2.0} break
+        }
+    } else {
+        foreach master $slower {
+            if {$master eq $was} continue
+            $driver swapMaster $master
+            set after [pin_slack $port min $hold_scenes]
+            if {$after <= $hold + 0.05 || [pin_slack $port max func_ss] < 2.0} continue
+            set best $master
+            set hold $after
+            if {$hold >= 2.0} break
+        }
     }
     $driver swapMaster $best
     if {$best ne $was} {
         lappend sized [format "%s %s -> %s for %s" [$driver getName] [$was getName] [$best getName] [get_name $port]]
     }
 }
-lappend round_lines "local outputs short of setup given stronger port buffers: [llength $sized]" {*}$sized
+lappend round_lines "local outputs short of setup or hold given another port buffer: [llength $sized]" {*}$sized
 
 # LINK OUTPUTS AT THE ABUTMENT
-# The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. Hold
-# buffers before an output later than 295 ps come out down to 10 ps of hold in every scene. The repair round sized
-# them up instead: hold32759 became a BUFx5 RVT of 36.6 ps at SS before west_ring_out_side[3], 311.7 ps after the
-# mean, whose hold at FF is 84 ps (top-n13).
-set clock_mean [mean [dict values [register_latencies func_ss clk]]]
-set late_buffers {}
-foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+# The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. Each buffer
+# between the tile and an output later than 295 ps, the port buffer aside, takes the cell that brings the output
+# earliest, of itself at a faster threshold voltage and four SLVT buffers, as long as the output keeps 10 ps of
+# hold in every scene. The repair round sized the hold buffers there up instead: hold32759 became a BUFx5 RVT of
+# 36.6 ps at SS before west_ring_out_side[3], 311.7 ps after the mean, whose hold at FF is 84 ps (top-n13). They
+# cannot be taken out, because the router's buffer removal keeps a buffer between a block pin and a port buffer.
+proc port_arrival {port} {
     with_output_to_variable text { report_arrival -scene func_ss -digits 3 $port }
-    if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} continue
-    if {max($rise, $fall) - $clock_mean <= 295.0} continue
+    if {![regexp {\(clk \^\) r [-0-9.]+:(-?[0-9.]+) f [-0-9.]+:(-?[0-9.]+)} $text -> rise fall]} { return "" }
+    expr {max($rise, $fall)}
+}
+set clock_mean [mean [dict values [register_latencies func_ss clk]]]
+set link_cells [lmap name {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+    [ord::get_db] findMaster $name
+}]
+set swapped {}
+foreach port [get_ports -filter "direction == output" {east_* west_*}] {
+    set arrival [port_arrival $port]
+    if {$arrival eq "" || $arrival - $clock_mean <= 295.0} continue
     set net [[$block findBTerm [get_name $port]] getNet]
     for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
         set driver ""
@@ -81,17 +112,29 @@ foreach port [get_ports -filter "direction == output" {east_* west_*}] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        if {[is_hold_buffer $driver]} { dict set late_buffers [$driver getName] 1 }
         set net [[$driver findITerm A] getNet]
+        if {[$driver isDoNotTouch]} continue
+        set was [$driver getMaster]
+        set best $was
+        set candidates $link_cells
+        if {[faster_vt $was] ne ""} { lappend candidates [faster_vt $was] }
+        foreach master $candidates {
+            if {$master eq $was} continue
+            $driver swapMaster $master
+            set after [port_arrival $port]
+            if {$after >= $arrival - 0.05 || [pin_slack $port min $hold_scenes] < 10.0} continue
+            set best $master
+            set arrival $after
+        }
+        $driver swapMaster $best
+        if {$best ne $was} {
+            lappend swapped [format "%s %s -> %s for %s, %.1f ps after the mean" [$driver getName] [$was getName] \
+                [$best getName] [get_name $port] [expr {$arrival - $clock_mean}]]
+        }
     }
 }
-set removed {}
-foreach chain [hold_chains $block] {
-    if {![dict exists $late_buffers [[lindex $chain end] getName]]} continue
-    lappend removed {*}[prune_chain $chain {func_ss func_ff shift_ss shift_ff} 10.0]
-}
-lappend round_lines [format "hold buffers before link outputs later than 295 ps after the mean: %d, %d taken out" \
-    [dict size $late_buffers] [llength $removed]]
+lappend round_lines [format "buffers before link outputs later than 295 ps after the mean made faster: %d" \
+    [llength $swapped]] {*}$swapped
 
 # SLEW
 set slew_changes [repair_slew]
