@@ -8,8 +8,8 @@ window there goes to logic depth and hold pads between the pins and their
 registers. Release 1.2's plan takes both off the pins and clocks the boundary
 registers early on a branch of the tile's tree (plan, Local-port boundary on an
 early branch). This record covers the change from the tile's budgets to the
-run pair top-n6 on tile-k9, in which every local input group has a positive
-window at the top and both levels meet sign-off's slack check. The change is not closed, and release
+run pair top-n15 on tile-k12, in which both levels pass their whole sign-off.
+Flat timing still fails two checks, so the change is not released, and release
 1.1 stays the released design.
 
 Tile budgets
@@ -600,6 +600,142 @@ hand on that build, without ``--record``, and flat timing after it:
   clock-to-pin 308.27 ps (``west_ring_out_side[3]`` from tile 0).
 * Not run on these layouts: the hierarchical IR check, the scan shift, ``make
   views`` against the finished sign-off and ``make model-check``.
+
+The last ECO round on sign-off's extraction
+-------------------------------------------
+
+The sign-off of top-n13 above read the local inputs of tiles 0 and 1 up to
+4.3 ps short of setup, where the flow read them 0.2 ps short. We timed the
+same layout in the router with the DEF extracted by OpenROAD, as sign-off
+extracts it, and the router then read ``local1_in_data[9]`` at -4.5 ps, with
+the same paths as sign-off's report. The gap is in the extraction, not in the
+timer: the router's own gives the clock trunk less delay (``clock_trunk_3``:
+46.9 against 57.7 ps at SS on the capture side of tile 1). The failing pins
+all still carried pads that their hold did not need. ``local1_in_data[9]`` had
+a BUFx4 RVT and a BUFx2 LVT pad, 63.4 ps at SS in all, with 17.8 ps of hold at
+FF. The slew miss at sign-off came from an AOI211x1 LVT, which has no larger
+size, so the ECO's slew pass could not size it.
+
+Commits ``241fe9e`` and ``954dc93`` add a third ECO round that reads that
+extraction of the repaired layout:
+
+* tile input pins short of 2 ps of setup get faster pads from the ladder while
+  they keep 4 ps of hold in every scene, and pins short of 2 ps of hold are
+  padded by the ladder with a 2 ps setup floor;
+* local outputs short of 2 ps of setup get a stronger port buffer, and those
+  short of 2 ps of hold a slower one, each within the other check's margin;
+* each buffer before a link output later than 295 ps after the mean takes the
+  fastest of its faster threshold voltage and four SLVT buffers while the
+  output keeps 10 ps of hold (the repair round had sized ``hold32759`` up to a
+  BUFx5 RVT of 36.6 ps before ``west_ring_out_side[3]``, which keeps 84 ps of
+  hold at FF);
+* the slew pass swaps a driver with no larger size to a faster threshold
+  voltage, or else puts a buffer after it.
+
+The final reports now read the same extraction, so the flow's figures follow
+sign-off's parasitics. They still differ from sign-off on the local outputs:
+the router's timer takes an output budget from the early arrival at its
+reference register, with reconvergence credit, where sign-off takes the late
+arrival at its own. The flow reads ``local4_out_data[58]`` at -15.4 ps and
+sign-off at +39.7 ps on top-n13, and the flow's output hold is pessimistic by
+the same effect.
+
+.. list-table:: Top on tile-k12 with the last ECO round
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flow final (setup / hold)
+     - Sign-off timing
+   * - top-n13
+     - (before)
+     - -1.0 / -0.8 ps
+     - setup -4.3 ps (33 ends), slew 0.3285 ns
+   * - top-n14
+     - input pads, output port buffers, slew
+     - -1.5 / -2.2 ps
+     - setup +2.6 ps, hold +0.3 ps, electrical passes
+   * - top-n15
+     - hold pads, slower port buffers, late link outputs
+     - -1.5 / -1.2 ps
+     - setup +2.6 ps, hold +0.3 ps, electrical passes
+
+Top-n14 also differs from top-n13 before the last round, because the prune
+round's slew pass now mends the AOI211 there (a faster threshold voltage and a
+buffer). Sign-off's worst setup is ``local4_in_data[66]`` (+2.6 ps) and its
+worst hold ``west_express0_in_vc`` into tile 0 (+0.3 ps at shift FF), which the
+flow reads at -1.2 ps.
+
+Flat timing on tile-k12 and top-n15 fails 2 of 56 checks:
+
+* setup -7.52 ps at func SS from ``u_config_sync.clk_config[13]`` through
+  ``u_tile7/segment_base[0]`` to ``u_control.self_id[2]``. The data reaches
+  the far tile's pin 356 ps after the mean, against the tile's 300 ps budget
+  for control inputs, and the tile's timing view asks 12.9 ps less setup at
+  that pin than the tile's own netlist takes (view: 183.8 ps, flat: 196.7 ps),
+  so the top's flow reads +5.3 ps there and sign-off meets it. It appeared
+  when the top's parasitics changed to sign-off's extraction; on the router's
+  own extraction (top-n13) it was not among the misses.
+* clock-to-pin 300.25 ps on ``west_ring_out_adv[3]`` from
+  ``u_tile0/u_route.adv_entry[3]``. Only the port buffer, a BUFx6f SLVT, lies
+  on the top's side, and no other buffer there brings the pin earlier in the
+  flow's timing (BUFx4f SLVT: 301.7 ps, BUFx12f SLVT: 301.9 ps). The tile delivers its ring adv
+  outputs within its 340 ps link budget, while only the express adv outputs
+  have the tighter 495 ps output delay.
+
+The scan shift passes on every chain of both levels' final netlists (6 and 52
+chains).
+
+Whole sign-off of tile-k12 and top-n15
+--------------------------------------
+
+Both levels' whole sign-off ran with ``--record`` on the build of commit
+``954dc93``: the tile's layout is the one that the clean checkout of
+``20a2b13`` built (no tile file has changed since), and the top was built
+again from global route on. This was not a clean checkout and not ``make
+signoff``, so it is not the release run.
+
+.. list-table:: Tile-k12 and top-n15 (ps, % of VDD)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tile, whole sign-off
+     - SIGNOFF PASS, 27 checks, setup +1.2 ps, hold +4.5 ps
+   * - top, whole sign-off
+     - SIGNOFF PASS, 29 checks, setup +2.6 ps (``local4_in_data[66]``), hold
+       +0.3 ps (``west_express0_in_vc``, shift FF), IR and DRC pass
+   * - throughput goals
+     - pass: full rate over a neighbour hop, 833 per mille over a bypass
+   * - hierarchical IR
+     - PASS: VDD 1.486% at clock cells and anywhere (``u_tile4.clock_branch_13``,
+       top 5.82 mV and tile 3.55 mV), VSS 1.517% at clock cells and 1.577%
+       anywhere
+   * - scan shift
+     - PASS, 6 tile chains and 52 top chains
+   * - ``make views`` and ``make model-check``
+     - PASS: no port group of either level more than 3.0 ps optimistic, and
+       the 10 ps optimistic case fails as it must
+   * - flat timing
+     - 2 of 56 fail: setup -7.52 ps, clock-to-pin 300.25 ps (above)
+
+The hierarchical check also reports the tile's own drop at its clock cells
+above the 0.4% share that the plan gives it (VDD 0.563% at
+``clock_branch_13``, VSS 0.453%), which the sums absorb because the top's
+drop there is below its share.
+
+.. image:: ../doc/images/fernie_rtr_routed_top-n15.png
+   :alt: routed segment, run top-n15
+
+.. image:: ../doc/images/ir_clock_vdd_tile-k12_top-n15.png
+   :alt: summed VDD drop at the clock buffers and gates, tile-k12 and top-n15
+
+.. image:: ../doc/images/ir_clock_vss_tile-k12_top-n15.png
+   :alt: summed VSS drop at the clock buffers and gates, tile-k12 and top-n15
+
+The pictures are written by the flow's picture step (``routed.png``) and by
+the hierarchical IR check (``clock.VDD.png``, ``clock.VSS.png``) of these
+runs. Release 1.2 needs flat timing to pass, so no release run was made.
 
 What failed and what was not checked
 ------------------------------------
