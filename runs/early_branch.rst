@@ -735,7 +735,19 @@ drop there is below its share.
 
 The pictures are written by the flow's picture step (``routed.png``) and by
 the hierarchical IR check (``clock.VDD.png``, ``clock.VSS.png``) of these
-runs. Release 1.2 needs flat timing to pass, so no release run was made.
+runs.
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran on a clean checkout of commit
+``527e29a``, in the folder where CI had just built the flow from an empty build
+folder (4,312 s). CI's final DEFs of both levels are identical to tile-k12 and
+top-n15. Both levels say SIGNOFF PASS (the lock check is not applicable
+outside the project's own folder), the scan shift passes, flat timing fails
+the same 2 of 56 checks with the same figures and its case fails as it must,
+and the hierarchical IR check passes with its case failing as it must. The
+figures that it recorded are identical to ``runs/signoff.csv``. ``make views``
+and ``make model-check`` after it pass on the same checkout: no port group of
+either level more than 3.0 ps optimistic, and the optimistic case fails. Release 1.2
+needs flat timing to pass, so no release run was made.
 
 What failed and what was not checked
 ------------------------------------
