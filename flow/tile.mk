@@ -262,9 +262,9 @@ $(TILE_VIEWS)/routed.txt: $(TILE_ROUTED_VIEWS)/$(TILE).lef
 
 # ECO ROUNDS
 # Hold buffers on the local inputs that the routed clocks do not need come out in a first round, and what then fails
-# is repaired in a second on the first round's own parasitics. The final database comes from this stage, so the
-# GDS, the routed views and sign-off read it; a round that changes nothing passes its input on unchanged. ECO_SPEF
-# may name a sign-off run's extraction in place of the routing stage's.
+# is repaired in a second on the first round's own parasitics and in a third on the second's. The final database
+# comes from the third, so the GDS, the routed views and sign-off read it; a round that changes nothing passes its
+# input on unchanged. ECO_SPEF may name a sign-off run's extraction in place of the routing stage's.
 ECO_SPEF ?=
 ECO_SCRIPTS := $(COMMON_FLOW)/modes.tcl $(COMMON_FLOW)/clock_report.tcl $(COMMON_FLOW)/hold_prune.tcl $(TILE_FLOW)/eco.tcl \
     $(TILE_FLOW)/routed_reports.tcl $(REPAIR_HOOK)
@@ -277,8 +277,13 @@ $(TILE_BUILD)/pruned.odb: $(TILE_BUILD)/eco.inputs
 	    ECO_SPEF=$(ECO_SPEF))
 	@cat $(TILE_REPORTS)/eco_prune.summary.txt
 
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/pruned.odb
-	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/pruned.odb,$(ROUTED_SETTINGS) ECO_STEP=repair)
+# The repair rounds run again when their scripts or settings change, even where a round before passed its input on.
+$(TILE_BUILD)/repaired.odb: $(TILE_BUILD)/pruned.odb $(TILE_BUILD)/eco.inputs
+	$(call layout,eco_repair,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/pruned.odb,$(ROUTED_SETTINGS) ECO_STEP=repair)
+	@cat $(TILE_REPORTS)/eco_repair.summary.txt
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/repaired.odb $(TILE_BUILD)/eco.inputs
+	$(call layout,eco,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/repaired.odb,$(ROUTED_SETTINGS) ECO_STEP=final)
 	@cat $(TILE_REPORTS)/eco.summary.txt
 
 # PORT SLACK

@@ -38,9 +38,12 @@ set pins_before [net_pins]
 
 # ROUNDS
 # The prune round takes hold buffers out and routes the changes. The repair round mends what then fails, on the
-# prune round's own extraction, because the merged nets have no parasitics until they are routed.
+# prune round's own extraction, because the merged nets have no parasitics until they are routed. The final round
+# repeats the repair on the repair round's own extraction: the repair times the nets that it changes on global
+# routes, and on tile-k12 with the tighter adv and segment_base budgets its last estimate of -0.1 ps became -7.1 ps
+# once routed (express_west_out_adv[2], behind an inverter that the repair had sized down).
 set step $::env(ECO_STEP)
-set stage [dict get {prune eco_prune repair eco} $step]
+set stage [dict get {prune eco_prune repair eco_repair final eco} $step]
 remove_fillers
 global_route -start_incremental
 set removed {}
@@ -83,18 +86,25 @@ if {$step eq "prune"} {
     if {$limits} { repair_design }
     if {$setup_misses} { repair_timing -setup }
 
-    # LINK OUTPUTS AT THE ABUTMENT
+    # LINK OUTPUTS AT THE ABUTMENT, AND SEGMENT_BASE
     # An end tile's ring and express outputs reach the segment edge behind the top's port buffer and must be there
-    # 300 ps after the mean, so this repair holds them to 450 ps (the express adv outputs keep their 495 ps).
-    # Synthesis and placement keep 340 ps, at which the express side inputs close, and the constraints are read
-    # again after.
+    # 300 ps after the mean, so this repair holds them to 450 ps, and the adv outputs to the express adv outputs'
+    # 495 ps: at 450 ps, tile 0's west_ring_out_adv[3] reached the segment edge 300.25 ps after the mean in flat
+    # timing (tile-k12, top-n15). segment_base comes from one top register to all eight tiles and reached the far
+    # tile 356 ps after the mean at SS, and the tile's timing view asks 12.9 ps less setup at that pin than the
+    # tile's own netlist in flat timing (setup -7.52 ps into u_control.self_id), so this repair holds it to 375 ps.
+    # Synthesis and placement keep the constraints' 340 and 300 ps, at which the express side inputs close, and the
+    # constraints are read again after, so the tile's sign-off times these pins at those budgets and flat timing
+    # at the top's own arrivals.
     set_mode func
     set link_outputs [get_ports -filter "direction == output" {ring_east_* ring_west_* express_east_* express_west_*}]
-    set adv_outputs [get_ports {express_east_out_adv* express_west_out_adv*}]
+    set adv_outputs [get_ports {express_east_out_adv* express_west_out_adv* ring_east_out_adv* ring_west_out_adv*}]
     set_output_delay {*}[at_mean_arrival clk] -max 450 [lmap port $link_outputs {
         if {$port in $adv_outputs} continue
         set port
     }]
+    set_output_delay {*}[at_mean_arrival clk] -max 495 $adv_outputs
+    set_input_delay {*}[at_mean_arrival clk] -max 375 [get_ports segment_base*]
     if {[worst_slack -max -scene ss] < 0} { repair_timing -setup }
     read_modes
     if {$hold_misses} { repair_timing -hold -hold_margin 6 }
@@ -106,7 +116,8 @@ if {[cell_places] eq $places_before && [net_pins] eq $pins_before} {
     puts "nothing changed: $::env(STAGE_INPUT) is passed on unchanged"
     foreach extension {def spef} { file copy -force $input.$extension $output.$extension }
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-    set previous [open $reports/[dict get {prune route.summary.txt repair eco_prune.summary.txt} $step]]
+    set previous [open $reports/[dict get {prune route.summary.txt repair eco_prune.summary.txt \
+        final eco_repair.summary.txt} $step]]
     if {![regexp {route_violations ([0-9]+)} [read $previous] -> violations]} { error "no router violation count" }
     close $previous
     set figures [slack_figures]

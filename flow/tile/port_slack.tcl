@@ -55,9 +55,10 @@ foreach group {local_in_data local_in_side local_in_valid local_out_ready} {
 }
 close $table
 
-# RING AND EXPRESS PINS OF THE SEGMENT EDGE
+# RING AND EXPRESS PINS OF THE SEGMENT EDGE, AND SEGMENT_BASE
+# segment_base runs from one top register to all eight tiles, the longest wire into a tile's control pins.
 foreach group {ring_*_in_side* ring_*_in_valid ring_*_in_vc ring_*_out_credit* ring_*_out_receiver_alive
-               express_*_in_side* ring_*_out_adv* express_*_out_adv*} {
+               express_*_in_side* ring_*_out_adv* express_*_out_adv* segment_base*} {
     set worst ""
     foreach object [get_ports $group] {
         set setup [port_slack $object max ss]
