@@ -18,6 +18,7 @@ read_constraints
 # TIMING
 set slack_lines [slack_report]
 write_quietly $reports/final.slack.txt $slack_lines
+write_quietly $reports/final.window.txt [window_report]
 write_quietly $reports/final.clock.txt [clock_report [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]]
 report_checks -path_delay max -scenes func_ss -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $reports/final.setup.rpt

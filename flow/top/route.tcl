@@ -111,6 +111,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     read_constraints
     set after [slack_report]
     write_lines $reports/groute.slack.txt [concat {"before repair"} $before {"after repair"} $after]
+    write_lines $reports/groute.window.txt [window_report]
     write_lines $reports/groute.clock.txt [clock_report [dict create ss $::env(TILE_SS_LIB) ff $::env(TILE_FF_LIB)]]
     report_checks -path_delay max -scenes func_ss -group_path_count 20 -fields {slew cap fanout} -digits 1 \
         > $reports/groute.setup.rpt

@@ -204,6 +204,35 @@ proc slack_report {} {
     return $lines
 }
 
+# WINDOW OF THE LOCAL PIN GROUPS
+# For each local pin group of the eight tiles: the worst setup slack at func SS and the worst hold slack at FF, the
+# worse of func and shift, on paths from the group's inputs or to its outputs. A group without a timed path stops
+# the report.
+proc worst_path_slack {direction ports side scenes} {
+    set worst ""
+    set paths [find_timing_paths $direction $ports -path_delay $side -scenes $scenes -group_path_count 1 \
+        -endpoint_path_count 1]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "window report: no $side path [string trimleft $direction -] the ports $ports" }
+    return $worst
+}
+
+proc window_report {} {
+    set lines {}
+    foreach group {in_data in_side in_valid out_ready out_data out_side out_valid in_ready} {
+        set ports [get_ports local?_$group*]
+        set direction [expr {[string match in_* $group] == [string match *_ready $group] ? "-to" : "-from"}]
+        set setup [worst_path_slack $direction $ports max func_ss]
+        set hold [worst_path_slack $direction $ports min {func_ff shift_ff}]
+        lappend lines [format "window local_%-10s setup %7.1f ps  hold %7.1f ps" $group $setup \
+            $hold]
+    }
+    return $lines
+}
+
 # BUFFER TREE OF A PORT
 # Sinks, buffers, levels and the largest fanout of the tree that a port drives through buffers and inverters.
 proc buffer_tree {port} {
