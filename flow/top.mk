@@ -202,7 +202,7 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.spef &: $(TO
 # The clk trunk's taps are evened out after routing by the threshold voltage of their cells, which keeps the wires
 # and their extraction.
 $(TOP_BUILD)/balance.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.spef $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) \
-    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/trunk_balance.tcl FORCE
+    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/trunk_balance.tcl $(TOP_FLOW)/taps.tcl FORCE
 	$(call top_stamp,$(PNR))
 
 $(TOP_BUILD)/balanced.odb $(TOP_BUILD)/balanced.def $(TOP_BUILD)/balanced.spef &: $(TOP_BUILD)/balance.inputs
@@ -249,7 +249,7 @@ $(TOP_BUILD)/repaired.extracted.spef: $(TOP_BUILD)/repaired.def $(TOP_TILE_LEF) 
 	$(call top_extraction,repaired_extraction)
 
 $(TOP_BUILD)/eco_extracted.inputs: $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/repaired.extracted.spef $(TOP_TILE_LIB) \
-    $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FLOW)/eco_extracted.tcl FORCE
+    $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FLOW)/eco_extracted.tcl $(TOP_FLOW)/taps.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco_extracted.inputs

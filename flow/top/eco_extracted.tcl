@@ -3,6 +3,7 @@ source $::env(FLOW_LEVEL)/timing_report.tcl
 source $::env(FLOW_COMMON)/hold_prune.tcl
 source $::env(FLOW_LEVEL)/input_pads.tcl
 source $::env(FLOW_LEVEL)/eco_route.tcl
+source $::env(FLOW_LEVEL)/taps.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(REPORTS)
 set output [file rootname $::env(STAGE_OUTPUT)]
@@ -35,6 +36,64 @@ set round_lines [list "tile input pins short of setup given faster pads: $gained
 lassign [pad_tile_pins [tile_input_pins [straight_inputs]] 2.0 2.0] padded pads still
 lappend round_lines "tile input pins short of hold: $padded padded with $pads pads, $still still short of zero"
 
+set hold_scenes {func_ss func_ff shift_ss shift_ff}
+
+# TILE INPUTS STILL SHORT OF HOLD
+# Even the ladder's fastest pad can cost a pin more setup than it has over the floor: east_express7_in_valid kept
+# -0.8 ps of hold at shift FF here and -0.11 ps in flat timing (top-n16). Such a pin gets the cells before it, its
+# pads and then its port buffer, at a slower threshold voltage, the nearest first, one step at a time while its hold
+# gains and its setup at SS keeps the 2 ps floor, or what it had if less. The cells keep their footprint and pins,
+# so their wires stay as routed.
+proc slower_vt {master} {
+    if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} { return "" }
+    set slower [[ord::get_db] findMaster $stem[dict get {SL L L R} $vt]]
+    expr {$slower eq "NULL" ? "" : $slower}
+}
+proc pin_drivers {pin} {
+    set cells {}
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    while {$net ne "NULL" && [llength $cells] < 8} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
+}
+set slowed {}
+foreach pin [tile_input_pins [straight_inputs]] {
+    set hold [pin_slack $pin min $hold_scenes]
+    if {$hold eq "" || $hold >= 0.0} continue
+    set setup [pin_slack $pin max func_ss]
+    foreach cell [pin_drivers $pin] {
+        set touch [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        while {$hold < 2.0} {
+            set was [$cell getMaster]
+            set next [slower_vt $was]
+            if {$next eq ""} break
+            $cell swapMaster $next
+            set hold_after [pin_slack $pin min $hold_scenes]
+            set setup_after [pin_slack $pin max func_ss]
+            if {$hold_after <= $hold + 0.05 || $setup_after < min(2.0, $setup)} {
+                $cell swapMaster $was
+                break
+            }
+            dict set old [$cell getName] [lreplace [dict get $old [$cell getName]] 0 0 [$next getName]]
+            lappend slowed [format "%s %s -> %s for %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" [$cell getName] \
+                [$was getName] [$next getName] [get_full_name $pin] $hold $hold_after $setup $setup_after]
+            set hold $hold_after
+            set setup $setup_after
+        }
+        $cell setDoNotTouch $touch
+        if {$hold >= 2.0} break
+    }
+}
+lappend round_lines "cells before tile input pins still short of hold made slower: [llength $slowed]" {*}$slowed
+
 # LOCAL OUTPUTS
 # A local output short of 2 ps of setup gets a stronger port buffer as long as it keeps 4 ps of hold in every scene.
 # Repair left many of them BUFx2 and BUFx4 RVT, 45.3 ps at SS into the port's 4 fF on local4_out_data[58], which
@@ -42,7 +101,6 @@ lappend round_lines "tile input pins short of hold: $padded padded with $pads pa
 # there, as long as it keeps 2 ps of setup: local6_out_data[56] kept -2.2 ps of hold at FF behind a BUFx2 SLVT with
 # 18.5 ps of setup (top-n14).
 set block [ord::get_db_block]
-set hold_scenes {func_ss func_ff shift_ss shift_ff}
 set stronger [lmap name {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
 set slower [lmap name {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} { [ord::get_db] findMaster $name }]
 set sized {}
@@ -84,6 +142,66 @@ foreach port [get_ports -filter "direction == output" local*] {
     }
 }
 lappend round_lines "local outputs short of setup or hold given another port buffer: [llength $sized]" {*}$sized
+
+# TILE CLOCKS FOR LATE LOCAL OUTPUTS
+# The trunk balance evens the taps out on the router's extraction. On this one u_tile6 came about 3 ps after the
+# others (+15.3 ps from the top's mean at SS, against +10.0 to +13.9 ps, top-n16), and local6_out_data[38], behind
+# a port buffer already of the strongest kind, missed setup by 1.5 ps in flat timing. A tile with a local output
+# still short of 2 ps of setup takes its tap at the next faster threshold voltage, if its local outputs gain, the
+# paths into it keep their setup and the paths out of it their hold in every scene (2 ps, or what they had if less),
+# and no setup at SS falls below the worst before. The cell keeps its footprint and pins, so its wires stay as
+# routed and the round does not route its nets again.
+proc local_output_setup {index} {
+    pin_slack [get_ports -filter "direction == output" local${index}_*] max func_ss
+}
+proc tile_checks {tile} {
+    set pins [get_pins -filter "direction == input" $tile/*]
+    list [pin_slack $pins max {func_ss shift_ss}] [worst_from $tile min $::hold_scenes]
+}
+proc worst_from {tile side scenes} {
+    set worst ""
+    foreach path [find_timing_paths -from [get_cells $tile] -path_delay $side -scenes $scenes -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc worst_setup {} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -scenes func_ss -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set tap_lines {}
+foreach tile [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fernie_tile" *] { get_full_name $cell }]] {
+    regexp {([0-9]+)$} $tile -> index
+    set outputs [local_output_setup $index]
+    if {$outputs eq "" || $outputs >= 2.0} continue
+    set tap [trunk_tap $tile]
+    set was [$tap getMaster]
+    set faster [faster_vt $was]
+    if {$faster eq ""} continue
+    lassign [tile_checks $tile] setup_in hold_out
+    set setup_all [worst_setup]
+    $tap setDoNotTouch 0
+    $tap swapMaster $faster
+    set outputs_after [local_output_setup $index]
+    lassign [tile_checks $tile] setup_in_after hold_out_after
+    set kept [expr {$outputs_after > $outputs + 0.05
+        && $setup_in_after >= min($setup_in, 2.0) && $hold_out_after >= min($hold_out, 2.0)
+        && [worst_setup] >= min($setup_all, $outputs_after)}]
+    if {!$kept} { $tap swapMaster $was }
+    $tap setDoNotTouch 1
+    if {$kept} { dict set old [$tap getName] [lreplace [dict get $old [$tap getName]] 0 0 [$faster getName]] }
+    lappend tap_lines [format "%s tap %s %s -> %s %s: local outputs %.1f -> %.1f ps, setup in %.1f -> %.1f ps,\
+        hold out %.1f -> %.1f ps" $tile [$tap getName] [$was getName] [$faster getName] \
+        [expr {$kept ? "kept" : "taken back"}] $outputs $outputs_after $setup_in $setup_in_after $hold_out \
+        $hold_out_after]
+}
+lappend round_lines \
+    "tiles with a local output short of 2 ps of setup whose tap was tried faster: [llength $tap_lines]" {*}$tap_lines
 
 # LINK OUTPUTS AT THE ABUTMENT
 # The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. Each buffer

@@ -1,5 +1,6 @@
 source $::env(FLOW_LEVEL)/scenes.tcl
 source $::env(FLOW_LEVEL)/timing_report.tcl
+source $::env(FLOW_LEVEL)/taps.tcl
 set reports $::env(REPORTS)
 file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
@@ -24,21 +25,6 @@ proc pin_arrivals {tile} {
 
 proc worst_gap {arrivals targets} {
     tcl::mathfunc::max {*}[lmap arrival $arrivals target $targets { expr {abs($target - $arrival)} }]
-}
-
-# The trunk cell nearest the tile's clock pin, through any buffers between them.
-proc trunk_tap {tile} {
-    set block [ord::get_db_block]
-    set net [[[$block findInst $tile] findITerm clk] getNet]
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { error "$tile: the clock pin has no driver" }
-        if {[string match clock_trunk_* [$driver getName]]} { return $driver }
-        set net [[$driver findITerm A] getNet]
-    }
 }
 
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fernie_tile" *] { get_full_name $cell }]]
