@@ -331,7 +331,9 @@ the run or the CI commit.
      - top-n2 on tile-k6: tiles +2.3 to +5.1 ps from the mean, no buffer on
        a tile pin, no hold pad on a local input; top-n6: sign-off's slack
        check passes (make signoff of ``2c76680``), flat timing misses
-       ``local4_out_data`` by 4.02 ps
+       ``local4_out_data`` by 4.02 ps; top-n16 on tile-k16: tiles +10.4 to
+       +14.3 ps from the mean at SS, sign-off's slack check passes and flat
+       timing passes, with +0.02 ps of setup on ``local6_out_data[38]``
    * - E3
      - Registers moved D early sit 58 to 77 ps from the tile's mean at SS,
        beyond sign-off's 37.0 ps port-register bound, so the ``clocks`` check
@@ -355,7 +357,9 @@ the run or the CI commit.
      - window table before and after
      - tile-k9: payloads lead by 81.1 ps at SS and 49.0 ps at FF, more than
        the flags; local data and side pins meet hold by 12.7 ps in the tile
-       and by 5.8 ps at the top (top-n4) with no pad
+       and by 5.8 ps at the top (top-n4) with no pad; tile-k16: payloads lead
+       by 69.5 ps at SS and 45.7 ps at FF, flags and copies by 70.9 and
+       49.8 ps
    * - E5
      - Slips in the budget table: the ``local_out_ready`` hold intercept is
        -47.9 ps, a copy built as a scan flop lowers the setup intercept from

@@ -21,8 +21,10 @@ its own at every port, the grid of run top-g1, ECO stages at both levels that
 hold the link outputs to the abutting segment's budget, and edge pins that abut
 (run records "Closure and release 1.0" and "Top closure, third round"). Flow
 figures come from the final reports of tile-e9 and top-s8, and sign-off figures
-from the whole sign-off of both levels in the same run. Every figure names its
-run, and a figure that can only come from an earlier run says so.
+from the whole sign-off of both levels in the same run. Release 1.2's run pair,
+top-n16 on tile-k16, is given beside them for the local pins, the tiles' clock
+offsets and the ``clk`` insertion. Every figure names its run, and a figure
+that can only come from an earlier run says so.
 
 Placement
 =========
@@ -289,6 +291,11 @@ Timing model against sign-off).
      - +1.4 to +7.3
      -
      - top-s8, tile-e9
+   * - tile registers against the top's mean (flow)
+     - +10.4 to +14.3
+     - +8.0 to +13.5
+     -
+     - top-n16, tile-k16
    * - ``scan_clk`` port registers, furthest from their mean (sign-off)
      - 53.3
      - 44.8
@@ -296,7 +303,10 @@ Timing model against sign-off).
      - top-s8
 
 Every tile is clocked after the top's mean, ``u_tile7`` earliest and ``u_tile6``
-latest at SS. The trunk taps are balanced after routing by their threshold
+latest at SS in top-s8. In top-n16 the tiles sit later, because the local
+inputs' setup needs it and the outputs pay for it (run record "Local-port
+boundary on an early branch"), and the ``clk`` insertion in the flow's final
+report is 468.4 ps at SS and 321.0 ps at FF to the top's mean. The trunk taps are balanced after routing by their threshold
 voltage (run record "Top clock and local-port closure, second round").
 
 The chip must match two things:
@@ -586,17 +596,17 @@ relaxed budget.
 Local pins with the early branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The local-port boundary of release 1.2, which is not released, changes these
-figures. In the run pair top-n6 on tile-k9 the tile's ordinary registers have a
-mean arrival of 184.4 ps at SS and 120.9 ps at FF from the tile's clock pin,
-and the top places each tile by that mean. The local port's 301 boundary
-registers are clocked apart from it on an early branch: the flags and ready
-copies lead it by 70.1 ps at SS and 43.3 ps at FF, the slot payloads by 81.1 and
-49.0 ps (run record "Local-port boundary on an early branch"). Sign-off's slack
-check passes on both layouts. The flow's final report of top-n6 gives these
-times, in the terms of the table above:
+The local-port boundary of release 1.2 changes these figures. In the run pair
+top-n16 on tile-k16 the tile's ordinary registers have a mean arrival of
+174.4 ps at SS and 118.5 ps at FF from the tile's clock pin, and the top places
+each tile by that mean; the tiles' registers sit 10.4 to 14.3 ps after the
+top's mean at SS. The local port's 301 boundary registers are clocked apart
+from it on an early branch: the flags and ready copies lead it by 70.9 ps at SS
+and 49.8 ps at FF, the slot payloads by 69.5 and 45.7 ps (run record
+"Local-port boundary on an early branch"). The flow's final report of top-n16
+gives these times, in the terms of the table above:
 
-.. list-table:: Local pins, flow's final report of top-n6 on tile-k9 (ps after the mean edge)
+.. list-table:: Local pins, flow's final report of top-n16 on tile-k16 (ps after the mean edge)
    :header-rows: 1
 
    * - Pins
@@ -605,40 +615,42 @@ times, in the terms of the table above:
      - Earliest change
    * - ``local<k>_in_data``
      - in
-     - 485.0
-     - -1.0
+     - 483.1
+     - -1.8
    * - ``local<k>_in_side``
      - in
-     - 484.7
-     - -1.9
+     - 492.0
+     - -4.6
    * - ``local<k>_in_valid``
      - in
-     - 484.2
-     - -3.4
+     - 510.6
+     - -7.3
    * - ``local<k>_out_ready``
      - in
-     - 497.8
-     - -3.0
+     - 497.0
+     - -4.6
    * - ``local<k>_out_data``
      - out
-     - 264.5
-     - 3.8
+     - 260.1
+     - 4.2
    * - ``local<k>_out_side``
      - out
-     - 260.1
-     - 8.3
+     - 258.2
+     - 4.6
    * - ``local<k>_out_valid``
      - out
-     - 256.7
-     - 10.6
+     - 254.8
+     - 6.8
    * - ``local<k>_in_ready``
      - out
-     - 250.4
-     - 14.1
+     - 257.1
+     - 15.9
 
-Every input now meets the specification, with 4.2 ps or more of setup and
-1.0 ps or more of hold. ``local<k>_out_data`` is valid 3.8 ps late in the flow
-(4.02 ps in flat timing) and is met at sign-off, which reads the tile's model.
+Every local pin meets the specification in the flow, the inputs with 3.1 ps or
+more of setup and 1.8 ps or more of hold, the outputs with 0.6 ps or more of
+setup and 4.2 ps or more of hold. Flat timing of the same layouts meets them
+too, with +0.02 ps of setup on ``local6_out_data[38]``, and sign-off's slack
+check passes on the tile's models.
 
 Timing model against sign-off
 -----------------------------

@@ -8,9 +8,9 @@ window there goes to logic depth and hold pads between the pins and their
 registers. Release 1.2's plan takes both off the pins and clocks the boundary
 registers early on a branch of the tile's tree (plan, Local-port boundary on an
 early branch). This record covers the change from the tile's budgets to the
-run pair top-n15 on tile-k12, in which both levels pass their whole sign-off.
-Flat timing still fails two checks, so the change is not released, and release
-1.1 stays the released design.
+run pair top-n16 on tile-k16, in which both levels pass their whole sign-off
+and the release bars, and flat timing, the hierarchical IR check and the scan
+shift pass. It is released as release 1.2.
 
 Tile budgets
 ------------
@@ -749,6 +749,258 @@ and ``make model-check`` after it pass on the same checkout: no port group of
 either level more than 3.0 ps optimistic, and the optimistic case fails. Release 1.2
 needs flat timing to pass, so no release run was made.
 
+Flat timing's last two misses (tile-k14 to tile-k16, top-n16)
+--------------------------------------------------------------
+
+Flat timing on tile-k12 and top-n15 failed two checks, and both come from
+budgets of the tile that did not carry what the top delivers:
+
+* ``segment_base`` runs from one configuration register in the middle of the
+  south strip to all eight tiles. It reached the far tile 356 ps after the mean
+  at SS, against the tile's 300 ps for control inputs, and the tile's timing
+  view asks 12.9 ps less setup at that pin than the tile's netlist takes in
+  flat timing, so sign-off passed the top and flat timing missed by 7.52 ps.
+* The end tiles' ring adv outputs reach the segment edge like the express adv
+  outputs, which the tile delivers within a 495 ps output budget; the ring adv
+  outputs had only the 450 ps that the tile's ECO holds the link outputs to, and
+  ``west_ring_out_adv[3]`` reached the edge 300.25 ps after the mean.
+
+Three tile runs tried to carry these budgets:
+
+.. list-table:: Tile runs for flat timing's two misses
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - tile-k14
+     - ``segment_base`` at 375 ps and the ring adv outputs at 495 ps in the
+       tile's constraints, from synthesis on
+     - the new netlist gave a die 107.892 um wide (tile-k12: 107.406 um), which
+       left the top's east and west margins 3.9 um wide (5.6 um before); the
+       top's global route overflowed there, 652 nets across 494 tracks beside
+       tile 7. The tile's sign-off timing missed by 4.2 ps on
+       ``express_west_in_side[0]`` (the side inputs' lookup, pending row
+       fernie_tile-placed-setup), with ``segment_base`` at +36.3 ps and the
+       ring adv outputs at +34.0 ps on their new budgets
+   * - tile-k15
+     - as tile-k14, the die held to 107.5 um wide, and the route registers of
+       the express side inputs clocked through one more SLVT buffer in the ECO
+     - the flow's final setup was -10.8 ps on ``express_west_in_side[8]``, and
+       the hold repair after the later clocks changed 1,011 cells; not taken
+   * - tile-k16
+     - tile-k12's constraints and layout; the ECO's repair holds the ring adv
+       outputs to 495 ps and ``segment_base`` to 375 ps, and a third ECO round
+       repairs on the second's extraction
+     - the flow's final setup -0.0 ps (below 0.05 ps, which the flow gate reads
+       as met), hold +2.7 ps at FF; sign-off's slack check passes with setup
+       +0.8 ps (``express_east_in_side[0]``) and hold +4.5 ps
+       (``signoff run --only timing``)
+
+Tile-k16 keeps tile-k12's netlist, placement, tree and routes, which pass the
+tile's sign-off, and moves the two budgets into the ECO round, as the link
+outputs' 450 ps already were. The tile's constraints, and so its sign-off and
+timing views, keep 300 ps for ``segment_base`` and 340 ps for the ring adv
+outputs; flat timing is the check that times them against what the top
+delivers. With two ECO rounds the repair's last estimate of -0.1 ps became
+-7.1 ps once routed, on ``express_west_out_adv[2]`` behind an inverter that it
+had sized down, so a third round repairs on the second's extraction (commit
+``351ec75``). On tile-k16 ``segment_base`` keeps 81.3 ps of setup at its 300 ps
+budget and the ring adv outputs 153.1 ps at 340 ps.
+
+Top-n16 on tile-k16 passed flat timing's two checks (setup into ``self_id``
+met, clock-to-pin 291.18 ps, on ``east_ring_out_data[85]``) but missed setup
+on ``local6_out_data[38]`` by 1.54 ps. The trunk balance evens the taps on the
+router's extraction, and on sign-off's extraction u_tile6 came 3 ps after the
+other tiles (+15.3 ps from the top's mean at SS, against +10.0 to +13.9 ps).
+The output leaves the tile through a hold buffer and already has the strongest
+port buffer. The last ECO round now gives a tile with a local output short of
+2 ps of setup its trunk tap at the next faster threshold voltage, if the paths
+into the tile keep their setup and the paths out of it their hold (commit
+``f4485e1``): u_tile6's tap went from LVT to SLVT, its local outputs from -1.1
+to +4.2 ps in the flow, and u_tile7's swap was taken back, because its inputs
+would have fallen to -0.5 ps of setup. Flat timing then missed hold at shift FF
+by 0.11 ps on ``east_express7_in_valid``, which the pad ladder left short
+because even its fastest pad took more setup than the pin had over its floor;
+the same round now gives such a pin's pads and port buffer a slower threshold
+voltage while setup keeps the floor (BUFx4 SLVT to LVT: hold -0.5 to +0.8 ps,
+setup 14.1 to 8.3 ps in the flow).
+
+.. list-table:: Flat timing, tile-k16 and top-n16 (ps)
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - Clock-to-pin
+   * - func SS
+     - +0.02
+     - +16.05
+     - 291.58
+   * - func FF
+     - +94.49
+     - +2.18
+     - 166.81
+   * - shift SS
+     - +875.46
+     - +15.08
+     -
+   * - shift FF
+     - +727.78
+     - +1.30
+     -
+
+All 56 checks pass. The worst setup, +0.02 ps, is ``local6_out_data[38]``
+again: the local outputs keep the narrowest window of the segment.
+
+Window at global route and final, top-n16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow now writes the window of each local pin group at global route
+(``groute.window.txt``) and in its final report (``final.window.txt``): worst
+setup at func SS and worst hold at FF, the worse of func and shift. Release
+1.1's figures are sign-off's on top-s8.
+
+.. list-table:: Local pin groups at the top, setup / hold (ps)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (top-s8, sign-off)
+     - top-n16, global route
+     - top-n16, final
+   * - ``local_in_data``
+     - -11.6 / -8.7
+     - -1.1 / +4.7
+     - +3.1 / +1.8
+   * - ``local_in_side``
+     - -9.6 / -1.0
+     - -0.3 / +5.0
+     - +12.0 / +4.6
+   * - ``local_in_valid``
+     - -12.0 / -12.3
+     - +21.4 / +5.8
+     - +30.6 / +7.3
+   * - ``local_out_ready``
+     - -14.3 / -11.1
+     - +14.7 / +6.7
+     - +17.0 / +4.6
+   * - ``local_out_data``
+     - passes
+     - -6.7 / +0.7
+     - +0.6 / +4.2
+   * - ``local_out_side``
+     - passes
+     - +1.0 / +0.6
+     - +2.5 / +4.6
+   * - ``local_out_valid``
+     - passes
+     - +2.1 / +1.8
+     - +5.9 / +6.8
+   * - ``local_in_ready``
+     - passes
+     - +2.7 / +13.6
+     - +3.6 / +15.9
+
+At global route ``local_out_data`` had no window (-6.7 ps of setup with
++0.7 ps of hold), and ``local_in_data`` and ``local_in_side`` missed setup by
+1.1 and 0.3 ps with 4.7 and 5.0 ps of hold. The flow went on to detailed
+routing, as it does on every run, so routing only with a positive window in
+every group was not held to here. The ECO rounds close the local outputs by
+sizing and by the tile taps, and did so on this run. The
+final windows are all positive, the narrowest on ``local_out_data`` (4.8 ps in
+all).
+
+Lead of the branch on tile-k16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile-k16 has tile-k12's tree. From its final report (``eco.summary.txt``):
+
+.. list-table:: Lead on the mean of the ordinary registers, tile-k16 (ps)
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - flags and copies (13)
+     - 70.9 (70.2 to 71.5)
+     - 49.8 (49.0 to 50.5)
+   * - payloads (288)
+     - 69.5 (62.4 to 76.7)
+     - 45.7 (38.9 to 52.3)
+   * - ordinary mean
+     - 174.4
+     - 118.5
+
+The plan expected about 60 ps for the flags and 36 ps for the payloads.
+
+Release 1.2 run
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+``824c5e6`` with an empty build folder (6,341 s, the flow included), then
+``make views``, ``make model-check`` and ``signoff run --release`` at both
+levels, each with a folder of its own. The final DEFs of both levels are
+identical to those of tile-k16 and top-n16 above and of CI's build of
+``db44414``. The release runs were made with the specification's locked limits
+beside the checkout, so their lock check compares them; the ``make signoff``
+runs had none there and give the lock check as not applicable.
+
+.. list-table:: Release 1.2 run, tile-k16 and top-n16 (ps, % of VDD)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tile, whole sign-off
+     - SIGNOFF PASS, 26 checks, setup +0.8 ps (``express_east_in_side[0]``),
+       hold +4.5 ps, die 8,583.9 um2, 31.62 mW
+   * - tile, ``--release``
+     - SIGNOFF PASS, 28 checks, lock and record included
+   * - top, whole sign-off
+     - SIGNOFF PASS, 28 checks, setup +2.0 ps, hold +0.9 ps, IR 1.065%,
+       280.86 mW for the segment
+   * - top, ``--release``
+     - SIGNOFF PASS, 30 checks, lock, levels and record included
+   * - flat timing
+     - PASS, 56 checks: setup +0.02 ps, hold +1.30 ps, clock-to-pin 291.58 ps;
+       its case fails as it must
+   * - hierarchical IR
+     - PASS: VDD 1.489% at clock cells and anywhere (``u_tile4.clock_branch_13``,
+       top 5.82 mV and tile 3.56 mV), VSS 1.518% at clock cells and 1.577%
+       anywhere; its case fails as it must
+   * - scan shift
+     - PASS, 6 tile chains and 52 top chains
+   * - ``make views`` and ``make model-check``
+     - PASS: no port group of either level more than 3.0 ps optimistic, and
+       the 10 ps optimistic case on ``local_out_ready`` fails as it must
+   * - throughput goals
+     - pass: full rate over a neighbour hop, 833 per mille over a bypass
+
+The slack figures (abridged from the figures line) and verdicts of the two release
+runs (``signoff run --release``):
+
+.. code-block:: text
+
+   fernie_tile: period_ns=0.7407 setup_slack_ns=0.000793 hold_slack_ns=0.004536
+   SIGNOFF PASS fernie_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   fernie_rtr: period_ns=0.7407 setup_slack_ns=0.002033 hold_slack_ns=0.00087
+   SIGNOFF PASS fernie_rtr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hierarchical check again reports the tile's own drop at its clock cells
+above the plan's 0.4% share (VDD 0.565% at ``clock_branch_13``, VSS 0.453% at
+``clock_input_buffer``), which the sums absorb.
+
+.. image:: ../doc/images/fernie_rtr_routed_top-n16.png
+   :alt: routed segment, run top-n16
+
+.. image:: ../doc/images/ir_clock_vdd_tile-k16_top-n16.png
+   :alt: summed VDD drop at the clock buffers and gates, tile-k16 and top-n16
+
+.. image:: ../doc/images/ir_clock_vss_tile-k16_top-n16.png
+   :alt: summed VSS drop at the clock buffers and gates, tile-k16 and top-n16
+
+The pictures are written by the flow's picture step and the hierarchical IR
+check of the release 1.2 run.
+
 What failed and what was not checked
 ------------------------------------
 
@@ -774,3 +1026,18 @@ What failed and what was not checked
   outputs and SLVT strong buffers on the late link outputs, left the outputs'
   hold to the ECO's hold repair, whose pads cost them setup: -21.1 ps on
   ``local4_out_data``, clock-to-pin 302.3 ps. Neither change was taken.
+* Release 1.2 (tile-k16, top-n16): the tile's sign-off times ``segment_base``
+  and the ring adv outputs at the constraints' 300 and 340 ps, while the ECO
+  holds them to 375 and 495 ps; only flat timing times them against the top's
+  own arrivals. Flat timing passes with +0.02 ps of setup on
+  ``local6_out_data[38]``, and the tile's sign-off with +0.8 ps on the express
+  side inputs, so both margins are below a picosecond.
+* At global route of top-n16 ``local_out_data`` had no window, and the flow
+  routed on (above).
+* The tile's final flow report reads -0.0 ps of setup, a miss below 0.05 ps
+  that the flow gate takes as met; sign-off reads +0.8 ps.
+* Tile-k14 and tile-k15 were not taken (above); the top on tile-k14 stopped at
+  global route, so its timing was not measured.
+* The integration notes give top-n16's local pins, tile offsets and ``clk``
+  insertion from the flow's final report; their sign-off figures, views and
+  other sections stay release 1.1's.

@@ -3,31 +3,31 @@ fernie_rtr,bench_bypass_permille,833
 fernie_rtr,bench_hop_permille,1000
 fernie_rtr,bench_virus_from_ns,4814
 fernie_rtr,bench_virus_to_ns,11522
-fernie_rtr,cell_area_um2,4322.62
+fernie_rtr,cell_area_um2,4304.57
 fernie_rtr,core_area_um2,101933
 fernie_rtr,die_area_um2,102546
 fernie_rtr,excepted_endpoints,270
 fernie_rtr,exceptions,11
-fernie_rtr,hold_slack_ns,0.000318
+fernie_rtr,hold_slack_ns,0.00087
 fernie_rtr,max_delays_ns,1.2407
 fernie_rtr,period_ns,0.7407
-fernie_rtr,power_mw,280.819
-fernie_rtr,setup_slack_ns,0.002576
-fernie_rtr,synth_cells,12918
+fernie_rtr,power_mw,280.855
+fernie_rtr,setup_slack_ns,0.002033
+fernie_rtr,synth_cells,12955
 fernie_rtr,timed_endpoints,39757
-fernie_rtr,wire_length_um,826766
+fernie_rtr,wire_length_um,804720
 fernie_tile,bench_cycles,6533
 fernie_tile,bench_virus_end_ns,4820
 fernie_tile,bench_virus_start_ns,3304
-fernie_tile,cell_area_um2,6324.73
+fernie_tile,cell_area_um2,6325.65
 fernie_tile,core_area_um2,8183.93
 fernie_tile,die_area_um2,8583.89
 fernie_tile,excepted_endpoints,0
 fernie_tile,exceptions,2
-fernie_tile,hold_slack_ns,0.004529
+fernie_tile,hold_slack_ns,0.004536
 fernie_tile,period_ns,0.7407
-fernie_tile,power_mw,31.5898
-fernie_tile,setup_slack_ns,0.001186
+fernie_tile,power_mw,31.6171
+fernie_tile,setup_slack_ns,0.000793
 fernie_tile,synth_cells,23583
 fernie_tile,timed_endpoints,41752
-fernie_tile,wire_length_um,304986
+fernie_tile,wire_length_um,305007
