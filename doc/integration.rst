@@ -178,8 +178,9 @@ run of commit ``a80e0a6`` did not write the views.
 Closing the ring
 ----------------
 
-The link that closes the ring, from the east edge of the last segment to the
-west edge of the first, must meet the same 300 ps split and carry no register,
+A ring holds one to eight segments, and one segment can close on itself. The
+link that closes the ring, from the east edge of the last segment to the west
+edge of the first, must meet the same 300 ps split and carry no register,
 because a register would lengthen both credit loops. A closing link longer than
 an abutment is outside what the segment supports.
 

@@ -80,7 +80,9 @@ Ports of the segment (``fernie_rtr``)
    * - ``scan_mode``
      - in
      - 1
-     - 1 selects ``scan_clk`` for both trees and holds every reset inactive
+     - 1 selects ``scan_clk`` for both trees and holds every reset inactive.
+       What a reset asserted while ``scan_mode`` is 1 does when ``scan_mode``
+       falls is free, so reset both domains after shift mode.
    * - ``scan_en``
      - in
      - 1
@@ -451,11 +453,13 @@ Advertisements
 
 ``adv`` is ``{valid, index, hops}`` in bits 12, 11 to 6 and 5 to 0. On each link
 output not masked dead, a tile sends one valid advertisement every ADV_PERIOD
-cycles, and ``adv`` valid is 0 in the other cycles. The index steps by one
-modulo 64 from one advertisement to the next, starting at 0 after reset, and
-``hops`` is the table's value for that index at the time (0 for the tile's own
-id). Which cycle of the period carries it is free. ``adv`` valid is 0 during reset and on masked links. A
-tile advertises whatever the link's ``alive`` shows, its quiet window included.
+cycles, and ``adv`` valid is 0 in the other cycles. The index is shared by the
+tile's links and steps every ADV_PERIOD cycles, masked or not. It counts modulo
+64 from 0 after reset, and ``hops`` is the table's value for that index at the
+time (0 for the tile's own id). Which cycle of the period carries it is free.
+``adv`` valid is 0 during the tile's internal reset and on masked links. Between ``rst_n`` falling and that reset the masks are already
+clear, and an advertisement then comes with ``alive`` low. A tile advertises
+whatever the link's ``alive`` shows, its quiet window included.
 
 The table holds one entry per id: ``hops`` (63 is unreachable) and the output
 port. The tile's own entry is always 0 hops to the local port. An advertisement
@@ -507,7 +511,9 @@ and on the fall. A flit already in the injection register, or accepted in those
 two cycles, still proceeds when ``inject_enable`` falls. ``local_in_ready`` does not depend on ``local_in_valid`` in the same
 cycle, and no combinational path runs from ``local_in_valid`` beyond the first
 flop. The core must set ``src`` to its router id. The router does not check or
-rewrite it, and a wrong ``src`` voids the deadlock rule below.
+rewrite it, and a wrong ``src`` voids the deadlock rule below. Flits enter the
+local input's VC buffers in the order accepted, so a flit whose buffer is full
+holds back the next, on either VC.
 
 Ejection
 --------
@@ -705,8 +711,7 @@ Reads and writes
 * A write to ID, STATUS or a COUNTER is ignored and completes after one wait
   state with no error.
 * With ``clk`` at its nominal frequency, the ``clk`` side out of reset and no
-  fetch running (see Resets), every access completes within 16 ``pclk`` cycles
-  of its first access cycle.
+  fetch running (see Resets), every access completes by its 16th access cycle.
 
 A FAULT_MAP write that is accepted sets MAP_LOADED, whatever its strobes and
 value. MAP_LOADED releases every tile whose FAULT_MAP bit is 0 from reset. A
@@ -735,7 +740,7 @@ The guard is judged on the ``clk`` side when the write arrives there, against
 the ``clk`` side's own INJECT_ENABLE and idle flag, so a FAULT_MAP write that
 follows a completed write clearing INJECT_ENABLE is judged on the new value.
 While every tile is held in reset, idle is 1, so the first FAULT_MAP write after
-power-up is accepted. The idle flag that the guard reads is three ``clk`` cycles
+power-up is accepted while INJECT_ENABLE is 0. The idle flag that the guard reads is three ``clk`` cycles
 behind the tiles. This never lets a write through while a flit of the segment is
 in flight, because injection has stopped long before a guarded write can arrive
 and a flit keeps its sender's credits away from home until it has left the next
@@ -797,7 +802,9 @@ Reset of ``pclk`` alone (``presetn``)
   ``apb_pready`` is 0 and no transfer is taken.
 * After it, the ``pclk`` side fetches the configuration back from the ``clk``
   side before it completes any access, holding ``apb_pready`` low meanwhile. The
-  registers then read the values in use.
+  registers then read the values in use. If the ``clk`` side is in reset when
+  ``presetn`` ends, no fetch runs and accesses complete as in the column ``clk``
+  in reset.
 
 Reads during resets
 -------------------

@@ -11,8 +11,9 @@ router tiles (``fernie_tile``, instances ``u_tile0`` to ``u_tile7``) in one row
 under the top level ``fernie_rtr``. Each tile serves one core through its local
 port and moves flits east and west on the ring. Express links reach the router
 two positions away, so a router found dead at wafer test is skipped. Segments
-abut at their east and west edges, and a row ring holds at most 64 routers
-(eight segments). The wafer carries about 4,000 segments.
+abut at their east and west edges, and a row ring holds at most 64 routers. A
+ring holds one to eight segments, and one segment can close on itself. The
+wafer carries about 4,000 segments.
 
 The kit is ASAP7 with no macros. Setup is closed at SS (0.63 V, 100 C), hold at
 SS and FF, and TT is kept for reference. The core clock ``clk`` runs at
