@@ -31,6 +31,7 @@ module reset_xprop_tile;
   logic [ID_WIDTH-1:0]         ring_last_id = 6'd63;
   logic [LINK_COUNT-1:0]       dead_mask = 4'b0000;
   logic                        inject_enable = 1'b0;
+  logic                        relearn = 1'b0;
   logic                        status_idle;
   logic                        status_routes_stable;
   logic [PORT_COUNT-1:0]       event_flit;

@@ -22,7 +22,7 @@ set ring_outputs    [get_ports -filter "direction == output" {ring_east_* ring_w
 set express_outputs [get_ports -filter "direction == output" {express_east_* express_west_*}]
 set local_inputs    [get_ports -filter "direction == input"  local_*]
 set local_outputs   [get_ports -filter "direction == output" local_*]
-set control_inputs  [get_ports {rst_n tile_index* segment_base* ring_last_id* dead_mask* inject_enable}]
+set control_inputs  [get_ports {rst_n tile_index* segment_base* ring_last_id* dead_mask* inject_enable relearn}]
 set status_outputs  [get_ports {status_* event_*}]
 set scan_inputs     [get_ports {scan_in* scan_en}]
 set scan_outputs    [get_ports scan_out*]

@@ -736,7 +736,13 @@ At power-up, with the clocks running, for the whole ring:
 #. Write FAULT_MAP in every segment. This loads the fault map and releases the
    live tiles.
 #. Wait until STATUS.ROUTES_STABLE reads 1 in every segment.
+#. Write CONTROL with INJECT_ENABLE 0 in every segment. This freezes the tables
+   and arms the links.
 #. Set CONTROL.INJECT_ENABLE in every segment.
+
+A configuration write that ends with PSLVERR has not been taken and must be
+repeated, because a segment whose tables were not set to relearn keeps them
+frozen.
 
 The plan estimates stable routes about 8,200 ``clk`` cycles (6.1 us) after the
 fault map is written in a 64-router ring, and at most about 20,200 cycles
@@ -764,23 +770,42 @@ fault.
        neighbour
 
 A change of the fault map, for example after a new defect is found, needs the
-whole ring drained, because the other segments' tables are frozen on the old
-map:
+whole ring drained. The tables stay frozen through the drain, so flits in flight
+keep loop-free routes even when a segment resets meanwhile, and every segment's
+tables relearn only after a write of its own configuration:
 
 #. Clear CONTROL.INJECT_ENABLE in every segment.
 #. Wait until STATUS reads IDLE 1 and INJECT_ENABLED 0 in every segment.
-#. Write FAULT_MAP (and SEGMENT_BASE or RING_LAST_ID if they change).
+#. Write FAULT_MAP in every segment, with its old value where it does not change
+   (and SEGMENT_BASE or RING_LAST_ID where they change).
 #. Wait until STATUS.ROUTES_STABLE reads 1 in every segment.
+#. Write CONTROL with INJECT_ENABLE 0 in every segment.
 #. Set CONTROL.INJECT_ENABLE in every segment.
+
+A segment whose FAULT_MAP is not written keeps its tables frozen and can keep a
+route to a router that has just been marked dead. Its stale advertisements then
+reach every other segment, so flits for that router can circle for good. A
+segment that is enabled while another still relearns can send flits into the
+relearning tables over links that are still armed, which the freezing step
+avoids.
 
 A write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID while the segment is enabled
 or busy ends with PSLVERR and changes nothing.
 
 After a ``clk`` reset of one segment alone, the segment fetches its
 configuration again, releases the tiles that are not marked dead, relearns its
-routes from the neighbours' frozen tables and opens its local ports once the
-routes are stable. No software action is needed, and the other segments keep
-running. Their flits toward the segment wait until its links are armed again.
+routes from the neighbours' frozen tables, and arms its links and opens its
+local ports once the routes are stable. No software action is needed, and the
+other segments keep running. Their flits toward the segment wait until its links
+are armed again.
+
+When both resets overlap, or one falls in the fetch after the other, the segment
+can come back with the reset values (STATUS reads MAP_LOADED 0 and CLK_RESET 0),
+and its tiles stay held. The other segments' flits toward it wait, so they do
+not read IDLE 1. Software restores it alone: write SEGMENT_BASE, RING_LAST_ID
+and FAULT_MAP in that segment, wait until its ROUTES_STABLE reads 1, write its
+CONTROL with INJECT_ENABLE 0 and then set INJECT_ENABLE. Its links arm only
+after the first of these CONTROL writes.
 
 Cores
 =====

@@ -299,6 +299,11 @@ as ``local_in_*`` and ``local_out_*`` (port number 4).
      - in
      - 1
      - from CONTROL.INJECT_ENABLE
+   * - ``relearn``
+     - in
+     - 1
+     - 1 from an accepted write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID until
+       the next CONTROL write. The table follows advertisements while it is 1
    * - ``status_idle``
      - out
      - 1
@@ -406,15 +411,14 @@ The receiver keeps an owed count per VC and input link.
   ``alive`` (the ``_in_alive`` input) is low, it pays nothing and the owed count
   is 0.
 * In the first cycle in which the ``receiver_alive`` that it drives on that
-  link, its ``status_routes_stable``
-  and the sender's ``alive`` are all 1, the owed count is set to the free slots
-  of that VC, which is ``D`` minus the occupancy at the end of that cycle, so a
-  flit that leaves in the arming cycle is counted as free. This arms the link.
-  Only arming needs the routes to be stable. The link stays armed until the
-  ``receiver_alive`` that it drives or the sender's ``alive`` falls or the port is masked dead. A later
-  fall and rise of ``status_routes_stable`` (a table clear after a FAULT_MAP
-  write) does not arm it again, because the sender's count already holds those
-  credits.
+  link and the sender's ``alive`` are 1 and its table is frozen (see
+  Advertisements), the owed count is set to the free slots of that VC, which is
+  ``D`` minus the occupancy at the end of that cycle, so a flit that leaves in
+  the arming cycle is counted as free. This arms the link. Only arming needs the
+  frozen table. The link stays armed until the ``receiver_alive`` that it drives
+  or the sender's ``alive`` falls or the port is masked dead. A later thaw or
+  table clear after a configuration write does not arm it again, because the
+  sender's count already holds those credits.
 * After that, each flit that leaves the buffer (or is dropped as unreachable)
   adds one to the owed count.
 * At the end of every cycle in which the owed count, with that cycle's
@@ -473,16 +477,19 @@ is low.
   ``ring_last_id`` changes, every entry except the own one goes to 63.
 * Link down: when the sender's ``alive`` on link port ``p`` falls, every entry
   that uses ``p`` goes to 63 at once.
-* Freeze: while ``inject_enable`` is 1 and ``status_routes_stable`` is 1, the
-  table is frozen and neither advertisements nor a falling ``alive`` change it.
-  It thaws when ``inject_enable`` falls.
+* Freeze: while ``status_routes_stable`` is 1 and the tile's registered copy of
+  ``relearn`` is 0, the table is frozen and neither advertisements nor a falling
+  ``alive`` change it. Flits then wait for the link's ``alive`` and credits. A
+  flit's output port is fixed at its lookup, so a table that changed under
+  buffered flits could route them around a cycle of buffers while a count to
+  infinity runs, for example when a segment resets during a drain.
 * Routes stable: ``status_routes_stable`` rises when the table has not changed
   for STABLE_CYCLES cycles. A change, a clear or a reset clears it. While the
   table is frozen it stays 1.
 
 A tile that leaves reset relearns its table from its neighbours' frozen tables,
-and it returns no credits and takes no local flits until its own routes are
-stable.
+and it takes no local flits until its own routes are stable and arms its links
+only once its table is frozen.
 
 Local port
 ==========
@@ -717,6 +724,15 @@ A FAULT_MAP write that is accepted sets MAP_LOADED, whatever its strobes and
 value. MAP_LOADED releases every tile whose FAULT_MAP bit is 0 from reset. A
 tile whose bit is set stays held.
 
+An accepted write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID also sets the
+segment's relearn state, whether or not it changes a value, and the next
+accepted CONTROL write clears it. While it is set the tiles' tables follow
+advertisements (tile port ``relearn``). It is kept with the configuration in
+both copies, like MAP_LOADED, and no register shows it. Every segment's tables
+must follow a change of the fault map, so software writes FAULT_MAP in every
+segment of the ring, and freezes every segment before it enables any
+(integration notes, Reset and power-up).
+
 .. list-table:: Errors (``apb_pslverr`` 1, nothing changes)
    :header-rows: 1
    :widths: 55 45
@@ -733,15 +749,15 @@ tile whose bit is set stays held.
        through the synchronizer
      - one
    * - write of an RW register or read of a COUNTER whose handshake is cut by a
-       ``clk`` reset
+       ``clk`` reset before the ``clk`` side has answered it
      - as far as the cut
 
 The guard is judged on the ``clk`` side when the write arrives there, against
 the ``clk`` side's own INJECT_ENABLE and idle flag, so a FAULT_MAP write that
 follows a completed write clearing INJECT_ENABLE is judged on the new value.
 While every tile is held in reset, idle is 1, so the first FAULT_MAP write after
-power-up is accepted while INJECT_ENABLE is 0. The idle flag that the guard reads is three ``clk`` cycles
-behind the tiles. This never lets a write through while a flit of the segment is
+power-up is accepted while INJECT_ENABLE is 0. The idle flag that the guard
+reads is three ``clk`` cycles behind the tiles. This never lets a write through while a flit of the segment is
 in flight, because injection has stopped long before a guarded write can arrive
 and a flit keeps its sender's credits away from home until it has left the next
 buffer. Flits and credits from a neighbouring segment are seen only once they
@@ -774,6 +790,15 @@ Reset of ``clk`` alone (``rst_n``)
 
 * Every tile, express stage, counter and the ``clk`` copy of the configuration
   (MAP_LOADED included) is reset, so every tile is held.
+* The top's ``clk`` side (express stages, counters, status flags and the
+  ``clk`` side of the crossing) leaves reset four ``clk`` cycles after the
+  synchronizer, when every tile has entered its own reset. A pulse of any
+  length thus leaves every counter at 0, and no link's ``alive`` rises again
+  before the tiles' quiet window has ended.
+* After its reset the ``clk`` side takes no request but a refresh until it has
+  seen the request low, so a request that it answered before the reset is not
+  answered again, and the response stays stable while the ``pclk`` side may
+  still sample it. Such a request ends with the answer given before the reset.
 * The tiles' internal reset starts within 4 ``clk`` cycles after ``rst_n`` falls
   and ends within 6 ``clk`` cycles after it rises. A transfer completed in
   between is taken and then lost.
@@ -844,7 +869,9 @@ Overlapping resets
 ------------------
 
 When the two resets overlap, or one starts before the fetch that follows the
-other has finished, both sides end with the reset values.
+other has finished, both sides end with one configuration: the reset values, or
+the values in use if the fetch was answered before the second reset began. Which
+one is free, and the two sides never disagree.
 
 What is lost
 ------------
@@ -904,12 +931,15 @@ Where requests meet
    * - a COUNTER read and an increment of that counter
      - the read returns the value before the snapshot cycle's increment.
    * - a COUNTER snapshot and a ``clk`` reset
-     - PSLVERR. The counter reads 0 after the reset.
+     - PSLVERR, or OKAY with the snapshot if the ``clk`` side took it before the
+       reset. Which one is free. The counter reads 0 after the reset.
    * - a FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write and traffic or an
        enabled segment
      - PSLVERR, nothing changes.
    * - a configuration write and a ``clk`` reset
-     - PSLVERR, and both sides keep the old value.
+     - PSLVERR and both sides keep the old value, or, if the ``clk`` side took
+       the write before the reset, OKAY and both sides hold the new value. Which
+       one is free.
    * - a configuration write and a ``presetn`` reset
      - the transfer is abandoned. The ``clk`` side has either applied the value
        or not, and after the fetch back both sides hold the value in use.
@@ -921,4 +951,6 @@ Where requests meet
        ``clk`` side, then wait states during the fetch, then the normal
        outcome. Other accesses complete normally throughout.
    * - both resets at once, or one during the fetch after the other
-     - both sides end with the reset values.
+     - both sides end with one configuration: the reset values, or the values
+       in use if the fetch was answered before the second reset began. Which one
+       is free.

@@ -185,9 +185,11 @@ The route unit keeps one entry per router id (64 entries): a hop count of 6 bits
 where 63 means unreachable, and the output port. Every tile sends its table on
 each link not marked dead, one entry every fourth cycle, and learns from what
 its neighbours send. The table is cleared when the tile's view of the fault map,
-the segment base or the ring size changes, and it is frozen while injection is
-enabled and the routes are stable. The exact rules are in the interface
-specification.
+the segment base or the ring size changes. Once the routes are stable the table
+is frozen, except from an accepted configuration write until injection is
+enabled again, because a flit's output port is fixed at its lookup and a table
+that changed under buffered flits could close a cycle of buffers. The exact
+rules are in the interface specification.
 
 A full sweep of the table takes 64 x 4 = 256 cycles. News travels at least one
 hop per sweep, and ``routes_stable`` needs 4,096 cycles (16 sweeps) without a

@@ -22,12 +22,14 @@ module apb_regs
     output logic [ID_WIDTH-1:0]        segment_base,
     output logic [ID_WIDTH-1:0]        ring_last_id,
     output logic                       map_loaded,
+    output logic                       relearn,          // tables follow advertisements until injection is enabled
     input  logic                       commit,
     input  logic                       commit_inject_enable,
     input  logic [FAULT_MAP_WIDTH-1:0] commit_fault_map,
     input  logic [ID_WIDTH-1:0]        commit_segment_base,
     input  logic [ID_WIDTH-1:0]        commit_ring_last_id,
     input  logic                       commit_map_loaded,
+    input  logic                       commit_relearn,
 
     // CLK SIDE JOBS
     input  logic                       access_open,
@@ -42,6 +44,7 @@ module apb_regs
     output logic [ID_WIDTH-1:0]        job_segment_base,
     output logic [ID_WIDTH-1:0]        job_ring_last_id,
     output logic                       job_map_loaded,
+    output logic                       job_relearn,
     input  logic                       job_done,
     input  logic                       job_error,
     input  logic [31:0]                job_data,
@@ -125,6 +128,12 @@ module apb_regs
   assign job_ring_last_id = word == WORD_RING_LAST_ID && pstrb[0] ? pwdata[5:0] : ring_last_id;
   assign job_map_loaded = map_loaded || word == WORD_FAULT_MAP;
 
+  // An accepted FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write lets the tables relearn, even
+  // when it changes no value, and the next CONTROL write freezes them again. Other segments'
+  // tables must follow a fault-map change too, so the change is written in every segment,
+  // and every segment is frozen before any is enabled.
+  assign job_relearn = job_guarded || (relearn && !(word == WORD_CONTROL && pstrb[0]));
+
   // PCLK COPY
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -133,12 +142,14 @@ module apb_regs
       segment_base <= '0;
       ring_last_id <= 6'd63;
       map_loaded <= 1'b0;
+      relearn <= 1'b0;
     end else if (commit) begin
       inject_enable <= commit_inject_enable;
       fault_map <= commit_fault_map;
       segment_base <= commit_segment_base;
       ring_last_id <= commit_ring_last_id;
       map_loaded <= commit_map_loaded;
+      relearn <= commit_relearn;
     end
   end
 

@@ -10,6 +10,7 @@ module config_sync
     input  logic [ID_WIDTH-1:0]                   saved_segment_base,
     input  logic [ID_WIDTH-1:0]                   saved_ring_last_id,
     input  logic                                  saved_map_loaded,
+    input  logic                                  saved_relearn,
     input  logic                                  job_start,
     input  logic                                  job_write,
     input  logic                                  job_guarded,
@@ -19,6 +20,7 @@ module config_sync
     input  logic [ID_WIDTH-1:0]                   job_segment_base,
     input  logic [ID_WIDTH-1:0]                   job_ring_last_id,
     input  logic                                  job_map_loaded,
+    input  logic                                  job_relearn,
     output logic                                  access_open,      // configuration fetched back after presetn
     output logic                                  job_ready,
     output logic                                  job_done,
@@ -30,6 +32,7 @@ module config_sync
     output logic [ID_WIDTH-1:0]                   commit_segment_base,
     output logic [ID_WIDTH-1:0]                   commit_ring_last_id,
     output logic                                  commit_map_loaded,
+    output logic                                  commit_relearn,
     output logic                                  clk_side_running,
     output logic                                  clk_side_ready,
     output logic                                  status_idle,
@@ -48,12 +51,13 @@ module config_sync
     output logic [FAULT_MAP_WIDTH-1:0]            fault_map,
     output logic [ID_WIDTH-1:0]                   segment_base,
     output logic [ID_WIDTH-1:0]                   ring_last_id,
-    output logic                                  map_loaded
+    output logic                                  map_loaded,
+    output logic                                  relearn
 );
 
-  // Configuration word: map_loaded, ring_last_id, segment_base, fault_map, inject_enable.
-  localparam int CONFIG_WIDTH = 2 + FAULT_MAP_WIDTH + 2 * ID_WIDTH;
-  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 6'd63, 6'd0, 12'd0, 1'b0};
+  // Configuration word: relearn, map_loaded, ring_last_id, segment_base, fault_map, inject_enable.
+  localparam int CONFIG_WIDTH = 3 + FAULT_MAP_WIDTH + 2 * ID_WIDTH;
+  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 1'b0, 6'd63, 6'd0, 12'd0, 1'b0};
 
   localparam logic [2:0] OP_FETCH = 3'd0;
   localparam logic [2:0] OP_COUNTER = 3'd1;
@@ -216,10 +220,10 @@ module config_sync
       request_op <= OP_FETCH;
     end else if (start_refresh) begin
       request_op <= OP_REFRESH;
-      request_config <= {saved_map_loaded, saved_ring_last_id, saved_segment_base, saved_fault_map, saved_inject_enable};
+      request_config <= {saved_relearn, saved_map_loaded, saved_ring_last_id, saved_segment_base, saved_fault_map, saved_inject_enable};
     end else if (job_start) begin
       request_op <= !job_write ? OP_COUNTER : job_guarded ? OP_WRITE_GUARDED : OP_WRITE;
-      request_config <= {job_map_loaded, job_ring_last_id, job_segment_base, job_fault_map, job_inject_enable};
+      request_config <= {job_relearn, job_map_loaded, job_ring_last_id, job_segment_base, job_fault_map, job_inject_enable};
       request_counter <= job_counter;
     end
   end
@@ -229,7 +233,7 @@ module config_sync
   assign job_error = abort || response_refused;
   assign job_data = response;
   assign commit = finish && !response_refused && (request_op == OP_FETCH || write_op);
-  assign {commit_map_loaded, commit_ring_last_id, commit_segment_base, commit_fault_map, commit_inject_enable} =
+  assign {commit_relearn, commit_map_loaded, commit_ring_last_id, commit_segment_base, commit_fault_map, commit_inject_enable} =
       request_op == OP_FETCH ? response[CONFIG_WIDTH-1:0] : request_config;
 
   // PCLK TO CLK SYNCHRONIZER
@@ -243,8 +247,26 @@ module config_sync
   // CLK SIDE
   // After its own reset the clk side refuses every operation but a refresh, so a request
   // that was raised before the reset can never load a configuration that pclk does not hold.
+  // It also takes no request but a refresh until it has seen request low, because the pclk
+  // side may still be finishing a request answered before the reset and sampling the
+  // response. A refresh is never abandoned by the pclk side, so it is taken at once. The
+  // request synchronizer reads low for two cycles after the reset, so they do not count.
+  logic [1:0] clk_settle_count;
+  logic       request_seen_low;
+
+  always_ff @(posedge clk) begin
+    if (!clk_reset_n) begin
+      clk_settle_count <= '0;
+      request_seen_low <= 1'b0;
+    end else if (clk_settle_count != 2'd3) begin
+      clk_settle_count <= clk_settle_count + 2'd1;
+    end else if (!request_sync) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
   assign counter_table = {{(64 - TILE_COUNT * COUNTERS_PER_TILE) {32'd0}}, counters};
-  assign take = request_sync && !acknowledge;
+  assign take = request_sync && !acknowledge && (request_seen_low || request_op == OP_REFRESH);
   assign accept_write = ready && (request_op == OP_WRITE || (request_op == OP_WRITE_GUARDED && !clk_config[0] && idle_held));
 
   always_ff @(posedge clk) begin
@@ -289,6 +311,6 @@ module config_sync
     end
   end
 
-  assign {map_loaded, ring_last_id, segment_base, fault_map, inject_enable} = clk_config;
+  assign {relearn, map_loaded, ring_last_id, segment_base, fault_map, inject_enable} = clk_config;
 
 endmodule

@@ -242,6 +242,7 @@ module fernie_rtr
   logic [ID_WIDTH-1:0]        saved_segment_base;
   logic [ID_WIDTH-1:0]        saved_ring_last_id;
   logic                       saved_map_loaded;
+  logic                       saved_relearn;
 
   // CLK SIDE JOBS
   logic                       access_open;
@@ -257,6 +258,7 @@ module fernie_rtr
   logic [ID_WIDTH-1:0]        job_segment_base;
   logic [ID_WIDTH-1:0]        job_ring_last_id;
   logic                       job_map_loaded;
+  logic                       job_relearn;
   logic                       job_done;
   logic                       job_error;
   logic [31:0]                job_data;
@@ -266,6 +268,7 @@ module fernie_rtr
   logic [ID_WIDTH-1:0]        commit_segment_base;
   logic [ID_WIDTH-1:0]        commit_ring_last_id;
   logic                       commit_map_loaded;
+  logic                       commit_relearn;
   logic                       status_idle;
   logic                       status_routes_stable;
   logic                       status_map_loaded;
@@ -277,6 +280,7 @@ module fernie_rtr
   logic [ID_WIDTH-1:0]                           segment_base;
   logic [ID_WIDTH-1:0]                           ring_last_id;
   logic                                          map_loaded;
+  logic                                          relearn;
   logic [FAULT_MAP_WIDTH-1:0]                    position_dead;     // routers -2 to +9 in ring order
   logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         dead_mask;
   logic [TILE_COUNT-1:0]                         tile_idle;
@@ -356,12 +360,14 @@ module fernie_rtr
       .segment_base         (saved_segment_base),
       .ring_last_id         (saved_ring_last_id),
       .map_loaded           (saved_map_loaded),
+      .relearn              (saved_relearn),
       .commit               (commit),
       .commit_inject_enable (commit_inject_enable),
       .commit_fault_map     (commit_fault_map),
       .commit_segment_base  (commit_segment_base),
       .commit_ring_last_id  (commit_ring_last_id),
       .commit_map_loaded    (commit_map_loaded),
+      .commit_relearn       (commit_relearn),
       .access_open          (access_open),
       .clk_side_running     (clk_side_running),
       .job_ready            (job_ready),
@@ -374,6 +380,7 @@ module fernie_rtr
       .job_segment_base     (job_segment_base),
       .job_ring_last_id     (job_ring_last_id),
       .job_map_loaded       (job_map_loaded),
+      .job_relearn          (job_relearn),
       .job_done             (job_done),
       .job_error            (job_error),
       .job_data             (job_data),
@@ -393,6 +400,7 @@ module fernie_rtr
       .saved_segment_base   (saved_segment_base),
       .saved_ring_last_id   (saved_ring_last_id),
       .saved_map_loaded     (saved_map_loaded),
+      .saved_relearn        (saved_relearn),
       .job_start            (job_start),
       .job_write            (job_write),
       .job_guarded          (job_guarded),
@@ -402,6 +410,7 @@ module fernie_rtr
       .job_segment_base     (job_segment_base),
       .job_ring_last_id     (job_ring_last_id),
       .job_map_loaded       (job_map_loaded),
+      .job_relearn          (job_relearn),
       .access_open          (access_open),
       .job_ready            (job_ready),
       .job_done             (job_done),
@@ -413,6 +422,7 @@ module fernie_rtr
       .commit_segment_base  (commit_segment_base),
       .commit_ring_last_id  (commit_ring_last_id),
       .commit_map_loaded    (commit_map_loaded),
+      .commit_relearn       (commit_relearn),
       .clk_side_running     (clk_side_running),
       .clk_side_ready       (clk_side_ready),
       .status_idle          (status_idle),
@@ -429,7 +439,8 @@ module fernie_rtr
       .fault_map            (fault_map),
       .segment_base         (segment_base),
       .ring_last_id         (ring_last_id),
-      .map_loaded           (map_loaded)
+      .map_loaded           (map_loaded),
+      .relearn              (relearn)
   );
 
   // DEAD MASKS
@@ -604,6 +615,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[0]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[0]),
       .status_routes_stable           (tile_routes_stable[0]),
       .event_flit                     (event_flit[0]),
@@ -693,6 +705,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[1]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[1]),
       .status_routes_stable           (tile_routes_stable[1]),
       .event_flit                     (event_flit[1]),
@@ -782,6 +795,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[2]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[2]),
       .status_routes_stable           (tile_routes_stable[2]),
       .event_flit                     (event_flit[2]),
@@ -871,6 +885,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[3]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[3]),
       .status_routes_stable           (tile_routes_stable[3]),
       .event_flit                     (event_flit[3]),
@@ -960,6 +975,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[4]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[4]),
       .status_routes_stable           (tile_routes_stable[4]),
       .event_flit                     (event_flit[4]),
@@ -1049,6 +1065,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[5]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[5]),
       .status_routes_stable           (tile_routes_stable[5]),
       .event_flit                     (event_flit[5]),
@@ -1138,6 +1155,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[6]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[6]),
       .status_routes_stable           (tile_routes_stable[6]),
       .event_flit                     (event_flit[6]),
@@ -1227,6 +1245,7 @@ module fernie_rtr
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[7]),
       .inject_enable                  (inject_enable),
+      .relearn                        (relearn),
       .status_idle                    (tile_idle[7]),
       .status_routes_stable           (tile_routes_stable[7]),
       .event_flit                     (event_flit[7]),

@@ -15,6 +15,7 @@ module fernie_tile
     input  logic [ID_WIDTH-1:0]           ring_last_id,
     input  logic [LINK_COUNT-1:0]         dead_mask,        // far end of each link port marked dead
     input  logic                          inject_enable,
+    input  logic                          relearn,          // tables follow advertisements while set
 
     // STATUS AND EVENTS
     output logic                          status_idle,
@@ -186,6 +187,7 @@ module fernie_tile
   logic [LINK_COUNT-1:0][ID_WIDTH-1:0] far_id;
   logic [LINK_COUNT-1:0]               dead;
   logic                                inject_enabled;
+  logic                                relearning;
   logic                                clear;
   logic                                routes_stable;
   logic                                datapath_empty;
@@ -211,10 +213,12 @@ module fernie_tile
       .ring_last_id  (ring_last_id),
       .dead_mask     (dead_mask),
       .inject_enable (inject_enable),
+      .relearn       (relearn),
       .self_id       (self_id),
       .far_id        (far_id),
       .dead          (dead),
       .inject_enabled(inject_enabled),
+      .relearning    (relearning),
       .clear         (clear),
       .unit_reset_n  (unit_reset_n),
       .alive         (alive),
@@ -230,6 +234,12 @@ module fernie_tile
 
   assign status_routes_stable = routes_stable;
 
+  // A link input arms and pays credits only once the table is frozen, so no flit enters
+  // on routes that may still change.
+  logic tables_frozen;
+
+  assign tables_frozen = routes_stable & ~relearning;
+
   // ROUTE UNIT
   logic [PORT_COUNT-1:0][ID_WIDTH-1:0]   lookup_dest;
   logic [PORT_COUNT-1:0][PORT_COUNT-1:0] lookup_route;
@@ -240,7 +250,7 @@ module fernie_tile
       .clear        (clear),
       .self_id      (self_id),
       .dead         (dead),
-      .inject_enable(inject_enabled),
+      .relearn      (relearning),
       .adv_in       (link_in_adv),
       .sender_alive (link_in_alive),
       .adv_valid    (adv_valid),
@@ -299,7 +309,7 @@ module fernie_tile
         .scan_en      (scan_en),
         .alive        (link_alive[p]),
         .dead         (dead[p]),
-        .routes_stable(routes_stable),
+        .routes_stable(tables_frozen),
         .far_id       (far_id),
         .in_valid     (link_in_valid[p]),
         .in_vc        (link_in_vc[p]),

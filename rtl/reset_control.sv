@@ -9,7 +9,7 @@ module reset_control
     input  logic                  scan_mode,
     input  logic [TILE_COUNT-1:0] tile_dead,        // fault map bits of the eight tiles
     input  logic                  map_loaded,
-    output logic                  clk_reset_n,      // clk side of the top
+    output logic                  clk_reset_n,      // clk side of the top, held until the tiles are in reset
     output logic                  clk_running,      // synchronizer output alone, for the status crossing
     output logic                  pclk_reset_n,     // pclk side of the top
     output logic [TILE_COUNT-1:0] tile_reset_n
@@ -34,8 +34,19 @@ module reset_control
       .reset_n_sync(pclk_released)
   );
 
+  // TOP CLK-SIDE RESET
+  // The top's clk-side blocks leave reset four cycles after the synchronizer, once every
+  // tile has entered its own reset through the pipeline below. Otherwise a pulse shorter
+  // than two cycles would let a tile's last events reach cleared counters, and an express
+  // stage pass a tile's old alive.
+  logic [3:0] clk_release_delay;
+
+  always_ff @(posedge clk) begin
+    clk_release_delay <= {clk_release_delay[2:0], clk_released};
+  end
+
   // SCAN OVERRIDE
-  assign clk_reset_n = clk_released | scan_mode;
+  assign clk_reset_n = (clk_released & (&clk_release_delay)) | scan_mode;
   assign pclk_reset_n = pclk_released | scan_mode;
   assign clk_running = clk_released;
 

@@ -7,7 +7,7 @@ module route_unit
     input  logic                                  clear,
     input  logic [ID_WIDTH-1:0]                   self_id,
     input  logic [LINK_COUNT-1:0]                 dead,
-    input  logic                                  inject_enable,
+    input  logic                                  relearn,
 
     // ADVERTISEMENTS
     input  logic [LINK_COUNT-1:0][ADV_WIDTH-1:0]  adv_in,
@@ -30,7 +30,10 @@ module route_unit
   logic [ROUTER_COUNT-1:0][2:0]            table_port;
   logic                                    frozen;
 
-  assign frozen = inject_enable & routes_stable;
+  // Stable routes are frozen outside reconfiguration. A flit's output port is fixed at its
+  // lookup, so a table that changed under buffered flits could close a cycle of buffers
+  // on transient routes, for example when a neighbour segment resets during a drain.
+  assign frozen = routes_stable & ~relearn;
 
   // LOOKUPS
   // Every entry is decoded to a one-hot route ahead of the read, so a lookup is a single

@@ -13,10 +13,12 @@ module tile_control
     input  logic [ID_WIDTH-1:0]                 ring_last_id,
     input  logic [LINK_COUNT-1:0]               dead_mask,
     input  logic                                inject_enable,
+    input  logic                                relearn,
     output logic [ID_WIDTH-1:0]                 self_id,
     output logic [LINK_COUNT-1:0][ID_WIDTH-1:0] far_id,
     output logic [LINK_COUNT-1:0]               dead,
     output logic                                inject_enabled,
+    output logic                                relearning,
     output logic                                clear,
 
     // RESET AND ALIVE
@@ -66,6 +68,7 @@ module tile_control
     last_seen <= ring_last_id;
     dead <= dead_mask;
     inject_enabled <= inject_enable;
+    relearning <= relearn;
     self_id <= segment_base + ID_WIDTH'(tile_index);
     if (east_one > {1'b0, last_seen}) begin
       far_id[PORT_RING_EAST] <= ID_WIDTH'(east_one - ring_size);

@@ -13,7 +13,7 @@ GROUPS = {
     "fernie_rtr": ("east_ring", "east_express6", "east_express7", "west_ring", "west_express0", "west_express1",
                    "local", "apb", "scan", "control"),
 }
-CONTROL = ("rst_n", "presetn", "tile_index", "segment_base", "ring_last_id", "dead_mask", "inject_enable", "scan_en",
+CONTROL = ("rst_n", "presetn", "tile_index", "segment_base", "ring_last_id", "dead_mask", "inject_enable", "relearn", "scan_en",
            "scan_mode")
 
 

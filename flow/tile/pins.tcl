@@ -64,7 +64,7 @@ set express_east [lreverse [link_ports express_east]]
 set control {}
 foreach in [ports scan_in*] out [ports scan_out*] { lappend control $in $out }
 lappend control {*}[ports scan_en] {*}[ports rst_n] {*}[ports tile_index*] {*}[ports segment_base*] \
-    {*}[ports ring_last_id*] {*}[ports dead_mask*] {*}[ports inject_enable] {*}[ports status_*] {*}[ports event_*]
+    {*}[ports ring_last_id*] {*}[ports dead_mask*] {*}[ports inject_enable] {*}[ports relearn] {*}[ports status_*] {*}[ports event_*]
 set control [linsert $control [expr {[llength $control] / 2}] clk]
 
 set count [expr {[llength $express_west] + [llength $control] + [llength $express_east]}]
