@@ -2,8 +2,8 @@ SIGNOFF := signoff
 LEVELS := fernie_tile fernie_rtr
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all gds local-port local-pins ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check own-checks equivalence \
-    flat-timing flat-timing-case ir-hierarchy signoff views model-check model clean
+.PHONY: all gds local-port local-pins config-sync ci ci-tile-function ci-top-function ci-layout bench mutants tile top flow early check \
+    own-checks equivalence flat-timing flat-timing-case ir-hierarchy signoff views model-check model clean
 .DELETE_ON_ERROR:
 
 all: flow
@@ -71,6 +71,13 @@ local-pins: flow
 ci-top-function:
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/fernie_rtr.bench
 	$(SIGNOFF) run signoff/fernie_rtr.toml --only mutants -j 6 --out $(SIGNOFF_OUT)/fernie_rtr.mutants
+	$(MAKE) config-sync
+
+# CONFIGURATION CROSSING AGAINST CLK RESETS
+# A unit bench of the crossing cuts its requests with rst_n and checks that the response words hold from the answer
+# to the fall of the request, and it is seen to fail on the RTL that answers a request twice.
+config-sync:
+	$(MAKE) -f tb/config_sync.mk config-sync config-sync-case
 
 ci-layout: early check own-checks equivalence flat-timing-case local-pins
 
@@ -133,4 +140,4 @@ model:
 
 clean:
 	rm -rf build/fernie_tile build/fernie_rtr build/signoff build/model build/checks build/checks.final build/flat-timing \
-	    build/ir-hierarchy build/views
+	    build/ir-hierarchy build/views build/config_sync

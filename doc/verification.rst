@@ -3,10 +3,10 @@ Test plan
 =========
 
 fernie-rtr is verified by two self-checking testbenches written from the
-interface specification, a reference model inside the top bench, assertions in
-the RTL, two model-checked protocol models and a few scripts of the project's
-own. The sign-off command runs the benches on the RTL and the netlists and adds
-coverage and mutants.
+interface specification, a reference model inside the top bench, a bench of the
+configuration crossing, assertions in the RTL, two model-checked protocol models
+and a few scripts of the project's own. The sign-off command runs the two
+benches on the RTL and the netlists and adds coverage and mutants.
 
 Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
 per 1,000 cycles. In the whole sign-off runs of tile-r3 and top-r2 the mutant
@@ -32,9 +32,30 @@ edge and every kind of link crosses a segment edge. Segment B can be reset on
 its own and can hold a defective router (``alive`` high, no credits, random
 flits), and a core model sits on each of the 16 local ports.
 
+The bench wires the ring by position when a run starts, so a run can also close
+other rings. With RING_LAST_ID 7 segment A's east edge abuts its own west edge.
+With RING_LAST_ID 23 a second behavioural segment C (routers 16 to 23) lies west
+of A, with B east of it. The routers of B and C follow the freeze rule of the
+interface specification (section Advertisements): each takes a relearn input and
+arms its links only once its table is frozen. The bench drives relearn as the
+configuration procedure of the integration notes (section Reset and power-up)
+writes every segment. A FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write in A sets
+it in every segment, and the CONTROL write that follows the stable routes clears
+it. A router can also hold its owed credits for a while, as a slow receiver.
+
+The sign-off command takes at most twelve runs of a bench, so three entries of
+the top bench's list run a second test in the same simulation (``+then=``). The
+second test starts from ``rst_n`` and ``presetn`` asserted together, which the
+specification takes back to the reset values on both sides, and from a fresh
+bench state.
+
 The tile bench (``tb/fernie_tile_tb.sv``, module ``fernie_tile_tb``) drives one
 tile's pins directly, with neighbour models on the four links that keep a
-4-cycle loop on ring links and a 6-cycle loop on express links.
+4-cycle loop on ring links and a 6-cycle loop on express links. Every
+configuration change sets ``relearn`` on the tile and on the neighbours, and
+the bench clears it once the routes are stable, before any traffic that needs
+newly armed links. The reference table freezes on ``status_routes_stable`` and
+the tile's registered copy of ``relearn``.
 
 Every run of either bench:
 
@@ -43,15 +64,19 @@ Every run of either bench:
   ``BENCH PASS``
 * uses no DPI, writes no file, reaches into no instance of the design and
   overrides no parameter
-* runs at the package's BUFFER_DEPTH (5), and all runs of one bench take under
-  40 s in the simulator
+* runs at the package's BUFFER_DEPTH (5), and takes under the 40 s that the
+  bench's entry in ``design.json`` gives it
 
 The routes must be stable before traffic starts, so STABLE_CYCLES sets most of a
 run's length. The stream run is the exception: its counter carry needs 65,536
 flits through one output, which keeps it at about 76,000 cycles. The twelve
 runs of the segment bench took 30 s one after another in the simulator, with the
 build of run ``tb-bench``, and the eight of the tile bench 3.3 s together in run
-``tb-tile-bench``.
+``tb-tile-bench``. With the three chained entries the segment's twelve took 66 s
+in the sign-off command's bench check of this plan's benches (``--only
+design,bench``), which notes that over 40 s slows its gate-level and mutant
+runs. The drain, pulse and crossing runs take 9 to 11 s each with the run
+before them.
 
 Reference model
 ===============
@@ -125,8 +150,9 @@ Runs
      - passes (CI)
    * - ``+test=short_reset``
      - A 1 ns ``rst_n`` pulse under streaming traffic, with the overflow
-       assertion on.
-     - passes (CI)
+       assertion on and the watch on the edge ``alive`` outputs of
+       ``pulse_reset``.
+     - passes
    * - ``+test=staggered``
      - Power-up with the two segments' resets released at different times,
        two cycles apart among them. Every link then runs at full rate.
@@ -166,6 +192,59 @@ Runs
      - Register map: reset values, byte strobes, writes to RO registers,
        unmapped offsets, wait states, the guard and the counter window.
      - passes (CI)
+   * - ``+test=drain_reset``, after ``neighbour_reset``
+     - A ring of 24 routers. Each sequence fills segment A with flits, 85% of
+       them for routers 8 to 15, while the routers beyond both edges (8, 9, 22
+       and 23) hold their credits for 100 to 600 cycles. INJECT_ENABLE is then
+       cleared in every segment, and 0 to 20 cycles later routers 8 to 15 are
+       reset for 500 to 3,000 cycles. Every flit must arrive, be dropped as
+       unreachable and counted once, or be lost in B, in its stages or on its
+       way into B, and every segment must read IDLE within 12,000 cycles after
+       B's reset ends. A's advertisements are compared with the reference
+       through the whole drain, so a table that thaws with injection off fails
+       at once. The four sequences come from seeds 588, 135, 120 and 403, which
+       the run prints, and ``+drain_seed=N +drain_count=K`` runs others.
+     - passes, each sequence idle 5,060 to 5,150 cycles after B's reset.
+       Fails on release 1.2's RTL in every sequence: tile 7 advertises 63 hops
+       to router 8 while B is in reset, flits for routers 8 to 15 go round
+       through segment C and visit routers 23 and 0 twice, and 28 flits of
+       reachable destinations are dropped on the way. The ring still drains
+       there, see the note below the table
+   * - ``+test=pulse_reset``, after ``short_reset``
+     - Segment A closed on itself (RING_LAST_ID 7). Cores 0 to 6 stream into
+       core 7 for 60 to 120 cycles and stop, and ``rst_n`` falls for 150, 190,
+       260, 340, 430 and 520 ps at six phases of the ``clk`` period. Once
+       STATUS reads CLK_RESET 0, all 48 counters must read 0. Every ``alive``
+       and ``receiver_alive`` output of the six link ports may fall once after
+       ``rst_n`` falls and rise once, never earlier than QUIET_CYCLES after
+       ``rst_n`` rises. ``short_reset`` keeps the same watch on its 1 ns pulse.
+     - passes. Fails on release 1.2's RTL: after every pulse one to five
+       counters read 1 or 2 (COUNTER 7 4 reads 2 after the 150, 190, 260 and
+       430 ps pulses), and both ``alive`` outputs of ``west_express1`` and
+       ``east_express6`` rise 2 cycles after ``rst_n`` rises and fall again
+   * - ``+test=crossing_reset``, after ``registers``
+     - ``rst_n`` meets a CONTROL write (8 offsets, pulses of 16.6 and 17.5 ns),
+       the fetch after ``presetn`` (10 offsets, both pulses) and a COUNTER read
+       (4 offsets). The outcomes of the specification (section Where requests
+       meet) are checked at the ports: a write ends with PSLVERR and the old
+       value on both sides or OKAY and the new one, a read with PSLVERR or the
+       count before the reset, and the fetch with the values in use or the
+       reset values on both sides. The run ends with a FAULT_MAP write, stable
+       routes, ``presetn`` alone and ``rst_n`` alone: the relearn state must
+       survive both, so the edge links pay no credit until the CONTROL write
+       and then exactly BUFFER_DEPTH per VC.
+     - passes. Release 1.2's RTL passes the outcomes, because its second answer
+       is legal at the ports in a simulation without delays, and the crossing
+       bench below checks the rule that it breaks. It fails the last part
+       (tile 0 pays 5 credits per VC on its ring west input before the CONTROL
+       write)
+
+Release 1.2's RTL did not deadlock in ``drain_reset``. A search of 500 seeds
+found no sequence that leaves the ring busy, and neither did 200 with
+behavioural routers whose tables thaw with injection off, as release 1.2's
+tiles do, nor 200 with half of the flits for routers 13 to 15. The run fails
+there on every sequence all the same, because the thaw shows in the
+advertisements and in the flits that go round.
 
 .. list-table:: Tile bench (``fernie_tile_tb``)
    :header-rows: 1
@@ -186,7 +265,9 @@ Runs
    * - ``+test=routes``
      - Advertisement format and cadence, the update rule, the clear on each
        configuration change, link down, the freeze and ``routes_stable``.
-     - passes (CI)
+       The table must stay frozen when ``inject_enable`` falls alone and thaw
+       only with ``relearn``.
+     - passes
    * - ``+test=dateline``
      - The output VC on every link port for wrapping and other flits, for
        several values of RING_LAST_ID and SEGMENT_BASE.
@@ -203,17 +284,17 @@ Runs
    * - ``+test=edge_mask``
      - C1 of the model-checking notes at the pins. Every link is masked from
        reset while the far routers come up and stay up, the mask is cleared,
-       set again with the links armed and cleared again. While masked, no
-       credit is paid either way. After each clear, exactly BUFFER_DEPTH
-       credits per VC are paid each way, and both VCs of every link run at the
-       loop rate in both directions.
-     - passes (CI)
+       set again with the links armed and cleared again. While masked, and
+       after each clear until ``relearn`` falls, no credit is paid either way.
+       After the freeze, exactly BUFFER_DEPTH credits per VC are paid each way,
+       and both VCs of every link run at the loop rate in both directions.
+     - passes
    * - ``+test=table_clear``
      - C2 of the model-checking notes at the pins. Two table clears with every
-       link up (RING_LAST_ID 15, 31, 15), each followed by stable routes. No
-       credit may be paid, and every input filled behind stalled receivers
-       must take exactly BUFFER_DEPTH flits per VC.
-     - passes (CI)
+       link up (RING_LAST_ID 15, 31, 15), each followed by stable routes, and
+       the freeze after them. No credit may be paid, and every input filled
+       behind stalled receivers must take exactly BUFFER_DEPTH flits per VC.
+     - passes
 
 Throughput figures
 ==================
@@ -251,6 +332,35 @@ between. This catches a credit that is lost or paid twice where a stream
 would not show it. An express stream on one VC with four of its five credits
 still meets the bench's bound of 666 permille, and a ring stream with four
 still runs at 1000.
+
+Crossing bench
+==============
+
+The configuration crossing has a bench of its own (``tb/config_sync_tb.sv``,
+module ``config_sync_tb``), because its rule is on words inside
+``config_sync`` that the segment's ports show only through a pclk edge. It holds
+``config_sync`` and ``reset_control``, with their synchronizers, at 1.35 GHz and
+100 MHz, a model of the register file's job interface and its copy of the
+configuration, and counters that read one value before a cut and another after
+it. The bench checks, just after every edge of either clock, that ``response``
+and ``response_refused`` do not change from the ``clk`` side's answer to a
+request until that request falls on the ``pclk`` side, through any ``clk``
+reset in between.
+
+It cuts a COUNTER read, a CONTROL write, a SEGMENT_BASE write and the fetch
+after ``presetn`` with ``rst_n``, from 0.2 to 12 ns after the ``clk`` side's
+answer and for 0.4 to 21 ns, which moves the ``clk`` side's release, and with it
+any second answer, across the ``pclk`` edges that sample the response. Each cut
+must also end with an outcome of the specification (section Where requests
+meet), with both copies of the configuration equal afterwards.
+
+The check reads ``config_sync`` by its signal names, so it runs on the RTL
+alone. The sign-off command's netlist runs take only the benches of
+``design.json``, which reach into no instance, so it is not part of them.
+``make -f tb/config_sync.mk config-sync config-sync-case`` runs the bench and
+its failing case, in which the ``clk`` side answers a request that is still high
+after its reset again (``tb/config_sync_retake.patch``). CI runs both beside the
+top bench.
 
 Protocol models
 ===============
@@ -352,6 +462,11 @@ overflowing past 15 in ``tile_control``. The segment's coverage, run again with
 this plan's benches in ``tb-coverage``, is unchanged at 562 of 564 lines and 201
 of 202 branches.
 
+The benches with the relearn state (rings of 8 and 24, the three chained runs,
+the tile bench's ``relearn`` pin) have been run on the RTL only. Coverage,
+mutants and the gate-level runs of the sign-off command have not been made
+with them.
+
 The project's own scripts
 =========================
 
@@ -405,6 +520,15 @@ fail once on a bad input kept in ``tests/cases/``.
      - fails on release 1.1 (113 of 128 data pins, 13 of 16 side pins,
        ``local_in_valid`` three cells deep, ``local_out_ready`` seven); fails on
        a planted extra buffer
+   * - configuration crossing (crossing bench)
+     - 480 cuts of a handshake by ``rst_n``: the response words stay stable
+       until the request falls, and each outcome is one that the
+       specification allows
+     - passes (COUNTER reads 45 OKAY with the count before the reset and 75
+       PSLVERR, writes 90 and 150, fetches 45 with the values in use and 75
+       with the reset values); fails on release 1.2's RTL (375 changes of the
+       response, such as 00C400CB to 00020009 with refused 0 to 1, 3.7 ns after
+       the answer) and on its case, which is kept beside the bench in ``tb/``
    * - flow slack and router gate
      - negative slack and router violations of each flow stage, against the
        pending list

@@ -8,6 +8,8 @@ module fernie_rtr_node
     input  logic [ID_WIDTH-1:0]                    ring_last_id,
     input  logic [LINK_COUNT-1:0]                  dead_mask,
     input  logic                                   inject_enable,
+    input  logic                                   relearn,         // the table follows advertisements while stable
+    input  logic                                   credit_hold,     // owed credits wait, a slow receiver
     input  logic                                   defective,       // alive high, never a credit
 
     // LINKS
@@ -247,7 +249,7 @@ module fernie_rtr_node
         ring_last_q = ring_last_id;
         self_q = self_id;
       end
-      frozen = inject_enable && stable_q;
+      frozen = stable_q && !relearn;
       changed = 1'b0;
 
       // DROPS OWE THEIR CREDIT ONE CYCLE LATER
@@ -375,13 +377,13 @@ module fernie_rtr_node
             granted[port][vc] = 0;
             continue;
           end
-          if (!armed[port][vc] && !stable_q)
+          if (!armed[port][vc] && !(stable_q && !relearn))
             continue;
           if (!armed[port][vc]) begin
             owed[port][vc] = BUFFER_DEPTH - occupancy[port][vc];
             armed[port][vc] = 1'b1;
           end
-          if (owed[port][vc] > 0) begin
+          if (owed[port][vc] > 0 && !credit_hold) begin
             reverse_next[port].credit[vc] = 1'b1;
             owed[port][vc]--;
             granted[port][vc]++;

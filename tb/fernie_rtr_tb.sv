@@ -2,12 +2,17 @@ module fernie_rtr_tb;
   import fernie_pkg::*;
   import fernie_rtr_ref::*;
 
-  // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B,
-  // built from behavioural routers, which closes a ring of 16.
-  localparam int                  RING_ROUTERS = 16;
-  localparam logic [ID_WIDTH-1:0] RING_LAST    = ID_WIDTH'(RING_ROUTERS - 1);
+  // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B and
+  // routers 16 to 23 segment C, built from behavioural routers. A run closes a ring of 8, 16 or
+  // 24 routers, and the bench routers beyond its ring stay in reset.
+  localparam int                  MAX_ROUTERS  = 24;
   localparam int                  FIRST_NODE   = TILE_COUNT;
-  localparam int                  NODE_COUNT   = RING_ROUTERS - TILE_COUNT;
+  localparam int                  NODE_COUNT   = MAX_ROUTERS - TILE_COUNT;
+
+  // Arrays by ring place have a power-of-two size. With 24 entries the simulator guards each
+  // indexed access through a copy, and a queue taken from an element through such a copy lost
+  // the flits that a core had just queued.
+  localparam int                  ROUTER_SLOTS = 32;
   localparam int                  APB_TIMEOUT  = 4000;       // pclk cycles
   localparam int                  APB_BOUND    = 16;         // wait states of an access in normal operation
   localparam int                  STABLE_TIMEOUT = 40000;    // clk cycles
@@ -19,6 +24,18 @@ module fernie_rtr_tb;
   localparam int GEN_FIXED   = 1;
   localparam int GEN_RANDOM  = 2;
   localparam int GEN_PATTERN = 3;
+  localparam int GEN_DRAIN   = 4;
+
+  // Sequences of the drain run. With tables that thaw when injection is disabled, the first two
+  // send flits for router 8 round through segment C and back, the third drops flits on the way
+  // and the fourth loses flits in segment B.
+  localparam int DRAIN_SEEDS [4] = '{588, 135, 120, 403};
+  localparam int DRAIN_IDLE_BOUND = 12000;   // clk cycles from the end of the neighbour's reset
+
+  // rst_n pulses of the pulse run, each with its phase after a rising clk edge
+  localparam int PULSE_COUNT = 6;
+  localparam int PULSE_WIDTHS_PS [PULSE_COUNT]  = '{150, 190, 260, 340, 430, 520};
+  localparam int PULSE_OFFSETS_PS [PULSE_COUNT] = '{560, 60, 300, 700, 120, 440};
 
   typedef struct {
     logic [DATA_WIDTH-1:0] data;
@@ -34,9 +51,11 @@ module fernie_rtr_tb;
     int unsigned             flow_index;
     bit                      expect_drop;
     bit                      may_lose;
-    logic [RING_ROUTERS-1:0] visited;
+    logic [31:0]             visited;           // by ring place
     int                      outside_hops;
     longint                  injected_at;
+    int                      at;                // the router where it was last seen arriving
+    int                      heading;           // the router that it left toward, -1 once it arrives
   } record_t;
 
   // CLOCKS AND RESETS
@@ -47,13 +66,19 @@ module fernie_rtr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
   logic segment_b_rst_n = 1'b0;
+  logic segment_c_rst_n = 1'b0;
   logic rst_n_request = 1'b0;                  // the run's wishes, applied by module processes below
   logic presetn_request = 1'b0;
   logic segment_b_request = 1'b0;
+  logic segment_c_request = 1'b0;
   logic rst_n_seen = 1'b0;
   logic presetn_seen = 1'b0;
   int   short_pulse_requests = 0;
   int   short_pulses_done = 0;
+  int   pulse_requests = 0;                    // rst_n pulses shorter than a clk period
+  int   pulses_done = 0;
+  int   pulse_offset_ps;                       // from a rising clk edge to the fall of rst_n
+  int   pulse_width_ps;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
@@ -118,10 +143,16 @@ module fernie_rtr_tb;
   link_reverse_t dut_reverse [TILE_COUNT][LINK_COUNT];      // DUT reverse outputs, per tile and in port
   link_forward_t pin_forward [TILE_COUNT][LINK_COUNT];      // DUT forward inputs, changed at falling edges
   link_reverse_t pin_reverse [TILE_COUNT][LINK_COUNT];
-  wire link_forward_t forward_source [RING_ROUTERS][LINK_COUNT];  // by sender and its out port
-  wire link_reverse_t reverse_source [RING_ROUTERS][LINK_COUNT];  // by receiver and its in port
-  wire link_forward_t forward_sink [RING_ROUTERS][LINK_COUNT];    // by receiver and its in port
-  wire link_reverse_t reverse_sink [RING_ROUTERS][LINK_COUNT];    // by sender and its out port
+  wire link_forward_t forward_source [ROUTER_SLOTS][LINK_COUNT];  // by sender and its out port
+  wire link_reverse_t reverse_source [ROUTER_SLOTS][LINK_COUNT];  // by receiver and its in port
+  link_forward_t      forward_sink [ROUTER_SLOTS][LINK_COUNT];    // by receiver and its in port
+  link_reverse_t      reverse_sink [ROUTER_SLOTS][LINK_COUNT];    // by sender and its out port
+  link_forward_t      stage_forward [ROUTER_SLOTS][LINK_COUNT];   // by sender and its out port
+  link_reverse_t      stage_reverse [ROUTER_SLOTS][LINK_COUNT];
+
+  // RING SIZE OF THE RUN
+  int                  ring_routers = 16;
+  logic [ID_WIDTH-1:0] ring_last = 6'd15;
 
 `define FERNIE_EDGE_PORT(name, tile, port) \
   logic                  name``_out_valid; \
@@ -193,16 +224,20 @@ module fernie_rtr_tb;
 
   fernie_rtr dut (.*);
 
-  // SEGMENT B
+  // SEGMENTS B AND C
   logic [ID_WIDTH-1:0]                          node_id [NODE_COUNT];
   logic [LINK_COUNT-1:0]                        node_dead_mask [NODE_COUNT];
   logic                                         node_rst_n [NODE_COUNT];
   logic                                         node_held [NODE_COUNT];
   logic                                         node_defective [NODE_COUNT];
   logic                                         node_enable [NODE_COUNT];
+  logic                                         node_relearn [NODE_COUNT];
+  longint                                       node_hold_until [NODE_COUNT];   // slow receiver up to this cycle
   logic                                         node_release [NODE_COUNT];
   logic [LINK_COUNT-1:0]                        node_mask_pin [NODE_COUNT];
   logic                                         node_enable_pin [NODE_COUNT];
+  logic                                         node_relearn_pin [NODE_COUNT];
+  logic                                         node_hold_pin [NODE_COUNT];
   logic                                         node_defective_pin [NODE_COUNT];
   link_forward_t [LINK_COUNT-1:0]               node_out_forward [NODE_COUNT];
   link_reverse_t [LINK_COUNT-1:0]               node_out_reverse [NODE_COUNT];
@@ -222,14 +257,14 @@ module fernie_rtr_tb;
   int                                           node_errors [NODE_COUNT];
 
   // CORES
-  flit_t                 send_queue [RING_ROUTERS][$];
-  flit_t                 head [RING_ROUTERS];
-  logic                  head_pending [RING_ROUTERS];
-  logic                  offer_valid [RING_ROUTERS];
-  logic [DATA_WIDTH-1:0] offer_data [RING_ROUTERS];
-  logic [SIDE_WIDTH-1:0] offer_side [RING_ROUTERS];
+  flit_t                 send_queue [ROUTER_SLOTS][$];
+  flit_t                 head [ROUTER_SLOTS];
+  logic                  head_pending [ROUTER_SLOTS];
+  logic                  offer_valid [ROUTER_SLOTS];
+  logic [DATA_WIDTH-1:0] offer_data [ROUTER_SLOTS];
+  logic [SIDE_WIDTH-1:0] offer_side [ROUTER_SLOTS];
   logic                  out_ready_q [TILE_COUNT];
-  logic                  core_ready [RING_ROUTERS];
+  logic                  core_ready [ROUTER_SLOTS];
 
   for (genvar node = 0; node < NODE_COUNT; node++) begin : segment_b
     assign node_id[node] = ID_WIDTH'(FIRST_NODE + node);
@@ -239,9 +274,11 @@ module fernie_rtr_tb;
       .clk           (clk),
       .rst_n         (node_rst_n[node]),
       .self_id       (node_id[node]),
-      .ring_last_id  (RING_LAST),
+      .ring_last_id  (ring_last),
       .dead_mask     (node_mask_pin[node]),
       .inject_enable (node_enable_pin[node]),
+      .relearn       (node_relearn_pin[node]),
+      .credit_hold   (node_hold_pin[node]),
       .defective     (node_defective_pin[node]),
       .out_forward   (node_out_forward[node]),
       .out_reverse   (node_out_reverse[node]),
@@ -273,17 +310,26 @@ module fernie_rtr_tb;
     return router >= 0 && router < TILE_COUNT;
   endfunction
 
-  // Wiring of every link that segment B or a segment edge sees. An express link passing over a
-  // router of segment B gets segment B's retiming stage, reset with it.
-  for (genvar router = 0; router < RING_ROUTERS; router++) begin : links
-    for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
-      localparam int STEP = port == PORT_RING_EAST ? 1 : port == PORT_RING_WEST ? -1
-                          : port == PORT_EXPRESS_EAST ? 2 : -2;
-      localparam int FAR_ROUTER = (router + STEP + RING_ROUTERS) % RING_ROUTERS;
-      localparam int FAR_PORT = port == PORT_RING_EAST ? PORT_RING_WEST : port == PORT_RING_WEST ? PORT_RING_EAST
-                              : port == PORT_EXPRESS_EAST ? PORT_EXPRESS_WEST : PORT_EXPRESS_EAST;
-      localparam int OVER = (router + STEP / 2 + RING_ROUTERS) % RING_ROUTERS;
+  // A link port of a tile that faces another segment, or the segment's own other edge in a ring of 8.
+  function automatic logic edge_port(input int tile, input int port);
+    return tile + port_step(port) < 0 || tile + port_step(port) >= TILE_COUNT;
+  endfunction
 
+  function automatic int place_step(input int router, input int step);
+    return (router + step + 2 * ring_routers) % ring_routers;
+  endfunction
+
+  function automatic logic link_staged(input int router, input int port);
+    return (port == PORT_EXPRESS_EAST || port == PORT_EXPRESS_WEST)
+           && !in_segment_a(place_step(router, port_step(port) / 2));
+  endfunction
+
+  function automatic logic segment_running(input int router);
+    return router < FIRST_NODE + TILE_COUNT ? segment_b_rst_n : segment_c_rst_n;
+  endfunction
+
+  for (genvar router = 0; router < MAX_ROUTERS; router++) begin : links
+    for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
       if (router < TILE_COUNT) begin : segment_a_source
         assign forward_source[router][port] = dut_forward[router][port];
         assign reverse_source[router][port] = dut_reverse[router][port];
@@ -291,31 +337,23 @@ module fernie_rtr_tb;
         assign forward_source[router][port] = node_out_forward[router - FIRST_NODE][port];
         assign reverse_source[router][port] = node_in_reverse[router - FIRST_NODE][port];
       end
-
-      if (router >= TILE_COUNT || FAR_ROUTER >= TILE_COUNT) begin : edge_or_b
-        if ((STEP == 2 || STEP == -2) && OVER >= TILE_COUNT) begin : staged
-          link_forward_t forward_q;
-          link_reverse_t reverse_q;
-          always @(posedge clk)
-            if (!segment_b_rst_n) begin
-              forward_q <= '0;
-              reverse_q <= '0;
-            end else begin
-              forward_q <= forward_source[router][port];
-              reverse_q <= reverse_source[FAR_ROUTER][FAR_PORT];
-            end
-          assign forward_sink[FAR_ROUTER][FAR_PORT] = forward_q;
-          assign reverse_sink[router][port] = reverse_q;
-        end else begin : direct
-          assign forward_sink[FAR_ROUTER][FAR_PORT] = forward_source[router][port];
-          assign reverse_sink[router][port] = reverse_source[FAR_ROUTER][FAR_PORT];
-        end
-      end else begin : inside_a
-        assign forward_sink[FAR_ROUTER][FAR_PORT] = '0;
-        assign reverse_sink[router][port] = '0;
-      end
     end
   end
+
+  // Links are wired by ring place at run time, so that rings of one, two and three segments share
+  // the bench. An express link passing over a bench router gets the retiming stage of that router's
+  // segment, reset with it. Every link source is a flop, so the wiring is worked out at the falling
+  // edge, together with the design's inputs, and holds until the next.
+  always @(posedge clk)
+    for (int router = 0; router < MAX_ROUTERS; router++)
+      for (int port = 0; port < LINK_COUNT; port++)
+        if (!segment_running(place_step(router, port_step(port) / 2))) begin
+          stage_forward[router][port] <= '0;
+          stage_reverse[router][port] <= '0;
+        end else begin
+          stage_forward[router][port] <= forward_source[router][port];
+          stage_reverse[router][port] <= reverse_source[place_step(router, port_step(port))][partner_port(port)];
+        end
 
   for (genvar node = 0; node < NODE_COUNT; node++) begin : node_inputs
     for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
@@ -328,6 +366,21 @@ module fernie_rtr_tb;
   // Every input of the design changes at a falling edge, half a cycle after the bench's own flops,
   // so that no clock gate inside the design can see a bench change in the cycle that made it.
   always @(negedge clk) begin
+    for (int router = 0; router < MAX_ROUTERS; router++)
+      for (int port = 0; port < LINK_COUNT; port++) begin
+        automatic int far_router = place_step(router, port_step(port));
+        automatic int far_port = partner_port(port);
+        if (router >= ring_routers || in_segment_a(router) && !edge_port(router, port)) begin
+          forward_sink[router][port] = '0;
+          reverse_sink[router][port] = '0;
+        end else if (link_staged(router, port)) begin
+          forward_sink[router][port] = stage_forward[far_router][far_port];
+          reverse_sink[router][port] = stage_reverse[router][port];
+        end else begin
+          forward_sink[router][port] = forward_source[far_router][far_port];
+          reverse_sink[router][port] = reverse_source[far_router][far_port];
+        end
+      end
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
       for (int port = 0; port < LINK_COUNT; port++) begin
         pin_forward[tile][port] <= forward_sink[tile][port];
@@ -353,13 +406,17 @@ module fernie_rtr_tb;
       presetn_seen = presetn_request;
     end
     segment_b_rst_n = segment_b_request;
+    segment_c_rst_n = segment_c_request;
     // scan_mode moves only while clk, pclk and scan_clk are low, so neither tree sees an edge
     if (scan_mode_request != scan_mode && !pclk && !scan_clk)
       scan_mode = scan_mode_request;
     for (int node = 0; node < NODE_COUNT; node++) begin
-      node_rst_n[node] = segment_b_request && node_release[node] && !node_held[node];
+      node_rst_n[node] = (node < TILE_COUNT ? segment_b_request : segment_c_request) && node_release[node]
+                         && !node_held[node] && FIRST_NODE + node < ring_routers;
       node_mask_pin[node] = node_dead_mask[node];
       node_enable_pin[node] = node_enable[node];
+      node_relearn_pin[node] = node_relearn[node];
+      node_hold_pin[node] = cycle < node_hold_until[node];
       node_defective_pin[node] = node_defective[node];
     end
   end
@@ -377,6 +434,45 @@ module fernie_rtr_tb;
     end
   end
 
+  // A pulse of pulse_width_ps that starts pulse_offset_ps after a rising edge of clk. Its width
+  // and phase are free, so it need not span an edge.
+  initial forever begin
+    @(negedge clk);
+    if (pulse_requests != pulses_done) begin
+      @(posedge clk);
+      #(pulse_offset_ps * 1ps);
+      rst_n = 1'b0;
+      #(pulse_width_ps * 1ps);
+      rst_n = 1'b1;
+      pulses_done++;
+    end
+  end
+
+  // A clk reset that meets a handshake: rst_n falls cut_offset_ps after the setup cycle of the
+  // next APB access begins, or after presetn rises when cut_after_presetn is set, and stays low
+  // for cut_width_ps.
+  int   cut_requests = 0;
+  int   cuts_done = 0;
+  int   cut_offset_ps;
+  int   cut_width_ps;
+  logic cut_after_presetn = 1'b0;
+  event apb_setup_started;
+
+  initial forever begin
+    @(negedge clk);
+    if (cut_requests != cuts_done) begin
+      if (cut_after_presetn)
+        @(posedge presetn);
+      else
+        @(apb_setup_started);
+      #(cut_offset_ps * 1ps);
+      rst_n = 1'b0;
+      #(cut_width_ps * 1ps);
+      rst_n = 1'b1;
+      cuts_done++;
+    end
+  end
+
   // APB master. Each request is served from the next falling pclk edge; a requested reset
   // release happens at that edge, so that the setup cycle is the first cycle after it.
   initial forever begin
@@ -386,6 +482,7 @@ module fernie_rtr_tb;
         presetn = 1'b1;
       if (apb_request.release_first == RELEASE_RST_N)
         rst_n = 1'b1;
+      -> apb_setup_started;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request.write;
@@ -412,13 +509,10 @@ module fernie_rtr_tb;
   end
 
   int tile_far_router [TILE_COUNT][LINK_COUNT];
-  initial
-    for (int tile = 0; tile < TILE_COUNT; tile++)
-      for (int port = 0; port < LINK_COUNT; port++)
-        tile_far_router[tile][port] = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
 
   // BENCH STATE
   string           test_name;
+  string           run_label;                   // the test, and the second test of a chain
   longint          cycle;
   int              errors;
   bit              finished;
@@ -434,7 +528,9 @@ module fernie_rtr_tb;
   logic            cut_check;                   // cut_set has held since the routes were last stable
   logic [ID_WIDTH-1:0] segment_a_base;          // router id of tile 0, as SEGMENT_BASE
   logic            loss_window;
-  logic            rst_n_sampled;
+  router_set_t     lossy_routers;               // a flit sent toward these routers may be lost
+  longint          drop_anywhere;               // flits of reachable destinations dropped on the way
+  logic            alive_watch;                 // the edge alive outputs are held to the reset rule
   longint          rst_fall_cycle;
   longint          rst_rise_cycle;
   logic            apb_bound_check;
@@ -442,16 +538,16 @@ module fernie_rtr_tb;
 
   record_t         outstanding [int unsigned];
   int unsigned     next_number;
-  int unsigned     flow_next [RING_ROUTERS * ROUTER_COUNT * ROUTER_COUNT];
-  longint          flow_last [RING_ROUTERS * ROUTER_COUNT * ROUTER_COUNT];
+  int unsigned     flow_next [ROUTER_SLOTS * ROUTER_COUNT * ROUTER_COUNT];
+  longint          flow_last [ROUTER_SLOTS * ROUTER_COUNT * ROUTER_COUNT];
   longint          pending_deliveries;
-  longint          injected_count [RING_ROUTERS];
-  longint          delivered_count [RING_ROUTERS];
-  longint          departures [RING_ROUTERS][LINK_COUNT];
+  longint          injected_count [ROUTER_SLOTS];
+  longint          delivered_count [ROUTER_SLOTS];
+  longint          departures [ROUTER_SLOTS][LINK_COUNT];
   longint          lost_count;
   longint          delivered_total;
   longint          dropped_count;
-  longint          first_delivery_latency [RING_ROUTERS];
+  longint          first_delivery_latency [ROUTER_SLOTS];
 
   longint          expected_local [TILE_COUNT];
   longint          expected_drop [TILE_COUNT];
@@ -468,13 +564,13 @@ module fernie_rtr_tb;
   longint          adv_last_cycle [TILE_COUNT][LINK_COUNT];
   logic [ID_WIDTH-1:0] adv_last_index [TILE_COUNT][LINK_COUNT];
 
-  int              gen_mode [RING_ROUTERS];
-  int              gen_rate [RING_ROUTERS];          // permille of cycles that make a flit
-  logic [ID_WIDTH-1:0] gen_dest [RING_ROUTERS];
-  int              gen_queue_limit [RING_ROUTERS];
-  logic            gen_invert [RING_ROUTERS];
-  logic            gen_mixed_src [RING_ROUTERS];     // fixed streams alternate src between the own id and its pair
-  logic            gen_pair_next [RING_ROUTERS];
+  int              gen_mode [ROUTER_SLOTS];
+  int              gen_rate [ROUTER_SLOTS];           // permille of cycles that make a flit
+  logic [ID_WIDTH-1:0] gen_dest [ROUTER_SLOTS];
+  int              gen_queue_limit [ROUTER_SLOTS];
+  logic            gen_invert [ROUTER_SLOTS];
+  logic            gen_mixed_src [ROUTER_SLOTS];      // fixed streams alternate src between the own id and its pair
+  logic            gen_pair_next [ROUTER_SLOTS];
   int              gen_far_permille;                 // random traffic: share of destinations beyond the ring
   int              offer_permille;                   // cycles in which a core offers its head flit
   int              out_ready_permille;               // cycles in which a core of segment A takes a flit
@@ -515,7 +611,7 @@ module fernie_rtr_tb;
       for (int node = 0; node < NODE_COUNT; node++)
         total += node_errors[node];
       $display("run %s: %0d cycles, %0d flits injected, %0d delivered, %0d dropped, %0d lost, %0d errors",
-               test_name, cycle, sum_of(injected_count), delivered_total, dropped_count, lost_count, total);
+               run_label, cycle, sum_of(injected_count), delivered_total, dropped_count, lost_count, total);
       if (total == 0)
         $display("BENCH PASS");
       else
@@ -528,7 +624,7 @@ module fernie_rtr_tb;
       finish_run();
     endtask
 
-    function automatic longint sum_of(input longint values [RING_ROUTERS]);
+    function automatic longint sum_of(input longint values [ROUTER_SLOTS]);
       longint total = 0;
       foreach (values[index])
         total += values[index];
@@ -538,14 +634,14 @@ module fernie_rtr_tb;
     // REFERENCE STATE
     function automatic void apply_dead_set(input router_set_t dead);
       dead_set = dead;
-      all_distances_cut(dead, cut_set, RING_LAST, distance);
+      all_distances_cut(dead, cut_set, ring_last, distance);
       for (int node = 0; node < NODE_COUNT; node++) begin
-        node_dead_mask[node] = link_dead_mask(ID_WIDTH'(FIRST_NODE + node), dead, RING_LAST);
+        node_dead_mask[node] = link_dead_mask(ID_WIDTH'(FIRST_NODE + node), dead, ring_last);
         node_held[node] = dead[FIRST_NODE + node] && !node_defective[node];
       end
       for (int tile = 0; tile < TILE_COUNT; tile++)
         for (int port = 0; port < LINK_COUNT; port++)
-          if (!dead[tile] && !dead[far_id(ID_WIDTH'(tile), port, RING_LAST)])
+          if (!dead[tile] && !dead[far_id(ID_WIDTH'(tile), port, ring_last)])
             ever_unmasked[tile][port] = 1'b1;
     endfunction
 
@@ -553,7 +649,7 @@ module fernie_rtr_tb;
     // marks and B runs, b_marks routers of segment A that B masks and A runs. Each such mark
     // takes the link between the two ends out of use, and nothing else.
     function automatic void cut_link(input int router, input int port);
-      int far_router = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+      int far_router = int'(far_id(ID_WIDTH'(router), port, ring_last));
       cut_set[router][port] = 1'b1;
       cut_set[far_router][partner_port(port)] = 1'b1;
     endfunction
@@ -562,9 +658,9 @@ module fernie_rtr_tb;
                                         input router_set_t b_marks);
       cut_set = '0;
       cut_check = 1'b0;
-      for (int router = 0; router < RING_ROUTERS; router++)
+      for (int router = 0; router < ring_routers; router++)
         for (int port = 0; port < LINK_COUNT; port++) begin
-          automatic int far_router = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+          automatic int far_router = int'(far_id(ID_WIDTH'(router), port, ring_last));
           if (in_segment_a(router) && !in_segment_a(far_router) && a_marks[far_router]
               || !in_segment_a(router) && in_segment_a(far_router) && b_marks[far_router])
             cut_link(router, port);
@@ -572,7 +668,7 @@ module fernie_rtr_tb;
       apply_dead_set(dead);
       for (int node = 0; node < NODE_COUNT; node++)
         for (int port = 0; port < LINK_COUNT; port++)
-          if (b_marks[far_id(ID_WIDTH'(FIRST_NODE + node), port, RING_LAST)])
+          if (b_marks[far_id(ID_WIDTH'(FIRST_NODE + node), port, ring_last)])
             node_dead_mask[node][port] = 1'b1;
     endfunction
 
@@ -593,7 +689,7 @@ module fernie_rtr_tb;
       logic [ID_WIDTH-1:0] offset = ID_WIDTH'(id - segment_a_base);
       if (offset < ID_WIDTH'(TILE_COUNT))
         return int'(offset);
-      if (id >= ID_WIDTH'(TILE_COUNT) && id < ID_WIDTH'(RING_ROUTERS))
+      if (id >= ID_WIDTH'(TILE_COUNT) && int'(id) < ring_routers)
         return int'(id);
       return -1;
     endfunction
@@ -632,11 +728,44 @@ module fernie_rtr_tb;
     function automatic void open_loss_window();
       loss_window = 1'b1;
       foreach (outstanding[number])
-        if (!outstanding[number].may_lose) begin
-          outstanding[number].may_lose = 1'b1;
-          if (!outstanding[number].expect_drop)
-            pending_deliveries--;
-        end
+        allow_loss(number);
+    endfunction
+
+    function automatic void allow_loss(input int unsigned number);
+      if (outstanding[number].may_lose)
+        return;
+      outstanding[number].may_lose = 1'b1;
+      if (!outstanding[number].expect_drop)
+        pending_deliveries--;
+    endfunction
+
+    // A reset of bench routers loses the flits buffered in them, in their stages and on the way to
+    // them, and those that their neighbours send before they see alive fall.
+    function automatic void start_losses(input router_set_t routers);
+      lossy_routers = routers;
+      foreach (outstanding[number])
+        if (routers[outstanding[number].at]
+            || outstanding[number].heading >= 0 && routers[outstanding[number].heading])
+          allow_loss(number);
+    endfunction
+
+    function automatic void note_heading(input int unsigned number, input int to);
+      outstanding[number].heading = to;
+      if (lossy_routers[to])
+        allow_loss(number);
+    endfunction
+
+    function automatic void note_arrival(input int unsigned number, input int router);
+      outstanding[number].at = router;
+      outstanding[number].heading = -1;
+    endfunction
+
+    // A flit on a link output of a bench router. Only its place is noted, the hop is judged on
+    // arrival.
+    function automatic void note_node_departure(input int router, input int port, input logic [DATA_WIDTH-1:0] data);
+      int unsigned number;
+      if (payload_number(data, number) && outstanding.exists(number))
+        note_heading(number, int'(far_id(ID_WIDTH'(router), port, ring_last)));
     endfunction
 
     // SCOREBOARD
@@ -671,6 +800,8 @@ module fernie_rtr_tb;
       record.visited[core] = 1'b1;
       record.outside_hops = 0;
       record.injected_at = cycle;
+      record.at = core;
+      record.heading = -1;
       outstanding[number] = record;
       injected_count[core]++;
       if (!record.expect_drop && !record.may_lose)
@@ -690,7 +821,7 @@ module fernie_rtr_tb;
     function automatic void check_hop(input int unsigned number, input int from, input int port, input int to,
                                       input logic vc, input string where);
       record_t record = outstanding[number];
-      logic expected_vc = output_vc(id_of(from), port, record.src, record.dest, RING_LAST);
+      logic expected_vc = output_vc(id_of(from), port, record.src, record.dest, ring_last);
       if (record.expect_drop)
         fail($sformatf("flit %0d to unreachable %0d left its source, seen at %s", number, record.dest, where));
       if (vc != expected_vc)
@@ -713,17 +844,18 @@ module fernie_rtr_tb;
                                               input logic [DATA_WIDTH-1:0] data);
       int unsigned number;
       int router = FIRST_NODE + node;
-      int from = int'(far_id(ID_WIDTH'(router), port, RING_LAST));
+      int from = int'(far_id(ID_WIDTH'(router), port, ring_last));
       string where = $sformatf("router %0d port %0d", router, port);
       if (!find_record(data, where, number))
         return;
       check_hop(number, from, partner_port(port), router, vc, where);
       visit(number, router, where);
+      note_arrival(number, router);
     endfunction
 
     function automatic void note_exit(input int tile, input int port, input link_forward_t flit);
       int unsigned number;
-      int to = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
+      int to = int'(far_id(ID_WIDTH'(tile), port, ring_last));
       string where = $sformatf("segment edge, tile %0d port %0d", tile, port);
       edge_exits[tile][port]++;
       edge_out_vc[tile][port][flit.vc]++;
@@ -732,17 +864,19 @@ module fernie_rtr_tb;
         return;
       check_hop(number, tile, port, to, flit.vc, where);
       outstanding[number].visited[tile] = 1'b1;
+      note_heading(number, to);
     endfunction
 
     function automatic void note_entry(input int from, input int port, input link_forward_t flit);
       int unsigned number;
-      int tile = int'(far_id(ID_WIDTH'(from), port, RING_LAST));
+      int tile = int'(far_id(ID_WIDTH'(from), port, ring_last));
       string where = $sformatf("segment edge into tile %0d from router %0d", tile, from);
       edge_in_vc[tile][partner_port(port)][flit.vc]++;
       if (!find_record(flit.data, where, number))
         return;
       check_hop(number, from, port, tile, flit.vc, where);
       visit(number, tile, where);
+      note_arrival(number, tile);
       if (router_of(outstanding[number].dest) != tile)
         tile_link_floor[tile]++;
     endfunction
@@ -819,8 +953,8 @@ module fernie_rtr_tb;
 
     function automatic logic [ID_WIDTH-1:0] random_destination(input int core);
       if (int'($urandom_range(999)) < gen_far_permille)
-        return ID_WIDTH'($urandom_range(ROUTER_COUNT - 1, RING_ROUTERS));
-      return id_of($urandom_range(RING_ROUTERS - 1));
+        return ID_WIDTH'($urandom_range(ROUTER_COUNT - 1, ring_routers));
+      return id_of($urandom_range(ring_routers - 1));
     endfunction
 
     function automatic void generate_flits(input int core);
@@ -839,11 +973,17 @@ module fernie_rtr_tb;
             return;
           dest = random_destination(core);
         end
+        GEN_DRAIN: begin
+          if (drain_random(0, 99) < 85)
+            dest = id_of(drain_random(TILE_COUNT, 2 * TILE_COUNT - 1));
+          else
+            dest = id_of(drain_random(0, ring_routers - 1));
+        end
         default: begin
           offset = pattern_offset[cycle % 20];
           if (offset == 0)
             return;
-          dest = ring_step(ID_WIDTH'(core), offset, RING_LAST);
+          dest = ring_step(ID_WIDTH'(core), offset, ring_last);
         end
       endcase
       // A src of the pair id flips src[0], which moves a flow that does not wrap to the other VC.
@@ -895,13 +1035,15 @@ module fernie_rtr_tb;
       for (int tile = 0; tile < TILE_COUNT; tile++)
         if (router == tile)
           return dut_map[tile];
-      case (router)
-        RING_ROUTERS - 2: return dut_map[FAULT_WEST_FAR];
-        RING_ROUTERS - 1: return dut_map[FAULT_WEST_NEAR];
-        TILE_COUNT:       return dut_map[FAULT_EAST_NEAR];
-        TILE_COUNT + 1:   return dut_map[FAULT_EAST_FAR];
-        default:          return 1'b0;
-      endcase
+      if (router == ring_routers - 2)
+        return dut_map[FAULT_WEST_FAR];
+      if (router == ring_routers - 1)
+        return dut_map[FAULT_WEST_NEAR];
+      if (router == TILE_COUNT)
+        return dut_map[FAULT_EAST_NEAR];
+      if (router == TILE_COUNT + 1)
+        return dut_map[FAULT_EAST_FAR];
+      return 1'b0;
     endfunction
 
     // The tiles' internal reset starts within 4 cycles after rst_n falls and lasts at least until
@@ -986,9 +1128,13 @@ module fernie_rtr_tb;
         dut_enabled = 1'b1;
         dut_enable_changed_at = cycle;
       end
+      if (!expect_error && register_model::is_guarded(addr))
+        adv_check = 1'b0;
       apb_write(addr, data, strobe, error);
       if (error != expect_error)
         fail($sformatf("write of %h to %h (%s): PSLVERR %0d, expected %0d", data, addr, why, error, expect_error));
+      if (!expect_error && register_model::is_guarded(addr))
+        begin_relearn();
       if (!expect_error)
         void'(regs.write(addr, data, strobe, 1'b0, 1'b0, 1'b1));
       if (!expect_error && addr[11:2] == ADDR_CONTROL[11:2] && regs.control != dut_enabled) begin
@@ -1033,14 +1179,14 @@ module fernie_rtr_tb;
     endtask
 
     function automatic logic segment_b_stable();
-      for (int node = 0; node < NODE_COUNT; node++)
+      for (int node = 0; FIRST_NODE + node < ring_routers; node++)
         if (!node_held[node] && !node_defective[node] && !node_stable[node])
           return 1'b0;
       return 1'b1;
     endfunction
 
     function automatic logic segment_b_idle();
-      for (int node = 0; node < NODE_COUNT; node++)
+      for (int node = 0; FIRST_NODE + node < ring_routers; node++)
         if (!node_held[node] && !node_defective[node] && !node_idle[node])
           return 1'b0;
       return 1'b1;
@@ -1076,8 +1222,17 @@ module fernie_rtr_tb;
     endtask
 
     // SOFTWARE SEQUENCES
+    // Every segment's CONTROL is written with INJECT_ENABLE 0 once the routes are stable, which
+    // freezes the tables and arms the links, before any segment is enabled.
+    task automatic freeze_tables();
+      write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "freeze");
+      for (int node = 0; node < NODE_COUNT; node++)
+        node_relearn[node] = 1'b0;
+    endtask
+
     task automatic enable_injection();
       logic [31:0] status;
+      freeze_tables();
       write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b0, "enable");
       for (int node = 0; node < NODE_COUNT; node++)
         node_enable[node] = 1'b1;
@@ -1090,9 +1245,9 @@ module fernie_rtr_tb;
       adv_check = 1'b1;
     endtask
 
+    // Clearing INJECT_ENABLE leaves the tables frozen, so the advertisements are still checked.
     task automatic disable_injection();
       logic [31:0] status;
-      adv_check = 1'b0;
       write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "disable");
       for (int node = 0; node < NODE_COUNT; node++)
         node_enable[node] = 1'b0;
@@ -1101,9 +1256,16 @@ module fernie_rtr_tb;
         fail($sformatf("STATUS %h after disabling still shows INJECT_ENABLED", status));
     endtask
 
+    // The configuration procedure writes FAULT_MAP in every segment, so the bench routers relearn
+    // together with segment A until injection is enabled again.
+    function automatic void begin_relearn();
+      for (int node = 0; node < NODE_COUNT; node++)
+        node_relearn[node] = 1'b1;
+    endfunction
+
     task automatic write_fault_map(input router_set_t dead, input router_set_t a_marks = '0,
                                    input router_set_t b_marks = '0);
-      write_map_value(fault_map_of(dead | a_marks, '0, RING_LAST), dead, a_marks, b_marks);
+      write_map_value(fault_map_of(dead | a_marks, '0, ring_last), dead, a_marks, b_marks);
     endtask
 
     task automatic write_map_value(input logic [FAULT_MAP_WIDTH-1:0] map, input router_set_t dead,
@@ -1111,6 +1273,7 @@ module fernie_rtr_tb;
       logic [31:0] status;
       logic error;
       mask_check = 1'b0;
+      adv_check = 1'b0;
       apb_write(ADDR_FAULT_MAP, 32'(map), 4'hF, error);
       if (error)
         fatal($sformatf("FAULT_MAP write of %h ended with PSLVERR (STATUS %h before it), the segment cannot be configured",
@@ -1118,6 +1281,7 @@ module fernie_rtr_tb;
       void'(regs.write(ADDR_FAULT_MAP, 32'(map), 4'hF, 1'b0, 1'b0, 1'b1));
       @(negedge clk);
       dut_map = map;
+      begin_relearn();
       apply_views(dead, a_marks, b_marks);
       read_status(status);
       if (!status[STATUS_MAP_LOADED])
@@ -1133,7 +1297,7 @@ module fernie_rtr_tb;
       wait_clk(2);
     endtask
 
-    // Power-up of both segments. Segment B's routers leave reset at once; segment A needs its
+    // Power-up of every segment. The bench routers leave reset at once; segment A needs its
     // ring size and fault map first.
     task automatic power_up(input router_set_t dead);
       apply_dead_set(dead);
@@ -1142,11 +1306,21 @@ module fernie_rtr_tb;
       wait_clk(1);
       rst_n_request = 1'b1;
       segment_b_request = 1'b1;
+      segment_c_request = 1'b1;
       configure_segment_a(dead);
     endtask
 
+    // Ring of 8, 16 or 24 routers, set before the segments leave reset.
+    function automatic void set_ring(input int routers);
+      ring_routers = routers;
+      ring_last = ID_WIDTH'(routers - 1);
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          tile_far_router[tile][port] = int'(far_id(ID_WIDTH'(tile), port, ring_last));
+    endfunction
+
     task automatic configure_segment_a(input router_set_t dead);
-      write_expect(ADDR_RING_LAST_ID, 32'(RING_LAST), 4'hF, 1'b0, "ring size");
+      write_expect(ADDR_RING_LAST_ID, 32'(ring_last), 4'hF, 1'b0, "ring size");
       write_fault_map(dead);
       apb_bound_check = 1'b1;
       wait_routes_stable();
@@ -1164,7 +1338,7 @@ module fernie_rtr_tb;
 
     // TRAFFIC
     function automatic void stop_traffic();
-      for (int core = 0; core < RING_ROUTERS; core++) begin
+      for (int core = 0; core < MAX_ROUTERS; core++) begin
         gen_mode[core] = GEN_OFF;
         gen_mixed_src[core] = 1'b0;
       end
@@ -1179,7 +1353,7 @@ module fernie_rtr_tb;
 
     function automatic void start_random(input int rate, input int far_permille);
       gen_far_permille = far_permille;
-      for (int core = 0; core < RING_ROUTERS; core++)
+      for (int core = 0; core < ring_routers; core++)
         if (!dead_set[core]) begin
           gen_mode[core] = GEN_RANDOM;
           gen_rate[core] = rate;
@@ -1188,7 +1362,7 @@ module fernie_rtr_tb;
     endfunction
 
     function automatic logic cores_empty();
-      for (int core = 0; core < RING_ROUTERS; core++)
+      for (int core = 0; core < MAX_ROUTERS; core++)
         if (send_queue[core].size() != 0 || head_pending[core])
           return 1'b0;
       return 1'b1;
@@ -1246,7 +1420,7 @@ module fernie_rtr_tb;
     function automatic void check_ledger(input string where, input link_set_t arming);
       for (int tile = 0; tile < TILE_COUNT; tile++)
         for (int port = 0; port < LINK_COUNT; port++) begin
-          if (in_segment_a(tile_far_router[tile][port]))
+          if (!edge_port(tile, port))
             continue;
           for (int vc = 0; vc < VC_COUNT; vc++) begin
             automatic longint extra = arming[tile][port] ? BUFFER_DEPTH : 0;
@@ -1265,9 +1439,13 @@ module fernie_rtr_tb;
     endfunction
 
     // COUNTERS
+    // A flit of a reachable destination that a thawed table dropped on the way counts in the tile
+    // that dropped it, which the bench cannot see, so such drops are judged by their sum.
     task automatic check_counters();
       logic [31:0] value;
       longint link_sum = 0;
+      longint drop_sum = 0;
+      longint drop_expected = drop_anywhere;
       for (int tile = 0; tile < TILE_COUNT; tile++) begin
         longint tile_links = 0;
         for (int counter = 0; counter < COUNTERS_PER_TILE; counter++) begin
@@ -1275,13 +1453,16 @@ module fernie_rtr_tb;
           if (counter == PORT_LOCAL && longint'(value) != expected_local[tile])
             fail($sformatf("COUNTER %0d local reads %0d, %0d flits were delivered", tile, value,
                            expected_local[tile]));
-          if (counter == COUNTER_DROP && longint'(value) != expected_drop[tile])
+          if (counter == COUNTER_DROP) begin
+            drop_sum += value;
+            drop_expected += expected_drop[tile];
+          end
+          if (counter == COUNTER_DROP && drop_anywhere == 0 && longint'(value) != expected_drop[tile])
             fail($sformatf("COUNTER %0d drop reads %0d, the reference expects %0d", tile, value,
                            expected_drop[tile]));
           if (counter < LINK_COUNT) begin
-            automatic int far_router = int'(far_id(ID_WIDTH'(tile), counter, RING_LAST));
             tile_links += value;
-            if (!in_segment_a(far_router) && longint'(value) != edge_exits[tile][counter])
+            if (edge_port(tile, counter) && longint'(value) != edge_exits[tile][counter])
               fail($sformatf("COUNTER %0d %0d reads %0d, %0d flits left on that edge link", tile, counter, value,
                              edge_exits[tile][counter]));
             if (!ever_unmasked[tile][counter] && value != 0)
@@ -1293,6 +1474,8 @@ module fernie_rtr_tb;
           fail($sformatf("tile %0d link counters add to %0d, at least %0d flits left it on links", tile, tile_links,
                          tile_link_floor[tile]));
       end
+      if (drop_anywhere != 0 && drop_sum != drop_expected)
+        fail($sformatf("drop counters add to %0d, %0d flits were dropped", drop_sum, drop_expected));
       if (counters_exact && link_sum != expected_link_sum)
         fail($sformatf("link counters add to %0d, minimal routes of the delivered flits give %0d", link_sum,
                        expected_link_sum));
@@ -1718,8 +1901,7 @@ module fernie_rtr_tb;
     function automatic logic segment_a_edge_alive();
       for (int tile = 0; tile < TILE_COUNT; tile++)
         for (int port = 0; port < LINK_COUNT; port++)
-          if (!in_segment_a(int'(far_id(ID_WIDTH'(tile), port, RING_LAST)))
-              && (dut_forward[tile][port].alive || dut_reverse[tile][port].receiver_alive))
+          if (edge_port(tile, port) && (dut_forward[tile][port].alive || dut_reverse[tile][port].receiver_alive))
             return 1'b1;
       return 1'b0;
     endfunction
@@ -1755,8 +1937,8 @@ module fernie_rtr_tb;
       longint second_end [SWEEP];
       logic [31:0] first_value [SWEEP];
       logic [31:0] second_value [SWEEP];
-      longint bench_departures [RING_ROUTERS][LINK_COUNT];
-      longint bench_injected [RING_ROUTERS];
+      longint bench_departures [ROUTER_SLOTS][LINK_COUNT];
+      longint bench_injected [ROUTER_SLOTS];
       longint window_start;
       longint window;
       int built [PORT_COUNT];
@@ -1780,7 +1962,7 @@ module fernie_rtr_tb;
         built[port] = built[port] * 1000 / 20;
 
       power_up('0);
-      for (int core = 0; core < RING_ROUTERS; core++) begin
+      for (int core = 0; core < ring_routers; core++) begin
         gen_mode[core] = GEN_PATTERN;
         gen_queue_limit[core] = 64;
       end
@@ -1833,8 +2015,8 @@ module fernie_rtr_tb;
                              window));
             continue;
           end
-          sender = int'(far_id(ID_WIDTH'(tile), port, RING_LAST));
-          if (in_segment_a(sender)) begin
+          sender = int'(far_id(ID_WIDTH'(tile), port, ring_last));
+          if (!edge_port(tile, port)) begin
             measured_in[tile][port] = measured_out[sender][partner_port(port)];
           end else begin
             automatic longint count = bench_departures[sender][partner_port(port)];
@@ -1911,7 +2093,7 @@ module fernie_rtr_tb;
       read_status(status);
       if (status[STATUS_IDLE])
         fail($sformatf("STATUS %h shows IDLE while core 5 holds flits", status));
-      write_expect(ADDR_FAULT_MAP, 32'(fault_map_of(second_set, '0, RING_LAST)), 4'hF, 1'b1, "guard: busy");
+      write_expect(ADDR_FAULT_MAP, 32'(fault_map_of(second_set, '0, ring_last)), 4'hF, 1'b1, "guard: busy");
       read_expect(ADDR_FAULT_MAP, "after a refused write");
       held_ready_core = -1;
 
@@ -1967,7 +2149,9 @@ module fernie_rtr_tb;
       if (status[STATUS_ROUTES_STABLE])
         fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP change", status));
       wait_routes_stable();
-      write_map_value(fault_map_of(second_island, '0, RING_LAST) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR),
+      freeze_tables();
+      wait_idle();
+      write_map_value(fault_map_of(second_island, '0, ring_last) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR),
                       second_island, '0, '0);
       wait_routes_stable();
       enable_injection();
@@ -2135,6 +2319,7 @@ module fernie_rtr_tb;
       // a 1 ns pulse that spans one rising edge
       adv_check = 1'b0;
       apb_bound_check = 1'b0;
+      alive_watch = 1'b1;
       open_loss_window();
       short_pulse_requests++;
       while (short_pulses_done != short_pulse_requests)
@@ -2173,7 +2358,7 @@ module fernie_rtr_tb;
       presetn_request = 1'b1;
       wait_clk(2);
       rst_n_request = 1'b1;
-      write_expect(ADDR_RING_LAST_ID, 32'(RING_LAST), 4'hF, 1'b0, "ring size");
+      write_expect(ADDR_RING_LAST_ID, 32'(ring_last), 4'hF, 1'b0, "ring size");
       map_written = 1'b0;
       fork
         begin
@@ -2281,7 +2466,7 @@ module fernie_rtr_tb;
           if (tile_in_ready[tile] || tile_out_valid[tile])
             fail($sformatf("tile %0d local port active before the first FAULT_MAP write", tile));
           for (int port = 0; port < LINK_COUNT; port++)
-            if (!in_segment_a(tile_far_router[tile][port])
+            if (edge_port(tile, port)
                 && (dut_forward[tile][port].alive || dut_forward[tile][port].valid || dut_forward[tile][port].adv[12]
                     || dut_reverse[tile][port].receiver_alive || dut_reverse[tile][port].credit != '0))
               fail($sformatf("tile %0d port %0d active before the first FAULT_MAP write", tile, port));
@@ -2321,7 +2506,7 @@ module fernie_rtr_tb;
       node_held[0] = 1'b1;
       wait_clk(4);
       node_defective[0] = 1'b0;
-      apply_views('0, router_set_t'(1) << 8, '0);
+      write_fault_map('0, router_set_t'(1) << 8, '0);
       wait_routes_stable();
       write_fault_map('0);
       wait_routes_stable();
@@ -2377,7 +2562,7 @@ module fernie_rtr_tb;
     task automatic edge_mark_from_b();
       disable_injection();
       wait_idle();
-      apply_views('0, '0, router_set_t'(1) << 6);
+      write_fault_map('0, '0, router_set_t'(1) << 6);
       wait_clk(50);
       wait_routes_stable();
       enable_injection();
@@ -2412,6 +2597,7 @@ module fernie_rtr_tb;
       write_fault_map('0, a_marks);
       wait_clk(400);
       wait_routes_stable();
+      freeze_tables();
       wait_clk(20);
       arming[6][PORT_EXPRESS_EAST] = 1'b1;
       check_ledger("segment B's mark of tile 6 cleared, routers 9, 14 and 15 marked by segment A alone", arming);
@@ -2420,6 +2606,7 @@ module fernie_rtr_tb;
       start_ledger();
       write_fault_map('0);
       wait_routes_stable();
+      freeze_tables();
       wait_clk(20);
       arming = '0;
       arming[0][PORT_RING_WEST] = 1'b1;
@@ -2471,13 +2658,17 @@ module fernie_rtr_tb;
       disable_injection();
       wait_idle();
       start_ledger();
+      // The ring size goes first, while router 9's link is still cut or still armed. With the mark
+      // cleared first, the link would wait for the freeze to arm, and the guard would refuse the
+      // ring size on the busy link.
       for (int write = 0; write < 2; write++) begin
+        write_expect(ADDR_RING_LAST_ID, write == 0 ? 32'd31 : 32'(ring_last), 4'hF, 1'b0, "ring size with the links up");
         write_fault_map('0, write == 0 ? router_set_t'(1) << 9 : '0);
-        write_expect(ADDR_RING_LAST_ID, write == 0 ? 32'd31 : 32'(RING_LAST), 4'hF, 1'b0, "ring size with the links up");
         read_status(status);
         if (status[STATUS_ROUTES_STABLE])
           fail($sformatf("STATUS %h shows ROUTES_STABLE right after a FAULT_MAP and RING_LAST_ID change", status));
         wait_routes_stable();
+        freeze_tables();
       end
       wait_clk(20);
       arming[7][PORT_EXPRESS_EAST] = 1'b1;
@@ -2516,7 +2707,8 @@ module fernie_rtr_tb;
     task automatic run_edge_counted();
       power_up('0);
       disable_injection();
-      apply_views('0, '0, router_set_t'(1) << 6);
+      wait_idle();
+      write_fault_map('0, '0, router_set_t'(1) << 6);
       wait_clk(400);
       wait_routes_stable();
       enable_injection();
@@ -2531,16 +2723,564 @@ module fernie_rtr_tb;
       map_rewrite_links_up();
     endtask
 
+    // RUN OPTIONS
+    // +drain_seed=N and +drain_count=K replace the drain run's sequences with K seeds from N.
+    int          drain_seeds [$];
+    int          drain_sequences;
+    int unsigned drain_state;
+
+    function automatic void read_run_options();
+      int first;
+      int count;
+      drain_seeds.delete();
+      if ($value$plusargs("drain_seed=%d", first)) begin
+        if (!$value$plusargs("drain_count=%d", count))
+          count = 1;
+        for (int index = 0; index < count; index++)
+          drain_seeds.push_back(first + index);
+      end else begin
+        foreach (DRAIN_SEEDS[index])
+          drain_seeds.push_back(DRAIN_SEEDS[index]);
+      end
+      drain_sequences = drain_seeds.size();
+    endfunction
+
+    // The drain sequences draw from their own generator, so that a seed repeats its sequence
+    // wherever it stands in a run.
+    function automatic int drain_random(input int low, input int high);
+      drain_state ^= drain_state << 13;
+      drain_state ^= drain_state >> 17;
+      drain_state ^= drain_state << 5;
+      return low + int'(drain_state % (high - low + 1));
+    endfunction
+
+    // Flits that a core holds but has not handed over are forgotten, as the core would.
+    function automatic void discard_offers();
+      for (int core = 0; core < MAX_ROUTERS; core++) begin
+        send_queue[core].delete();
+        head_pending[core] = 1'b0;
+      end
+    endfunction
+
+    function automatic logic segment_b_alive();
+      for (int node = 0; node < TILE_COUNT; node++)
+        if (!node_alive[node])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // DRAIN WITH A NEIGHBOUR RESET
+    // A ring of three segments, with segment A between C (routers 16 to 23) to its west and B
+    // (routers 8 to 15) to its east. Each sequence fills A's buffers with flits for B behind slow
+    // receivers at both edges, disables injection everywhere and resets B.
+    task automatic run_drain_reset();
+      set_ring(3 * TILE_COUNT);
+      power_up('0);
+      foreach (drain_seeds[index])
+        drain_sequence(drain_seeds[index]);
+      counters_exact = 1'b0;
+      check_counters();
+    endtask
+
+    task automatic drain_sequence(input int seed);
+      int slow_routers [4] = '{TILE_COUNT, TILE_COUNT + 1, 3 * TILE_COUNT - 2, 3 * TILE_COUNT - 1};
+      router_set_t segment_b = '0;
+      int fill_cycles;
+      int reset_gap;
+      int reset_cycles;
+      longint released;
+      longint lost_before = lost_count;
+      longint idle_cycles;
+      int vanished = 0;
+      logic [31:0] status;
+
+      drain_state = 32'(seed) * 32'd2654435761 + 32'd1;
+      fill_cycles = drain_random(100, 600);
+      reset_gap = drain_random(0, 20);
+      reset_cycles = drain_random(500, 3000);
+      for (int router = TILE_COUNT; router < 2 * TILE_COUNT; router++)
+        segment_b[router] = 1'b1;
+      $display("drain_reset seed %0d at cycle %0d: fill %0d cycles, routers 8 to 15 reset %0d cycles after the disable, for %0d cycles",
+               seed, cycle, fill_cycles, reset_gap, reset_cycles);
+
+      // traffic behind slow receivers
+      offer_permille = 1000;
+      out_ready_permille = 1000;
+      foreach (slow_routers[index])
+        node_hold_until[slow_routers[index] - FIRST_NODE] = cycle + drain_random(100, 600);
+      for (int core = 0; core < TILE_COUNT; core++) begin
+        gen_mode[core] = GEN_DRAIN;
+        gen_rate[core] = 1000;
+        gen_queue_limit[core] = 4;
+      end
+      wait_clk(fill_cycles);
+
+      // injection off in every segment, then segment B's clk reset
+      stop_traffic();
+      disable_injection();
+      wait_clk(4);
+      discard_offers();
+      wait_clk(reset_gap);
+      @(negedge clk);
+      start_losses(segment_b);
+      segment_b_request = 1'b0;
+      wait_clk(reset_cycles);
+      segment_b_request = 1'b1;
+      released = cycle;
+      while (!segment_b_alive()) begin
+        if (cycle - released > 100)
+          fatal("routers 8 to 15 do not raise alive after their reset");
+        wait_clk(1);
+      end
+      wait_clk(8);
+      lossy_routers = '0;
+
+      // IDLE in every segment, the flits for B delivered
+      forever begin
+        read_status(status);
+        if (status[STATUS_IDLE] && segment_b_idle()) begin
+          wait_clk(20);
+          read_status(status);
+          if (status[STATUS_IDLE] && segment_b_idle())
+            break;
+        end
+        if (cycle - released > DRAIN_IDLE_BOUND) begin
+          int shown = 0;
+          foreach (outstanding[number])
+            if (!outstanding[number].may_lose && shown < 8) begin
+              shown++;
+              $display("  flit %0d (%0d to %0d) last seen at router %0d, heading %0d", number,
+                       outstanding[number].src, outstanding[number].dest, outstanding[number].at,
+                       outstanding[number].heading);
+            end
+          fatal($sformatf("drain_reset seed %0d: the ring is not idle %0d cycles after the reset of routers 8 to 15 ended (STATUS %h, %0d flits outstanding)",
+                          seed, DRAIN_IDLE_BOUND, status, pending_deliveries));
+        end
+        wait_clk(50);
+      end
+      idle_cycles = cycle - released;
+
+      // Whatever is left was lost in B or dropped as unreachable on the way.
+      foreach (outstanding[number]) begin
+        if (outstanding[number].may_lose) begin
+          lost_count++;
+        end else if (outstanding[number].expect_drop) begin
+          dropped_count++;
+        end else begin
+          vanished++;
+          pending_deliveries--;
+        end
+      end
+      outstanding.delete();
+      drop_anywhere += vanished;
+      dropped_count += vanished;
+      $display("drain_reset seed %0d: idle %0d cycles after the reset ended, %0d flits lost in segment B, %0d dropped on the way",
+               seed, idle_cycles, lost_count - lost_before, vanished);
+      wait_routes_stable();
+      enable_injection();
+    endtask
+
+    // SHORT RST_N PULSES
+    // One segment closed on itself. Cores 0 to 6 stream into core 7, stop, and a pulse shorter than
+    // a clk period cuts the flits on their way. Every counter must read 0 once the clk side is back,
+    // and no edge alive may rise before the tiles' quiet window has ended.
+    task automatic run_pulse_reset();
+      logic [31:0] status;
+      logic [31:0] value;
+      int nonzero;
+      set_ring(TILE_COUNT);
+      power_up('0);
+      alive_watch = 1'b1;
+      for (int pulse = 0; pulse < PULSE_COUNT; pulse++) begin
+        for (int core = 0; core < TILE_COUNT - 1; core++)
+          start_stream(core, TILE_COUNT - 1);
+        wait_clk($urandom_range(120, 60));
+        stop_traffic();
+        discard_offers();
+        wait_clk($urandom_range(2));
+
+        adv_check = 1'b0;
+        apb_bound_check = 1'b0;
+        open_loss_window();
+        pulse_width_ps = PULSE_WIDTHS_PS[pulse];
+        pulse_offset_ps = PULSE_OFFSETS_PS[pulse];
+        pulse_requests++;
+        while (pulses_done != pulse_requests)
+          wait_clk(1);
+        $display("pulse_reset: rst_n low for %0d ps from %0d ps after a rising clk edge, cycle %0d",
+                 pulse_width_ps, pulse_offset_ps, cycle);
+        settle_segment_a_reset();
+
+        // every counter reads 0 once the clk side is back
+        wait_pclk(3);
+        do
+          read_status(status);
+        while (status[STATUS_CLK_RESET]);
+        nonzero = 0;
+        for (int tile = 0; tile < TILE_COUNT; tile++)
+          for (int counter = 0; counter < COUNTERS_PER_TILE; counter++) begin
+            read_counter(tile, counter, value);
+            if (value != 0) begin
+              nonzero++;
+              fail($sformatf("COUNTER %0d %0d reads %0d after a %0d ps rst_n pulse", tile, counter, value,
+                             pulse_width_ps));
+            end
+          end
+        $display("pulse_reset: %0d of %0d counters read 0 after the pulse", TILE_COUNT * COUNTERS_PER_TILE - nonzero,
+                 TILE_COUNT * COUNTERS_PER_TILE);
+        wait_routes_settle_status();
+        wait_routes_stable();
+        resume_checks();
+      end
+
+      for (int core = 0; core < TILE_COUNT - 1; core++)
+        start_stream(core, TILE_COUNT - 1);
+      wait_clk(300);
+      drain();
+      check_counters();
+    endtask
+
+    // CLK RESET AGAINST THE CONFIGURATION CROSSING
+    // rst_n meets a COUNTER read, a CONTROL write and the fetch after presetn at several offsets.
+    // Each must end in one of the outcomes that the specification allows.
+    task automatic run_crossing_reset();
+      int offsets_ns [] = '{6, 10, 14, 18, 22, 26, 30, 34};
+      int fetch_offsets_ns [] = '{35, 40, 45, 50, 55, 60, 65, 70, 75, 80};
+      int widths_ps [] = '{16600, 17500};
+      int outcomes [2];
+      set_ring(TILE_COUNT);
+      power_up('0);
+      apb_bound_check = 1'b0;
+
+      // CONTROL write
+      outcomes = '{0, 0};
+      foreach (offsets_ns[offset])
+        foreach (widths_ps[width])
+          cut_control_write(1000 * offsets_ns[offset], widths_ps[width], outcomes);
+      $display("crossing_reset: CONTROL writes met by rst_n: %0d OKAY, %0d PSLVERR", outcomes[0], outcomes[1]);
+
+      // fetch after presetn
+      outcomes = '{0, 0};
+      foreach (fetch_offsets_ns[offset])
+        foreach (widths_ps[width])
+          cut_fetch(1000 * fetch_offsets_ns[offset], widths_ps[width], outcomes);
+      $display("crossing_reset: fetches met by rst_n: %0d ended with the values in use, %0d with the reset values",
+               outcomes[0], outcomes[1]);
+
+      // COUNTER read, each after the routes are stable again so that the count is not 0
+      outcomes = '{0, 0};
+      for (int offset = 1; offset < offsets_ns.size(); offset += 2)
+        cut_counter_read(1000 * offsets_ns[offset], widths_ps[offset / 2 % 2], outcomes);
+      $display("crossing_reset: COUNTER reads met by rst_n: %0d OKAY with the count before the reset, %0d PSLVERR",
+               outcomes[0], outcomes[1]);
+
+      wait_routes_stable();
+      resume_checks();
+      relearn_through_resets();
+      for (int core = 0; core < TILE_COUNT - 1; core++)
+        start_stream(core, TILE_COUNT - 1);
+      wait_clk(300);
+      drain();
+      check_counters();
+    endtask
+
+    // The relearn state is kept through presetn alone and fetched again after rst_n alone, so the
+    // links that the clk reset took down arm only at the CONTROL write that follows.
+    task automatic relearn_through_resets();
+      link_set_t arming = '0;
+      disable_injection();
+      wait_idle();
+      write_fault_map(dead_set);
+      wait_routes_stable();
+
+      presetn_request = 1'b0;
+      wait_pclk(4);
+      presetn_request = 1'b1;
+      wait_clk_side_back();
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      open_loss_window();
+      rst_n_request = 1'b0;
+      settle_segment_a_reset();
+      start_ledger();
+      rst_n_request = 1'b1;
+      wait_routes_settle_status();
+      wait_routes_stable();
+      wait_clk(300);
+      check_ledger("routes stable after presetn and rst_n, relearn still set", arming);
+      freeze_tables();
+      wait_clk(50);
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          arming[tile][port] = edge_port(tile, port);
+      check_ledger("the CONTROL write after the resets", arming);
+      resume_checks();
+      enable_injection();
+    endtask
+
+    task automatic wait_clk_side_back();
+      logic [31:0] status;
+      longint start = cycle;
+      wait_pclk(3);
+      do begin
+        read_status(status);
+        if (cycle - start > 4000)
+          fatal($sformatf("STATUS %h still shows CLK_RESET 4000 cycles after a clk reset", status));
+      end while (status[STATUS_CLK_RESET]);
+    endtask
+
+    // The reset process picks the request up at a falling clk edge, so it waits on the access or
+    // on presetn before either can start.
+    task automatic cut_reset(input int offset_ps, input int width_ps, input logic after_presetn);
+      cut_offset_ps = offset_ps;
+      cut_width_ps = width_ps;
+      cut_after_presetn = after_presetn;
+      cut_requests++;
+      wait_clk(2);
+    endtask
+
+    // A write that ends with PSLVERR leaves the old value on both sides, and one that ends OKAY the
+    // new value on both. The clk side's value shows in STATUS once it has fetched.
+    task automatic cut_control_write(input int offset_ps, input int width_ps, inout int outcomes [2]);
+      logic [31:0] value;
+      logic [31:0] status;
+      logic error;
+      int wait_states;
+      logic old_value = regs.control[0];
+      logic [31:0] written = {31'd0, !old_value};
+      adv_check = 1'b0;
+      cut_reset(offset_ps, width_ps, 1'b0);
+      apb_access(1'b1, ADDR_CONTROL, written, 4'hF, value, error, wait_states);
+      while (cuts_done != cut_requests)
+        wait_clk(1);
+      wait_clk_side_back();
+      if (!error)
+        void'(regs.write(ADDR_CONTROL, written, 4'hF, 1'b0, 1'b0, 1'b1));
+      dut_enabled = regs.control[0];
+      dut_enable_changed_at = cycle;
+      outcomes[error]++;
+      apb_read(ADDR_CONTROL, value, error);
+      read_status(status);
+      if (value[0] != regs.control[0] || status[STATUS_INJECT_ENABLED] != regs.control[0])
+        fail($sformatf("CONTROL write of %0d met by rst_n %0d ps after setup for %0d ps: CONTROL reads %h, STATUS %h, the outcome gives %0d on both sides",
+                       written[0], offset_ps, width_ps, value, status, regs.control[0]));
+    endtask
+
+    // Both sides end with the reset values or with the values in use, and never with a mix.
+    task automatic cut_fetch(input int offset_ps, input int width_ps, inout int outcomes [2]);
+      logic [31:0] values [4];
+      logic [31:0] status;
+      logic error;
+      logic in_use;
+      logic reset_values;
+      logic [11:0] addresses [4] = '{ADDR_CONTROL, ADDR_FAULT_MAP, ADDR_SEGMENT_BASE, ADDR_RING_LAST_ID};
+      adv_check = 1'b0;
+      presetn_request = 1'b0;
+      wait_pclk(4);
+      cut_reset(offset_ps, width_ps, 1'b1);
+      presetn_request = 1'b1;
+      while (cuts_done != cut_requests)
+        wait_clk(1);
+      wait_clk_side_back();
+      foreach (addresses[index])
+        apb_read(addresses[index], values[index], error);
+      read_status(status);
+      in_use = 1'b1;
+      reset_values = 1'b1;
+      foreach (addresses[index])
+        if (values[index] != regs.value_of(addresses[index]))
+          in_use = 1'b0;
+      if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[3] != 32'd63)
+        reset_values = 1'b0;
+      in_use &= status[STATUS_MAP_LOADED] && status[STATUS_INJECT_ENABLED] == regs.control[0];
+      reset_values &= !status[STATUS_MAP_LOADED] && !status[STATUS_INJECT_ENABLED];
+      if (in_use) begin
+        outcomes[0]++;
+      end else if (reset_values) begin
+        outcomes[1]++;
+        regs.reset();
+        dut_enabled = 1'b0;
+        dut_enable_changed_at = cycle;
+        mask_check = 1'b0;
+        dut_map = '0;
+        write_expect(ADDR_RING_LAST_ID, 32'(ring_last), 4'hF, 1'b0, "ring size after a fetch met by rst_n");
+        write_fault_map(dead_set);
+        write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b0, "enable after a fetch met by rst_n");
+        adv_check = 1'b0;
+      end else begin
+        fail($sformatf("fetch after presetn met by rst_n %0d ps after presetn rose for %0d ps: CONTROL %h FAULT_MAP %h SEGMENT_BASE %h RING_LAST_ID %h STATUS %h, neither the values in use nor the reset values",
+                       offset_ps, width_ps, values[0], values[1], values[2], values[3], status));
+      end
+    endtask
+
+    // A read met by a clk reset ends with PSLVERR or returns the count taken before the reset, and
+    // the counter reads 0 afterwards. The count is made nonzero before each read.
+    task automatic cut_counter_read(input int offset_ps, input int width_ps, inout int outcomes [2]);
+      logic [31:0] count_before;
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      wait_routes_settle_status();
+      wait_routes_stable();
+      resume_checks();
+      apb_bound_check = 1'b0;
+      start_stream(0, TILE_COUNT - 1);
+      wait_clk(60 + offset_ps / 1000);
+      stop_traffic();
+      wait_delivered("stream into core 7 before a cut COUNTER read");
+      read_counter(TILE_COUNT - 1, PORT_LOCAL, count_before);
+      adv_check = 1'b0;
+      open_loss_window();
+      cut_reset(offset_ps, width_ps, 1'b0);
+      apb_access(1'b0, counter_address(TILE_COUNT - 1, PORT_LOCAL), '0, '0, value, error, wait_states);
+      while (cuts_done != cut_requests)
+        wait_clk(1);
+      settle_segment_a_reset();
+      outcomes[error]++;
+      if (!error && value != count_before)
+        fail($sformatf("COUNTER 7 4 read met by rst_n %0d ps after setup for %0d ps returned %0d with OKAY, the count before the reset was %0d",
+                       offset_ps, width_ps, value, count_before));
+      wait_clk_side_back();
+      read_counter(TILE_COUNT - 1, PORT_LOCAL, value);
+      if (value != 0)
+        fail($sformatf("COUNTER 7 4 reads %0d after the clk reset", value));
+    endtask
+
     function automatic int watchdog_cycles(input string name);
       case (name)
+        "": return 0;
         "registers": return 20000;
         "stream":    return 90000;
         "dead":      return 60000;
         "reconfig":  return 100000;
         "defective": return 110000;
         "random", "edge_counted": return 70000;
+        "drain_reset": return 40000 + 20000 * drain_sequences;
+        "pulse_reset": return 12000 * PULSE_COUNT + 20000;
+        "crossing_reset": return 70000;
         default:     return 45000;
       endcase
+    endfunction
+
+    task automatic run(input string name);
+      case (name)
+        "stream":          run_stream();
+        "virus":           run_virus();
+        "dead":            run_dead();
+        "reconfig":        run_reconfig();
+        "clk_reset":       run_clk_reset();
+        "apb_reset":       run_apb_reset();
+        "short_reset":     run_short_reset();
+        "staggered":       run_staggered();
+        "neighbour_reset": run_neighbour_reset();
+        "defective":       run_defective();
+        "random":          run_random();
+        "registers":       run_registers();
+        "edge_mark":       run_edge_mark();
+        "map_rewrite":     run_map_rewrite();
+        "edge_counted":    run_edge_counted();
+        "drain_reset":     run_drain_reset();
+        "pulse_reset":     run_pulse_reset();
+        "crossing_reset":  run_crossing_reset();
+        default:           fail($sformatf("unknown run %s", name));
+      endcase
+    endtask
+
+    // A second run in the same simulation starts from both resets at once, which the
+    // specification takes back to the reset values on both sides, and from a fresh bench.
+    task automatic restart();
+      stop_traffic();
+      wait_clk(20);
+      rst_n_request = 1'b0;
+      presetn_request = 1'b0;
+      segment_b_request = 1'b0;
+      segment_c_request = 1'b0;
+      wait_clk(20);
+      reset_bench();
+    endtask
+
+    function automatic void reset_bench();
+      cut_set = '0;
+      regs.reset();
+      dut_map = '0;
+      dut_enabled = 1'b0;
+      dut_enable_changed_at = cycle;
+      adv_check = 1'b0;
+      mask_check = 1'b0;
+      cut_check = 1'b0;
+      alive_watch = 1'b0;
+      segment_a_base = '0;
+      loss_window = 1'b0;
+      lossy_routers = '0;
+      drop_anywhere = 0;
+      last_status = '0;
+      map_written = 1'b0;
+      apb_bound_check = 1'b0;
+      ever_unmasked = '0;
+      pending_deliveries = 0;
+      lost_count = 0;
+      delivered_total = 0;
+      dropped_count = 0;
+      counters_exact = 1'b1;
+      expected_link_sum = 0;
+      link_sum_bound = 0;
+      gen_far_permille = 0;
+      offer_permille = 1000;
+      out_ready_permille = 1000;
+      held_ready_core = -1;
+      held_ready_mask = '0;
+      outstanding.delete();
+      foreach (flow_next[key]) begin
+        flow_next[key] = 0;
+        flow_last[key] = -1;
+      end
+      for (int core = 0; core < MAX_ROUTERS; core++) begin
+        send_queue[core].delete();
+        head_pending[core] = 1'b0;
+        offer_valid[core] = 1'b0;
+        offer_data[core] = '0;
+        offer_side[core] = '0;
+        gen_mode[core] = GEN_OFF;
+        gen_rate[core] = 0;
+        gen_dest[core] = '0;
+        gen_queue_limit[core] = 4;
+        gen_invert[core] = 1'b0;
+        gen_mixed_src[core] = 1'b0;
+        gen_pair_next[core] = 1'b0;
+        injected_count[core] = 0;
+        delivered_count[core] = 0;
+        first_delivery_latency[core] = -1;
+        for (int port = 0; port < LINK_COUNT; port++)
+          departures[core][port] = 0;
+      end
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        out_ready_q[tile] = 1'b1;
+        expected_local[tile] = 0;
+        expected_drop[tile] = 0;
+        tile_link_floor[tile] = 0;
+        for (int port = 0; port < LINK_COUNT; port++) begin
+          edge_exits[tile][port] = 0;
+          adv_last_cycle[tile][port] = -1;
+          for (int vc = 0; vc < VC_COUNT; vc++) begin
+            edge_out_vc[tile][port][vc] = 0;
+            edge_in_vc[tile][port][vc] = 0;
+            edge_credit_out[tile][port][vc] = 0;
+            edge_credit_in[tile][port][vc] = 0;
+          end
+          adv_last_index[tile][port] = '0;
+        end
+      end
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        node_enable[node] = 1'b0;
+        node_relearn[node] = 1'b0;
+        node_hold_until[node] = 0;
+        node_release[node] = 1'b1;
+        node_defective[node] = 1'b0;
+        node_held[node] = 1'b0;
+        node_dead_mask[node] = '0;
+      end
+      set_ring(16);
+      apply_dead_set('0);
     endfunction
   endclass
 
@@ -2548,12 +3288,7 @@ module fernie_rtr_tb;
 
   always @(posedge clk) begin : core_models
     cycle++;
-    if (rst_n_sampled && !rst_n)
-      rst_fall_cycle = cycle;
-    if (!rst_n_sampled && rst_n)
-      rst_rise_cycle = cycle;
-    rst_n_sampled = rst_n;
-    for (int core = 0; core < RING_ROUTERS; core++) begin
+    for (int core = 0; core < MAX_ROUTERS; core++) begin
       if (offer_valid[core] && core_ready[core]) begin
         control.note_inject(core, head[core]);
         head_pending[core] = 1'b0;
@@ -2593,8 +3328,11 @@ module fernie_rtr_tb;
           default: ;
         endcase
       for (int port = 0; port < LINK_COUNT; port++)
-        if (node_out_forward[node][port].valid)
+        if (node_out_forward[node][port].valid) begin
           departures[FIRST_NODE + node][port]++;
+          if (!node_defective[node])
+            control.note_node_departure(FIRST_NODE + node, port, node_out_forward[node][port].data);
+        end
     end
 
     // segment edges
@@ -2603,7 +3341,7 @@ module fernie_rtr_tb;
         automatic int far_router = tile_far_router[tile][port];
         automatic link_forward_t leaving = dut_forward[tile][port];
         automatic link_forward_t entering = forward_sink[tile][port];
-        if (in_segment_a(far_router))
+        if (!edge_port(tile, port))
           continue;
         if (leaving.valid)
           control.note_exit(tile, port, leaving);
@@ -2620,119 +3358,93 @@ module fernie_rtr_tb;
       control.check_local_ports();
   end
 
+  // EDGE ALIVE AFTER A CLK RESET
+  // Once an alive output of an edge port has fallen after rst_n fell, it may rise only once, and
+  // not before the tiles can have left their reset and quiet window. Kinds: 0 the forward alive,
+  // 1 receiver_alive. States: 0 not yet low, 1 low, 2 risen.
+  int alive_state [TILE_COUNT][LINK_COUNT][2];
+
+  always @(negedge rst_n)
+    foreach (alive_state[tile, port, kind])
+      alive_state[tile][port][kind] = 0;
+
+  always @(posedge clk)
+    if (alive_watch)
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          for (int kind = 0; kind < 2; kind++) begin
+            automatic logic value = kind == 0 ? dut_forward[tile][port].alive : dut_reverse[tile][port].receiver_alive;
+            automatic string name = kind == 0 ? "alive" : "receiver_alive";
+            if (!edge_port(tile, port))
+              continue;
+            case (alive_state[tile][port][kind])
+              0: if (!value)
+                   alive_state[tile][port][kind] = 1;
+              1: if (value) begin
+                   alive_state[tile][port][kind] = 2;
+                   if (cycle < rst_rise_cycle + QUIET_CYCLES)
+                     control.fail($sformatf("tile %0d port %0d %s rose %0d cycles after rst_n rose, before the tiles' quiet window can have ended",
+                                            tile, port, name, cycle - rst_rise_cycle));
+                 end
+              default: if (!value) begin
+                   alive_state[tile][port][kind] = 1;
+                   control.fail($sformatf("tile %0d port %0d %s fell again %0d cycles after rst_n rose", tile, port,
+                                          name, cycle - rst_rise_cycle));
+                 end
+            endcase
+          end
+
+  // The rst_n edges are taken as events, because a pulse may fall between two clk edges. Each is
+  // counted from the next rising edge.
+  always @(negedge rst_n)
+    rst_fall_cycle = cycle + 1;
+
+  always @(posedge rst_n)
+    rst_rise_cycle = cycle + 1;
+
   initial begin
+    string then_name;
     errors = 0;
     cycle = 0;
     finished = 1'b0;
-    cut_set = '0;
     regs = new();
-    dut_map = '0;
-    dut_enabled = 1'b0;
-    dut_enable_changed_at = 0;
-    adv_check = 1'b0;
-    mask_check = 1'b0;
-    cut_check = 1'b0;
-    segment_a_base = '0;
-    loss_window = 1'b0;
-    last_status = '0;
-    map_written = 1'b0;
-    rst_n_sampled = 1'b0;
     rst_fall_cycle = 0;
     rst_rise_cycle = -1000;
     apb_busy = 1'b0;
-    apb_bound_check = 1'b0;
-    ever_unmasked = '0;
     next_number = 1;
-    pending_deliveries = 0;
-    lost_count = 0;
-    delivered_total = 0;
-    dropped_count = 0;
-    counters_exact = 1'b1;
-    expected_link_sum = 0;
-    link_sum_bound = 0;
-    gen_far_permille = 0;
-    offer_permille = 1000;
-    out_ready_permille = 1000;
     pattern_offset = '{1, 6, -1, -6, 1, 6, -1, -6, 1, 0, -1, 6, 1, -6, -1, 6, 1, -6, -1, 0};
-    foreach (flow_next[key]) begin
-      flow_next[key] = 0;
-      flow_last[key] = -1;
-    end
-    for (int core = 0; core < RING_ROUTERS; core++) begin
-      head_pending[core] = 1'b0;
-      offer_valid[core] = 1'b0;
-      offer_data[core] = '0;
-      offer_side[core] = '0;
-      gen_mode[core] = GEN_OFF;
-      gen_rate[core] = 0;
-      gen_dest[core] = '0;
-      gen_queue_limit[core] = 4;
-      gen_invert[core] = 1'b0;
-      gen_mixed_src[core] = 1'b0;
-      gen_pair_next[core] = 1'b0;
-      injected_count[core] = 0;
-      delivered_count[core] = 0;
-      first_delivery_latency[core] = -1;
-      for (int port = 0; port < LINK_COUNT; port++)
-        departures[core][port] = 0;
-    end
-    for (int tile = 0; tile < TILE_COUNT; tile++) begin
-      out_ready_q[tile] = 1'b1;
-      expected_local[tile] = 0;
-      expected_drop[tile] = 0;
-      tile_link_floor[tile] = 0;
-      for (int port = 0; port < LINK_COUNT; port++) begin
-        edge_exits[tile][port] = 0;
-        adv_last_cycle[tile][port] = -1;
-        for (int vc = 0; vc < VC_COUNT; vc++) begin
-          edge_out_vc[tile][port][vc] = 0;
-          edge_in_vc[tile][port][vc] = 0;
-          edge_credit_out[tile][port][vc] = 0;
-          edge_credit_in[tile][port][vc] = 0;
-        end
-        adv_last_index[tile][port] = '0;
-      end
-    end
     for (int node = 0; node < NODE_COUNT; node++) begin
       node_rst_n[node] = 1'b0;
       node_mask_pin[node] = '0;
       node_enable_pin[node] = 1'b0;
+      node_relearn_pin[node] = 1'b0;
+      node_hold_pin[node] = 1'b0;
       node_defective_pin[node] = 1'b0;
-      node_enable[node] = 1'b0;
-      node_release[node] = 1'b1;
-      node_defective[node] = 1'b0;
-      node_held[node] = 1'b0;
-      node_dead_mask[node] = '0;
     end
+    dead_set = '0;
+    control.reset_bench();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
-    $display("run %s, clk period %0.4f ns", test_name, period_ns);
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    run_label = then_name == "" ? test_name : {test_name, " then ", then_name};
+    control.read_run_options();
+    $display("run %s, clk period %0.4f ns", run_label, period_ns);
 
     fork
       begin
-        control.wait_clk(control.watchdog_cycles(test_name));
-        control.fatal($sformatf("watchdog: run %s did not end within %0d cycles", test_name, control.watchdog_cycles(test_name)));
+        automatic int limit = control.watchdog_cycles(test_name) + control.watchdog_cycles(then_name);
+        control.wait_clk(limit);
+        control.fatal($sformatf("watchdog: run %s did not end within %0d cycles", run_label, limit));
       end
     join_none
 
-    case (test_name)
-      "stream":          control.run_stream();
-      "virus":           control.run_virus();
-      "dead":            control.run_dead();
-      "reconfig":        control.run_reconfig();
-      "clk_reset":       control.run_clk_reset();
-      "apb_reset":       control.run_apb_reset();
-      "short_reset":     control.run_short_reset();
-      "staggered":       control.run_staggered();
-      "neighbour_reset": control.run_neighbour_reset();
-      "defective":       control.run_defective();
-      "random":          control.run_random();
-      "registers":       control.run_registers();
-      "edge_mark":       control.run_edge_mark();
-      "map_rewrite":     control.run_map_rewrite();
-      "edge_counted":    control.run_edge_counted();
-      default:           control.fail($sformatf("unknown run %s", test_name));
-    endcase
+    control.run(test_name);
+    if (then_name != "") begin
+      control.restart();
+      $display("run %s from both resets at cycle %0d", then_name, cycle);
+      control.run(then_name);
+    end
     control.finish_run();
   end
 

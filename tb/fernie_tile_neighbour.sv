@@ -15,6 +15,7 @@ package fernie_tile_neighbour;
     bit  stall;              // hold every received flit, so no credit goes back
     bit  garbage;            // random values on every wire toward the tile
     bit  advertise_pause;
+    bit  relearn;            // its segment relearns, so its inputs wait to arm
     int  advertised [64];
 
     // SENDER
@@ -48,6 +49,7 @@ package fernie_tile_neighbour;
       stall = 0;
       garbage = 0;
       advertise_pause = 0;
+      relearn = 0;
       foreach (advertised[i]) advertised[i] = HOPS_UNREACHABLE;
       foreach (credits[v]) begin
         credits[v] = 0;
@@ -155,9 +157,10 @@ package fernie_tile_neighbour;
         end
 
         // OWED CREDITS
+        // A link arms only once the receiver's table is frozen, and stays armed through relearning.
         connected = alive_now && seen.alive && !in_reset;
         foreach (owed[v]) begin
-          if (!connected) begin
+          if (!connected || !armed && relearn) begin
             owed[v] = 0;
           end else begin
             if (!armed) owed[v] = BUFFER_DEPTH - occupancy[v];
@@ -168,7 +171,7 @@ package fernie_tile_neighbour;
             end
           end
         end
-        armed = connected;
+        armed = connected && (armed || !relearn);
 
         // SEND
         if (forced.size() > 0) begin

@@ -33,6 +33,7 @@ module fernie_tile_tb;
   logic [ID_WIDTH-1:0]         ring_last_id = 6'd15;
   logic [LINK_COUNT-1:0]       dead_mask = '0;
   logic                        inject_enable = 1'b0;
+  logic                        relearn = 1'b0;
   logic                        status_idle;
   logic                        status_routes_stable;
   logic [PORT_COUNT-1:0]       event_flit;
@@ -89,6 +90,7 @@ module fernie_tile_tb;
     .ring_last_id                    (ring_last_id),
     .dead_mask                       (dead_mask),
     .inject_enable                   (inject_enable),
+    .relearn                         (relearn),
     .status_idle                     (status_idle),
     .status_routes_stable            (status_routes_stable),
     .event_flit                      (event_flit),
@@ -187,6 +189,7 @@ module fernie_tile_tb;
   logic [ID_WIDTH-1:0]   want_ring_last_id = 6'd15;
   logic [LINK_COUNT-1:0] want_dead_mask = '0;
   logic                  want_inject = 1'b0;
+  logic                  want_relearn = 1'b0;
   logic                  want_rst_n = 1'b0;
   logic [63:0]           world_dead = '0;
 
@@ -890,7 +893,7 @@ module fernie_tile_tb;
       // arming
       if (!linked) begin
         link_armed[p] = 0;
-      end else if (!link_armed[p] && status_routes_stable) begin
+      end else if (!link_armed[p] && status_routes_stable && !relearn_copy) begin
         link_armed[p] = 1;
         for (int v = 0; v < VC_COUNT; v++) begin
           if (inside_from(p, v) == 0) begin
@@ -915,10 +918,13 @@ module fernie_tile_tb;
   endfunction
 
   // REFERENCE TABLE
-  // The table follows what the tile saw on its pins in the cycle that ends here.
+  // The table follows what the tile saw on its pins in the cycle that ends here. Like the tile, it
+  // takes relearn from a register, so relearn_copy is the pin of the cycle before.
+  bit relearn_copy = 0;
+
   function automatic void update_routes();
     logic [18:0] config_now = {tile_index, dead_mask, ring_last_id, segment_base};
-    bit frozen = inject_enable && routes.stable(cycle);
+    bit frozen = !relearn_copy && routes.stable(cycle);
     if (!rst_n) begin
       routes.clear(pin_self_id(), cycle);
     end else if (config_now != config_last) begin
@@ -933,6 +939,7 @@ module fernie_tile_tb;
       end
     end
     config_last = config_now;
+    relearn_copy = relearn;
     for (int p = 0; p < LINK_COUNT; p++) in_alive_last[p] = in_alive[p];
   endfunction
 
@@ -1044,6 +1051,7 @@ module fernie_tile_tb;
     ring_last_id <= want_ring_last_id;
     dead_mask <= want_dead_mask;
     inject_enable <= want_inject;
+    relearn <= want_relearn;
   end
 
   // STEPS
@@ -1140,9 +1148,23 @@ module fernie_tile_tb;
     table_check = "";
   endfunction
 
+  // CONFIGURATION PROCEDURE
+  // A configuration write sets every segment relearning, the tile and its neighbours alike, and
+  // the next CONTROL write freezes the tables and arms the links.
+  function automatic void relearn_tables();
+    want_relearn = 1;
+    for (int p = 0; p < LINK_COUNT; p++) neighbour[p].relearn = 1;
+  endfunction
+
+  function automatic void freeze_tables();
+    want_relearn = 0;
+    for (int p = 0; p < LINK_COUNT; p++) neighbour[p].relearn = 0;
+  endfunction
+
   // A router marked dead drives random values, but only once the tile has taken
   // the mark, because the inputs count until then.
   task automatic configure(int index, int base, int last, logic [3:0] mask, logic [63:0] dead);
+    relearn_tables();
     want_tile_index = 3'(index);
     want_segment_base = 6'(base);
     want_ring_last_id = 6'(last);
@@ -1158,8 +1180,8 @@ module fernie_tile_tb;
 
   // Reset with every neighbour held, then neighbours up once the tile is alive.
   task automatic bring_up(int index, int base, int last, logic [3:0] mask, logic [63:0] dead);
-    configure(index, base, last, mask, dead);
     want_inject = 0;
+    configure(index, base, last, mask, dead);
     want_rst_n = 0;
     step(10);
     want_rst_n = 1;
@@ -1170,12 +1192,24 @@ module fernie_tile_tb;
     wait_stable(STABLE_CYCLES + 2000);
     step(24);
     check_table("bring-up");
+    for (int p = 0; p < LINK_COUNT; p++)
+      if (credits_paid[p][0] != 0 || credits_paid[p][1] != 0)
+        fail($sformatf("%s paid credits while the table relearned", port_name[p]));
+    freeze_tables();
+    step(24);
     check_credits_home("bring-up");
   endtask
 
+  // Writes of CONTROL, which also end any relearning.
   task automatic enable_injection();
     want_inject = 1;
+    freeze_tables();
     wait_ready(8);
+  endtask
+
+  task automatic disable_injection();
+    want_inject = 0;
+    freeze_tables();
   endtask
 
   // RESULT
@@ -1338,7 +1372,7 @@ module fernie_tile_tb;
         if (credits_paid[p][v] != BUFFER_DEPTH)
           fail($sformatf("%s paid %0d initial credits on VC %0d", port_name[p], credits_paid[p][v], v));
 
-    // The routes freeze, so a neighbour's reset does not move them.
+    // The routes are frozen since the bring-up, so a neighbour's reset does not move them.
     want_inject = 1;
     step(8);
 
@@ -1482,6 +1516,9 @@ module fernie_tile_tb;
     if (drops_expected != 48) fail($sformatf("%0d probes dropped, expected 48", drops_expected));
     check_credits_home("probes");
 
+    // The update rule needs a thawed table, which a configuration write of the same values gives.
+    relearn_tables();
+
     // update rule on id 9, normally 3 hops via express east
     neighbour[PORT_RING_EAST].advertised[9] = 0;
     settle_sweeps(2);
@@ -1562,10 +1599,14 @@ module fernie_tile_tb;
     probe(9);
     drain(200);
 
-    // thaw
+    // Injection off alone leaves the table frozen, and a configuration write thaws it.
+    disable_injection();
+    settle_sweeps(2);
+    expect_entry("injection off", 9, 3, PORT_EXPRESS_EAST);
+    if (!status_routes_stable) fail("routes fell with injection off");
     pause_advertising(1);
     step(8);
-    want_inject = 0;
+    relearn_tables();
     step(16);
     pause_advertising(0);
     settle_sweeps(2);
@@ -1694,7 +1735,8 @@ module fernie_tile_tb;
       $display("%0d: queues behind %s", cycle, port_name[link]);
       queue_behind(link);
 
-      want_inject = 0;
+      disable_injection();
+      relearn_tables();
       step(8);
       offer_all_through(link, 1);
       $display("%0d: %s down after offers", cycle, port_name[link]);
@@ -1703,6 +1745,7 @@ module fernie_tile_tb;
     publish_world();
     settle_sweeps(2);
     wait_stable(STABLE_CYCLES + 600);
+    freeze_tables();
     step(24);
   endtask
 
@@ -1993,7 +2036,7 @@ module fernie_tile_tb;
     check_credits_home("after the resets");
 
     // ring east and express west neighbours marked dead, their inputs random
-    want_inject = 0;
+    disable_injection();
     step(8);
     pause_advertising(1);
     step(16);
@@ -2061,6 +2104,7 @@ module fernie_tile_tb;
     world_dead = NOBODY;
     publish_world();
     want_inject = 0;
+    relearn_tables();
     want_rst_n = 0;
     step(10);
     want_rst_n = 1;
@@ -2070,18 +2114,22 @@ module fernie_tile_tb;
     step(200);
     check_masked_quiet("masked from reset", paid);
 
-    // mask cleared with the far routers still up
+    // mask cleared with the far routers still up, the links arming at the freeze
     want_dead_mask = '0;
     step(CONFIG_LATENCY + 1);
     wait_stable(STABLE_CYCLES + 2000);
     step(24);
     check_table("mask cleared after reset");
+    check_masked_quiet("mask cleared, tables relearning", paid);
+    freeze_tables();
+    step(24);
     check_armed_once("mask cleared after reset", paid);
     stream_every_link("mask cleared after reset");
 
     // masked again while armed, then cleared
     pause_advertising(1);
     step(16);
+    relearn_tables();
     want_dead_mask = 4'b1111;
     step(16);
     pause_advertising(0);
@@ -2093,6 +2141,8 @@ module fernie_tile_tb;
     wait_stable(STABLE_CYCLES + 2000);
     step(24);
     check_table("mask cleared again");
+    freeze_tables();
+    step(24);
     check_armed_once("mask cleared again", paid);
     stream_every_link("mask cleared again");
   endtask
@@ -2117,11 +2167,13 @@ module fernie_tile_tb;
       step(24);
     end
     check_table("two clears");
+    freeze_tables();
+    step(24);
     for (int p = 0; p < LINK_COUNT; p++)
       for (int v = 0; v < VC_COUNT; v++)
         if (credits_paid[p][v] != paid[p][v])
-          fail($sformatf("%0d credits paid on %s VC %0d over two clears with nothing sent", credits_paid[p][v] - paid[p][v],
-                         port_name[p], v));
+          fail($sformatf("%0d credits paid on %s VC %0d over two clears and the freeze with nothing sent",
+                         credits_paid[p][v] - paid[p][v], port_name[p], v));
     check_credits_home("two clears");
 
     // Every receiver stalls and every input fills both VCs. The tile must take
