@@ -22,7 +22,10 @@ with its release 1.2 section, the release 1.1 window table, the local port's
 RTL, the benches' latency checks and the earlier findings (E1 to E6). Its
 ejection side was then built with copies of ``local_out_ready`` that hold the
 pin's previous value, in place of a read pointer behind a kept select, because
-the kit has no multiplexer cell. Bench runs are
+the kit has no multiplexer cell. F1 to F3 are faults found in simulation after
+release 1.2, and the change of the table rule that mends F1 was reviewed the same
+way from the requirements, the plan and the specification's new rules (N1 to
+N4). Bench runs are
 named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
 (``fernie_tile_tb``). The result column gives what the runs showed, and names
 the run or the CI commit.
@@ -162,8 +165,9 @@ the run or the CI commit.
      - A segment reset lets the neighbour's tables follow the reset segment's
        empty advertisements, and a routing loop deadlocks the neighbour.
      - high
-     - Tables are frozen while injection is enabled and routes are stable.
-       Flits wait for the link's ``alive`` and credits.
+     - Tables are frozen once routes are stable, outside the relearn state
+       that a configuration write opens (F1). Flits wait for the link's
+       ``alive`` and credits.
      - top ``+test=neighbour_reset``, tile ``+test=routes``
      - top neighbour_reset and tile routes pass
    * - S3
@@ -380,3 +384,77 @@ the run or the CI commit.
      - tile-e9: 46.2 ps of setup from ``eject_room`` at SS sign-off; tile-k3:
        grants reach the ejection flags with 175.1 ps or more at SS; tile-k9:
        sign-off's slack check passes (make signoff of ``2c76680``)
+   * - F1
+     - A neighbour segment's ``rst_n`` during a drain: clearing INJECT_ENABLE
+       thawed the tables, they counted to infinity under buffered flits whose
+       output ports were fixed at lookup, and 31 flits for routers 13 to 15
+       filled a cycle of buffers in tiles 3 to 5 for good (STATUS 0x0A).
+     - high
+     - Tables stay frozen once routes are stable, except in the relearn state
+       from an accepted FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write to the
+       next CONTROL write. A link arms only once its table is frozen. A change
+       of the fault map writes every segment and freezes every segment before
+       it enables any.
+     - top ``+test=drain_reset``, ``+test=crossing_reset`` (relearn through
+       resets), tile ``+test=routes``
+     - drain_reset passes; on release 1.2's RTL it fails in every sequence
+       (the tables thaw, flits visit routers 23 and 0 twice), though none of
+       900 sequences deadlocked there
+   * - F2
+     - A ``rst_n`` pulse shorter than two cycles: the counters and express
+       stages left reset before the tiles entered theirs, so counters read 1
+       or 2 after it and two express stages passed a tile's old ``alive``.
+     - medium
+     - The top's ``clk`` side leaves reset four cycles after the synchronizer.
+     - top ``+test=pulse_reset``, ``+test=short_reset``
+     - passes; release 1.2's RTL fails (COUNTER 7 4 reads 2 after 150 ps)
+   * - F3
+     - A ``clk`` reset between the ``pclk`` side's first sight of acknowledge
+       and its finish: the ``clk`` side answered the same request again and
+       rewrote the response words while they could be sampled.
+     - high
+     - After its reset the ``clk`` side takes nothing but a refresh until it
+       has seen the request low. The outcomes of a cut read, write or fetch
+       are one of two, which one free, and both copies always agree.
+     - ``make config-sync`` (crossing unit bench and its failing case), top
+       ``+test=crossing_reset``
+     - passes; release 1.2's RTL rewrites the response 375 times in 480 cuts
+   * - N1
+     - Two segments reset with overlapping windows: R relearns while its
+       neighbour X is still down and freezes on routes to X that lead back
+       through R's other, frozen neighbour, so flits for X circle for good.
+     - high
+     - None in this change, so the case stays open. A tile's own links do not
+       show that the whole segment has heard from every neighbour, so holding
+       ``routes_stable`` while a tile's own link is down leaves its
+       neighbours in the segment free to freeze on the same stale routes.
+     - none
+     - open
+   * - N2
+     - During the last step of a fault-map change one segment is enabled while
+       another still relearns, over links still armed, and a reset elsewhere
+       then starts a count to infinity under the transit flits.
+     - high
+     - The procedures write CONTROL with INJECT_ENABLE 0 in every segment
+       before they enable any, and any CONTROL write closes the relearn state.
+     - integration notes, Reset and power-up; top ``+test=drain_reset``
+       follows the procedure
+     - procedure documented; the window with software that skips the
+       freezing step is not simulated
+   * - N3
+     - Overlapping resets can leave a segment with the reset values and its
+       tiles held, and no procedure brought it back.
+     - medium
+     - The integration notes give the restore procedure for that segment
+       alone. Its links arm only after its first CONTROL write.
+     - integration notes, Reset and power-up
+     - documented, not simulated
+   * - N4
+     - A FAULT_MAP write in one segment that ends with PSLVERR, is abandoned
+       or is left out keeps that segment frozen, and its stale routes reach
+       every other segment.
+     - medium
+     - The procedures say that such a write is repeated. No register shows
+       the relearn state, so software cannot check it.
+     - integration notes, Reset and power-up
+     - documented; a status bit for the relearn state was not added

@@ -795,9 +795,11 @@ or busy ends with PSLVERR and changes nothing.
 After a ``clk`` reset of one segment alone, the segment fetches its
 configuration again, releases the tiles that are not marked dead, relearns its
 routes from the neighbours' frozen tables, and arms its links and opens its
-local ports once the routes are stable. No software action is needed, and the
-other segments keep running. Their flits toward the segment wait until its links
-are armed again.
+local ports once the routes are stable. Outside a reconfiguration no software
+action is needed, and the other segments keep running. Their flits toward the
+segment wait until its links are armed again. During a reconfiguration the
+fetched relearn state keeps the links unarmed until the procedure's CONTROL
+write.
 
 When both resets overlap, or one falls in the fetch after the other, the segment
 can come back with the reset values (STATUS reads MAP_LOADED 0 and CLK_RESET 0),
