@@ -12,9 +12,10 @@ Both benches pass every run in CI, and the stream run gives 1000 and 833 flits
 per 1,000 cycles. In the whole sign-off runs of tile-r3 and top-r2 the mutant
 check caught 29 of 30 on the tile (20 of 20 in control logic) and 26 of 30 on
 the segment (17 of 20 in control logic), and coverage reached 99.5% of lines
-and 99.2% of branches on the tile and 99.6% and 99.5% on the segment. With
-the directed cases added since, the segment's mutants reach 26 of 30 and 19 of
-20 (run ``tb-mutants``). The surviving mutants are listed below with the reason
+and 99.2% of branches on the tile and 99.6% and 99.5% on the segment. On the
+RTL with the relearn input the mutants reach 29 of 30 on the tile and 26 of 30
+on the segment, 20 of 20 in control logic at both levels (runs
+``tb-mutants-relearn``). The surviving mutants are listed below with the reason
 why no run shows them. Results go into ``runs/`` and into the result column of
 the design review.
 
@@ -76,7 +77,11 @@ build of run ``tb-bench``, and the eight of the tile bench 3.3 s together in run
 in the sign-off command's bench check of this plan's benches (``--only
 design,bench``), which notes that over 40 s slows its gate-level and mutant
 runs. The drain, pulse and crossing runs take 9 to 11 s each with the run
-before them.
+before them. With the tests for the relearn draw the command's bench check
+(run ``tb-bench-relearn``) gives 78 s for the segment, against 71 s before
+them on the same RTL. The reconfig run went from 5.0 to 9.8 s, random from
+5.1 to 5.4 s, and the tile's routes run from 0.8 to 1.2 s, with the tile's
+eight runs under 3 s together.
 
 Reference model
 ===============
@@ -135,8 +140,15 @@ Runs
    * - ``+test=reconfig``
      - The change sequence, and a FAULT_MAP, SEGMENT_BASE or RING_LAST_ID
        write while enabled or busy, which must end with PSLVERR and change
-       nothing.
-     - passes (CI)
+       nothing. On the island of ids 19 to 26 it ends with an entry that goes
+       bad without a clear. Tile 3 (id 22) is released and then marked again,
+       while tile 7 keeps its table because its dead mask does not change, and
+       ring west is its only live link. Its entry for 22 first learns 3 hops on
+       that port, and a lone flit from core 7 to 22 arrives. After the second
+       write the entry counts up to 63 hops on the same port, and flits from
+       core 7 to 22 must be dropped and counted at tile 7.
+     - passes. The last step adds about 28,000 cycles, most of them the count
+       to 63 (routes stable 12,087 cycles after the write)
    * - ``+test=clk_reset``
      - ``rst_n`` of segment A alone in mid-traffic. APB accesses during the
        reset and in the first cycle after it, a counter read in the first
@@ -186,8 +198,11 @@ Runs
        segment, so routes_stable falls and rises under every armed link. The
        edge ledger must show no credit paid meanwhile beyond the one arming of
        the link that router 9's mark cut, and buffers filled behind held cores
-       must not overflow.
-     - passes (CI)
+       must not overflow. Before that, core 0 is held while core 2 sends
+       bursts of 11 flits over the express link to it, five times, so that the
+       head of the full VC 0 buffer of tile 0's express east input sits in each
+       of its five entries once.
+     - passes
    * - ``+test=registers``
      - Register map: reset values, byte strobes, writes to RO registers,
        unmapped offsets, wait states, the guard and the counter window.
@@ -266,7 +281,12 @@ advertisements and in the flits that go round.
      - Advertisement format and cadence, the update rule, the clear on each
        configuration change, link down, the freeze and ``routes_stable``.
        The table must stay frozen when ``inject_enable`` falls alone and thaw
-       only with ``relearn``.
+       only with ``relearn``. While every id routes through one link, each
+       pair of input VC and output VC fills its input buffer behind the stalled
+       link in two bursts of 11 flits, so that every entry is read behind a
+       blocked head with each output VC. Router 3's flits from 5 to 4 arrive on
+       express west VC 1 and leave on express east VC 0, because the far end is
+       past their destination.
      - passes
    * - ``+test=dateline``
      - The output VC on every link port for wrapping and other flits, for
@@ -378,12 +398,45 @@ The sign-off command runs mutants from the first landing whose benches pass,
 and coverage from RTL freeze on. A mutant that survives gets a better test. The
 design is never changed to remove one.
 
-The segment's mutants were last run alone in ``tb-mutants`` (``signoff run
-signoff/fernie_rtr.toml --only mutants -j 6``, 648 s), with the benches of this
-plan. It caught 26 of 30 over all modules and 19 of 20 in control logic, against
-26 and 17 in the whole run on top-r2. The stream run's counter carry caught the
-two counter mutants. Its draw is the one of top-r2, because the RTL has not
-changed. These five survive:
+The relearn input changed the RTL, and with it the draw. With the benches as
+they stood, the segment caught 25 of 30 (83.3%, under the command's 85%) and 19
+of 20 in control logic, and the tile 28 of 30 with one more proved equivalent
+and one set aside. Three of the new survivors now have tests, and the runs
+``tb-mutants-relearn`` (``--only mutants``, segment -j 6 in 818 s, tile -j 3 in
+248 s) caught 26 of 30 (86.7%) and 20 of 20 on the segment, and 29 of 30
+(96.7%) and 20 of 20 on the tile.
+
+.. list-table:: Survivors of the relearn draw that new tests catch
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mutant
+     - Change
+     - Test and failure
+   * - segment 1
+     - tile 7's lookup of id 22 returns ring west while the entry shows 63
+       hops on that port
+     - ``reconfig``, last island step. The run already dropped a flit from
+       core 7 to 22 at tile 7, but tile 7 had cleared its table at that write,
+       and a cleared entry names the local port, which this mutant leaves
+       alone. Now the flits go on to tile 6 and are dropped there:
+       COUNTER 6 5 reads 337 against 324, COUNTER 7 5 reads 498 against 511,
+       and the link counters are 13 hops over.
+   * - segment 103 (control)
+     - entry 4 of VC 0 of tile 0's express east input takes the link's wires
+       in every cycle in which the write pointer is there
+     - ``random``, bursts from 2 to 0. Only a full buffer with its head in
+       entry 4 shows it. Core 0 receives a flit whose payload is all zeros.
+   * - tile 2
+     - entry 1 of VC 1 of the express west input keeps VC 1 for express east
+     - ``routes``, bursts behind each link. In the old queue the one flow of
+       that pair reached entry 1 only as the first flit, which is loaded into
+       the head registers on arrival and never read from its entry. Now the
+       flit from 5 to 4 leaves express east on VC 1.
+
+Four survive on the segment, and the reasons why no run of the segment bench
+shows them follow. Mutants 10, 13 and 18 keep the numbers of the release 1.2
+draw, and mutant 28 is the one numbered 24 and then 26 in earlier draws.
 
 .. list-table::
    :header-rows: 1
@@ -408,54 +461,62 @@ changed. These five survive:
    * - 13
      - slice 6 treats router 5 as held, so express stage 6 never counts
      - The same redundancy as mutant 10, for both directions of stage 6.
-   * - 17
-     - the second stage of the STATUS.IDLE synchronizer is not set by the
+   * - 18
+     - the first stage of the STATUS.IDLE synchronizer is not set by the
        ``pclk`` reset
-     - Its data input is the first stage, which the reset holds at "not idle",
-       so the second stage takes the reset value at the first ``pclk`` edge of
-       the reset. The ``pclk`` reset synchronizer keeps the APB slave in reset
-       for two more ``pclk`` edges after ``presetn`` rises, so no access can
-       see the difference.
-   * - 24
+     - The ``pclk`` reset synchronizer keeps the APB slave in reset for two
+       more ``pclk`` edges after ``presetn`` rises, and by then both stages
+       hold the synchronized value of the ``clk`` side, so no access can see
+       the difference. This is reasoned, not shown by a run.
+   * - 28
      - tile 3 never grants its ring east input to its express east output
-     - Minimal routes never turn back. For tile 4 to send a flit west to tile 3
+     - Bit 10 of the grant is output 2 (express east) and input 0 (ring east),
+       so the flit came from router 4 and would turn back past it to router 5.
+       Minimal routes never turn back. For tile 4 to send a flit west to tile 3
        and tile 3 to send it on to tile 5, router 4 would be two hops further
        from the destination than router 5, while its ring link to router 5 makes
        it at most one further. That link is out of use only when router 5 is
-       marked dead, which masks the express link from tile 3 to tile 5 as well.
-       The grant is thus reachable only while tables change with flits in
-       flight, which the reconfiguration sequence excludes inside a segment. The
-       tile bench reaches it by sending flits back on their own side, but the
-       segment's mutants are judged by the segment's benches alone.
-   * - 100
-     - tile 7's ejection tail flag loses its reset
-     - In reset ``local_out_valid`` is cleared at the first edge and the
-       crossbar offers nothing, so the flag clears at the second edge anyway.
-       The top's reset pipeline holds a tile in reset for at least two ``clk``
-       edges, because the synchronizer stretches an ``rst_n`` pulse of less
-       than a cycle to two and every other hold lasts longer. Only the tile
-       bench's one-cycle reset could show it.
+       marked dead, which masks the express link from tile 3 to tile 5 as well,
+       because both masks come from FAULT_MAP bit 5. Tile 5 lowers the
+       ``alive`` of one of the two links alone only when tile 4 or tile 3 is
+       marked dead, and a held tile routes nothing. This holds for any
+       advertisements from the neighbour segments, because it compares only
+       tables inside the segment once they have converged, and a wrong ``src``
+       moves a flit's VC, never its route. The grant is thus reachable only
+       while tables change with flits in flight, which the reconfiguration
+       procedure excludes, or when tables freeze on stale routes after
+       overlapping resets (row N1 of the design review), where flits circle
+       and the run fails anyway. The tile bench reaches it by sending flits
+       back on their own side, but the segment's mutants are judged by the
+       segment's benches alone.
 
-With release 1.2's local port the draw changed, because the mutants are drawn
-over the RTL. The runs ``tb-mutants-1.2`` (``--only mutants``, tile -j 3 in
-121 s, segment -j 4 in 723 s) caught 29 of 30 on the tile and 26 of 30 on the
-segment, 20 of 20 in control logic at both levels. Mutant 100 is gone with the
-ejection tail flag that it changed. Mutant 26 is the old 24 and mutants 10 and
-13 are unchanged. Mutant 18 is new: the first stage of the STATUS.IDLE
-synchronizer is not set by the ``pclk`` reset. As with the old mutant 17, the
-``pclk`` reset synchronizer keeps the APB slave in reset for two more ``pclk``
-edges after ``presetn`` rises, and by then both stages hold the synchronized
-value of the ``clk`` side, so no access can see the difference. This is
-reasoned, not shown by a run. Coverage with these benches
+The tile's one survivor, mutant 3, holds one entry's clock gate shut in reset,
+as in release 1.2. The entry registers have no reset and an entry is always
+written before it is read, so what the entry takes in reset never reaches an
+output. The command's proof did not replace it, and this is reasoned, not
+shown by a run.
+
+Earlier draws left two more that are gone from this one. Mutant 17 of the
+first draw kept the second stage of the STATUS.IDLE synchronizer out of the
+``pclk`` reset. Its data input is the first stage, which the reset holds at
+"not idle", so it takes the reset value at the first ``pclk`` edge of the reset,
+and the APB slave stays in reset two edges longer. Mutant 100 took the reset
+from tile 7's ejection tail flag. In reset ``local_out_valid`` is cleared at
+the first edge and the crossbar offers nothing, so the flag clears at the
+second edge anyway, and the top's reset pipeline holds a tile in reset for at
+least two ``clk`` edges, because the synchronizer stretches a shorter ``rst_n``
+pulse to two. The flag went with release 1.2's local port.
+
+In the first draw, run ``tb-mutants`` (648 s) caught 26 of 30 and 19 of 20 on
+the segment, against 26 and 17 in the whole run on top-r2, and the stream run's
+counter carry caught the two counter mutants. In the release 1.2 draw the runs
+``tb-mutants-1.2`` (tile -j 3 in 121 s, segment -j 4 in 723 s) caught 29 of 30
+on the tile and 26 of 30 on the segment, 20 of 20 in control logic at both
+levels, and the tile stayed at 29 of 30 with its two later runs
+(``tb-tile-mutants``). Coverage with the release 1.2 benches
 (``tb-coverage-1.2``) reached 394 of 396 lines and 110 of 111 branches on the
 tile and 565 of 567 and 190 of 191 on the segment, missing only the drop
 backlog's overflow.
-
-The tile's mutants, run again with its two new runs in ``tb-tile-mutants``,
-stay at 29 of 30 and 20 of 20 in control logic. Its one survivor holds one
-entry's clock gate shut in reset. The gate-level runs of the sign-off command
-have not yet been made with these benches, and the stream run is now between
-four and five times as long there too.
 
 Coverage misses one line and its branch on both levels: the drop backlog
 overflowing past 15 in ``tile_control``. The segment's coverage, run again with
@@ -463,9 +524,9 @@ this plan's benches in ``tb-coverage``, is unchanged at 562 of 564 lines and 201
 of 202 branches.
 
 The benches with the relearn state (rings of 8 and 24, the three chained runs,
-the tile bench's ``relearn`` pin) have been run on the RTL only. Coverage,
-mutants and the gate-level runs of the sign-off command have not been made
-with them.
+the tile bench's ``relearn`` pin) have been run by the sign-off command's bench
+check and mutants, but not yet by its coverage and gate-level runs. The stream
+run is between four and five times as long at gate level as well.
 
 The project's own scripts
 =========================

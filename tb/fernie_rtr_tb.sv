@@ -1582,6 +1582,7 @@ module fernie_rtr_tb;
     // A change of the fault map that marks a live router dead makes the tables count to infinity
     // (up to 63 sweeps) in every tile that does not clear its table, so a run that reconfigures
     // marks routers dead only together with a change of SEGMENT_BASE, which clears every tile.
+    // The island steps of the reconfig run are the exception, and count to infinity on purpose.
     task automatic run_stream();
       int hop_cores [] = '{0, 15, 2};
       int bypass_cores [] = '{9, 5};
@@ -1652,6 +1653,12 @@ module fernie_rtr_tb;
 
       // ring hop 2 to 3 with its receiver held
       held_burst(2, 3, 16);
+
+      // Express hop 2 to 0 with core 0 held, until VC 0 of tile 0's express east input is full.
+      // Each burst writes 2 x BUFFER_DEPTH + 1 flits into that buffer, so the head of the full
+      // buffer moves on by one entry, and over BUFFER_DEPTH bursts it sits in every entry once.
+      for (int burst = 0; burst < BUFFER_DEPTH; burst++)
+        held_burst(2, 0, 2 * BUFFER_DEPTH + 1);
 
       // Core 3 sends to 7 with src 10, which the router carries unchecked, so the flit wraps and
       // takes VC 1 on the express link from tile 3 to tile 5. Core 3's own flits to the held core 5
@@ -2128,10 +2135,10 @@ module fernie_rtr_tb;
 
     // Counting to infinity on the island. The first write marks tiles 3 and 5 and releases tile 6.
     // Id 22 (tile 3) becomes unreachable, but tile 0 keeps its table and its route to 22, so the
-    // entries for 22 count up to 63. Tile 7 has no live link but its ring west port, so its entry
-    // ends at 63 hops through that port, and a flit from core 7 to 22 must be dropped at tile 7.
-    // The second write lifts the mark of router base - 2, which segment B holds in reset, and
-    // clears tile 0 alone.
+    // entries for 22 count up to 63. Tile 7 clears its table here, because the release of tile 6
+    // changes its dead mask, and a flit from core 7 to 22 must be dropped at tile 7. The second
+    // write lifts the mark of router base - 2, which segment B holds in reset, and clears tile 0
+    // alone. Two more writes then release tile 3 and mark it again (unlearned_route).
     task automatic changes_with_links_up();
       router_set_t second_island = '0;
       logic [31:0] status;
@@ -2160,6 +2167,39 @@ module fernie_rtr_tb;
       wait_clk(800);
       drain();
       check_counters();
+      unlearned_route(second_island);
+    endtask
+
+    // A route that goes bad without a clear. Tile 7 keeps its table through both writes, because
+    // its dead mask does not change, and ring west is its only live link. Releasing tile 3 lets it
+    // learn id 22 through that port, and marking tile 3 again takes the entry up to 63 hops on the
+    // same port. A lookup of 22 in tile 7 must then drop the flit there, although the entry still
+    // names a port.
+    task automatic unlearned_route(input router_set_t island);
+      router_set_t with_tile3 = island;
+      with_tile3[3] = 1'b0;
+
+      island_map(with_tile3);
+      lone_flit(7, 3);
+      check_counters();
+
+      island_map(island);
+      send_queue[7].push_back(make_flit(7, ID_WIDTH'(22), 1'b0));
+      wait_clk(50);
+      start_random(300, 0);
+      wait_clk(800);
+      drain();
+      check_counters();
+    endtask
+
+    // The mark of router base - 2 stays lifted, as changes_with_links_up left it.
+    task automatic island_map(input router_set_t dead);
+      stop_traffic();
+      disable_injection();
+      wait_idle();
+      write_map_value(fault_map_of(dead, '0, ring_last) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR), dead, '0, '0);
+      wait_routes_stable();
+      enable_injection();
     endtask
 
 

@@ -1687,6 +1687,27 @@ module fernie_tile_tb;
     drain(1000);
   endtask
 
+  // One flow at a time fills its input VC behind the stalled link. Once the flow has spent the
+  // link's credits, every flit behind the blocked head is read from its buffer entry. Each round
+  // writes 2 x BUFFER_DEPTH + 1 entries, so the second starts one entry later and also covers the
+  // entry that held the first round's head.
+  task automatic entries_behind(int link);
+    for (int p = 0; p < LINK_COUNT; p++)
+      for (int a = 0; a < VC_COUNT; a++)
+        for (int b = 0; b < VC_COUNT; b++) begin
+          int src;
+          int dest;
+          if (!find_flow(p, link, a, b, src, dest)) continue;
+          for (int round = 0; round < 2; round++) begin
+            neighbour[link].stall = 1;
+            repeat (2 * BUFFER_DEPTH + 1) send_link(p, src, dest);
+            step(40);
+            neighbour[link].stall = 0;
+            drain(500);
+          end
+        end
+  endtask
+
   // An advertisement that arrives up to one period before the fall of alive,
   // at each offset from the tile's own cadence, must not outlive the fall.
   task automatic links_down_after_offers(int link);
@@ -1734,6 +1755,7 @@ module fernie_tile_tb;
       drain(1500);
       $display("%0d: queues behind %s", cycle, port_name[link]);
       queue_behind(link);
+      entries_behind(link);
 
       disable_injection();
       relearn_tables();
