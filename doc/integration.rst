@@ -10,7 +10,10 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. The layouts described here are those of the run
+The segment is not signed off. Its current layouts, tile-t1 and top-t1, carry
+the mended RTL of the relearn state, the short-pulse reset and the crossing's
+single answer, and miss setup at both levels (run record "Drain, short-pulse
+and crossing mends"). The layouts described here are those of the run
 of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
 the tile and run top-s8 for the top. The release 1.1 run, on a clean checkout
 of commit ``85f811f``, rebuilt both layouts and gave the same figures in every
