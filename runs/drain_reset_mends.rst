@@ -152,8 +152,40 @@ the mean.
 Sign-off
 ========
 
-The whole sign-off of both levels on tile-t1 and top-t1 is recorded in the
-README's targets table and below.
+``make signoff`` ran on the build of commit ``200e53b`` (tile-t1 and top-t1;
+later commits change tests and documents only), without ``--record``. The
+benches were being extended for the mutant check while it ran, and the
+extended benches passed the sign-off command's bench check on their own.
+
+.. list-table:: Sign-off of tile-t1 and top-t1
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tile, whole sign-off
+     - SIGNOFF FAIL, 25 checks pass; slack: setup -7.4 ps at func SS
+       (``express_east_in_side[0]``, 47 of 20,066 endpoints); electrical:
+       ``express_west_in_side[6]`` meets logic with no port buffer; record:
+       cell area 6,171.8 against release 1.2's 6,325.6 um2
+   * - top, whole sign-off
+     - SIGNOFF FAIL, 27 checks pass (IR 1.054% on VSS, DRC on 216 of 1,080
+       windows, mutants 26 of 30); slack: setup -32.7 ps at func SS
+       (``clk_config[24]`` to ``u_tile0/ring_last_id[5]``, 9 endpoints), hold
+       -6.8 ps at shift FF (``request_config[14]`` to ``clk_config[14]``, 8
+       endpoints); levels: the tile's verdict; record: release 1.2's figures
+   * - scan shift
+     - PASS, 6 tile chains and 52 segment chains
+   * - flat timing
+     - 2 of 56 checks fail: setup -32.54 ps (func SS), hold -6.92 ps (shift
+       FF); clock-to-pin 292.58 ps; its case fails as it must
+   * - hierarchical IR
+     - PASS: 1.544% VDD and 1.524% VSS anywhere, 1.492% and 1.469% at clock
+       cells; the tile's own clock-cell drop is over its 0.4% share (VDD
+       0.582%, VSS 0.415%); its case fails as it must
+
+The placed tile had a port buffer on ``express_west_in_side[6]`` (``input322``),
+and the routed one has none: a setup repair between placement and routing
+rebuilt the cone and took it out.
 
 What failed or was not checked
 ==============================
