@@ -3,7 +3,8 @@ set -u
 
 usage() {
     echo "usage: equivalence.sh --top MODULE --netlist FILE --work DIR [--clock PORT].. [--hold PORT=VALUE]..
-       [--drop-output PORT].. [--blackbox MODULE].. [--hints DIR] [--threads N] [--budget SECONDS] -- RTL.." >&2
+       [--drop-output PORT].. [--blackbox MODULE].. [--reset PORT=VALUE].. [--hints DIR] [--threads N]
+       [--budget SECONDS] -- RTL.." >&2
     exit 3
 }
 
@@ -21,6 +22,7 @@ threads=4
 budget=600
 clocks=()
 holds=()
+resets=()
 outputs=()
 boxes=()
 while [ $# -gt 0 ]; do
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
         --work) work=$2; shift 2 ;;
         --clock) clocks+=("$2"); shift 2 ;;
         --hold) holds+=("$2"); shift 2 ;;
+        --reset) resets+=("$2"); shift 2 ;;
         --drop-output) outputs+=("$2"); shift 2 ;;
         --blackbox) boxes+=("$2"); shift 2 ;;
         --hints) hints=$2; shift 2 ;;
@@ -130,6 +133,15 @@ quoted() { local item list=""; for item in "$@"; do list+="${list:+, }'$item'"; 
         constants=""
         for hold in "${holds[@]}"; do constants+="${constants:+, }${hold%%=*}: ${hold#*=}"; done
         echo "constants: {$constants}"
+    fi
+    # A named reset is held for eight ticks, past the top's four-cycle release of its clk side, and registers that no
+    # reset sets power up as any value chosen after it.
+    if [ ${#resets[@]} -gt 0 ]; then
+        reset_map=""
+        for reset in "${resets[@]}"; do reset_map+="${reset_map:+, }${reset%%=*}: ${reset#*=}"; done
+        echo "reset: {$reset_map}"
+        echo "reset_cycles: 8"
+        echo "unset_registers: chosen_after_reset"
     fi
     # The pulse guard is turned off where there are several clocks, so glitches on clocks and resets and the
     # clock crossings are not checked at that level.
