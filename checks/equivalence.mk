@@ -31,7 +31,7 @@ EQUIV_SCAN := --hold scan_en=0 --drop-output scan_out
 EQUIV_TILE_OPTIONS := $(addprefix --clock ,$(call design_field,$(TILE_DESIGN),clocks)) $(EQUIV_SCAN) \
     --hints build/fernie_tile/synth_stages
 EQUIV_TOP_OPTIONS := $(addprefix --clock ,$(call design_field,$(TOP_DESIGN),clocks)) $(EQUIV_SCAN) \
-    $(addprefix --blackbox ,$(call design_field,$(TOP_DESIGN),macros))
+    $(addprefix --blackbox ,$(call design_field,$(TOP_DESIGN),macros)) --reset rst_n=0 --reset presetn=0
 
 # NETLISTS
 $(EQUIV_NETLISTS)/%.$(EQUIV_STAGE).v: build/%/$(EQUIV_STAGE).odb flow/common/write_netlist.tcl
