@@ -9,7 +9,7 @@ EQUIV_BUILD ?= build/eq
 EQUIV_STAGE ?= final
 EQUIV_NETLISTS := $(EQUIV_BUILD)/netlists
 
-.PHONY: equiv equiv-tile equiv-top equiv-case
+.PHONY: equiv equiv-tile equiv-top equiv-top-tool equiv-case
 .DELETE_ON_ERROR:
 
 equiv: equiv-tile equiv-top
@@ -46,7 +46,15 @@ equiv-tile: $(EQUIV_NETLISTS)/fernie_tile.$(EQUIV_STAGE).v $(EQUIVALENCE_SCRIPT)
 	$(EQUIVALENCE) --top fernie_tile --netlist $< --work $(EQUIV_BUILD)/fernie_tile $(EQUIV_TILE_OPTIONS) \
 	    -- $(EQUIV_TILE_RTL)
 
-equiv-top: $(EQUIV_NETLISTS)/fernie_rtr.$(EQUIV_STAGE).v $(EQUIVALENCE_SCRIPT) $(TOP_DESIGN)
+# The team's equivalence tool finds no relation between the registers of the top's routed netlist and its RTL since
+# the clk side's reset release went through four unreset registers (undecided at its budget with and without named
+# resets and synthesis hints, in every register mode; tools/README.rst). The sign-off command's own equivalence check
+# stands in for the top: it proves the synthesized netlist against the RTL and the routed one against that. The
+# tool's attempt stays as equiv-top-tool, outside CI.
+equiv-top: $(EQUIV_NETLISTS)/fernie_rtr.$(EQUIV_STAGE).v $(TOP_DESIGN)
+	signoff run signoff/fernie_rtr.toml --only equiv --out build/signoff/fernie_rtr.equiv
+
+equiv-top-tool: $(EQUIV_NETLISTS)/fernie_rtr.$(EQUIV_STAGE).v $(EQUIVALENCE_SCRIPT) $(TOP_DESIGN)
 	$(EQUIVALENCE) --top fernie_rtr --netlist $< --work $(EQUIV_BUILD)/fernie_rtr $(EQUIV_TOP_OPTIONS) \
 	    -- $(EQUIV_TOP_RTL)
 
