@@ -196,5 +196,9 @@ What failed or was not checked
 * The drain test did not reproduce the deadlock on release 1.2's RTL in 900
   sequences; it fails there on the thawed tables and on flits that visit a
   router twice.
+* The team's equivalence tool gave no answer on top-t1's routed netlist in CI
+  (INCONCLUSIVE, no relation between the registers, in every mode tried), so
+  the sign-off command's equivalence check now proves the top in CI (6 of 6
+  items); the tile is still proved by the team's tool.
 * The review of the new table rule found a double reset that still freezes on
   stale routes (design review N1), which no test covers.
