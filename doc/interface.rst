@@ -726,7 +726,7 @@ tile whose bit is set stays held.
 
 An accepted write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID also sets the
 segment's relearn state, whether or not it changes a value, and the next
-accepted CONTROL write clears it. While it is set the tiles' tables follow
+accepted CONTROL write that writes byte lane 0 clears it. While it is set the tiles' tables follow
 advertisements (tile port ``relearn``). It is kept with the configuration in
 both copies, like MAP_LOADED, and no register shows it. Every segment's tables
 must follow a change of the fault map, so software writes FAULT_MAP in every
