@@ -798,11 +798,19 @@ or busy ends with PSLVERR and changes nothing.
 After a ``clk`` reset of one segment alone, the segment fetches its
 configuration again, releases the tiles that are not marked dead, relearns its
 routes from the neighbours' frozen tables, and arms its links and opens its
-local ports once the routes are stable. Outside a reconfiguration no software
-action is needed, and the other segments keep running. Their flits toward the
-segment wait until its links are armed again. During a reconfiguration the
-fetched relearn state keeps the links unarmed until the procedure's CONTROL
-write.
+local ports once the routes are stable and every link of the segment is up.
+Outside a reconfiguration no software action is needed, and the other segments
+keep running. Their flits toward the segment wait until its links are armed
+again. During a reconfiguration the fetched relearn state keeps the links
+unarmed until the procedure's CONTROL write.
+
+When two neighbouring segments are reset with overlapping windows, the one that
+comes back first waits, with its tables unfrozen, its links unarmed and its
+local ports closed, until the other's links are up again (interface
+specification, Segment links). Both then relearn together and freeze on routes
+that the returning segment has advertised, so this needs no software action
+either. A link that stays down for good must be masked dead in both segments'
+fault maps, or the segment beside it never freezes.
 
 When both resets overlap, or one falls in the fetch after the other, the segment
 can come back with the reset values (STATUS reads MAP_LOADED 0 and CLK_RESET 0),
@@ -810,7 +818,8 @@ and its tiles stay held. The other segments' flits toward it wait, so they do
 not read IDLE 1. Software restores it alone: write SEGMENT_BASE, RING_LAST_ID
 and FAULT_MAP in that segment, wait until its ROUTES_STABLE reads 1, write its
 CONTROL with INJECT_ENABLE 0 and then set INJECT_ENABLE. Its links arm only
-after the first of these CONTROL writes.
+after the first of these CONTROL writes. A neighbour segment that relearned
+while it was held waits until its tiles are released.
 
 Cores
 =====

@@ -298,12 +298,13 @@ as ``local_in_*`` and ``local_out_*`` (port number 4).
    * - ``inject_enable``
      - in
      - 1
-     - from CONTROL.INJECT_ENABLE
+     - CONTROL.INJECT_ENABLE, held at 0 while the segment waits for its links
+       (see Segment links)
    * - ``relearn``
      - in
      - 1
-     - 1 from an accepted write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID until
-       the next CONTROL write. The table follows advertisements while it is 1
+     - 1 in the segment's relearn state and while the segment waits for its
+       links. The table follows advertisements while it is 1
    * - ``status_idle``
      - out
      - 1
@@ -490,6 +491,34 @@ is low.
 A tile that leaves reset relearns its table from its neighbours' frozen tables,
 and it takes no local flits until its own routes are stable and arms its links
 only once its table is frozen.
+
+Segment links
+-------------
+
+The top drives ``relearn`` and ``inject_enable`` of all eight tiles alike. It
+keeps the segment waiting, with ``relearn`` 1 and ``inject_enable`` 0, until
+every link of the segment is up and every table has settled:
+
+* A link is up when the ``alive`` at the tile's input is 1. Every link port of
+  every tile counts, the edge links included, except tiles marked dead and ports
+  masked dead.
+* The wait starts with the ``clk`` reset, holds through the relearn state, and
+  starts again in any cycle in which a link is down while a tile not marked
+  dead has ``status_routes_stable`` 0.
+* It ends in the cycle after every link is up, every tile not marked dead has
+  stable routes and the relearn state is closed. The link and route flags pass
+  a register under each tile first.
+
+Outside the wait ``relearn`` follows the relearn state and ``inject_enable``
+follows INJECT_ENABLE. The tables then freeze and the links arm. A table that
+settled while a neighbour segment was down would keep routes to that segment's
+routers learned from the other neighbour's frozen table, which lead back through
+this segment, and flits for those routers would circle for good. Once the
+tables have frozen, a link that falls changes nothing. A neighbour segment in
+reset, or held at its reset values after overlapping resets, thus keeps a
+segment that relearns meanwhile from freezing, from arming its links and from
+taking local flits until its links come up. A link that is down for good must
+be masked dead in the fault map.
 
 Local port
 ==========
@@ -679,7 +708,9 @@ STATUS shows the ``clk`` side through synchronizers:
      - every tile's ``status_idle`` is 1 (a held tile is idle)
    * - 1
      - ROUTES_STABLE
-     - MAP_LOADED is 1 and every tile not held in reset has stable routes
+     - MAP_LOADED is 1, every tile not held in reset has stable routes, and
+       every link of the segment is up or the tables have frozen (see Segment
+       links)
    * - 2
      - CLK_RESET
      - the ``clk`` side is in reset
@@ -814,8 +845,10 @@ Reset of ``clk`` alone (``rst_n``)
 * Every tile stays held until the fetch is done. The fetched MAP_LOADED and
   FAULT_MAP then release every tile that is not marked dead, the tables relearn
   from the neighbours' frozen tables, and each tile raises ``local<k>_in_ready``
-  once its routes are stable and the fetched INJECT_ENABLE is 1. No software
-  action is needed. Before the first FAULT_MAP write since power-up, MAP_LOADED
+  once the tables have frozen and the fetched INJECT_ENABLE is 1. The tables
+  freeze only once every link of the segment is up (see Segment links), so a
+  segment whose neighbour is still in reset waits for it. No software action
+  is needed. Before the first FAULT_MAP write since power-up, MAP_LOADED
   is 0 in the ``pclk`` copy too, and the tiles stay held.
 
 Reset of ``pclk`` alone (``presetn``)

@@ -290,6 +290,13 @@ module fernie_rtr
   logic [TILE_COUNT-1:0]                         slice_routes_stable;
   logic                                          segment_idle;
   logic                                          segment_routes_stable;
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         link_in_alive;
+  logic [TILE_COUNT-1:0]                         slice_links_up;
+  logic                                          segment_links_up;
+  logic                                          links_wait;        // tables kept unfrozen until every link is up
+  logic                                          routes_ready;
+  logic                                          tile_relearn;
+  logic                                          tile_inject_enable;
   logic [PORT_COUNT-1:0]                         event_flit [TILE_COUNT];
   logic [TILE_COUNT-1:0]                         event_drop;
   logic [TILE_COUNT*COUNTERS_PER_TILE-1:0][31:0] counters;
@@ -433,7 +440,7 @@ module fernie_rtr
       .clk_reset_n          (clk_reset_n),
       .clk_running          (clk_running),
       .idle                 (segment_idle),
-      .routes_stable        (segment_routes_stable),
+      .routes_stable        (routes_ready),
       .counters             (counters),
       .inject_enable        (inject_enable),
       .fault_map            (fault_map),
@@ -465,6 +472,27 @@ module fernie_rtr
   // has left the buffer behind the link.
   assign segment_idle = &slice_idle;
   assign segment_routes_stable = &slice_routes_stable;
+  assign segment_links_up = &slice_links_up;
+
+  // FREEZE AFTER EVERY LINK IS UP
+  // A table that settles while a neighbour segment is down has learned its routes to that
+  // segment from the other neighbour's frozen table, and those lead back through this
+  // segment. The tiles therefore stay in the relearn state, and take no local flits, until
+  // every link of the segment that is not masked dead is up and every table is stable. Once
+  // the tables have frozen, a link that falls no longer matters.
+  always_ff @(posedge clk_core) begin
+    if (!clk_reset_n) begin
+      links_wait <= 1'b1;
+    end else if (relearn || (!segment_links_up && !segment_routes_stable)) begin
+      links_wait <= 1'b1;
+    end else if (segment_links_up && segment_routes_stable) begin
+      links_wait <= 1'b0;
+    end
+  end
+
+  assign tile_relearn = relearn | links_wait;
+  assign tile_inject_enable = inject_enable & ~links_wait;
+  assign routes_ready = segment_routes_stable & (segment_links_up | ~links_wait);
 
   // RING LINKS BETWEEN NEIGHBOURS
   for (genvar k = 0; k < TILE_COUNT - 1; k++) begin : g_ring
@@ -588,19 +616,31 @@ module fernie_rtr
     // A dead tile sits in reset with its routes unsettled, so it is left out of the routes flag.
     logic idle_flag;
     logic routes_stable_flag;
+    logic links_up_flag;
 
     always_ff @(posedge clk_core) begin
       if (!clk_reset_n) begin
         idle_flag <= 1'b1;
         routes_stable_flag <= 1'b0;
+        links_up_flag <= 1'b0;
       end else begin
         idle_flag <= tile_idle[k] && (stage_idle[k] || position_out[k + 1] || position_out[k + 3]);
         routes_stable_flag <= tile_routes_stable[k] || fault_map[k];
+        links_up_flag <= fault_map[k] || &(link_in_alive[k] | dead_mask[k]);
       end
     end
 
     assign slice_idle[k] = idle_flag;
     assign slice_routes_stable[k] = routes_stable_flag;
+    assign slice_links_up[k] = links_up_flag;
+  end
+
+  // ALIVE INPUTS OF THE TILES
+  for (genvar k = 0; k < TILE_COUNT; k++) begin : g_link_alive
+    assign link_in_alive[k][PORT_RING_EAST] = ring_east_in_forward[k].alive;
+    assign link_in_alive[k][PORT_RING_WEST] = ring_west_in_forward[k].alive;
+    assign link_in_alive[k][PORT_EXPRESS_EAST] = express_east_in_forward[k].alive;
+    assign link_in_alive[k][PORT_EXPRESS_WEST] = express_west_in_forward[k].alive;
   end
 
   // ROUTER TILES
@@ -614,8 +654,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[0]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[0]),
       .status_routes_stable           (tile_routes_stable[0]),
       .event_flit                     (event_flit[0]),
@@ -704,8 +744,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[1]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[1]),
       .status_routes_stable           (tile_routes_stable[1]),
       .event_flit                     (event_flit[1]),
@@ -794,8 +834,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[2]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[2]),
       .status_routes_stable           (tile_routes_stable[2]),
       .event_flit                     (event_flit[2]),
@@ -884,8 +924,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[3]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[3]),
       .status_routes_stable           (tile_routes_stable[3]),
       .event_flit                     (event_flit[3]),
@@ -974,8 +1014,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[4]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[4]),
       .status_routes_stable           (tile_routes_stable[4]),
       .event_flit                     (event_flit[4]),
@@ -1064,8 +1104,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[5]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[5]),
       .status_routes_stable           (tile_routes_stable[5]),
       .event_flit                     (event_flit[5]),
@@ -1154,8 +1194,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[6]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[6]),
       .status_routes_stable           (tile_routes_stable[6]),
       .event_flit                     (event_flit[6]),
@@ -1244,8 +1284,8 @@ module fernie_rtr
       .segment_base                   (segment_base),
       .ring_last_id                   (ring_last_id),
       .dead_mask                      (dead_mask[7]),
-      .inject_enable                  (inject_enable),
-      .relearn                        (relearn),
+      .inject_enable                  (tile_inject_enable),
+      .relearn                        (tile_relearn),
       .status_idle                    (tile_idle[7]),
       .status_routes_stable           (tile_routes_stable[7]),
       .event_flit                     (event_flit[7]),
