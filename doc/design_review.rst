@@ -424,12 +424,13 @@ the run or the CI commit.
        neighbour X is still down and freezes on routes to X that lead back
        through R's other, frozen neighbour, so flits for X circle for good.
      - high
-     - None in this change, so the case stays open. A tile's own links do not
-       show that the whole segment has heard from every neighbour, so holding
-       ``routes_stable`` while a tile's own link is down leaves its
-       neighbours in the segment free to freeze on the same stale routes.
-     - none
-     - open
+     - The top keeps the segment's tables unfrozen, its links unarmed and its
+       local ports closed while every counted link across one edge is down,
+       and freezes only STABLE_CYCLES after the last link came up (interface
+       specification, Segment links).
+     - top ``+test=overlap_reset``, both orders
+     - passes; the RTL before the mend fails both orders (flits take
+       non-minimal hops through the frozen neighbour)
    * - N2
      - During the last step of a fault-map change one segment is enabled while
        another still relearns, over links still armed, and a reset elsewhere

@@ -798,19 +798,21 @@ or busy ends with PSLVERR and changes nothing.
 After a ``clk`` reset of one segment alone, the segment fetches its
 configuration again, releases the tiles that are not marked dead, relearns its
 routes from the neighbours' frozen tables, and arms its links and opens its
-local ports once the routes are stable and every link of the segment is up.
-Outside a reconfiguration no software action is needed, and the other segments
-keep running. Their flits toward the segment wait until its links are armed
-again. During a reconfiguration the fetched relearn state keeps the links
-unarmed until the procedure's CONTROL write.
+local ports once the routes are stable. Outside a reconfiguration no software
+action is needed, and the other segments keep running. Their flits toward the
+segment wait until its links are armed again. During a reconfiguration the
+fetched relearn state keeps the links unarmed until the procedure's CONTROL
+write.
 
 When two neighbouring segments are reset with overlapping windows, the one that
 comes back first waits, with its tables unfrozen, its links unarmed and its
-local ports closed, until the other's links are up again (interface
-specification, Segment links). Both then relearn together and freeze on routes
-that the returning segment has advertised, so this needs no software action
-either. A link that stays down for good must be masked dead in both segments'
-fault maps, or the segment beside it never freezes.
+local ports closed, while every link across its edge to the other is down
+(interface specification, Segment links). Once the other's tiles are released,
+both relearn, and the first freezes STABLE_CYCLES after the last of its links
+came up, on routes that the returning segment has advertised. This needs no
+software action either. Every router beyond an edge that does not run must be
+marked dead in the fault map, or a segment whose map marks the other routers
+across that edge dead waits for it.
 
 When both resets overlap, or one falls in the fetch after the other, the segment
 can come back with the reset values (STATUS reads MAP_LOADED 0 and CLK_RESET 0),

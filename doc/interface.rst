@@ -298,13 +298,13 @@ as ``local_in_*`` and ``local_out_*`` (port number 4).
    * - ``inject_enable``
      - in
      - 1
-     - CONTROL.INJECT_ENABLE, held at 0 while the segment waits for its links
-       (see Segment links)
+     - CONTROL.INJECT_ENABLE, held at 0 while the segment waits (see Segment
+       links)
    * - ``relearn``
      - in
      - 1
-     - 1 in the segment's relearn state and while the segment waits for its
-       links. The table follows advertisements while it is 1
+     - 1 in the segment's relearn state and while the segment waits. The
+       table follows advertisements while it is 1
    * - ``status_idle``
      - out
      - 1
@@ -495,30 +495,40 @@ only once its table is frozen.
 Segment links
 -------------
 
-The top drives ``relearn`` and ``inject_enable`` of all eight tiles alike. It
-keeps the segment waiting, with ``relearn`` 1 and ``inject_enable`` 0, until
-every link of the segment is up and every table has settled:
+The top drives ``relearn`` and ``inject_enable`` of all eight tiles alike.
+While the segment waits, ``relearn`` is 1 and ``inject_enable`` is 0, and
+otherwise they follow the relearn state and INJECT_ENABLE.
 
-* A link is up when the ``alive`` at the tile's input is 1. Every link port of
-  every tile counts, the edge links included, except tiles marked dead and ports
-  masked dead.
+* A link counts unless its port is masked dead or its tile is marked dead, and
+  it is up when the ``alive`` at the tile's input is 1. These flags pass a
+  register under each tile.
+* The east edge holds ring east of tile 7 and express east of tiles 6 and 7,
+  the west edge ring west of tile 0 and express west of tiles 0 and 1. An edge
+  is down when it has a counted link and every counted link across it is down.
 * The wait starts with the ``clk`` reset, holds through the relearn state, and
-  starts again in any cycle in which a link is down while a tile not marked
+  starts again in any cycle in which an edge is down while a tile not marked
   dead has ``status_routes_stable`` 0.
-* It ends in the cycle after every link is up, every tile not marked dead has
-  stable routes and the relearn state is closed. The link and route flags pass
-  a register under each tile first.
+* Outside the relearn state it ends in the first cycle in which no edge is
+  down, no counted link has come up for STABLE_CYCLES cycles, and every tile
+  not marked dead has stable routes. The tables then freeze and the links arm.
 
-Outside the wait ``relearn`` follows the relearn state and ``inject_enable``
-follows INJECT_ENABLE. The tables then freeze and the links arm. A table that
-settled while a neighbour segment was down would keep routes to that segment's
-routers learned from the other neighbour's frozen table, which lead back through
-this segment, and flits for those routers would circle for good. Once the
-tables have frozen, a link that falls changes nothing. A neighbour segment in
-reset, or held at its reset values after overlapping resets, thus keeps a
-segment that relearns meanwhile from freezing, from arming its links and from
-taking local flits until its links come up. A link that is down for good must
-be masked dead in the fault map.
+While an edge is down, the neighbour segment beyond it is absent. A table that
+settled then would take its routes to that segment's routers from the other
+neighbour's frozen table, and those routes lead back through this segment, so
+flits for those routers would circle for good. The wait lets the tables hear the
+returning segment for STABLE_CYCLES before they freeze. A link that stays down
+while another link of its edge is up, such as one that the far segment masks
+dead, does not hold the segment, because the tables still hear that neighbour.
+Once the tables have frozen, a falling link changes nothing, so a neighbour's
+reset alone leaves a running segment as it is.
+
+While the segment waits, no local flit is taken, no link arms, and outside the
+relearn state STATUS.ROUTES_STABLE reads 0. A neighbour segment in reset, or
+held at its reset values after overlapping resets, thus keeps a segment that
+relearns meanwhile waiting until the neighbour's tiles are released. So does a
+router beyond an edge that does not run while the map marks it live and marks
+every other router across that edge dead. In a ring of two segments, a segment
+that relearns while the other is absent waits for it at both edges.
 
 Local port
 ==========
@@ -709,8 +719,8 @@ STATUS shows the ``clk`` side through synchronizers:
    * - 1
      - ROUTES_STABLE
      - MAP_LOADED is 1, every tile not held in reset has stable routes, and
-       every link of the segment is up or the tables have frozen (see Segment
-       links)
+       the segment does not wait, which is not required in the relearn state
+       (see Segment links)
    * - 2
      - CLK_RESET
      - the ``clk`` side is in reset
@@ -845,10 +855,8 @@ Reset of ``clk`` alone (``rst_n``)
 * Every tile stays held until the fetch is done. The fetched MAP_LOADED and
   FAULT_MAP then release every tile that is not marked dead, the tables relearn
   from the neighbours' frozen tables, and each tile raises ``local<k>_in_ready``
-  once the tables have frozen and the fetched INJECT_ENABLE is 1. The tables
-  freeze only once every link of the segment is up (see Segment links), so a
-  segment whose neighbour is still in reset waits for it. No software action
-  is needed. Before the first FAULT_MAP write since power-up, MAP_LOADED
+  once the tables have frozen (see Segment links) and the fetched
+  INJECT_ENABLE is 1. No software action is needed. Before the first FAULT_MAP write since power-up, MAP_LOADED
   is 0 in the ``pclk`` copy too, and the tiles stay held.
 
 Reset of ``pclk`` alone (``presetn``)

@@ -291,9 +291,19 @@ module fernie_rtr
   logic                                          segment_idle;
   logic                                          segment_routes_stable;
   logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         link_in_alive;
-  logic [TILE_COUNT-1:0]                         slice_links_up;
-  logic                                          segment_links_up;
-  logic                                          links_wait;        // tables kept unfrozen until every link is up
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         slice_alive;
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         slice_counted;     // not masked dead, tile not held
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         links_up;
+  logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         links_up_before;
+  logic [2:0]                                    east_counted;
+  logic [2:0]                                    east_alive;
+  logic [2:0]                                    west_counted;
+  logic [2:0]                                    west_alive;
+  logic                                          edge_down;         // every counted link of one edge down
+  logic [$clog2(STABLE_CYCLES+1)-1:0]            settle_count;      // cycles since a link last came up
+  logic                                          links_settled;
+  logic                                          link_rise;
+  logic                                          links_wait;        // tables kept unfrozen, injection off
   logic                                          routes_ready;
   logic                                          tile_relearn;
   logic                                          tile_inject_enable;
@@ -472,27 +482,53 @@ module fernie_rtr
   // has left the buffer behind the link.
   assign segment_idle = &slice_idle;
   assign segment_routes_stable = &slice_routes_stable;
-  assign segment_links_up = &slice_links_up;
 
-  // FREEZE AFTER EVERY LINK IS UP
-  // A table that settles while a neighbour segment is down has learned its routes to that
-  // segment from the other neighbour's frozen table, and those lead back through this
-  // segment. The tiles therefore stay in the relearn state, and take no local flits, until
-  // every link of the segment that is not masked dead is up and every table is stable. Once
-  // the tables have frozen, a link that falls no longer matters.
+  // FREEZE ONCE BOTH EDGES ARE UP
+  // While every link across one edge is down, the neighbour segment there is absent, and a
+  // table that settled then would take its routes to that segment's routers from the other
+  // neighbour's frozen table, which lead back through this segment. So the tables freeze
+  // only once some link of each edge is up and no link has come up for STABLE_CYCLES, which
+  // lets them hear the returning segment first. A single link that stays down, such as one
+  // that the far segment masks dead, does not hold them, because the segment still hears
+  // that neighbour over the others. Once the tables have frozen, a falling link changes
+  // nothing.
+  assign links_up = slice_alive | ~slice_counted;
+  assign east_counted = {slice_counted[TILE_COUNT-1][PORT_RING_EAST], slice_counted[TILE_COUNT-1][PORT_EXPRESS_EAST],
+                         slice_counted[TILE_COUNT-2][PORT_EXPRESS_EAST]};
+  assign east_alive = {slice_alive[TILE_COUNT-1][PORT_RING_EAST], slice_alive[TILE_COUNT-1][PORT_EXPRESS_EAST],
+                       slice_alive[TILE_COUNT-2][PORT_EXPRESS_EAST]};
+  assign west_counted = {slice_counted[0][PORT_RING_WEST], slice_counted[0][PORT_EXPRESS_WEST],
+                         slice_counted[1][PORT_EXPRESS_WEST]};
+  assign west_alive = {slice_alive[0][PORT_RING_WEST], slice_alive[0][PORT_EXPRESS_WEST],
+                       slice_alive[1][PORT_EXPRESS_WEST]};
+  assign edge_down = (|east_counted && !(|(east_counted & east_alive)))
+                   || (|west_counted && !(|(west_counted & west_alive)));
+  assign link_rise = |(links_up & ~links_up_before);
+  assign links_settled = settle_count == $bits(settle_count)'(STABLE_CYCLES);
+
   always_ff @(posedge clk_core) begin
     if (!clk_reset_n) begin
+      links_up_before <= '0;
+      settle_count <= '0;
       links_wait <= 1'b1;
-    end else if (relearn || (!segment_links_up && !segment_routes_stable)) begin
-      links_wait <= 1'b1;
-    end else if (segment_links_up && segment_routes_stable) begin
-      links_wait <= 1'b0;
+    end else begin
+      links_up_before <= links_up;
+      if (link_rise) begin
+        settle_count <= '0;
+      end else if (!links_settled) begin
+        settle_count <= settle_count + 1'b1;
+      end
+      if (relearn || (edge_down && !segment_routes_stable)) begin
+        links_wait <= 1'b1;
+      end else if (links_wait && !edge_down && !link_rise && links_settled && segment_routes_stable) begin
+        links_wait <= 1'b0;
+      end
     end
   end
 
   assign tile_relearn = relearn | links_wait;
   assign tile_inject_enable = inject_enable & ~links_wait;
-  assign routes_ready = segment_routes_stable & (segment_links_up | ~links_wait);
+  assign routes_ready = segment_routes_stable & (relearn | ~links_wait);
 
   // RING LINKS BETWEEN NEIGHBOURS
   for (genvar k = 0; k < TILE_COUNT - 1; k++) begin : g_ring
@@ -616,23 +652,27 @@ module fernie_rtr
     // A dead tile sits in reset with its routes unsettled, so it is left out of the routes flag.
     logic idle_flag;
     logic routes_stable_flag;
-    logic links_up_flag;
+    logic [LINK_COUNT-1:0] alive_flag;
+    logic [LINK_COUNT-1:0] counted_flag;
 
     always_ff @(posedge clk_core) begin
       if (!clk_reset_n) begin
         idle_flag <= 1'b1;
         routes_stable_flag <= 1'b0;
-        links_up_flag <= 1'b0;
+        alive_flag <= '0;
+        counted_flag <= '0;
       end else begin
         idle_flag <= tile_idle[k] && (stage_idle[k] || position_out[k + 1] || position_out[k + 3]);
         routes_stable_flag <= tile_routes_stable[k] || fault_map[k];
-        links_up_flag <= fault_map[k] || &(link_in_alive[k] | dead_mask[k]);
+        alive_flag <= link_in_alive[k];
+        counted_flag <= ~dead_mask[k] & {LINK_COUNT{!fault_map[k]}};
       end
     end
 
     assign slice_idle[k] = idle_flag;
     assign slice_routes_stable[k] = routes_stable_flag;
-    assign slice_links_up[k] = links_up_flag;
+    assign slice_alive[k] = alive_flag;
+    assign slice_counted[k] = counted_flag;
   end
 
   // ALIVE INPUTS OF THE TILES
