@@ -37,9 +37,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=stream", "+test=virus", "+test=dead", "+test=reconfig", "+test=clk_reset", "+test=apb_reset",
-                 "+test=short_reset +then=pulse_reset", "+test=staggered", "+test=neighbour_reset +then=drain_reset",
-                 "+test=defective", "+test=random", "+test=registers +then=crossing_reset"]
+    "plusargs": ["+test=stream", "+test=virus", "+test=dead", "+test=reconfig", "+test=clk_reset +then=overlap_reset",
+                 "+test=apb_reset", "+test=short_reset +then=pulse_reset", "+test=staggered",
+                 "+test=neighbour_reset +then=drain_reset", "+test=defective", "+test=random",
+                 "+test=registers +then=crossing_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fernie_rtr_ref.sv",

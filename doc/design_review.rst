@@ -25,7 +25,8 @@ pin's previous value, in place of a read pointer behind a kept select, because
 the kit has no multiplexer cell. F1 to F3 are faults found in simulation after
 release 1.2, and the change of the table rule that mends F1 was reviewed the same
 way from the requirements, the plan and the specification's new rules (N1 to
-N4). Bench runs are
+N4), and so was each version of the segment links wait that mends N1 (N5 to
+N7). Bench runs are
 named by their plusarg on the top bench (``fernie_rtr_tb``) or the tile bench
 (``fernie_tile_tb``). The result column gives what the runs showed, and names
 the run or the CI commit.
@@ -430,7 +431,8 @@ the run or the CI commit.
        specification, Segment links).
      - top ``+test=overlap_reset``, both orders
      - passes; the RTL before the mend fails both orders (flits take
-       non-minimal hops through the frozen neighbour)
+       non-minimal hops through the frozen neighbour). Still open: a segment
+       two away that is absent (row N5)
    * - N2
      - During the last step of a fault-map change one segment is enabled while
        another still relearns, over links still armed, and a reset elsewhere
@@ -459,3 +461,38 @@ the run or the CI commit.
        the relearn state, so software cannot check it.
      - integration notes, Reset and power-up
      - documented; a status bit for the relearn state was not added
+   * - N5
+     - Five segments W, R, X, Y, Z in a ring. X and R are reset with
+       overlapping windows while Y is in reset. X waits on its east edge, but
+       R hears W and X at its two edges and freezes. It has learned its routes
+       to Y's routers from W's frozen table, which lead back through R. Flits for
+       Y circle between W and R and can fill both VC buffers of that edge.
+     - high
+     - None in this change. The wait sees only the neighbouring segment, and
+       nothing on a link shows that the far segment still waits. A signal of
+       the wait across each edge would close it and needs new ports.
+     - none
+     - open
+   * - N6
+     - The fault-map change procedure enabled a segment while a neighbour
+       still waited on an edge that went down during the relearn state, over
+       links armed before the drain, so its flits met tables that were still
+       learning.
+     - high
+     - The procedures wait until ROUTES_STABLE reads 1 in every segment after
+       the CONTROL writes that end the relearn state and before any segment is
+       enabled.
+     - integration notes, Reset and power-up
+     - documented, not simulated
+   * - N7
+     - A router beyond an edge marked dead in both maps, and the far segment's
+       map also marking this segment's router at the other link of that
+       edge: the edge's only counted link is cut by the far side, so the
+       segment waits after every reset, and the far segment, whose flits
+       toward it wait, never reads IDLE for a repair write.
+     - low
+     - None. The fault maps must agree about the routers at an edge
+       (integration notes, fault-map table). A ``clk`` reset of the far
+       segment empties it, so that its corrected FAULT_MAP can be written.
+     - none
+     - open

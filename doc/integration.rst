@@ -739,8 +739,10 @@ At power-up, with the clocks running, for the whole ring:
 #. Write FAULT_MAP in every segment. This loads the fault map and releases the
    live tiles.
 #. Wait until STATUS.ROUTES_STABLE reads 1 in every segment.
-#. Write CONTROL with INJECT_ENABLE 0 in every segment. This freezes the tables
-   and arms the links.
+#. Write CONTROL with INJECT_ENABLE 0 in every segment. This ends the relearn
+   state, and the tables freeze and the links arm once no edge of the segment
+   is down (interface specification, Segment links).
+#. Wait until STATUS.ROUTES_STABLE reads 1 in every segment again.
 #. Set CONTROL.INJECT_ENABLE in every segment.
 
 A configuration write that ends with PSLVERR has not been taken and must be
@@ -783,6 +785,7 @@ tables relearn only after a write of its own configuration:
    (and SEGMENT_BASE or RING_LAST_ID where they change).
 #. Wait until STATUS.ROUTES_STABLE reads 1 in every segment.
 #. Write CONTROL with INJECT_ENABLE 0 in every segment.
+#. Wait until STATUS.ROUTES_STABLE reads 1 in every segment again.
 #. Set CONTROL.INJECT_ENABLE in every segment.
 
 A segment whose FAULT_MAP is not written keeps its tables frozen and can keep a
@@ -808,9 +811,10 @@ When two neighbouring segments are reset with overlapping windows, the one that
 comes back first waits, with its tables unfrozen, its links unarmed and its
 local ports closed, while every link across its edge to the other is down
 (interface specification, Segment links). Once the other's tiles are released,
-both relearn, and the first freezes STABLE_CYCLES after the last of its links
-came up, on routes that the returning segment has advertised. This needs no
-software action either. Every router beyond an edge that does not run must be
+both relearn, and the first freezes on routes that the returning segment has
+advertised, once no table has changed for STABLE_CYCLES and at least
+STABLE_CYCLES after the last of its links came up. This needs no software
+action either. Every router beyond an edge that does not run must be
 marked dead in the fault map, or a segment whose map marks the other routers
 across that edge dead waits for it.
 

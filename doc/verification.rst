@@ -44,7 +44,7 @@ writes every segment. A FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write in A sets
 it in every segment, and the CONTROL write that follows the stable routes clears
 it. A router can also hold its owed credits for a while, as a slow receiver.
 
-The sign-off command takes at most twelve runs of a bench, so three entries of
+The sign-off command takes at most twelve runs of a bench, so four entries of
 the top bench's list run a second test in the same simulation (``+then=``). The
 second test starts from ``rst_n`` and ``presetn`` asserted together, which the
 specification takes back to the reset values on both sides, and from a fresh
@@ -81,7 +81,10 @@ before them. With the tests for the relearn draw the command's bench check
 (run ``tb-bench-relearn``) gives 78 s for the segment, against 71 s before
 them on the same RTL. The reconfig run went from 5.0 to 9.8 s, random from
 5.1 to 5.4 s, and the tile's routes run from 0.8 to 1.2 s, with the tile's
-eight runs under 3 s together.
+eight runs under 3 s together. With ``overlap_reset`` and the segment links
+wait (row N1 of the design review), the command's bench check on the segment,
+two runs at a time, adds up to 71 s, and the command notes the total as over
+40 s.
 
 Reference model
 ===============
@@ -146,15 +149,58 @@ Runs
        ring west is its only live link. Its entry for 22 first learns 3 hops on
        that port, and a lone flit from core 7 to 22 arrives. After the second
        write the entry counts up to 63 hops on the same port, and flits from
-       core 7 to 22 must be dropped and counted at tile 7.
+       core 7 to 22 must be dropped and counted at tile 7. Before that, an
+       island write lifts the mark of router base - 2, which segment B holds
+       in reset, and clears tile 0 alone. Tile 0's express west link is then
+       the only counted link of the west edge, and it stays down. Once the
+       CONTROL writes have ended the relearn state and set INJECT_ENABLE,
+       segment A must keep waiting for STABLE_CYCLES + 1,000 cycles: STATUS
+       reads INJECT_ENABLED without ROUTES_STABLE, no ``local<k>_in_ready``
+       rises, and the flits that cores 0 and 7 offer are not taken. They are
+       withdrawn, and the next write marks the router again, which clears
+       tile 0 alone once more. The later island writes keep it marked.
      - passes. The last step adds about 28,000 cycles, most of them the count
-       to 63 (routes stable 12,087 cycles after the write)
+       to 63 (routes stable 11,938 cycles after the write), and the wait about
+       10,000. Without the wait step the run fails with the segment links wait
+       (``STATUS 00000019 after enabling, expected INJECT_ENABLED and
+       ROUTES_STABLE``). On the RTL of commit ``fee55c0``, before the wait,
+       the wait step fails: ``segment A raises local_in_ready 0 cycles after
+       enabling with the west edge down``
    * - ``+test=clk_reset``
      - ``rst_n`` of segment A alone in mid-traffic. APB accesses during the
        reset and in the first cycle after it, a counter read in the first
        cycle after, the refetched configuration, the held tiles and the
        recovery sequence.
      - passes (CI)
+   * - ``+test=overlap_reset``, after ``clk_reset``
+     - Row N1 of the design review on the ring of 24 routers of
+       ``drain_reset``. After power-up and a drain, routers 8 to 15 are reset
+       and stay down. Segment A gets ``rst_n`` 50 to 300 cycles later for 10
+       to 200 cycles, fetches INJECT_ENABLE 1 without the relearn state and
+       relearns. The neighbour is released STABLE_CYCLES + 2,100 to
+       STABLE_CYCLES + 4,000 cycles after the fetch, later than a segment that
+       froze without it would have frozen. Every core of A offers 4 flits to
+       each of routers 8 to 15 from the fetch on, and routers 16 to 23 offer 2
+       to each from the release. The second sequence resets routers 16 to 23
+       first, and the flits go to them. Until STABLE_CYCLES after A's last
+       edge link came up, STATUS must read ROUTES_STABLE 0 and no
+       ``local<k>_in_ready`` may rise. Every flit must arrive within 12,000
+       cycles of the release, with the minimal hop and visit checks on every
+       link that the bench sees, and every segment must read IDLE within
+       1,000 cycles of the last delivery. The seeds are 317 (east first) and
+       842 (west first), which the run prints, and ``+overlap_seed=N`` or
+       ``+overlap_order=east`` (or ``west``) runs others.
+     - passes. After the neighbour's release segment A takes flits from
+       5,386 and 5,463 cycles, reads ROUTES_STABLE from 5,562 cycles in both
+       sequences, and every flit arrives by 5,616 and 5,636 cycles. A version
+       of the wait that ended in the cycle in which the last edge link came up
+       failed both sequences (``segment A raises local_in_ready 13 cycles
+       after the release of routers 8 to 15``, then ``flit 14651 (0 to 8) took
+       a hop 0 to 23 that is not on a minimal route (4 then 5 hops)``). Fails
+       on the RTL of commit ``fee55c0`` in both sequences:
+       ``local_in_ready`` rises 4,547 cycles and STATUS reads ROUTES_STABLE
+       5,108 cycles after the fetch while routers 8 to 15 are in reset, then
+       the same hops (4,560 cycles with routers 16 to 23)
    * - ``+test=apb_reset``
      - ``presetn`` of segment A alone in mid-traffic. Traffic and counters go
        on, and a read and a FAULT_MAP write in the first cycle after see the
@@ -188,7 +234,7 @@ Runs
        no credit on a cut link and exactly one arming on each link that comes
        back, and the express and ring links that came back carry streams at
        666 and 1000 permille.
-     - passes (CI)
+     - passes
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
@@ -260,6 +306,13 @@ behavioural routers whose tables thaw with injection off, as release 1.2's
 tiles do, nor 200 with half of the flits for routers 13 to 15. The run fails
 there on every sequence all the same, because the thaw shows in the
 advertisements and in the flits that go round.
+
+The wait holds a segment for as long as every counted link across one of its
+edges stays down. In ``reconfig`` this happens on purpose, when the map leaves
+unmarked a router beyond the west edge that stays in reset and marks the other
+router there dead. A neighbour segment that never comes back after a reset
+holds A in the same way until software marks it dead. A single link that the
+neighbour's map cuts, as in ``defective``, no longer holds it.
 
 .. list-table:: Tile bench (``fernie_tile_tb``)
    :header-rows: 1
@@ -397,6 +450,14 @@ Mutants and coverage
 The sign-off command runs mutants from the first landing whose benches pass,
 and coverage from RTL freeze on. A mutant that survives gets a better test. The
 design is never changed to remove one.
+
+The segment links wait and ``overlap_reset`` changed the segment's draw again.
+The command's mutant check on the RTL of commit ``5687921`` with its bench
+(``--only mutants -j 4``, 931 s) caught 27 of 30 (90%) and 20 of 20 in control
+logic. One mutant fell in the logic of the wait (``link_rise`` inverted as the
+condition that clears ``settle_count``), and ``dead`` caught it. The survivors
+are mutant 11, the change that mutant 10 below makes, and mutants 18 and 28
+below.
 
 The relearn input changed the RTL, and with it the draw. With the benches as
 they stood, the segment caught 25 of 30 (83.3%, under the command's 85%) and 19

@@ -32,6 +32,18 @@ module fernie_rtr_tb;
   localparam int DRAIN_SEEDS [4] = '{588, 135, 120, 403};
   localparam int DRAIN_IDLE_BOUND = 12000;   // clk cycles from the end of the neighbour's reset
 
+  // Sequences of the overlap run, the first with the east neighbour reset first and the second
+  // with the west one. Tables that freeze while the neighbour segment is down keep their routes
+  // to it through the other neighbour, and its flits circle through segment A.
+  localparam int OVERLAP_SEEDS [2] = '{317, 842};
+  localparam int OVERLAP_HOLD = STABLE_CYCLES + 2000;         // clk cycles from the fetch, plus 100 to 2000, to the neighbour's release
+  localparam int OVERLAP_DELIVERY_BOUND = 12000;              // clk cycles from the neighbour's release
+  localparam int OVERLAP_IDLE_BOUND = 1000;                   // clk cycles from the last delivery
+
+  // The link flags and the wait pass a register each, and local_in_ready follows inject_enable
+  // two cycles later, so the wait can end a few cycles after STABLE_CYCLES from a link's rise.
+  localparam int LINK_WAIT_DELAY = 8;                         // clk cycles from an edge alive rise
+
   // rst_n pulses of the pulse run, each with its phase after a rising clk edge
   localparam int PULSE_COUNT = 6;
   localparam int PULSE_WIDTHS_PS [PULSE_COUNT]  = '{150, 190, 260, 340, 430, 520};
@@ -534,6 +546,8 @@ module fernie_rtr_tb;
   longint          rst_fall_cycle;
   longint          rst_rise_cycle;
   logic            apb_bound_check;
+  longint          link_rise_at [TILE_COUNT][LINK_COUNT];   // last rise of each edge link of segment A
+  logic            link_up_before [TILE_COUNT][LINK_COUNT];
   logic [TILE_COUNT-1:0][LINK_COUNT-1:0] ever_unmasked;
 
   record_t         outstanding [int unsigned];
@@ -974,10 +988,10 @@ module fernie_rtr_tb;
           dest = random_destination(core);
         end
         GEN_DRAIN: begin
-          if (drain_random(0, 99) < 85)
-            dest = id_of(drain_random(TILE_COUNT, 2 * TILE_COUNT - 1));
+          if (sequence_random(0, 99) < 85)
+            dest = id_of(sequence_random(TILE_COUNT, 2 * TILE_COUNT - 1));
           else
-            dest = id_of(drain_random(0, ring_routers - 1));
+            dest = id_of(sequence_random(0, ring_routers - 1));
         end
         default: begin
           offset = pattern_offset[cycle % 20];
@@ -1078,6 +1092,45 @@ module fernie_rtr_tb;
           fail($sformatf("local%0d_out_valid is 1 while the tile is %s", tile, state_name(in_reset, dead)));
       end
     endfunction
+
+    // EDGE LINKS COMING UP
+    // An edge link of segment A is up while the alive at its input is 1, its far router is marked
+    // dead in segment A's map or its tile is.
+    function automatic void note_edge_links();
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++) begin
+          automatic logic up = pin_forward[tile][port].alive || dut_map[tile]
+                               || dut_map_dead(tile_far_router[tile][port]);
+          if (!edge_port(tile, port))
+            continue;
+          if (up && !link_up_before[tile][port])
+            link_rise_at[tile][port] = cycle;
+          link_up_before[tile][port] = up;
+        end
+    endfunction
+
+    function automatic longint last_link_rise();
+      longint last = -1;
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          if (edge_port(tile, port) && link_rise_at[tile][port] > last)
+            last = link_rise_at[tile][port];
+      return last;
+    endfunction
+
+    // Outside the relearn state segment A freezes only once no link has come up for STABLE_CYCLES.
+    task automatic wait_links_settled();
+      while (cycle < last_link_rise() + STABLE_CYCLES + LINK_WAIT_DELAY)
+        wait_clk(1);
+    endtask
+
+    task automatic expect_refrozen(input string where);
+      logic [31:0] status;
+      read_status(status);
+      if (!status[STATUS_ROUTES_STABLE])
+        fail($sformatf("%s: STATUS %h, segment A still waits %0d cycles after an edge link last came up",
+                       where, status, cycle - last_link_rise()));
+    endtask
 
 
     // One access. release_first asks for a reset release in the cycle before the setup cycle.
@@ -2138,7 +2191,10 @@ module fernie_rtr_tb;
     // entries for 22 count up to 63. Tile 7 clears its table here, because the release of tile 6
     // changes its dead mask, and a flit from core 7 to 22 must be dropped at tile 7. The second
     // write lifts the mark of router base - 2, which segment B holds in reset, and clears tile 0
-    // alone. Two more writes then release tile 3 and mark it again (unlearned_route).
+    // alone. Tile 0's express west link is then the only counted link of the west edge, and it
+    // stays down, so segment A must wait once the relearn state ends (west_edge_wait). The third
+    // write marks the router again and clears tile 0 alone once more. Two more writes then
+    // release tile 3 and mark it again (unlearned_route).
     task automatic changes_with_links_up();
       router_set_t second_island = '0;
       logic [31:0] status;
@@ -2160,6 +2216,10 @@ module fernie_rtr_tb;
       wait_idle();
       write_map_value(fault_map_of(second_island, '0, ring_last) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR),
                       second_island, '0, '0);
+      wait_routes_stable();
+      west_edge_wait();
+      wait_idle();
+      write_fault_map(second_island);
       wait_routes_stable();
       enable_injection();
       send_queue[7].push_back(make_flit(7, ID_WIDTH'(22), 1'b0));
@@ -2192,14 +2252,54 @@ module fernie_rtr_tb;
       check_counters();
     endtask
 
-    // The mark of router base - 2 stays lifted, as changes_with_links_up left it.
     task automatic island_map(input router_set_t dead);
       stop_traffic();
       disable_injection();
       wait_idle();
-      write_map_value(fault_map_of(dead, '0, ring_last) & ~(FAULT_MAP_WIDTH'(1) << FAULT_WEST_FAR), dead, '0, '0);
+      write_fault_map(dead);
       wait_routes_stable();
       enable_injection();
+    endtask
+
+    // With the west edge down, the CONTROL writes end the relearn state and set INJECT_ENABLE, but
+    // segment A keeps waiting. For STABLE_CYCLES and more it must read ROUTES_STABLE 0 and take
+    // none of the flits that cores 0 and 7 offer, which are then withdrawn.
+    task automatic west_edge_wait();
+      logic [31:0] status;
+      longint start;
+      longint taken_before = injected_count[0] + injected_count[7];
+      freeze_tables();
+      write_expect(ADDR_CONTROL, 32'h1, 4'hF, 1'b0, "enable with the west edge down");
+      send_queue[0].push_back(make_flit(0, id_of(1), 1'b0));
+      send_queue[7].push_back(make_flit(7, id_of(6), 1'b0));
+      start = cycle;
+      fork
+        begin
+          while (cycle - start < STABLE_CYCLES + 1000) begin
+            if (tile_in_ready.or()) begin
+              fail($sformatf("segment A raises local_in_ready %0d cycles after enabling with the west edge down",
+                             cycle - start));
+              break;
+            end
+            wait_clk(1);
+          end
+        end
+        begin
+          while (cycle - start < STABLE_CYCLES + 1000) begin
+            read_status(status);
+            if (!status[STATUS_INJECT_ENABLED] || status[STATUS_ROUTES_STABLE]) begin
+              fail($sformatf("STATUS %h %0d cycles after enabling with the west edge down, expected INJECT_ENABLED without ROUTES_STABLE",
+                             status, cycle - start));
+              break;
+            end
+            wait_clk(100);
+          end
+        end
+      join
+      if (injected_count[0] + injected_count[7] != taken_before)
+        fail("segment A takes local flits while its west edge is down");
+      disable_injection();
+      discard_offers();
     endtask
 
 
@@ -2619,7 +2719,9 @@ module fernie_rtr_tb;
     // its mark of tile 6 while segment A marks routers 9, 14 and 15, which segment B runs, and then
     // segment A clears its marks. While a link is cut neither end may pay the other a credit. Once
     // it comes back each end must pay exactly BUFFER_DEPTH per VC, VC 0 included, which the
-    // dateline keeps off the west edge links, and then one credit per flit.
+    // dateline keeps off the west edge links, and then one credit per flit. Router 8's link into
+    // tile 6 was down when the tables last froze, so its rise makes segment A wait again. It comes
+    // up in the first write's relearn state, long before the CONTROL write ends the wait.
     task automatic edge_marks_counted();
       int express_cores [] = '{0, 14, 1, 15, 7, 9};
       int ring_cores [] = '{0, 15};
@@ -2638,15 +2740,18 @@ module fernie_rtr_tb;
       wait_clk(400);
       wait_routes_stable();
       freeze_tables();
+      wait_links_settled();
       wait_clk(20);
       arming[6][PORT_EXPRESS_EAST] = 1'b1;
       check_ledger("segment B's mark of tile 6 cleared, routers 9, 14 and 15 marked by segment A alone", arming);
+      expect_refrozen("segment B's mark of tile 6 cleared");
 
       // the marks cleared
       start_ledger();
       write_fault_map('0);
       wait_routes_stable();
       freeze_tables();
+      wait_links_settled();
       wait_clk(20);
       arming = '0;
       arming[0][PORT_RING_WEST] = 1'b1;
@@ -2654,6 +2759,7 @@ module fernie_rtr_tb;
       arming[1][PORT_EXPRESS_WEST] = 1'b1;
       arming[7][PORT_EXPRESS_EAST] = 1'b1;
       check_ledger("marks of segment A cleared", arming);
+      expect_refrozen("marks of segment A cleared");
 
       // each link that came back carries a stream both ways
       enable_injection();
@@ -2765,9 +2871,13 @@ module fernie_rtr_tb;
 
     // RUN OPTIONS
     // +drain_seed=N and +drain_count=K replace the drain run's sequences with K seeds from N.
+    // +overlap_seed=N gives both sequences of the overlap run the seed N, and +overlap_order=east or
+    // west runs one of them alone.
     int          drain_seeds [$];
     int          drain_sequences;
-    int unsigned drain_state;
+    int          overlap_seeds [2];
+    string       overlap_order;
+    int unsigned sequence_state;
 
     function automatic void read_run_options();
       int first;
@@ -2783,15 +2893,20 @@ module fernie_rtr_tb;
           drain_seeds.push_back(DRAIN_SEEDS[index]);
       end
       drain_sequences = drain_seeds.size();
+      overlap_seeds = OVERLAP_SEEDS;
+      if ($value$plusargs("overlap_seed=%d", first))
+        overlap_seeds = '{first, first};
+      if (!$value$plusargs("overlap_order=%s", overlap_order))
+        overlap_order = "both";
     endfunction
 
-    // The drain sequences draw from their own generator, so that a seed repeats its sequence
-    // wherever it stands in a run.
-    function automatic int drain_random(input int low, input int high);
-      drain_state ^= drain_state << 13;
-      drain_state ^= drain_state >> 17;
-      drain_state ^= drain_state << 5;
-      return low + int'(drain_state % (high - low + 1));
+    // The drain and overlap sequences draw from their own generator, so that a seed repeats its
+    // sequence wherever it stands in a run.
+    function automatic int sequence_random(input int low, input int high);
+      sequence_state ^= sequence_state << 13;
+      sequence_state ^= sequence_state >> 17;
+      sequence_state ^= sequence_state << 5;
+      return low + int'(sequence_state % (high - low + 1));
     endfunction
 
     // Flits that a core holds but has not handed over are forgotten, as the core would.
@@ -2834,10 +2949,10 @@ module fernie_rtr_tb;
       int vanished = 0;
       logic [31:0] status;
 
-      drain_state = 32'(seed) * 32'd2654435761 + 32'd1;
-      fill_cycles = drain_random(100, 600);
-      reset_gap = drain_random(0, 20);
-      reset_cycles = drain_random(500, 3000);
+      sequence_state = 32'(seed) * 32'd2654435761 + 32'd1;
+      fill_cycles = sequence_random(100, 600);
+      reset_gap = sequence_random(0, 20);
+      reset_cycles = sequence_random(500, 3000);
       for (int router = TILE_COUNT; router < 2 * TILE_COUNT; router++)
         segment_b[router] = 1'b1;
       $display("drain_reset seed %0d at cycle %0d: fill %0d cycles, routers 8 to 15 reset %0d cycles after the disable, for %0d cycles",
@@ -2847,7 +2962,7 @@ module fernie_rtr_tb;
       offer_permille = 1000;
       out_ready_permille = 1000;
       foreach (slow_routers[index])
-        node_hold_until[slow_routers[index] - FIRST_NODE] = cycle + drain_random(100, 600);
+        node_hold_until[slow_routers[index] - FIRST_NODE] = cycle + sequence_random(100, 600);
       for (int core = 0; core < TILE_COUNT; core++) begin
         gen_mode[core] = GEN_DRAIN;
         gen_rate[core] = 1000;
@@ -2919,6 +3034,205 @@ module fernie_rtr_tb;
       wait_routes_stable();
       enable_injection();
     endtask
+
+    // OVERLAPPING SEGMENT RESETS
+    // A ring of three segments. One neighbour of segment A is reset and stays down, and A is reset
+    // while it is down. A must wait for the neighbour, with ROUTES_STABLE 0 and its local ports
+    // closed, and freeze no earlier than STABLE_CYCLES after its last edge link came up. A's cores
+    // offer their flits for the neighbour from the fetch on, and the other neighbour's cores from
+    // the neighbour's release. Every flit must arrive, with the minimal hop and visit checks on
+    // every link that the bench sees.
+    task automatic run_overlap_reset();
+      set_ring(3 * TILE_COUNT);
+      power_up('0);
+      start_random(300, 0);
+      wait_clk(500);
+      drain();
+      if (overlap_order != "west")
+        overlap_sequence(overlap_seeds[0], 1'b1);
+      if (overlap_order != "east")
+        overlap_sequence(overlap_seeds[1], 1'b0);
+      counters_exact = 1'b0;
+      check_counters();
+    endtask
+
+    function automatic void request_neighbour(input logic east, input logic running);
+      if (east)
+        segment_b_request = running;
+      else
+        segment_c_request = running;
+    endfunction
+
+    function automatic logic faces(input int tile, input int port, input int first);
+      return edge_port(tile, port) && tile_far_router[tile][port] >= first
+             && tile_far_router[tile][port] < first + TILE_COUNT;
+    endfunction
+
+    // Whether every edge link from routers first to first + 7 has come up since the cycle `since`
+    function automatic logic neighbour_up(input int first, input longint since);
+      for (int tile = 0; tile < TILE_COUNT; tile++)
+        for (int port = 0; port < LINK_COUNT; port++)
+          if (faces(tile, port, first) && (link_rise_at[tile][port] < since || !link_up_before[tile][port]))
+            return 1'b0;
+      return 1'b1;
+    endfunction
+
+    task automatic overlap_sequence(input int seed, input logic east_first);
+      int first = east_first ? TILE_COUNT : 2 * TILE_COUNT;
+      int other = east_first ? 2 * TILE_COUNT : TILE_COUNT;
+      string routers = $sformatf("routers %0d to %0d", first, first + TILE_COUNT - 1);
+      int neighbour_gap;
+      int reset_cycles;
+      int release_gap;
+      longint start;
+      longint fetched;
+      longint released = -1;
+      longint last_rise = -1;
+      longint stable_after = -1;
+      longint taken_after = -1;
+      longint delivered_after;
+      int zero_reads = 0;
+      logic watching = 1'b1;
+      logic [31:0] status;
+
+      sequence_state = 32'(seed) * 32'd2654435761 + 32'd1;
+      neighbour_gap = sequence_random(50, 300);
+      reset_cycles = sequence_random(10, 200);
+      release_gap = sequence_random(100, 2000);
+      $display("overlap_reset seed %0d at cycle %0d: %s reset, segment A reset %0d cycles later for %0d cycles, the neighbour released %0d cycles after the fetch",
+               seed, cycle, routers, neighbour_gap, reset_cycles, OVERLAP_HOLD + release_gap);
+
+      // neighbour down, then segment A's clk reset
+      @(negedge clk);
+      request_neighbour(east_first, 1'b0);
+      wait_clk(neighbour_gap);
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      rst_n_request = 1'b0;
+      wait_clk(reset_cycles);
+      rst_n_request = 1'b1;
+      restart_counters();
+      wait_routes_settle_status();
+      fetched = cycle;
+      for (int core = 0; core < TILE_COUNT; core++)
+        for (int router = first; router < first + TILE_COUNT; router++)
+          repeat (4)
+            send_queue[core].push_back(make_flit(core, id_of(router), 1'b0));
+
+      // local ports closed until STABLE_CYCLES after the last edge link came up
+      fork
+        begin
+          logic reported = 1'b0;
+          while (watching) begin
+            if (tile_in_ready.or()) begin
+              if (released < 0) begin
+                if (!reported)
+                  fail($sformatf("overlap_reset seed %0d: segment A raises local_in_ready %0d cycles after the fetch while %s are in reset",
+                                 seed, cycle - fetched, routers));
+                reported = 1'b1;
+              end else if (last_rise < 0 || cycle < last_rise + STABLE_CYCLES) begin
+                if (!reported)
+                  fail($sformatf("overlap_reset seed %0d: segment A raises local_in_ready %0d cycles after the release of %s, before STABLE_CYCLES after its last edge link came up",
+                                 seed, cycle - released, routers));
+                reported = 1'b1;
+              end else if (taken_after < 0) begin
+                taken_after = cycle - released;
+              end
+            end
+            wait_clk(1);
+          end
+        end
+      join_none
+
+      // The neighbour stays in reset well past the cycle in which a segment that froze without
+      // it would have done so.
+      while (cycle - fetched < OVERLAP_HOLD + release_gap) begin
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE]) begin
+          fail($sformatf("overlap_reset seed %0d: STATUS %h reads ROUTES_STABLE %0d cycles after the fetch while %s are in reset",
+                         seed, status, cycle - fetched, routers));
+          break;
+        end
+        zero_reads++;
+        wait_clk(100);
+      end
+      while (cycle - fetched < OVERLAP_HOLD + release_gap)
+        wait_clk(1);
+
+      // neighbour back, and the other neighbour's flits for it
+      request_neighbour(east_first, 1'b1);
+      released = cycle;
+      for (int core = other; core < other + TILE_COUNT; core++)
+        for (int router = first; router < first + TILE_COUNT; router++)
+          repeat (2)
+            send_queue[core].push_back(make_flit(core, id_of(router), 1'b0));
+      while (!neighbour_up(first, released)) begin
+        if (cycle - released > 100)
+          fatal($sformatf("overlap_reset seed %0d: the edge links from %s do not come up after their reset",
+                          seed, routers));
+        wait_clk(1);
+      end
+      last_rise = last_link_rise();
+
+      // ROUTES_STABLE 0 until STABLE_CYCLES after the last edge link came up
+      forever begin
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE])
+          break;
+        if (cycle - released > OVERLAP_DELIVERY_BOUND)
+          fatal($sformatf("overlap_reset seed %0d: STATUS %h, segment A does not freeze %0d cycles after the release of %s",
+                          seed, status, OVERLAP_DELIVERY_BOUND, routers));
+        zero_reads++;
+        wait_clk(100);
+      end
+      if (cycle < last_rise + STABLE_CYCLES)
+        fail($sformatf("overlap_reset seed %0d: STATUS %h reads ROUTES_STABLE %0d cycles after the last edge link came up",
+                       seed, status, cycle - last_rise));
+      stable_after = cycle - released;
+      wait_routes_stable();
+      resume_checks();
+
+      // Every flit delivered, then IDLE in every segment. A flit that circles fails its first
+      // hop off a minimal route, and the run stops once the errors pile up.
+      while (!cores_empty() || pending_deliveries != 0) begin
+        if (cycle - released > OVERLAP_DELIVERY_BOUND || errors > 100) begin
+          int shown = 0;
+          foreach (outstanding[number])
+            if (shown < 8) begin
+              shown++;
+              $display("  flit %0d (%0d to %0d) last seen at router %0d, heading %0d", number,
+                       outstanding[number].src, outstanding[number].dest, outstanding[number].at,
+                       outstanding[number].heading);
+            end
+          fatal($sformatf("overlap_reset seed %0d: %0d flits outstanding and %0d still in the cores %0d cycles after %s left reset, their links up after %0d, segment A taking flits after %0d and reading ROUTES_STABLE after %0d (-1 not yet)",
+                          seed, pending_deliveries, offers_waiting(), cycle - released, routers,
+                          last_rise - released, taken_after, stable_after));
+        end
+        wait_clk(20);
+      end
+      watching = 1'b0;
+      delivered_after = cycle - released;
+      start = cycle;
+      forever begin
+        read_status(status);
+        if (status[STATUS_IDLE] && segment_b_idle())
+          break;
+        if (cycle - start > OVERLAP_IDLE_BOUND)
+          fatal($sformatf("overlap_reset seed %0d: the ring is not idle %0d cycles after the last delivery (STATUS %h)",
+                          seed, OVERLAP_IDLE_BOUND, status));
+        wait_clk(20);
+      end
+      $display("overlap_reset seed %0d: ROUTES_STABLE read 0 %0d times from the fetch; after the neighbour's release its links were up at %0d, segment A took flits from %0d, read ROUTES_STABLE from %0d, every flit delivered after %0d, idle after %0d",
+               seed, zero_reads, last_rise - released, taken_after, stable_after, delivered_after,
+               cycle - released);
+    endtask
+
+    function automatic int offers_waiting();
+      int total = 0;
+      for (int core = 0; core < MAX_ROUTERS; core++)
+        total += send_queue[core].size() + int'(head_pending[core]);
+      return total;
+    endfunction
 
     // SHORT RST_N PULSES
     // One segment closed on itself. Cores 0 to 6 stream into core 7, stop, and a pulse shorter than
@@ -3196,6 +3510,7 @@ module fernie_rtr_tb;
         "defective": return 110000;
         "random", "edge_counted": return 70000;
         "drain_reset": return 40000 + 20000 * drain_sequences;
+        "overlap_reset": return 80000;
         "pulse_reset": return 12000 * PULSE_COUNT + 20000;
         "crossing_reset": return 70000;
         default:     return 45000;
@@ -3220,6 +3535,7 @@ module fernie_rtr_tb;
         "map_rewrite":     run_map_rewrite();
         "edge_counted":    run_edge_counted();
         "drain_reset":     run_drain_reset();
+        "overlap_reset":   run_overlap_reset();
         "pulse_reset":     run_pulse_reset();
         "crossing_reset":  run_crossing_reset();
         default:           fail($sformatf("unknown run %s", name));
@@ -3256,6 +3572,10 @@ module fernie_rtr_tb;
       last_status = '0;
       map_written = 1'b0;
       apb_bound_check = 1'b0;
+      foreach (link_rise_at[tile, port]) begin
+        link_up_before[tile][port] = 1'b0;
+        link_rise_at[tile][port] = -1;
+      end
       ever_unmasked = '0;
       pending_deliveries = 0;
       lost_count = 0;
@@ -3396,6 +3716,7 @@ module fernie_rtr_tb;
 
     if (cycle > SETTLE_CYCLES)
       control.check_local_ports();
+    control.note_edge_links();
   end
 
   // EDGE ALIVE AFTER A CLK RESET
