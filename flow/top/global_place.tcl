@@ -38,6 +38,36 @@ for {set index 0} {$index < 8} {incr index} {
 set die [$block getDieArea]
 [odb::dbBlockage_create $block [$die xMin] $strip_top [$die xMax] [$die yMax]] setSoft
 
+# SOUTH PIN CLUSTERS
+# The scan and APB pins stand along the south edge in clusters of 12 to 103 pins, a few microns wide. Cells packed
+# under a cluster leave its pins no tracks: in top-t10, 233 cells stood in the 3 um under tile 3's scan pins against
+# 104 in top-t6, and detailed routing took 74 iterations there. The placer keeps 4 um under each cluster and 2 um to
+# either side free. The blockage is soft, so that the port buffers can still be legalized beside their pins.
+set dbu [$block getDbUnitsPerMicron]
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == [$die yMin]} { lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+}
+if {![llength $south_pins]} { error "no pins on the south edge" }
+set clusters {}
+foreach x [lsort -integer $south_pins] {
+    if {![llength $clusters] || $x - [lindex $clusters end 1] > 5 * $dbu} {
+        lappend clusters [list $x $x]
+    } else {
+        lset clusters end 1 $x
+    }
+}
+foreach cluster $clusters {
+    lassign $cluster first last
+    [odb::dbBlockage_create $block [expr {$first - 2 * $dbu}] $strip_bottom [expr {$last + 2 * $dbu}] \
+        [expr {$strip_bottom + 4 * $dbu}]] setSoft
+}
+puts "south pin clusters kept free: [llength $clusters]"
+
 # GLOBAL PLACEMENT
 # Timing-driven, with the port delays against the clock tree still to be built. The strip is sparse, so the
 # density target only keeps clusters such as the counter banks from packing too tightly.
