@@ -136,13 +136,17 @@ proc route_changes {old drc_report} {
     global_route -end_incremental
     if {![dict size $touched]} { return [list 0 0] }
 
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    # A round's routing either settles within a few iterations (3 to 14 in top-t6) or not at all: in top-t11 the
+    # repair round kept 14 to 30 violations beside the M7 strap at x 462 um through 64 iterations and a second call,
+    # at a minute an iteration. A call is therefore held to 20 iterations, and a round that ends with violations is
+    # dropped by its judgement.
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
     set violations [detailed_route_num_drvs]
 
     # A call can end with a few knots left, and a further call goes on from its wires: one short in the south strip
     # dropped the whole repair round of a trial on top-n9.
-    for {set call 1} {$violations && $call < 3} {incr call} {
-        detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    if {$violations && $violations <= 10} {
+        detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
         set violations [detailed_route_num_drvs]
     }
     filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R \
