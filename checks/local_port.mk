@@ -13,7 +13,9 @@ LOCAL_PORT_CASES := $(LOCAL_PORT_BUILD)/cases
 # from the tile's design description, so the comparison reads the files that sign-off reads.
 RELEASE_COMMIT := d492ae3
 RELEASE_LOCAL_PORT := tests/cases/release_1_1_local_port.sv
-LOCAL_PORT_SECONDS := 600
+# The proof took 152 to 354 s alone, and gave no answer within 600 s twice beside a layout run and sign-off runs on
+# the same machine (CI of e7fcf9c and of d3cc9fe), so it has 1,200 s. No answer within them is a failure.
+LOCAL_PORT_SECONDS := 1200
 
 # The kit cells in the RTL take their function from the RVT Liberty. The clock gate is read from
 # checks/clock_gate_cell.v instead, because its Liberty gives its function as a state table.
