@@ -163,8 +163,9 @@ The tile keeps tile-t6, and its whole sign-off ran again on it: SIGNOFF OPEN,
 26 checks pass (setup +1.1 ps, hold +5.3 ps, clocks with the offset list, IR,
 DRC, LVS), and only the record stays open, as on the first run.
 
-The top's sign-off on top-t12 ran every layout check but DRC (``--only``, so the
-command calls it PARTIAL). The bench, coverage and mutant checks of the same RTL
+The top's sign-off on top-t12 ran every layout check but DRC (``--only``), and
+the command says SIGNOFF FAIL: goals, with slack, clocks, levels and record
+open. The segment draws 276.38 mW under the power virus at SS. The bench, coverage and mutant checks of the same RTL
 passed in the CI run of ``d3cc9fe``, and the router reports no violation. DRC
 was left out for time: at the top it took 70 minutes on top-t6.
 
@@ -179,8 +180,10 @@ was left out for time: at the top it took 70 minutes on top-t6.
        -15.8 ps at shift FF from ``request_config[5]`` into ``clk_config[5]``
        (14 of 20,217 endpoints)
    * - clocks
-     - had not finished when this was recorded; the flow's final report reads
-       the port registers up to 44.7 ps from the mean at SS, against 37.0 ps
+     - open: port skew 44.65 ps at func SS (327 of 662 port registers,
+       ``g_slice[7].u_express_stage.east_out_data[74]``) and 38.36 ps at TT,
+       against 37.0 ps; clock slew 62.01 ps at TT on 17 of 4,529 clock pins,
+       the link flags ``counted_flag`` under slice 2 among them, against 60 ps
    * - ir
      - pass: static drop 0.90% on VDD and 1.04% on VSS
    * - size, equiv, rtl, structure, crossings, placement, parasitics,
@@ -188,8 +191,14 @@ was left out for time: at the top it took 70 minutes on top-t6.
      - pass
    * - routing
      - pass
-   * - constrained, exceptions, levels, goals, faults, record
-     - had not finished when this was recorded
+   * - constrained, exceptions
+     - pass
+   * - levels, record
+     - open: the tile's OPEN verdict, and release 1.2's record (cell area
+       4,403.8 against 4,304.6 um2, excepted endpoints 276 against 270)
+   * - goals
+     - error, because the throughput figures come from the bench, which this
+       run left out; the CI's bench measured 1000 and 833 per mille
    * - drc, design, bench, coverage, mutants, gatesim
      - not run in this sign-off run
 
@@ -198,8 +207,10 @@ at func SS (``local3_out_data[96]``), port skew 44.67 ps, clock-to-pin
 313.71 ps at ``east_express7_out_data[127]``, and hold -5.60 ps at func FF
 (``local0_out_data[1]``) and -15.71 ps at shift FF (``clk_config[5]``). The
 scan shift on the final netlists passes on every chain (6 in the tile, 52 at the
-top). The hierarchical IR check could not run, because it reads the top's whole
-sign-off report, which the unfinished run had not written.
+top). The hierarchical IR check passes: 1.525% on VDD and 1.498% on VSS
+anywhere, 1.458% and 1.451% at clock cells, against 2.4% and 1.6% (1.907% and
+1.822% on VDD at 1.25 times the virus power); the tile's own clock-cell drop is
+over its 0.4% share (0.561% and 0.414%), as on top-t6.
 
 What stays open
 ===============
@@ -218,6 +229,10 @@ What stays open
   model's setup arc of 172.4 ps. The top's clock derates thus take about 48 ps,
   and the port buffer 17.4 ps, against the 40 ps that the tile's link budget
   (340 ps) leaves the top. No CRPR credit applies to a path from an input port.
+* Clock slew at TT reaches 62.01 ps on 17 clock pins of top-t12, the link flags
+  of the segment links wait under slice 2 among them; the tree stage left them
+  over the 60 ps limit, and no cause was traced.
+* DRC of top-t12 was not run.
 * The global route stage reads its congested cells from a report that the
   router did not write again on top-t11, so that summary listed top-t10's
   cells.
