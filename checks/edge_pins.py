@@ -4,7 +4,9 @@ import re
 import sys
 
 # Each east-edge link and the west-edge link of the next segment that it meets, inputs facing outputs.
-ABUTTING = {"east_ring": "west_ring", "east_express6": "west_express0", "east_express7": "west_express1"}
+ABUTTING = {"east_ring": "west_ring", "east_express6": "west_express0", "east_express7": "west_express1",
+            "east_wait": "west_wait"}
+DIRECTION = re.compile(r"_(in|out)(?=_|\[|$)")
 
 PIN = re.compile(r"^\s*- (\S+) \+ NET .*?\+ LAYER (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", re.M | re.S)
 
@@ -36,7 +38,7 @@ def partner(name):
     for east, west in ABUTTING.items():
         if name.startswith(east + "_"):
             signal = name[len(east):]
-            return west + signal.replace("_out_", "_IN_").replace("_in_", "_out_").replace("_IN_", "_in_")
+            return west + DIRECTION.sub(lambda match: "_out" if match.group(1) == "in" else "_in", signal, count=1)
     return None
 
 

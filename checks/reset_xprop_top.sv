@@ -73,6 +73,11 @@ module reset_xprop_top;
   `LINK_PINS(east_express6)
   `LINK_PINS(east_express7)
 
+  logic [2:0] east_wait_out;
+  logic [2:0] east_wait_in;
+  logic [2:0] west_wait_out;
+  logic [2:0] west_wait_in;
+
   // Cores offer nothing unless a step below says so, and take ejected flits after the stall.
   logic cores_ready = 1'b0;
 
@@ -121,10 +126,14 @@ module reset_xprop_top;
   `QUIET_NEIGHBOUR(east_express6)
   `QUIET_NEIGHBOUR(east_express7)
 
-  // UNKNOWN OUTPUTS
-  typedef enum int {VALID, READY, ALIVE, RECEIVER_ALIVE, CREDIT, ADV_VALID, APB, PAYLOAD, GROUPS} group_t;
+  // The neighbours wait for no segment.
+  assign east_wait_in = '0;
+  assign west_wait_in = '0;
 
-  string   group_name [GROUPS] = '{"valid", "ready", "alive", "receiver_alive", "credit", "adv valid",
+  // UNKNOWN OUTPUTS
+  typedef enum int {VALID, READY, ALIVE, RECEIVER_ALIVE, CREDIT, ADV_VALID, WAIT, APB, PAYLOAD, GROUPS} group_t;
+
+  string   group_name [GROUPS] = '{"valid", "ready", "alive", "receiver_alive", "credit", "adv valid", "wait",
                                    "apb_pready/pslverr", "payload while valid"};
   int      outputs [GROUPS] = '{default: 0};
   longint  samples [GROUPS] = '{default: 0};
@@ -175,6 +184,8 @@ module reset_xprop_top;
       `CHECK_LINK(east_ring)
       `CHECK_LINK(east_express6)
       `CHECK_LINK(east_express7)
+      note(WAIT, "east_wait_out", $isunknown(east_wait_out), !counted);
+      note(WAIT, "west_wait_out", $isunknown(west_wait_out), !counted);
       `CHECK_LOCAL(0)
       `CHECK_LOCAL(1)
       `CHECK_LOCAL(2)

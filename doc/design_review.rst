@@ -468,11 +468,19 @@ the run or the CI commit.
        to Y's routers from W's frozen table, which lead back through R. Flits for
        Y circle between W and R and can fill both VC buffers of that edge.
      - high
-     - None in this change. The wait sees only the neighbouring segment, and
-       nothing on a link shows that the far segment still waits. A signal of
-       the wait across each edge would close it and needs new ports.
-     - none
-     - open
+     - A segment that waits with an edge down sends a wait distance of 1 to
+       both neighbours through new wait ports, every waiting segment passes
+       what it hears on with one added, and a segment that hears a distance
+       keeps waiting until STABLE_CYCLES after it stops (interface
+       specification, Segment links). R then waits while X waits for Y. A
+       distance is dropped at 7 and frozen segments neither heed nor pass it,
+       so no two waiting segments hold each other.
+     - top ``+test=far_reset``, both orientations, in a ring of 40 routers
+     - passes in the top's whole sign-off on top-t18. The RTL before the mend
+       fails both orientations: ``local_in_ready`` rises 5,958 cycles after the
+       fetch while routers 24 to 31 are in reset, and flits for Y circle
+       (``flit 4511 (6 to 27) took a hop 6 to 8 that is not on a minimal
+       route``)
    * - N6
      - The fault-map change procedure enabled a segment while a neighbour
        still waited on an edge that went down during the relearn state, over
@@ -489,10 +497,13 @@ the run or the CI commit.
        map also marking this segment's router at the other link of that
        edge: the edge's only counted link is cut by the far side, so the
        segment waits after every reset, and the far segment, whose flits
-       toward it wait, never reads IDLE for a repair write.
+       toward it wait, never reads IDLE for a repair write. Through the wait
+       distance every segment that relearns meanwhile waits with it, the far
+       segment too when it relearns.
      - low
      - None. The fault maps must agree about the routers at an edge
        (integration notes, fault-map table). A ``clk`` reset of the far
        segment empties it, so that its corrected FAULT_MAP can be written.
-     - none
+     - top ``defective``, with routers 14 and 15 marked in one step, was seen
+       to lock this way; the recovery is not simulated
      - open

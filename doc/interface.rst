@@ -220,8 +220,35 @@ that the segment sends on and ``<prefix>_in_*`` the link that it receives on.
      - ``u_tile7`` express east, no stage (the stage is in the east segment)
      - east segment's ``west_express1``
 
+.. list-table:: Wait ports of the segment
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``east_wait_out``
+     - out
+     - 3
+     - wait distance sent to the east segment, which meets its ``west_wait_in``
+   * - ``east_wait_in``
+     - in
+     - 3
+     - wait distance from the east segment's ``west_wait_out``
+   * - ``west_wait_out``
+     - out
+     - 3
+     - wait distance sent to the west segment, which meets its ``east_wait_in``
+   * - ``west_wait_in``
+     - in
+     - 3
+     - wait distance from the west segment's ``east_wait_out``
+
 Every ``_out_`` signal of the forward bundle and every ``_in_credit`` and
 ``_in_receiver_alive`` comes straight from a flop, in a tile or in a stage.
+Both ``_wait_out`` ports come straight from a flop of the top, and both
+``_wait_in`` ports go straight into one.
 
 .. list-table:: Local port ``local<k>_`` (k = 0 to 7, tile k)
    :header-rows: 1
@@ -505,12 +532,20 @@ otherwise they follow the relearn state and INJECT_ENABLE.
 * The east edge holds ring east of tile 7 and express east of tiles 6 and 7,
   the west edge ring west of tile 0 and express west of tiles 0 and 1. An edge
   is down when it has a counted link and every counted link across it is down.
+* A segment that waits while one of its edges is down sends a wait distance of
+  1 at both edges. One that waits with no edge down sends d + 1 at its east
+  edge while its west input reads d from 1 to 6, and d + 1 at its west edge
+  while its east input reads d from 1 to 6. Otherwise, and always while it does
+  not wait or is in reset, it sends 0. An output follows the inputs four
+  cycles later, and the segment's own wait and edges three cycles later.
+* The wait is heard two cycles after either wait input reads 1 to 7.
 * The wait starts with the ``clk`` reset, holds through the relearn state, and
-  starts again in any cycle in which an edge is down while a tile not marked
-  dead has ``status_routes_stable`` 0.
+  starts again in any cycle in which an edge is down or the wait is heard while
+  a tile not marked dead has ``status_routes_stable`` 0.
 * Outside the relearn state it ends in the first cycle in which no edge is
-  down, no counted link has come up for STABLE_CYCLES cycles, and every tile
-  not marked dead has stable routes. The tables then freeze and the links arm.
+  down, the wait is not heard, for STABLE_CYCLES cycles no counted link has come
+  up and the wait has not been heard, and every tile not marked dead has stable
+  routes. The tables then freeze and the links arm.
 
 While an edge is down, the neighbour segment beyond it is absent. A table that
 settled then would take its routes to that segment's routers from the other
@@ -521,6 +556,17 @@ while another link of its edge is up, such as one that the far segment masks
 dead, does not hold the segment, because the tables still hear that neighbour.
 Once the tables have frozen, a falling link changes nothing, so a neighbour's
 reset alone leaves a running segment as it is.
+
+A neighbour that waits for a segment beyond it does not yet advertise that
+segment's routers, so a table that settled meanwhile would again take its routes
+to them from the other neighbour's frozen table. The wait distance carries the
+wait from segment to segment along every segment that waits, so no segment of
+the ring freezes while any segment is absent that a waiting segment borders. A
+frozen segment neither heeds nor passes it on, because its routes were learned
+before the absence and stay valid. Each segment adds 1 and drops 7, so once
+the segment that sent 1 has both edges up again, every distance that it started
+dies out within seven segments, which covers a ring of eight, and two waiting
+segments cannot hold each other.
 
 While the segment waits, no local flit is taken, no link arms, and outside the
 relearn state STATUS.ROUTES_STABLE reads 0. A neighbour segment in reset, or
@@ -737,9 +783,9 @@ write of CONTROL, INJECT_ENABLED shows the written value. After an accepted
 write of FAULT_MAP, SEGMENT_BASE or RING_LAST_ID that changes a value,
 ROUTES_STABLE reads 0 until the routes are stable again. IDLE and ROUTES_STABLE
 pass a register under each tile and one on the ``clk`` side of the
-synchronizer. ROUTES_STABLE falls there four ``clk`` cycles after the ``clk``
+synchronizer. ROUTES_STABLE falls there five ``clk`` cycles after the ``clk``
 side takes a changing write, and the next STATUS read samples it at least three
-``pclk`` cycles after that take, so the rule holds while four ``clk`` periods
+``pclk`` cycles after that take, so the rule holds while five ``clk`` periods
 are shorter than three ``pclk`` periods. An express stage with either end held
 in reset or marked dead is left out of IDLE, because its flits are dropped on
 arrival.

@@ -18,10 +18,25 @@ module counter_bank
   // Each counter has its own gate, so it is clocked only in cycles with its event.
   // The gate is forced open in reset to let the clear through.
   for (genvar n = 0; n < COUNTERS_PER_TILE; n++) begin : g_counter
+    logic counter_reset_n;   // reset copy beside the gate
+    logic event_seen;
+
+    // The reset and the event pass a register beside the gate, because the reset comes from the middle of the
+    // strip, the tile raises event_drop late in its cycle, and the gate's enable must settle ahead of the clock.
+    // A flit then counts two cycles after its event, and the counter follows the reset one cycle late.
+    always_ff @(posedge clk) begin
+      counter_reset_n <= rst_n;
+      if (!counter_reset_n) begin
+        event_seen <= 1'b0;
+      end else begin
+        event_seen <= events[n];
+      end
+    end
+
     clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (events[n]),
-        .force_open(!rst_n),
+        .enable    (event_seen),
+        .force_open(!counter_reset_n),
         .scan_en   (scan_en),
         .gated_clk (counter_clk[n])
     );
@@ -35,7 +50,7 @@ module counter_bank
     // the lower half to all ones (0xFFFE before the event). The flag enters as a carry
     // rather than an enable, which saves a multiplexer on every upper bit.
     always_ff @(posedge counter_clk[n]) begin
-      if (!rst_n) begin
+      if (!counter_reset_n) begin
         low <= '0;
         high <= '0;
         low_full <= 1'b0;

@@ -133,6 +133,12 @@ module fernie_rtr
     output logic [VC_COUNT-1:0]           east_express7_in_credit,
     output logic                          east_express7_in_receiver_alive,
 
+    // SEGMENT WAIT: distances 1 to 7, 0 for none
+    output logic [2:0]                    east_wait_out,
+    input  logic [2:0]                    east_wait_in,
+    output logic [2:0]                    west_wait_out,
+    input  logic [2:0]                    west_wait_in,
+
     // LOCAL PORT 0
     input  logic                          local0_in_valid,
     output logic                          local0_in_ready,
@@ -288,6 +294,11 @@ module fernie_rtr
   logic [TILE_COUNT-1:0]                         stage_idle;
   logic [TILE_COUNT-1:0]                         slice_idle;         // registered under each tile
   logic [TILE_COUNT-1:0]                         slice_routes_stable;
+  logic [ID_WIDTH-1:0]                           tile_segment_base [TILE_COUNT];
+  logic [ID_WIDTH-1:0]                           tile_ring_last_id [TILE_COUNT];
+  logic [LINK_COUNT-1:0]                         tile_dead_mask [TILE_COUNT];
+  logic [TILE_COUNT-1:0]                         slice_relearn;
+  logic [TILE_COUNT-1:0]                         slice_inject_enable;
   logic                                          segment_idle;
   logic                                          segment_routes_stable;
   logic [TILE_COUNT-1:0][LINK_COUNT-1:0]         link_in_alive;
@@ -304,6 +315,17 @@ module fernie_rtr
   logic                                          links_settled;
   logic                                          link_rise;
   logic                                          links_wait;        // tables kept unfrozen, injection off
+  logic [2:0]                                    east_wait_heard;   // port registers of the wait inputs
+  logic [2:0]                                    west_wait_heard;
+  logic [2:0]                                    east_wait_middle;  // their copies in the middle of the strip
+  logic [2:0]                                    west_wait_middle;
+  logic                                          wait_copy;
+  logic                                          wait_down;         // waiting with an edge down
+  logic [2:0]                                    east_wait_step;
+  logic [2:0]                                    west_wait_step;
+  logic [2:0]                                    east_wait_next;
+  logic [2:0]                                    west_wait_next;
+  logic                                          wait_heard;
   logic                                          routes_ready;
   logic                                          tile_relearn;
   logic                                          tile_inject_enable;
@@ -487,8 +509,8 @@ module fernie_rtr
   // While every link across one edge is down, the neighbour segment there is absent, and a
   // table that settled then would take its routes to that segment's routers from the other
   // neighbour's frozen table, which lead back through this segment. So the tables freeze
-  // only once some link of each edge is up and no link has come up for STABLE_CYCLES, which
-  // lets them hear the returning segment first. A single link that stays down, such as one
+  // only once some link of each edge is up, no waiting segment beyond is heard, and neither
+  // has changed for STABLE_CYCLES, which lets them hear the returning segment first. A single link that stays down, such as one
   // that the far segment masks dead, does not hold them, because the segment still hears
   // that neighbour over the others. Once the tables have frozen, a falling link changes
   // nothing.
@@ -513,16 +535,60 @@ module fernie_rtr
       links_wait <= 1'b1;
     end else begin
       links_up_before <= links_up;
-      if (link_rise) begin
+      if (link_rise || wait_heard) begin
         settle_count <= '0;
       end else if (!links_settled) begin
         settle_count <= settle_count + 1'b1;
       end
-      if (relearn || (edge_down && !segment_routes_stable)) begin
+      if (relearn || ((edge_down || wait_heard) && !segment_routes_stable)) begin
         links_wait <= 1'b1;
-      end else if (links_wait && !edge_down && !link_rise && links_settled && segment_routes_stable) begin
+      end else if (links_wait && !edge_down && !wait_heard && !link_rise && links_settled && segment_routes_stable) begin
         links_wait <= 1'b0;
       end
+    end
+  end
+
+  // WAIT DISTANCE ACROSS THE EDGES
+  // A waiting neighbour does not yet advertise the routers of a segment absent beyond it, so the wait is passed
+  // from segment to segment. A segment waiting with an edge down sends 1, one waiting without sends what it hears
+  // plus one, and 7 is not passed on, so a distance dies out within a ring of eight once its source is gone.
+  // Frozen segments send nothing. Each register stage spans at most half the strip: port registers at the edges,
+  // the rest in the middle beside links_wait.
+  assign east_wait_step = (west_wait_middle != '0 && west_wait_middle != 3'd7) ? west_wait_middle + 3'd1 : '0;
+  assign west_wait_step = (east_wait_middle != '0 && east_wait_middle != 3'd7) ? east_wait_middle + 3'd1 : '0;
+  assign wait_heard = (east_wait_middle != '0) || (west_wait_middle != '0);
+
+  always_ff @(posedge clk_core) begin
+    if (!clk_reset_n) begin
+      east_wait_heard <= '0;
+      west_wait_heard <= '0;
+      east_wait_middle <= '0;
+      west_wait_middle <= '0;
+      wait_copy <= 1'b0;
+      wait_down <= 1'b0;
+      east_wait_next <= '0;
+      west_wait_next <= '0;
+      east_wait_out <= '0;
+      west_wait_out <= '0;
+    end else begin
+      east_wait_heard <= east_wait_in;
+      west_wait_heard <= west_wait_in;
+      east_wait_middle <= east_wait_heard;
+      west_wait_middle <= west_wait_heard;
+      wait_copy <= links_wait;
+      wait_down <= links_wait && edge_down;
+      if (!wait_copy) begin
+        east_wait_next <= '0;
+        west_wait_next <= '0;
+      end else if (wait_down) begin
+        east_wait_next <= 3'd1;
+        west_wait_next <= 3'd1;
+      end else begin
+        east_wait_next <= east_wait_step;
+        west_wait_next <= west_wait_step;
+      end
+      east_wait_out <= east_wait_next;
+      west_wait_out <= west_wait_next;
     end
   end
 
@@ -648,6 +714,19 @@ module fernie_rtr
         .count     (counters[k*COUNTERS_PER_TILE+:COUNTERS_PER_TILE])
     );
 
+    // CONFIGURATION COPY OF THE SLICE
+    // The tile's own logic behind these pins leaves no time for the wire from the middle of the strip, so they pass
+    // a register under the tile. The tile then sees a new configuration one cycle after the top, which is harmless
+    // because the configuration only changes while the network is drained, and the relearn state and injection
+    // enable one cycle late and together.
+    always_ff @(posedge clk_core) begin
+      tile_segment_base[k] <= segment_base;
+      tile_ring_last_id[k] <= ring_last_id;
+      tile_dead_mask[k] <= dead_mask[k];
+      slice_relearn[k] <= tile_relearn;
+      slice_inject_enable[k] <= tile_inject_enable;
+    end
+
     // STATUS FLAGS OF THE SLICE
     // A dead tile sits in reset with its routes unsettled, so it is left out of the routes flag.
     logic idle_flag;
@@ -691,11 +770,11 @@ module fernie_rtr
       .scan_in                        (scan_in[5:0]),
       .scan_out                       (scan_out[5:0]),
       .tile_index                     (3'd0),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[0]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[0]),
+      .ring_last_id                   (tile_ring_last_id[0]),
+      .dead_mask                      (tile_dead_mask[0]),
+      .inject_enable                  (slice_inject_enable[0]),
+      .relearn                        (slice_relearn[0]),
       .status_idle                    (tile_idle[0]),
       .status_routes_stable           (tile_routes_stable[0]),
       .event_flit                     (event_flit[0]),
@@ -781,11 +860,11 @@ module fernie_rtr
       .scan_in                        (scan_in[11:6]),
       .scan_out                       (scan_out[11:6]),
       .tile_index                     (3'd1),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[1]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[1]),
+      .ring_last_id                   (tile_ring_last_id[1]),
+      .dead_mask                      (tile_dead_mask[1]),
+      .inject_enable                  (slice_inject_enable[1]),
+      .relearn                        (slice_relearn[1]),
       .status_idle                    (tile_idle[1]),
       .status_routes_stable           (tile_routes_stable[1]),
       .event_flit                     (event_flit[1]),
@@ -871,11 +950,11 @@ module fernie_rtr
       .scan_in                        (scan_in[17:12]),
       .scan_out                       (scan_out[17:12]),
       .tile_index                     (3'd2),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[2]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[2]),
+      .ring_last_id                   (tile_ring_last_id[2]),
+      .dead_mask                      (tile_dead_mask[2]),
+      .inject_enable                  (slice_inject_enable[2]),
+      .relearn                        (slice_relearn[2]),
       .status_idle                    (tile_idle[2]),
       .status_routes_stable           (tile_routes_stable[2]),
       .event_flit                     (event_flit[2]),
@@ -961,11 +1040,11 @@ module fernie_rtr
       .scan_in                        (scan_in[23:18]),
       .scan_out                       (scan_out[23:18]),
       .tile_index                     (3'd3),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[3]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[3]),
+      .ring_last_id                   (tile_ring_last_id[3]),
+      .dead_mask                      (tile_dead_mask[3]),
+      .inject_enable                  (slice_inject_enable[3]),
+      .relearn                        (slice_relearn[3]),
       .status_idle                    (tile_idle[3]),
       .status_routes_stable           (tile_routes_stable[3]),
       .event_flit                     (event_flit[3]),
@@ -1051,11 +1130,11 @@ module fernie_rtr
       .scan_in                        (scan_in[29:24]),
       .scan_out                       (scan_out[29:24]),
       .tile_index                     (3'd4),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[4]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[4]),
+      .ring_last_id                   (tile_ring_last_id[4]),
+      .dead_mask                      (tile_dead_mask[4]),
+      .inject_enable                  (slice_inject_enable[4]),
+      .relearn                        (slice_relearn[4]),
       .status_idle                    (tile_idle[4]),
       .status_routes_stable           (tile_routes_stable[4]),
       .event_flit                     (event_flit[4]),
@@ -1141,11 +1220,11 @@ module fernie_rtr
       .scan_in                        (scan_in[35:30]),
       .scan_out                       (scan_out[35:30]),
       .tile_index                     (3'd5),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[5]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[5]),
+      .ring_last_id                   (tile_ring_last_id[5]),
+      .dead_mask                      (tile_dead_mask[5]),
+      .inject_enable                  (slice_inject_enable[5]),
+      .relearn                        (slice_relearn[5]),
       .status_idle                    (tile_idle[5]),
       .status_routes_stable           (tile_routes_stable[5]),
       .event_flit                     (event_flit[5]),
@@ -1231,11 +1310,11 @@ module fernie_rtr
       .scan_in                        (scan_in[41:36]),
       .scan_out                       (scan_out[41:36]),
       .tile_index                     (3'd6),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[6]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[6]),
+      .ring_last_id                   (tile_ring_last_id[6]),
+      .dead_mask                      (tile_dead_mask[6]),
+      .inject_enable                  (slice_inject_enable[6]),
+      .relearn                        (slice_relearn[6]),
       .status_idle                    (tile_idle[6]),
       .status_routes_stable           (tile_routes_stable[6]),
       .event_flit                     (event_flit[6]),
@@ -1321,11 +1400,11 @@ module fernie_rtr
       .scan_in                        (scan_in[47:42]),
       .scan_out                       (scan_out[47:42]),
       .tile_index                     (3'd7),
-      .segment_base                   (segment_base),
-      .ring_last_id                   (ring_last_id),
-      .dead_mask                      (dead_mask[7]),
-      .inject_enable                  (tile_inject_enable),
-      .relearn                        (tile_relearn),
+      .segment_base                   (tile_segment_base[7]),
+      .ring_last_id                   (tile_ring_last_id[7]),
+      .dead_mask                      (tile_dead_mask[7]),
+      .inject_enable                  (slice_inject_enable[7]),
+      .relearn                        (slice_relearn[7]),
       .status_idle                    (tile_idle[7]),
       .status_routes_stable           (tile_routes_stable[7]),
       .event_flit                     (event_flit[7]),

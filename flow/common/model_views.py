@@ -10,7 +10,8 @@ import sys
 GROUPS = {
     "fernie_tile": ("ring_east", "ring_west", "express_east", "express_west", "local", "scan", "status", "event",
                     "control"),
-    "fernie_rtr": ("east_ring", "east_express6", "east_express7", "west_ring", "west_express0", "west_express1",
+    "fernie_rtr": ("east_ring", "east_express6", "east_express7", "east_wait", "west_ring", "west_express0",
+                   "west_express1", "west_wait",
                    "local", "apb", "scan", "control"),
 }
 CONTROL = ("rst_n", "presetn", "tile_index", "segment_base", "ring_last_id", "dead_mask", "inject_enable", "relearn", "scan_en",
