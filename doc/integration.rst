@@ -107,13 +107,13 @@ follow each other from the bottom in this order: ``valid``, ``vc``, ``side``,
 ``data``, ``adv``, ``alive``, ``credit``, ``receiver_alive``, each link on one
 layer with its pins about 0.48 um apart.
 
-The east express ports take every second M4 track and every M6 track of the
-strip from the bottom, first ``east_express6``, which runs to the express
-stages, then ``east_express7``, which is wired to tile 7. Each west express port
-takes the layer and height of the east port that it meets, so two abutting
-segments join on straight wires.
+The east express and wait ports take every second M4 track and every M6 track
+of the strip from the bottom, first ``east_express6``, which runs to the express
+stages, then ``east_wait``, then ``east_express7``, which is wired to tile 7.
+Each west express or wait port takes the layer and height of the east port that
+it meets, so two abutting segments join on straight wires.
 
-.. list-table:: Edge pins (run top-s8)
+.. list-table:: Edge pins (run top-t18)
    :header-rows: 1
 
    * - Edge
@@ -133,8 +133,12 @@ segments join on straight wires.
      - 1.020 to 13.500
      - M4, M6
    * - east
+     - ``east_wait_in``, then ``east_wait_out``
+     - 13.520 to 13.712
+     - M4, M6
+   * - east
      - ``east_express7_in_*`` and ``east_express7_out_*``, interleaved
-     - 13.520 to 26.000
+     - 13.776 to 26.256
      - M4, M6
    * - west
      - ``west_ring_in_*``
@@ -149,18 +153,23 @@ segments join on straight wires.
      - 1.020 to 13.500
      - M4, M6
    * - west
+     - ``west_wait_out``, then ``west_wait_in``
+     - 13.520 to 13.712
+     - M4, M6
+   * - west
      - ``west_express1_out_*`` and ``west_express1_in_*``, interleaved
-     - 13.520 to 26.000
+     - 13.776 to 26.256
      - M4, M6
 
 ``make views`` writes ``fernie_rtr.edges.csv``, which lists every east-edge
 pin with its layer and height beside the west-edge pin of the next segment that
 it meets, and fails if any pair differs. The pairs are those of the interface
 specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
-``west_express0`` and ``east_express7`` meets ``west_express1``, each ``_out_``
-signal meeting the ``_in_`` signal of the same name.
+``west_express0``, ``east_express7`` meets ``west_express1`` and ``east_wait``
+meets ``west_wait``, each ``_out`` signal meeting the ``_in`` signal of the same
+name.
 
-.. list-table:: Abutment of two segments (run top-s8)
+.. list-table:: Abutment of two segments (run top-t18)
    :header-rows: 1
 
    * - Link at the east edge
@@ -175,10 +184,12 @@ signal meeting the ``_in_`` signal of the same name.
    * - ``east_express7``
      - ``west_express1``
      - 326 of 326
+   * - ``east_wait``
+     - ``west_wait``
+     - 6 of 6
 
-All 978 east-edge pins of top-s8 meet their partner at the same height and on
-the same layer. These counts were taken from top-s8's final DEF, because the
-run of commit ``a80e0a6`` did not write the views.
+All 984 east-edge pins of top-t18 meet their partner at the same height and on
+the same layer (the edge pin check on top-t18's final DEF).
 
 Closing the ring
 ----------------
@@ -186,7 +197,9 @@ Closing the ring
 A ring holds one to eight segments, and one segment can close on itself. The
 link that closes the ring, from the east edge of the last segment to the west
 edge of the first, must meet the same 300 ps split and carry no register,
-because a register would lengthen both credit loops. A closing link longer than
+because a register would lengthen both credit loops. The wait ports close the
+ring with it: ``east_wait_out`` of the last segment meets ``west_wait_in`` of the
+first, and ``east_wait_in`` meets ``west_wait_out``. A closing link longer than
 an abutment is outside what the segment supports.
 
 Clocks
@@ -816,7 +829,10 @@ local ports closed, while every link across its edge to the other is down
 both relearn, and the first freezes on routes that the returning segment has
 advertised, once no table has changed for STABLE_CYCLES and at least
 STABLE_CYCLES after the last of its links came up. This needs no software
-action either. Every router beyond an edge that does not run must be
+action either. Where more segments relearn at once, the waiting segment passes
+its wait on through the wait ports, so every segment that relearns and borders
+a waiting segment waits too, until STABLE_CYCLES after the absent segment is
+back. Every router beyond an edge that does not run must be
 marked dead in the fault map, or a segment whose map marks the other routers
 across that edge dead waits for it.
 
