@@ -32,13 +32,13 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "fernie_rtr_tb",
-    "files": ["tb/fernie_rtr_ref.sv", "tb/fernie_rtr_node.sv", "tb/fernie_rtr_tb.sv"],
+    "files": ["tb/fernie_rtr_ref.sv", "tb/fernie_rtr_node.sv", "tb/fernie_rtr_segment.sv", "tb/fernie_rtr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=stream", "+test=virus", "+test=dead", "+test=reconfig", "+test=clk_reset +then=overlap_reset",
-                 "+test=apb_reset", "+test=short_reset +then=pulse_reset", "+test=staggered",
+                 "+test=apb_reset", "+test=short_reset +then=pulse_reset", "+test=staggered +then=far_reset",
                  "+test=neighbour_reset +then=drain_reset", "+test=defective", "+test=random",
                  "+test=registers +then=crossing_reset"]
   },

@@ -36,15 +36,26 @@ flits), and a core model sits on each of the 16 local ports.
 The bench wires the ring by position when a run starts, so a run can also close
 other rings. With RING_LAST_ID 7 segment A's east edge abuts its own west edge.
 With RING_LAST_ID 23 a second behavioural segment C (routers 16 to 23) lies west
-of A, with B east of it. The routers of B and C follow the freeze rule of the
-interface specification (section Advertisements): each takes a relearn input and
-arms its links only once its table is frozen. The bench drives relearn as the
-configuration procedure of the integration notes (section Reset and power-up)
-writes every segment. A FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write in A sets
-it in every segment, and the CONTROL write that follows the stable routes clears
-it. A router can also hold its owed credits for a while, as a slow receiver.
+of A, with B east of it. With RING_LAST_ID 39 segments C, D and E (routers 16 to
+39) follow B, and E lies west of A. The behavioural routers follow the freeze
+rule of the interface specification (section Advertisements): each takes a
+relearn input and arms its links only once its table is frozen. The bench
+drives relearn as the configuration procedure of the integration notes (section
+Reset and power-up) writes every segment. A FAULT_MAP, SEGMENT_BASE or
+RING_LAST_ID write in A sets it in every segment, and the CONTROL write that
+follows the stable routes clears it. A router can also hold its owed credits for a while, as a slow receiver.
 
-The sign-off command takes at most twelve runs of a bench, so four entries of
+Each behavioural segment also keeps the segment links wait of the interface
+specification (section Segment links), modelled in ``tb/fernie_rtr_segment.sv``.
+From its own reset and relearn state, its edge links and its routers' stable
+routes it decides when it waits. While it waits it holds its routers'
+``relearn`` at 1 and ``inject_enable`` at 0, and it sends and hears wait
+distances with the register stages that the specification gives. A's wait ports
+meet those of its two neighbours, and in a ring of 8 A's ``east_wait_out`` meets
+its own ``west_wait_in``. A run can drive a value of its own on one of A's wait
+inputs in place of the neighbour's.
+
+The sign-off command takes at most twelve runs of a bench, so five entries of
 the top bench's list run a second test in the same simulation (``+then=``). The
 second test starts from ``rst_n`` and ``presetn`` asserted together, which the
 specification takes back to the reset values on both sides, and from a fresh
@@ -86,6 +97,15 @@ wait (row N1 of the design review), the command's bench check on the segment,
 two runs at a time, adds up to 71 s, and the command notes the total as over
 40 s.
 
+With the wait ports, the tiles' registered ``relearn`` and ``inject_enable``, the
+ring of 40 routers and ``far_reset`` after ``staggered``, the command's bench
+check (run ``tb-bench-far``, ``-j 2``) passes
+all twelve entries, and its runs add up to 108 s, which it notes as over 40 s.
+Run two at a time from the command's build, the longest entries are defective
+(13.0 s, 62,394 cycles with the extra step of its last case), registers then
+crossing_reset (12.6 s) and stream (12.5 s), and staggered then far_reset takes
+11.3 s.
+
 Reference model
 ===============
 
@@ -110,6 +130,30 @@ equal routes a table keeps.
 
 In runs with resets, flits that the specification allows to be lost are removed
 from the model's expectations. Every flit that remains must still arrive.
+
+Wait outputs
+------------
+
+The top bench follows segment A's wait from the pins and the register writes,
+and checks both ``_wait_out`` ports in every cycle of every run in which it
+knows A's state:
+
+* 0 while A is in reset, and 0 once its wait has ended, until the next reset or
+  relearn state
+* 1 at both edges while A waits with an edge down
+* otherwise, while A waits, d + 1 at each edge for a d from 1 to 6 at the other
+  edge's input, and 0 for 0 and 7
+
+An output must follow the inputs and A's edge links sampled four cycles before.
+The bench knows that A waits from 10 cycles after ``rst_n`` rises and through
+the relearn state, and it goes on knowing it while an edge is down or for
+STABLE_CYCLES less 16 cycles after a wait input last read 1 to 7 or a counted
+edge link came up, because the wait cannot end then. It learns that the wait
+has ended from STATUS.ROUTES_STABLE outside the relearn state, or from an output
+of 0 where a waiting segment sends more. In between, and near a reset or a
+configuration write, where the ``clk`` side's map and state are not known to the
+cycle, it takes either outcome. Each run prints how many cycles of each kind it
+checked. A STATUS read of ROUTES_STABLE while A must still wait fails as well.
 
 Runs
 ====
@@ -191,8 +235,8 @@ Runs
        842 (west first), which the run prints, and ``+overlap_seed=N`` or
        ``+overlap_order=east`` (or ``west``) runs others.
      - passes. After the neighbour's release segment A takes flits from
-       5,386 and 5,463 cycles, reads ROUTES_STABLE from 5,562 cycles in both
-       sequences, and every flit arrives by 5,616 and 5,636 cycles. A version
+       5,383 and 5,465 cycles, reads ROUTES_STABLE from 5,562 and 5,563
+       cycles, and every flit arrives by 5,616 and 5,617 cycles. A version
        of the wait that ended in the cycle in which the last edge link came up
        failed both sequences (``segment A raises local_in_ready 13 cycles
        after the release of routers 8 to 15``, then ``flit 14651 (0 to 8) took
@@ -215,6 +259,47 @@ Runs
      - Power-up with the two segments' resets released at different times,
        two cycles apart among them. Every link then runs at full rate.
      - passes (CI)
+   * - ``+test=far_reset``, after ``staggered``
+     - Row N5 of the design review on a ring of 40 routers (RING_LAST_ID 39)
+       in five segments, with segment A as R. After power-up, traffic and a
+       drain, routers 24 to 31 (Y) are reset and stay down. Routers 32 to 39
+       (X, west of A) are reset 50 to 300 cycles later, A 0 to 100 cycles
+       after them for 10 to 200 cycles, and X leaves reset 0 to 100 cycles
+       after A. A fetches INJECT_ENABLE 1 without the relearn state and
+       relearns, and X waits for Y and sends a wait distance of 1. Y is
+       released STABLE_CYCLES + 2,100 to 4,000 cycles after A's fetch. Every
+       core of A offers 4 flits to each router of Y from the fetch on, routers
+       8 to 15 (W) offer 2 to each from Y's release, and A's cores 2 more each
+       once every segment reads ROUTES_STABLE 1. While Y is down, STATUS must
+       read ROUTES_STABLE 0 and no ``local<k>_in_ready`` may rise, and A may
+       take flits and read ROUTES_STABLE only STABLE_CYCLES or more after it
+       last heard a wait distance. Meanwhile A's wait input from W reads 1 to
+       7 for 12 cycles each, as a waiting W would send it. Every flit must
+       arrive within 12,000 cycles of Y's release, with the minimal hop and
+       visit checks on every link that the bench sees, and every segment must
+       read IDLE within 1,000 cycles of the last delivery. A's input from W
+       then reads 1 to 7 again while every segment is frozen, and A must keep
+       both wait outputs at 0, ROUTES_STABLE at 1 and its local ports open.
+       The second sequence is the mirror image (X routers 8 to 15, Y 16 to
+       23, W 32 to 39). The run also fails unless A's wait outputs were
+       checked in reset, after the wait, with an edge down and after each
+       value from 1 to 7. The seeds are
+       205 (X west) and 611 (X east), which the run prints, and
+       ``+far_seed=N`` or ``+far_order=west`` (or ``east``) runs others.
+     - passes (run ``tb-bench-far``). After Y's release A last hears a wait
+       distance 14 cycles later, takes flits from 6,334 and 6,141 cycles,
+       reads ROUTES_STABLE from 6,441 and 6,292, and every flit arrives by
+       6,581 and 6,392 cycles. Fails on the RTL before the mend, which never
+       hears the wait input: ``local_in_ready`` rises 5,958 cycles after the
+       fetch while routers 24 to 31 are in reset, STATUS reads 1A, A's east
+       wait output falls to 0 where 2 is due, and A sends flits for Y east
+       into W, which sends them back (``flit 4511 (6 to 27) took a hop 6 to 8
+       that is not on a minimal route (10 then 10 hops)``, flits visit
+       routers 6 and 8 twice); 177 flits are outstanding 5,990 cycles after
+       Y's release. The mirrored sequence alone (``+far_order=east``) fails
+       the same way: ``local_in_ready`` rises 5,636 cycles after the fetch
+       with routers 16 to 23 in reset, and ``flit 18600 (0 to 16) took a hop
+       0 to 39 that is not on a minimal route (8 then 9 hops)``
    * - ``+test=neighbour_reset``
      - Segment B reset while A injects toward and through it. No deadlock, no
        flit visits a router twice, the waiting flits arrive after recovery and
@@ -229,12 +314,18 @@ Runs
        segment B masking tile 6, which A runs, with bursts both ways between
        router 8 and tile 6. No tile may send or pay credits on a link that the
        far side's map cuts. Ends with C1 counted at every edge link: segment B
-       clears its mark of tile 6 while segment A marks routers 9, 14 and 15,
-       which B runs, then A clears its marks. The edge ledger (below) must show
-       no credit on a cut link and exactly one arming on each link that comes
-       back, and the express and ring links that came back carry streams at
-       666 and 1000 permille.
-     - passes
+       clears its mark of tile 6 while segment A marks routers 9 and 15, which
+       B runs, then A marks router 14 alone, then A clears its marks. After
+       each step the edge ledger (below) must show no credit on a cut link and
+       exactly one arming on each link that comes back, and A must freeze
+       again. The express and ring links that came back carry streams at 666
+       and 1000 permille. Routers 14 and 15 are marked in separate steps,
+       because marking both cuts every link of B's east edge (see the note
+       below the table).
+     - passes. With 14 and 15 marked in one step, as before the wait
+       distance, the bench's segment B waits for good and A waits with it:
+       the ledger shows no arming, STATUS reads 08, and the FAULT_MAP write
+       that clears the marks ends with PSLVERR
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
@@ -265,7 +356,7 @@ Runs
        through the whole drain, so a table that thaws with injection off fails
        at once. The four sequences come from seeds 588, 135, 120 and 403, which
        the run prints, and ``+drain_seed=N +drain_count=K`` runs others.
-     - passes, each sequence idle 5,060 to 5,150 cycles after B's reset.
+     - passes, each sequence idle 5,142 to 5,152 cycles after B's reset.
        Fails on release 1.2's RTL in every sequence: tile 7 advertises 63 hops
        to router 8 while B is in reset, flits for routers 8 to 15 go round
        through segment C and visit routers 23 and 0 twice, and 28 flits of
@@ -313,6 +404,16 @@ unmarked a router beyond the west edge that stays in reset and marks the other
 router there dead. A neighbour segment that never comes back after a reset
 holds A in the same way until software marks it dead. A single link that the
 neighbour's map cuts, as in ``defective``, no longer holds it.
+
+The wait distance carries this further. A segment whose map marks every router
+beyond a neighbour's edge while the neighbour runs them cuts every link of that
+edge, so the neighbour waits for good and sends 1, and every segment that hears
+it waits too, the marking segment included. None of them arms its links, so
+none reads IDLE, and the FAULT_MAP write that would mend the maps ends with
+PSLVERR. This extends row N7 of the design review, where only the segment beyond
+the cut edge waited. ``defective`` showed it when its last step marked routers 14
+and 15 at once. The fault maps must agree at an edge (integration notes,
+fault-map table). How software recovers from such maps is not simulated.
 
 .. list-table:: Tile bench (``fernie_tile_tb``)
    :header-rows: 1
@@ -450,6 +551,49 @@ Mutants and coverage
 The sign-off command runs mutants from the first landing whose benches pass,
 and coverage from RTL freeze on. A mutant that survives gets a better test. The
 design is never changed to remove one.
+
+The wait distance changed the segment's draw again. The command's mutant check
+on the RTL with the wait ports and this bench (run ``tb-mutants-far``, ``--only
+mutants -j 4``, 1,133 s) caught 27 of 30 (90%) and 20 of 20 in control logic.
+The survivors are mutants 11, 18 and 28, the same three changes as in the draw
+below. Four mutants fell in the new logic, and all were caught: the condition
+that clears ``settle_count`` on ``link_rise`` or ``wait_heard`` inverted
+(``dead``), and in ``counter_bank`` a counter's reset stuck at 0 (``dead``),
+the carry flag stuck at 0 (``stream``) and an event of tile 7's express east
+output lost (``apb_reset``). An earlier run on the RTL before the tiles took
+``relearn`` and ``inject_enable`` through a register of their slice, with the
+bench before the step of ``far_reset`` on a frozen segment, gave the same
+totals and survivors (1,099 s). None fell in the wait distance registers, so
+six changes were made by hand in a copy of the RTL and run on ``staggered`` then
+``far_reset``:
+
+.. list-table:: Hand-made changes in the wait distance
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First failure
+   * - ``wait_down`` stuck at 0
+     - ``segment A sends wait east 0 west 0 while it waits, with an edge down
+       ... expected east 1 west 1``
+   * - east output passed on from the east input
+     - ``segment A sends wait east 0 west 0 while it waits, with its edges up
+       and inputs east 0 west 1 four cycles before, expected east 2 west 0``
+   * - only the east input heard
+     - ``segment A raises local_in_ready 5959 cycles after the fetch while
+       routers 24 to 31 are in reset``
+   * - the east input's middle register skipped
+     - ``segment A sends wait east 2 west 2 while it waits, ... expected east
+       2 west 0``
+   * - distances passed on while the segment does not wait
+     - ``segment A sends wait east 0 west 2 after its wait has ended``
+   * - ``wait_copy`` stuck at 1
+     - the same
+
+The last two passed the run until the step that drives 1 to 7 on a frozen
+segment's input was added to ``far_reset``. The term that drops 7 in the step
+of the RTL changes nothing, because 7 + 1 is 0 in three bits, so a change there
+would be equivalent.
 
 The segment links wait and ``overlap_reset`` changed the segment's draw again.
 The command's mutant check on the RTL of commit ``5687921`` with its bench

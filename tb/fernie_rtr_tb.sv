@@ -2,17 +2,19 @@ module fernie_rtr_tb;
   import fernie_pkg::*;
   import fernie_rtr_ref::*;
 
-  // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B and
-  // routers 16 to 23 segment C, built from behavioural routers. A run closes a ring of 8, 16 or
-  // 24 routers, and the bench routers beyond its ring stay in reset.
-  localparam int                  MAX_ROUTERS  = 24;
+  // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B,
+  // routers 16 to 23 segment C, and 24 to 31 and 32 to 39 segments D and E, built from
+  // behavioural routers. A run closes a ring of 8, 16, 24 or 40 routers, and the bench routers
+  // beyond its ring stay in reset.
+  localparam int                  MAX_ROUTERS  = 40;
   localparam int                  FIRST_NODE   = TILE_COUNT;
   localparam int                  NODE_COUNT   = MAX_ROUTERS - TILE_COUNT;
+  localparam int                  SEGMENT_SLOTS = MAX_ROUTERS / TILE_COUNT;   // segment A is slot 0
 
   // Arrays by ring place have a power-of-two size. With 24 entries the simulator guards each
   // indexed access through a copy, and a queue taken from an element through such a copy lost
   // the flits that a core had just queued.
-  localparam int                  ROUTER_SLOTS = 32;
+  localparam int                  ROUTER_SLOTS = 64;
   localparam int                  APB_TIMEOUT  = 4000;       // pclk cycles
   localparam int                  APB_BOUND    = 16;         // wait states of an access in normal operation
   localparam int                  STABLE_TIMEOUT = 40000;    // clk cycles
@@ -40,9 +42,23 @@ module fernie_rtr_tb;
   localparam int OVERLAP_DELIVERY_BOUND = 12000;              // clk cycles from the neighbour's release
   localparam int OVERLAP_IDLE_BOUND = 1000;                   // clk cycles from the last delivery
 
+  // Sequences of the far run, the first with A's west neighbour X reset while the segment beyond
+  // it is down, the second mirrored. Tables that freeze while X still waits take their routes to
+  // the absent segment from A's other, frozen neighbour, and its flits circle through A.
+  localparam int FAR_SEEDS [2] = '{205, 611};
+  localparam int FAR_DELIVERY_BOUND = 12000;                  // clk cycles from the far segment's release
+  localparam int FAR_IDLE_BOUND = 1000;                       // clk cycles from the last delivery
+  localparam int FAR_SWEEP_CYCLES = 12;                       // clk cycles of each forced wait distance
+
   // The link flags and the wait pass a register each, and local_in_ready follows inject_enable
   // two cycles later, so the wait can end a few cycles after STABLE_CYCLES from a link's rise.
   localparam int LINK_WAIT_DELAY = 8;                         // clk cycles from an edge alive rise
+
+  // Segment A's wait is judged with a margin on STABLE_CYCLES, under up to four maps that its clk
+  // side may hold, and from RESET_SETTLE cycles after rst_n rises.
+  localparam int WAIT_MARGIN = 16;
+  localparam int MAP_VARIANTS = 4;
+  localparam int RESET_SETTLE = 10;
 
   // rst_n pulses of the pulse run, each with its phase after a rising clk edge
   localparam int PULSE_COUNT = 6;
@@ -63,7 +79,7 @@ module fernie_rtr_tb;
     int unsigned             flow_index;
     bit                      expect_drop;
     bit                      may_lose;
-    logic [31:0]             visited;           // by ring place
+    logic [ROUTER_SLOTS-1:0] visited;           // by ring place
     int                      outside_hops;
     longint                  injected_at;
     int                      at;                // the router where it was last seen arriving
@@ -77,12 +93,10 @@ module fernie_rtr_tb;
   logic scan_clk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
-  logic segment_b_rst_n = 1'b0;
-  logic segment_c_rst_n = 1'b0;
+  logic segment_rst_n [SEGMENT_SLOTS];          // behavioural segments by slot
   logic rst_n_request = 1'b0;                  // the run's wishes, applied by module processes below
   logic presetn_request = 1'b0;
-  logic segment_b_request = 1'b0;
-  logic segment_c_request = 1'b0;
+  logic segment_request [SEGMENT_SLOTS] = '{default: 1'b0};
   logic rst_n_seen = 1'b0;
   logic presetn_seen = 1'b0;
   int   short_pulse_requests = 0;
@@ -234,9 +248,15 @@ module fernie_rtr_tb;
   `FERNIE_LOCAL_PORT(6)
   `FERNIE_LOCAL_PORT(7)
 
+  // WAIT PORTS
+  logic [2:0] east_wait_out;
+  logic [2:0] east_wait_in = '0;
+  logic [2:0] west_wait_out;
+  logic [2:0] west_wait_in = '0;
+
   fernie_rtr dut (.*);
 
-  // SEGMENTS B AND C
+  // SEGMENTS B TO E
   logic [ID_WIDTH-1:0]                          node_id [NODE_COUNT];
   logic [LINK_COUNT-1:0]                        node_dead_mask [NODE_COUNT];
   logic                                         node_rst_n [NODE_COUNT];
@@ -318,6 +338,54 @@ module fernie_rtr_tb;
     assign core_ready[tile] = tile_in_ready[tile];
   end
 
+  // SEGMENT WAIT OF THE BEHAVIOURAL SEGMENTS
+  // Each behavioural segment keeps the segment links wait of the interface specification, which
+  // holds its routers' relearn input high and their inject_enable low. Slot 0 of the wait arrays is
+  // segment A's own pair of outputs.
+  logic                                  segment_relearn_pin [SEGMENT_SLOTS];
+  logic [TILE_COUNT-1:0]                 segment_marked_pin [SEGMENT_SLOTS];
+  logic [2:0]                            segment_east_in [SEGMENT_SLOTS];
+  logic [2:0]                            segment_west_in [SEGMENT_SLOTS];
+  wire  [2:0]                            segment_east_wait [SEGMENT_SLOTS];
+  wire  [2:0]                            segment_west_wait [SEGMENT_SLOTS];
+  wire                                   segment_waiting [SEGMENT_SLOTS];
+  int                                    wait_forced_east = -1;   // a value driven on east_wait_in in place of segment B's
+  int                                    wait_forced_west = -1;
+
+  assign segment_east_wait[0] = east_wait_out;
+  assign segment_west_wait[0] = west_wait_out;
+  assign segment_waiting[0] = 1'b0;
+
+  for (genvar segment = 1; segment < SEGMENT_SLOTS; segment++) begin : segment_waits
+    localparam int FIRST = segment * TILE_COUNT - FIRST_NODE;
+    logic [TILE_COUNT-1:0][LINK_COUNT-1:0] dead_mask;
+    logic [TILE_COUNT-1:0][LINK_COUNT-1:0] link_alive;
+    logic [TILE_COUNT-1:0]                 stable;
+
+    for (genvar router = 0; router < TILE_COUNT; router++) begin : routers
+      assign dead_mask[router] = node_mask_pin[FIRST + router];
+      assign stable[router] = node_stable[FIRST + router];
+      for (genvar port = 0; port < LINK_COUNT; port++) begin : ports
+        assign link_alive[router][port] = node_in_forward[FIRST + router][port].alive;
+      end
+    end
+
+    fernie_rtr_segment u_segment (
+      .clk           (clk),
+      .rst_n         (segment_rst_n[segment]),
+      .relearn       (segment_relearn_pin[segment]),
+      .marked        (segment_marked_pin[segment]),
+      .dead_mask     (dead_mask),
+      .link_alive    (link_alive),
+      .routes_stable (stable),
+      .east_wait_in  (segment_east_in[segment]),
+      .west_wait_in  (segment_west_in[segment]),
+      .east_wait_out (segment_east_wait[segment]),
+      .west_wait_out (segment_west_wait[segment]),
+      .waiting       (segment_waiting[segment])
+    );
+  end
+
   function automatic logic in_segment_a(input int router);
     return router >= 0 && router < TILE_COUNT;
   endfunction
@@ -337,7 +405,7 @@ module fernie_rtr_tb;
   endfunction
 
   function automatic logic segment_running(input int router);
-    return router < FIRST_NODE + TILE_COUNT ? segment_b_rst_n : segment_c_rst_n;
+    return segment_rst_n[router / TILE_COUNT];
   endfunction
 
   for (genvar router = 0; router < MAX_ROUTERS; router++) begin : links
@@ -393,6 +461,23 @@ module fernie_rtr_tb;
           reverse_sink[router][port] = reverse_source[far_router][far_port];
         end
       end
+    // Segment A abuts segment B to its east and the last segment of the ring to its west, and
+    // itself in a ring of 8.
+    for (int segment = 0; segment < SEGMENT_SLOTS; segment++) begin
+      automatic int count = ring_routers / TILE_COUNT;
+      automatic int east = (segment + 1) % count;
+      automatic int west = (segment + count - 1) % count;
+      if (segment >= count) begin
+        segment_east_in[segment] <= '0;
+        segment_west_in[segment] <= '0;
+      end else if (segment == 0) begin
+        east_wait_in <= wait_forced_east >= 0 ? 3'(wait_forced_east) : segment_west_wait[east];
+        west_wait_in <= wait_forced_west >= 0 ? 3'(wait_forced_west) : segment_east_wait[west];
+      end else begin
+        segment_east_in[segment] <= segment_west_wait[east];
+        segment_west_in[segment] <= segment_east_wait[west];
+      end
+    end
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
       for (int port = 0; port < LINK_COUNT; port++) begin
         pin_forward[tile][port] <= forward_sink[tile][port];
@@ -417,17 +502,22 @@ module fernie_rtr_tb;
       presetn = presetn_request;
       presetn_seen = presetn_request;
     end
-    segment_b_rst_n = segment_b_request;
-    segment_c_rst_n = segment_c_request;
+    segment_rst_n[0] = 1'b1;
+    for (int segment = 1; segment < SEGMENT_SLOTS; segment++) begin
+      segment_rst_n[segment] = segment_request[segment] && segment * TILE_COUNT < ring_routers;
+      segment_relearn_pin[segment] = node_relearn[segment * TILE_COUNT - FIRST_NODE];
+      for (int router = 0; router < TILE_COUNT; router++)
+        segment_marked_pin[segment][router] = dead_set[segment * TILE_COUNT + router];
+    end
     // scan_mode moves only while clk, pclk and scan_clk are low, so neither tree sees an edge
     if (scan_mode_request != scan_mode && !pclk && !scan_clk)
       scan_mode = scan_mode_request;
     for (int node = 0; node < NODE_COUNT; node++) begin
-      node_rst_n[node] = (node < TILE_COUNT ? segment_b_request : segment_c_request) && node_release[node]
+      node_rst_n[node] = segment_request[(FIRST_NODE + node) / TILE_COUNT] && node_release[node]
                          && !node_held[node] && FIRST_NODE + node < ring_routers;
       node_mask_pin[node] = node_dead_mask[node];
-      node_enable_pin[node] = node_enable[node];
-      node_relearn_pin[node] = node_relearn[node];
+      node_enable_pin[node] = node_enable[node] && !segment_waiting[(FIRST_NODE + node) / TILE_COUNT];
+      node_relearn_pin[node] = node_relearn[node] || segment_waiting[(FIRST_NODE + node) / TILE_COUNT];
       node_hold_pin[node] = cycle < node_hold_until[node];
       node_defective_pin[node] = node_defective[node];
     end
@@ -591,6 +681,27 @@ module fernie_rtr_tb;
   int              pattern_offset [20];              // virus destinations by cycle, 0 for no flit
   logic            map_written;                      // set by a FAULT_MAP write that runs beside the run
   logic [31:0]     last_status;
+
+  // WAIT STATE OF SEGMENT A AS THE BENCH KNOWS IT
+  logic            wait_sure;                   // segment A waits for certain
+  logic            wait_frozen;                 // its wait has ended since the last reset or relearn state
+  logic            wait_lost;                   // an output was wrong, and the state is unknown until a reset or relearn
+  logic            relearn_known;               // a guarded write was taken and no CONTROL write has started since
+  logic            relearn_maybe;               // a guarded write has started and no CONTROL write has completed since
+  logic            config_write_busy;           // a write of CONTROL, FAULT_MAP, SEGMENT_BASE or RING_LAST_ID
+  longint          config_write_done_at;
+  logic            map_write_busy;
+  longint          map_write_done_at;
+  logic            map_fetched;                 // the clk side holds wait_map, not the reset value
+  logic [FAULT_MAP_WIDTH-1:0] wait_map;         // the clk side's FAULT_MAP
+  logic [FAULT_MAP_WIDTH-1:0] map_before;
+  logic [FAULT_MAP_WIDTH-1:0] map_candidate;
+  longint          wait_event_at;               // last cycle that restarts segment A's settling as the bench sees it
+  longint          wait_heard_last;             // last cycle in which a wait input read 1 to 7
+  longint          wait_checked_reset;          // cycles of each kind checked exactly
+  longint          wait_checked_frozen;
+  longint          wait_checked_down;
+  longint          wait_checked_passed [8];     // by the value heard, 0 to 7
 
   // APB SAMPLES
   logic        apb_busy;
@@ -1138,9 +1249,13 @@ module fernie_rtr_tb;
                               input logic [3:0] strobe, output logic [31:0] rdata, output logic error,
                               output int wait_states, input int release_first = RELEASE_NONE);
       int ticket;
+      logic configures = write && (register_model::is_guarded(addr)
+                                   || register_model::word_address(addr) == ADDR_CONTROL);
       while (apb_busy)
         @(negedge pclk);
       apb_busy = 1'b1;
+      if (configures)
+        begin_config_write(addr, wdata, strobe);
       apb_request = '{write: write, addr: addr, wdata: wdata, strobe: strobe, release_first: release_first};
       ticket = apb_requests + 1;
       apb_requests = ticket;
@@ -1153,6 +1268,8 @@ module fernie_rtr_tb;
       error = apb_result_error;
       wait_states = apb_result_waits;
       apb_busy = 1'b0;
+      if (configures)
+        end_config_write(addr, strobe, error);
       if (release_first == RELEASE_PRESETN)
         presetn_request = 1'b1;
       if (release_first == RELEASE_RST_N)
@@ -1160,6 +1277,55 @@ module fernie_rtr_tb;
       if (apb_bound_check && wait_states > APB_BOUND)
         fail($sformatf("APB access to %h took %0d wait states", addr, wait_states));
     endtask
+
+    // A guarded write sets the relearn state, which a CONTROL write of byte lane 0 clears. Until the
+    // write completes, the clk side may hold the old or the new map.
+    function automatic void begin_config_write(input logic [11:0] addr, input logic [31:0] wdata,
+                                               input logic [3:0] strobe);
+      config_write_busy = 1'b1;
+      if (register_model::is_guarded(addr)) begin
+        relearn_maybe = 1'b1;
+        wait_frozen = 1'b0;
+        wait_lost = 1'b0;
+      end
+      if (register_model::word_address(addr) == ADDR_CONTROL && strobe[0])
+        relearn_known = 1'b0;
+      if (register_model::word_address(addr) == ADDR_FAULT_MAP) begin
+        map_write_busy = 1'b1;
+        map_before = wait_map;
+        map_candidate = FAULT_MAP_WIDTH'(register_model::merge(32'(wait_map), wdata, strobe));
+      end
+    endfunction
+
+    function automatic void end_config_write(input logic [11:0] addr, input logic [3:0] strobe, input logic error);
+      config_write_busy = 1'b0;
+      config_write_done_at = cycle;
+      if (register_model::word_address(addr) == ADDR_FAULT_MAP) begin
+        map_write_busy = 1'b0;
+        map_write_done_at = cycle;
+        if (!error)
+          wait_map = map_candidate;
+      end
+      if (!error && register_model::is_guarded(addr))
+        relearn_known = 1'b1;
+      if (!error && register_model::word_address(addr) == ADDR_CONTROL && strobe[0])
+        relearn_maybe = 1'b0;
+    endfunction
+
+    // A STATUS read that starts after the clk side is back shows the fetched map, and ROUTES_STABLE
+    // outside the relearn state shows that segment A's wait has ended.
+    function automatic void note_status(input logic [31:0] status, input longint start, input logic sure_before);
+      if (start < rst_rise_cycle + RESET_SETTLE || rst_fall_cycle > rst_rise_cycle || status[STATUS_CLK_RESET])
+        return;
+      map_fetched = 1'b1;
+      if (!status[STATUS_ROUTES_STABLE] || relearn_maybe || config_write_busy || start <= config_write_done_at)
+        return;
+      if (sure_before && wait_sure)
+        fail($sformatf("STATUS %h reads ROUTES_STABLE at cycle %0d while segment A must still wait (a wait distance last heard at cycle %0d)",
+                       status, cycle, wait_heard_last));
+      wait_frozen = 1'b1;
+      wait_sure = 1'b0;
+    endfunction
 
     task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output logic error);
       int wait_states;
@@ -1209,10 +1375,14 @@ module fernie_rtr_tb;
 
     task automatic read_status(output logic [31:0] status);
       logic error;
+      longint start = cycle;
+      logic sure_before = wait_sure;
       apb_read(ADDR_STATUS, status, error);
       last_status = status;
       if (error)
         fail("STATUS read ended with PSLVERR");
+      else
+        note_status(status, start, sure_before);
     endtask
 
     task automatic read_counter(input int tile, input int counter, output logic [31:0] value);
@@ -1231,9 +1401,13 @@ module fernie_rtr_tb;
       repeat (count) @(negedge pclk);
     endtask
 
+    // Every behavioural segment reads ROUTES_STABLE 1: stable routes and no wait outside the relearn state.
     function automatic logic segment_b_stable();
       for (int node = 0; FIRST_NODE + node < ring_routers; node++)
         if (!node_held[node] && !node_defective[node] && !node_stable[node])
+          return 1'b0;
+      for (int segment = 1; segment * TILE_COUNT < ring_routers; segment++)
+        if (segment_waiting[segment] && !node_relearn[segment * TILE_COUNT - FIRST_NODE])
           return 1'b0;
       return 1'b1;
     endfunction
@@ -1358,8 +1532,8 @@ module fernie_rtr_tb;
       presetn_request = 1'b1;
       wait_clk(1);
       rst_n_request = 1'b1;
-      segment_b_request = 1'b1;
-      segment_c_request = 1'b1;
+      for (int segment = 1; segment < SEGMENT_SLOTS; segment++)
+        segment_request[segment] = 1'b1;
       configure_segment_a(dead);
     endtask
 
@@ -1779,7 +1953,7 @@ module fernie_rtr_tb;
 
       // clk side out of reset, no fault map yet
       rst_n_request = 1'b1;
-      segment_b_request = 1'b1;
+      segment_request[1] = 1'b1;
       wait_pclk(30);
       apb_bound_check = 1'b1;
       read_status(value);
@@ -2493,7 +2667,7 @@ module fernie_rtr_tb;
       for (int node = 0; node < NODE_COUNT; node++)
         node_release[node] = node >= 4;
       wait_power_on();
-      segment_b_request = 1'b1;
+      segment_request[1] = 1'b1;
       wait_clk(2);
       presetn_request = 1'b1;
       wait_clk(2);
@@ -2568,12 +2742,12 @@ module fernie_rtr_tb;
 
       @(negedge clk);
       open_loss_window();
-      segment_b_request = 1'b0;
+      segment_request[1] = 1'b0;
       wait_clk(8);
       loss_window = 1'b0;
       counters_exact = 1'b0;
       wait_clk(24);
-      segment_b_request = 1'b1;
+      segment_request[1] = 1'b1;
       start = cycle;
       while (!segment_b_stable()) begin
         if (cycle - start > STABLE_TIMEOUT)
@@ -2597,7 +2771,7 @@ module fernie_rtr_tb;
       presetn_request = 1'b1;
       wait_clk(1);
       rst_n_request = 1'b1;
-      segment_b_request = 1'b1;
+      segment_request[1] = 1'b1;
 
       // no fault map yet: every tile held and idle
       wait_clk(50);
@@ -2716,12 +2890,14 @@ module fernie_rtr_tb;
     endtask
 
     // C1 of the model-check notes at every edge link, counted credit by credit. Segment B clears
-    // its mark of tile 6 while segment A marks routers 9, 14 and 15, which segment B runs, and then
-    // segment A clears its marks. While a link is cut neither end may pay the other a credit. Once
-    // it comes back each end must pay exactly BUFFER_DEPTH per VC, VC 0 included, which the
-    // dateline keeps off the west edge links, and then one credit per flit. Router 8's link into
-    // tile 6 was down when the tables last froze, so its rise makes segment A wait again. It comes
-    // up in the first write's relearn state, long before the CONTROL write ends the wait.
+    // its mark of tile 6 while segment A marks routers 9 and 15, which segment B runs, then A marks
+    // router 14 alone, and then A clears its marks. While a link is cut neither end may pay the
+    // other a credit. Once it comes back each end must pay exactly BUFFER_DEPTH per VC, VC 0
+    // included, which the dateline keeps off the west edge links, and then one credit per flit.
+    // Router 8's link into tile 6 was down when the tables last froze, so its rise makes segment A
+    // wait again. It comes up in the first write's relearn state, long before the CONTROL write
+    // ends the wait. Marking 14 and 15 together would take down every link of B's east edge, and B
+    // would wait for good and hold A through its wait distance.
     task automatic edge_marks_counted();
       int express_cores [] = '{0, 14, 1, 15, 7, 9};
       int ring_cores [] = '{0, 15};
@@ -2731,7 +2907,6 @@ module fernie_rtr_tb;
 
       // Segment B clears its mark of tile 6 while segment A marks routers that segment B runs.
       a_marks[9] = 1'b1;
-      a_marks[14] = 1'b1;
       a_marks[15] = 1'b1;
       disable_injection();
       wait_idle();
@@ -2743,8 +2918,24 @@ module fernie_rtr_tb;
       wait_links_settled();
       wait_clk(20);
       arming[6][PORT_EXPRESS_EAST] = 1'b1;
-      check_ledger("segment B's mark of tile 6 cleared, routers 9, 14 and 15 marked by segment A alone", arming);
+      check_ledger("segment B's mark of tile 6 cleared, routers 9 and 15 marked by segment A alone", arming);
       expect_refrozen("segment B's mark of tile 6 cleared");
+
+      // router 14 marked by segment A alone
+      a_marks = '0;
+      a_marks[14] = 1'b1;
+      start_ledger();
+      write_fault_map('0, a_marks);
+      wait_routes_stable();
+      freeze_tables();
+      wait_links_settled();
+      wait_clk(20);
+      arming = '0;
+      arming[0][PORT_RING_WEST] = 1'b1;
+      arming[1][PORT_EXPRESS_WEST] = 1'b1;
+      arming[7][PORT_EXPRESS_EAST] = 1'b1;
+      check_ledger("router 14 marked by segment A alone", arming);
+      expect_refrozen("router 14 marked by segment A alone");
 
       // the marks cleared
       start_ledger();
@@ -2754,10 +2945,7 @@ module fernie_rtr_tb;
       wait_links_settled();
       wait_clk(20);
       arming = '0;
-      arming[0][PORT_RING_WEST] = 1'b1;
       arming[0][PORT_EXPRESS_WEST] = 1'b1;
-      arming[1][PORT_EXPRESS_WEST] = 1'b1;
-      arming[7][PORT_EXPRESS_EAST] = 1'b1;
       check_ledger("marks of segment A cleared", arming);
       expect_refrozen("marks of segment A cleared");
 
@@ -2872,11 +3060,17 @@ module fernie_rtr_tb;
     // RUN OPTIONS
     // +drain_seed=N and +drain_count=K replace the drain run's sequences with K seeds from N.
     // +overlap_seed=N gives both sequences of the overlap run the seed N, and +overlap_order=east or
-    // west runs one of them alone.
+    // west runs one of them alone. +far_seed=N and +far_order=west or east do the same for the far
+    // run, where the order names the side of segment A's neighbour X.
     int          drain_seeds [$];
     int          drain_sequences;
     int          overlap_seeds [2];
     string       overlap_order;
+    int          far_seeds [2];
+    string       far_order;
+    longint      far_released;                  // shared with the processes that a far sequence forks
+    longint      far_taken_at;
+    logic        far_watching;
     int unsigned sequence_state;
 
     function automatic void read_run_options();
@@ -2898,6 +3092,11 @@ module fernie_rtr_tb;
         overlap_seeds = '{first, first};
       if (!$value$plusargs("overlap_order=%s", overlap_order))
         overlap_order = "both";
+      far_seeds = FAR_SEEDS;
+      if ($value$plusargs("far_seed=%d", first))
+        far_seeds = '{first, first};
+      if (!$value$plusargs("far_order=%s", far_order))
+        far_order = "both";
     endfunction
 
     // The drain and overlap sequences draw from their own generator, so that a seed repeats its
@@ -2978,9 +3177,9 @@ module fernie_rtr_tb;
       wait_clk(reset_gap);
       @(negedge clk);
       start_losses(segment_b);
-      segment_b_request = 1'b0;
+      segment_request[1] = 1'b0;
       wait_clk(reset_cycles);
-      segment_b_request = 1'b1;
+      segment_request[1] = 1'b1;
       released = cycle;
       while (!segment_b_alive()) begin
         if (cycle - released > 100)
@@ -3058,9 +3257,9 @@ module fernie_rtr_tb;
 
     function automatic void request_neighbour(input logic east, input logic running);
       if (east)
-        segment_b_request = running;
+        segment_request[1] = running;
       else
-        segment_c_request = running;
+        segment_request[2] = running;
     endfunction
 
     function automatic logic faces(input int tile, input int port, input int first);
@@ -3225,6 +3424,220 @@ module fernie_rtr_tb;
       $display("overlap_reset seed %0d: ROUTES_STABLE read 0 %0d times from the fetch; after the neighbour's release its links were up at %0d, segment A took flits from %0d, read ROUTES_STABLE from %0d, every flit delivered after %0d, idle after %0d",
                seed, zero_reads, last_rise - released, taken_after, stable_after, delivered_after,
                cycle - released);
+    endtask
+
+    // FAR SEGMENT RESET
+    // A ring of five segments (RING_LAST_ID 39) with segment A as R. Segment Y, two away from R, is
+    // reset and stays down, then R's neighbour X and R are reset with overlapping windows. X waits
+    // for Y and sends a wait distance of 1, so R must wait while it hears it, with ROUTES_STABLE 0
+    // and its local ports closed, and freeze no earlier than STABLE_CYCLES after it last heard one.
+    // Meanwhile the input that faces R's other neighbour W reads 1 to 7 for a few cycles each,
+    // as a waiting W would send. R's cores offer flits for Y from the fetch on, W's cores from Y's
+    // release, and R's cores again once every segment is stable. Every flit must arrive, on
+    // minimal routes, and every segment must read IDLE again.
+    task automatic run_far_reset();
+      set_ring(5 * TILE_COUNT);
+      power_up('0);
+      start_random(300, 0);
+      wait_clk(500);
+      drain();
+      if (far_order != "east")
+        far_sequence(far_seeds[0], 1'b0);
+      if (far_order != "west")
+        far_sequence(far_seeds[1], 1'b1);
+      counters_exact = 1'b0;
+      check_counters();
+      if (wait_checked_reset == 0 || wait_checked_frozen == 0 || wait_checked_down == 0)
+        fail("far_reset: segment A's wait outputs were not checked in reset, frozen and with an edge down");
+      for (int heard = 1; heard < 8; heard++)
+        if (wait_checked_passed[heard] == 0)
+          fail($sformatf("far_reset: no cycle checked segment A's wait output after hearing %0d", heard));
+    endtask
+
+    task automatic far_sequence(input int seed, input logic east_x);
+      int x_segment = east_x ? 1 : SEGMENT_SLOTS - 1;
+      int y_segment = east_x ? 2 : SEGMENT_SLOTS - 2;
+      int w_segment = east_x ? SEGMENT_SLOTS - 1 : 1;
+      int y_first = y_segment * TILE_COUNT;
+      int w_first = w_segment * TILE_COUNT;
+      string routers = $sformatf("routers %0d to %0d", y_first, y_first + TILE_COUNT - 1);
+      int x_gap;
+      int a_gap;
+      int reset_cycles;
+      int x_release_gap;
+      int hold;
+      int sweep_at;
+      longint fetched;
+      longint stable_at = -1;
+      longint delivered_at;
+      longint start;
+      int zero_reads = 0;
+      logic [31:0] status;
+
+      far_released = -1;
+      far_taken_at = -1;
+      far_watching = 1'b1;
+      sequence_state = 32'(seed) * 32'd2654435761 + 32'd1;
+      x_gap = sequence_random(50, 300);
+      a_gap = sequence_random(0, 100);
+      reset_cycles = sequence_random(10, 200);
+      x_release_gap = sequence_random(0, 100);
+      hold = STABLE_CYCLES + sequence_random(2100, 4000);
+      sweep_at = sequence_random(200, 1500);
+      $display("far_reset seed %0d at cycle %0d: %s reset, routers %0d to %0d reset %0d cycles later, segment A reset %0d cycles after them for %0d cycles and released %0d cycles before them; %s released %0d cycles after the fetch",
+               seed, cycle, routers, x_segment * TILE_COUNT, x_segment * TILE_COUNT + TILE_COUNT - 1, x_gap, a_gap,
+               reset_cycles, x_release_gap, routers, hold);
+
+      // Y down, then X and segment A with overlapping resets
+      @(negedge clk);
+      segment_request[y_segment] = 1'b0;
+      wait_clk(x_gap);
+      segment_request[x_segment] = 1'b0;
+      wait_clk(a_gap);
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      rst_n_request = 1'b0;
+      wait_clk(reset_cycles);
+      rst_n_request = 1'b1;
+      restart_counters();
+      fork
+        begin
+          wait_clk(x_release_gap);
+          segment_request[x_segment] = 1'b1;
+        end
+      join_none
+      wait_routes_settle_status();
+      fetched = cycle;
+      for (int core = 0; core < TILE_COUNT; core++)
+        for (int router = y_first; router < y_first + TILE_COUNT; router++)
+          repeat (4)
+            send_queue[core].push_back(make_flit(core, id_of(router), 1'b0));
+
+      // local ports closed while Y is down and until STABLE_CYCLES after the last wait heard, and
+      // W's distance swept on the input that faces it
+      fork
+        begin
+          while (far_watching) begin
+            if (tile_in_ready.or() && far_taken_at < 0) begin
+              far_taken_at = cycle;
+              if (far_released < 0)
+                fail($sformatf("far_reset seed %0d: segment A raises local_in_ready %0d cycles after the fetch while %s are in reset",
+                               seed, cycle - fetched, routers));
+              else if (cycle < wait_heard_last + STABLE_CYCLES)
+                fail($sformatf("far_reset seed %0d: segment A raises local_in_ready %0d cycles after it last heard a wait distance",
+                               seed, cycle - wait_heard_last));
+            end
+            wait_clk(1);
+          end
+        end
+        begin
+          wait_clk(sweep_at);
+          for (int value = 1; value < 8; value++) begin
+            if (east_x)
+              wait_forced_west = value;
+            else
+              wait_forced_east = value;
+            wait_clk(FAR_SWEEP_CYCLES);
+          end
+          wait_forced_east = -1;
+          wait_forced_west = -1;
+        end
+      join_none
+
+      // ROUTES_STABLE 0 until Y's release, which comes well after a segment that froze without it
+      // would have done so
+      while (cycle - fetched < hold) begin
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE]) begin
+          fail($sformatf("far_reset seed %0d: STATUS %h reads ROUTES_STABLE %0d cycles after the fetch while %s are in reset",
+                         seed, status, cycle - fetched, routers));
+          break;
+        end
+        zero_reads++;
+        wait_clk(100);
+      end
+      while (cycle - fetched < hold)
+        wait_clk(1);
+
+      // Y back, and W's flits for it
+      segment_request[y_segment] = 1'b1;
+      far_released = cycle;
+      for (int core = w_first; core < w_first + TILE_COUNT; core++)
+        for (int router = y_first; router < y_first + TILE_COUNT; router++)
+          repeat (2)
+            send_queue[core].push_back(make_flit(core, id_of(router), 1'b0));
+
+      // every segment stable, segment A no earlier than STABLE_CYCLES after the last wait heard
+      forever begin
+        read_status(status);
+        if (status[STATUS_ROUTES_STABLE] && stable_at < 0) begin
+          stable_at = cycle;
+          if (cycle < wait_heard_last + STABLE_CYCLES)
+            fail($sformatf("far_reset seed %0d: STATUS %h reads ROUTES_STABLE %0d cycles after segment A last heard a wait distance",
+                           seed, status, cycle - wait_heard_last));
+        end
+        if (stable_at >= 0 && segment_b_stable())
+          break;
+        if (cycle - far_released > FAR_DELIVERY_BOUND)
+          fatal($sformatf("far_reset seed %0d: STATUS %h, the ring is not stable %0d cycles after the release of %s",
+                          seed, status, FAR_DELIVERY_BOUND, routers));
+        zero_reads++;
+        wait_clk(100);
+      end
+      resume_checks();
+      for (int core = 0; core < TILE_COUNT; core++)
+        for (int router = y_first; router < y_first + TILE_COUNT; router++)
+          repeat (2)
+            send_queue[core].push_back(make_flit(core, id_of(router), 1'b0));
+
+      // every flit delivered, then IDLE in every segment
+      while (!cores_empty() || pending_deliveries != 0) begin
+        if (cycle - far_released > FAR_DELIVERY_BOUND || errors > 100) begin
+          int shown = 0;
+          foreach (outstanding[number])
+            if (shown < 8) begin
+              shown++;
+              $display("  flit %0d (%0d to %0d) last seen at router %0d, heading %0d", number,
+                       outstanding[number].src, outstanding[number].dest, outstanding[number].at,
+                       outstanding[number].heading);
+            end
+          fatal($sformatf("far_reset seed %0d: %0d flits outstanding and %0d still in the cores %0d cycles after %s left reset, segment A taking flits after %0d and reading ROUTES_STABLE after %0d (-1 not yet)",
+                          seed, pending_deliveries, offers_waiting(), cycle - far_released, routers,
+                          far_taken_at < 0 ? -1 : far_taken_at - far_released, stable_at < 0 ? -1 : stable_at - far_released));
+        end
+        wait_clk(20);
+      end
+      far_watching = 1'b0;
+      delivered_at = cycle;
+      start = cycle;
+      forever begin
+        read_status(status);
+        if (status[STATUS_IDLE] && segment_b_idle())
+          break;
+        if (cycle - start > FAR_IDLE_BOUND)
+          fatal($sformatf("far_reset seed %0d: the ring is not idle %0d cycles after the last delivery (STATUS %h)",
+                          seed, FAR_IDLE_BOUND, status));
+        wait_clk(20);
+      end
+      $display("far_reset seed %0d: ROUTES_STABLE read 0 %0d times from the fetch; after the release of %s segment A last heard a wait distance at %0d, took flits from %0d, read ROUTES_STABLE from %0d, every flit delivered after %0d, idle after %0d",
+               seed, zero_reads, routers, wait_heard_last - far_released, far_taken_at - far_released, stable_at - far_released,
+               delivered_at - far_released, cycle - far_released);
+
+      // A frozen segment A neither heeds nor passes on a wait distance, here 1 to 7 from W's side.
+      for (int value = 1; value < 8; value++) begin
+        if (east_x)
+          wait_forced_west = value;
+        else
+          wait_forced_east = value;
+        wait_clk(FAR_SWEEP_CYCLES);
+      end
+      wait_forced_east = -1;
+      wait_forced_west = -1;
+      wait_clk(8);
+      read_status(status);
+      if (!status[STATUS_ROUTES_STABLE] || !tile_in_ready.and())
+        fail($sformatf("far_reset seed %0d: STATUS %h, and %0d of 8 local_in_ready high, after a wait distance heard while frozen",
+                       seed, status, tile_in_ready.sum() with (int'(item))));
     endtask
 
     function automatic int offers_waiting();
@@ -3453,6 +3866,9 @@ module fernie_rtr_tb;
       end else if (reset_values) begin
         outcomes[1]++;
         regs.reset();
+        wait_map = '0;
+        relearn_known = 1'b0;
+        relearn_maybe = 1'b0;
         dut_enabled = 1'b0;
         dut_enable_changed_at = cycle;
         mask_check = 1'b0;
@@ -3511,10 +3927,19 @@ module fernie_rtr_tb;
         "random", "edge_counted": return 70000;
         "drain_reset": return 40000 + 20000 * drain_sequences;
         "overlap_reset": return 80000;
+        "far_reset":     return 70000;
         "pulse_reset": return 12000 * PULSE_COUNT + 20000;
         "crossing_reset": return 70000;
         default:     return 45000;
       endcase
+    endfunction
+
+    function automatic void report_wait_checks();
+      $display("wait outputs of segment A checked in %0d cycles: 0 in reset %0d, 0 frozen %0d, 1 with an edge down %0d, passed on from 0 to 7 heard %0d %0d %0d %0d %0d %0d %0d %0d",
+               wait_checked_reset + wait_checked_frozen + wait_checked_down + wait_checked_passed.sum(),
+               wait_checked_reset, wait_checked_frozen, wait_checked_down, wait_checked_passed[0],
+               wait_checked_passed[1], wait_checked_passed[2], wait_checked_passed[3], wait_checked_passed[4],
+               wait_checked_passed[5], wait_checked_passed[6], wait_checked_passed[7]);
     endfunction
 
     task automatic run(input string name);
@@ -3538,8 +3963,10 @@ module fernie_rtr_tb;
         "overlap_reset":   run_overlap_reset();
         "pulse_reset":     run_pulse_reset();
         "crossing_reset":  run_crossing_reset();
+        "far_reset":       run_far_reset();
         default:           fail($sformatf("unknown run %s", name));
       endcase
+      report_wait_checks();
     endtask
 
     // A second run in the same simulation starts from both resets at once, which the
@@ -3549,13 +3976,32 @@ module fernie_rtr_tb;
       wait_clk(20);
       rst_n_request = 1'b0;
       presetn_request = 1'b0;
-      segment_b_request = 1'b0;
-      segment_c_request = 1'b0;
+      for (int segment = 1; segment < SEGMENT_SLOTS; segment++)
+        segment_request[segment] = 1'b0;
       wait_clk(20);
       reset_bench();
     endtask
 
     function automatic void reset_bench();
+      wait_sure = 1'b0;
+      wait_frozen = 1'b0;
+      wait_lost = 1'b0;
+      relearn_known = 1'b0;
+      relearn_maybe = 1'b0;
+      config_write_busy = 1'b0;
+      config_write_done_at = -1000;
+      map_write_busy = 1'b0;
+      map_write_done_at = -1000;
+      map_fetched = 1'b0;
+      wait_map = '0;
+      wait_event_at = cycle;
+      wait_heard_last = -1;
+      wait_checked_reset = 0;
+      wait_checked_frozen = 0;
+      wait_checked_down = 0;
+      wait_checked_passed = '{default: 0};
+      wait_forced_east = -1;
+      wait_forced_west = -1;
       cut_set = '0;
       regs.reset();
       dut_map = '0;
@@ -3717,6 +4163,207 @@ module fernie_rtr_tb;
     if (cycle > SETTLE_CYCLES)
       control.check_local_ports();
     control.note_edge_links();
+  end
+
+  // WAIT DISTANCE OF SEGMENT A
+  // Each cycle gives the outputs expected from segment A's edges and wait inputs, under each map
+  // that its clk side may hold. The bench is sure that A waits from the end of a
+  // clk reset and through the relearn state, and stays sure while an edge is down or for
+  // STABLE_CYCLES, less a margin, after a wait input read 1 to 7 or a counted edge link came up.
+  // Beyond that A may have frozen, and an output of 0 where a waiting segment sends more shows
+  // that it has. Near resets and configuration writes either outcome is taken.
+  typedef struct {
+    logic [2:0] east [MAP_VARIANTS];
+    logic [2:0] west [MAP_VARIANTS];
+    logic       down;                          // under every map
+    logic [2:0] from_east;                     // east_wait_in
+    logic [2:0] from_west;
+    logic       sure;
+    logic       frozen;
+    logic       lenient;
+  } wait_expect_t;
+
+  wait_expect_t wait_expected [4];
+  logic         wait_alive_before [TILE_COUNT][LINK_COUNT];
+  longint       wait_reset_done = -1000;
+
+  function automatic logic [2:0] passed_on(input logic [2:0] heard);
+    return heard != 3'd0 && heard != 3'd7 ? heard + 3'd1 : 3'd0;
+  endfunction
+
+  // The link counts unless its port is masked dead or its tile is marked dead, as FAULT_MAP gives them.
+  function automatic logic link_counted(input logic [FAULT_MAP_WIDTH-1:0] map, input int tile, input int port);
+    logic [FAULT_MAP_WIDTH-1:0] position = {map[FAULT_EAST_FAR], map[FAULT_EAST_NEAR], map[TILE_COUNT-1:0],
+                                            map[FAULT_WEST_NEAR], map[FAULT_WEST_FAR]};
+    case (port)
+      PORT_RING_EAST:    return !map[tile] && !position[tile + 3];
+      PORT_RING_WEST:    return !map[tile] && !position[tile + 1];
+      PORT_EXPRESS_EAST: return !map[tile] && !position[tile + 4];
+      default:           return !map[tile] && !position[tile];
+    endcase
+  endfunction
+
+  // The express links of tiles 1 and 6 pass a stage inside segment A, one cycle behind the pin.
+  function automatic logic edge_alive(input int tile, input int port);
+    if (tile == 1 && port == PORT_EXPRESS_WEST || tile == TILE_COUNT - 2 && port == PORT_EXPRESS_EAST)
+      return wait_alive_before[tile][port];
+    return pin_forward[tile][port].alive;
+  endfunction
+
+  function automatic logic side_down(input logic [FAULT_MAP_WIDTH-1:0] map, input logic east);
+    int tiles [3] = east ? '{TILE_COUNT - 1, TILE_COUNT - 1, TILE_COUNT - 2} : '{0, 0, 1};
+    int ports [3] = east ? '{PORT_RING_EAST, PORT_EXPRESS_EAST, PORT_EXPRESS_EAST}
+                         : '{PORT_RING_WEST, PORT_EXPRESS_WEST, PORT_EXPRESS_WEST};
+    logic any_counted = 1'b0;
+    foreach (tiles[index])
+      if (link_counted(map, tiles[index], ports[index])) begin
+        any_counted = 1'b1;
+        if (edge_alive(tiles[index], ports[index]))
+          return 1'b0;
+      end
+    return any_counted;
+  endfunction
+
+  function automatic string wait_pair(input logic [2:0] east, input logic [2:0] west);
+    return $sformatf("east %0d west %0d", east, west);
+  endfunction
+
+  // The samples are taken a quarter period after the falling edge, once the design's inputs have
+  // settled, so the inputs are those of the next rising edge. An output follows the inputs and
+  // the edges sampled four times before, and is heard two cycles after the input reads it.
+  always @(negedge clk) begin : wait_monitor
+    logic [FAULT_MAP_WIDTH-1:0] maps [MAP_VARIANTS];
+    wait_expect_t next;
+    wait_expect_t due;
+    logic reset_now;
+    logic reset_window;
+    logic write_window;
+    logic rise;
+    logic matched;
+    logic zero_expected;
+    string expected_text;
+
+    #(period_ns * 0.25 * 1ns);
+
+    // maps that the clk side may hold
+    maps[0] = wait_map;
+    maps[1] = map_write_busy || cycle < map_write_done_at + 8 ? map_before : wait_map;
+    maps[2] = map_write_busy || cycle < map_write_done_at + 8 ? map_candidate : wait_map;
+    maps[3] = map_fetched ? wait_map : '0;
+
+    // expectation for two cycles on
+    next.from_east = east_wait_in;
+    next.from_west = west_wait_in;
+    next.down = 1'b1;
+    for (int variant = 0; variant < MAP_VARIANTS; variant++) begin
+      automatic logic down = side_down(maps[variant], 1'b1) || side_down(maps[variant], 1'b0);
+      next.down &= down;
+      next.east[variant] = down ? 3'd1 : passed_on(west_wait_in);
+      next.west[variant] = down ? 3'd1 : passed_on(east_wait_in);
+    end
+
+    // events that restart the settling
+    rise = 1'b0;
+    for (int tile = 0; tile < TILE_COUNT; tile++)
+      for (int port = 0; port < LINK_COUNT; port++) begin
+        automatic logic counted = 1'b1;
+        if (!edge_port(tile, port))
+          continue;
+        for (int variant = 0; variant < MAP_VARIANTS; variant++)
+          counted &= link_counted(maps[variant], tile, port);
+        if (counted && pin_forward[tile][port].alive && !wait_alive_before[tile][port])
+          rise = 1'b1;
+      end
+    if (east_wait_in != '0 || west_wait_in != '0) begin
+      wait_heard_last = cycle + 2;
+      wait_event_at = cycle;
+    end
+    if (rise)
+      wait_event_at = cycle;
+
+    // what the bench knows of the wait
+    reset_now = control.segment_a_in_reset();
+    reset_window = !rst_n || cycle < rst_fall_cycle + 5 || cycle < rst_rise_cycle + RESET_SETTLE;
+    write_window = config_write_busy || cycle < config_write_done_at + 8;
+    if (reset_window) begin
+      wait_sure = 1'b0;
+      wait_frozen = 1'b0;
+      wait_lost = 1'b0;
+      map_fetched = 1'b0;
+    end else if (wait_reset_done != rst_rise_cycle) begin
+      wait_reset_done = rst_rise_cycle;
+      wait_sure = 1'b1;
+      wait_event_at = cycle;
+    end else if (wait_frozen) begin
+      wait_sure = 1'b0;
+    end else if (relearn_known) begin
+      wait_sure = 1'b1;
+    end else begin
+      wait_sure &= wait_expected[0].down || next.down || cycle <= wait_event_at + STABLE_CYCLES - WAIT_MARGIN;
+    end
+    next.sure = wait_sure;
+    next.frozen = wait_frozen;
+    next.lenient = reset_window || write_window;
+
+    // outputs against the expectation of four samples before
+    due = wait_expected[3];
+    if (cycle > SETTLE_CYCLES && $isunknown({east_wait_out, west_wait_out}))
+      control.fail($sformatf("wait outputs unknown: %s", wait_pair(east_wait_out, west_wait_out)));
+    matched = 1'b0;
+    zero_expected = 1'b0;
+    expected_text = "";
+    for (int variant = 0; variant < MAP_VARIANTS; variant++) begin
+      if (east_wait_out == due.east[variant] && west_wait_out == due.west[variant])
+        matched = 1'b1;
+      if (due.east[variant] == '0 && due.west[variant] == '0)
+        zero_expected = 1'b1;
+      if (variant == 0 || due.east[variant] != due.east[0] || due.west[variant] != due.west[0])
+        expected_text = {expected_text, variant == 0 ? "" : " or ", wait_pair(due.east[variant], due.west[variant])};
+    end
+    if (cycle <= SETTLE_CYCLES + 2) begin
+      // outputs before the first resets act are not judged
+    end else if (reset_now) begin
+      if (east_wait_out != '0 || west_wait_out != '0)
+        control.fail($sformatf("segment A sends wait %s while in reset (rst_n fell at cycle %0d, rose at %0d)",
+                               wait_pair(east_wait_out, west_wait_out), rst_fall_cycle, rst_rise_cycle));
+      else
+        wait_checked_reset++;
+    end else if (due.lenient || next.lenient || wait_lost) begin
+      // either outcome near a reset or a configuration write, and none once an output was wrong
+    end else if (due.frozen) begin
+      if (east_wait_out != '0 || west_wait_out != '0) begin
+        wait_lost = 1'b1;
+        control.fail($sformatf("segment A sends wait %s after its wait has ended", wait_pair(east_wait_out, west_wait_out)));
+      end else begin
+        wait_checked_frozen++;
+      end
+    end else if (due.sure) begin
+      if (!matched) begin
+        wait_lost = 1'b1;
+        control.fail($sformatf("segment A sends wait %s while it waits, with %s and inputs east %0d west %0d four cycles before, expected %s",
+                               wait_pair(east_wait_out, west_wait_out), due.down ? "an edge down" : "its edges up",
+                               due.from_east, due.from_west, expected_text));
+      end else if (due.down)
+        wait_checked_down++;
+      else begin
+        wait_checked_passed[due.from_east]++;
+        wait_checked_passed[due.from_west]++;
+      end
+    end else if (!matched && (east_wait_out != '0 || west_wait_out != '0)) begin
+      wait_lost = 1'b1;
+      control.fail($sformatf("segment A sends wait %s, neither 0 nor %s", wait_pair(east_wait_out, west_wait_out),
+                             expected_text));
+    end else if (!matched && !zero_expected) begin
+      wait_frozen = 1'b1;
+      wait_sure = 1'b0;
+    end
+
+    for (int age = 3; age > 0; age--)
+      wait_expected[age] = wait_expected[age - 1];
+    wait_expected[0] = next;
+    for (int tile = 0; tile < TILE_COUNT; tile++)
+      for (int port = 0; port < LINK_COUNT; port++)
+        wait_alive_before[tile][port] = pin_forward[tile][port].alive;
   end
 
   // EDGE ALIVE AFTER A CLK RESET
