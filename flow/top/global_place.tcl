@@ -31,6 +31,26 @@ for {set index 0} {$index < 8} {incr index} {
     puts "express stage $index: [llength [$group getInsts]] cells fenced under u_tile$index"
 }
 
+# WAIT PORT REGISTERS AT THEIR EDGES
+# The wait ports' registers talk to the middle of the strip over a whole cycle and to their pins over the 300 ps
+# budget, yet the placer drew them halfway to the middle (top-t17: east_wait_heard at x 510 um, -31.2 ps at
+# sign-off). A fence in the lower half of the strip at each end holds them beside their pins.
+set fence_width [expr {15 * [$block getDbUnitsPerMicron]}]
+foreach {side index} {west 0 east 7} {
+    set tile [[$block findInst u_tile$index] getBBox]
+    set x0 [expr {$side eq "west" ? [$tile xMin] : [$tile xMax] - $fence_width}]
+    set region [odb::dbRegion_create $block ${side}_wait]
+    odb::dbBox_create $region $x0 $strip_bottom [expr {$x0 + $fence_width}] [expr {($strip_bottom + $strip_top) / 2}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region ${side}_wait]
+    foreach inst [$block getInsts] {
+        if {[string match "${side}_wait_heard*" [$inst getName]] || [string match "${side}_wait_out*" [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    puts "$side wait registers: [llength [$group getInsts]] cells fenced at the $side end"
+}
+
 # MARGINS
 # The rows of the north, east and west margins are kept for the port buffers and the hold pads beside them, so
 # the placer sees them blocked until the clock tree stage puts the buffers in. The blockage is soft, because the

@@ -81,12 +81,12 @@ foreach side {east west} {
     }
 }
 
-# EAST AND WEST: EXPRESS
-# Express ports take the tracks on M4 (every second) and M6 below the tiles. On the east edge the ports to the
-# stages come first from the bottom, then those wired to tile 7, ordered so that the tile pin nearest the edge takes
-# the highest track. A west port then takes the track of the east port that it meets when two segments abut
-# (west_express0 meets east_express6 and west_express1 meets east_express7, inputs facing outputs), so that the
-# abutting segments join on straight wires.
+# EAST AND WEST: EXPRESS AND WAIT
+# Express and wait ports take the tracks on M4 (every second) and M6 below the tiles. On the east edge the ports to
+# the stages and the wait registers come first from the bottom, then those wired to tile 7, ordered so that the tile
+# pin nearest the edge takes the highest track. A west port then takes the track of the east port that it meets when
+# two segments abut (west_express0 meets east_express6, west_express1 meets east_express7 and west_wait meets
+# east_wait, inputs facing outputs), so that the abutting segments join on straight wires.
 set edge_slots {}
 set to_stages {}
 set to_tile {}
@@ -101,7 +101,7 @@ set slots [lsort -real -index 1 [concat \
     [lmap y [tracks M6 1.0 [expr {$tile_bottom - 0.5}]] { list M6 $y }]]]
 set slots [lmap slot $slots { if {[free east {*}$slot] && [free west {*}$slot]} { set slot } else continue }]
 if {[llength $slots] < [llength $order]} {
-    error "east edge: [llength $order] express ports, [llength $slots] tracks"
+    error "east edge: [llength $order] ports, [llength $slots] tracks"
 }
 foreach port $order slot [lrange $slots 0 [llength $order]-1] {
     lassign $slot layer y
@@ -111,16 +111,19 @@ foreach port $order slot [lrange $slots 0 [llength $order]-1] {
 
 foreach entry [dict get $express west] {
     set port [lindex $entry 0]
-    if {![regexp {^west_express([01])_(in|out)_(.*)$} $port -> link direction signal]} {
-        error "$port: no express port of the east edge meets it"
+    if {[regexp {^west_express([01])_(in|out)_(.*)$} $port -> link direction signal]} {
+        set partner [format "east_express%d_%s_%s" [expr {$link + 6}] [expr {$direction eq "in" ? "out" : "in"}] $signal]
+    } elseif {[regexp {^west_wait_(in|out)(.*)$} $port -> direction bit]} {
+        set partner [format "east_wait_%s%s" [expr {$direction eq "in" ? "out" : "in"}] $bit]
+    } else {
+        error "$port: no port of the east edge meets it"
     }
-    set partner [format "east_express%d_%s_%s" [expr {$link + 6}] [expr {$direction eq "in" ? "out" : "in"}] $signal]
     if {![dict exists $edge_slots $partner]} { error "$port meets $partner, which has no pin" }
     lassign [dict get $edge_slots $partner] layer y
     put $port west $layer 0.0 $y
 }
 if {[llength [dict get $express west]] != [dict size $edge_slots]} {
-    error "west edge: [llength [dict get $express west]] express ports against [dict size $edge_slots] on the east edge"
+    error "west edge: [llength [dict get $express west]] ports against [dict size $edge_slots] on the east edge"
 }
 
 # NORTH: LOCAL PORTS
