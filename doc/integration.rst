@@ -10,12 +10,12 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. Its current layouts, tile-t6 and top-t14, carry
+The segment is not signed off. Its current layouts, tile-t6 and top-t18, carry
 the mended RTL of the relearn state, the short-pulse reset, the crossing's
-single answer and the segment links wait. The tile passes its whole sign-off,
-and the top misses setup on the configuration broadcast into the end tiles and
-at the end tiles' link inputs (run records "Drain, short-pulse and crossing
-mends" and "Top placement density and clock balance"). The layouts described here are those of the run
+single answer, the segment links wait and the wait ports. The tile passes its
+whole sign-off, and the top misses setup at the end tiles' link inputs and on
+the reset release into the west end of the strip (run records "Drain,
+short-pulse and crossing mends" and "Segment wait across the edges"). The layouts described here are those of the run
 of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
 the tile and run top-s8 for the top. The release 1.1 run, on a clean checkout
 of commit ``85f811f``, rebuilt both layouts and gave the same figures in every

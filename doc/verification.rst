@@ -99,12 +99,9 @@ two runs at a time, adds up to 71 s, and the command notes the total as over
 
 With the wait ports, the tiles' registered ``relearn`` and ``inject_enable``, the
 ring of 40 routers and ``far_reset`` after ``staggered``, the command's bench
-check (run ``tb-bench-far``, ``-j 2``) passes
-all twelve entries, and its runs add up to 108 s, which it notes as over 40 s.
-Run two at a time from the command's build, the longest entries are defective
-(13.0 s, 62,394 cycles with the extra step of its last case), registers then
-crossing_reset (12.6 s) and stream (12.5 s), and staggered then far_reset takes
-11.3 s.
+check in the top's whole sign-off on top-t18 passes all twelve entries, and its
+runs add up to 124 s, which it notes as over 40 s. ``defective`` now runs
+62,394 cycles with the extra step of its last case.
 
 Reference model
 ===============
@@ -286,7 +283,7 @@ Runs
        value from 1 to 7. The seeds are
        205 (X west) and 611 (X east), which the run prints, and
        ``+far_seed=N`` or ``+far_order=west`` (or ``east``) runs others.
-     - passes (run ``tb-bench-far``). After Y's release A last hears a wait
+     - passes (the top's whole sign-off on top-t18). After Y's release A last hears a wait
        distance 14 cycles later, takes flits from 6,334 and 6,141 cycles,
        reads ROUTES_STABLE from 6,441 and 6,292, and every flit arrives by
        6,581 and 6,392 cycles. Fails on the RTL before the mend, which never
@@ -553,17 +550,14 @@ and coverage from RTL freeze on. A mutant that survives gets a better test. The
 design is never changed to remove one.
 
 The wait distance changed the segment's draw again. The command's mutant check
-on the RTL with the wait ports and this bench (run ``tb-mutants-far``, ``--only
-mutants -j 4``, 1,133 s) caught 27 of 30 (90%) and 20 of 20 in control logic.
+on the RTL with the wait ports and this bench, in the top's whole sign-off on
+top-t18, caught 27 of 30 (90%) and 20 of 20 in control logic.
 The survivors are mutants 11, 18 and 28, the same three changes as in the draw
 below. Four mutants fell in the new logic, and all were caught: the condition
 that clears ``settle_count`` on ``link_rise`` or ``wait_heard`` inverted
 (``dead``), and in ``counter_bank`` a counter's reset stuck at 0 (``dead``),
 the carry flag stuck at 0 (``stream``) and an event of tile 7's express east
-output lost (``apb_reset``). An earlier run on the RTL before the tiles took
-``relearn`` and ``inject_enable`` through a register of their slice, with the
-bench before the step of ``far_reset`` on a frozen segment, gave the same
-totals and survivors (1,099 s). None fell in the wait distance registers, so
+output lost (``apb_reset``). None fell in the wait distance registers, so
 six changes were made by hand in a copy of the RTL and run on ``staggered`` then
 ``far_reset``:
 
