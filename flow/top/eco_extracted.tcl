@@ -38,6 +38,37 @@ lappend round_lines "tile input pins short of hold: $padded padded with $pads pa
 
 set hold_scenes {func_ss func_ff shift_ss shift_ff}
 
+# HOLD CHAINS ON REGISTER PATHS SHORT OF SETUP
+# Chains that the earlier rounds' hold repair left stay where the final clocks no longer need them:
+# west_express1_in_data[112] reached the express stage over tile 0 through seven hold buffers with 65 ps of hold at
+# FF and missed setup by 1.9 ps here and 4.2 ps at sign-off, and the reset release into west_wait_heard kept two
+# after its AND gate with as much hold (top-t18). Each chain on the worst path into a register still short of 5 ps of
+# setup at SS is pruned down to 10 ps of hold in every scene, unless it feeds a tile pin, whose pads the ladders
+# above choose. The merged nets are routed with the round's other changes.
+set block [ord::get_db_block]
+set short_buffers {}
+foreach path [find_timing_paths -path_delay max -scenes func_ss -slack_max 5.0 -group_path_count 5000 \
+    -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [[[$block findInst [get_full_name [$end instance]]] getMaster] isBlock]} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [is_hold_buffer $inst]} { dict set short_buffers [$inst getName] 1 }
+    }
+}
+set pruned {}
+foreach chain [hold_chains $block] {
+    if {![llength [lmap inst $chain { if {[dict exists $short_buffers [$inst getName]]} { set inst } else continue }]]} {
+        continue
+    }
+    if {[feeds_tile $chain]} continue
+    lappend pruned {*}[prune_chain $chain $hold_scenes 10.0]
+}
+lappend round_lines [format "hold buffers on register paths short of 5 ps of setup: %d, %d taken out" \
+    [dict size $short_buffers] [llength $pruned]]
+
 # TILE INPUTS STILL SHORT OF HOLD
 # Even the ladder's fastest pad can cost a pin more setup than it has over the floor: east_express7_in_valid kept
 # -0.8 ps of hold at shift FF here and -0.11 ps in flat timing (top-n16). Such a pin gets the cells before it, its
@@ -259,16 +290,27 @@ lappend round_lines [format "buffers before link outputs later than 295 ps after
 # tree less delay than this one: u_config_sync.request_config[14] (pclk tree) into clk_config[14] (clk tree) came
 # to -6.9 ps at shift FF on this extraction and +1.4 ps on the router's (top-t1), and no round padded it again.
 # Whatever still misses hold here is padded to 2 ps. The nets from a port to a tile pin, which the ladders above
-# pad, and those from the launching cell to each output port are held from it: hold repair padded link outputs
-# needlessly before (eco.tcl), and the local outputs, whose port buffers the step above chose, read about 10 ps
-# below sign-off on hold here, because one reference register serves both corners in this session (trial top-e2:
-# local4_out_data at -2.1 ps here, every hold end at +9.4 ps or more at sign-off).
-set hold_short 0
-foreach scene $hold_scenes {
-    if {[worst_slack -min -scene $scene] < 2.0} { incr hold_short }
+# pad, and those from the launching cell to each output port are held from it with their buffers: hold repair padded
+# link outputs needlessly before (eco.tcl), it sized the buffer that the step above had made a BUFx6f SLVT before
+# east_express7_out_data[93] down to a BUFx4 RVT, which left that output 302.1 ps after the mean (top-t18), and the
+# local outputs, whose port buffers the step above chose, read about 10 ps below sign-off on hold here, because one
+# reference register serves both corners in this session (trial top-e2: local4_out_data at -2.1 ps here, every hold
+# end at +9.4 ps or more at sign-off).
+#
+# Only the ends that the repair may mend count: an output port or a tile pin keeps what the steps above gave it.
+# With six local outputs alone short of hold, the repair found nothing it could mend there and padded 565 buffers
+# onto paths with 30 ps of hold or more instead, the express stages' inputs and the tiles' scan inputs among them,
+# and east_express6_in_data[43] fell to -0.7 ps of setup (trial top-t20).
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max 2.0 -group_path_count 10000 \
+    -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port] || [[[$block findInst [get_full_name [$end instance]]] getMaster] isBlock]} continue
+    dict set hold_ends [get_full_name $end] 1
 }
 set hold_held {}
-if {$hold_short} {
+set hold_held_cells {}
+if {[dict size $hold_ends]} {
     foreach net [straight_nets [straight_inputs]] {
         if {[$net isDoNotTouch]} continue
         $net setDoNotTouch 1
@@ -282,16 +324,21 @@ if {$hold_short} {
             set driver ""
             foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
             if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+            if {![$driver isDoNotTouch]} {
+                $driver setDoNotTouch 1
+                lappend hold_held_cells $driver
+            }
             set net [[$driver findITerm A] getNet]
         }
     }
     set cells_before [llength [$block getInsts]]
     repair_timing -hold -hold_margin 2
     foreach net $hold_held { $net setDoNotTouch 0 }
-    lappend round_lines [format "scenes short of 2 ps of hold: %d, nets held %d, cells added by hold repair %d" \
-        $hold_short [llength $hold_held] [expr {[llength [$block getInsts]] - $cells_before}]]
+    foreach cell $hold_held_cells { $cell setDoNotTouch 0 }
+    lappend round_lines [format "register ends short of 2 ps of hold: %d, nets held %d, cells added by hold repair %d" \
+        [dict size $hold_ends] [llength $hold_held] [expr {[llength [$block getInsts]] - $cells_before}]]
 } else {
-    lappend round_lines "scenes short of 2 ps of hold: 0"
+    lappend round_lines "register ends short of 2 ps of hold: 0, no hold repair"
 }
 
 # SLEW
