@@ -342,7 +342,9 @@ if {[dict size $hold_ends]} {
 }
 
 # SLEW
-set slew_changes [repair_slew]
+# Eight passes here: the inverted scan_mode net _09474_, 330 um across the strip, reached an INVx13 RVT in the fourth
+# pass and kept 321.1 ps at its far loads at sign-off (top-t21).
+set slew_changes [repair_slew 8]
 lappend round_lines [format "drivers of nets within 10%% of the slew limit at SS with scan_mode free: %d changed" \
     [llength $slew_changes]] {*}$slew_changes
 

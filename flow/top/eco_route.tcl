@@ -59,25 +59,31 @@ proc faster_vt {master} {
 
 # SLEW WITH SCAN_MODE FREE
 # With the case lifted, the driver of every net whose slew at SS is within 10% of the limit takes the next size of
-# its own cell, or else the same cell at a faster threshold voltage, or else a buffer after it, until none is left.
-# Design repair is not used: on the routed database it also rebuffered some 2,800 other nets. The largest AOI211
-# has no next size, and one drove a counter-bank flop at 328.5 ps at sign-off (top-n13).
-proc repair_slew {} {
+# its own cell, or else the same cell at a faster threshold voltage, or else a buffer, one step a pass. The buffer
+# takes the loads on the side of the driver where the slowest pin lies, placed among them, or the whole net if every
+# load lies on that side: a buffer after the driver of the inverted scan_mode, an INVx13 SLVT in the middle of
+# loads 330 um apart, took their slew from 320.4 to 412.8 ps (trial top-t22). Design repair is not used: on the
+# routed database it also rebuffered some 2,800 other nets. The largest AOI211 has no next size, and one drove a
+# counter-bank flop at 328.5 ps at sign-off (top-n13).
+proc repair_slew {{passes 4}} {
     set block [ord::get_db_block]
     set_mode func
     unset_case_analysis [get_ports scan_mode]
     set_max_transition 288.0 [current_design]
     set changes {}
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {$pass < $passes} {incr pass} {
         with_output_to_variable text { report_check_types -max_slew -violators -scenes func_ss -digits 1 }
         set drivers {}
+        set slowest {}
         foreach line [split $text \n] {
             if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
             foreach driver_pin [[$iterm getNet] getITerms] {
                 if {[$driver_pin isOutputSignal]} {
-                    dict set drivers [[$driver_pin getInst] getName] [list $slew [$iterm getNet]]
+                    set driver [[$driver_pin getInst] getName]
+                    dict set drivers $driver [list $slew [$iterm getNet]]
+                    if {![dict exists $slowest $driver]} { dict set slowest $driver $iterm }
                 }
             }
         }
@@ -92,9 +98,33 @@ proc repair_slew {} {
                 lappend changes [format "%s %s -> %s at %s ps" $name [[$inst getMaster] getName] [$next getName] $slew]
                 $inst swapMaster $next
             } else {
-                set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::db_to_sta_net $net] \
-                    -buffer_name slew_buffer -net_name slew_buffer]
-                lappend changes [format "%s: %s after it at %s ps" $name [get_full_name $buffer] $slew]
+                set dbu [$block getDbUnitsPerMicron]
+                set driver_x [lindex [$inst getLocation] 0]
+                lassign [[dict get $slowest $name] getAvgXY] found slow_x slow_y
+                set side [expr {$slow_x < $driver_x ? -1 : 1}]
+                set inputs [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+                set loads {}
+                set xs {}
+                set ys {}
+                foreach iterm $inputs {
+                    lassign [$iterm getAvgXY] found x y
+                    if {($x - $driver_x) * $side <= 0} continue
+                    set cell [get_full_name [get_cells [[$iterm getInst] getName]]]
+                    lappend loads [get_pins $cell/[[$iterm getMTerm] getName]]
+                    lappend xs $x
+                    lappend ys $y
+                }
+                if {[llength $loads] && [llength $loads] < [llength $inputs]} {
+                    set location [list [expr {[mean $xs] / double($dbu)}] [expr {[mean $ys] / double($dbu)}]]
+                    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location $location \
+                        -buffer_name slew_buffer -net_name slew_buffer]
+                    lappend changes [format "%s: %s before %d of its %d loads at %s ps" $name [get_full_name $buffer] \
+                        [llength $loads] [llength $inputs] $slew]
+                } else {
+                    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [sta::db_to_sta_net $net] \
+                        -buffer_name slew_buffer -net_name slew_buffer]
+                    lappend changes [format "%s: %s after it at %s ps" $name [get_full_name $buffer] $slew]
+                }
             }
             incr changed
         }
