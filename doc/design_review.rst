@@ -476,7 +476,7 @@ the run or the CI commit.
        distance is dropped at 7 and frozen segments neither heed nor pass it,
        so no two waiting segments hold each other.
      - top ``+test=far_reset``, both orientations, in a ring of 40 routers
-     - passes in the top's whole sign-off on top-t18. The RTL before the mend
+     - passes in the top's whole sign-off on top-t23. The RTL before the mend
        fails both orientations: ``local_in_ready`` rises 5,958 cycles after the
        fetch while routers 24 to 31 are in reset, and flits for Y circle
        (``flit 4511 (6 to 27) took a hop 6 to 8 that is not on a minimal

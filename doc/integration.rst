@@ -10,12 +10,12 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. Its current layouts, tile-t6 and top-t18, carry
+The segment is not signed off. Its current layouts, tile-t6 and top-t23, carry
 the mended RTL of the relearn state, the short-pulse reset, the crossing's
 single answer, the segment links wait and the wait ports. The tile passes its
-whole sign-off, and the top misses setup at the end tiles' link inputs and on
-the reset release into the west end of the strip (run records "Drain,
-short-pulse and crossing mends" and "Segment wait across the edges"). The layouts described here are those of the run
+whole sign-off, and the top misses setup only at the end tiles' link inputs
+(run records "Drain, short-pulse and crossing mends", "Segment wait across the
+edges" and "Hold chains on the top's register paths"). The layouts described here are those of the run
 of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
 the tile and run top-s8 for the top. The release 1.1 run, on a clean checkout
 of commit ``85f811f``, rebuilt both layouts and gave the same figures in every
@@ -113,7 +113,7 @@ stages, then ``east_wait``, then ``east_express7``, which is wired to tile 7.
 Each west express or wait port takes the layer and height of the east port that
 it meets, so two abutting segments join on straight wires.
 
-.. list-table:: Edge pins (run top-t18)
+.. list-table:: Edge pins (run top-t23)
    :header-rows: 1
 
    * - Edge
@@ -169,7 +169,7 @@ specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
 meets ``west_wait``, each ``_out`` signal meeting the ``_in`` signal of the same
 name.
 
-.. list-table:: Abutment of two segments (run top-t18)
+.. list-table:: Abutment of two segments (run top-t23)
    :header-rows: 1
 
    * - Link at the east edge
@@ -188,8 +188,8 @@ name.
      - ``west_wait``
      - 6 of 6
 
-All 984 east-edge pins of top-t18 meet their partner at the same height and on
-the same layer (the edge pin check on top-t18's final DEF).
+All 984 east-edge pins of top-t23 meet their partner at the same height and on
+the same layer (the edge pin check on top-t23's final DEF).
 
 Closing the ring
 ----------------

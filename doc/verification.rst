@@ -99,8 +99,8 @@ two runs at a time, adds up to 71 s, and the command notes the total as over
 
 With the wait ports, the tiles' registered ``relearn`` and ``inject_enable``, the
 ring of 40 routers and ``far_reset`` after ``staggered``, the command's bench
-check in the top's whole sign-off on top-t18 passes all twelve entries, and its
-runs add up to 124 s, which it notes as over 40 s. ``defective`` now runs
+check in the top's whole sign-off on top-t23 passes all twelve entries, and its
+runs add up to 125 s, which it notes as over 40 s. ``defective`` now runs
 62,394 cycles with the extra step of its last case.
 
 Reference model
@@ -283,7 +283,7 @@ Runs
        value from 1 to 7. The seeds are
        205 (X west) and 611 (X east), which the run prints, and
        ``+far_seed=N`` or ``+far_order=west`` (or ``east``) runs others.
-     - passes (the top's whole sign-off on top-t18). After Y's release A last hears a wait
+     - passes (the top's whole sign-off on top-t23). After Y's release A last hears a wait
        distance 14 cycles later, takes flits from 6,334 and 6,141 cycles,
        reads ROUTES_STABLE from 6,441 and 6,292, and every flit arrives by
        6,581 and 6,392 cycles. Fails on the RTL before the mend, which never
@@ -551,7 +551,7 @@ design is never changed to remove one.
 
 The wait distance changed the segment's draw again. The command's mutant check
 on the RTL with the wait ports and this bench, in the top's whole sign-off on
-top-t18, caught 27 of 30 (90%) and 20 of 20 in control logic.
+top-t23, caught 27 of 30 (90%) and 20 of 20 in control logic.
 The survivors are mutants 11, 18 and 28, the same three changes as in the draw
 below. Four mutants fell in the new logic, and all were caught: the condition
 that clears ``settle_count`` on ``link_rise`` or ``wait_heard`` inverted

@@ -3,19 +3,19 @@ fernie_rtr,bench_bypass_permille,833
 fernie_rtr,bench_hop_permille,1000
 fernie_rtr,bench_virus_from_ns,4884
 fernie_rtr,bench_virus_to_ns,11592
-fernie_rtr,cell_area_um2,4899.05
+fernie_rtr,cell_area_um2,4844.85
 fernie_rtr,core_area_um2,102176
 fernie_rtr,die_area_um2,102789
 fernie_rtr,excepted_endpoints,276
 fernie_rtr,exceptions,11
-fernie_rtr,hold_slack_ns,0.002387
+fernie_rtr,hold_slack_ns,0.002444
 fernie_rtr,max_delays_ns,1.2407
 fernie_rtr,period_ns,0.7407
-fernie_rtr,power_mw,278.635
-fernie_rtr,setup_slack_ns,-0.022989
+fernie_rtr,power_mw,278.479
+fernie_rtr,setup_slack_ns,-0.022335
 fernie_rtr,synth_cells,14587
 fernie_rtr,timed_endpoints,41667
-fernie_rtr,wire_length_um,870758
+fernie_rtr,wire_length_um,870071
 fernie_tile,bench_cycles,6557
 fernie_tile,bench_virus_end_ns,4837
 fernie_tile,bench_virus_start_ns,3322
