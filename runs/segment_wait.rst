@@ -152,3 +152,6 @@ with BUFx6f cells, left ``east_express7_out_data[93]`` at 302.1 ps in the
 flow's final report. No ECO was run for it, nor for the reset release into the
 west end, because a new routed database would have needed the whole sign-off
 again. The layout of the clean checkout was not built apart from CI's flow.
+
+Top-t23 (``register_hold.rst``) takes the same layout through a changed last
+ECO round, which mends both.
