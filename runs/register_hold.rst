@@ -193,4 +193,15 @@ traced. The round holds the nets and buffers of those outputs from hold repair
 in both runs, and the top's sign-off reads the same outputs met through the
 tile's timing view, as before.
 
+The three timers disagree on the local outputs at the reference, not at the
+data. At func FF the flow, which times the tile through its timing view, and
+flat timing both put the earliest arrival at ``local3_out_data[1]`` at
+395.7 ps (395.74 and 395.82 ps, the view's arc 147.4 ps from the tile's clock
+pin). The flow then requires 389.14 ps against
+``g_slice[2].u_express_stage.west_out_data[93]`` with 22.73 ps of common path
+removed (+6.60 ps), and flat timing 405.68 ps against a counter-bank register
+of slice 2 with 7.13 ps removed (-9.85 ps). Sign-off gives that port +33.8 ps
+through the same view, and its report does not hold the path, so its required
+time was not read.
+
 The ECO round is a stage of the flow, so CI builds top-t23 too.
