@@ -204,4 +204,7 @@ of slice 2 with 7.13 ps removed (-9.85 ps). Sign-off gives that port +33.8 ps
 through the same view, and its report does not hold the path, so its required
 time was not read.
 
-The ECO round is a stage of the flow, so CI builds top-t23 too.
+The ECO round is a stage of the flow, so CI builds top-t23 too. CI on a clean
+clone of ``f073c31`` with an empty home folder passed in 32 minutes 37 seconds,
+and its final DEFs of both levels and the top's routed DEF equal, by content,
+those of the build that was signed off.
