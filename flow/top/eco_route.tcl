@@ -1,3 +1,31 @@
+# The cells that may move beside each marker of a router report, with the nets that touch the marker.
+proc cells_at_markers {drc_report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    set nets {}
+    foreach line [split [read [set file [open $drc_report]]] \n] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            set nets [lmap word $sources { if {![regsub {^net:} $word {} name]} continue; set name }]
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+                if {[$box xMax] < ($x0 - 1.0) * $dbu || [$box xMin] > ($x1 + 1.0) * $dbu} continue
+                if {[$box yMax] < $y0 * $dbu || [$box yMin] > $y1 * $dbu} continue
+                dict set found [$inst getName] $inst
+            }
+        }
+    }
+    close $file
+    dict values $found
+}
+
 # Each standard cell as name, master, place and signal nets, to find what a repair changed.
 proc cell_states {} {
     set states {}
@@ -183,9 +211,41 @@ proc route_changes {old drc_report} {
     # The last few markers are mended in place: top-t12's extracted round was dropped with one left after 40
     # minutes of routing.
     if {$violations && $violations <= 10} { source $::env(ROUTE_FINISH_HOOK) }
+
+    # A short that the router leaves between the pins of two abutting cells has no track to mend it with: in the
+    # top on tile-t10 one stayed on M1 between port_buffer20293, held in place, and rebuffer8903. The cells beside
+    # each marker that may move are placed again two sites clear of their neighbours, and their nets routed again.
+    if {$violations && $violations <= 10} {
+        set beside [cells_at_markers $drc_report]
+        if {[llength $beside]} {
+            global_route -start_incremental
+            set before [cell_states]
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] ne "PLACED" || $inst in $beside} continue
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            set_placement_padding -instances [get_cells [lmap inst $beside { $inst getName }]] -left 2 -right 2
+            detailed_placement
+            set_placement_padding -instances [get_cells [lmap inst $beside { $inst getName }]] -left 0 -right 0
+            foreach inst $locked { $inst setPlacementStatus PLACED }
+            set after [cell_states]
+            foreach inst $beside {
+                if {[dict get $before [$inst getName]] eq [dict get $after [$inst getName]]} continue
+                foreach name [lindex [dict get $after [$inst getName]] 3] {
+                    set net [$block findNet $name]
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                }
+            }
+            global_route -end_incremental
+            detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+            set violations [detailed_route_num_drvs]
+        }
+    }
     filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R \
         FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
     global_connect
-    check_placement
+    check_placement -verbose
     list [dict size $touched] $violations
 }
