@@ -671,6 +671,18 @@ setup and 4.2 ps or more of hold. Flat timing of the same layouts meets them
 too, with +0.02 ps of setup on ``local6_out_data[38]``, and sign-off's slack
 check passes on the tile's models.
 
+The current layouts (tile-t6 and top-t23) are not a release, and their local
+outputs do not meet the specification. Flat timing reads 640 of the 1,160
+local outputs short of setup at func SS (worst -35.90 ps,
+``local0_out_data[1]``) and 268 short of hold at func FF (worst -9.85 ps,
+``local3_out_data[1]``), 198 of them short of both. The segment's sign-off
+reads them met, because its timer takes the reference register's clock on the
+launch's side for an output (late for setup, early for hold). A chip timer
+that clocks the core's registers with their own derates reads them as flat
+timing does. The run record "Hold chains on the top's register paths (top-t20
+to top-t23)", section "Local outputs at the reference register", gives the
+figures.
+
 Timing model against sign-off
 -----------------------------
 

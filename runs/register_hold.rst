@@ -193,16 +193,70 @@ traced. The round holds the nets and buffers of those outputs from hold repair
 in both runs, and the top's sign-off reads the same outputs met through the
 tile's timing view, as before.
 
-The three timers disagree on the local outputs at the reference, not at the
-data. At func FF the flow, which times the tile through its timing view, and
-flat timing both put the earliest arrival at ``local3_out_data[1]`` at
-395.7 ps (395.74 and 395.82 ps, the view's arc 147.4 ps from the tile's clock
-pin). The flow then requires 389.14 ps against
-``g_slice[2].u_express_stage.west_out_data[93]`` with 22.73 ps of common path
-removed (+6.60 ps), and flat timing 405.68 ps against a counter-bank register
-of slice 2 with 7.13 ps removed (-9.85 ps). Sign-off gives that port +33.8 ps
-through the same view, and its report does not hold the path, so its required
-time was not read.
+Local outputs at the reference register
+=======================================
+
+The three timers disagree on the local outputs at the reference register, not
+at the data. The sign-off command's timing scripts were run again on top-t23
+by hand, with the same libraries, parasitics and effective constraints and a
+report of the paths to ``local0_out_data[1]`` and ``local3_out_data[1]``
+added, and flat timing was run on the same pair with the same reports. Both
+put the data at the pins at the same time (802.1 and 801.65 ps at func SS,
+395.7 and 395.82 ps at func FF). They differ in the clock arrival that they
+take at the reference register of ``set_output_delay -reference_pin``:
+
+.. list-table:: Required time at two local outputs on top-t23 (ps)
+   :header-rows: 1
+
+   * - Port, check
+     - Sign-off's timer
+     - Flat timing
+   * - ``local0_out_data[1]``, setup at func SS
+     - reference at 591.0 (late), no common path removed, slack +27.6
+     - reference at 513.4 (early), 13.6 removed, slack -35.90
+   * - ``local3_out_data[1]``, hold at func FF
+     - reference at 353.9 (early), slack +33.8
+     - reference at 404.8 (late, another register), 7.1 removed, slack -9.85
+
+Sign-off's timer takes the reference register's arrival on the side of the
+data path, late for setup and early for hold. For an input that is the launch
+edge and the pessimistic side. For an output the reference stands for the
+capturing register, and the same side is the optimistic one, so every output
+of the segment reads both 5% derates of the reference's insertion better than
+the flow and flat timing read it, 63.5 ps at SS and 43.7 ps at FF on these two
+ports. The flow
+and flat timing take the capturing side and remove the common path, as the
+plan's budgets assume (5% derates on the reference and capture paths). In flat
+timing the link outputs keep more than 100 ps of setup, and every hold miss
+is on a local output. The local outputs do not fit:
+
+.. list-table:: Local outputs in flat timing on tile-t6 and top-t23
+   :header-rows: 1
+
+   * - Check
+     - Outputs that miss, of 1,160
+     - Worst
+   * - setup, func SS
+     - 640
+     - -35.90 ps, ``local0_out_data[1]``
+   * - hold, func FF
+     - 268
+     - -9.85 ps, ``local3_out_data[1]``
+   * - both
+     - 198
+     - ``local0_out_data[1]``, -35.90 and -1.48 ps
+
+With 198 outputs short of both, the window between the early-branch pointer
+copies and the queue entries on the ordinary tree is too narrow, and no pad
+or cell change at the top closes them. Release 1.2 met them in flat timing by
++0.02 ps, with the segment's insertion at 468.4 ps at SS and 321.0 ps at FF in
+its flow's final report. The same report on top-t23 reads 552.1 and 379.0 ps.
+Each picosecond of insertion costs about 0.10 ps of the window at each corner,
+so the later tree takes about 14 ps of a window that lost about 40 ps; the
+rest was not traced.
+Sign-off's reading of the outputs is listed with the flat-timing rows in
+``signoff/pending`` as a fault of the command, and flat timing stands in for
+it on the outputs.
 
 The ECO round is a stage of the flow, so CI builds top-t23 too. CI on a clean
 clone of ``f073c31`` with an empty home folder passed in 32 minutes 37 seconds,
