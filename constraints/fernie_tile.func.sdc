@@ -41,12 +41,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ring and express links
-# Ring inputs are padded for hold here against 40 ps below zero, because at the segment edge the top's clock
-# derates take that much from them and the top has no cell on a ring wire. Padding inside the tile leaves the
-# lookup branch of each bit alone.
+# Ring inputs are padded for hold against 15 ps below zero. At the segment edge the top's port buffer and clock
+# derates leave about 30 ps more hold than the tile pads for at -40 ps (top-t23 at shift FF), and between tiles
+# more than 80 ps.
 set_input_delay {*}$outside -max 340 $link_inputs
 set_input_delay {*}$outside -min 0 $express_inputs
-set_input_delay {*}$outside -min -40 $ring_inputs
+set_input_delay {*}$outside -min -15 $ring_inputs
+
+# The end tiles take the flit's control bits and the credits from the segment pins 300 ps after the mean, behind a
+# port buffer and the top's clock derates (top-t23 missed them by up to 22.3 ps at 340 ps), so they keep 375 ps
+# outside, as the express side inputs below.
+set_input_delay {*}$outside -max 375 [get_ports {ring_east_in_side* ring_west_in_side* ring_*_in_vc ring_*_in_valid
+    ring_*_in_alive ring_*_out_credit* express_*_in_vc express_*_in_valid express_*_in_alive}]
 set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 

@@ -54,7 +54,7 @@ set_input_delay {*}$outside -max 4200 $functional_inputs
 set_input_delay {*}$outside -min 0 [concat $express_inputs $control_inputs]
 
 # Ring inputs are padded for hold below zero, as in functional mode.
-set_input_delay {*}$outside -min -40 $ring_inputs
+set_input_delay {*}$outside -min -15 $ring_inputs
 # The segment holds its local pins to 0 ps in shift mode too, so the local inputs keep the functional hold budget.
 set_input_delay {*}$outside -min -9 $local_inputs
 set_output_delay {*}$outside -max 4200 $functional_outputs

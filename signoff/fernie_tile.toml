@@ -79,7 +79,8 @@ reason = "boundary registers of the local port, clocked early from a branch of t
 name = ["g_link_input*2*.u_input.head_route*", "g_link_input*3*.u_input.head_route*",
         "g_link_input*2*.u_input.g_vc*.g_entry*.stored_route*", "g_link_input*3*.u_input.g_vc*.g_entry*.stored_route*",
         "g_link_input*2*.u_input.g_vc*.g_entry*.stored_link_vc*",
-        "g_link_input*3*.u_input.g_vc*.g_entry*.stored_link_vc*"]
+        "g_link_input*3*.u_input.g_vc*.g_entry*.stored_link_vc*",
+        "g_link_input*2*.u_input.head_link_vc*", "g_link_input*3*.u_input.head_link_vc*"]
 reason = "route registers of the express side inputs' lookups, clocked up to 55 ps late on purpose for setup from the side pins"
 
 [[inserted]]
