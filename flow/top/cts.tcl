@@ -267,8 +267,8 @@ puts [join $tree_lines \n]
 
 # TILE BALANCE
 # The budgets count a tile's registers midway between its shortest and longest clock tree path, while the builder
-# brings its pin in at the longest, so an early tile gets buffers at its pin.
-set balance [concat $tree_lines [balance_tiles $tile_views 8.0]]
+# brings its pin in at the longest, so an early tile gets buffers at its pin, until it is no longer early.
+set balance [concat $tree_lines [balance_tiles $tile_views 0.0]]
 lappend balance $pclk_balance
 puts [join $balance \n]
 
