@@ -10,12 +10,14 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. Its current layouts, tile-t6 and top-t23, carry
+The segment is not signed off. Its current layouts, tile-t10 and top-t25, carry
 the mended RTL of the relearn state, the short-pulse reset, the crossing's
 single answer, the segment links wait and the wait ports. The tile passes its
-whole sign-off, and the top misses setup only at the end tiles' link inputs
-(run records "Drain, short-pulse and crossing mends", "Segment wait across the
-edges" and "Hold chains on the top's register paths"). The layouts described here are those of the run
+whole sign-off, and the top misses setup at four endpoints, two express inputs
+of the end tiles and two register paths of its own (run records "Drain,
+short-pulse and crossing mends", "Segment wait across the edges", "Hold chains
+on the top's register paths" and "Ring hold budget and the end tiles' link
+inputs"). The layouts described here are those of the run
 of ``make signoff`` on a clean checkout of commit ``a80e0a6``, run tile-e9 for
 the tile and run top-s8 for the top. The release 1.1 run, on a clean checkout
 of commit ``85f811f``, rebuilt both layouts and gave the same figures in every
@@ -113,7 +115,7 @@ stages, then ``east_wait``, then ``east_express7``, which is wired to tile 7.
 Each west express or wait port takes the layer and height of the east port that
 it meets, so two abutting segments join on straight wires.
 
-.. list-table:: Edge pins (run top-t23)
+.. list-table:: Edge pins (run top-t25)
    :header-rows: 1
 
    * - Edge
@@ -122,11 +124,11 @@ it meets, so two abutting segments join on straight wires.
      - Layers
    * - east
      - ``east_ring_out_*``
-     - 31.068 to 108.780
+     - 31.068 to 108.252
      - M4
    * - east
      - ``east_ring_in_*``
-     - 31.312 to 109.008
+     - 31.312 to 108.496
      - M6
    * - east
      - ``east_express6_in_*``, then ``east_express6_out_*``
@@ -142,11 +144,11 @@ it meets, so two abutting segments join on straight wires.
      - M4, M6
    * - west
      - ``west_ring_in_*``
-     - 31.068 to 108.780
+     - 31.068 to 108.252
      - M4
    * - west
      - ``west_ring_out_*``
-     - 31.312 to 109.008
+     - 31.312 to 108.496
      - M6
    * - west
      - ``west_express0_out_*``, then ``west_express0_in_*``
@@ -169,7 +171,7 @@ specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
 meets ``west_wait``, each ``_out`` signal meeting the ``_in`` signal of the same
 name.
 
-.. list-table:: Abutment of two segments (run top-t23)
+.. list-table:: Abutment of two segments (run top-t25)
    :header-rows: 1
 
    * - Link at the east edge
@@ -188,8 +190,8 @@ name.
      - ``west_wait``
      - 6 of 6
 
-All 984 east-edge pins of top-t23 meet their partner at the same height and on
-the same layer (the edge pin check on top-t23's final DEF).
+All 984 east-edge pins of top-t25 meet their partner at the same height and on
+the same layer (the edge pin check on top-t25's final DEF).
 
 Closing the ring
 ----------------
@@ -671,17 +673,18 @@ setup and 4.2 ps or more of hold. Flat timing of the same layouts meets them
 too, with +0.02 ps of setup on ``local6_out_data[38]``, and sign-off's slack
 check passes on the tile's models.
 
-The current layouts (tile-t6 and top-t23) are not a release, and their local
-outputs do not meet the specification. Flat timing reads 640 of the 1,160
-local outputs short of setup at func SS (worst -35.90 ps,
-``local0_out_data[1]``) and 268 short of hold at func FF (worst -9.85 ps,
-``local3_out_data[1]``), 198 of them short of both. The segment's sign-off
+The current layouts (tile-t10 and top-t25) are not a release, and their local
+outputs do not meet the specification. Flat timing reads 558 of the 1,160
+local outputs short of setup at func SS (worst -41.97 ps,
+``local6_out_data[17]``) and two short of hold at func FF (worst -1.74 ps,
+``local1_out_data[17]``), none of them short of both. The segment's sign-off
 reads them met, because its timer takes the reference register's clock on the
 launch's side for an output (late for setup, early for hold). A chip timer
 that clocks the core's registers with their own derates reads them as flat
 timing does. The run record "Hold chains on the top's register paths (top-t20
-to top-t23)", section "Local outputs at the reference register", gives the
-figures.
+to top-t23)", section "Local outputs at the reference register", takes the
+difference apart on top-t23, and "Ring hold budget and the end tiles' link
+inputs (tile-t10, top-t24 and top-t25)" gives the figures of top-t25.
 
 Timing model against sign-off
 -----------------------------
