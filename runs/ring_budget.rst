@@ -233,11 +233,12 @@ Sign-off of tile-t10 and top-t25
 ================================
 
 Both whole sign-offs ran with ``--record`` in a working copy outside the
-project's folder, so their lock checks had nothing to compare (the limits
-files in ``signoff/`` were compared with the lock by hand and are unchanged).
+project's folder, so their lock checks had nothing to compare; ``signoff
+lock`` in the project's folder says LOCK PASS on the same limits files.
 The tile's ran before the top's, on the same tile sources. CI on a clean clone
 of ``74880a5`` with an empty home folder passed in 49 minutes, beside the top's
-sign-off, and built final DEFs of both levels equal, by content, to those
+sign-off, and on a clean clone of ``9b8767b``, alone, in 42 minutes 28
+seconds; both built final DEFs of both levels equal, by content, to those
 signed off.
 
 .. code-block:: text
