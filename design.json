@@ -37,7 +37,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=stream", "+test=virus", "+test=dead", "+test=reconfig", "+test=clk_reset +then=overlap_reset",
+    "plusargs": ["+test=stream", "+test=virus", "+test=dead +then=change_reset", "+test=reconfig", "+test=clk_reset +then=overlap_reset",
                  "+test=apb_reset", "+test=short_reset +then=pulse_reset", "+test=staggered +then=far_reset",
                  "+test=neighbour_reset +then=drain_reset", "+test=defective", "+test=random",
                  "+test=registers +then=crossing_reset"]

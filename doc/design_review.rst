@@ -504,6 +504,9 @@ the run or the CI commit.
      - None. The fault maps must agree about the routers at an edge
        (integration notes, fault-map table). A ``clk`` reset of the far
        segment empties it, so that its corrected FAULT_MAP can be written.
-     - top ``defective``, with routers 14 and 15 marked in one step, was seen
-       to lock this way; the recovery is not simulated
-     - open
+     - top ``defective``, last case: with no flit in the ring, both segments
+       wait, read IDLE, take the FAULT_MAP write that mends the maps and
+       recover, because a link that its receiver never armed counts as home
+       (interface specification, Ports of the tile). The recovery with flits
+       held toward the waiting segment is not simulated
+     - open while flits are held

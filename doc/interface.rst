@@ -379,7 +379,10 @@ The top drives ``dead_mask`` from FAULT_MAP:
 Otherwise it is 1 when every input buffer, the injection register, the ejection
 queue and every output register is empty, and every link's credit count is at
 ``D``. A link whose ``receiver_alive`` is low or that is masked dead counts as
-home.
+home, and so does a link whose credit counts have stayed at zero since they were
+last held at zero (see Sender). Its receiver has not armed, so no flit of the
+tile is on that link. A receiver held unarmed by its relearn state thus leaves
+the tile idle.
 
 ``event_flit[p]`` is high for one cycle in the cycle in which the flit is on
 link p, or for the local port in the cycle after it is written into the ejection

@@ -36,14 +36,18 @@ flits), and a core model sits on each of the 16 local ports.
 The bench wires the ring by position when a run starts, so a run can also close
 other rings. With RING_LAST_ID 7 segment A's east edge abuts its own west edge.
 With RING_LAST_ID 23 a second behavioural segment C (routers 16 to 23) lies west
-of A, with B east of it. With RING_LAST_ID 39 segments C, D and E (routers 16 to
-39) follow B, and E lies west of A. The behavioural routers follow the freeze
-rule of the interface specification (section Advertisements): each takes a
-relearn input and arms its links only once its table is frozen. The bench
-drives relearn as the configuration procedure of the integration notes (section
-Reset and power-up) writes every segment. A FAULT_MAP, SEGMENT_BASE or
-RING_LAST_ID write in A sets it in every segment, and the CONTROL write that
-follows the stable routes clears it. A router can also hold its owed credits for a while, as a slow receiver.
+of A, with B east of it. With RING_LAST_ID 31 segments C and D (routers 16 to
+31) follow B, and D lies west of A. With RING_LAST_ID 39 segments C, D and E
+(routers 16 to 39) follow B, and E lies west of A. The behavioural routers
+follow the freeze rule of the interface specification (section Advertisements):
+each takes a relearn input and arms its links only once its table is frozen.
+Their idle flag follows the tile's ``status_idle`` (section Ports of the tile),
+so a link whose credit counts have stayed at zero since they were last held
+counts as home. The bench drives relearn as the configuration procedure of the
+integration notes (section Reset and power-up) writes every segment. A
+FAULT_MAP, SEGMENT_BASE or RING_LAST_ID write in A sets it in every segment, and
+the CONTROL write that follows the stable routes clears it. A router can also
+hold its owed credits for a while, as a slow receiver.
 
 Each behavioural segment also keeps the segment links wait of the interface
 specification (section Segment links), modelled in ``tb/fernie_rtr_segment.sv``.
@@ -55,7 +59,7 @@ meet those of its two neighbours, and in a ring of 8 A's ``east_wait_out`` meets
 its own ``west_wait_in``. A run can drive a value of its own on one of A's wait
 inputs in place of the neighbour's.
 
-The sign-off command takes at most twelve runs of a bench, so five entries of
+The sign-off command takes at most twelve runs of a bench, so six entries of
 the top bench's list run a second test in the same simulation (``+then=``). The
 second test starts from ``rst_n`` and ``presetn`` asserted together, which the
 specification takes back to the reset values on both sides, and from a fresh
@@ -100,8 +104,11 @@ two runs at a time, adds up to 71 s, and the command notes the total as over
 With the wait ports, the tiles' registered ``relearn`` and ``inject_enable``, the
 ring of 40 routers and ``far_reset`` after ``staggered``, the command's bench
 check in the top's whole sign-off on top-t23 passes all twelve entries, and its
-runs add up to 125 s, which it notes as over 40 s. ``defective`` now runs
-62,394 cycles with the extra step of its last case.
+runs add up to 125 s, which it notes as over 40 s. With the mend of
+``output_port``, in which a link whose credit counts have stayed at zero counts
+as home, and the last case of ``defective``, the command's bench check
+(``--only lock,design,bench -j 4``) passes all twelve entries in 97 s of runs.
+``defective`` is the longest of them, at 86,286 cycles and 13.6 s.
 
 Reference model
 ===============
@@ -181,6 +188,46 @@ Runs
        takes the express links, flits to dead routers are dropped and counted,
        and the dead tiles' local ports stay idle.
      - passes (CI)
+   * - ``+test=change_reset``, after ``dead``
+     - A ``clk`` reset in the middle of the fault-map change of the
+       integration notes, on a ring of 32 routers (RING_LAST_ID 31) in four
+       segments, with A between B (routers 8 to 15) to its east and D (24 to
+       31) to its west. After power-up, traffic and a drain, each sequence
+       runs the change with the old map: INJECT_ENABLE is cleared in every
+       segment, every segment reads IDLE 1 and INJECT_ENABLED 0, and B, C and
+       D take their FAULT_MAP writes (the bench checks that each is disabled
+       and idle, as its guard would) and relearn. 50 to 500 cycles later,
+       before A's own write, A's ``rst_n`` falls for 10 to 200 cycles. Once
+       STATUS reads CLK_RESET 0, A's FAULT_MAP write with its old value is
+       repeated every 500 cycles while it ends with PSLVERR, and it must be
+       taken within QUIET_CYCLES + 8,200 cycles, because A holds no flit. The
+       8,200 cycles are the integration notes' estimate of stable routes after
+       a fault-map write, which covers A's own relearn and freeze after its
+       reset. The procedure then ends (ROUTES_STABLE in every segment, CONTROL
+       with INJECT_ENABLE 0, ROUTES_STABLE again, INJECT_ENABLE 1), and for
+       1,000 cycles streams cross both edges of A (7 and 8, 0 and 31, both
+       ways) and pass through it (30 and 9, both ways) beside random traffic.
+       Every flit must arrive, with the minimal hop and visit checks on every
+       link that the bench sees, and after the drain STATUS must read 1B and
+       every router of B, C and D must be idle. The seeds are 258 (A's reset
+       52 cycles after the others' writes, for 23 cycles) and 673 (492 cycles
+       later, for 200), which the run prints, and ``+change_seed=N
+       +change_count=K`` runs others.
+     - passes, with the mend of ``output_port`` in which an output link whose
+       receiver has paid no credit since the link came up counts as home. In
+       the sign-off command's bench check A's write is taken 95 cycles after
+       CLK_RESET reads 0 in both sequences, with no write refused and STATUS
+       reading 09 at the fetch, the routes are stable 6,149 cycles after the
+       fetch and the ring is enabled after 6,541, and 9,234 and 9,219 flits
+       arrive. The entry takes 6.3 s, 4.6 s more than ``dead`` alone. Fails
+       on the RTL of commit ``3ad6006`` in both sequences: ``change_reset seed
+       258: segment A's FAULT_MAP write of 000 still ends with PSLVERR 8649
+       cycles after CLK_RESET read 0, 18 writes refused (STATUS 0000000a,
+       00000009 at the fetch)``. A has relearned and frozen, but the
+       neighbours' inputs toward it stay unarmed in their relearn state and pay
+       no credit, so its outputs' counts never reach BUFFER_DEPTH and it never
+       reads IDLE. Seed 673 alone (``+change_seed=673``) fails after 8,648
+       cycles, with 18 writes refused
    * - ``+test=reconfig``
      - The change sequence, and a FAULT_MAP, SEGMENT_BASE or RING_LAST_ID
        write while enabled or busy, which must end with PSLVERR and change
@@ -316,13 +363,24 @@ Runs
        each step the edge ledger (below) must show no credit on a cut link and
        exactly one arming on each link that comes back, and A must freeze
        again. The express and ring links that came back carry streams at 666
-       and 1000 permille. Routers 14 and 15 are marked in separate steps,
-       because marking both cuts every link of B's east edge (see the note
-       below the table).
-     - passes. With 14 and 15 marked in one step, as before the wait
-       distance, the bench's segment B waits for good and A waits with it:
-       the ledger shows no arming, STATUS reads 08, and the FAULT_MAP write
-       that clears the marks ends with PSLVERR
+       and 1000 permille. The last case cuts every link of B's east edge (see
+       the note below the table). Segment B marks tile 6 again and clears the
+       mark in the write in which A marks routers 9, 14 and 15. B must then
+       wait and A with it, and 1,000 cycles after the CONTROL write STATUS
+       must read 09 and every router of B must be idle, because no flit is in
+       the ring and router 8's link into tile 6, which came up meanwhile, has
+       armed at neither end. The FAULT_MAP write that clears A's marks must be
+       taken, both segments must freeze again with exactly one arming on each
+       of the five links that came back, and random traffic must then arrive
+       with the ledger and the counters exact.
+     - passes. Fails on the RTL of commit ``3ad6006`` in the last case:
+       ``STATUS 00000008 with every link of B's east edge cut and no flit in
+       segment A, expected 09 (IDLE, MAP_LOADED)``, then ``FAULT_MAP write of
+       000 ended with PSLVERR (STATUS 00000008 before it), the segment cannot
+       be configured``. With the bench routers' idle flag of commit
+       ``3ad6006``, which counts a link home only at BUFFER_DEPTH credits, the
+       last case fails as well: ``a router of segment B is busy with every
+       link of its east edge cut and no flit in the ring``
    * - ``+test=random``
      - Random destinations (the own id and unreachable ones included), random
        core stalls on both local directions and random APB reads, checked by
@@ -339,8 +397,19 @@ Runs
      - passes
    * - ``+test=registers``
      - Register map: reset values, byte strobes, writes to RO registers,
-       unmapped offsets, wait states, the guard and the counter window.
-     - passes (CI)
+       unmapped offsets, wait states, the guard and the counter window. While
+       the tiles that a FAULT_MAP write has released learn their routes, no
+       link has armed, so STATUS must read IDLE 1 and ROUTES_STABLE 0 and a
+       further FAULT_MAP write must be taken. The guard is then tried on a busy segment: once
+       the routes are stable and injection is enabled, core 3 holds its
+       ejection while eight flits from core 1 wait in front of it, and with
+       INJECT_ENABLE cleared STATUS must read 0A. A RING_LAST_ID, SEGMENT_BASE
+       or FAULT_MAP write must end with PSLVERR and change nothing (the
+       registers keep their values and STATUS still reads 0A), a CONTROL write
+       is still taken, and the held flits must arrive once core 3 takes them.
+     - passes. Fails on the RTL of commit ``3ad6006``: ``STATUS 00000008
+       while the released tiles learn their routes, expected IDLE 1,
+       ROUTES_STABLE 0``, and the FAULT_MAP write ends with PSLVERR
    * - ``+test=drain_reset``, after ``neighbour_reset``
      - A ring of 24 routers. Each sequence fills segment A with flits, 85% of
        them for routers 8 to 15, while the routers beyond both edges (8, 9, 22
@@ -405,12 +474,22 @@ neighbour's map cuts, as in ``defective``, no longer holds it.
 The wait distance carries this further. A segment whose map marks every router
 beyond a neighbour's edge while the neighbour runs them cuts every link of that
 edge, so the neighbour waits for good and sends 1, and every segment that hears
-it waits too, the marking segment included. None of them arms its links, so
-none reads IDLE, and the FAULT_MAP write that would mend the maps ends with
-PSLVERR. This extends row N7 of the design review, where only the segment beyond
-the cut edge waited. ``defective`` showed it when its last step marked routers 14
-and 15 at once. The fault maps must agree at an edge (integration notes,
-fault-map table). How software recovers from such maps is not simulated.
+it waits too, the marking segment included. None of them arms a link that comes
+up meanwhile. Such a link counts as home at both ends (interface specification,
+section Ports of the tile), so a segment that holds no flit reads IDLE and takes
+the FAULT_MAP write that mends the maps. The last case of ``defective`` shows
+this, and the ring freezes and carries traffic again after the write. A segment
+whose flits wait toward a waiting segment still reads IDLE 0, as in row N7 of
+the design review, which this case extends. The fault maps must agree at an
+edge (integration notes, fault-map table).
+
+Marking routers 14 and 15 in one write just after the step that marks 9 and 15
+does not reach that state. The write unmasks router 9, which is still frozen
+and arms its link into tile 7 before the bench sets segment B's relearn state
+as the write completes. Tile 7's count on that link then returns to
+BUFFER_DEPTH, and a run of that variant, which the bench does not keep, read
+STATUS 09 and recovered on the RTL of commit ``3ad6006`` as well. The last case
+therefore lets segment B's own mark bring a link up.
 
 .. list-table:: Tile bench (``fernie_tile_tb``)
    :header-rows: 1

@@ -99,6 +99,23 @@ module output_port
     end
   end
 
-  assign credits_home = ~receiver_alive | dead | (&home);
+  // RECEIVER PAID
+  // A link whose receiver has paid no credit since the link came up carries none of this
+  // port's flits, so it counts as home. A receiver held unarmed by its relearn state would
+  // otherwise keep the segment from ever reading idle.
+  logic credited;
+  logic credited_now;
+
+  assign credited_now = credited | (|count);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credited <= 1'b0;
+    end else begin
+      credited <= ~blocked & credited_now;
+    end
+  end
+
+  assign credits_home = ~receiver_alive | dead | ~credited_now | (&home);
 
 endmodule

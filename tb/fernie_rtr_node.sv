@@ -83,6 +83,7 @@ module fernie_rtr_node
   int   port_low_cycles [LINK_COUNT];
 
   int   credit_count [LINK_COUNT][VC_COUNT];
+  logic [LINK_COUNT-1:0] credited;      // a count has left zero since the link was last held
   int   owed [LINK_COUNT][VC_COUNT];
   logic armed [LINK_COUNT][VC_COUNT];
   int   granted [LINK_COUNT][VC_COUNT];   // credits paid to the sender and not yet used by a flit
@@ -123,6 +124,7 @@ module fernie_rtr_node
         granted[port][vc] = 0;
         dropped_owed[port][vc] = 0;
       end
+    credited = '0;
     inject_count = 0;
     ready_q = 1'b0;
     clear_table();
@@ -361,9 +363,12 @@ module fernie_rtr_node
         for (int vc = 0; vc < VC_COUNT; vc++) begin
           if (!link_alive[port] || !out_reverse[port].receiver_alive || dead_mask[port]) begin
             credit_count[port][vc] = 0;
+            credited[port] = 1'b0;
             continue;
           end
           credit_count[port][vc] += int'(out_reverse[port].credit[vc]);
+          if (credit_count[port][vc] != 0)
+            credited[port] = 1'b1;
           if (credit_count[port][vc] > BUFFER_DEPTH)
             report($sformatf("more than %0d credits on link port %0d VC %0d", BUFFER_DEPTH, port, vc));
         end
@@ -460,11 +465,14 @@ module fernie_rtr_node
         for (int vc = 0; vc < VC_COUNT; vc++)
           if (occupancy[port][vc] != 0)
             idle_next = 1'b0;
+      // A link whose receiver has paid no credit since the link was last held carries none of this
+      // router's flits, so it counts as home like a masked one.
       for (int port = 0; port < LINK_COUNT; port++) begin
         if (forward_next[port].valid)
           idle_next = 1'b0;
         for (int vc = 0; vc < VC_COUNT; vc++)
-          if (!dead_mask[port] && out_reverse[port].receiver_alive && credit_count[port][vc] != BUFFER_DEPTH)
+          if (!dead_mask[port] && out_reverse[port].receiver_alive && credited[port]
+              && credit_count[port][vc] != BUFFER_DEPTH)
             idle_next = 1'b0;
       end
       if (inject_count != 0 || eject_next)

@@ -4,7 +4,7 @@ module fernie_rtr_tb;
 
   // The segment under test holds routers 0 to 7 (segment A). Routers 8 to 15 are segment B,
   // routers 16 to 23 segment C, and 24 to 31 and 32 to 39 segments D and E, built from
-  // behavioural routers. A run closes a ring of 8, 16, 24 or 40 routers, and the bench routers
+  // behavioural routers. A run closes a ring of 8, 16, 24, 32 or 40 routers, and the bench routers
   // beyond its ring stay in reset.
   localparam int                  MAX_ROUTERS  = 40;
   localparam int                  FIRST_NODE   = TILE_COUNT;
@@ -49,6 +49,16 @@ module fernie_rtr_tb;
   localparam int FAR_DELIVERY_BOUND = 12000;                  // clk cycles from the far segment's release
   localparam int FAR_IDLE_BOUND = 1000;                       // clk cycles from the last delivery
   localparam int FAR_SWEEP_CYCLES = 12;                       // clk cycles of each forced wait distance
+
+  // Sequences of the change run, the first with segment A's reset early after the other segments'
+  // FAULT_MAP writes and the second late. A segment that holds no flit must take its FAULT_MAP
+  // write once its tiles have left their quiet window. The bound adds the integration notes'
+  // estimate of stable routes after a fault-map write (8,200 cycles), which covers A's own relearn
+  // and freeze after its reset, so a write refused after it is refused for good. Neighbours that
+  // relearn pay A no credit, so a guard that waits for those credits never takes the write.
+  localparam int CHANGE_SEEDS [2] = '{258, 673};
+  localparam int CHANGE_RETRY_CYCLES = 500;                   // clk cycles from one FAULT_MAP write to the next
+  localparam int CHANGE_TAKE_BOUND = QUIET_CYCLES + 8200;     // clk cycles from STATUS reading CLK_RESET 0
 
   // The link flags and the wait pass a register each, and local_in_ready follows inject_enable
   // two cycles later, so the wait can end a few cycles after STABLE_CYCLES from a link's rise.
@@ -1497,7 +1507,6 @@ module fernie_rtr_tb;
 
     task automatic write_map_value(input logic [FAULT_MAP_WIDTH-1:0] map, input router_set_t dead,
                                    input router_set_t a_marks, input router_set_t b_marks);
-      logic [31:0] status;
       logic error;
       mask_check = 1'b0;
       adv_check = 1'b0;
@@ -1505,6 +1514,13 @@ module fernie_rtr_tb;
       if (error)
         fatal($sformatf("FAULT_MAP write of %h ended with PSLVERR (STATUS %h before it), the segment cannot be configured",
                         map, last_status));
+      map_taken(map, dead, a_marks, b_marks);
+    endtask
+
+    // The bench's state after an accepted FAULT_MAP write of segment A.
+    task automatic map_taken(input logic [FAULT_MAP_WIDTH-1:0] map, input router_set_t dead,
+                             input router_set_t a_marks, input router_set_t b_marks);
+      logic [31:0] status;
       void'(regs.write(ADDR_FAULT_MAP, 32'(map), 4'hF, 1'b0, 1'b0, 1'b1));
       @(negedge clk);
       dut_map = map;
@@ -1537,7 +1553,7 @@ module fernie_rtr_tb;
       configure_segment_a(dead);
     endtask
 
-    // Ring of 8, 16 or 24 routers, set before the segments leave reset.
+    // Ring of 8, 16, 24, 32 or 40 routers, set before the segments leave reset.
     function automatic void set_ring(input int routers);
       ring_routers = routers;
       ring_last = ID_WIDTH'(routers - 1);
@@ -2033,23 +2049,21 @@ module fernie_rtr_tb;
       apply_dead_set(router_set_t'(regs.fault_map[FAULT_WEST_FAR]) << 14 | router_set_t'(regs.fault_map[FAULT_WEST_NEAR]) << 15
                      | router_set_t'(regs.fault_map[FAULT_EAST_NEAR]) << 8 | router_set_t'(regs.fault_map[FAULT_EAST_FAR]) << 9);
       mask_check = 1'b1;
+
+      // The released tiles learn their routes with every link unarmed, so the segment holds no flit,
+      // reads IDLE and takes a FAULT_MAP write.
       wait_clk(60);
       read_status(value);
-      if (value[STATUS_IDLE] || value[STATUS_ROUTES_STABLE])
-        fail($sformatf("STATUS %h while the released tiles learn their routes, expected IDLE 0, ROUTES_STABLE 0",
+      if (!value[STATUS_IDLE] || value[STATUS_ROUTES_STABLE])
+        fail($sformatf("STATUS %h while the released tiles learn their routes, expected IDLE 1, ROUTES_STABLE 0",
                        value));
-      else begin
-        apb_access(1'b1, ADDR_RING_LAST_ID, 32'h1F, 4'hF, value, error, wait_states);
-        if (!error)
-          fail($sformatf("guarded write while busy: PSLVERR %0d after %0d wait states", error, wait_states));
-        write_expect(ADDR_SEGMENT_BASE, 32'h2, 4'hF, 1'b1, "guard: busy");
-        write_expect(ADDR_FAULT_MAP, 32'h0, 4'hF, 1'b1, "guard: busy");
-        write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "CONTROL is not guarded");
-      end
+      write_expect(ADDR_FAULT_MAP, 32'h0000_0000, 4'h1, 1'b0, "guard: idle while the tiles learn");
+      guard_while_busy();
       foreach (mapped[index])
         read_expect(mapped[index], "after refused writes");
 
       // rst_n alone: accesses during the reset and in the first pclk cycle after it
+      adv_check = 1'b0;
       rst_n_request = 1'b0;
       apb_bound_check = 1'b0;
       wait_pclk(6);
@@ -2090,6 +2104,38 @@ module fernie_rtr_tb;
         fail($sformatf("STATUS %h after enabling in the first cycle after presetn", value));
       foreach (mapped[index])
         read_expect(mapped[index], "after presetn");
+    endtask
+
+    // Guarded writes while core 3 holds its ejection and flits from core 1 wait in front of it. Each
+    // must end with PSLVERR and change nothing: ROUTES_STABLE stays 1 and the held flits arrive on
+    // the routes that they were looked up on.
+    task automatic guard_while_busy();
+      logic [31:0] value;
+      logic error;
+      int wait_states;
+      wait_routes_stable();
+      enable_injection();
+      held_ready_core = 3;
+      for (int flit = 0; flit < 8; flit++)
+        send_queue[1].push_back(make_flit(1, id_of(3), 1'b0));
+      wait_cores_empty();
+      wait_clk(50);
+      disable_injection();
+      read_status(value);
+      if (value != 32'h0A)
+        fail($sformatf("STATUS %h while core 3 holds its flits, expected 0A", value));
+      apb_access(1'b1, ADDR_RING_LAST_ID, 32'h1F, 4'hF, value, error, wait_states);
+      if (!error)
+        fail($sformatf("guarded write while busy: PSLVERR %0d after %0d wait states", error, wait_states));
+      write_expect(ADDR_SEGMENT_BASE, 32'h2, 4'hF, 1'b1, "guard: busy");
+      write_expect(ADDR_FAULT_MAP, 32'h0, 4'hF, 1'b1, "guard: busy");
+      write_expect(ADDR_CONTROL, 32'h0, 4'hF, 1'b0, "CONTROL is not guarded");
+      read_status(value);
+      if (value != 32'h0A)
+        fail($sformatf("STATUS %h after the refused writes, expected 0A", value));
+      held_ready_core = -1;
+      wait_delivered("flits held in front of core 3");
+      wait_idle();
     endtask
 
     // After a clk reset the pclk side keeps its copy, and STATUS goes back to the fetched values.
@@ -2799,6 +2845,7 @@ module fernie_rtr_tb;
       edge_mark_cleared();
       edge_mark_from_b();
       edge_marks_counted();
+      whole_edge_cut();
     endtask
 
     // T2 of the model-check notes. Segment A's map marks router 8 while segment B runs it, so the
@@ -2897,7 +2944,7 @@ module fernie_rtr_tb;
     // Router 8's link into tile 6 was down when the tables last froze, so its rise makes segment A
     // wait again. It comes up in the first write's relearn state, long before the CONTROL write
     // ends the wait. Marking 14 and 15 together would take down every link of B's east edge, and B
-    // would wait for good and hold A through its wait distance.
+    // would wait for good and hold A through its wait distance, which whole_edge_cut takes on.
     task automatic edge_marks_counted();
       int express_cores [] = '{0, 14, 1, 15, 7, 9};
       int ring_cores [] = '{0, 15};
@@ -2980,6 +3027,70 @@ module fernie_rtr_tb;
       check_counters();
     endtask
 
+    // Segment B clears its mark of tile 6 in the write in which segment A marks routers 9, 14 and 15,
+    // which B runs. Every link of B's east edge is then cut, so B waits for good and A waits with it
+    // on B's wait distance. Router 8's link into tile 6 comes up meanwhile and neither end arms it.
+    // A holds no flit, so it must read IDLE and take the FAULT_MAP write that clears its marks, and
+    // once both segments freeze, each link that came back must arm exactly once and carry traffic.
+    task automatic whole_edge_cut();
+      router_set_t a_marks = '0;
+      link_set_t arming = '0;
+      logic [31:0] status;
+
+      // segment B marks tile 6 again
+      disable_injection();
+      wait_idle();
+      write_fault_map('0, '0, router_set_t'(1) << 6);
+      wait_routes_stable();
+      freeze_tables();
+      wait_links_settled();
+      wait_clk(20);
+      expect_refrozen("segment B marks tile 6 again");
+
+      // every link of B's east edge cut
+      a_marks[9] = 1'b1;
+      a_marks[14] = 1'b1;
+      a_marks[15] = 1'b1;
+      start_ledger();
+      write_fault_map('0, a_marks);
+      wait_routes_stable();
+      freeze_tables();
+      wait_clk(1000);
+      read_status(status);
+      if (status != 32'h09)
+        fail($sformatf("STATUS %h with every link of B's east edge cut and no flit in segment A, expected 09 (IDLE, MAP_LOADED)",
+                       status));
+      if (!segment_waiting[1])
+        fail("segment B does not wait with every link of its east edge cut");
+      if (!segment_b_idle())
+        fail("a router of segment B is busy with every link of its east edge cut and no flit in the ring");
+      check_ledger("every link of B's east edge cut", arming);
+      $display("every link of B's east edge cut: STATUS %h, segment B waits %0d", status, segment_waiting[1]);
+
+      // the marks cleared
+      write_fault_map('0);
+      wait_routes_stable();
+      freeze_tables();
+      wait_links_settled();
+      wait_clk(20);
+      arming[6][PORT_EXPRESS_EAST] = 1'b1;
+      arming[7][PORT_EXPRESS_EAST] = 1'b1;
+      arming[0][PORT_RING_WEST] = 1'b1;
+      arming[0][PORT_EXPRESS_WEST] = 1'b1;
+      arming[1][PORT_EXPRESS_WEST] = 1'b1;
+      check_ledger("the marks cleared after every link of B's east edge was cut", arming);
+      expect_refrozen("the marks cleared after every link of B's east edge was cut");
+      if (!segment_b_stable())
+        fail("segment B still waits after the marks cleared");
+
+      enable_injection();
+      start_random(300, 40);
+      wait_clk(1000);
+      drain();
+      check_ledger("traffic after every link of B's east edge was cut", arming);
+      check_counters();
+    endtask
+
     // T3 of the model-check notes. Two FAULT_MAP writes change the map while the links of segment A
     // stay up: the first marks router 9, which segment B keeps running, and the second clears the
     // mark. A RING_LAST_ID write to 31 and back goes with them, which clears every table of segment
@@ -3058,12 +3169,15 @@ module fernie_rtr_tb;
     endtask
 
     // RUN OPTIONS
-    // +drain_seed=N and +drain_count=K replace the drain run's sequences with K seeds from N.
+    // +drain_seed=N and +drain_count=K replace the drain run's sequences with K seeds from N, and
+    // +change_seed=N and +change_count=K those of the change run.
     // +overlap_seed=N gives both sequences of the overlap run the seed N, and +overlap_order=east or
     // west runs one of them alone. +far_seed=N and +far_order=west or east do the same for the far
     // run, where the order names the side of segment A's neighbour X.
     int          drain_seeds [$];
     int          drain_sequences;
+    int          change_seeds [$];
+    int          change_sequences;
     int          overlap_seeds [2];
     string       overlap_order;
     int          far_seeds [2];
@@ -3087,6 +3201,17 @@ module fernie_rtr_tb;
           drain_seeds.push_back(DRAIN_SEEDS[index]);
       end
       drain_sequences = drain_seeds.size();
+      change_seeds.delete();
+      if ($value$plusargs("change_seed=%d", first)) begin
+        if (!$value$plusargs("change_count=%d", count))
+          count = 1;
+        for (int index = 0; index < count; index++)
+          change_seeds.push_back(first + index);
+      end else begin
+        foreach (CHANGE_SEEDS[index])
+          change_seeds.push_back(CHANGE_SEEDS[index]);
+      end
+      change_sequences = change_seeds.size();
       overlap_seeds = OVERLAP_SEEDS;
       if ($value$plusargs("overlap_seed=%d", first))
         overlap_seeds = '{first, first};
@@ -3640,6 +3765,125 @@ module fernie_rtr_tb;
                        seed, status, tile_in_ready.sum() with (int'(item))));
     endtask
 
+    // RESET DURING A FAULT-MAP CHANGE
+    // A ring of 32 routers (RING_LAST_ID 31) in four segments, with segment A as R between B
+    // (routers 8 to 15) to its east and D (routers 24 to 31) to its west. After power-up, traffic
+    // and a drain, each sequence runs the fault-map change of the integration notes with the old
+    // map: INJECT_ENABLE cleared and IDLE read everywhere, then B, C and D take their FAULT_MAP
+    // writes and relearn. 50 to 500 cycles later, before A's own write, A's rst_n falls for 10 to
+    // 200 cycles. Once STATUS reads CLK_RESET 0, A's FAULT_MAP write is repeated every
+    // CHANGE_RETRY_CYCLES while it ends with PSLVERR, and must be taken within CHANGE_TAKE_BOUND,
+    // because A holds no flit. The procedure then ends, streams cross both edges of A and pass
+    // through it beside random traffic, every flit must arrive on minimal routes, and every
+    // segment must read IDLE.
+    task automatic run_change_reset();
+      set_ring(4 * TILE_COUNT);
+      power_up('0);
+      start_random(300, 0);
+      wait_clk(500);
+      drain();
+      foreach (change_seeds[index])
+        change_sequence(change_seeds[index]);
+      counters_exact = 1'b0;
+      check_counters();
+    endtask
+
+    // Step 3 of the change in the behavioural segments: each takes its FAULT_MAP write, which its
+    // guard would refuse while the segment is enabled or busy, and relearns.
+    function automatic void relearn_other_segments(input int seed);
+      for (int segment = 1; segment * TILE_COUNT < ring_routers; segment++)
+        for (int router = segment * TILE_COUNT; router < (segment + 1) * TILE_COUNT; router++) begin
+          automatic int node = router - FIRST_NODE;
+          if (node_enable[node] || !node_held[node] && !node_idle[node])
+            fail($sformatf("change_reset seed %0d: router %0d is enabled or busy when its segment's FAULT_MAP is written",
+                           seed, router));
+          node_relearn[node] = 1'b1;
+        end
+    endfunction
+
+    task automatic change_sequence(input int seed);
+      logic [FAULT_MAP_WIDTH-1:0] map = dut_map;
+      int reset_gap;
+      int reset_cycles;
+      int refused = 0;
+      longint fetched;
+      longint taken_at;
+      longint stable_at;
+      longint enabled_at;
+      longint delivered_before;
+      logic [31:0] first_status;
+      logic [31:0] status;
+      logic error;
+
+      sequence_state = 32'(seed) * 32'd2654435761 + 32'd1;
+      reset_gap = sequence_random(50, 500);
+      reset_cycles = sequence_random(10, 200);
+      $display("change_reset seed %0d at cycle %0d: routers 8 to 31 take their FAULT_MAP writes, segment A reset %0d cycles later for %0d cycles, its FAULT_MAP write repeated every %0d cycles and due within %0d cycles of CLK_RESET 0",
+               seed, cycle, reset_gap, reset_cycles, CHANGE_RETRY_CYCLES, CHANGE_TAKE_BOUND);
+
+      // steps 1 and 2 in every segment, then step 3 in B, C and D
+      disable_injection();
+      wait_idle();
+      relearn_other_segments(seed);
+
+      // segment A's clk reset before its own FAULT_MAP write
+      wait_clk(reset_gap);
+      @(negedge clk);
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      rst_n_request = 1'b0;
+      wait_clk(reset_cycles);
+      rst_n_request = 1'b1;
+      restart_counters();
+      wait_routes_settle_status();
+      fetched = cycle;
+      first_status = last_status;
+
+      // step 3 in A, repeated while it ends with PSLVERR
+      mask_check = 1'b0;
+      forever begin
+        automatic longint write_start = cycle;
+        apb_write(ADDR_FAULT_MAP, 32'(map), 4'hF, error);
+        if (!error)
+          break;
+        refused++;
+        if (cycle - fetched > CHANGE_TAKE_BOUND) begin
+          read_status(status);
+          fatal($sformatf("change_reset seed %0d: segment A's FAULT_MAP write of %h still ends with PSLVERR %0d cycles after CLK_RESET read 0, %0d writes refused (STATUS %h, %h at the fetch)",
+                          seed, map, cycle - fetched, refused, status, first_status));
+        end
+        while (cycle < write_start + CHANGE_RETRY_CYCLES)
+          wait_clk(1);
+      end
+      taken_at = cycle - fetched;
+      map_taken(map, dead_set, '0, '0);
+
+      // steps 4 to 7 in every segment
+      wait_routes_stable();
+      stable_at = cycle - fetched;
+      freeze_tables();
+      wait_routes_stable();
+      enable_injection();
+      enabled_at = cycle - fetched;
+
+      // across both edges of A and through it, beside random traffic
+      delivered_before = delivered_total;
+      start_random(200, 0);
+      start_stream(7, 8);
+      start_stream(8, 7);
+      start_stream(0, 31);
+      start_stream(31, 0);
+      start_stream(30, 9);
+      start_stream(9, 30);
+      wait_clk(1000);
+      drain();
+      read_status(status);
+      if (status != 32'h1B)
+        fail($sformatf("change_reset seed %0d: STATUS %h after the drain, expected 1B", seed, status));
+      $display("change_reset seed %0d: FAULT_MAP taken %0d cycles after CLK_RESET read 0 (STATUS %h then), %0d writes refused; routes stable after %0d, enabled after %0d, %0d flits delivered, STATUS %h at the end",
+               seed, taken_at, first_status, refused, stable_at, enabled_at, delivered_total - delivered_before, status);
+    endtask
+
     function automatic int offers_waiting();
       int total = 0;
       for (int core = 0; core < MAX_ROUTERS; core++)
@@ -3919,7 +4163,7 @@ module fernie_rtr_tb;
     function automatic int watchdog_cycles(input string name);
       case (name)
         "": return 0;
-        "registers": return 20000;
+        "registers": return 30000;
         "stream":    return 90000;
         "dead":      return 60000;
         "reconfig":  return 100000;
@@ -3930,6 +4174,7 @@ module fernie_rtr_tb;
         "far_reset":     return 70000;
         "pulse_reset": return 12000 * PULSE_COUNT + 20000;
         "crossing_reset": return 70000;
+        "change_reset":  return 20000 + 15000 * change_sequences;
         default:     return 45000;
       endcase
     endfunction
@@ -3963,6 +4208,7 @@ module fernie_rtr_tb;
         "overlap_reset":   run_overlap_reset();
         "pulse_reset":     run_pulse_reset();
         "crossing_reset":  run_crossing_reset();
+        "change_reset":    run_change_reset();
         "far_reset":       run_far_reset();
         default:           fail($sformatf("unknown run %s", name));
       endcase
