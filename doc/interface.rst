@@ -382,7 +382,8 @@ queue and every output register is empty, and every link's credit count is at
 home, and so does a link whose credit counts have stayed at zero since they were
 last held at zero (see Sender). Its receiver has not armed, so no flit of the
 tile is on that link. A receiver held unarmed by its relearn state thus leaves
-the tile idle.
+the tile idle. ``status_idle`` comes from a flop and shows the state at the end
+of the cycle before.
 
 ``event_flit[p]`` is high for one cycle in the cycle in which the flit is on
 link p, or for the local port in the cycle after it is written into the ejection

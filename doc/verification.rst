@@ -505,8 +505,24 @@ therefore lets segment B's own mark bring a link up.
    * - ``+test=credits``
      - The quiet window, arming of the owed count, credit timing, the 4- and
        6-cycle loops at full rate, a sender-only reset and a receiver-only
-       reset, and a masked link.
-     - passes (CI)
+       reset, and a masked link. After the receiver-only reset the ring east
+       and express east receivers reset again and come back alive, and their
+       relearn state keeps them unarmed. With the tile (router 3) empty,
+       ``status_idle`` must read 1 in each of 100 cycles. They then arm. A
+       credit is counted at the end of its cycle and ``status_idle`` is
+       registered, so with the first credit on the tile's pins in cycle F and
+       every count at BUFFER_DEPTH at the end of cycle L (F + 5, because the
+       express credits come one cycle later), ``status_idle`` must read 1 up
+       to cycle F + 1, 0 from F + 2 to L + 1 and 1 from L + 2. Held flits
+       must then keep it at 0 in every cycle while the two receivers reset,
+       stay unarmed and arm again: a flit for router 3 in the held ejection
+       queue, and a flit for router 4 that waits alone in the ring west buffer
+       for 40 cycles, because ring east has no credit.
+     - passes in the sign-off command's bench check (``--only
+       lock,design,bench``). Fails on the RTL of commit ``3ad6006``:
+       ``ring_east and express_east unarmed, the tile empty: status_idle read
+       0 in 100 of 100 cycles``, and in the arming ``status_idle read 0 in 3
+       of 40 cycles`` before cycle F + 2
    * - ``+test=routes``
      - Advertisement format and cadence, the update rule, the clear on each
        configuration change, link down, the freeze and ``routes_stable``.

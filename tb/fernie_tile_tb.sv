@@ -266,6 +266,17 @@ module fernie_tile_tb;
   string  home_check = "";
   string  table_check = "";
 
+  // IDLE WATCH
+  typedef enum {WATCH_OFF, WATCH_UNARMED, WATCH_ARMING, WATCH_HELD} idle_watch_t;
+  idle_watch_t idle_watch = WATCH_OFF;
+  bit          watched [LINK_COUNT] = '{default: 0};
+  longint      first_credit = -1;            // first cycle with a credit on a watched link
+  longint      credits_full = -1;            // first cycle that ends with every watched count at BUFFER_DEPTH
+  int          idle_judged = 0;
+  int          idle_misses = 0;
+  longint      idle_first_miss = -1;
+  bit          idle_miss_value = 0;
+
   // REQUEST WAITS
   // Flits inside the tile by input, oldest first. The oldest of an input is at
   // the head of its VC buffer, whichever VC it is on. The queues are only ever
@@ -967,6 +978,7 @@ module fernie_tile_tb;
       if (local_out_valid && local_out_ready)
         observe(PORT_LOCAL, 1'b0, local_out_data, local_out_side);
       check_sender_credits();
+      if (idle_watch != WATCH_OFF) run_idle_watch();
       check_request_waits();
       check_owed_credits();
       if (home_check != "") run_home_check();
@@ -1114,6 +1126,29 @@ module fernie_tile_tb;
     step(1);
   endtask
 
+  task automatic watch_idle(idle_watch_t mode);
+    idle_watch = mode;
+    first_credit = -1;
+    credits_full = -1;
+    idle_judged = 0;
+    idle_misses = 0;
+  endtask
+
+  task automatic end_idle_watch(string where);
+    string window = "";
+    if (idle_watch == WATCH_ARMING) begin
+      if (first_credit < 0 || credits_full < 0)
+        fail($sformatf("%s: no credit or counts short of BUFFER_DEPTH after %0d cycles", where, idle_judged));
+      window = $sformatf(", credits from cycle %0d, counts full after cycle %0d, status_idle 0 due in cycles %0d to %0d",
+                         first_credit, credits_full, first_credit + 2, credits_full + 1);
+      $display("%0d: %s%s", cycle, where, window);
+    end
+    if (idle_misses > 0)
+      fail($sformatf("%s: status_idle read %0d in %0d of %0d cycles, first in cycle %0d%s", where, idle_miss_value,
+                     idle_misses, idle_judged, idle_first_miss, window));
+    idle_watch = WATCH_OFF;
+  endtask
+
   task automatic check_table(string where);
     table_check = where;
     step(1);
@@ -1133,6 +1168,46 @@ module fernie_tile_tb;
     if (!status_idle)
       fail($sformatf("%s: status_idle low with the tile empty", home_check));
     home_check = "";
+  endfunction
+
+  // status_idle against the watched links' counts, one cycle at a time. A credit on the pins
+  // in cycle F is counted at the end of F, and status_idle is registered, so the first credit
+  // shows as status_idle 0 in cycle F + 2 and the count that ends cycle L at BUFFER_DEPTH as 1
+  // in cycle L + 2.
+  function automatic void run_idle_watch();
+    bit credit = 0;
+    bit full = 1;
+    bit expected;
+    for (int p = 0; p < LINK_COUNT; p++) begin
+      bit zero = 1;
+      if (!watched[p]) continue;
+      if (out_credit[p] != 0) credit = 1;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        if (sender_end[p][v] != BUFFER_DEPTH) full = 0;
+        if (sender_end[p][v] != 0) zero = 0;
+      end
+      if (idle_watch == WATCH_UNARMED && (!out_receiver_alive[p] || out_credit[p] != 0 || !zero))
+        fail($sformatf("the receiver on %s is not alive and unarmed", port_name[p]));
+    end
+
+    case (idle_watch)
+      WATCH_UNARMED: expected = 1;
+      WATCH_HELD:    expected = 0;
+      default: begin
+        if (credit && first_credit < 0) first_credit = cycle;
+        if (full && credits_full < 0) credits_full = cycle;
+        expected = first_credit < 0 || cycle <= first_credit + 1 || credits_full >= 0 && cycle >= credits_full + 2;
+      end
+    endcase
+
+    idle_judged++;
+    if (status_idle != expected) begin
+      if (idle_misses == 0) begin
+        idle_first_miss = cycle;
+        idle_miss_value = status_idle;
+      end
+      idle_misses++;
+    end
   endfunction
 
   // The converged reference must hold the true distances of the bench ring.
@@ -1452,6 +1527,43 @@ module fernie_tile_tb;
     drain(800);
     check_credits_home("receiver-only reset");
 
+    // receivers alive but unarmed, then arming
+    watched[PORT_RING_EAST] = 1;
+    watched[PORT_EXPRESS_EAST] = 1;
+    unarm_watched();
+    watch_idle(WATCH_UNARMED);
+    step(100);
+    end_idle_watch("ring_east and express_east unarmed, the tile empty");
+    watch_idle(WATCH_ARMING);
+    arm_watched();
+    step(40);
+    end_idle_watch("ring_east and express_east arming, the tile empty");
+    check_credits_home("receivers armed late");
+
+    // A held flit keeps the tile busy through the receivers' reset, relearn state and arming. The
+    // flit for router 4 waits alone in the ring west buffer for a ring east credit for 40 cycles.
+    eject_hold = 1;
+    send_link(PORT_RING_WEST, neighbour_id(PORT_RING_WEST), self_id());
+    step(20);
+    watch_idle(WATCH_HELD);
+    unarm_watched();
+    send_link(PORT_RING_WEST, neighbour_id(PORT_RING_WEST), 4);
+    step(20);
+    eject_hold = 0;
+    step(40);
+    if (pending_count != 1)
+      fail($sformatf("%0d flits inside with ring_east unarmed, expected the one for router 4", pending_count));
+    eject_hold = 1;
+    send_link(PORT_RING_WEST, neighbour_id(PORT_RING_WEST), self_id());
+    step(20);
+    arm_watched();
+    step(40);
+    end_idle_watch("flits held while ring_east and express_east reset, stay unarmed and arm");
+    eject_hold = 0;
+    drain(200);
+    check_credits_home("receivers armed late, after the held flits");
+    foreach (watched[p]) watched[p] = 0;
+
     // A masked link carries nothing and counts as home.
     want_inject = 0;
     step(8);
@@ -1462,6 +1574,21 @@ module fernie_tile_tb;
     pause_advertising(0);
     step(300);
     if (!status_idle) fail("status_idle low with a masked link");
+  endtask
+
+  // The watched receivers reset and come back alive, and their relearn state keeps them unarmed.
+  task automatic unarm_watched();
+    for (int p = 0; p < LINK_COUNT; p++)
+      if (watched[p]) begin
+        neighbour[p].relearn = 1;
+        neighbour[p].reset_pulse(6);
+      end
+    step(40);
+  endtask
+
+  task automatic arm_watched();
+    for (int p = 0; p < LINK_COUNT; p++)
+      if (watched[p]) neighbour[p].relearn = 0;
   endtask
 
   // ROUTES
