@@ -50,9 +50,14 @@ set_input_delay {*}$outside -min -15 $ring_inputs
 
 # The end tiles take the flit's control bits and the credits from the segment pins 300 ps after the mean, behind a
 # port buffer and the top's clock derates (top-t23 missed them by up to 22.3 ps at 340 ps), so they keep 375 ps
-# outside, as the express side inputs below.
+# outside, as the express side inputs below. The express control bits and adv reach the route unit's pending
+# advertisement behind hold pads that the top does not need: east_express7_in_alive missed setup by 21.9 ps in flat
+# timing with 29.3 ps of hold at FF, where the tile read 8.2 ps of setup at 375 ps (tile-t11, top-t26), so they keep
+# 400 ps and the tile's repair takes those pads out.
 set_input_delay {*}$outside -max 375 [get_ports {ring_east_in_side* ring_west_in_side* ring_*_in_vc ring_*_in_valid
-    ring_*_in_alive ring_*_out_credit* express_*_in_vc express_*_in_valid express_*_in_alive}]
+    ring_*_in_alive ring_*_out_credit*}]
+set_input_delay {*}$outside -max 400 [get_ports {express_*_in_vc express_*_in_valid express_*_in_alive
+    express_*_in_adv*}]
 set_output_delay {*}$outside -max 340 [concat $ring_outputs $express_outputs]
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $express_outputs]
 
