@@ -267,6 +267,7 @@ $(TILE_VIEWS)/routed.txt: $(TILE_ROUTED_VIEWS)/$(TILE).lef
 # input on unchanged. ECO_SPEF may name a sign-off run's extraction in place of the routing stage's.
 ECO_SPEF ?=
 ECO_SCRIPTS := $(COMMON_FLOW)/modes.tcl $(COMMON_FLOW)/clock_report.tcl $(COMMON_FLOW)/hold_prune.tcl $(TILE_FLOW)/eco.tcl \
+    $(TILE_FLOW)/lookup_skew.tcl \
     $(TILE_FLOW)/routed_reports.tcl $(REPAIR_HOOK)
 
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb $(TILE_SDC) $(TILE_SHIFT_SDC) $(ECO_SCRIPTS) $(ECO_SPEF) FORCE

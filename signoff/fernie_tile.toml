@@ -73,15 +73,13 @@ name = ["u_local.slot_valid*", "u_local.local_in_ready*", "u_local.ready_seen*",
         "u_local.g_output*.ready_copy*", "u_local.slot0_payload*", "u_local.slot1_payload*"]
 reason = "boundary registers of the local port, clocked early from a branch of their own for hold at the local pins"
 
-# The route registers behind the express side inputs may be clocked later than the ordinary registers, by one
-# buffer on their leaf, where their inputs lack setup and their outputs have it to spare (flow/tile/lookup_skew.tcl).
+# The route registers behind the ring and express side inputs may be clocked later than the ordinary registers, by
+# one buffer on their leaf, where their inputs lack setup and their outputs have it to spare
+# (flow/tile/lookup_skew.tcl).
 [[timing.offset]]
-name = ["g_link_input*2*.u_input.head_route*", "g_link_input*3*.u_input.head_route*",
-        "g_link_input*2*.u_input.g_vc*.g_entry*.stored_route*", "g_link_input*3*.u_input.g_vc*.g_entry*.stored_route*",
-        "g_link_input*2*.u_input.g_vc*.g_entry*.stored_link_vc*",
-        "g_link_input*3*.u_input.g_vc*.g_entry*.stored_link_vc*",
-        "g_link_input*2*.u_input.head_link_vc*", "g_link_input*3*.u_input.head_link_vc*"]
-reason = "route registers of the express side inputs' lookups, clocked up to 55 ps late on purpose for setup from the side pins"
+name = ["g_link_input*.u_input.head_route*", "g_link_input*.u_input.g_vc*.g_entry*.stored_route*",
+        "g_link_input*.u_input.g_vc*.g_entry*.stored_link_vc*", "g_link_input*.u_input.head_link_vc*"]
+reason = "route registers of the side inputs' lookups, clocked up to 55 ps late on purpose for setup from the side pins"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/modes.tcl
 source $::env(FLOW_COMMON)/hold_prune.tcl
+source $::env(FLOW_LEVEL)/lookup_skew.tcl
 set reports $::env(REPORTS)
 file mkdir $reports
 set output [file rootname $::env(STAGE_OUTPUT)]
@@ -84,6 +85,20 @@ if {$step eq "prune"} {
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "scenes that fail setup: $setup_misses, hold: $hold_misses; slew and capacitance violations: $limits"
     if {$limits} { repair_design }
+
+    # LATER CLOCK FOR LOOKUPS STILL SHORT
+    # The lookup registers are chosen at the clock tree on placement estimates. ring_east_in_side[1] then kept
+    # -1.4 ps into an entry's stored_route[3] once routed, with 38.6 ps of hold and 417 ps on its outputs, and had not
+    # been chosen (tile-t13). Each round gives the registers still short of setup the same later clock.
+    set lookup_delay_short 0.0
+    set lookup_figures [delay_lookup_registers $stage]
+    puts $lookup_figures
+    if {[lindex $lookup_figures 5]} {
+        set setup_misses 0
+        foreach scene $scenes {
+            if {[worst_slack -max -scene $scene] < 0} { incr setup_misses }
+        }
+    }
     if {$setup_misses} { repair_timing -setup }
 
     # LINK OUTPUTS AT THE ABUTMENT, AND SEGMENT_BASE

@@ -1,13 +1,16 @@
-# LATER CLOCK FOR THE LOOKUPS OF THE EXPRESS SIDE INPUTS
-# An express side input reaches its route registers (head_route, stored_route and their link VC fields) through the
-# destination decode and the table lookup, about 300 ps of logic at SS, from a budget that counts from a reference
-# register's late arrival while the route register captures on its own early arrival: express_east_in_side[0] missed
-# setup by 9.1 ps into head_route[9] (tile-t1). The route registers' own outputs have a cycle to spare: stored_route
-# goes only to head_route, and head_route to the allocator and the local port with 30 to 70 ps in hand (tile-t1
-# after routing). So those of them that are short of setup and have room on their outputs and hold in hand at FF
-# are clocked later: on each tree leaf that clocks some of them, one buffer between the leaf and their clock pins,
-# chosen after the tree's repair and followed by another. These cells are named lookup_clock_delay* and are kept
-# from repair, and their registers stand under [[timing.offset]] in the sign-off configuration.
+# LATER CLOCK FOR THE LOOKUPS OF THE SIDE INPUTS
+# A ring or express side input reaches its route registers (head_route, stored_route and their link VC fields)
+# through the destination decode and the table lookup, about 300 ps of logic at SS, from a budget that counts from a
+# reference register's late arrival while the route register captures on its own early arrival: express_east_in_side[0]
+# missed setup by 9.1 ps into head_route[9] (tile-t1), and ring_east_in_side[2] by 4.0 ps at sign-off into a
+# stored_route register behind its entry's clock gate, 36 ps before the mean, once the ring side inputs carried the
+# express side inputs' 375 ps (tile-t11). The route registers' own outputs have a cycle to spare: stored_route goes
+# only to head_route, and head_route to the allocator and the local port with 30 to 70 ps in hand (tile-t1 after
+# routing). So those of them that are short of setup and have room on their outputs and hold in hand at FF are
+# clocked later: on each tree leaf that clocks some of them, one buffer between the leaf and their clock pins, chosen
+# after the tree's repair and followed by another, and again in the ECO rounds for those still short once routed.
+# These cells are named lookup_clock_delay* (eco_repair_clock_delay* and eco_clock_delay* in the rounds) and are kept from
+# repair, and their registers stand under [[timing.offset]] in the sign-off configuration.
 
 # A BUFx2 RVT on a leaf of seven or eight registers adds about 46 ps at SS and 23 ps at FF. A BUFx3 or BUFx4f SLVT,
 # 25 or 22 ps, kept the registers within 37 ps of the mean but did not close the lookups (tile-t8, tile-t7, both
@@ -20,12 +23,12 @@ set lookup_delay_room 30.0
 # ... and its inputs keep this much hold at FF in both modes.
 set lookup_delay_hold 12.0
 
-# Registers reached from the express side inputs through logic alone.
+# Registers reached from the side inputs through logic alone.
 proc side_input_registers {} {
     set block [ord::get_db_block]
     set nets {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || ![string match express_*_in_side* [$bterm getName]]} continue
+        if {[$bterm getIoType] ne "INPUT" || ![regexp {^(ring|express)_(east|west)_in_side} [$bterm getName]]} continue
         if {[$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
     }
     set seen {}
@@ -59,20 +62,22 @@ proc worst_path_slack {paths} {
     return $worst
 }
 
-# Returns key and value lines: how many registers were looked at and chosen, and the cells put in.
-proc delay_lookup_registers {} {
+# Returns key and value lines: how many registers were looked at and chosen, and the cells put in. The cells and
+# their nets are named after the stage, and a register that is already clocked later is passed by.
+proc delay_lookup_registers {{stage lookup}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::lookup_delay_cell]
     if {$master eq "NULL"} { error "no cell $::lookup_delay_cell" }
     set candidates [side_input_registers]
-    if {![llength $candidates]} { error "no registers found behind the express side inputs" }
+    if {![llength $candidates]} { error "no registers found behind the side inputs" }
 
     # CHOICE
     set by_leaf {}
     set chosen 0
     foreach inst $candidates {
         if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        if {[string match *_clock_delay_net_* [[[$inst findITerm CLK] getNet] getName]]} continue
         set cell [get_cells [$inst getName]]
         set setup_in [worst_path_slack [find_timing_paths -to $cell -path_delay max -scenes ss]]
         set setup_out [worst_path_slack [find_timing_paths -from $cell -path_delay max -scenes ss]]
@@ -89,8 +94,8 @@ proc delay_lookup_registers {} {
     dict for {leaf insts} $by_leaf {
         set net [$block findNet $leaf]
         set index [incr cells]
-        set delay [odb::dbInst_create $block $master lookup_clock_delay_$index]
-        set delayed [odb::dbNet_create $block lookup_clock_delay_net_$index]
+        set delay [odb::dbInst_create $block $master ${stage}_clock_delay_$index]
+        set delayed [odb::dbNet_create $block ${stage}_clock_delay_net_$index]
         $delayed setSigType CLOCK
         [$delay findITerm A] connect $net
         [$delay findITerm Y] connect $delayed
@@ -113,6 +118,6 @@ proc delay_lookup_registers {} {
         $delay setPlacementStatus PLACED
         $delay setDoNotTouch 1
     }
-    list lookup_registers_behind_side_inputs [llength $candidates] lookup_registers_delayed $chosen \
-        lookup_clock_delay_cells $cells
+    list ${stage}_registers_behind_side_inputs [llength $candidates] ${stage}_registers_delayed $chosen \
+        ${stage}_clock_delay_cells $cells
 }
