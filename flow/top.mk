@@ -173,12 +173,29 @@ TOP_SCENE_SCRIPTS := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/timing_report.tcl $(TOP_
     $(TOP_FLOW)/config_nets.tcl $(CONFIG_LAYERS_HOOK)
 
 # CLOCK TREE
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) \
-    $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl $(CLOCK_TRUNK_HOOK) FORCE
+# The tree builder reads a copy of the tile's models whose longest clock tree path ends at the mean of the tile's
+# ordinary registers, not at its later-clocked lookup registers, so that the top's registers are brought to the
+# tile's ordinary registers. The builder took the top's registers 43 ps later than those, and the tile balance then
+# put four buffers on every tile pin to catch up (top-t25). Only this stage reads the copies.
+TOP_BUILDER_LIB := $(TOP_BUILD)/builder/fernie_tile.ss.lib
+TOP_BUILDER_FF_LIB := $(TOP_BUILD)/builder/fernie_tile.ff.lib
+
+$(TOP_BUILDER_LIB): $(TOP_TILE_LIB) $(TOP_TILE_CLOCKS) $(TOP_FLOW)/builder_view.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ss --out $@
+
+$(TOP_BUILDER_FF_LIB): $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_FLOW)/builder_view.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_FF_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ff --out $@
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_BUILDER_LIB) $(TOP_BUILDER_FF_LIB) \
+    $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl \
+    $(CLOCK_TRUNK_HOOK) FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
-	$(call top_layout,cts,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/placed.odb,$(TOP_SCENES))
+	$(call top_layout,cts,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/placed.odb,$(TOP_SCENES) \
+	    LIBS_SS="$(LIBS_SS) $(TOP_BUILDER_LIB)" LIBS_FF="$(LIBS_FF) $(TOP_BUILDER_FF_LIB)")
 	@cat $(TOP_REPORTS)/cts.clock.txt
 
 # GLOBAL ROUTE
