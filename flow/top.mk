@@ -272,10 +272,24 @@ $(TOP_BUILD)/eco_extracted.inputs: $(TOP_BUILD)/repaired.odb $(TOP_BUILD)/repair
     $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPTS) $(TOP_FLOW)/eco_extracted.tcl $(TOP_FLOW)/taps.tcl FORCE
 	$(call top_stamp,$(PNR) $(DONT_USE))
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/eco_extracted.inputs
+$(TOP_BUILD)/extracted.odb $(TOP_BUILD)/extracted.def &: $(TOP_BUILD)/eco_extracted.inputs
 	$(call top_layout,eco_extracted,$(TOP_FLOW)/eco_extracted.tcl,$(TOP_BUILD)/repaired.odb,$(TOP_SCENES) \
 	    SPEF=$(TOP_BUILD)/repaired.extracted.spef)
 	@head -3 $(TOP_REPORTS)/eco.extracted.summary.txt
+
+# The round runs a second time on the extraction of its own result. The first times the local outputs against the
+# register nearest the mean before its changes are routed, and that register moved with them: local6_out_data[54],
+# which the first round had passed by with 4 ps or more of setup and hold, read -7.4 ps of hold at FF in the final
+# report and -8.36 ps in flat timing (top-t31).
+$(TOP_BUILD)/extracted.spef: $(TOP_BUILD)/extracted.def $(TOP_TILE_LEF) $(TOP_COMMON)/read_layout.tcl \
+    $(TOP_COMMON)/extract_views.tcl
+	$(call top_extraction,extracted_extraction)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/extracted.odb $(TOP_BUILD)/extracted.spef
+	$(call top_layout,eco_extracted_again,$(TOP_FLOW)/eco_extracted.tcl,$(TOP_BUILD)/extracted.odb,$(TOP_SCENES) \
+	    SPEF=$(TOP_BUILD)/extracted.spef ECO_SUMMARY_IN=eco.extracted.summary.txt \
+	    ECO_SUMMARY=eco.extracted_again.summary.txt)
+	@head -3 $(TOP_REPORTS)/eco.extracted_again.summary.txt
 
 $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TOP_TILE_LEF) $(TOP_COMMON)/read_layout.tcl $(TOP_COMMON)/extract_views.tcl
 	$(call top_extraction,final_extraction)

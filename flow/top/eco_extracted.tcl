@@ -8,7 +8,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(REPORTS)
 set output [file rootname $::env(STAGE_OUTPUT)]
 
-set file [open $reports/eco.summary.txt]
+set summary_in eco.summary.txt
+if {[info exists ::env(ECO_SUMMARY_IN)]} { set summary_in $::env(ECO_SUMMARY_IN) }
+set summary_out eco.extracted.summary.txt
+if {[info exists ::env(ECO_SUMMARY)]} { set summary_out $::env(ECO_SUMMARY) }
+set file [open $reports/$summary_in]
 if {![regexp {router violations ([0-9]+)} [read $file] -> router_violations]} { error "no router violation count" }
 close $file
 
@@ -126,76 +130,110 @@ foreach pin [tile_input_pins [straight_inputs]] {
 lappend round_lines "cells before tile input pins still short of hold made slower: [llength $slowed]" {*}$slowed
 
 # LOCAL OUTPUTS
-# A local output short of 2 ps of setup gets a stronger port buffer as long as it keeps 4 ps of hold in every scene.
-# Repair left many of them BUFx2 and BUFx4 RVT, 45.3 ps at SS into the port's 4 fF on local4_out_data[58], which
-# had 17 ps of hold at FF (top-n13). One short of 2 ps of hold gets the fastest slower port buffer that brings it
-# there, as long as it keeps 2 ps of setup: local6_out_data[56] kept -2.2 ps of hold at FF behind a BUFx2 SLVT with
-# 18.5 ps of setup (top-n14).
+# A local output's window is narrow: its setup comes from the tile's queue entries on the ordinary tree, its hold
+# from the read pointer copies on the early branch, and a hold pad at the top delays both. Repair left BUFx2 RVT pads
+# and BUFx2 LVT port buffers there, 60 ps at SS and 26 ps at FF on local3_out_data[82], which missed setup by
+# 19.1 ps with 5.4 ps of hold in flat timing (tile-t11, top-t26). An SLVT buffer gives the same delay at FF for
+# about a sixth less at SS. So every buffer between the tile pin and a local output short of 4 ps of setup or hold
+# takes the size and threshold voltage that leave the port the most of the lesser of its setup at SS and its hold in
+# every scene, the port's own cell first, one cell at a time. The margin covers flat timing, which read these ports
+# up to 1.3 ps below this round (top-t27). The cells keep their pins, and the round places and routes the resized
+# ones again.
 set block [ord::get_db_block]
-set stronger [lmap name {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} { [ord::get_db] findMaster $name }]
-set slower [lmap name {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} { [ord::get_db] findMaster $name }]
-set sized {}
-foreach port [get_ports -filter "direction == output" local*] {
-    set setup [pin_slack $port max func_ss]
-    set hold [pin_slack $port min $hold_scenes]
-    if {$setup eq "" || $hold eq "" || ($setup >= 2.0 && $hold >= 2.0)} continue
-    set driver ""
-    foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
-    set was [$driver getMaster]
-    set best $was
-    if {$setup < 2.0} {
-        foreach master $stronger {
-            if {$master eq $was} continue
-            $driver swapMaster $master
-            set after [pin_slack $port max func_ss]
-            if {$after <= $setup + 0.05 || [pin_slack $port min $hold_scenes] < 4.0} continue
-            set best $master
-            set setup $after
-            if {$setup >= 2.0} break
-        }
-    } else {
-        foreach master $slower {
-            if {$master eq $was} continue
-            $driver swapMaster $master
-            set after [pin_slack $port min $hold_scenes]
-            if {$after <= $hold + 0.05 || [pin_slack $port max func_ss] < 2.0} continue
-            set best $master
-            set hold $after
-            if {$hold >= 2.0} break
-        }
-    }
-    $driver swapMaster $best
-    if {$best ne $was} {
-        lappend sized [format "%s %s -> %s for %s" [$driver getName] [$was getName] [$best getName] [get_name $port]]
+set output_cells {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f} {
+    foreach vt {SL L R} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+        if {$master ne "NULL"} { lappend output_cells $master }
     }
 }
-lappend round_lines "local outputs short of setup or hold given another port buffer: [llength $sized]" {*}$sized
+set output_margin 4.0
+proc output_window {port} {
+    set setup [pin_slack $port max func_ss]
+    set hold [pin_slack $port min $::hold_scenes]
+    if {$setup eq "" || $hold eq ""} { return "" }
+    expr {min($setup, $hold)}
+}
+proc output_chain {port} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[$block findBTerm [get_name $port]] getNet]
+    while {$net ne "NULL" && [llength $chain] < 6} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock] || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+# Sizes the chain of one port and returns a line of what changed, or nothing.
+proc size_output {port} {
+    set window [output_window $port]
+    if {$window eq "" || $window >= $::output_margin} return
+    set before $window
+    set changes {}
+    foreach cell [output_chain $port] {
+        if {[$cell isDoNotTouch]} continue
+        set was [$cell getMaster]
+        set best $was
+        foreach master $::output_cells {
+            if {$master eq $was} continue
+            $cell swapMaster $master
+            set after [output_window $port]
+            if {$after ne "" && $after > $window + 0.05} {
+                set best $master
+                set window $after
+            }
+        }
+        $cell swapMaster $best
+        if {$best ne $was} { lappend changes "[$cell getName] [$was getName] -> [$best getName]" }
+    }
+    if {[llength $changes]} {
+        format "%s: %s; lesser of setup and hold %.1f -> %.1f ps" [get_name $port] [join $changes ", "] $before $window
+    }
+}
+proc local_outputs {index} {
+    get_ports -filter "direction == output" local${index}_*
+}
+set sized {}
+foreach port [local_outputs *] {
+    set line [size_output $port]
+    if {$line ne ""} { lappend sized $line }
+}
+lappend round_lines "local outputs short of $output_margin ps of setup or hold whose buffers were sized: [llength $sized]" \
+    {*}$sized
 
 # TILE CLOCKS FOR LATE LOCAL OUTPUTS
-# The trunk balance evens the taps out on the router's extraction. On this one u_tile6 came about 3 ps after the
-# others (+15.3 ps from the top's mean at SS, against +10.0 to +13.9 ps, top-n16), and local6_out_data[38], behind
-# a port buffer already of the strongest kind, missed setup by 1.5 ps in flat timing. A tile with a local output
-# still short of 2 ps of setup takes its tap at the next faster threshold voltage, if its local outputs gain, the
-# paths into it keep their setup and the paths out of it their hold in every scene (2 ps, or what they had if less),
-# and no setup at SS falls below the worst before. The cell keeps its footprint and pins, so its wires stay as
-# routed and the round does not route its nets again.
-proc local_output_setup {index} {
-    pin_slack [get_ports -filter "direction == output" local${index}_*] max func_ss
+# The trunk balance evens the taps out on the router's extraction, on the larger of a tile's gaps at SS and FF, and
+# a slower tap adds about three times as much at SS. On this one u_tile2's tap became RVT and the tile came 15.7 ps
+# after the top's mean at SS, against +5.4 to +10.3 ps for the others, and local2_out_data[32] missed setup by
+# 13.6 ps after its buffers were sized (top-t27). A tile with a local output still short of the margin above takes
+# its tap at the next faster threshold voltage, step by step, and its local outputs are sized again each time. A
+# step is kept if the lesser of setup and hold over those outputs gains, the paths into the tile keep their setup
+# and those from it to registers and link outputs their hold in every scene (2 ps, or what they had if less), and no
+# setup at SS falls below the worst before; otherwise the tap and the cells go back. The tap keeps its footprint and
+# pins, so its wires stay as routed.
+proc tile_outputs_window {index} {
+    set worst ""
+    foreach port [local_outputs $index] {
+        set window [output_window $port]
+        if {$window ne "" && ($worst eq "" || $window < $worst)} { set worst $window }
+    }
+    return $worst
 }
 proc tile_checks {tile} {
     set pins [get_pins -filter "direction == input" $tile/*]
-    list [pin_slack $pins max {func_ss shift_ss}] [worst_from $tile min $::hold_scenes]
-}
-proc worst_from {tile side scenes} {
-    set worst ""
-    foreach path [find_timing_paths -from [get_cells $tile] -path_delay $side -scenes $scenes -group_path_count 1] {
+    set ends [concat [all_registers -data_pins] [get_ports -filter "direction == output" {east_* west_*}]]
+    set hold ""
+    foreach path [find_timing_paths -from [get_cells $tile] -to $ends -path_delay min -scenes $::hold_scenes \
+        -group_path_count 1] {
         set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$hold eq "" || $slack < $hold} { set hold $slack }
     }
-    return $worst
+    list [pin_slack $pins max {func_ss shift_ss}] $hold
 }
 proc worst_setup {} {
     set worst ""
@@ -206,33 +244,64 @@ proc worst_setup {} {
     return $worst
 }
 set tap_lines {}
+set taps_tried 0
 foreach tile [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fernie_tile" *] { get_full_name $cell }]] {
     regexp {([0-9]+)$} $tile -> index
-    set outputs [local_output_setup $index]
-    if {$outputs eq "" || $outputs >= 2.0} continue
     set tap [trunk_tap $tile]
-    set was [$tap getMaster]
-    set faster [faster_vt $was]
-    if {$faster eq ""} continue
-    lassign [tile_checks $tile] setup_in hold_out
-    set setup_all [worst_setup]
-    $tap setDoNotTouch 0
-    $tap swapMaster $faster
-    set outputs_after [local_output_setup $index]
-    lassign [tile_checks $tile] setup_in_after hold_out_after
-    set kept [expr {$outputs_after > $outputs + 0.05
-        && $setup_in_after >= min($setup_in, 2.0) && $hold_out_after >= min($hold_out, 2.0)
-        && [worst_setup] >= min($setup_all, $outputs_after)}]
-    if {!$kept} { $tap swapMaster $was }
-    $tap setDoNotTouch 1
-    if {$kept} { dict set old [$tap getName] [lreplace [dict get $old [$tap getName]] 0 0 [$faster getName]] }
-    lappend tap_lines [format "%s tap %s %s -> %s %s: local outputs %.1f -> %.1f ps, setup in %.1f -> %.1f ps,\
-        hold out %.1f -> %.1f ps" $tile [$tap getName] [$was getName] [$faster getName] \
-        [expr {$kept ? "kept" : "taken back"}] $outputs $outputs_after $setup_in $setup_in_after $hold_out \
-        $hold_out_after]
+    while 1 {
+        set outputs [tile_outputs_window $index]
+        if {$outputs eq "" || $outputs >= $output_margin} break
+        set was [$tap getMaster]
+        set faster [faster_vt $was]
+        if {$faster eq ""} break
+        incr taps_tried
+        lassign [tile_checks $tile] setup_in hold_out
+        set setup_all [worst_setup]
+        set masters {}
+        foreach port [local_outputs $index] {
+            foreach cell [output_chain $port] { dict set masters [$cell getName] [$cell getMaster] }
+        }
+        $tap setDoNotTouch 0
+        $tap swapMaster $faster
+        read_constraints
+        set resized {}
+        foreach port [local_outputs $index] {
+            set line [size_output $port]
+            if {$line ne ""} { lappend resized $line }
+        }
+        set outputs_after [tile_outputs_window $index]
+        lassign [tile_checks $tile] setup_in_after hold_out_after
+        set kept [expr {$outputs_after > $outputs + 0.05
+            && $setup_in_after >= min($setup_in, 2.0) && $hold_out_after >= min($hold_out, 2.0)
+            && [worst_setup] >= min($setup_all, $outputs_after)}]
+        if {!$kept} {
+            $tap swapMaster $was
+            dict for {name master} $masters { [$block findInst $name] swapMaster $master }
+            read_constraints
+            set resized {}
+        }
+        $tap setDoNotTouch 1
+        if {$kept} { dict set old [$tap getName] [lreplace [dict get $old [$tap getName]] 0 0 [$faster getName]] }
+        lappend tap_lines [format "%s tap %s %s -> %s %s: local outputs %.1f -> %.1f ps, setup in %.1f -> %.1f ps,\
+            hold out %.1f -> %.1f ps, %d outputs sized again" $tile [$tap getName] [$was getName] [$faster getName] \
+            [expr {$kept ? "kept" : "taken back"}] $outputs $outputs_after $setup_in $setup_in_after $hold_out \
+            $hold_out_after [llength $resized]] {*}$resized
+        if {!$kept} break
+    }
 }
-lappend round_lines \
-    "tiles with a local output short of 2 ps of setup whose tap was tried faster: [llength $tap_lines]" {*}$tap_lines
+lappend round_lines "tiles with a local output short of $output_margin ps whose tap was tried faster: $taps_tried" \
+    {*}$tap_lines
+
+# A faster tap also brings the top's registers of its slice earlier, so the register nearest the mean, from which
+# the port budgets count, can change with it: after u_tile2 and u_tile3 took faster taps, local4_out_data[40], which
+# the sizing above had passed by, read -21.9 ps of setup at the end (trial top-e7). So the constraints are read again
+# after every tap tried, and every local output is sized once more on the budgets of the taps kept.
+set sized_again {}
+foreach port [local_outputs *] {
+    set line [size_output $port]
+    if {$line ne ""} { lappend sized_again $line }
+}
+lappend round_lines "local outputs sized again after the taps: [llength $sized_again]" {*}$sized_again
 
 # LINK OUTPUTS AT THE ABUTMENT
 # The abutting segment's input budget takes every east and west output 300 ps after the mean clk edge. Each buffer
@@ -361,6 +430,6 @@ if {$routed && $violations <= $router_violations} {
     set verdict "dropped, with $routed nets to route and $violations router violations"
     set violations $router_violations
 }
-write_lines $reports/eco.extracted.summary.txt [concat [list "the extracted round was $verdict"] $round_lines \
+write_lines $reports/$summary_out [concat [list "the extracted round was $verdict"] $round_lines \
     [list "nets routed again $routed" "router violations $violations" \
-    "before, on the extraction of the repaired layout"] $before]
+    "before, on the extraction of the round's input"] $before]
