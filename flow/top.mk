@@ -180,13 +180,15 @@ TOP_SCENE_SCRIPTS := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/timing_report.tcl $(TOP_
 TOP_BUILDER_LIB := $(TOP_BUILD)/builder/fernie_tile.ss.lib
 TOP_BUILDER_FF_LIB := $(TOP_BUILD)/builder/fernie_tile.ff.lib
 
-$(TOP_BUILDER_LIB): $(TOP_TILE_LIB) $(TOP_TILE_CLOCKS) $(TOP_FLOW)/builder_view.py
-	@mkdir -p $(@D)
-	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ss --out $@
+$(TOP_BUILD)/builder.inputs: $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_FLOW)/builder_view.py FORCE
+	$(call top_stamp,builder view)
 
-$(TOP_BUILDER_FF_LIB): $(TOP_TILE_FF_LIB) $(TOP_TILE_CLOCKS) $(TOP_FLOW)/builder_view.py
+$(TOP_BUILDER_LIB) $(TOP_BUILDER_FF_LIB) &: $(TOP_BUILD)/builder.inputs
 	@mkdir -p $(@D)
-	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_FF_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ff --out $@
+	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ss \
+	    --out $(TOP_BUILDER_LIB)
+	python3 $(TOP_FLOW)/builder_view.py --lib $(TOP_TILE_FF_LIB) --clock-report $(TOP_TILE_CLOCKS) --corner ff \
+	    --out $(TOP_BUILDER_FF_LIB)
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb $(TOP_TILE_LIB) $(TOP_TILE_FF_LIB) $(TOP_BUILDER_LIB) $(TOP_BUILDER_FF_LIB) \
     $(TOP_TILE_CLOCKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SCENE_SCRIPTS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl \
