@@ -217,7 +217,10 @@ Clocks, resets and test
 ``clk`` enters at the south edge. A ``clock_mux`` at the root selects
 ``scan_clk`` when ``scan_mode`` is 1, and a second one does the same for
 ``pclk``. The top's tree is balanced to the tiles' internal registers, so each
-tile's insertion delay, taken from its timing model, counts at its clock pin.
+tile's insertion delay counts at its clock pin. The tree builder takes it from a
+copy of the tile's timing model whose longest clock tree path ends at the mean
+of the tile's ordinary registers, because the model's own path ends at the
+later-clocked lookup registers (below), 61 ps later at SS on tile-t14.
 Every input buffer entry, output register and counter bank has a clock gate
 with ``scan_en`` on its test enable. The ``clock_gate`` wrapper is forced open
 while its domain's synchronous reset is asserted, so the reset reaches every
@@ -476,9 +479,19 @@ local ports. The 5% derates on the top's tree (about 380 ps to its registers and
 port into a tile (run top-r1), because the port budgets count from the mean
 clock arrival at the top's registers and the timer removes no common clock path
 between that reference and a tile register. The same derates cost hold, so ring
-inputs are padded inside the tile against a minimum input delay of 40 ps below
+inputs are padded inside the tile against a minimum input delay of 15 ps below
 zero. The tile pads only the branch of each input bit that needs it, while a
 cell at the top would delay the route lookup too.
+
+The end tiles take their link inputs from the segment pins 300 ps after the
+mean, behind the top's port buffer and the derates of its whole tree. The tile
+therefore holds the inputs that reach the route lookup and the credit counters
+to more than the 340 ps: the ring side, ``vc``, ``valid`` and ``alive`` inputs,
+the ring credits and the express side inputs to 375 ps, and the express ``vc``,
+``valid``, ``alive`` and adv inputs to 400 ps, where the tile's repair takes
+out hold pads that the top does not need. The route registers behind the side
+inputs that still lack setup are clocked later, by one buffer on their leaf,
+and stand under the tile's sign-off offsets.
 
 Up to release 1.1 the local inputs kept a minimum input delay of 0 ps. At 25 ps below zero the hold
 pads on ``local_in_data`` took 103 ps at SS, and those on the ejection
@@ -501,8 +514,8 @@ port).
      - Input and output delay
      - Left inside the tile
    * - ring and express links
-     - 340 ps
-     - 378.7 ps
+     - 340 ps (375 ps and 400 ps on the inputs named above)
+     - 378.7 ps (343.7 ps and 318.7 ps)
    * - local port
      - 500 ps (545 ps and -27 ps for inputs, 520 ps for outputs, with the early branch)
      - 218.7 ps
@@ -517,7 +530,8 @@ port).
      - 5.78 ns
 
 Cycle 1 of a link input is the tightest port path: pins, 64-to-1 table read,
-dateline choice and the buffer entry's D pins in 378.7 ps less derates. The
+dateline choice and the buffer entry's D pins in 343.7 ps less derates on
+the side inputs. The
 dateline comparison is made from far-end ids that ``tile_control`` computes
 ahead from the configuration, so only a 4-to-1 choice by output port follows the
 table read.

@@ -407,7 +407,7 @@ Runs
        or FAULT_MAP write must end with PSLVERR and change nothing (the
        registers keep their values and STATUS still reads 0A), a CONTROL write
        is still taken, and the held flits must arrive once core 3 takes them.
-     - passes. Fails on the RTL of commit ``3ad6006``: ``STATUS 00000008
+     - passes (CI). Fails on the RTL of commit ``3ad6006``: ``STATUS 00000008
        while the released tiles learn their routes, expected IDLE 1,
        ROUTES_STABLE 0``, and the FAULT_MAP write ends with PSLVERR
    * - ``+test=drain_reset``, after ``neighbour_reset``
@@ -518,8 +518,7 @@ therefore lets segment B's own mark bring a link up.
        stay unarmed and arm again: a flit for router 3 in the held ejection
        queue, and a flit for router 4 that waits alone in the ring west buffer
        for 40 cycles, because ring east has no credit.
-     - passes in the sign-off command's bench check (``--only
-       lock,design,bench``). Fails on the RTL of commit ``3ad6006``:
+     - passes (CI). Fails on the RTL of commit ``3ad6006``:
        ``ring_east and express_east unarmed, the tile empty: status_idle read
        0 in 100 of 100 cycles``, and in the arming ``status_idle read 0 in 3
        of 40 cycles`` before cycle F + 2
