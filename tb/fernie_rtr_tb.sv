@@ -3187,30 +3187,27 @@ module fernie_rtr_tb;
     logic        far_watching;
     int unsigned sequence_state;
 
-    function automatic void read_run_options();
+    // K seeds from N for +NAME_seed=N +NAME_count=K, else the run's own.
+    function automatic void seeds_from(input string name, input int defaults [], ref int seeds [$]);
       int first;
       int count;
-      drain_seeds.delete();
-      if ($value$plusargs("drain_seed=%d", first)) begin
-        if (!$value$plusargs("drain_count=%d", count))
+      seeds.delete();
+      if ($value$plusargs({name, "_seed=%d"}, first)) begin
+        if (!$value$plusargs({name, "_count=%d"}, count))
           count = 1;
         for (int index = 0; index < count; index++)
-          drain_seeds.push_back(first + index);
+          seeds.push_back(first + index);
       end else begin
-        foreach (DRAIN_SEEDS[index])
-          drain_seeds.push_back(DRAIN_SEEDS[index]);
+        foreach (defaults[index])
+          seeds.push_back(defaults[index]);
       end
+    endfunction
+
+    function automatic void read_run_options();
+      int first;
+      seeds_from("drain", DRAIN_SEEDS, drain_seeds);
       drain_sequences = drain_seeds.size();
-      change_seeds.delete();
-      if ($value$plusargs("change_seed=%d", first)) begin
-        if (!$value$plusargs("change_count=%d", count))
-          count = 1;
-        for (int index = 0; index < count; index++)
-          change_seeds.push_back(first + index);
-      end else begin
-        foreach (CHANGE_SEEDS[index])
-          change_seeds.push_back(CHANGE_SEEDS[index]);
-      end
+      seeds_from("change", CHANGE_SEEDS, change_seeds);
       change_sequences = change_seeds.size();
       overlap_seeds = OVERLAP_SEEDS;
       if ($value$plusargs("overlap_seed=%d", first))
