@@ -2139,6 +2139,16 @@ module fernie_rtr_tb;
     endtask
 
     // After a clk reset the pclk side keeps its copy, and STATUS goes back to the fetched values.
+    // Segment A's rst_n low for the given clk cycles, with the checks that a reset cuts short off.
+    task automatic reset_segment_a(input int cycles);
+      adv_check = 1'b0;
+      apb_bound_check = 1'b0;
+      rst_n_request = 1'b0;
+      wait_clk(cycles);
+      rst_n_request = 1'b1;
+      restart_counters();
+    endtask
+
     task automatic wait_routes_settle_status();
       logic [31:0] status;
       longint start = cycle;
@@ -3427,12 +3437,7 @@ module fernie_rtr_tb;
       @(negedge clk);
       request_neighbour(east_first, 1'b0);
       wait_clk(neighbour_gap);
-      adv_check = 1'b0;
-      apb_bound_check = 1'b0;
-      rst_n_request = 1'b0;
-      wait_clk(reset_cycles);
-      rst_n_request = 1'b1;
-      restart_counters();
+      reset_segment_a(reset_cycles);
       wait_routes_settle_status();
       fetched = cycle;
       for (int core = 0; core < TILE_COUNT; core++)
@@ -3616,12 +3621,7 @@ module fernie_rtr_tb;
       wait_clk(x_gap);
       segment_request[x_segment] = 1'b0;
       wait_clk(a_gap);
-      adv_check = 1'b0;
-      apb_bound_check = 1'b0;
-      rst_n_request = 1'b0;
-      wait_clk(reset_cycles);
-      rst_n_request = 1'b1;
-      restart_counters();
+      reset_segment_a(reset_cycles);
       fork
         begin
           wait_clk(x_release_gap);
@@ -3826,12 +3826,7 @@ module fernie_rtr_tb;
       // segment A's clk reset before its own FAULT_MAP write
       wait_clk(reset_gap);
       @(negedge clk);
-      adv_check = 1'b0;
-      apb_bound_check = 1'b0;
-      rst_n_request = 1'b0;
-      wait_clk(reset_cycles);
-      rst_n_request = 1'b1;
-      restart_counters();
+      reset_segment_a(reset_cycles);
       wait_routes_settle_status();
       fetched = cycle;
       first_status = last_status;
