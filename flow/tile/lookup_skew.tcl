@@ -22,6 +22,10 @@ set lookup_delay_short 15.0
 set lookup_delay_room 30.0
 # ... and its inputs keep this much hold at FF in both modes.
 set lookup_delay_hold 12.0
+# A leaf with more chosen registers than this gets a stronger cell: a BUFx2 RVT that drove 18 left them a slew of
+# 71.4 ps at TT, over the specification's 60 ps (tile-t14).
+set lookup_delay_fanout 8
+set lookup_delay_strong_cell BUFx4_ASAP7_75t_R
 
 # Registers reached from the side inputs through logic alone.
 proc side_input_registers {} {
@@ -67,8 +71,9 @@ proc worst_path_slack {paths} {
 proc delay_lookup_registers {{stage lookup}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $::lookup_delay_cell]
-    if {$master eq "NULL"} { error "no cell $::lookup_delay_cell" }
+    set normal [[ord::get_db] findMaster $::lookup_delay_cell]
+    set strong [[ord::get_db] findMaster $::lookup_delay_strong_cell]
+    if {$normal eq "NULL" || $strong eq "NULL"} { error "no cell $::lookup_delay_cell or $::lookup_delay_strong_cell" }
     set candidates [side_input_registers]
     if {![llength $candidates]} { error "no registers found behind the side inputs" }
 
@@ -92,6 +97,7 @@ proc delay_lookup_registers {{stage lookup}} {
     # CELLS
     set cells 0
     dict for {leaf insts} $by_leaf {
+        set master [expr {[llength $insts] > $::lookup_delay_fanout ? $strong : $normal}]
         set net [$block findNet $leaf]
         set index [incr cells]
         set delay [odb::dbInst_create $block $master ${stage}_clock_delay_$index]
