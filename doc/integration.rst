@@ -10,14 +10,11 @@ routers that wafer test found dead. What is seen at the ports and registers is
 specified in the interface specification. The floorplan, budgets and sizes are
 derived in the design and plan.
 
-The segment is not signed off. Its current layouts, tile-t14 and top-t33, carry
+The segment is not signed off. Its current layouts, tile-t17 and top-t35, carry
 the mended RTL of the relearn state, the short-pulse reset, the crossing's
 single answer, the segment links wait, the wait ports and the home rule of a
-link that its receiver never armed. The tile's whole sign-off fails only its
-clocks check, on a clock slew of 71.4 ps at TT at 18 registers, and the top's
-fails only its levels check, which reads the tile's verdict. The top meets
-setup and hold in its sign-off, and flat timing misses on two local outputs by
-up to 1.36 ps (run records "Drain,
+link that its receiver never armed. Both levels pass their whole sign-off, and
+flat timing misses on local outputs by up to 8.24 ps (run records "Drain,
 short-pulse and crossing mends", "Segment wait across the edges", "Hold chains
 on the top's register paths", "Ring hold budget and the end tiles' link
 inputs" and "A clk reset in the fault-map change, and the layout of the mend").
@@ -119,7 +116,7 @@ stages, then ``east_wait``, then ``east_express7``, which is wired to tile 7.
 Each west express or wait port takes the layer and height of the east port that
 it meets, so two abutting segments join on straight wires.
 
-.. list-table:: Edge pins (run top-t33)
+.. list-table:: Edge pins (run top-t35)
    :header-rows: 1
 
    * - Edge
@@ -175,7 +172,7 @@ specification: ``east_ring`` meets ``west_ring``, ``east_express6`` meets
 meets ``west_wait``, each ``_out`` signal meeting the ``_in`` signal of the same
 name.
 
-.. list-table:: Abutment of two segments (run top-t33)
+.. list-table:: Abutment of two segments (run top-t35)
    :header-rows: 1
 
    * - Link at the east edge
@@ -194,8 +191,8 @@ name.
      - ``west_wait``
      - 6 of 6
 
-All 984 east-edge pins of top-t33 meet their partner at the same height and on
-the same layer (the edge pin check on top-t33's placed DEF, whose pins the
+All 984 east-edge pins of top-t35 meet their partner at the same height and on
+the same layer (the edge pin check on top-t35's placed DEF, whose pins the
 later stages keep).
 
 Closing the ring
@@ -678,18 +675,17 @@ setup and 4.2 ps or more of hold. Flat timing of the same layouts meets them
 too, with +0.02 ps of setup on ``local6_out_data[38]``, and sign-off's slack
 check passes on the tile's models.
 
-The current layouts (tile-t14 and top-t33) are not a release, and two of their
-local outputs do not meet the specification in flat timing:
-``local1_out_data[32]`` misses setup at func SS by 1.36 ps, and
-``local3_out_data[16]`` misses hold by 1.14 ps at func FF and 0.65 ps at shift
-FF. Every other local output meets both. The segment's sign-off reads them all
-met, because its timer takes the reference register's clock on the launch's
-side for an output (late for setup, early for hold). A chip timer that clocks
-the core's registers with their own derates reads them as flat timing does. The
-run record "Hold chains on the top's register paths (top-t20 to top-t23)",
-section "Local outputs at the reference register", takes the difference apart
-on top-t23, and "A clk reset in the fault-map change, and the layout of the
-mend" gives the figures of top-t33.
+The current layouts (tile-t17 and top-t35) are not a release, and their local
+outputs do not all meet the specification in flat timing: the worst,
+``local3_out_data[68]``, misses setup at func SS by 8.24 ps, and
+``local6_out_data[72]`` misses hold by 4.13 ps at func FF and 2.60 ps at shift
+FF. The segment's sign-off reads them all met, because its timer takes the
+reference register's clock on the launch's side for an output (late for setup,
+early for hold). A chip timer that clocks the core's registers with their own
+derates reads them as flat timing does. The run record "Hold chains on the
+top's register paths (top-t20 to top-t23)", section "Local outputs at the
+reference register", takes the difference apart on top-t23, and "A clk reset in
+the fault-map change, and the layout of the mend" gives the figures of top-t35.
 
 Timing model against sign-off
 -----------------------------

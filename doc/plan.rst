@@ -220,7 +220,7 @@ Clocks, resets and test
 tile's insertion delay counts at its clock pin. The tree builder takes it from a
 copy of the tile's timing model whose longest clock tree path ends at the mean
 of the tile's ordinary registers, because the model's own path ends at the
-later-clocked lookup registers (below), 61 ps later at SS on tile-t14.
+later-clocked lookup registers (below), 53 ps later at SS on tile-t17.
 Every input buffer entry, output register and counter bank has a clock gate
 with ``scan_en`` on its test enable. The ``clock_gate`` wrapper is forced open
 while its domain's synchronous reset is asserted, so the reset reaches every

@@ -1,5 +1,5 @@
 =====================================================================================
-A clk reset in the fault-map change, and the layout of the mend (tile-t11 to top-t29)
+A clk reset in the fault-map change, and the layout of the mend (tile-t11 to top-t35)
 =====================================================================================
 
 A ``clk`` reset of a segment in step 3 of the fault-map change left its
@@ -225,6 +225,74 @@ single BUFx2 RVT. Tile-t16 gives each cell at most eight registers; its
 sign-off slack and clocks checks pass (setup +1.8 ps in the flow), but the
 top's flow on it (top-t34) overflowed at global route, 105 gcells between x 350
 and 400 um in the strip, because the tile's new models gave the top another
-synthesis and placement. Neither is in the flow: tile-t14 and top-t33 are
-taken, and the change of tile-t16 is the next step once the top's placement is
-robust to it.
+synthesis and placement. Tile-t16 was not taken.
+
+Tile-t17 and top-t35
+====================
+
+Tile-t17 keeps tile-t14's groups and gives a leaf of more than eight chosen
+registers a BUFx4 RVT in place of the BUFx2 RVT (one cell, the one of 18
+registers). Its flow ends at -0.3 ps on ``express_west_out_adv[1]`` at the
+495 ps to which the last ECO round holds the adv outputs for the top, and the
+sign-off command's slack and clocks checks pass on it. Top-t35 on tile-t17 ends
+at -5.8 ps of setup (six local outputs) and -0.1 ps of hold in the flow, with
+31,074 cells and 4,506.9 um2 and the insertion at 503.9 ps at SS and 346.9 ps at
+FF, and its placement read -24.7 ps on a counter bank's increment, which the
+later repair closed. The sign-off command's slack check meets setup (+9.78 ps)
+and hold (+1.89 ps). Flat timing fails three of 56 checks on local outputs,
+-8.24 ps of setup on ``local3_out_data[68]`` and -4.13 and -2.60 ps of hold on
+``local6_out_data[72]``, more than top-t33's, because the top's outputs came
+out with narrower windows on the new placement.
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again in the project's folder on
+the layouts that ``f7f9346`` builds (not a clean checkout; CI on a clean clone
+of ``f7f9346`` with an empty home folder passed in 27 minutes beside it):
+
+.. code-block:: text
+
+   SIGNOFF PASS fernie_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fernie_rtr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN SHIFT PASS fernie_tile: 6 chains
+   SCAN SHIFT PASS fernie_rtr: 52 chains
+   FLAT TIMING FAIL: 3 of 56 checks failed
+   IR HIERARCHY PASS
+
+.. list-table:: Whole sign-off and the project's own checks, top-t33 and top-t35
+   :header-rows: 1
+
+   * - Check
+     - tile-t14, top-t33
+     - tile-t17, top-t35
+   * - tile, whole sign-off
+     - SIGNOFF FAIL (clocks), setup +2.15 ps, hold +5.66 ps
+     - SIGNOFF PASS, setup +6.96 ps, hold +3.61 ps, clock slew 37.5 ps (TT),
+       30.60 mW, IR 0.52% VDD and 0.49% VSS, mutants 96.7%
+   * - top, whole sign-off
+     - SIGNOFF FAIL (levels)
+     - SIGNOFF PASS, 29 checks
+   * - top, setup and hold
+     - +5.11 ps, +0.02 ps
+     - +9.78 ps, +1.89 ps
+   * - top, clocks
+     - port skew 13.4 ps, clock slew 35.5 ps (TT)
+     - port skew 8.6 ps, clock slew 47.3 ps (TT)
+   * - top, IR drop and power under the virus at SS
+     - 0.88% VDD, 1.04% VSS, 273.2 mW
+     - 0.89% VDD, 1.05% VSS, 274.5 mW
+   * - top, mutants
+     - 90% (27 of 30)
+     - 90% (27 of 30), the same three survivors
+   * - flat timing
+     - 3 of 56 fail: setup -1.36 ps, hold -1.14 and -0.65 ps
+     - 3 of 56 fail: setup -8.24 ps, hold -4.13 and -2.60 ps, all on local
+       outputs; clock-to-pin 291.11 ps and port skew 15.10 ps pass
+   * - scan shift
+     - pass (6 and 52 chains)
+     - pass (6 and 52 chains)
+   * - hierarchical IR
+     - PASS, 1.429%/1.545%, clock cells 1.377%/1.506%
+     - PASS, 1.431%/1.537%, clock cells 1.402%/1.537% (1.79%/1.92% and
+       1.75%/1.92% at 1.25 times)
+
+Tile-t17 and top-t35 are taken. Both levels say SIGNOFF PASS, and flat timing
+still fails on the local outputs, so the design is not signed off.
