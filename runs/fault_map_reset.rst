@@ -246,7 +246,8 @@ out with narrower windows on the new placement.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran again in the project's folder on
 the layouts that ``f7f9346`` builds (not a clean checkout; CI on a clean clone
-of ``f7f9346`` with an empty home folder passed in 27 minutes beside it):
+of ``f7f9346`` with an empty home folder passed in 27 minutes beside it and
+built final DEFs of both levels equal, by content, to those signed off):
 
 .. code-block:: text
 
